@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it, working concrete cases through it and recomputing its budgets. Each fault below was shown with a failing case, and the specification carries the fix. The last column names the test or run that shows the fix holds. A second round of cases (R2-1 and R2-2) came later from a reading of the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - A 128-bit beat leaves on a 64-bit link in two cycles. With both an ingress register and a link output register, the high half reached the farthest engine's link register at the 7th register, over the limit of 6.
+     - With an empty slot buffer and credit, the ingress register drives the low half straight onto the link, and the high half follows from the buffer: 5 and 6 registers. Latency is counted for each 64-bit half.
+     - ``checks/latency.py`` on the synthesized cluster netlist; cluster bench run ``test=latency``
+   * - DR-2
+     - high
+     - An engine 161 um wide with 10 um edge strips left SRAM gaps of 11.7 um. Each gap faces 2 x 267 pins on M4 and drains only downward on M3 and M5, and rows under 14 um beside a macro get no taps.
+     - No edge strips. Link and lane pins within the logic band, gaps of about 18 um, a shared write-data bus and read rotate inside each window gap, the DFA select inside the transition gap, the class map in the logic band.
+     - floorplan check (gap width at least 14 um, pins within the logic band) on the placed engine; congestion at the gap openings at global route
+   * - DR-3
+     - high
+     - With six engines and the eight-engine outline the cluster is 1.73:1 against about 2.3:1.
+     - The engine's shape follows from the cluster's 2.3:1 for the chosen count (161 x 148 um for 8, 187 x 127 um for 6).
+     - floorplan check (cluster aspect 2.2 to 2.4); the count and the choice in runs/
+   * - DR-4
+     - high
+     - A ring reset during word 3 of a 10-word broadcast write: the upstream node keeps sending, and the first word after release was decoded as a header.
+     - Commands are separated by an idle word. After its reset a node acts on nothing until it has seen an idle word, and a header with wrong check bits is dropped with its command and counted.
+     - engine bench ``test=ring_reset``; cluster bench ``test=ring_reset``
+   * - DR-5
+     - high
+     - A ring reset in the middle of a table load cleared the pause flag, so an engine resumed on half-old tables; a core reset during a broadcast load dropped the writes while the ring side finished. At power-up engines scanned with unknown tables.
+     - After either reset every engine is paused with its tables marked invalid and takes no stream until a resume. A core reset leaves CORE_RESET_SEEN, which the ring reads.
+     - engine bench ``test=core_reset`` and ``test=ring_reset``; four-state reset simulation
+   * - DR-6
+     - medium
+     - A record queue behind a clock gate enabled only on push or pop: during a reset with no traffic the gate stayed closed and the synchronous reset never landed.
+     - ``dpi_clock_gate`` forces its enable on while its domain's reset is asserted.
+     - mid-traffic reset runs of both benches; four-state reset simulation
+   * - DR-7
+     - medium
+     - A length-3 copy costs a head cycle and a bulk cycle, and each dynamic table build stops decoding for 230 to 360 cycles; a 2 KB body in one dynamic block came to 1.64 to 1.86 bytes a cycle.
+     - The cycle budget is stated, a command queue lets decoding run ahead, and the workload is fixed (bodies of 4 to 32 KiB, mean about 12 KiB).
+     - ``test=workload`` of both benches (FIGURE bytes_per_cycle, goal 2.0)
+   * - DR-8
+     - medium
+     - zlib at level 6 with its default 32 KiB window emits copies beyond 8,192 in bodies over 8 KiB, so such a workload measures punts.
+     - The workload uses an 8 KiB window. A separate case compresses with 32 KiB and checks the punt records.
+     - ``test=workload`` and ``test=far`` of both benches
+   * - DR-9
+     - medium
+     - Engine 0 paused with its slot buffer full, the sender's next beat waits for slot 0, so engine 5 never reaches its stream end and never pauses: a broadcast load deadlocks.
+     - Credits are per slot and the sender must never let a slot without credits hold back another. Tables load one engine at a time as each pauses, or by broadcast once all are.
+     - cluster bench ``test=load_while_streaming``
+   * - DR-10
+     - medium
+     - The last column's east-edge inputs have no driver and no area to tie them in, so unknowns reach the stations of N2 and N1.
+     - A strip about 5 um wide east of the last column holds their tie cells, and unused west lane inputs are tied in the channels.
+     - sign-off structure check (no undriven net); four-state reset simulation
+   * - DR-11
+     - medium
+     - Scan, reset and test wires to the far column on M6 over the engines: about 624 um, far-end slew about 0.73 ns against 320 ps.
+     - Long cluster nets run in the center channel with a repeater about every 150 um, and the channel rows get taps.
+     - sign-off electrical check of the cluster in the shift mode
+   * - DR-12
+     - medium
+     - At distances 8,185 to 8,192 the source word has the same bank address as the word being assembled, so a bypass matched on the word index alone served new data for old.
+     - The bypass matches the full position (word index and a wrap bit).
+     - engine bench ``test=distances`` (every distance 1 to 8,192, and 8,185 to 8,192 across word boundaries)
+   * - DR-13
+     - low
+     - Ring route N0 to N3 then S3 to S0 with slots numbered row by row: hop counts 4 to 7 reached slots 7 to 4.
+     - Slots are numbered along the ring's route, for ``in_slot`` and the hop count alike.
+     - cluster bench ``test=every_slot``
+   * - DR-14
+     - low
+     - The specification's cell ceiling is twice the plan, and the size check allows 1.5 times that, so an engine of 40,000 cells passes it.
+     - None in the limits, because synthesis settings alone move the count by half. The count against 240,000 at the first synthesis sets ``NUM_ENGINES``.
+     - runs/ records the count for each level at the first synthesis and at placement
+   * - R2-1
+     - high
+     - Only one end of the ingress credit link is reset. The sender keeps four credits while the cluster returns four more after its reset, so twelve beats can be sent to a buffer of four. Or the sender leaves reset after the cluster's initial credit pulses and the slot hangs.
+     - Link-up signals each way (``in_up``, ``in_link_up``). The cluster counts the credits that the sender holds, clears the count while the sender is down, and returns a credit only while buffered beats plus held credits are fewer than four, so the initial credits follow whichever end comes up last.
+     - cluster bench ``test=sender_reset`` and ``test=core_reset``
+   * - R2-2
+     - high
+     - A reset asserted just before a clock edge reached the synchronous-reset logic and clock-gate enables through a synchronizer with an asynchronous clear, without setup time: a read pointer took its reset value while the valid register kept 1, so a record left twice, and a gate could pass a short pulse.
+     - Reset assertion is synchronized as well as release (two flip-flops with no reset), so every domain enters reset on one clean edge. The minimum reset lengths cover the synchronizers of both levels.
+     - sign-off timing of the reset paths from the synchronizer's clock pin (assertion and release now alike); both benches' reset runs at the minimum length

@@ -1,0 +1,431 @@
+Chamoli-DPI interface
+=====================
+
+This is what is seen at the ports and registers of ``dpi_cluster`` and ``dpi_engine``. A testbench must be able to check the design from this page and the reference model alone, so every rule that decides an outcome is stated here once.
+
+All core ports are sampled and driven on the rising edge of ``clk``. Ring ports use the rising edge of ``ring_clk``. Bytes are little-endian: the first byte of a beat is in bits 7:0. ``NUM_ENGINES`` (N) is 8, and ``LANES`` is N/2 - 1.
+
+Cluster ports
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 850 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 250 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``in_up``
+     - in
+     - 1
+     - ``clk``
+     - the sender is out of reset and counts credits
+   * - ``in_link_up``
+     - out
+     - 1
+     - ``clk``
+     - the cluster is out of reset and returns credits
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - an ingress beat is present
+   * - ``in_sop``
+     - in
+     - 1
+     - ``clk``
+     - the beat is a stream header
+   * - ``in_eop``
+     - in
+     - 1
+     - ``clk``
+     - the beat is the last of its stream
+   * - ``in_slot``
+     - in
+     - 3
+     - ``clk``
+     - engine slot of the beat, 0 to N-1
+   * - ``in_bytes``
+     - in
+     - 4
+     - ``clk``
+     - valid bytes in an ``in_eop`` beat, less one
+   * - ``in_data``
+     - in
+     - 128
+     - ``clk``
+     - header or stream bytes
+   * - ``in_credit``
+     - out
+     - N
+     - ``clk``
+     - bit s pulses for one cycle to return one credit of slot s
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - a result record is present
+   * - ``out_ready``
+     - in
+     - 1
+     - ``clk``
+     - the packet buffer takes the record
+   * - ``out_data``
+     - out
+     - 64
+     - ``clk``
+     - result record
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 16
+     - ``ring_clk``
+     - ring words from the previous node on the die
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 16
+     - ``ring_clk``
+     - ring words to the next node
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 5N + 3
+     -
+     - one bit for each scan chain
+
+Scan chain c of engine slot s is bit 5s + c (chains 0 to 3 on ``clk``, chain 4 on ``ring_clk``). Bits 5N and 5N + 1 are the top's ``clk`` chains and bit 5N + 2 its ``ring_clk`` chain. In the functional mode ``scan_en`` and ``test_mode`` are 0.
+
+Ingress link
+------------
+
+A beat moves when ``in_valid`` is 1 at a rising edge. There is no ready signal. The sender keeps a credit count for each slot, spends one credit for each beat of that slot, and sends a beat only when it holds a credit for its slot. Each slot has a buffer of 4 beats in the cluster. A credit stands for one free place in it.
+
+Link state:
+
+- ``in_link_up`` is 0 while the cluster is in core reset and for the first cycles after it, and 1 otherwise.
+- ``in_up`` is the sender's own state. The sender drives it to 0 during its reset and holds no credits while it is 0.
+- While ``in_link_up`` is 0 the sender must clear its credits and send nothing.
+- The cluster keeps for each slot the number of credits that the sender holds. While ``in_up`` is 0 it sets that number to 0 and returns no credit.
+- While ``in_up`` is 1, the cluster returns one credit for a slot in a cycle in which the slot's buffered beats plus the sender's credits are fewer than 4. So 4 credits arrive for each slot after either end leaves reset, one a cycle.
+- A beat that arrives while ``in_up`` is 0, or for a slot whose sender credit count is 0, is dropped.
+
+A reset of either end alone so loses no accepted beat and no credit. A stream that the sender was sending when it went down is cut: see the rule on a header without an end below.
+
+Stream framing:
+
+- A stream is one header beat (``in_sop`` = 1) followed by data beats carrying one gzip member. The header beat's ``in_data[15:0]`` is the stream tag and the rest of it is ignored. A header beat is never an end beat.
+- Data beats carry 16 bytes each, except the ``in_eop`` beat, which carries ``in_bytes`` + 1 bytes.
+- All beats of a stream go to one slot. Streams on one slot are processed in order. Streams on different slots are independent.
+- The sender must never let a slot without credits hold back a beat for another slot.
+
+Result link and records
+-----------------------
+
+``out_data`` moves when ``out_valid`` and ``out_ready`` are both 1 at a rising edge. While ``out_valid`` is 1 and ``out_ready`` is 0, ``out_valid`` and ``out_data`` hold. ``out_valid`` is 0 during core reset.
+
+.. list-table:: Result record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:60
+     - kind
+     - 1 match, 2 end, 3 punt, 4 error
+   * - 59:56
+     - slot
+     - slot that scanned the stream
+   * - 55:40
+     - tag
+     - the stream's tag
+   * - 39:32
+     - state
+     - match: the accepting state; error: the error code; end and punt: 0
+   * - 31:0
+     - offset
+     - match: offset of the byte in the inflated stream, from 0; end: inflated length; punt and error: bytes inflated before the fault
+
+For every stream the cluster gives its match records in increasing offset, then exactly one end, punt or error record. Matches before a punt or error are reported. Records of different slots interleave in any order.
+
+A match is reported for each inflated byte after which the DFA's state is accepting, a state at or above the ``ACCEPT_BASE`` register.
+
+Punt and errors
+---------------
+
+A copy whose distance is over 8,192 punts the stream: the punt record's offset is the number of bytes inflated before that copy, and the rest of the stream is read and dropped. A distance of 1 to 8,192 that reaches before the stream's first byte is an error.
+
+.. list-table:: Error codes
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Cause
+   * - 0x01
+     - gzip header
+     - ID1 and ID2 not 0x1f 0x8b, CM not 8, or a reserved FLG bit set
+   * - 0x02
+     - block type
+     - BTYPE 3
+   * - 0x03
+     - stored length
+     - NLEN is not the complement of LEN
+   * - 0x04
+     - code lengths
+     - HLIT over 286 or HDIST over 30, an over-subscribed code, or a repeat code with no length before it or past the end of the lengths
+   * - 0x05
+     - symbol
+     - literal/length symbol 286 or 287, distance symbol 30 or 31, or bits that match no code
+   * - 0x06
+     - distance
+     - a copy that reaches before the stream's first byte
+   * - 0x07
+     - truncated
+     - the ``in_eop`` beat came before the end of the gzip trailer
+   * - 0x08
+     - trailing
+     - bytes follow the gzip trailer in the stream
+   * - 0x09
+     - size
+     - ISIZE is not the inflated length modulo 2^32
+   * - 0x0a
+     - cut
+     - a header beat came for the slot before the current stream's end beat
+   * - 0x0b
+     - parity
+     - a class-map row read with wrong parity
+
+The first fault in stream order decides the record. The optional gzip fields FEXTRA, FNAME, FCOMMENT and FHCRC are skipped. The trailer's CRC-32 is read and not checked, because the engine scans the inflated bytes and never delivers them. An incomplete Huffman code is accepted, and bits that fall outside it give error 0x05.
+
+DFA tables
+----------
+
+The DFA has 256 states and starts each stream in state 0. For each inflated byte, ``class = CLASS[byte]`` (5 bits) and ``state = TRANS[state][class]``.
+
+- Transition table: two memories of 256 rows of 128 bits. ``TRANS[s][c]`` is in the low half for c < 16 and the high half otherwise, in row s, bits 8(c mod 16) + 7 to 8(c mod 16).
+- Class map: 64 rows of 21 bits. Row r holds the classes of bytes 4r to 4r + 3 in bits 4:0, 9:5, 14:10 and 19:15, and bit 20 is the even parity of bits 19:0, made by the engine when the row is written.
+- ``ACCEPT_BASE`` (8 bits): states at or above it are accepting. A rule compiler numbers accepting states last.
+
+Ring
+----
+
+The ring carries one 16-bit word a ``ring_clk`` cycle, with a valid bit. A cycle with the valid bit at 0 is an idle word. Every node registers the words it passes on, so a node adds one cycle. Inside a cluster the ring runs from ``ring_in`` through the cluster's own node, then through the engines in slot order, then through one register to ``ring_out``: N + 2 cycles in all.
+
+A command is a header word followed by data words in consecutive cycles, and it ends at the first idle word. Commands are separated by at least one idle word.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:12
+     - opcode: 1 write, 2 read, 3 pause, 4 resume; others are passed on and ignored
+   * - 11:6
+     - hop count
+   * - 5:4
+     - 0
+   * - 3:0
+     - check: bits 15:12 XOR 11:8 XOR 7:4 XOR 0xA
+
+Addressing. A node acts on a command whose hop count is 0 when it arrives, and passes it on with the count set to 62. A count from 1 to 61 is passed on less one, and 62 is passed on unchanged, so a command acts once. A count of 63 is a broadcast: it is passed on unchanged and every engine acts on it. The cluster's own node is the first node of the cluster (hop 0), and the engine in slot s follows it (hop s + 1). The next node on the die after this cluster has hop N + 1.
+
+Checks. A header whose check bits are wrong is dropped with all its data words (the node passes idle words in their place) and counted in the node's DROPPED register. After its reset a node passes idle words and acts on nothing until it has seen one idle word, so it never reads a command from its middle.
+
+Commands:
+
+- Write (1). Data word 1: bits 15:14 select the table (0 transition low half, 1 transition high half, 2 class map, 3 control), bits 7:0 give the first row. Then the data, in groups that each write one row, the row counting up after each group. A transition row is 8 words, word j holding bits 16j + 15 to 16j. A class-map row is 4 words, word k holding the class of byte 4r + k in bits 4:0. A control row is 1 word: row 0 of an engine is ``ACCEPT_BASE`` in bits 7:0, and row 0 of the cluster's node clears the STATUS bits where the word has ones. An incomplete last group is discarded. Rows beyond a table's end are discarded.
+- Read (2). Data word 1 holds the register address in bits 7:0, and data word 2 is a place holder that the target replaces with the register's value. The reply travels on to ``ring_out``. A broadcast read is passed on unchanged.
+- Pause (3), header only. The engine finishes its current stream and then takes no new one.
+- Resume (4), header only. The engine marks its tables valid, clears CORE_RESET_SEEN, WRITE_DROPPED and its pause request, and takes streams again.
+
+An engine writes its tables only while it is paused (STATUS.PAUSED = 1). A group that arrives while it is not is discarded and sets WRITE_DROPPED. Writes and pauses to one engine take effect in ring order. A broadcast write lands in the engines that are paused and is discarded with WRITE_DROPPED in the others.
+
+.. list-table:: Engine registers (read at hop s + 1)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+   * - 0
+     - STATUS
+     - 0 PAUSED, 1 TABLES_VALID, 2 CORE_RESET_SEEN, 3 WRITE_DROPPED, 4 PAUSE_REQUESTED; others 0
+   * - 1
+     - DROPPED
+     - 7:0 headers dropped for their check bits, saturating at 255
+   * - others
+     -
+     - 0
+
+.. list-table:: Cluster registers (read at hop 0)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+   * - 0
+     - ID
+     - 7:0 N
+   * - 1
+     - STATUS
+     - 0 CORE_RESET_SEEN
+   * - 2
+     - DROPPED
+     - 7:0 headers dropped for their check bits, saturating at 255
+   * - others
+     -
+     - 0
+
+PAUSED is 1 when a pause is requested or the tables are invalid, and no stream is in progress in the engine. Each STATUS bit is sampled on its own, so a read that meets a change may see any mix of old and new bits.
+
+Resets
+------
+
+Each reset is asserted by pulling its pin low and is synchronized in both directions, so it takes effect on a clean edge. Each level, the cluster and every engine, has its own synchronizers. The engine's reset pins are driven by the cluster's synchronized resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Leaves alone
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - dispatch buffers and credits, merge, lanes, every engine's streams and records; sets every engine paused with tables invalid and CORE_RESET_SEEN, and the cluster's CORE_RESET_SEEN
+     - ring words, DROPPED counters, table contents
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+     - ring nodes and a half-received command, DROPPED counters; every engine's pause request is set and its tables are marked invalid
+     - streams in progress, which end normally, records, credits
+
+During core reset ``out_valid``, ``in_credit`` and ``in_link_up`` are 0 and ingress beats are dropped. During ring reset ``ring_out_valid`` is 0 and ring words are dropped. After either reset every engine is paused with its tables marked invalid and takes no stream until a resume. A table write that a reset cut short may or may not have landed, so the host reloads every table after any reset. In test mode (``test_mode`` = 1) both synchronizers are bypassed and the pins reset the logic directly.
+
+Engine ports
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Meaning
+   * - ``dl_valid``, ``dl_sop``, ``dl_eop``
+     - in
+     - 1 each
+     - west
+     - dispatch link beat, header, last beat
+   * - ``dl_bytes``
+     - in
+     - 3
+     - west
+     - valid bytes in a ``dl_eop`` beat, less one
+   * - ``dl_data``
+     - in
+     - 64
+     - west
+     - header or stream bytes
+   * - ``dl_credit``
+     - out
+     - 1
+     - west
+     - one credit returned
+   * - ``rl_valid``, ``rl_data``
+     - out
+     - 1, 64
+     - west
+     - own result record
+   * - ``rl_ready``
+     - in
+     - 1
+     - west
+     - result taken
+   * - ``dlane_in_valid``, ``dlane_in_sop``, ``dlane_in_eop``, ``dlane_in_bytes``, ``dlane_in_data``
+     - in
+     - LANES x (1, 1, 1, 3, 64)
+     - west
+     - dispatch lanes for engines further east
+   * - ``dlane_in_credit``
+     - out
+     - LANES
+     - west
+     - lane credits going west
+   * - ``dlane_out_*``
+     - out
+     - as ``dlane_in_*``
+     - east
+     - the same lanes, one register later
+   * - ``dlane_out_credit``
+     - in
+     - LANES
+     - east
+     - lane credits from the east
+   * - ``rlane_in_valid``, ``rlane_in_data``
+     - in
+     - LANES x (1, 64)
+     - east
+     - result lanes from engines further east
+   * - ``rlane_in_ready``
+     - out
+     - LANES
+     - east
+     - registered ready
+   * - ``rlane_out_valid``, ``rlane_out_data``, ``rlane_out_ready``
+     - out, out, in
+     - LANES x (1, 64, 1)
+     - west
+     - the same lanes after their station
+   * - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
+     - in
+     - 1 each
+     - channel
+     - clocks and resets
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
+     - in, out
+     - 1, 16
+     - channel
+     - ring
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 5, 5
+     - channel
+     - test
+
+Lane i of a vector port is bits 64i + 63 to 64i (data), 3i + 2 to 3i (bytes) or bit i. ``dlane_out`` lane 0 feeds the next engine's own link, and lane i feeds its lane i - 1.
+
+Dispatch link. A beat moves when ``dl_valid`` is 1. The engine returns 8 credits, one a cycle, once its reset has ended, then one for each beat that leaves its link buffer. A header goes as one link beat whose ``dl_data[15:0]`` is the tag. Each 128-bit data beat goes as its low half, then its high half. An end beat of 8 bytes or fewer goes as its low half alone, with ``dl_eop`` and ``dl_bytes`` = ``in_bytes``; a longer one goes as a full low half and a high half with ``dl_eop`` and ``dl_bytes`` = ``in_bytes`` - 8.
+
+A header beat for an engine whose current stream has not ended closes that stream with error 0x0a, at the offset reached, and starts the new one.
+
+Result link. A record moves when ``rl_valid`` and ``rl_ready`` are both 1. The engine drives the slot field as 0, and the cluster's merge fills it in.
+
+Lanes. A forward lane station registers every field of its beat, and its credit once more on the way back. A return lane station is a 2-entry buffer whose ``rlane_in_ready`` comes straight from a register. No combinational path runs from an input port of the engine to an output port.
+
+Latency
+-------
+
+Counted in registers, for each 64-bit half of an ingress beat, from the ingress port to the link input register of the farthest engine: the low half passes 5 (ingress register, stations in three engines, link input register) and the high half 6. From an engine's result register to ``out_data`` a record passes 5 (result register, stations in three engines, egress register).

@@ -1,0 +1,233 @@
+Chamoli-DPI specification
+=========================
+
+Chamoli-DPI is the Deflate compressed-domain pattern-match cluster of the web firewall ASIC. It scans gzip-encoded HTTP bodies against the rule set without inflating them to memory. A stream arrives on the ingress link, is assigned to one engine for its whole length, and is inflated there. Every inflated byte runs through an Aho-Corasick DFA of 256 states over 32 byte classes, and matches, stream ends and punts leave as 64-bit records on the egress link. The die carries four clusters, so the cluster is a hardened block of its own, and the engine is a hardened partition inside it that is laid out once and placed in every slot.
+
+The ports, records, ring commands, registers and reset behaviour are given in the interface page (Chamoli-DPI interface). This page explains how the design meets them and derives its sizes and margins.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Meaning
+   * - ``dpi_cluster``
+     - level
+     - top: dispatch, match merge, ring controller and the engine slots
+   * - ``dpi_engine``
+     - level
+     - hardened partition, one GDS in every slot
+   * - ``clk``
+     - clock
+     - core, 850 MHz (1,176 ps) at SS, 0.63 V, 100 C
+   * - ``ring_clk``
+     - clock
+     - table-load ring, 250 MHz, asynchronous to ``clk``
+   * - ``func``
+     - mode
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - mode
+     - ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 100 MHz and asynchronous to each other
+
+The number of engines is ``NUM_ENGINES`` in ``dpi_pkg``. Everything else follows from it: the lane count ``LANES`` = ``NUM_ENGINES``/2 - 1, the scan-port count and the floorplan. The engine is instantiated with no parameter override.
+
+Engine
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - link input
+     - ``dpi_link_in``
+     - 8-entry credit buffer on the dispatch link
+   * - bit aligner
+     - ``dpi_bit_aligner``
+     - 64-bit beats to a bit window, gzip header and trailer, stream framing
+   * - Huffman decoder
+     - ``dpi_huffman``
+     - block headers, stored blocks, fixed and dynamic codes, table build into the symbol table, literal, length and distance symbols
+   * - copy sequencer
+     - ``dpi_copy_seq``
+     - command queue, literal and copy commands, head scan, 8-entry bulk moves, punt on distance over 8,192
+   * - tagged window
+     - ``dpi_window``
+     - 8,192 entries of {state, byte}, write assembly, write queue, write bypass, bank arbitration
+   * - DFA stage
+     - ``dpi_dfa``
+     - class lookup and the one-byte-per-cycle state loop
+   * - match reporter
+     - ``dpi_match_report``
+     - accept check, up to 8 candidates a cycle, record queue, result link
+   * - lanes
+     - ``dpi_lane_fwd``, ``dpi_lane_ret``
+     - stations for the engines further east
+   * - ring node
+     - ``dpi_ring_node``
+     - ring stage, command decode, crossing to the tables
+
+.. list-table:: Engine memories
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Organisation
+   * - window, 4 banks
+     - ``fakeram_256x128``
+     - bank = word index mod 4; a word holds 8 entries of {state[7:0], byte[7:0]}, byte in the low half of each 16-bit entry
+   * - transition table, 2 halves
+     - ``fakeram_256x128``
+     - row = current state; class[4] picks the half, class[3:0] the byte lane
+   * - symbol table
+     - ``fakeram7_256x32``
+     - sorted symbol lists of the literal/length and distance codes
+   * - class map
+     - ``fakeram7_64x21``
+     - row = byte[7:2], four 5-bit classes and an even-parity bit
+
+Each macro sits behind a wrapper (``dpi_sram_256x128``, ``dpi_sram_256x32``, ``dpi_sram_64x21``). The macros are single-port and have no write mask, so every write is a whole word. Their Liberty views are typical only, so every timing figure that rests on them is an estimate, and sign-off derates them by 10%.
+
+Decoding
+~~~~~~~~
+
+The bit aligner takes link beats from the link buffer and keeps a bit window for the decoder. It parses the gzip header, skipping the optional fields, and after the final block it aligns to a byte and reads the trailer. The Huffman decoder reads block headers, copies stored blocks as literals, and decodes fixed and dynamic blocks. A dynamic block first builds its code: the code-length code, then the literal/length and distance lengths with their repeat codes, then per-length counts and first codes in registers and the sorted symbol lists in the symbol table. The fixed code takes the same path with its lengths filled in.
+
+The decoder runs ahead of the copy sequencer through a command queue of 40-bit commands (start, literal, copy, end with the trailer's ISIZE, error), so decoding overlaps copying. Each stream's start command carries a parity bit, so that an abort from the copy sequencer (after a punt or an error of its own) stops only the stream it was meant for.
+
+Copying and the tagged window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window keeps each inflated byte together with the DFA state reached after it (its tag). The state of an Aho-Corasick DFA depends only on the last few bytes, so once a copy's DFA state equals the tag stored beside its source byte, the rest of the copy must reach the same states as the source did, and the tags can be copied instead of computed.
+
+A literal goes through the DFA at one byte a cycle. A copy first runs its head through the DFA one byte a cycle and compares each new state with the tag stored beside the source byte. From the first equal pair on, the rest of the copy is moved eight entries a cycle with its stored tags, each tag that is an accepting state is reported, and the DFA resumes from the last tag copied. For example, a copy of 20 bytes whose first head byte already agrees costs one head cycle, three bulk cycles and at most one hand-over cycle, five cycles for 20 bytes.
+
+A bulk move reads two consecutive words from two banks and rotates them. Writes are assembled into whole words in registers, and a small write queue retires them into banks that no read needs that cycle. Reads of entries still in the assembly register or the queue are served from there, matched on the full stream position (word index and a wrap bit), because at distances 8,185 to 8,192 the source word has the same bank address as the word being assembled. A distance below 8 repeats the pattern inside the move. Distances that the bypass cannot serve in time stall the copy. A distance over 8,192 punts the stream, and one that reaches before the stream's first byte is an error. The stream position restarts at 0 for every stream, so no stream can read another's bytes.
+
+The DFA loop
+~~~~~~~~~~~~
+
+The loop is the transition-table read, the 32-to-1 select by class and the state register. The next state drives the table's address pins directly, so one cycle holds one macro access (218 ps clock to output), five mux levels, the address select (hold, load from a tag, table write) and the macro's 50 ps setup. The class of the next byte is looked up one cycle ahead in the class map, and its parity is checked off the loop. The step is fixed at one byte a cycle.
+
+Throughput
+~~~~~~~~~~
+
+The cycle budget is one cycle a literal, and for a copy one cycle a head byte, one cycle for each further 8 entries and at most one cycle of hand-over. On the sustained workload (bodies of 4 to 32 KiB inflated, mean about 12 KiB, compressed by zlib at level 6 with an 8 KiB window) this must give 2.0 inflated bytes a cycle for each engine, table builds included, which is 13.6 GB/s for the cluster of eight. Streams compressed with the usual 32 KiB window punt at their first far copy, and a separate run measures that.
+
+Cluster top
+-----------
+
+``dpi_dispatch`` registers every ingress input. It keeps a 4-beat buffer for each slot and returns one ingress credit for each beat that leaves it, under the link-up rules of the interface page. It splits each 128-bit beat into two 64-bit link beats and holds a credit counter for each engine link. When the slot's buffer is empty and the link has credit, the ingress register drives the low half straight onto the link through the half select, and the high half follows one cycle later from the buffer.
+
+``dpi_merge`` takes the result links round robin into a 2-entry egress register that drives ``out_data``, and writes the slot into each record. ``dpi_ring_ctrl`` is the cluster's node on the die's ring. It holds the cluster's own registers and sends the ring through the engines in slot order.
+
+Long-bus plan
+-------------
+
+The engines stand in two rows of ``NUM_ENGINES``/2 columns east of the top strip. Dispatch feeds eight 71-bit links (valid, header, end, 3 byte-count bits, 64 data bits and a credit going back) and gathers eight 66-bit result links (valid, 64 data bits and a ready going back), 1,096 wires. No bus runs over an engine, because the engines leave M6 and M7 to the cluster's power straps and clock trunks and have no repeater sites for it.
+
+A link for an engine further east passes through the engines before it on lanes. Each engine has ``LANES`` = 3 lanes each way, so every slot carries the same feedthroughs. Lane i leaves the east edge at the height where lane i - 1 (or the own link, for lane 0) enters the west edge, so every channel crossing is a straight 12 um wire on M4, and each engine shifts the lanes by one.
+
+.. list-table:: Lane assignment, north row (the south row is the same with slots 7 down to 4)
+   :header-rows: 1
+
+   * - Engine
+     - Own link
+     - Lane 0
+     - Lane 1
+     - Lane 2
+   * - N0 (slot 0)
+     - slot 0
+     - slot 1
+     - slot 2
+     - slot 3
+   * - N1 (slot 1)
+     - slot 1
+     - slot 2
+     - slot 3
+     - tied
+   * - N2 (slot 2)
+     - slot 2
+     - slot 3
+     - tied
+     - tied
+   * - N3 (slot 3)
+     - slot 3
+     - tied
+     - tied
+     - tied
+
+Every lane has one station in the middle of each engine that it crosses. A forward station is a register, and a return station is a 2-entry buffer with a registered ready, so no combinational path spans two engines. Credits ride back on registered lane wires. Counted for each 64-bit half, from an ingress port to the farthest engine's link register the low half passes 5 registers (ingress register, stations in three engines, link input register) and the high half 6, because it waits one cycle in the slot buffer. From an engine's result register to the egress port there are 5. Both are within the limit of 6.
+
+A register-to-register segment is at most about 180 um (half an engine, a channel and half an engine), which the engine buffers on its own M2 and M4 tracks. The ring, the resets, ``scan_en``, ``test_mode`` and the engines' scan wires run in the center channel with a repeater about every 150 um, because an unbuffered wire to the far column (about 624 um, about 0.8 ns of RC) breaks the 320 ps slew limit. The channel rows get taps of their own. The last column's east-edge inputs (result lanes and lane credits) have no neighbour, so a strip about 5 um wide east of it holds their tie cells. Unused west-edge lane inputs are tied in the channels.
+
+Engine port budgets
+~~~~~~~~~~~~~~~~~~~
+
+Every engine port is registered inside the engine, and the same budget holds in all slots. A path from a register to an output pin, or from an input pin to a register, may take 30% of the period (353 ps). The other 40% of a segment that crosses a channel is left for the channel wire, the slot-to-slot clock skew (20 ps between engine clock pins), the 35 ps setup uncertainty and OCV. So the engine's constraints give each ``clk`` port an outside delay of 823 ps (70% of 1,176 ps), and each ring port 2,800 ps (70% of 4,000 ps).
+
+Floorplan
+---------
+
+The first estimate was 28,000 cells of about 0.16 um2 and 8,837 um2 of macros (six 256x128 of 16.72 x 84 um, one 256x32 of 8.36 x 42 um and one 64x21 of 5.51 x 11.2 um), which at 56% gives an engine of about 23,800 um2. The engine's shape follows from the cluster's 2.3:1 rule. With eight engines in two rows of four, 12 um channels, a 25 um top strip and the 5 um tie strip, an engine of 161 x 148 um gives a cluster of about 712 x 308 um (2.31:1). With six engines the engine would be about 187 x 127 um, giving about 615 x 266 um. The outline is fixed at RTL freeze from the measured area at 56% and the same rule.
+
+::
+
+   west edge: ingress, egress, ring and scan ports
+   +-----+---------+--+---------+--+---------+--+---------+--+
+   | top |  N0 R0  |  |  N1 R0  |  |  N2 R0  |  |  N3 R0  |  |  SRAMs along the north edge
+   |strip|---------+--+---------+--+---------+--+---------+ti|
+   |     |   center channel, 12 um: clocks, ring, resets   |e |
+   |     |---------+--+---------+--+---------+--+---------+  |
+   |     |  S0 MX  |  |  S1 MX  |  |  S2 MX  |  |  S3 MX  |  |  SRAMs along the south edge
+   +-----+---------+--+---------+--+---------+--+---------+--+
+
+The south row is mirrored about the x axis, so in both rows the SRAMs line the cluster's outer edge, the logic faces the center channel, and the clock, ring and test pins face it. The ring runs from the top strip through N0 to N3, crosses the center channel, and comes back through S3 to S0.
+
+Inside the engine the macro pins are all on their left edge on M4, and nothing crosses a macro sideways, since M5 runs vertically and M6 belongs to the cluster. The six 256x128 macros fill the macro band along the north edge in back-to-back pairs (MY beside R0), pins facing a gap of about 18 um: the two window pairs in the west and middle, the transition pair in the east. Three pairs take 3 x (2 x 16.72 + 18) = 154.3 um of the 161 um. A gap carries both macros' nets down to the logic band on M3 and M5 and holds their hold buffers, so each window pair shares one write-data bus, its read data is rotated inside the gap, and the DFA's 32-to-1 select sits inside the transition gap. Each gap is at least 14 um wide, so its rows get taps. The class map stands in the logic band under the transition gap and the symbol table at the band's west end beside the decoder. Link and lane pins stay within the logic band's height: 547 pins on the west edge at a pitch of 0.1 um on M4.
+
+Clock, reset and power
+----------------------
+
+The engine's ``clk`` pin is at the middle of its channel side, and its own tree aims at 250 ps of insertion delay at SS. SRAM clock pins hang on the register tree rather than on a separate macro tree. The cluster brings ``clk`` and ``ring_clk`` from the west edge along the center channel on M6 and M7 with a non-default rule, and balances the engine clock pins within 20 ps. Its own registers that face an engine are balanced against the engine's insertion delay.
+
+Every functional register has a synchronous reset or none. Each level synchronizes both the assertion and the release of each reset with two flip-flops that have no reset of their own, so a reset takes effect on a clean edge and never reaches synchronous-reset logic or a clock-gate enable between edges. The cluster's synchronized resets drive the engines' reset pins, and each engine synchronizes them again, so an engine leaves reset a fixed two cycles after the cluster and its first credits reach a dispatch that is already running. In test mode each synchronizer is bypassed so the reset pins control the logic directly. A clock gate's enable is forced on while its domain's reset is asserted, so synchronous resets reach gated registers. The minimum lengths in the interface page cover both synchronizer pairs, a clear cycle and the crossing of the ring reset into the core domain (two or three core cycles, well inside 8 ring cycles).
+
+The engine's grid is M1 and M2 rails with M5 straps, which are also its supply pins. The cluster adds M6 and M7 straps that land on them, and M8 and M9 meshes fed from a bump array on M9 (each rail every 50 um in both directions, the two rails offset by 25 um). Static IR drop is shared out between the levels, since their drops add: 0.8% of the supply in the engine and 2.2% in the cluster, counting each 256x128 at 1.5 mW and each smaller macro at 0.5 mW.
+
+Test
+----
+
+Full scan with clock gating. Each chain holds registers of one clock and at most 2,000 flip-flops. The engine has four ``clk`` chains and one ``ring_clk`` chain, each with its own cluster ports, and the top has two ``clk`` chains and one ``ring_clk`` chain. Scan flops replace the functional flops after the floorplan, and chains are stitched by location after global placement. The reset synchronizers stay out of the chains, and no chain ends on a synchronizer's first stage. Clock gates use the ICG cell behind ``dpi_clock_gate``, with its test enable on ``scan_en``.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - cells
+     - engine 28,000, top 16,000 at synthesis; the specification's ceilings are twice these
+   * - engine utilization
+     - 56% at the start of placement
+   * - channels
+     - at most 12 um; SRAM gaps at least 14 um
+   * - Vt
+     - SLVT at most 32% of cells at each level, LVT free
+   * - engine boundary
+     - register to pin or pin to register within 353 ps
+   * - latency
+     - at most 6 registers each way for each 64-bit half
+   * - IR drop
+     - engine 0.8%, cluster 2.2%
+   * - layers
+     - engine M1 to M5, cluster M1 to M7, M8 and M9 power only
+   * - throughput
+     - 2.0 inflated bytes a cycle for each engine on the sustained workload
