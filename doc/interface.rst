@@ -218,7 +218,7 @@ A copy whose distance is over 8,192 punts the stream: the punt record's offset i
      - parity
      - a class-map row read with wrong parity
 
-The first fault in stream order decides the record. The optional gzip fields FEXTRA, FNAME, FCOMMENT and FHCRC are skipped. The trailer's CRC-32 is read and not checked, because the engine scans the inflated bytes and never delivers them. An incomplete Huffman code is accepted, and bits that fall outside it give error 0x05.
+The first fault in stream order decides the record, with one exception: ISIZE is compared only once the end beat has followed the trailer, so bytes after the trailer give 0x08 whatever the ISIZE. The optional gzip fields FEXTRA, FNAME, FCOMMENT and FHCRC are skipped. The trailer's CRC-32 is read and not checked, because the engine scans the inflated bytes and never delivers them. An incomplete Huffman code is accepted, and bits that fall outside it give error 0x05 at the first bit after which no code can begin with the bits read (0x07 if the end beat comes first). When a stream is cut (0x0a), every symbol whose bits were all delivered is decoded and counted in the offset.
 
 DFA tables
 ----------

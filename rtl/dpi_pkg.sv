@@ -39,6 +39,7 @@ package dpi_pkg;
   localparam logic [7:0] ERR_TRAILING = 8'h08;
   localparam logic [7:0] ERR_ISIZE = 8'h09;
   localparam logic [7:0] ERR_CUT = 8'h0a;
+  localparam logic [7:0] ERR_PARITY = 8'h0b;
 
   // Ring opcodes
   localparam logic [3:0] RING_WRITE = 4'h1;
