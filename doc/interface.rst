@@ -126,12 +126,13 @@ A beat moves when ``in_valid`` is 1 at a rising edge. There is no ready signal. 
 
 Link state:
 
-- ``in_link_up`` is 0 while the cluster is in core reset and for the first cycles after it, and 1 otherwise.
+- ``in_link_up`` is 0 while the cluster is in core reset and for one cycle after it, and 1 otherwise.
 - ``in_up`` is the sender's own state. The sender drives it to 0 during its reset and holds no credits while it is 0.
 - While ``in_link_up`` is 0 the sender must clear its credits and send nothing.
 - The cluster keeps for each slot the number of credits that the sender holds. While ``in_up`` is 0 it sets that number to 0 and returns no credit.
 - While ``in_up`` is 1, the cluster returns one credit for a slot in a cycle in which the slot's buffered beats plus the sender's credits are fewer than 4. So 4 credits arrive for each slot after either end leaves reset, one a cycle.
-- A beat that arrives while ``in_up`` is 0, or for a slot whose sender credit count is 0, is dropped.
+- A credit pulse counts only in a cycle in which ``in_up`` is 1, and the sender may spend it from the next cycle on. The cluster's count follows the sender's by the same rule.
+- A beat that arrives while ``in_up`` is 0, for a slot whose sender credit count is 0, or for a slot number of N or more, is dropped.
 
 A reset of either end alone so loses no accepted beat and no credit. A stream that the sender was sending when it went down is cut: see the rule on a header without an end below.
 
@@ -216,7 +217,7 @@ A copy whose distance is over 8,192 punts the stream: the punt record's offset i
      - a header beat came for the slot before the current stream's end beat
    * - 0x0b
      - parity
-     - a class-map row read with wrong parity
+     - a class-map row read with wrong parity, for a byte that steps the DFA (a literal or a copy's head byte)
 
 The first fault in stream order decides the record, with one exception: ISIZE is compared only once the end beat has followed the trailer, so bytes after the trailer give 0x08 whatever the ISIZE. The optional gzip fields FEXTRA, FNAME, FCOMMENT and FHCRC are skipped. The trailer's CRC-32 is read and not checked, because the engine scans the inflated bytes and never delivers them. An incomplete Huffman code is accepted, and bits that fall outside it give error 0x05 at the first bit after which no code can begin with the bits read (0x07 if the end beat comes first). When a stream is cut (0x0a), every symbol whose bits were all delivered is decoded and counted in the offset.
 
@@ -417,7 +418,7 @@ Engine ports
 
 Lane i of a vector port is bits 64i + 63 to 64i (data), 3i + 2 to 3i (bytes) or bit i. ``dlane_out`` lane 0 feeds the next engine's own link, and lane i feeds its lane i - 1.
 
-Dispatch link. A beat moves when ``dl_valid`` is 1. The engine returns 8 credits, one a cycle, once its reset has ended, then one for each beat that leaves its link buffer. A header goes as one link beat whose ``dl_data[15:0]`` is the tag. Each 128-bit data beat goes as its low half, then its high half. An end beat of 8 bytes or fewer goes as its low half alone, with ``dl_eop`` and ``dl_bytes`` = ``in_bytes``; a longer one goes as a full low half and a high half with ``dl_eop`` and ``dl_bytes`` = ``in_bytes`` - 8.
+Dispatch link. A beat moves when ``dl_valid`` is 1. The engine returns 8 credits, one a cycle, once its reset has ended, then one for each beat that leaves its link buffer. A header goes as one link beat whose ``dl_data[15:0]`` is the tag. ``dl_bytes`` is read only on an end beat. Each 128-bit data beat goes as its low half, then its high half. An end beat of 8 bytes or fewer goes as its low half alone, with ``dl_eop`` and ``dl_bytes`` = ``in_bytes``; a longer one goes as a full low half and a high half with ``dl_eop`` and ``dl_bytes`` = ``in_bytes`` - 8.
 
 A header beat for an engine whose current stream has not ended closes that stream with error 0x0a, at the offset reached, and starts the new one.
 

@@ -41,6 +41,13 @@ package dpi_pkg;
   localparam logic [7:0] ERR_CUT = 8'h0a;
   localparam logic [7:0] ERR_PARITY = 8'h0b;
 
+  // Decoder commands
+  localparam logic [2:0] CMD_START = 3'd0;
+  localparam logic [2:0] CMD_LIT = 3'd1;
+  localparam logic [2:0] CMD_COPY = 3'd2;
+  localparam logic [2:0] CMD_END = 3'd3;
+  localparam logic [2:0] CMD_ERROR = 3'd4;
+
   // Ring opcodes
   localparam logic [3:0] RING_WRITE = 4'h1;
   localparam logic [3:0] RING_READ = 4'h2;
