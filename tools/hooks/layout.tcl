@@ -1,0 +1,24 @@
+# laypnr procs that the layout scripts call
+
+# Reads an SDC and fails where a query in it matched nothing, which laypnr only warns about
+proc read_constraints {sdc} {
+    utl::teeStringBegin
+    set failed [catch {read_sdc $sdc} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        error $message
+    }
+    set empty [regexp -all -line {^\[WARNING STA-\d+\] .*(not found|does nothing)} $log]
+    if {$empty} {
+        error "$sdc: $empty constraint(s) match nothing"
+    }
+}
+
+# Number of endpoints without a timing check, as check_setup counts them
+proc unconstrained_endpoints {} {
+    set text [with_output_to_variable report {check_setup -unconstrained_endpoints}]
+    if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $report -> count]} {
+        return $count
+    }
+    return 0
+}
