@@ -1,0 +1,55 @@
+# dpi_cluster layout settings
+
+set engine_views $::env(ENGINE_DIR)/views
+set extra_lefs [list $engine_views/dpi_engine.lef]
+set extra_libs [list $engine_views/dpi_engine.lib]
+set supply_nets {VDD VSS}
+
+# Floorplan
+# Two rows of engines east of the top strip, the south row mirrored, channels under 12 um, and the tie strip east
+# of the last column. Widths are multiples of 0.432 um and the center channel of 2.16 um, as in the engine.
+set site asap7sc7p5t
+set top_strip 25.056
+set column_channel 11.664
+set center_channel 10.8
+set tie_strip 5.184
+set macro_halo 1.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set port_layer M4
+set port_pitch 0.48
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.216
+set m5_spacing 0.216
+set m5_pitch 5.4
+set m5_offset 1.2
+set m6_width 0.288
+set m6_spacing 0.288
+set m6_pitch 10.8
+set m6_offset 2.0
+set m7_width 0.544
+set m7_spacing 0.544
+set m7_pitch 21.6
+set m7_offset 4.0
+# M8 and M9 meshes under the bump array: each rail every 50 um both ways, the two rails 25 um apart
+set mesh_width 1.6
+set mesh_spacing 23.4
+set mesh_pitch 50.0
+set mesh_offset 10.0
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.55
+
+# Repair aims this far past the clock, since stitching and legalizing later take some of it back
+set setup_margin 30
+
+# Scan
+set max_chain_length 2000

@@ -1,0 +1,109 @@
+# dpi_cluster floorplan: outline, engine slots, pins, taps
+source $::env(FLOW_DIR)/common.tcl
+
+read_physical_libraries
+read_timing_libraries
+read_verilog $level_dir/synth/synth.v
+link_design $level
+read_constraints $::env(SDC)
+source $::env(RC_SETTINGS)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Engine slots
+set engines {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dpi_engine"} {
+        if {![regexp {(\d+)\D*$} [$inst getName] -> slot]} {
+            error "no slot number in [$inst getName]"
+        }
+        lappend engines [list $slot [$inst getName]]
+    }
+}
+set engines [lsort -integer -index 0 $engines]
+set engine_count [llength $engines]
+set columns [expr {$engine_count / 2}]
+set master [$db findMaster dpi_engine]
+set engine_width [expr {double([$master getWidth]) / $dbu}]
+set engine_height [expr {double([$master getHeight]) / $dbu}]
+
+# Outline
+set column_pitch [expr {$engine_width + $column_channel}]
+set die_width [expr {$top_strip + $columns * $column_pitch - $column_channel + $tie_strip}]
+set die_height [expr {2 * $engine_height + $center_channel}]
+set aspect [expr {$die_width / $die_height}]
+puts [format "cluster: %.3f x %.3f um, aspect %.2f, %d engines in %d columns" $die_width $die_height $aspect $engine_count $columns]
+if {$aspect < 2.2 || $aspect > 2.4} {
+    error "aspect ratio [format %.2f $aspect] is outside 2.2 to 2.4"
+}
+if {max($column_channel, $center_channel) > 12.0} {
+    error "channels are wider than 12 um"
+}
+set outline [list 0 0 $die_width $die_height]
+initialize_floorplan -die_area $outline -core_area $outline -site $site
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# North row: slot c in column c. South row: slot N-1-c in column c, mirrored so that its SRAMs line the south edge.
+foreach entry $engines {
+    lassign $entry slot name
+    if {$slot < $columns} {
+        set column $slot
+        set y [expr {$die_height - $engine_height}]
+        set orientation R0
+    } else {
+        set column [expr {$engine_count - 1 - $slot}]
+        set y 0
+        set orientation MX
+    }
+    set x [expr {$top_strip + $column * $column_pitch}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+check_macros {R0 MX}
+
+# Rows around the engines
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Column channels carry only straight lane wires, so their rows go
+set removed 0
+for {set column 1} {$column < $columns} {incr column} {
+    set channel_east [expr {round(($top_strip + $column * $column_pitch) * $dbu)}]
+    set channel_west [expr {$channel_east - round($column_channel * $dbu)}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $channel_west && [$box xMax] <= $channel_east} {
+            odb::dbRow_destroy $row
+            incr removed
+        }
+    }
+}
+puts "column channels: $removed row pieces removed"
+
+# Taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Ports on the west edge, clocks facing the center channel
+set middle [expr {$die_height / 2}]
+place_pin -pin_name clk -layer $port_layer -location [list 0 [expr {$middle - 1.0}]] -force_to_die_boundary
+place_pin -pin_name ring_clk -layer $port_layer -location [list 0 [expr {$middle + 1.0}]] -force_to_die_boundary
+set others {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] ni {clk ring_clk}} {
+        lappend others [$bterm getName]
+    }
+}
+set_io_pin_constraint -pin_names $others -region left:*
+place_pins -hor_layers $port_layer -ver_layers M5 -min_distance $port_pitch
+
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        error "port [$bterm getName] has no pin"
+    }
+}
+
+puts "floorplan: [utilization]"
+
+save_stage 1_floorplan
