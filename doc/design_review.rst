@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it, working concrete cases through it and recomputing its budgets. Each fault below was shown with a failing case, and the specification carries the fix. The last column names the test or run that shows the fix holds. A second round of cases (R2-1 and R2-2) came later from a reading of the plan and the requirements.
+The plan was reviewed before design work by readers who had no part in it, working concrete cases through it and recomputing its budgets. Each fault below was shown with a failing case, and the specification carries the fix. The last column names the test or run that shows the fix holds. A second round of cases (R2-1 and R2-2) came later from a reading of the plan and the requirements, and L-1 was found at the first layout.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,8 @@ The plan was reviewed before design work by readers who had no part in it, worki
      - A reset asserted just before a clock edge reached the synchronous-reset logic and clock-gate enables through a synchronizer with an asynchronous clear, without setup time: a read pointer took its reset value while the valid register kept 1, so a record left twice, and a gate could pass a short pulse.
      - Reset assertion is synchronized as well as release (two flip-flops with no reset), so every domain enters reset on one clean edge. The minimum reset lengths cover the synchronizers of both levels.
      - sign-off timing of the reset paths from the synchronizer's clock pin (assertion and release now alike); both benches' reset runs at the minimum length
+   * - L-1
+     - medium
+     - The engine has 8,219 ``clk`` flip-flops at its first synthesis, so four ``clk`` chains hold 2,055 each, over the limit of 2,000; the top's 4,709 need three.
+     - Five ``clk`` chains and one ``ring_clk`` chain in the engine, three and one in the top; 6N + 4 scan ports on the cluster.
+     - scan stitching fails on a chain over 2,000 flip-flops; the scan shift simulation through every chain

@@ -113,11 +113,11 @@ Cluster ports
      - scan shift enable, test mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 5N + 3
+     - 6N + 4
      -
      - one bit for each scan chain
 
-Scan chain c of engine slot s is bit 5s + c (chains 0 to 3 on ``clk``, chain 4 on ``ring_clk``). Bits 5N and 5N + 1 are the top's ``clk`` chains and bit 5N + 2 its ``ring_clk`` chain. In the functional mode ``scan_en`` and ``test_mode`` are 0.
+Scan chain c of engine slot s is bit 6s + c (chains 0 to 4 on ``clk``, chain 5 on ``ring_clk``). Bits 6N to 6N + 2 are the top's ``clk`` chains and bit 6N + 3 its ``ring_clk`` chain. In the functional mode ``scan_en`` and ``test_mode`` are 0.
 
 Ingress link
 ------------
@@ -412,7 +412,7 @@ Engine ports
      - ring
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
-     - 1, 1, 5, 5
+     - 1, 1, 6, 6
      - channel
      - test
 

@@ -189,7 +189,7 @@ The first estimate was 28,000 cells of about 0.16 um2 and 8,837 um2 of macros (s
 
 The south row is mirrored about the x axis, so in both rows the SRAMs line the cluster's outer edge, the logic faces the center channel, and the clock, ring and test pins face it. The ring runs from the top strip through N0 to N3, crosses the center channel, and comes back through S3 to S0.
 
-Inside the engine the macro pins are all on their left edge on M4, and nothing crosses a macro sideways, since M5 runs vertically and M6 belongs to the cluster. The six 256x128 macros fill the macro band along the north edge in back-to-back pairs (MY beside R0), pins facing a gap of about 18 um: the two window pairs in the west and middle, the transition pair in the east. Three pairs take 3 x (2 x 16.72 + 18) = 154.3 um of the 161 um. A gap carries both macros' nets down to the logic band on M3 and M5 and holds their hold buffers, so each window pair shares one write-data bus, its read data is rotated inside the gap, and the DFA's 32-to-1 select sits inside the transition gap. Each gap is at least 14 um wide, so its rows get taps. The class map stands in the logic band under the transition gap and the symbol table at the band's west end beside the decoder. Link and lane pins stay within the logic band's height: 547 pins on the west edge at a pitch of 0.1 um on M4.
+Inside the engine the macro pins are all on their left edge on M4, and nothing crosses a macro sideways, since M5 runs vertically and M6 belongs to the cluster. The six 256x128 macros fill the macro band along the north edge in back-to-back pairs (MY beside R0), pins facing a gap of about 18 um: the two window pairs in the west and middle, the transition pair in the east. Three pairs take 3 x (2 x 16.72 + 18) = 154.3 um of the 161 um. A gap carries both macros' nets down to the logic band on M3 and M5 and holds their hold buffers, so each window pair shares one write-data bus, its read data is rotated inside the gap, and the DFA's 32-to-1 select sits inside the transition gap. Each gap is at least 14 um wide, so its rows get taps. The class map stands in the logic band under the transition gap and the symbol table at the band's west end beside the decoder. Link and lane pins stay within the logic band's height: 547 pins on the west edge at a pitch of 0.096 um (two M4 tracks), 52.5 um in all.
 
 Clock, reset and power
 ----------------------
@@ -203,7 +203,7 @@ The engine's grid is M1 and M2 rails with M5 straps, which are also its supply p
 Test
 ----
 
-Full scan with clock gating. Each chain holds registers of one clock and at most 2,000 flip-flops. The engine has four ``clk`` chains and one ``ring_clk`` chain, each with its own cluster ports, and the top has two ``clk`` chains and one ``ring_clk`` chain. Scan flops replace the functional flops after the floorplan, and chains are stitched by location after global placement. The reset synchronizers stay out of the chains, and no chain ends on a synchronizer's first stage. Clock gates use the ICG cell behind ``dpi_clock_gate``, with its test enable on ``scan_en``.
+Full scan with clock gating. Each chain holds registers of one clock and at most 2,000 flip-flops. The engine has five ``clk`` chains and one ``ring_clk`` chain, each with its own cluster ports, and the top has three ``clk`` chains and one ``ring_clk`` chain. The first estimate of four and two chains did not hold: the synthesized engine has 8,219 ``clk`` flip-flops, which would put 2,055 in each of four chains, and the top has 4,709. Scan flops replace the functional flops after the floorplan, and chains are stitched by location after global placement. The reset synchronizers stay out of the chains, and no chain ends on a synchronizer's first stage. Clock gates use the ICG cell behind ``dpi_clock_gate``, with its test enable on ``scan_en``.
 
 Budgets
 -------

@@ -7,9 +7,9 @@ package dpi_pkg;
   localparam int SLOT_BITS = 3;
 
   // Scan chains
-  localparam int ENGINE_CORE_CHAINS = 4;
+  localparam int ENGINE_CORE_CHAINS = 5;
   localparam int ENGINE_CHAINS = ENGINE_CORE_CHAINS + 1;
-  localparam int TOP_CORE_CHAINS = 2;
+  localparam int TOP_CORE_CHAINS = 3;
   localparam int TOP_CHAINS = TOP_CORE_CHAINS + 1;
   localparam int CLUSTER_CHAINS = NUM_ENGINES * ENGINE_CHAINS + TOP_CHAINS;
 

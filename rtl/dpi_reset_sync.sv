@@ -17,6 +17,19 @@ module dpi_reset_sync (
   end
 
   // Scan controls reset straight from the pin
-  assign rst = test_mode ? ~rst_n_pin : sync_stage2;
+  // The bypass is one hand-placed AO22, because synthesis built the mux with a redundant term that kept a timing
+  // path from the raw pin to every reset load even with test_mode held at 0.
+  logic rst_pin;
+  logic functional;
+  assign rst_pin = ~rst_n_pin;
+  assign functional = ~test_mode;
+
+  AO22x1_ASAP7_75t_R bypass (
+    .A1 (test_mode),
+    .A2 (rst_pin),
+    .B1 (functional),
+    .B2 (sync_stage2),
+    .Y  (rst)
+  );
 
 endmodule

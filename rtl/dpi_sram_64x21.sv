@@ -1,0 +1,20 @@
+// Single-port 64 x 21 macro holding the class map
+module dpi_sram_64x21 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [5:0]  address,
+  input  logic [20:0] write_data,
+  output logic [20:0] read_data
+);
+
+  fakeram7_64x21 macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
