@@ -30,7 +30,6 @@ module dpi_bit_aligner (
   input  logic [5:0]  block_consume,
   input  logic        block_done,
   input  logic        block_fail,
-  input  logic [31:0] inflated,
   output logic        flush,
 
   output logic        event_valid,
@@ -357,13 +356,12 @@ module dpi_bit_aligner (
         end
       end
 
-      // A wrong ISIZE comes before trailing bytes in the stream, so then END goes out and the
-      // back end reports the size error.
+      // Trailing bytes decide before ISIZE, which is compared only once the end beat has come
       S_TAIL: begin
-        if (trailing && isize == inflated) begin
+        if (trailing) begin
           emit = 1'b1;
           emit_word = {CMD_ERROR, 29'd0, ERR_TRAILING};
-        end else if (trailing || ended) begin
+        end else if (ended) begin
           emit = 1'b1;
           emit_word = {CMD_END, 5'd0, isize};
         end else if (cut) begin

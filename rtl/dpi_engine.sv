@@ -132,7 +132,7 @@ module dpi_engine
     .beat_bytes    (beat_bytes),
     .beat_data     (beat_data),
     .beat_ready    (beat_ready),
-    .start_allowed (run_enable),
+    .start_allowed (start_allowed),
     .cmd_valid     (cmd_valid),
     .cmd_data      (cmd_data),
     .cmd_ready     (cmd_ready),
@@ -140,6 +140,28 @@ module dpi_engine
     .abort_parity  (abort_parity),
     .decoder_idle  (decoder_idle)
   );
+
+  // Streams in flight
+  // The decoder may run at most one stream ahead of the back end. An abort names its stream by one parity bit, so
+  // with two streams queued behind the aborted one it would also stop the second of them.
+  logic [1:0] streams_open;
+  logic       stream_started;
+  logic       stream_finished;
+  logic       start_allowed;
+
+  assign stream_started = beat_valid & beat_ready & beat_sop;
+  assign stream_finished = rl_valid & rl_ready & (rl_data[63:60] != REC_MATCH);
+  assign start_allowed = run_enable & ~streams_open[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      streams_open <= 2'd0;
+    end else if (stream_started & ~stream_finished) begin
+      streams_open <= streams_open + 2'd1;
+    end else if (stream_finished & ~stream_started) begin
+      streams_open <= streams_open - 2'd1;
+    end
+  end
 
   // Ring node
   logic engine_idle;

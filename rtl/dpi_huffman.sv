@@ -110,7 +110,6 @@ module dpi_huffman (
   logic [5:0]  consume;
   logic        block_done;
   logic        block_fail;
-  logic [31:0] inflated;
   logic        flush;
   logic        event_valid;
   logic [39:0] event_data;
@@ -139,7 +138,6 @@ module dpi_huffman (
     .block_consume (consume),
     .block_done    (block_done),
     .block_fail    (block_fail),
-    .inflated      (inflated),
     .flush         (flush),
     .event_valid   (event_valid),
     .event_data    (event_data),
@@ -205,7 +203,6 @@ module dpi_huffman (
   logic        token_valid;
   logic        token_from_table;
   logic [39:0] token_word;
-  logic [8:0]  token_count;
   logic [15:0] distance_value;
   logic [39:0] queue [QUEUE_DEPTH];
   logic [1:0]  queue_write;
@@ -274,6 +271,7 @@ module dpi_huffman (
   logic [7:0]  cl_repeat;
   logic [6:0]  cl_first [1:8];
   logic        cl_oversubscribed;
+  logic [2:0]  assign_size;
   logic [6:0]  assign_code;
 
   // Build control
@@ -881,7 +879,7 @@ module dpi_huffman (
       end
     end else if (cl_assign) begin
       for (int l = 1; l <= 7; l++) begin
-        if (cl_length[cl_index] == 3'(l)) begin
+        if (assign_size == 3'(l)) begin
           cl_next[l] <= cl_next[l] + 7'd1;
         end
       end
@@ -890,18 +888,24 @@ module dpi_huffman (
 
   // Code-length codes are kept bit-reversed, first stream bit in bit 0
   always_comb begin
-    logic [2:0] size;
     logic [6:0] code;
-    size = cl_length[cl_index];
+    logic [6:0] mirror;
+    assign_size = 3'd0;
+    for (int s = 0; s < 19; s++) begin
+      if (cl_index == 5'(s)) begin
+        assign_size = cl_length[s];
+      end
+    end
     code = 7'd0;
     for (int l = 1; l <= 7; l++) begin
-      if (size == 3'(l)) begin
+      if (assign_size == 3'(l)) begin
         code = cl_next[l];
       end
     end
     for (int b = 0; b < 7; b++) begin
-      assign_code[b] = 3'(b) < size ? code[size - 3'(b) - 3'd1] : 1'b0;
+      mirror[b] = code[6 - b];
     end
+    assign_code = mirror >> (3'd7 - assign_size);
   end
 
   always_ff @(posedge clk) begin
@@ -1089,13 +1093,10 @@ module dpi_huffman (
     token_from_table <= result_literal && result_from_table;
     if (result_literal) begin
       token_word <= {CMD_LIT, 29'd0, result_byte};
-      token_count <= 9'd1;
     end else if (result_copy) begin
       token_word <= {CMD_COPY, 12'd0, distance_value, result_length};
-      token_count <= result_length;
     end else begin
       token_word <= {CMD_ERROR, 29'd0, result_code};
-      token_count <= 9'd0;
     end
   end
 
@@ -1144,15 +1145,6 @@ module dpi_huffman (
 
   assign cmd_valid = queue_count != 3'd0;
   assign cmd_data = queue[queue_read];
-
-  // Inflated length of the stream, for the trailer check
-  always_ff @(posedge clk) begin
-    if (rst || (event_valid && event_ready && event_data[39:37] == CMD_START)) begin
-      inflated <= 32'd0;
-    end else if (token_valid) begin
-      inflated <= inflated + {23'd0, token_count};
-    end
-  end
 
   assign decoder_idle = aligner_idle && state == H_IDLE && !result_valid && !token_valid
                      && queue_count == 3'd0;
