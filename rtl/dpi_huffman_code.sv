@@ -41,10 +41,10 @@ module dpi_huffman_code #(
   localparam logic [1:0] PASS_BASES = 2'd2;
 
   // Zero-extended views of the per-length registers
-  logic [15:0] literal_count [1:15];
-  logic [15:0] other_count [1:15];
-  logic [7:0]  literal_next [1:15];
-  logic [14:0] code_next [1:15];
+  logic [15:0] literal_count [16];
+  logic [15:0] other_count [16];
+  logic [7:0]  literal_next [16];
+  logic [14:0] code_next [16];
 
   logic [8:0]  literal_run;
   logic [16:0] code_run;
@@ -84,10 +84,16 @@ module dpi_huffman_code #(
   assign literal_next_index = pass_read && pass == PASS_BASES ? read_step : place_length;
   assign code_next_index = place_length;
 
-  assign literal_count_read = literal_count_index == 4'd0 ? 16'd0 : literal_count[literal_count_index];
-  assign other_count_read = other_count_index == 4'd0 ? 16'd0 : other_count[other_count_index];
-  assign literal_next_read = literal_next_index == 4'd0 ? 8'd0 : literal_next[literal_next_index];
-  assign code_next_read = code_next_index == 4'd0 ? 15'd0 : code_next[code_next_index];
+  // Length 0 has no registers and reads as 0
+  assign literal_count[0] = 16'd0;
+  assign other_count[0] = 16'd0;
+  assign literal_next[0] = 8'd0;
+  assign code_next[0] = 15'd0;
+
+  assign literal_count_read = literal_count[literal_count_index];
+  assign other_count_read = other_count[other_count_index];
+  assign literal_next_read = literal_next[literal_next_index];
+  assign code_next_read = code_next[code_next_index];
 
   always_ff @(posedge clk) begin
     if (pass_read) begin

@@ -22,13 +22,15 @@ module dpi_huffman_delay #(
     .gated_clk (gated_clk)
   );
 
+  // Each stage holds the complement of the one before, so the kit's QN-only flops chain without
+  // an inverter between stages. With an even depth the last stage is the length itself.
   always_ff @(posedge gated_clk) begin
-    stages[0] <= length_in;
+    stages[0] <= ~length_in;
     for (int i = 1; i < DEPTH; i++) begin
-      stages[i] <= stages[i - 1];
+      stages[i] <= ~stages[i - 1];
     end
   end
 
-  assign length_out = stages[DEPTH - 1];
+  assign length_out = DEPTH % 2 == 0 ? stages[DEPTH - 1] : ~stages[DEPTH - 1];
 
 endmodule

@@ -46,12 +46,11 @@ module dpi_huffman_match (
 
   // Codes are kept bit-reversed, first stream bit in bit 0
   always_comb begin
-    reversed = '0;
+    logic [14:0] mirror;
     for (int b = 0; b < 15; b++) begin
-      if (4'(b) < write_length) begin
-        reversed[b] = write_code[write_length - 4'(b) - 4'd1];
-      end
+      mirror[b] = write_code[14 - b];
     end
+    reversed = mirror >> (4'd15 - write_length);
   end
 
   // Each entry has its own clock gate. A clear also overwrites the codes, which is harmless
