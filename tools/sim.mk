@@ -1,0 +1,70 @@
+# Simulator commands of the project's own checks, included by the Makefile after tools.mk
+
+CHECKS_DIR := $(BUILD)/checks
+SIM_RUN := $(SIM) sim --threads 4 --seed 1
+
+# The RTL instantiates two cells: the reset bypass takes the kit's model, the clock gate a bench model
+RESET_X_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v tb/dpi_reset_x_tb_icg_model.sv \
+  $(addprefix $(CHECKS_DIR)/rtl_models/,$(addsuffix .v,$(SRAM_NAMES)))
+
+.PHONY: reset-x reset-x-engine reset-x-cluster reset-x-case
+reset-x: reset-x-engine reset-x-cluster
+
+# $(call reset_x,LEVEL,RTL,LOG): four-state reset simulation of one level's RTL
+# The RTL files are listed by the shell, because the failing case writes its copy in the same recipe.
+reset_x = mkdir -p $(CHECKS_DIR) && python3 checks/sim_models.py --out $(CHECKS_DIR)/rtl_models && \
+  python3 checks/run_bench.py --name "reset-x dpi_$(1)" --log $(3) -- \
+    $(SIM_RUN) $(2)/dpi_pkg.sv $$(ls $(2)/*.sv | grep -v /dpi_pkg.sv) $(RESET_X_MODELS) \
+    tb/dpi_reset_x_$(1)_tb.sv --top dpi_reset_x_$(1)_tb
+
+reset-x-engine reset-x-cluster: reset-x-%:
+	@$(call reset_x,$*,$(RTL_DIR),$(CHECKS_DIR)/reset_x_$*.log)
+
+# Failing case, both levels: the engine's link credit count loses its reset value, and every ring stage takes the
+# last cycle of reset as an idle word
+RESET_X_CASE := $(CHECKS_DIR)/reset_x_case
+
+reset-x-case:
+	@rm -rf $(RESET_X_CASE) && mkdir -p $(CHECKS_DIR) && cp -r $(RTL_DIR) $(RESET_X_CASE)
+	@sed -i "s/^      owed <= 4'd8;$$//" $(RESET_X_CASE)/dpi_link_in.sv
+	@sed -i "s/^    previous_idle <= ~in_valid;$$/    previous_idle <= ~in_valid | ring_rst;/" $(RESET_X_CASE)/dpi_ring_stage.sv
+	@! cmp -s $(RTL_DIR)/dpi_link_in.sv $(RESET_X_CASE)/dpi_link_in.sv
+	@! cmp -s $(RTL_DIR)/dpi_ring_stage.sv $(RESET_X_CASE)/dpi_ring_stage.sv
+	@status=0; \
+	  { $(call reset_x,engine,$(RESET_X_CASE),$(RESET_X_CASE)/engine.log); } || status=1; \
+	  { $(call reset_x,cluster,$(RESET_X_CASE),$(RESET_X_CASE)/cluster.log); } || status=1; \
+	  exit $$status
+
+# Scan shift through every chain of a stitched netlist
+SCAN_ENGINE_NETLIST ?= $(BUILD)/dpi_engine/5_stitch.v
+SCAN_CLUSTER_NETLIST ?= $(BUILD)/dpi_cluster/5_stitch.v
+SCAN_LEFS = $(CELL_LEFS) $(SRAM_LEFS) $(BUILD)/dpi_engine/views/dpi_engine.lef
+
+.PHONY: scan-shift scan-shift-engine scan-shift-cluster scan-shift-case
+scan-shift: scan-shift-engine scan-shift-cluster
+
+# $(call scan_shift,LEVEL,NETLIST,EXTRA,OUT)
+scan_shift = mkdir -p $(4) && python3 checks/sim_models.py --out $(CHECKS_DIR)/cell_models --cells && \
+  python3 checks/scan_shift.py --level dpi_$(1) --netlist $(2) $(3) $(addprefix --lef ,$(SCAN_LEFS)) \
+    --models $(CHECKS_DIR)/cell_models/models.f --package $(RTL_DIR)/dpi_pkg.sv --testbench tb/dpi_scan_tb_$(1).sv --out $(4) && \
+  python3 checks/run_bench.py --name "scan shift dpi_$(1)" --log $(4)/sim.log -- \
+    $(SIM_RUN) -nospecify +incdir+tb -f $(4)/files.f --top dpi_scan_tb_$(1) +chains=$(4)/chains.hex
+
+scan-shift-engine:
+	@$(call scan_shift,engine,$(SCAN_ENGINE_NETLIST),,$(CHECKS_DIR)/scan_engine)
+
+scan-shift-cluster:
+	@$(call scan_shift,cluster,$(SCAN_CLUSTER_NETLIST),--engine-netlist $(SCAN_ENGINE_NETLIST),$(CHECKS_DIR)/scan_cluster)
+
+# Failing case, both levels: the first scan flop of the engine netlist has its scan enable tied low
+SCAN_CASE := $(CHECKS_DIR)/scan_case
+
+scan-shift-case:
+	@mkdir -p $(SCAN_CASE)
+	@sed "0,/\.SE([^)]*)/s//.SE(1'b0)/" $(SCAN_ENGINE_NETLIST) > $(SCAN_CASE)/5_stitch.v
+	@! cmp -s $(SCAN_ENGINE_NETLIST) $(SCAN_CASE)/5_stitch.v
+	@status=0; \
+	  { $(call scan_shift,engine,$(SCAN_CASE)/5_stitch.v,,$(SCAN_CASE)/engine); } || status=1; \
+	  { $(call scan_shift,cluster,$(SCAN_CLUSTER_NETLIST),--engine-netlist $(SCAN_CASE)/5_stitch.v,$(SCAN_CASE)/cluster); } \
+	    || status=1; \
+	  exit $$status
