@@ -69,12 +69,7 @@
       "+test=workload",
       "+test=every_slot",
       "+test=load_while_streaming",
-      "+test=sender_reset",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=both_resets +seed=1",
-      "+test=latency",
-      "+test=faults"
+      "+test=resets +seed=1 +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps"
   },
@@ -83,7 +78,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x32",
-    "fakeram7_64x21"
+    "fakeram7_64x21",
+    "dpi_engine"
   ],
   "platform": "asap7",
   "flow": {

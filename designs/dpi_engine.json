@@ -68,11 +68,12 @@
       "+test=malformed",
       "+test=far",
       "+test=backpressure",
+      "+test=backpressure +seed=2",
       "+test=lanes",
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=both_resets +seed=1"
+      "+test=both_resets +seed=1 +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps"
   },
