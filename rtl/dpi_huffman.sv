@@ -4,8 +4,11 @@
 // compares the window with the literal limits of every code length and with the own code of
 // every length and distance symbol at once, so a literal takes one cycle and a length/distance
 // pair two, and the rest of each result is registered raw and sorted out a cycle later. A dynamic
-// header streams its code lengths through a 276-stage delay line, so the symbols come out in order
-// once the offsets are known and are placed in the SRAM (literals) and the match tables.
+// header streams its code lengths through two delay lines, 256 stages for the literals and 60 for
+// the length and distance symbols, so the symbols come out in order once the offsets are known.
+// The literals go to the SRAM while the other lengths are still being read, and the other symbols
+// go to the match tables in parallel. Runs of repeated lengths enter four at a time, and four zero
+// lengths leave a line in one step.
 module dpi_huffman (
   input  logic        clk,
   input  logic        rst,
@@ -45,16 +48,13 @@ module dpi_huffman (
     H_DIST
   } state_t;
 
-  localparam int DELAY = 276;
+  localparam int LITERAL_DELAY = 256;
+  localparam int OTHER_DELAY = 60;
   localparam int QUEUE_DEPTH = 4;
 
   localparam logic [1:0] COUNT_LITERAL = 2'd0;
   localparam logic [1:0] COUNT_OTHER = 2'd1;
   localparam logic [1:0] COUNT_DISTANCE = 2'd2;
-
-  localparam logic [1:0] PASS_LITERAL_OFFSETS = 2'd0;
-  localparam logic [1:0] PASS_LIMITS = 2'd1;
-  localparam logic [1:0] PASS_BASES = 2'd2;
 
   localparam int CL_ORDER [19] = '{16, 17, 18, 0, 8, 7, 9, 6, 10, 5, 11, 4, 12, 3, 13, 2, 14, 1, 15};
 
@@ -168,13 +168,14 @@ module dpi_huffman (
   logic [7:0]  repeat_left;
   logic [3:0]  repeat_value;
   logic [3:0]  previous_length;
-  logic [9:0]  shifts;
+  logic [9:0]  literal_shifts;
+  logic [7:0]  other_shifts;
+  logic [7:0]  other_end;
   logic        pass_active;
   logic        pass_compute;
   logic        pass_read;
-  logic [1:0]  pass;
   logic [3:0]  pass_step;
-  logic [2:0]  pass_done;
+  logic        pass_done;
 
   // Length half of a copy
   logic [4:0]  length_symbol;
@@ -291,16 +292,37 @@ module dpi_huffman (
   logic        count_valid;
   logic [1:0]  count_kind;
   logic [3:0]  count_value;
-  logic        shift;
-  logic        exiting;
-  logic [9:0]  exit_symbol;
-  logic [3:0]  exit_length;
-  logic [3:0]  delay_in;
+  logic [2:0]  count_amount;
+  logic        push_four;
+  logic        region_four;
+  logic [8:0]  push_amount;
+  logic        literal_push;
+  logic        literal_ready;
+  logic        literal_shift;
+  logic        literal_four;
+  logic [15:0] literal_exits;
+  logic        literals_placed;
+  logic        other_push;
+  logic        other_shift;
+  logic        other_four;
+  logic [15:0] other_exits;
+  logic [3:0]  other_length;
+  logic        other_clear;
+  logic        other_stall;
+  logic        other_exiting;
+  logic [9:0]  other_symbol;
+  logic        others_placed;
+  logic        exit_distance;
+  logic        match_write;
+  logic        match_write_distance;
+  logic [4:0]  match_write_symbol;
+  logic [14:0] match_write_code;
+  logic [3:0]  match_write_length;
+  logic [3:0]  literal_length;
   logic        place_literal;
   logic        place_other;
   logic        place_distance;
   logic [7:0]  literal_position;
-  logic        sort_done;
   logic        literal_oversubscribed;
   logic        distance_oversubscribed;
 
@@ -314,63 +336,84 @@ module dpi_huffman (
 
   // Literal/length and distance codes of a dynamic block
   dpi_huffman_code #(.LITERALS(1'b1)) literal_code (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .clear          (code_clear),
-    .count_enable   (count_valid && count_kind != COUNT_DISTANCE),
-    .count_literal  (count_kind == COUNT_LITERAL),
-    .count_length   (count_value),
-    .pass_enable    (pass_compute),
-    .pass           (pass),
-    .pass_step      (pass_step),
-    .pass_read      (pass_read),
-    .oversubscribed (literal_oversubscribed),
-    .place_enable   (place_literal || place_other),
-    .place_literal  (place_literal),
-    .place_length   (exit_length),
-    .place_position (literal_position),
-    .place_code     (length_code_value),
-    .code_bits      (bits[14:0]),
-    .found          (table_found),
-    .length         (table_length),
-    .literal_index  (table_index)
+    .clk                  (clk),
+    .rst                  (rst),
+    .scan_en              (scan_en),
+    .clear                (code_clear),
+    .count_enable         (count_valid && count_kind != COUNT_DISTANCE),
+    .count_literal        (count_kind == COUNT_LITERAL),
+    .count_length         (count_value),
+    .count_amount         (count_amount),
+    .pass_enable          (pass_compute),
+    .pass_step            (pass_step),
+    .pass_read            (pass_read),
+    .oversubscribed       (literal_oversubscribed),
+    .place_literal        (place_literal),
+    .place_literal_length (literal_length),
+    .place_position       (literal_position),
+    .place_other          (place_other),
+    .place_other_length   (other_length),
+    .place_code           (length_code_value),
+    .code_bits            (bits[14:0]),
+    .found                (table_found),
+    .length               (table_length),
+    .literal_index        (table_index)
   );
 
   dpi_huffman_code #(.LITERALS(1'b0)) distance_code (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .clear          (code_clear),
-    .count_enable   (count_valid && count_kind == COUNT_DISTANCE),
-    .count_literal  (1'b0),
-    .count_length   (count_value),
-    .pass_enable    (pass_compute && pass == PASS_LIMITS),
-    .pass           (pass),
-    .pass_step      (pass_step),
-    .pass_read      (pass_read && pass == PASS_LIMITS),
-    .oversubscribed (distance_oversubscribed),
-    .place_enable   (place_distance),
-    .place_literal  (1'b0),
-    .place_length   (exit_length),
-    .place_position (),
-    .place_code     (distance_code_value),
-    .code_bits      (15'd0),
-    .found          (),
-    .length         (),
-    .literal_index  ()
+    .clk                  (clk),
+    .rst                  (rst),
+    .scan_en              (scan_en),
+    .clear                (code_clear),
+    .count_enable         (count_valid && count_kind == COUNT_DISTANCE),
+    .count_literal        (1'b0),
+    .count_length         (count_value),
+    .count_amount         (count_amount),
+    .pass_enable          (pass_compute),
+    .pass_step            (pass_step),
+    .pass_read            (pass_read),
+    .oversubscribed       (distance_oversubscribed),
+    .place_literal        (1'b0),
+    .place_literal_length (4'd0),
+    .place_position       (),
+    .place_other          (place_distance),
+    .place_other_length   (other_length),
+    .place_code           (distance_code_value),
+    .code_bits            (15'd0),
+    .found                (),
+    .length               (),
+    .literal_index        ()
   );
+
+  // Match table writes are registered to keep the code read and the 60-entry fan-out apart. The
+  // last write lands before the first decode, because leaving the sort takes a cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      match_write <= 1'b0;
+    end else begin
+      match_write <= place_other || place_distance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (place_other || place_distance) begin
+      match_write_distance <= place_distance;
+      match_write_symbol <= exit_distance ? 5'(other_symbol - 10'(literal_total)) : other_symbol[4:0];
+      match_write_code <= exit_distance ? distance_code_value : length_code_value;
+      match_write_length <= other_length;
+    end
+  end
 
   dpi_huffman_match symbol_match (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
     .clear          (code_clear),
-    .write          (place_other || place_distance),
-    .write_distance (place_distance),
-    .write_symbol   (place_distance ? 5'(exit_symbol - 10'(literal_total)) : exit_symbol[4:0]),
-    .write_code     (place_distance ? distance_code_value : length_code_value),
-    .write_length   (exit_length),
+    .write          (match_write),
+    .write_distance (match_write_distance),
+    .write_symbol   (match_write_symbol),
+    .write_code     (match_write_code),
+    .write_length   (match_write_length),
     .use_distance   (state == H_DIST),
     .code_bits      (bits[14:0]),
     .found          (match_found),
@@ -487,8 +530,6 @@ module dpi_huffman (
   assign act = room && !blocked && (!needs_bits || window_full || (window_last && checked));
   assign short_fault = needs_bits && !window_full && checked_need > window_bits;
 
-  assign sort_done = shifts == 10'(DELAY) + {1'b0, all_total};
-
   // Bits a step needs (for the end-of-stream check) and consumes
   always_comb begin
     need = 6'd0;
@@ -586,7 +627,7 @@ module dpi_huffman (
         fault_code = cl_found ? ERR_CODE_LENGTHS : ERR_SYMBOL;
       end
       H_SORT: begin
-        step_fault = pass_done[1] && (literal_oversubscribed || distance_oversubscribed);
+        step_fault = pass_done && (literal_oversubscribed || distance_oversubscribed);
       end
       H_LITLEN: begin
         step_fault = !code_found || (!code_literal && !code_end && code_symbol > 5'd29);
@@ -615,7 +656,7 @@ module dpi_huffman (
         record = act && repeat_left == 8'd0;
       end
       H_SORT: begin
-        record = act && pass_done[1] && (literal_oversubscribed || distance_oversubscribed);
+        record = act && pass_done && (literal_oversubscribed || distance_oversubscribed);
       end
       default: begin
         record = 1'b0;
@@ -737,13 +778,13 @@ module dpi_huffman (
             push_value = previous_length;
           end
         end
-        if (push && lengths_left == 9'd1) begin
+        if (push && lengths_left == push_amount) begin
           state_next = H_SORT;
         end
       end
 
       H_SORT: begin
-        if (pass_done[2] && !step_fault && !blocked) begin
+        if (pass_done && literals_placed && others_placed && !step_fault && !blocked) begin
           set_fixed = 1'b1;
           state_next = H_LITLEN;
         end
@@ -926,17 +967,25 @@ module dpi_huffman (
       repeat_left <= 8'd0;
       previous_length <= 4'd0;
     end else if (push) begin
-      position <= position + 9'd1;
-      lengths_left <= lengths_left - 9'd1;
+      position <= position + push_amount;
+      lengths_left <= lengths_left - push_amount;
       previous_length <= push_value;
       if (set_repeat) begin
         repeat_left <= cl_repeat - 8'd1;
         repeat_value <= push_value;
       end else begin
-        repeat_left <= repeat_left - 8'd1;
+        repeat_left <= repeat_left - push_amount[7:0];
       end
     end
   end
+
+  // Four repeats in one push, if the four lengths go into one delay line and count toward one
+  // alphabet. This and the line selects below are kept free of the window decode, because they
+  // fan out to every stage of the delay lines.
+  assign region_four = repeat_value == 4'd0 || position >= literal_total || position + 9'd4 <= literal_total;
+  assign push_four = state == H_LENGTHS && !blocked && repeat_left >= 8'd4 && (position <= 9'd252 || position[8])
+                   && region_four;
+  assign push_amount = push_four ? 9'd4 : 9'd1;
 
   // Counting follows the pushes by one cycle
   always_ff @(posedge clk) begin
@@ -950,6 +999,7 @@ module dpi_huffman (
   always_ff @(posedge clk) begin
     if (push) begin
       count_value <= push_value;
+      count_amount <= push_four ? 3'd4 : 3'd1;
       if (position[8] == 1'b0) begin
         count_kind <= COUNT_LITERAL;
       end else if (position < literal_total) begin
@@ -963,58 +1013,97 @@ module dpi_huffman (
   assign pass_compute = pass_active && pass_step != 4'd0;
   assign pass_read = pass_active && pass_step != 4'd15;
 
-  assign shift = push || (state == H_SORT && !sort_done);
-  assign delay_in = push ? push_value : 4'd0;
-  assign exiting = shift && shifts >= 10'(DELAY);
-  assign exit_symbol = shifts - 10'(DELAY);
-  assign place_literal = exiting && exit_length != 4'd0 && exit_symbol < 10'd256;
-  assign place_other = exiting && exit_length != 4'd0 && exit_symbol >= 10'd256
-                    && exit_symbol < {1'b0, literal_total};
-  assign place_distance = exiting && exit_length != 4'd0 && exit_symbol >= {1'b0, literal_total};
+  // Literal delay line. Nothing leaves it while the literal lengths arrive, because it is exactly
+  // as deep as the literal alphabet. It drains once the last literal length has been counted, four
+  // zero lengths at a time or one literal a cycle.
+  assign literal_push = push && !position[8];
+  assign literal_ready = (state == H_LENGTHS || state == H_SORT) && position[8] && !literals_placed
+                      && !(count_valid && count_kind == COUNT_LITERAL);
+  assign literal_length = literal_exits[3:0];
+  assign literal_four = literal_exits == 16'd0 && literal_shifts + 10'd4 <= 10'(2 * LITERAL_DELAY);
+  assign literal_shift = literal_push || literal_ready;
+  assign literals_placed = literal_shifts == 10'(2 * LITERAL_DELAY);
+  assign place_literal = literal_ready && !literal_four && literal_length != 4'd0;
 
-  dpi_huffman_delay #(.DEPTH(DELAY)) delay (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .shift      (shift),
-    .length_in  (delay_in),
-    .length_out (exit_length)
+  dpi_huffman_delay #(.DEPTH(LITERAL_DELAY)) literal_delay (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .shift          (literal_shift),
+    .shift_four     (position[8] ? literal_four : push_four),
+    .length_in      (position[8] ? 4'd0 : push_value),
+    .length_four_in (position[8] ? 4'd0 : repeat_value),
+    .length_out     (literal_exits)
   );
 
   always_ff @(posedge clk) begin
     if (start_lengths) begin
-      shifts <= 10'd0;
-    end else if (shift) begin
-      shifts <= shifts + 10'd1;
+      literal_shifts <= 10'd0;
+    end else if (literal_shift) begin
+      literal_shifts <= literal_shifts + (position[8] ? (literal_four ? 10'd4 : 10'd1) : 10'(push_amount));
     end
   end
 
-  // Pass sequencer. The literal offsets start once the 256 literal lengths are in, the limits once
-  // all lengths are in, and the bases after the sort. Step 0 only reads the values of step 1.
+  // Delay line of the length and distance symbols. It holds up to 60 lengths, so its head shows
+  // stale stages of the last block until as many shifts have passed, and those are skipped. A
+  // symbol waits at the head until the pass has given its first code.
+  always_comb begin
+    other_clear = 1'b1;
+    for (int j = 0; j < 4; j++) begin
+      if (other_shifts >= 8'(OTHER_DELAY - j) && other_exits[4*j +: 4] != 4'd0) begin
+        other_clear = 1'b0;
+      end
+    end
+  end
+
+  assign other_push = push && position[8];
+  assign other_length = other_exits[3:0];
+  assign other_end = 8'(all_total - 9'(256 - OTHER_DELAY));
+  assign other_four = other_clear && other_shifts + 8'd4 <= other_end;
+  assign other_stall = other_shifts >= 8'(OTHER_DELAY) && other_length != 4'd0 && !pass_done;
+  assign other_shift = other_push || (state == H_SORT && !others_placed && !other_stall);
+  assign other_exiting = state == H_SORT && other_shift && !other_four && other_shifts >= 8'(OTHER_DELAY)
+                      && other_length != 4'd0;
+  assign other_symbol = 10'(other_shifts) + 10'(256 - OTHER_DELAY);
+  assign others_placed = other_shifts == other_end;
+  assign exit_distance = other_symbol >= {1'b0, literal_total};
+  assign place_other = other_exiting && !exit_distance;
+  assign place_distance = other_exiting && exit_distance;
+
+  dpi_huffman_delay #(.DEPTH(OTHER_DELAY)) other_delay (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .shift          (other_shift),
+    .shift_four     (state == H_LENGTHS ? push_four : other_four),
+    .length_in      (state == H_LENGTHS ? push_value : 4'd0),
+    .length_four_in (state == H_LENGTHS ? repeat_value : 4'd0),
+    .length_out     (other_exits)
+  );
+
+  always_ff @(posedge clk) begin
+    if (start_lengths) begin
+      other_shifts <= 8'd0;
+    end else if (other_shift) begin
+      other_shifts <= other_shifts + (state == H_LENGTHS ? push_amount[7:0] : other_four ? 8'd4 : 8'd1);
+    end
+  end
+
+  // Limits pass, started once all lengths are in. Step 0 only reads the values of step 1.
   always_ff @(posedge clk) begin
     if (rst || start_lengths) begin
       pass_active <= 1'b0;
-      pass <= PASS_LITERAL_OFFSETS;
       pass_step <= 4'd0;
-      pass_done <= 3'd0;
+      pass_done <= 1'b0;
     end else if (pass_active) begin
       pass_step <= pass_step + 4'd1;
       if (pass_step == 4'd15) begin
         pass_active <= 1'b0;
-        pass_done[pass] <= 1'b1;
+        pass_done <= 1'b1;
       end
-    end else if (state == H_LENGTHS || state == H_SORT) begin
+    end else if (state == H_SORT && !pass_done) begin
       pass_step <= 4'd0;
-      if (!pass_done[0] && position[8]) begin
-        pass_active <= 1'b1;
-        pass <= PASS_LITERAL_OFFSETS;
-      end else if (state == H_SORT && pass_done[0] && !pass_done[1]) begin
-        pass_active <= 1'b1;
-        pass <= PASS_LIMITS;
-      end else if (pass_done[1] && !pass_done[2] && sort_done) begin
-        pass_active <= 1'b1;
-        pass <= PASS_BASES;
-      end
+      pass_active <= 1'b1;
     end
   end
 
@@ -1033,7 +1122,7 @@ module dpi_huffman (
     .enable     (sram_enable),
     .write      (sram_write),
     .address    (sram_address),
-    .write_data ({24'd0, exit_symbol[7:0]}),
+    .write_data ({24'd0, literal_shifts[7:0]}),
     .read_data  (sram_read_data)
   );
 

@@ -1,9 +1,11 @@
 // Canonical Huffman code of one alphabet: counts, build passes and the literal decode
 //
-// While a dynamic header is read we count the code lengths of each length. Three passes of 15
-// steps then give the literals' offsets, the limits and first codes of every length (kept in the
-// count registers) and the literals' index bases, while the sorted symbols take the next
-// position or code of their length. A literal decode compares the window with every length's
+// While a dynamic header is read we count the code lengths of each length, and every literal
+// counted also moves the sorted-list offsets of all longer lengths, so the offsets are ready as
+// soon as the last literal length is in, and the sorted literals take the next position of their
+// length. Once all lengths are counted, one pass of 15 steps turns the counts into the limits,
+// first codes and literal index bases of every length, and the length and distance symbols then
+// take the next code of their length. A literal decode compares the window with every length's
 // limit at once and adds the shortest matching length's base to the code. With LITERALS clear
 // only the counts and the code numbering are used.
 module dpi_huffman_code #(
@@ -17,17 +19,18 @@ module dpi_huffman_code #(
   input  logic        count_enable,
   input  logic        count_literal,
   input  logic [3:0]  count_length,
+  input  logic [2:0]  count_amount,
 
   input  logic        pass_enable,
-  input  logic [1:0]  pass,
   input  logic [3:0]  pass_step,
   input  logic        pass_read,
   output logic        oversubscribed,
 
-  input  logic        place_enable,
   input  logic        place_literal,
-  input  logic [3:0]  place_length,
+  input  logic [3:0]  place_literal_length,
   output logic [7:0]  place_position,
+  input  logic        place_other,
+  input  logic [3:0]  place_other_length,
   output logic [14:0] place_code,
 
   input  logic [14:0] code_bits,
@@ -35,10 +38,6 @@ module dpi_huffman_code #(
   output logic [3:0]  length,
   output logic [7:0]  literal_index
 );
-
-  localparam logic [1:0] PASS_LITERAL_OFFSETS = 2'd0;
-  localparam logic [1:0] PASS_LIMITS = 2'd1;
-  localparam logic [1:0] PASS_BASES = 2'd2;
 
   // Zero-extended views of the per-length registers
   logic [15:0] literal_count [16];
@@ -52,7 +51,6 @@ module dpi_huffman_code #(
   logic [3:0]  read_step;
   logic [15:0] step_literal_count;
   logic [15:0] step_other_count;
-  logic [7:0]  step_literal_next;
   logic [3:0]  literal_count_index;
   logic [3:0]  other_count_index;
   logic [3:0]  literal_next_index;
@@ -65,7 +63,7 @@ module dpi_huffman_code #(
   logic [16:0] sum_all;
   logic [15:0] literal_count_value;
   logic [15:0] other_count_value;
-  logic [7:0]  literal_next_value;
+  logic [7:0]  literal_next_value [1:15];
   logic [14:0] code_next_value;
   logic [15:1] literal_count_write;
   logic [15:1] other_count_write;
@@ -76,13 +74,13 @@ module dpi_huffman_code #(
   logic [7:0]  literal_candidate [1:15];
   logic [15:1] length_select;
 
-  // Each register array has one read port, because counting, placing and the passes never touch
-  // the same array in the same cycle. A pass reads its next step's values a cycle ahead.
+  // Each register array has one read port, because counting, placing and the pass never touch
+  // the same array in the same cycle. The pass reads its next step's values a cycle ahead.
   assign read_step = pass_step + 4'd1;
   assign literal_count_index = pass_read ? read_step : count_length;
-  assign other_count_index = pass_read && pass == PASS_LIMITS ? read_step : count_length;
-  assign literal_next_index = pass_read && pass == PASS_BASES ? read_step : place_length;
-  assign code_next_index = place_length;
+  assign other_count_index = pass_read ? read_step : count_length;
+  assign literal_next_index = place_literal_length;
+  assign code_next_index = place_other_length;
 
   // Length 0 has no registers and reads as 0
   assign literal_count[0] = 16'd0;
@@ -99,29 +97,22 @@ module dpi_huffman_code #(
     if (pass_read) begin
       step_literal_count <= literal_count_read;
       step_other_count <= other_count_read;
-      step_literal_next <= literal_next_read;
     end
   end
 
   assign sum_literal = code_run + 17'(step_literal_count);
   assign sum_all = sum_literal + 17'(step_other_count);
 
+  // The pass leaves the literal index base (offset minus first code) in the literal count
   always_comb begin
-    if (pass_enable && pass == PASS_LIMITS) begin
-      literal_count_value = sum_literal[15:0];
+    if (pass_enable) begin
+      literal_count_value = {8'd0, literal_run[7:0] - code_run[7:0]};
       other_count_value = sum_all[15:0];
     end else begin
-      literal_count_value = {7'd0, literal_count_read[8:0] + 9'd1};
-      other_count_value = {11'd0, other_count_read[4:0] + 5'd1};
+      literal_count_value = {7'd0, literal_count_read[8:0] + 9'(count_amount)};
+      other_count_value = {11'd0, other_count_read[4:0] + 5'(count_amount)};
     end
-    if (pass_enable && pass == PASS_LITERAL_OFFSETS) begin
-      literal_next_value = literal_run[7:0];
-    end else if (pass_enable && pass == PASS_BASES) begin
-      literal_next_value = step_literal_next - step_literal_count[7:0];
-    end else begin
-      literal_next_value = literal_next_read + 8'd1;
-    end
-    if (pass_enable && pass == PASS_LIMITS) begin
+    if (pass_enable) begin
       code_next_value = sum_literal[14:0];
     end else begin
       code_next_value = code_next_read + 15'd1;
@@ -130,14 +121,27 @@ module dpi_huffman_code #(
 
   always_comb begin
     for (int l = 1; l <= 15; l++) begin
-      literal_count_write[l] = LITERALS && ((pass_enable && pass == PASS_LIMITS && pass_step == 4'(l))
+      literal_count_write[l] = LITERALS && ((pass_enable && pass_step == 4'(l))
                             || (count_enable && count_literal && count_length == 4'(l)));
-      other_count_write[l] = (pass_enable && pass == PASS_LIMITS && pass_step == 4'(l))
+      other_count_write[l] = (pass_enable && pass_step == 4'(l))
                           || (count_enable && !count_literal && count_length == 4'(l));
-      literal_next_write[l] = LITERALS && ((pass_enable && pass != PASS_LIMITS && pass_step == 4'(l))
-                                            || (place_enable && place_literal && place_length == 4'(l)));
-      code_next_write[l] = (pass_enable && pass == PASS_LIMITS && pass_step == 4'(l))
-                        || (place_enable && !place_literal && place_length == 4'(l));
+      literal_next_write[l] = LITERALS && ((place_literal && place_literal_length == 4'(l))
+                                            || (count_enable && count_literal && count_length != 4'd0
+                                                && count_length < 4'(l)));
+      code_next_write[l] = (pass_enable && pass_step == 4'(l))
+                        || (place_other && place_other_length == 4'(l));
+    end
+  end
+
+  // Literal offsets move with every shorter literal counted. Placing and counting literals never
+  // overlap, because a literal leaves the delay line only after the last literal was counted.
+  always_comb begin
+    for (int l = 1; l <= 15; l++) begin
+      if (count_enable && count_literal) begin
+        literal_next_value[l] = literal_next[l] + 8'(count_amount);
+      end else begin
+        literal_next_value[l] = literal_next[l] + 8'd1;
+      end
     end
   end
 
@@ -194,7 +198,7 @@ module dpi_huffman_code #(
 
       dpi_clock_gate literal_next_gate (
         .clk       (clk),
-        .enable    (literal_next_write[l]),
+        .enable    (clear || literal_next_write[l]),
         .rst       (rst),
         .scan_en   (scan_en),
         .gated_clk (literal_next_clock)
@@ -205,7 +209,7 @@ module dpi_huffman_code #(
       end
 
       always_ff @(posedge literal_next_clock) begin
-        literal_next_q <= literal_next_value;
+        literal_next_q <= clear ? 8'd0 : literal_next_value[l];
       end
 
       assign literal_count[l] = 16'(literal_count_q);
@@ -216,15 +220,14 @@ module dpi_huffman_code #(
     end
   end
 
-  // Running sums of the passes
+  // Running sums of the pass
   always_ff @(posedge clk) begin
     if (clear) begin
       literal_run <= '0;
       code_run <= '0;
       oversubscribed <= 1'b0;
-    end else if (pass_enable && pass == PASS_LITERAL_OFFSETS) begin
+    end else if (pass_enable) begin
       literal_run <= literal_run + step_literal_count[8:0];
-    end else if (pass_enable && pass == PASS_LIMITS) begin
       code_run <= {sum_all[15:0], 1'b0};
       if (sum_all > (17'd1 << pass_step)) begin
         oversubscribed <= 1'b1;
@@ -244,7 +247,7 @@ module dpi_huffman_code #(
         code[l - 1 - b] = code_bits[b];
       end
       hit[l] = code < (other_count[l] & ((16'd2 << l) - 16'd1));
-      literal_candidate[l] = code[7:0] + literal_next[l];
+      literal_candidate[l] = code[7:0] + literal_count[l][7:0];
     end
   end
 
