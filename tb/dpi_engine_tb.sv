@@ -14,6 +14,10 @@ module dpi_engine_tb;
   localparam int RING_NODES = 1;
   localparam int LONG_WAIT = 2000000;
 
+  // Streams that steps of a run pick out by their tag
+  localparam logic [15:0] LONG_COPY_TAG = 16'h5018;
+  localparam logic [15:0] FAULT_TAIL_TAG = 16'h4048;
+
   // Clocks and resets
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -161,6 +165,9 @@ module dpi_engine_tb;
   longint credits_returned = 0;
   longint starved_cycles = 0;
   longint header_sent_cycle [MAX_STREAMS];
+  longint final_cycle [MAX_STREAMS];
+  int link_limit = -1;
+  int link_sent = 0;
 
   // Result side
   typedef struct {
@@ -489,6 +496,7 @@ module dpi_engine_tb;
 
   // Record checking
   function automatic void finish_segment();
+    final_cycle[segments[0].stream] = cycle;
     segments.pop_front();
     finals_seen++;
     last_final_cycle = cycle;
@@ -571,7 +579,8 @@ module dpi_engine_tb;
     end
     if (core_reset_left == 0) return;
     core_reset_age++;
-    if (core_reset_age == RESET_LAG) begin
+    // In test mode the pin acts at the next edge, so the outputs must be quiet one cycle after it falls
+    if (core_reset_age == (test_mode ? 1 : RESET_LAG)) begin
       core_quiet = 1'b1;
       segments.delete();
     end
@@ -614,7 +623,8 @@ module dpi_engine_tb;
       stall_left = 20 + random_below(200);
       return;
     end
-    send = !dispatch_hold && link_credits > 0 && link_queue.size() > 0 && !random_percent(gap_percent);
+    send = !dispatch_hold && link_credits > 0 && link_queue.size() > 0 && !random_percent(gap_percent)
+        && (link_limit < 0 || link_sent < link_limit);
     if (!send) return;
     beat = link_queue.pop_front();
     dl_valid = 1'b1;
@@ -623,6 +633,7 @@ module dpi_engine_tb;
     dl_bytes = beat.bytes;
     dl_data = beat.data;
     link_credits--;
+    link_sent++;
     if (beat.sop) begin
       header_sent_cycle[beat.stream] = cycle;
       if (measure && first_header_cycle < 0) first_header_cycle = cycle;
@@ -1070,6 +1081,29 @@ module dpi_engine_tb;
     return best;
   endfunction
 
+  function automatic int find_stream(input string name, input logic [15:0] tag);
+    for (int stream = first_of(name); stream < first_of(name) + count_of(name); stream++) begin
+      if (stream_tag[stream] == int'(tag)) return stream;
+    end
+    fail_now($sformatf("case %s has no stream tag %04h", name, tag));
+    return first_of(name);
+  endfunction
+
+  // Every copy of this stream goes over to moving by tags at its second head byte, so the budget of
+  // a 259-byte step ('<' and the copy) is one literal cycle, one head cycle, 33 bulk cycles and one
+  // hand-over, about 7 bytes a cycle. We ask for 4 to leave room for the decoder and the pipeline.
+  function automatic void check_copy_rate(input int stream);
+    longint start;
+    longint cycles;
+
+    start = header_sent_cycle[stream];
+    if (stream > 0 && final_cycle[stream - 1] > start) start = final_cycle[stream - 1];
+    cycles = final_cycle[stream] - start;
+    $display("stream tag %04h: %0d inflated bytes in %0d cycles", stream_tag[stream], stream_length[stream], cycles);
+    if (stream_length[stream] < 4 * cycles)
+      fail_now($sformatf("stream tag %04h moved its copies at under 4 bytes a cycle", stream_tag[stream]));
+  endfunction
+
   // Resets
   task automatic core_reset(input int length);
     @(posedge clk);
@@ -1120,6 +1154,8 @@ module dpi_engine_tb;
     wait_streams_done();
     wait_link_idle();
 
+    if (name == "blocks") check_copy_rate(find_stream(name, LONG_COPY_TAG));
+
     if (report_figure) begin
       bytes = 0;
       for (int stream = first_of(name); stream < first_of(name) + count_of(name); stream++) bytes += stream_length[stream];
@@ -1155,6 +1191,54 @@ module dpi_engine_tb;
     wait_streams_done();
     wait_link_idle();
     expect_status(0, 16'hffff, 16'h0002, "after the malformed streams");
+
+    fault_tail_pause(find_stream("malformed", FAULT_TAIL_TAG));
+  endtask
+
+  // The record of a fault comes out at once, but the stream lasts until its end beat, so a pause
+  // requested in its tail must leave PAUSED at 0 while the tail is held back. We find the link half
+  // that lets the decoder see the fault, send it to a starved engine, then send the next half 0 to
+  // 23 cycles later, so that in some trial it arrives in the cycle in which the fault ends the stream.
+  task automatic fault_tail_pause(input int stream);
+    int fault_half;
+
+    // Halves one at a time
+    link_sent = 0;
+    link_limit = 1;
+    queue_stream(stream);
+    while (stream_open(stream) && !failed) begin
+      repeat (200) @(posedge clk);
+      if (stream_open(stream)) link_limit++;
+      if (link_limit > 1 + 2 * stream_beats[stream]) fail_now("the faulty stream gave no record");
+    end
+    fault_half = link_limit;
+    link_limit = -1;
+    wait_streams_done();
+    wait_link_idle();
+    if (fault_half + 2 > 2 * stream_beats[stream]) fail_now("the faulty stream has no tail behind its fault");
+
+    for (int delay = 0; delay < 24 && !failed; delay++) begin
+      link_sent = 0;
+      link_limit = fault_half - 1;
+      queue_stream(stream);
+      while (link_sent < fault_half - 1 && !failed) @(posedge clk);
+      repeat (200) @(posedge clk);
+      link_limit = fault_half;
+      while (link_sent < fault_half && !failed) @(posedge clk);
+      repeat (delay) @(posedge clk);
+      link_limit = fault_half + 1;
+      wait_limit("the record of the faulty stream", 5000);
+      while (stream_open(stream) && !failed) @(posedge clk);
+      wait_deadline = -1;
+      ring_command(RING_PAUSE, 0);
+      ring_settle();
+      expect_status(0, 16'h0013, 16'h0012, $sformatf("pause in the tail of a faulty stream, delay %0d", delay));
+      link_limit = -1;
+      wait_link_idle();
+      wait_paused(0);
+      resume(0);
+    end
+    $display("fault tail: record after link half %0d, 24 trials", fault_half);
   endtask
 
   task automatic run_backpressure();
@@ -1387,6 +1471,28 @@ module dpi_engine_tb;
     load_and_resume();
     wait_streams_done();
     wait_link_idle();
+
+    // In test mode the pin bypasses the synchronizer, so the engine runs while the pin is high and a
+    // held record is gone after the first edge with the pin low
+    @(negedge clk);
+    test_mode = 1'b1;
+    repeat (8) @(posedge clk);
+    expect_status(0, 16'hffff, 16'h0002, "test mode with rst_n high");
+    ready_percent = 0;
+    queue_stream(first + 5);
+    wait_limit("a record held at rl_valid", 20000);
+    while (rl_valid !== 1'b1 && !failed) @(posedge clk);
+    wait_deadline = -1;
+    core_reset(8);
+    ready_percent = 100;
+    wait_link_idle();
+    expect_status(0, 16'hffe7, 16'h0005, "core reset in test mode");
+    resume(0);
+    queue_stream(first + 6);
+    wait_streams_done();
+    wait_link_idle();
+    @(negedge clk);
+    test_mode = 1'b0;
   endtask
 
   task automatic run_ring_reset();

@@ -326,6 +326,69 @@ def blocks_case(rules):
         data = writer.gzip_member(deflate, body, name=b"n" * name_length)
         add(data, "%d-byte last beat" % last, body)
         assert (len(data) - 1) % 16 + 1 == last
+
+    # Literal indices from 128 up: the 128 high bytes are frequent and take the short codes, so every
+    # byte that a pattern uses comes after them in the code order
+    body = plant(rng, bytes(rng.randrange(0x80, 0x100) for _ in range(8000)), rules.samples(rng, 16), 4.0)
+    tokens = list(body)
+    literal_lengths = writer.huffman_lengths(writer.token_frequencies(tokens)[0], 15)
+    order = sorted((length, symbol) for symbol, length in enumerate(literal_lengths[:256]) if length)
+    pattern_bytes = {byte for byte in body if rules.tables.classmap[byte]}
+    assert min(index for index, (_, symbol) in enumerate(order) if symbol in pattern_bytes) >= 128
+    bits = writer.BitWriter()
+    writer.dynamic_block(bits, tokens, 1)
+    add(writer.gzip_member(bits.data(), body), "dynamic block, pattern bytes at literal index 128 and up", body)
+
+    # A 15-bit code for length symbol 282 (lengths 163 to 194). The other symbols get a complete code of
+    # at most 12 bits, then the longest of them gives up half its space, which leaves the code incomplete.
+    # As the only 15-bit code, 282 takes the first one, whose last bit is 0.
+    prefix = text("html", 400)
+    tokens = list(prefix)
+    size = len(prefix)
+    for _ in range(16):
+        length = rng.randint(163, 194)
+        tokens.append(("copy", length, rng.randint(100, size)))
+        size += length
+        literals = list(text("html", 60)[:rng.randint(5, 40)])
+        tokens += literals
+        size += len(literals)
+    literal_frequency, distance_frequency = writer.token_frequencies(tokens)
+    literal_frequency[282] = 0
+    literal_lengths = writer.huffman_lengths(literal_frequency, 12)
+    longest = max(range(len(literal_lengths)), key=lambda symbol: literal_lengths[symbol])
+    literal_lengths[longest] += 1
+    literal_lengths[282] = 15
+    code, length = writer.canonical_codes(literal_lengths)[282]
+    assert length == 15 and code % 2 == 0 and literal_lengths.count(15) == 1
+    bits = writer.BitWriter()
+    writer.dynamic_block(bits, tokens, 1, literal_lengths, writer.huffman_lengths(distance_frequency, 15))
+    body = writer.tokens_output(tokens)
+    add(writer.gzip_member(bits.data(), body), "incomplete dynamic code, length symbol 282 with a 15-bit code",
+        body)
+
+    # Copies of 258 that go over to moving by tags at their second head byte. Each copy comes after a
+    # '<', which leaves the DFA inside a pattern, and its source starts at a byte outside every pattern
+    # with another such byte before it. The state before the copy differs from the tag before the
+    # source, and the first head byte steps back to state 0, which agrees with its tag.
+    outside = {byte for byte in range(256) if rules.tables.classmap[byte] == 0}
+    assert all(row[0] == 0 for row in rules.tables.trans)
+    prefix = text("html", 600, 8.0)
+    tokens = list(prefix)
+    out = bytearray(prefix)
+    for _ in range(100):
+        tokens.append(0x3C)
+        out.append(0x3C)
+        sources = [place for place in range(max(1, len(out) - 8192), len(out) - 1)
+                   if out[place - 1] in outside and out[place] in outside]
+        source = rng.choice(sources)
+        tokens.append(("copy", 258, len(out) - source))
+        for index in range(258):
+            out.append(out[source + index])
+    bits = writer.BitWriter()
+    writer.fixed_block(bits, tokens, 1)
+    body = writer.tokens_output(tokens)
+    assert body == bytes(out)
+    add(writer.gzip_member(bits.data(), body), "fixed block, 100 copies of 258 bytes after a '<'", body)
     return streams
 
 
@@ -523,6 +586,22 @@ def malformed_case(rules):
     # 0x09 size
     add(writer.gzip_member(raw_deflate(good), good, isize=len(good) + 1), "ISIZE one over", "error09")
     add(writer.gzip_member(raw_deflate(good), good, isize=len(good) + (1 << 16)), "ISIZE 65536 over", "error09")
+
+    # More cuts inside the optional header fields
+    extra = writer.gzip_member(raw_deflate(good), good, extra=b"edge-cache-v2")
+    commented = writer.gzip_member(raw_deflate(good), good, comment=b"origin")
+    checked = writer.gzip_member(raw_deflate(good), good, header_crc=True)
+    add(extra[:11], "cut inside XLEN", "error07")
+    add(extra[:16], "cut inside FEXTRA", "error07")
+    add(commented[:13], "cut inside FCOMMENT", "error07")
+    add(checked[:11], "cut inside FHCRC", "error07")
+
+    # A symbol fault with 160 bytes behind it, which the engine reads and drops
+    bits, body = fixed_prefix()
+    writer.fixed_block(bits, [0x41, 0x42, ("symbol", 286)], 1, end_of_block=False)
+    for _ in range(40):
+        bits.bits(rng.getrandbits(32), 32)
+    add(member(bits, body), "fixed code symbol 286, then 160 bytes", "error05")
     return streams
 
 
