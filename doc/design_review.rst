@@ -16,32 +16,32 @@ The plan was reviewed before design work by readers who had no part in it, worki
      - high
      - A 128-bit beat leaves on a 64-bit link in two cycles. With both an ingress register and a link output register, the high half reached the farthest engine's link register at the 7th register, over the limit of 6.
      - With an empty slot buffer and credit, the ingress register drives the low half straight onto the link, and the high half follows from the buffer: 5 and 6 registers. Latency is counted for each 64-bit half.
-     - ``checks/latency.py`` on the synthesized cluster netlist; cluster bench run ``test=latency``
+     - ``make latency-check`` on the synthesized netlists (5 and 6 registers in, 5 out); cluster bench run ``test=every_slot`` (first-record latency of every slot)
    * - DR-2
      - high
      - An engine 161 um wide with 10 um edge strips left SRAM gaps of 11.7 um. Each gap faces 2 x 267 pins on M4 and drains only downward on M3 and M5, and rows under 14 um beside a macro get no taps.
      - No edge strips. Link and lane pins within the logic band, gaps of about 18 um, a shared write-data bus and read rotate inside each window gap, the DFA select inside the transition gap, the class map in the logic band.
-     - floorplan check (gap width at least 14 um, pins within the logic band) on the placed engine; congestion at the gap openings at global route
+     - ``make floorplan-check`` (gaps of 22.4 um, pins within the logic band); global route of the engine with the nets and tracks at each gap opening
    * - DR-3
      - high
      - With six engines and the eight-engine outline the cluster is 1.73:1 against about 2.3:1.
      - The engine's shape follows from the cluster's 2.3:1 for the chosen count (161 x 148 um for 8, 187 x 127 um for 6).
-     - floorplan check (cluster aspect 2.2 to 2.4); the count and the choice in runs/
+     - ``make floorplan-check`` (2.29); runs/count.rst
    * - DR-4
      - high
      - A ring reset during word 3 of a 10-word broadcast write: the upstream node keeps sending, and the first word after release was decoded as a header.
      - Commands are separated by an idle word. After its reset a node acts on nothing until it has seen an idle word, and a header with wrong check bits is dropped with its command and counted.
-     - engine bench ``test=ring_reset``; cluster bench ``test=ring_reset``
+     - engine bench ``test=ring_reset``; cluster bench ``test=resets``
    * - DR-5
      - high
      - A ring reset in the middle of a table load cleared the pause flag, so an engine resumed on half-old tables; a core reset during a broadcast load dropped the writes while the ring side finished. At power-up engines scanned with unknown tables.
      - After either reset every engine is paused with its tables marked invalid and takes no stream until a resume. A core reset leaves CORE_RESET_SEEN, which the ring reads.
-     - engine bench ``test=core_reset`` and ``test=ring_reset``; four-state reset simulation
+     - engine bench ``test=core_reset`` and ``test=ring_reset``; ``make reset-x``
    * - DR-6
      - medium
      - A record queue behind a clock gate enabled only on push or pop: during a reset with no traffic the gate stayed closed and the synchronous reset never landed.
      - ``dpi_clock_gate`` forces its enable on while its domain's reset is asserted.
-     - mid-traffic reset runs of both benches; four-state reset simulation
+     - engine bench ``test=core_reset``, cluster bench ``test=resets``; ``make reset-x``
    * - DR-7
      - medium
      - A length-3 copy costs a head cycle and a bulk cycle, and each dynamic table build stops decoding for 230 to 360 cycles; a 2 KB body in one dynamic block came to 1.64 to 1.86 bytes a cycle.
@@ -61,12 +61,12 @@ The plan was reviewed before design work by readers who had no part in it, worki
      - medium
      - The last column's east-edge inputs have no driver and no area to tie them in, so unknowns reach the stations of N2 and N1.
      - A strip about 5 um wide east of the last column holds their tie cells, and unused west lane inputs are tied in the channels.
-     - sign-off structure check (no undriven net); four-state reset simulation
+     - ``make reset-x`` (no control output unknown after reset); sign-off structure check, not run yet
    * - DR-11
      - medium
      - Scan, reset and test wires to the far column on M6 over the engines: about 624 um, far-end slew about 0.73 ns against 320 ps.
      - Long cluster nets run in the center channel with a repeater about every 150 um, and the channel rows get taps.
-     - sign-off electrical check of the cluster in the shift mode
+     - sign-off electrical check of the cluster in the shift mode, not run yet (the cluster is not routed)
    * - DR-12
      - medium
      - At distances 8,185 to 8,192 the source word has the same bank address as the word being assembled, so a bypass matched on the word index alone served new data for old.
@@ -81,17 +81,17 @@ The plan was reviewed before design work by readers who had no part in it, worki
      - low
      - The specification's cell ceiling is twice the plan, and the size check allows 1.5 times that, so an engine of 40,000 cells passes it.
      - None in the limits, because synthesis settings alone move the count by half. The count against 240,000 at the first synthesis sets ``NUM_ENGINES``.
-     - runs/ records the count for each level at the first synthesis and at placement
+     - runs/count.rst
    * - R2-1
      - high
      - Only one end of the ingress credit link is reset. The sender keeps four credits while the cluster returns four more after its reset, so twelve beats can be sent to a buffer of four. Or the sender leaves reset after the cluster's initial credit pulses and the slot hangs.
      - Link-up signals each way (``in_up``, ``in_link_up``). The cluster counts the credits that the sender holds, clears the count while the sender is down, and returns a credit only while buffered beats plus held credits are fewer than four, so the initial credits follow whichever end comes up last.
-     - cluster bench ``test=sender_reset`` and ``test=core_reset``
+     - cluster bench ``test=load_while_streaming`` (sender reset with a beat sent while down) and ``test=resets``
    * - R2-2
      - high
      - A reset asserted just before a clock edge reached the synchronous-reset logic and clock-gate enables through a synchronizer with an asynchronous clear, without setup time: a read pointer took its reset value while the valid register kept 1, so a record left twice, and a gate could pass a short pulse.
      - Reset assertion is synchronized as well as release (two flip-flops with no reset), so every domain enters reset on one clean edge. The minimum reset lengths cover the synchronizers of both levels.
-     - sign-off timing of the reset paths from the synchronizer's clock pin (assertion and release now alike); both benches' reset runs at the minimum length
+     - both benches' reset runs at the minimum length, from a random start state (``test=both_resets``, ``test=resets``)
    * - L-1
      - medium
      - The engine has 8,219 ``clk`` flip-flops at its first synthesis, so four ``clk`` chains hold 2,055 each, over the limit of 2,000; the top's 4,709 need three.

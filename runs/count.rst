@@ -28,6 +28,8 @@ The engine count ``NUM_ENGINES`` is set from synthesized cell counts: 8 or 6, wh
      - 200,325
      - -39,675
 
-Eight engines are nearer, so ``NUM_ENGINES`` stays 8 and the cluster holds 64 SRAMs. The choice would turn at an engine of about 34,100 cells (where 8E + 9,158 - 240,000 equals 240,000 - 6E - 7,089). An earlier synthesis, run while the decoder was still being written, gave 34,713 and 9,152 for eight engines.
+Eight engines are nearer, so ``NUM_ENGINES`` is 8 and the cluster holds 64 SRAMs. The choice turns at an engine of about 33,100 cells (where 8E + 9,158 - 240,000 equals 240,000 - 6E - 7,089). An earlier synthesis, run while the decoder was still being written, gave 34,713 and 9,152 for eight engines.
+
+After this count the table build of the decoder was made twice as fast to reach the throughput goal, and the engine grew to 33,870 cells (commit of the decoder change, same script). By the same rule six engines (about 210,300 cells) would now be nearer than eight (280,100). The count is taken at the first synthesis of the whole RTL, so ``NUM_ENGINES`` stays 8, and the growth is recorded here for the RTL freeze.
 
 The engine is 15% over the plan's 28,000 cells and the top 43% under its 16,000, because the dispatch buffers map to fewer, larger cells than estimated. The engine's 8,219 ``clk`` flip-flops also need a fifth ``clk`` scan chain (review item L-1).
