@@ -18,6 +18,7 @@ asap7_libs = $(foreach vt,$(VT_LIST), \
 asap7_seq = $(foreach vt,$(VT_LIST),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
 SS_LIBS := $(call asap7_seq,SS) $(call asap7_libs,SS)
+TT_LIBS := $(call asap7_seq,TT) $(call asap7_libs,TT)
 FF_LIBS := $(call asap7_seq,FF) $(call asap7_libs,FF)
 
 # SRAM macros have a typical view only
@@ -29,7 +30,7 @@ TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 RC_SETTINGS := $(PLATFORM_DIR)/setRC.tcl
 
-export PLATFORM_DIR SS_LIBS FF_LIBS SRAM_LIBS SRAM_LEFS TECH_LEF CELL_LEFS RC_SETTINGS
+export PLATFORM_DIR SS_LIBS TT_LIBS FF_LIBS SRAM_LIBS SRAM_LEFS TECH_LEF CELL_LEFS RC_SETTINGS
 
 # Commands
 TOOLS_DIR := $(ROOT)/tools

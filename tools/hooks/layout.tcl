@@ -22,3 +22,18 @@ proc unconstrained_endpoints {} {
     }
     return 0
 }
+
+# Runs a global_route command and returns the overflow that its usage table totals
+proc global_route_overflow {args} {
+    utl::teeStringBegin
+    set failed [catch {global_route {*}$args -verbose} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        error $message
+    }
+    set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log]
+    if {![llength $totals]} {
+        error "the global route printed no usage table"
+    }
+    return [lindex $totals end]
+}
