@@ -1,7 +1,7 @@
 # Own checks of the floorplan, scan and latency targets, included by the Makefile after tools/tools.mk
 
 .PHONY: floorplan-check floorplan-check-case latency-check latency-check-case
-floorplan-check:
+floorplan-check: dpi_engine-timing dpi_engine-views
 	python3 checks/floorplan.py --engine-start $(BUILD)/dpi_engine/2_scan.def \
 	  --engine-def $(BUILD)/dpi_engine/5_stitch.def --engine-netlist $(BUILD)/dpi_engine/5_stitch.v \
 	  --engine-settings flow/dpi_engine.tcl --cluster-def $(BUILD)/dpi_cluster/5_stitch.def \
@@ -15,7 +15,7 @@ floorplan-check-case:
 	  --cluster-netlist tests/cases/checks/floorplan/cluster.v --cluster-settings tests/cases/checks/floorplan/cluster.tcl \
 	  $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS) tests/cases/checks/floorplan/dpi_engine.lef)
 
-latency-check:
+latency-check: dpi_engine-synth dpi_cluster-synth
 	python3 checks/latency.py --cluster $(BUILD)/dpi_cluster/synth/synth.v --engine $(BUILD)/dpi_engine/synth/synth.v \
 	  $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS))
 

@@ -96,9 +96,8 @@ set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Clock domain crossings
-# clk and ring_clk are asynchronous. Every path between them enters a dpi_sync first stage or is held data that a
-# synchronized toggle qualifies, so each is bounded to one core period and has no hold check.
+# clk and ring_clk are asynchronous. The top's own crossings all run from clk to ring_clk, each into a dpi_sync first
+# stage, so they are bounded to one core period and have no hold check. The engines' crossings stay inside their
+# timing models.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -76,9 +76,7 @@ set_output_delay {*}$ring_edge -max 3000 $ring_out
 set_output_delay {*}$ring_edge -min 0 $ring_out
 
 # Clock domain crossings
-# Each chain holds registers of one clock, so only functional crossings join the two clocks. They keep the bound of
-# the functional mode and have no hold check.
+# Each chain holds registers of one clock, so only functional crossings join the two clocks, and in the top these all
+# run from clk to ring_clk. They keep the bound of the functional mode and have no hold check.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

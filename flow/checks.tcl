@@ -73,3 +73,24 @@ proc check_constrained {} {
     }
     puts "constraints: every endpoint timed"
 }
+
+# No cell from the restricted set, apart from the clock gates that the netlist brings
+proc check_cell_set {} {
+    set found [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            continue
+        }
+        foreach pattern $::restricted_cells {
+            if {[string match $pattern $master]} {
+                dict incr found $master
+                break
+            }
+        }
+    }
+    if {[dict size $found]} {
+        error "restricted cells in use: $found"
+    }
+    puts "cells: none from the restricted set"
+}

@@ -2,7 +2,8 @@
 
 set engine_views $::env(ENGINE_DIR)/views
 set extra_lefs [list $engine_views/dpi_engine.lef]
-set extra_libs [list $engine_views/dpi_engine.lib]
+set extra_libs [list $engine_views/dpi_engine_slow.lib]
+set extra_fast_libs [list $engine_views/dpi_engine_fast.lib]
 set supply_nets {VDD VSS}
 
 # Floorplan

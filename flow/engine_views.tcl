@@ -1,19 +1,26 @@
-# Abstract and slow timing model of the placed engine, for the cluster
+# Abstract and timing model of the placed engine, for the cluster, one corner a session
 source $::env(FLOW_DIR)/common.tcl
-read_timing_libraries
+set corner $::env(VIEW_CORNER)
+set libraries [dict get {slow SS_LIBS typical TT_LIBS fast FF_LIBS} $corner]
+foreach lib [concat $::env($libraries) $::env(SRAM_LIBS)] {
+    read_liberty $lib
+}
 read_db $level_dir/5_stitch.odb
 
-# The model would count the driving cell of the clock pin into every arc, so the view is timed without driving cells
+# With several corners loaded every view takes the slow clock-to-output, which would hide hold misses at the cluster.
+# The model would also count the driving cell of the clock pin into every arc, so the view is timed without one.
 file mkdir $level_dir/views
 set constraints [open $::env(SDC)]
 set lines [split [read $constraints] \n]
 close $constraints
-set view_sdc [open $level_dir/views/dpi_engine.sdc w]
+set view_sdc [open $level_dir/views/dpi_engine_$corner.sdc w]
 puts $view_sdc [join [lsearch -all -inline -not $lines {set_driving_cell *}] \n]
 close $view_sdc
-read_constraints $level_dir/views/dpi_engine.sdc
+read_constraints $level_dir/views/dpi_engine_$corner.sdc
 source $::env(RC_SETTINGS)
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $level_dir/views/dpi_engine.lef
-write_timing_model -library_name dpi_engine_slow $level_dir/views/dpi_engine.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $level_dir/views/dpi_engine.lef
+}
+write_timing_model -library_name dpi_engine_$corner $level_dir/views/dpi_engine_$corner.lib

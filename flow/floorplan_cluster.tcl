@@ -66,20 +66,15 @@ check_macros {R0 MX}
 # Rows around the engines
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Column channels carry only straight lane wires, so their rows go
-set removed 0
+# Column channels
+# The channels carry the lanes straight across, so global placement keeps out of them. The blockage is soft because
+# the ties of each engine's unused west lane group belong beside its pins there.
 for {set column 1} {$column < $columns} {incr column} {
     set channel_east [expr {round(($top_strip + $column * $column_pitch) * $dbu)}]
     set channel_west [expr {$channel_east - round($column_channel * $dbu)}]
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box xMin] >= $channel_west && [$box xMax] <= $channel_east} {
-            odb::dbRow_destroy $row
-            incr removed
-        }
-    }
+    set blockage [odb::dbBlockage_create $block $channel_west 0 $channel_east [expr {round($die_height * $dbu)}]]
+    $blockage setSoft
 }
-puts "column channels: $removed row pieces removed"
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -2,10 +2,6 @@
 source $::env(FLOW_DIR)/common.tcl
 open_stage 3_pdn
 
-# Cells that repair must not use
-# As in synthesis: no fractional drives, latches or flops without a scan twin, and clock gates only from the netlist.
-set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DHL* */DLL* */DFFHQx4* */DFFLQx4* */DFFASRHQNx1*}]
-
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Every port gets a buffer of its own

@@ -4,6 +4,7 @@ open_stage 5_stitch
 
 estimate_parasitics -placement
 check_constrained
+check_cell_set
 
 # Cells by threshold voltage
 set block [ord::get_db_block]

@@ -31,6 +31,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops after the floorplan and the chains are stitched after global placement"
 
-# The engine partition, hardened once and placed in every slot
+# The engine partition, hardened once and placed in every slot, with views of its placed layout
 [[macro]]
 name = "dpi_engine"
+lef = "build/dpi_engine/views/dpi_engine.lef"
+lib = { slow = "build/dpi_engine/views/dpi_engine_slow.lib", typical = "build/dpi_engine/views/dpi_engine_typical.lib", fast = "build/dpi_engine/views/dpi_engine_fast.lib" }
