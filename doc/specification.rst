@@ -174,7 +174,7 @@ Every engine port is registered inside the engine, and the same budget holds in 
 Floorplan
 ---------
 
-The first estimate was 28,000 cells of about 0.16 um2 and 8,837 um2 of macros (six 256x128 of 16.72 x 84 um, one 256x32 of 8.36 x 42 um and one 64x21 of 5.51 x 11.2 um), which at 56% gives an engine of about 23,800 um2. The engine's shape follows from the cluster's 2.3:1 rule. With eight engines in two rows of four, 12 um channels, a 25 um top strip and the 5 um tie strip, an engine of 161 x 148 um gives a cluster of about 712 x 308 um (2.31:1). With six engines the engine would be about 187 x 127 um, giving about 615 x 266 um. The outline is fixed at RTL freeze from the measured area at 56% and the same rule.
+The first estimate was 28,000 cells of about 0.16 um2 and 8,837 um2 of macros (six 256x128 of 16.72 x 84 um, one 256x32 of 8.36 x 42 um and one 64x21 of 5.51 x 11.2 um), which at 56% gives an engine of about 23,800 um2. The engine's shape follows from the cluster's 2.3:1 rule. With eight engines in two rows of four, 12 um channels, a 25 um top strip and the 5 um tie strip, an engine of 161 x 148 um gives a cluster of about 712 x 308 um (2.31:1). With six engines the engine would be about 187 x 127 um, giving about 615 x 266 um. The outline is fixed at RTL freeze from the measured area at 56% and the same rule. The current outline comes from the synthesized netlist of commit 418b6e0: 8,840 um2 of macros and 5,657 um2 of cells at the start of placement need a core of 25,887 um2 at 56%. With the cluster's width 25.056 + 4W + 3 x 11.664 + 5.184 and height 2H + 10.8 at 2.3:1, W = 1.15H - 10.098, which gives H = 154.5 um and W = 167.6 um. On the site and row grid (0.432 um by 2.16 um) the engine is 167.616 x 155.52 um, its SRAM gaps are 22.43 um wide, and the cluster is 735.696 x 321.84 um (2.29:1).
 
 ::
 
