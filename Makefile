@@ -144,7 +144,7 @@ early: dpi_engine-timing dpi_engine-views dpi_cluster-synth
 	signoff run signoff/dpi_cluster.toml --early $(BUILD)/dpi_cluster/synth/synth.v
 
 # The sign-off command's function checks on both levels, mutants included, beside the flow
-SIGNOFF_CORES ?= 6
+SIGNOFF_CORES ?= 12
 
 .PHONY: ci-function ci-function-engine ci-function-cluster
 ci-function: ci-function-engine ci-function-cluster
