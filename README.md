@@ -28,7 +28,7 @@ Figures name the commit and the run (runs/index.rst) that made them. Timing figu
 | Static IR drop, DRC, LVS, power | 0.8% engine, 2.2% cluster | not run | | open |
 | Flat timing in every slot | closes | not run | | open |
 
-Open items are listed in `signoff/pending`.
+Open items are listed in `signoff/pending`. Weaknesses found so far and not yet closed: the cluster bench leaves eight mutants alive (the bars are met), error 0x0b cannot be caused from the ports, the offset of a cut stream (0x0a) is checked only within bounds, the cluster's scan-in multicycle rests on reasoning alone, and the engine views that the cluster is placed with come from the placed engine with ideal clocks.
 
 ## Building and testing
 
@@ -36,7 +36,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks on both levels, the engine's flow through placement with its CI checks, equivalence of that netlist against the RTL, the sign-off command's early checks on both levels, and the project's own floorplan, latency and four-state reset checks. `make` alone builds both levels through placed timing, and `make dpi_engine-route` takes the engine through detailed routing. A target for the whole sign-off of both levels comes with the GDS, which is not built yet.
+It takes about 45 minutes, most of it the cluster's mutant check. It runs the sign-off command's lock, design, bench and mutant checks on both levels, the engine's flow through placement with its CI checks, equivalence of that netlist against the RTL, the sign-off command's early checks on both levels, and the project's own floorplan, latency and four-state reset checks. `make` alone builds both levels through placed timing, and `make dpi_engine-route` takes the engine through detailed routing. A target for the whole sign-off of both levels comes with the GDS, which is not built yet.
 
 The build needs the installed ASAP7 kit under `$FLOW_HOME/platforms/asap7`, Python 3, Verilator, OpenROAD and the sign-off command `signoff`, which is the project's sign-off. Synthesis, layout, simulation and equivalence run on the tools named in [tools/README.rst](tools/README.rst), and everything that names them is kept in `tools/`.
 
