@@ -22,3 +22,23 @@ latency-check: dpi_engine-synth dpi_cluster-synth
 latency-check-case:
 	python3 checks/latency.py --engines 1 --cluster tests/cases/latency/cluster_long.v \
 	  --engine tests/cases/latency/engine_long.v $(addprefix --lef ,$(CELL_LEFS))
+
+# Every scan_in path ends at a scan input that scan_en selects, which the two-cycle bound on scan_in in the cluster's
+# func SDC rests on. Routed netlists can be given as SCAN_PATHS_ENGINE and SCAN_PATHS_CLUSTER.
+SCAN_PATHS_ENGINE ?= $(BUILD)/dpi_engine/5_stitch.v
+SCAN_PATHS_CLUSTER ?= $(BUILD)/dpi_cluster/5_stitch.v
+SCAN_PATHS_CASE := tests/cases/checks/scan_paths
+scan_paths = python3 checks/scan_paths.py --engine $(1) --cluster $(2) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS)) \
+  $(addprefix --liberty ,$(SS_LIBS))
+
+.PHONY: scan-paths scan-paths-case
+scan-paths:
+	@$(call scan_paths,$(SCAN_PATHS_ENGINE),$(SCAN_PATHS_CLUSTER))
+
+# The bad case must fail with exactly the faults listed beside it
+scan-paths-case:
+	@report=$$($(call scan_paths,$(SCAN_PATHS_CASE)/engine.v,$(SCAN_PATHS_CASE)/cluster.v)); status=$$?; \
+	  echo "$$report"; \
+	  if [ $$status -eq 0 ]; then echo "FAIL the bad case passed the scan_in path check"; exit 1; fi; \
+	  echo "$$report" | grep '^fault: ' | LC_ALL=C sort | diff - $(SCAN_PATHS_CASE)/faults.txt && \
+	  echo "PASS the scan_in path check failed on the bad case with the listed faults"
