@@ -62,7 +62,7 @@ set core_edge [at_mean_arrival clk]
 set ring_edge [at_mean_arrival ring_clk]
 
 # clk: ingress, egress, test controls and the clk scan chains
-set core_in [concat $ingress_inputs $egress_inputs [get_ports {rst_n scan_en test_mode}] [get_ports $core_scan_in]]
+set core_in [concat $ingress_inputs $egress_inputs [get_ports {scan_en test_mode}] [get_ports $core_scan_in]]
 set core_out [concat $ingress_outputs $egress_outputs [get_ports $core_scan_out]]
 set_input_delay {*}$core_edge -max 600 $core_in
 set_input_delay {*}$core_edge -min 0 $core_in
@@ -70,7 +70,7 @@ set_output_delay {*}$core_edge -max 450 $core_out
 set_output_delay {*}$core_edge -min 0 $core_out
 
 # ring_clk: ring and the ring_clk scan chains
-set ring_in [concat $ring_inputs [get_ports ring_rst_n] [get_ports $ring_scan_in]]
+set ring_in [concat $ring_inputs [get_ports $ring_scan_in]]
 set ring_out [concat $ring_outputs [get_ports $ring_scan_out]]
 set_input_delay {*}$ring_edge -max 1800 $ring_in
 set_input_delay {*}$ring_edge -min 0 $ring_in
@@ -81,15 +81,21 @@ set_output_delay {*}$ring_edge -min 0 $ring_out
 # With scan_en low the chains do not shift, so nothing outside reads scan_out in this mode. The shift mode times them.
 set_false_path -to [get_ports {scan_out[*]}]
 
-# scan_in reaches only scan inputs, which no flop takes while scan_en is low. Two cycles bound these paths to the far
-# engines without a false path, which would leave the first flop of every chain unconstrained.
+# scan_in reaches only scan inputs that scan_en selects, so no flop takes it while scan_en is low. `make scan-paths`
+# proves this on the stitched netlists of both levels. Two cycles bound these paths to the far engines without a false
+# path, which would leave the first flop of every chain unconstrained.
 set_multicycle_path 2 -setup -from [get_ports {scan_in[*]}]
 set_multicycle_path 1 -hold -from [get_ports {scan_in[*]}]
 
 # Asynchronous reset pins
 # rst_n and ring_rst_n feed the first stage of their synchronizers and the test-mode bypass, which case analysis holds
 # off here. Each is bounded to one period of its clock from the outside edge, input delay included, and has no hold
-# check because it may change at any time.
+# check because it may change at any time. Their input delays count from the clock's edge at its source, since a
+# delay taken from the mean arrival at the registers would add the tree's latency to a bound that ignores it.
+set_input_delay -clock clk -max 600 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 1800 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 0 [get_ports ring_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]

@@ -58,7 +58,7 @@ set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Port budgets
-# In test mode the reset pins drive the logic straight, so they are timed like any other input here.
+# The reset pins take the budgets of their clocks here and the bound under "Reset pins" below.
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set ring_edge [at_mean_arrival ring_clk]
@@ -74,6 +74,15 @@ set_input_delay {*}$ring_edge -max 3000 $ring_in
 set_input_delay {*}$ring_edge -min 0 $ring_in
 set_output_delay {*}$ring_edge -max 3000 $ring_out
 set_output_delay {*}$ring_edge -min 0 $ring_out
+
+# Reset pins
+# In test mode the reset pins reach the reset logic of every flop straight and also the first stages of the
+# synchronizers, some of which belong to the other clock. While scan_en is high no flop in a chain takes them, and the
+# synchronizers' outputs reach no reset load with test_mode high, so the pins are bounded to one shift period from the
+# outside edge and have no hold check. The scan shift simulation of each level toggles both pins at random while every
+# chain shifts, and passes only if no chain loses a bit.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Clock domain crossings
 # Each chain holds registers of one clock, so only functional crossings join the two clocks, and in the top these all

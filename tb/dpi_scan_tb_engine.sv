@@ -10,6 +10,8 @@ module dpi_scan_tb_engine;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
@@ -22,9 +24,9 @@ module dpi_scan_tb_engine;
 
   dpi_engine dut (
     .clk        (clk),
-    .rst_n      (1'b1),
+    .rst_n      (rst_n),
     .ring_clk   (ring_clk),
-    .ring_rst_n (1'b1),
+    .ring_rst_n (ring_rst_n),
     .scan_en    (1'b1),
     .test_mode  (1'b1),
     .scan_in    (scan_in),

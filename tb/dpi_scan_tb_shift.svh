@@ -5,6 +5,12 @@
   int mismatches [CHAINS];
   int errors = 0;
 
+  // The reset pins change at random between edges while the chains shift. The shift mode's SDC gives them no hold
+  // check, which rests on this: with scan_en high no flop in a chain takes them, and test_mode keeps the
+  // synchronizers that do take them away from every reset load.
+  always @(negedge clk) rst_n <= $urandom_range(1);
+  always @(negedge ring_clk) ring_rst_n <= $urandom_range(1);
+
   // Bit p goes in before rising edge p and, after rising edge p, the last flop holds bit p - length + 1. Before
   // that the flops still hold their X from the start, so an early known bit means the chain is too short.
   task automatic shift(input bit ring);
