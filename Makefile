@@ -7,6 +7,7 @@ RTL_DIR ?= $(ROOT)/rtl
 include tools/tools.mk
 include tools/sim.mk
 include checks/checks.mk
+include checks/flat.mk
 
 # The includes bring rules of their own, so the default is named
 .DEFAULT_GOAL := all
@@ -14,7 +15,7 @@ include checks/checks.mk
 .PHONY: all ci ci-flow early clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: dpi_cluster-timing
+all: dpi_engine-gds dpi_cluster-gds
 
 # Content stamps
 # A stamp holds the checksums of a step's inputs and is rewritten only when they change, so a step reruns on a
@@ -91,12 +92,15 @@ ENGINE_VIEWS := $(VIEW_DIR)/dpi_engine.lef $(foreach corner,slow typical fast,$(
 $(eval $(call level_rules,dpi_engine,engine,))
 $(eval $(call level_rules,dpi_cluster,cluster,$(ENGINE_VIEWS)))
 
-$(BUILD)/dpi_engine/stamps/views.md5: $(BUILD)/dpi_engine/5_stitch.odb $(dpi_engine_SETTINGS) flow/engine_views.tcl FORCE
+# Views of the routed engine; CI's early checks take them from the placed engine (ENGINE_VIEW_STAGE=5_stitch)
+ENGINE_VIEW_STAGE ?= final
+$(BUILD)/dpi_engine/stamps/views.md5: $(BUILD)/dpi_engine/$(ENGINE_VIEW_STAGE).odb $(dpi_engine_SETTINGS) \
+  flow/engine_views.tcl $(TOOLS_DIR)/hooks/late.tcl FORCE
 	@$(update_stamp)
 
 # One session a corner, since a session with several gives every view the slow clock-to-output
 view_stage = @mkdir -p $(BUILD)/dpi_engine/logs && echo "dpi_engine: $(1) view" && \
-  VIEW_CORNER=$(1) LEVEL=dpi_engine LEVEL_DIR=$(BUILD)/dpi_engine FLOW_DIR=$(ROOT)/flow \
+  VIEW_CORNER=$(1) VIEW_STAGE=$(ENGINE_VIEW_STAGE) LEVEL=dpi_engine LEVEL_DIR=$(BUILD)/dpi_engine FLOW_DIR=$(ROOT)/flow \
   SDC=$(ROOT)/constraints/dpi_engine.func.sdc \
   $(call layout,$(ROOT)/flow/engine_views.tcl,$(BUILD)/dpi_engine/logs/engine_views_$(1).log)
 
@@ -110,30 +114,86 @@ $(VIEW_DIR)/dpi_engine_fast.lib: $(BUILD)/dpi_engine/stamps/views.md5
 .PHONY: dpi_engine-views
 dpi_engine-views: $(ENGINE_VIEWS)
 
-# Engine stages after placement: clock trees, global route, detailed route
-# $(1) script, $(2) stage before, $(3) this stage
-define engine_stage
-$$(BUILD)/dpi_engine/stamps/$(1).md5: $$(BUILD)/dpi_engine/$(2).odb $$(dpi_engine_SETTINGS) flow/$(1).tcl FORCE
+# Stages after placement: clock trees, global route, detailed route, fillers
+# $(1) level, $(2) script, $(3) stage before, $(4) this stage
+define late_stage
+$$(BUILD)/$(1)/stamps/$(2).md5: $$(BUILD)/$(1)/$(3).odb $$($(1)_SETTINGS) flow/$(2).tcl $$(HOOKS_$(2)) FORCE
 	@$$(update_stamp)
-$$(BUILD)/dpi_engine/$(3).odb: $$(BUILD)/dpi_engine/stamps/$(1).md5
-	$$(call run_stage,dpi_engine,$(1))
-.PHONY: dpi_engine-$(1)
-dpi_engine-$(1): $$(BUILD)/dpi_engine/$(3).odb
+$$(BUILD)/$(1)/$(4).odb: $$(BUILD)/$(1)/stamps/$(2).md5
+	$$(call run_stage,$(1),$(2))
+.PHONY: $(1)-$(2)
+$(1)-$(2): $$(BUILD)/$(1)/$(4).odb
 endef
 
-$(eval $(call engine_stage,cts,5_stitch,7_cts))
-$(eval $(call engine_stage,grt,7_cts,8_grt))
-$(eval $(call engine_stage,route,8_grt,9_route))
+# The stages after placement also read the tool's procs of their own
+export LATE_HOOKS := $(TOOLS_DIR)/hooks/late.tcl
+HOOKS_cts := $(LATE_HOOKS)
+HOOKS_cts_cluster := $(LATE_HOOKS)
+HOOKS_grt := $(LATE_HOOKS)
+HOOKS_route := $(LATE_HOOKS)
+HOOKS_final := $(LATE_HOOKS)
 
-# Pictures of the placed levels, drawn by openroad without a display
+$(eval $(call late_stage,dpi_engine,cts,5_stitch,7_cts))
+$(eval $(call late_stage,dpi_engine,grt,7_cts,8_grt))
+$(eval $(call late_stage,dpi_engine,route,8_grt,9_route))
+$(eval $(call late_stage,dpi_engine,final,9_route,final))
+$(eval $(call late_stage,dpi_cluster,cts_cluster,5_stitch,7_cts))
+$(eval $(call late_stage,dpi_cluster,grt,7_cts,8_grt))
+$(eval $(call late_stage,dpi_cluster,route,8_grt,9_route))
+$(eval $(call late_stage,dpi_cluster,final,9_route,final))
+$(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb
+	@test -f $@
+
+# GDS of a routed level: the DEF's wiring with the kit's cell layouts, SRAMs as black boxes
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(call gds_merge,LEVEL,EXTRA_LEFS,EXTRA_GDS)
+gds_merge = python3 flow/gds_merge.py --def $(BUILD)/$(1)/final.def --top $(1) \
+  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(2)) \
+  $(addprefix --gds ,$(CELL_GDS) $(3)) --black-box 'fakeram.*' --out $(BUILD)/$(1)/final.gds \
+  > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+
+$(BUILD)/dpi_engine/stamps/gds.md5: $(BUILD)/dpi_engine/final.def flow/gds_merge.py FORCE
+	@$(update_stamp)
+$(BUILD)/dpi_engine/final.gds: $(BUILD)/dpi_engine/stamps/gds.md5
+	@echo "dpi_engine: gds"
+	@$(call gds_merge,dpi_engine)
+
+# The cluster takes each engine's layout from the engine's own GDS
+$(BUILD)/dpi_cluster/stamps/gds.md5: $(BUILD)/dpi_cluster/final.def $(BUILD)/dpi_engine/final.gds flow/gds_merge.py FORCE
+	@$(update_stamp)
+$(BUILD)/dpi_cluster/final.gds: $(BUILD)/dpi_cluster/stamps/gds.md5
+	@echo "dpi_cluster: gds"
+	@$(call gds_merge,dpi_cluster,$(VIEW_DIR)/dpi_engine.lef,$(BUILD)/dpi_engine/final.gds)
+
+# The cluster's supply feed points for the sign-off command, read off its power grid
+.PHONY: bumps
+bumps: $(BUILD)/dpi_cluster/3_pdn.odb
+	python3 flow/bumps.py --def $(BUILD)/dpi_cluster/3_pdn.def --out signoff/dpi_cluster.bumps.toml
+
+.PHONY: dpi_engine-gds dpi_cluster-gds
+dpi_engine-gds: $(BUILD)/dpi_engine/final.gds
+dpi_cluster-gds: $(BUILD)/dpi_cluster/final.gds
+
+# Pictures of the levels, drawn by openroad without a display
+# $(call picture,LEVEL,DEF,PNG,WIRES,AREA)
+picture = QT_QPA_PLATFORM=offscreen DEF=$(2) PNG=$(3) RESOLUTION=$(if $(5),0.05,$(if $(filter dpi_cluster,$(1)),0.2,0.1)) \
+  WIRES="$(4)" AREA="$(5)" EXTRA_LEFS="$(if $(filter dpi_cluster,$(1)),$(BUILD)/dpi_engine/views/dpi_engine.lef)" \
+  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 \
+  || { tail -n 20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
+
 $(BUILD)/%/placed.png: $(BUILD)/%/5_stitch.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ RESOLUTION=$(if $(filter dpi_cluster,$*),0.2,0.1) \
-	  EXTRA_LEFS="$(if $(filter dpi_cluster,$*),$(BUILD)/dpi_engine/views/dpi_engine.lef)" \
-	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/$*/logs/picture.log; exit 1; }
+	$(call picture,$*,$<,$@,0,)
+$(BUILD)/%/routed.png: $(BUILD)/%/final.def flow/picture.tcl
+	$(call picture,$*,$<,$@,1,)
+
+# The engine's macro band with the vertical layers alone, which carry the nets through the SRAM gaps
+$(BUILD)/dpi_engine/gaps.png: $(BUILD)/dpi_engine/final.def flow/picture.tcl
+	$(call picture,dpi_engine,$<,$@,M3 M5,0 60 168.912 155.52)
 
 .PHONY: pictures
-pictures: $(BUILD)/dpi_engine/placed.png $(BUILD)/dpi_cluster/placed.png
+pictures: $(foreach level,dpi_engine dpi_cluster,$(BUILD)/$(level)/placed.png $(BUILD)/$(level)/routed.png) \
+  $(BUILD)/dpi_engine/gaps.png
 
 # CI: the engine through global placement, its last netlist against the RTL, and the early sign-off run of both
 # levels, the engine on its placed DEF and the cluster on its synthesized netlist with the engine's views
@@ -143,6 +203,16 @@ early: dpi_engine-timing dpi_engine-views dpi_cluster-synth
 	signoff run signoff/dpi_engine.toml --early $(BUILD)/dpi_engine/5_stitch.def
 	signoff run signoff/dpi_cluster.toml --early $(BUILD)/dpi_cluster/synth/synth.v
 
+# Whole sign-off of each level, the engine first since the cluster's levels check reads its run
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff-engine signoff-cluster
+signoff-engine: dpi_engine-gds
+	signoff run signoff/dpi_engine.toml -j $(SIGNOFF_JOBS)
+
+signoff-cluster: dpi_cluster-gds
+	signoff run signoff/dpi_cluster.toml -j $(SIGNOFF_JOBS)
+
 # The sign-off command's function checks on both levels, mutants included, beside the flow
 SIGNOFF_CORES ?= 12
 
@@ -150,12 +220,17 @@ SIGNOFF_CORES ?= 12
 ci-function: ci-function-engine ci-function-cluster
 
 ci-function-engine:
-	signoff run signoff/dpi_engine.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_engine -j $(SIGNOFF_CORES)
+	signoff run signoff/dpi_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_engine -j $(SIGNOFF_CORES)
 
 ci-function-cluster:
-	signoff run signoff/dpi_cluster.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_cluster -j $(SIGNOFF_CORES)
+	signoff run signoff/dpi_cluster.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_cluster -j $(SIGNOFF_CORES)
 
-ci: ci-function ci-flow equiv early latency-check floorplan-check reset-x
+# The engine's views come from its placed layout here, so that CI needs no routing
+ci:
+	$(MAKE) --no-print-directory ENGINE_VIEW_STAGE=5_stitch ci-checks
+
+.PHONY: ci-checks
+ci-checks: ci-function ci-flow equiv early latency-check floorplan-check reset-x
 
 clean-flow:
 	rm -rf $(BUILD)/dpi_engine $(BUILD)/dpi_cluster

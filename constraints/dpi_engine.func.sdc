@@ -64,6 +64,13 @@ set_input_delay {*}$core_edge -min 0 $core_in
 set_output_delay {*}$core_edge -max 823 $core_out
 set_output_delay {*}$core_edge -min 0 $core_out
 
+# Lane controls that enable a station's clock gate
+# A gate's clock arrives about 100 ps ahead of the registers that the budgets count from, and its enable needs 65 ps
+# of setup, so these inputs take 40% of the period inside the engine. The channel keeps 30% for its 12 um wire, the
+# skew between slots, the uncertainty and OCV.
+set gate_inputs [get_ports {dlane_in_valid[*] rlane_in_valid[*] rlane_out_ready[*]}]
+set_input_delay {*}$core_edge -max 706 $gate_inputs
+
 # ring_clk: ring and the ring_clk scan chain
 set ring_in [concat $ring_inputs [get_ports [list "scan_in\[$ring_chain\]" ring_rst_n]]]
 set ring_out [concat $ring_outputs [get_ports "scan_out\[$ring_chain\]"]]

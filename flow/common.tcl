@@ -35,6 +35,12 @@ proc read_physical_libraries {} {
 # As in synthesis: no fractional drives, latches or flops without a scan twin, and clock gates only from the netlist.
 set restricted_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DHL* DLL* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
 
+# Repair leaves this share of every slew limit free, since routed wires load the nets more than estimates do
+set slew_margin 10
+
+# Fillers of the last stage, one site wide and wider
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
 proc restrict_cells {} {
     set_dont_use [get_lib_cells [lmap pattern $::restricted_cells {string cat */ $pattern}]]
 }

@@ -1,5 +1,6 @@
 # Clock trees, then setup repair at both corners and hold repair at the fast one
 source $::env(FLOW_DIR)/common.tcl
+source $::env(LATE_HOOKS)
 read_corner_libraries
 read_db $level_dir/5_stitch.odb
 read_constraints $::env(SDC)
@@ -24,7 +25,7 @@ foreach inst [$block getInsts] {
 }
 puts "sram clock pins taken off: [expr {[llength $sram_clocks] / 2}]"
 
-clock_tree_synthesis -max_skew $clock_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
+build_clock_tree $clock_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
 
 # Leaf nets of a clock, found through the tree's buffers and inverters, never through a clock gate
 proc ungated_leaves {net} {

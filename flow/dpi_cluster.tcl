@@ -43,14 +43,29 @@ set mesh_pitch 50.0
 set mesh_offset 10.0
 
 # Routing
+# The engines take M1 to M5 under their outlines, so the cluster crosses them on M6 and M7.
 set signal_layers M2-M7
 set clock_layers M4-M7
+set vertical_layers {M3 M5 M7}
+set top_routing_layer M7
+set route_time_limit 3600
+set route_entry_slack -118
 
 # Placement
 set place_density 0.55
 
 # Repair aims this far past the clock, since stitching and legalizing later take some of it back
 set setup_margin 30
+set area_per_period 20
+set hold_margin 10
+
+# Clock tree
+# The engines' models give the insertion delay behind each clk pin, which the tree balances the top's registers
+# against. The skew bound holds the engine clock pins of every slot within 20 ps of each other.
+set clock_wire_layer M7
+set clock_skew 20
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 
 # Scan
 set max_chain_length 2000

@@ -6,13 +6,14 @@ set extra_fast_libs {}
 set supply_nets {VDD VSS}
 
 # Floorplan
-# The outline gives 56% utilization at the start of placement and makes the cluster 2.3 times as wide as high.
-# Macro band along the north edge, logic band below it. Both sides are multiples of 0.432 um in x and 2.16 um in y,
-# so that rows, sites and the M1 to M5 tracks of every slot line up with those of the cluster.
+# The outline gives 56% utilization at the start of placement for the area at RTL freeze and makes the cluster 2.3
+# times as wide as high. Macro band along the north edge, logic band below it. Both sides are multiples of 0.432 um in
+# x and 2.16 um in y, so that rows, sites and the M1 to M5 tracks of every slot line up with those of the cluster.
 set site asap7sc7p5t
-set die_width 167.616
+set die_width 168.912
 set die_height 155.52
 set macro_halo 2.0
+set bank_wiring_strip 2.16
 set west_strip 17.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -39,9 +40,9 @@ set vertical_layers {M3 M5}
 set top_routing_layer M5
 set route_time_limit 3600
 
-# Global route has read setup 110 to 150 ps worse than the extracted detailed route (-82.6 against +27.8 ps on the
-# last netlist), so detailed routing starts from a miss of up to a tenth of the period
-set route_entry_slack -118
+# The routed repair has recovered about 80 ps of setup from the global route (-82.6 to +0.8 ps), so detailed routing
+# starts from a miss of up to 150 ps and a routed miss is mended after routing or listed
+set route_entry_slack -150
 
 # Placement
 set place_density 0.62

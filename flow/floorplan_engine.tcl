@@ -74,8 +74,10 @@ place_macro -macro_name [lindex $symbols 0] -location [list $west_strip $y] -ori
 check_macros {R0 MY}
 
 # Rows around macros, taps
+# The wires that leave a gap turn under the lower corners of its banks, where the router left shorts on M2 and M4
+# with cells right up to a 2 um halo, so the rows stop a further strip short of the macros below and above them.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x $macro_halo -halo_width_y [expr {$macro_halo + $bank_wiring_strip}]
 
 # Link and lane pins
 # Each group is the forward beat, its credit, the return record and its ready, in the same order on both edges.

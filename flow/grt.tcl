@@ -1,5 +1,6 @@
 # Global route, use of the tracks at the SRAM gap openings, repair on routed parasitics
 source $::env(FLOW_DIR)/common.tcl
+source $::env(LATE_HOOKS)
 read_corner_libraries
 read_db $level_dir/7_cts.odb
 set ::clock_tree_built 1
@@ -14,7 +15,7 @@ estimate_parasitics -global_routing
 report_stage 8_grt_routed
 
 # Repair on routed wires, with the routes of touched nets updated after each round
-set_opt_config -area_per_period $area_per_period
+set_repair_price $area_per_period
 global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

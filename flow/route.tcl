@@ -1,5 +1,6 @@
 # Detailed route, then timing on extracted wires at both corners
 source $::env(FLOW_DIR)/common.tcl
+source $::env(LATE_HOOKS)
 
 # Only from a global route without overflow and near the clock
 set channel [open $level_dir/8_grt.rpt]
@@ -22,19 +23,18 @@ restrict_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_guides $level_dir/8_grt.guide
 
-detailed_route -output_drc $level_dir/9_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_routing_layer \
-    -droute_time_limit $route_time_limit
+route_detailed $level_dir/9_route_drc.rpt $top_routing_layer $route_time_limit
 check_placement
 
 set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
-extract_parasitics {*}$extraction
+extract_routed {*}$extraction
 report_stage 9_route_extracted
 
 # Repair on extracted wires, routing each round again
-repair_routed_timing -hold_margin $hold_margin -extract_args $extraction
+repair_routed $hold_margin $slew_margin $extraction
 check_placement
 
-extract_parasitics {*}$extraction
+extract_routed {*}$extraction
 report_stage 9_route
 report_checks -path_delay max -group_path_count 20 -format end >> $level_dir/9_route.rpt
 report_checks -path_delay min -group_path_count 20 -format end >> $level_dir/9_route.rpt

@@ -97,7 +97,9 @@ proc fix_chain_end {chain} {
     return [concat [lreplace $chain $index $index] [list $tail]]
 }
 
-proc port_net {name} {
+# The chain starts behind the port's buffer, which placement gave every port, or behind a buffer of its own. Port nets
+# are kept from repair, so they are released for the edit and kept again after it.
+proc scan_input_net {name index} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
@@ -108,7 +110,25 @@ proc port_net {name} {
         set net [odb::dbNet_create $block $name]
         $bterm connect $net
     }
-    return $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                return $output
+            }
+        }
+    }
+    $net setDoNotTouch 0
+    set output [odb::dbNet_create $block "scan_in_${index}_net"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_in_${index}_buffer"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $net setDoNotTouch 1
+    return $output
 }
 
 proc output_net {inst} {
@@ -148,31 +168,33 @@ proc remove_unread {net} {
 }
 
 # The RTL ties each scan_out low, so the tie goes and a buffer drives the port from the end of the chain
-proc drive_scan_out {name from} {
+proc drive_scan_out {name index from} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
     set old [$bterm getNet]
     if {$old ne "NULL"} {
+        $old setDoNotTouch 0
         $bterm disconnect
         remove_unread $old
     }
-    set net [odb::dbNet_create $block "${name}_net"]
+    set net [odb::dbNet_create $block "scan_out_${index}_net"]
     $bterm connect $net
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_buffer"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_${index}_buffer"]
     [$buffer findITerm A] connect $from
     [$buffer findITerm Y] connect $net
     set box [[lindex [$bterm getBPins] 0] getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
+    $net setDoNotTouch 1
 }
 
 proc stitch {chain index} {
-    set previous [port_net "scan_in\[$index\]"]
+    set previous [scan_input_net "scan_in\[$index\]" $index]
     foreach inst $chain {
         [$inst findITerm SI] connect $previous
         set previous [output_net $inst]
     }
-    drive_scan_out "scan_out\[$index\]" $previous
+    drive_scan_out "scan_out\[$index\]" $index $previous
 }
 
 # Chains of this level
@@ -218,7 +240,7 @@ puts "chain [expr {$first_port + $core_chains}] (ring_clk): [llength $chain] flo
 # Legalize the new buffers, then repair the scan nets and the paths that the scan inputs now load
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
 check_placement

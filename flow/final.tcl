@@ -1,0 +1,42 @@
+# Fillers, wiring checks and the final database of a routed level
+source $::env(FLOW_DIR)/common.tcl
+source $::env(LATE_HOOKS)
+read_corner_libraries
+read_db $level_dir/9_route.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+source $::env(RC_SETTINGS)
+restrict_cells
+
+# Markers and open rings that the router left
+set markers [mend_route_markers]
+if {$markers} {
+    error "$markers routing markers remain"
+}
+
+# Fillers only: decap cells put in after routing can break spacing to the wires. Each threshold voltage's rows
+# take fillers of their own implant.
+set fillers {}
+foreach cell $filler_cells {
+    foreach vt {R L SL} {
+        lappend fillers [regsub {_R$} $cell _$vt]
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement
+check_supplies
+
+set faults [wiring_faults]
+if {$faults} {
+    error "$faults wiring faults"
+}
+
+# Written before any extraction, which would drop the router's patches
+write_db $level_dir/final.odb
+write_def $level_dir/final.def
+write_verilog $level_dir/final.v
+
+set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+extract_routed {*}$extraction
+report_stage final
