@@ -132,4 +132,166 @@ package dpi_bench_pkg;
     return {random_next(), random_next()};
   endfunction
 
+  // Gzip members built in the bench, for streams that the case files lack (RFC 1951 and 1952)
+  localparam int CODE_LENGTH_ORDER [19] = '{16, 17, 18, 0, 8, 7, 9, 6, 10, 5, 11, 4, 12, 3, 13, 2, 14, 1, 15};
+
+  // Deflate packs fields from the least significant bit of each byte, and Huffman codes from their first bit
+  function automatic void put_bits(ref bit stream [$], input int value, input int count);
+    for (int i = 0; i < count; i++) stream.push_back(value[i]);
+  endfunction
+
+  function automatic void put_code(ref bit stream [$], input int code, input int length);
+    for (int i = length - 1; i >= 0; i--) stream.push_back(code[i]);
+  endfunction
+
+  function automatic void canonical_codes(input int lengths [], output int codes []);
+    int count [16];
+    int next [16];
+    int code;
+
+    codes = new[lengths.size()];
+    foreach (count[i]) count[i] = 0;
+    foreach (lengths[i]) if (lengths[i] != 0) count[lengths[i]]++;
+    code = 0;
+    next[0] = 0;
+    for (int bits = 1; bits < 16; bits++) begin
+      code = (code + (bits > 1 ? count[bits - 1] : 0)) << 1;
+      next[bits] = code;
+    end
+    foreach (lengths[i]) begin
+      codes[i] = next[lengths[i]];
+      if (lengths[i] != 0) next[lengths[i]]++;
+    end
+  endfunction
+
+  function automatic logic [31:0] crc32(input logic [7:0] data [$]);
+    logic [31:0] crc;
+    crc = 32'hffff_ffff;
+    foreach (data[i]) begin
+      crc ^= {24'd0, data[i]};
+      for (int b = 0; b < 8; b++) crc = crc[0] ? (crc >> 1) ^ 32'hedb8_8320 : crc >> 1;
+    end
+    return ~crc;
+  endfunction
+
+  // Fixed-code symbols (RFC 1951 3.2.6), each also added to the inflated body. A copy takes lengths 3 to
+  // 10 and distances 1 to 4, which have no extra bits.
+  function automatic void fixed_block_start(ref bit stream [$]);
+    put_bits(stream, 1, 1);
+    put_bits(stream, 1, 2);
+  endfunction
+
+  function automatic void fixed_literal(ref bit stream [$], ref logic [7:0] body [$], input logic [7:0] value);
+    if (value < 144) put_code(stream, 'h30 + value, 8);
+    else put_code(stream, 'h190 + value - 144, 9);
+    body.push_back(value);
+  endfunction
+
+  function automatic void fixed_copy(ref bit stream [$], ref logic [7:0] body [$], input int length,
+                                     input int distance);
+    put_code(stream, length - 2, 7);
+    put_code(stream, distance - 1, 5);
+    for (int i = 0; i < length; i++) body.push_back(body[body.size() - distance]);
+  endfunction
+
+  function automatic void fixed_block_end(ref bit stream [$]);
+    put_code(stream, 0, 7);
+  endfunction
+
+  // The header, the block bits up to and including the end of block, and the trailer of body
+  function automatic void close_member(input logic [7:0] header [$], ref bit stream [$],
+                                       input logic [7:0] body [$], output logic [7:0] member [$]);
+    logic [7:0] value;
+    logic [31:0] crc;
+
+    member = header;
+    while (stream.size() % 8 != 0) stream.push_back(1'b0);
+    for (int i = 0; i < stream.size(); i += 8) begin
+      for (int b = 0; b < 8; b++) value[b] = stream[i + b];
+      member.push_back(value);
+    end
+    crc = crc32(body);
+    for (int i = 0; i < 4; i++) member.push_back(crc[8*i +: 8]);
+    for (int i = 0; i < 4; i++) member.push_back(8'(body.size() >> (8 * i)));
+  endfunction
+
+  // The gzip header, one final dynamic block holding body as literals, and the trailer. lengths gives the
+  // literal/length code lengths of literal_count symbols, then the distance code lengths. Zero runs take
+  // codes 17 and 18, and a run is also broken before position split, so a test can choose where the runs
+  // end. The code-length code is complete, with the used symbols in symbol order taking the shorter codes.
+  function automatic void dynamic_member(input int lengths [], input int literal_count, input int split,
+                                         input logic [7:0] header [$], input logic [7:0] body [$],
+                                         output logic [7:0] member [$]);
+    int steps [$];
+    int code_lengths [];
+    int code_codes [];
+    int literal_lengths [];
+    int codes [];
+    int used;
+    int bits_needed;
+    int shorter;
+    int last;
+    int run;
+    bit stream [$];
+
+    // Code-length symbols, each followed by its extra bits
+    for (int position = 0; position < lengths.size(); position += run) begin
+      run = 1;
+      if (lengths[position] == 0) begin
+        while (position + run < lengths.size() && lengths[position + run] == 0 && run < 138
+               && position + run != split) run++;
+      end
+      if (run >= 11) begin
+        steps.push_back(18);
+        steps.push_back(run - 11);
+      end else if (run >= 3) begin
+        steps.push_back(17);
+        steps.push_back(run - 3);
+      end else begin
+        run = 1;
+        steps.push_back(lengths[position]);
+        steps.push_back(0);
+      end
+    end
+
+    // Complete code-length code
+    code_lengths = new[19];
+    foreach (code_lengths[i]) code_lengths[i] = 0;
+    for (int i = 0; i < steps.size(); i += 2) code_lengths[steps[i]] = 1;
+    used = 0;
+    foreach (code_lengths[i]) used += code_lengths[i];
+    bits_needed = 1;
+    while ((1 << bits_needed) < used) bits_needed++;
+    shorter = used > 1 ? (1 << bits_needed) - used : 0;
+    foreach (code_lengths[i]) begin
+      if (code_lengths[i] != 0) begin
+        code_lengths[i] = shorter > 0 ? bits_needed - 1 : bits_needed;
+        if (shorter > 0) shorter--;
+      end
+    end
+    canonical_codes(code_lengths, code_codes);
+    literal_lengths = new[literal_count];
+    foreach (literal_lengths[i]) literal_lengths[i] = lengths[i];
+    canonical_codes(literal_lengths, codes);
+    last = 3;
+    for (int i = 4; i < 19; i++) if (code_lengths[CODE_LENGTH_ORDER[i]] != 0) last = i;
+
+    // Block
+    put_bits(stream, 1, 1);
+    put_bits(stream, 2, 2);
+    put_bits(stream, literal_count - 257, 5);
+    put_bits(stream, lengths.size() - literal_count - 1, 5);
+    put_bits(stream, last - 3, 4);
+    for (int i = 0; i <= last; i++) put_bits(stream, code_lengths[CODE_LENGTH_ORDER[i]], 3);
+    for (int i = 0; i < steps.size(); i += 2) begin
+      put_code(stream, code_codes[steps[i]], code_lengths[steps[i]]);
+      if (steps[i] == 17) put_bits(stream, steps[i + 1], 3);
+      if (steps[i] == 18) put_bits(stream, steps[i + 1], 7);
+    end
+    foreach (body[i]) put_code(stream, codes[body[i]], lengths[body[i]]);
+    put_code(stream, codes[256], lengths[256]);
+
+    close_member(header, stream, body, member);
+  endfunction
+
 endpackage

@@ -1055,6 +1055,13 @@ module dpi_cluster_tb;
     return 1'b1;
   endfunction
 
+  function automatic bit beats_queued();
+    for (int slot = 0; slot < N; slot++) begin
+      if (beat_count(slot) > 0 || request_count(slot) > 0) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic wait_streams_done();
     wait_limit("the streams to finish", LONG_WAIT);
     while (!all_done() && !failed) @(posedge clk);
@@ -1137,6 +1144,110 @@ module dpi_cluster_tb;
       end
     end
     return best;
+  endfunction
+
+  function automatic int find_stream(input string name, input logic [15:0] tag);
+    for (int stream = first_of(name); stream < first_of(name) + count_of(name); stream++) begin
+      if (stream_tag[stream] == int'(tag)) return stream;
+    end
+    fail_now($sformatf("case %s has no stream tag %04h", name, tag));
+    return first_of(name);
+  endfunction
+
+  // Streams built here go after the loaded cases. Their records come from the tables as the DFA is defined:
+  // a match after each byte of body that leaves the DFA at or above ACCEPT_BASE, then the end record.
+  function automatic int add_built_stream(input logic [15:0] tag, input logic [7:0] member [$],
+                                          input logic [7:0] body [$]);
+    int stream;
+    int line;
+    int record;
+    logic [7:0] state;
+    logic [4:0] class_value;
+    logic [143:0] beat;
+
+    stream = stream_count;
+    if (stream >= MAX_STREAMS) fail_now("too many streams");
+    line = stream_lines_used;
+    stream_line[stream] = line;
+    stream_tag[stream] = int'(tag);
+    stream_mem[line] = {4'd1, 8'd0, 4'h0, 112'd0, tag};
+    line++;
+    for (int first = 0; first < member.size(); first += 16) begin
+      beat = '0;
+      beat[143:140] = 4'd2;
+      for (int i = first; i < first + 16 && i < member.size(); i++) begin
+        beat[8 * (i - first) +: 8] = member[i];
+        beat[139:132] = 8'(i - first + 1);
+      end
+      stream_mem[line] = beat;
+      line++;
+    end
+    stream_beats[stream] = line - stream_line[stream] - 1;
+    stream_mem[line] = '0;
+    stream_lines_used = line;
+
+    record = record_lines_used;
+    stream_record[stream] = record;
+    state = 8'd0;
+    foreach (body[i]) begin
+      class_value = class_mem[body[i]][4:0];
+      state = trans_mem[2 * state + class_value[4]][8 * class_value[3:0] +: 8];
+      if (state >= accept_mem[0]) begin
+        record_mem[record] = {REC_MATCH, 4'd0, tag, state, 32'(i)};
+        record++;
+      end
+    end
+    record_mem[record] = {REC_END, 4'd0, tag, 8'd0, 32'(body.size())};
+    record++;
+    record_mem[record] = '0;
+    record_lines_used = record;
+    stream_length[stream] = body.size();
+    stream_final_kind[stream] = REC_END;
+    stream_count++;
+    return stream;
+  endfunction
+
+  // The end of block and length symbol 257 take the two 2-bit codes, and the eight bytes of the body
+  // 4-bit codes, so the code is complete and two symbols other than literals share a code length.
+  function automatic int add_short_code_stream(input logic [15:0] tag);
+    int lengths [];
+    logic [7:0] header [$];
+    logic [7:0] body [$];
+    logic [7:0] member [$];
+
+    lengths = new[259];
+    foreach (lengths[i]) lengths[i] = 0;
+    body = '{"w", "h", "o", "a", "m", "i", 8'h00, "x", "w", "h", "o", "a", "m", "i"};
+    foreach (body[i]) lengths[body[i]] = 4;
+    lengths[256] = 2;
+    lengths[257] = 2;
+    lengths[258] = 1;
+    header = '{8'h1f, 8'h8b, 8'h08, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'hff};
+    dynamic_member(lengths, 258, 0, header, body, member);
+    return add_built_stream(tag, member, body);
+  endfunction
+
+  // Copies at distances 1 and 2 inside "../", where the DFA state still changes from byte to byte, so the
+  // head bytes of each copy stay in step mode and each reads the byte stepped just before it
+  function automatic int add_run_copy_stream(input logic [15:0] tag);
+    logic [7:0] header [$];
+    logic [7:0] body [$];
+    logic [7:0] member [$];
+    bit stream [$];
+
+    header = '{8'h1f, 8'h8b, 8'h08, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'hff};
+    fixed_block_start(stream);
+    for (int distance = 1; distance <= 2; distance++) begin
+      for (int length = 3; length <= 6; length++) begin
+        fixed_literal(stream, body, "a");
+        repeat (distance) fixed_literal(stream, body, ".");
+        fixed_copy(stream, body, length, distance);
+        fixed_literal(stream, body, "/");
+      end
+    end
+    fixed_block_end(stream);
+    close_member(header, stream, body, member);
+    return add_built_stream(tag, member, body);
   endfunction
 
   // Resets
@@ -1342,6 +1453,19 @@ module dpi_cluster_tb;
     wait_credits_home();
   endtask
 
+  // Records held back at the egress until the return stations are full, then released at once
+  task automatic run_results_held();
+    ready_percent = 0;
+    for (int slot = 0; slot < N; slot++) begin
+      queue_stream(slot, first_of("short") + slot % count_of("short"));
+      queue_stream(slot, first_of("short") + (slot + 3) % count_of("short"));
+    end
+    repeat (3000) @(posedge clk);
+    ready_percent = 100;
+    wait_streams_done();
+    wait_credits_home();
+  endtask
+
   // Core reset alone in the middle of traffic, with a beat and a ring read in the first cycle after it
   task automatic run_core_reset();
     int ticket;
@@ -1396,11 +1520,19 @@ module dpi_cluster_tb;
 
     middle = stream_near("workload", 64'd8192);
 
-    // Streams in progress end normally and the next ones wait for a resume
+    // DROPPED counts bad headers up to 255
     ring_push(ring_header(RING_READ, 0) ^ 16'h0002);
     ring_push_idle();
     ring_settle();
     expect_register(0, 2, 16'h0002, "cluster DROPPED before ring reset, one bad header each from the core and ring parts");
+    repeat (260) begin
+      ring_push(ring_header(RING_READ, 0) ^ 16'h0004);
+      ring_push_idle();
+    end
+    ring_settle();
+    expect_register(0, 2, 16'h00ff, "cluster DROPPED saturated");
+
+    // Streams in progress end normally and the next ones wait for a resume
     for (int slot = 0; slot < N; slot++) begin
       queue_stream(slot, middle);
       serials[slot] = last_serial;
@@ -1571,6 +1703,47 @@ module dpi_cluster_tb;
     wait_credits_home();
   endtask
 
+  // Optional gzip fields, stored blocks, a code with two 2-bit codes and short copies inside a pattern on
+  // every slot, then a stream that only the next header ends
+  task automatic run_stream_ends();
+    logic [15:0] tags [$];
+    int short_code;
+    int run_copy;
+    int unended;
+    int serials [N];
+    int index;
+
+    tags = '{16'h500b, 16'h500c, 16'h500d, 16'h500e, 16'h500f, 16'h5000, 16'h5001, 16'h5006};
+    short_code = add_short_code_stream(16'h7b00);
+    run_copy = add_run_copy_stream(16'h7b01);
+    for (int slot = 0; slot < N; slot++) begin
+      foreach (tags[i]) queue_stream(slot, find_stream("blocks", tags[(i + slot) % tags.size()]));
+      queue_stream(slot, short_code);
+      queue_stream(slot, run_copy);
+    end
+    wait_streams_done();
+
+    // Its trailer ends a whole beat and no end beat follows. Every symbol has come, so the header that
+    // closes it must give error 0x0a at the inflated length, and nothing may close it before.
+    unended = find_stream("blocks", 16'h5012);
+    for (int slot = 0; slot < N; slot++) begin
+      queue_stream(slot, unended, stream_beats[unended]);
+      serials[slot] = last_serial;
+      index = (segment_tail[slot] - 1) % SLOT_STREAMS;
+      slot_segments[slot][index].cut_min = stream_length[unended];
+    end
+    wait_limit("the unended streams to be sent", LONG_WAIT);
+    while (!failed && (beats_queued() || !credits_home())) @(posedge clk);
+    wait_deadline = -1;
+    repeat (500) @(posedge clk);
+    for (int slot = 0; slot < N; slot++) begin
+      if (!serial_open(slot, serials[slot])) fail_now($sformatf("slot %0d ended a stream before its next header", slot));
+    end
+    for (int slot = 0; slot < N; slot++) queue_stream(slot, first_of("short") + slot % count_of("short"));
+    wait_streams_done();
+    wait_credits_home();
+  endtask
+
   // One process per run, so that the simulator builds each as a function of its own
   initial begin
     while (!started) @(posedge clk);
@@ -1589,6 +1762,7 @@ module dpi_cluster_tb;
       run_every_slot();
       run_latency();
       run_faults();
+      run_stream_ends();
       finished = 1'b1;
     end
   end
@@ -1600,6 +1774,7 @@ module dpi_cluster_tb;
       load_and_resume_all();
       run_load_while_streaming();
       run_sender_reset();
+      run_results_held();
       finished = 1'b1;
     end
   end
@@ -1653,7 +1828,7 @@ module dpi_cluster_tb;
     // Cases
     case (test_name)
       "workload": cases.push_back("workload");
-      "every_slot": cases = '{"short", "bad_header", "malformed", "far"};
+      "every_slot": cases = '{"short", "bad_header", "malformed", "far", "blocks"};
       "load_while_streaming", "resets": cases = '{"short", "workload"};
       default: fail_now($sformatf("unknown test '%s'", test_name));
     endcase

@@ -17,6 +17,7 @@ module dpi_engine_tb;
   // Streams that steps of a run pick out by their tag
   localparam logic [15:0] LONG_COPY_TAG = 16'h5018;
   localparam logic [15:0] FAULT_TAIL_TAG = 16'h4048;
+  localparam logic [15:0] BUILT_TAG = 16'h7a00;
 
   // Clocks and resets
   logic clk = 1'b0;
@@ -1104,6 +1105,172 @@ module dpi_engine_tb;
       fail_now($sformatf("stream tag %04h moved its copies at under 4 bytes a cycle", stream_tag[stream]));
   endfunction
 
+  // Streams built here go after the loaded cases. Their records come from the tables as the DFA is defined:
+  // a match after each byte of body that leaves the DFA at or above ACCEPT_BASE, then the final record at
+  // the offset of the end of body.
+  function automatic int add_built_stream(input logic [15:0] tag, input logic [7:0] member [$],
+                                          input logic [7:0] body [$], input logic [3:0] final_kind = REC_END,
+                                          input logic [7:0] final_code = 8'd0);
+    int stream;
+    int line;
+    int record;
+    logic [7:0] state;
+    logic [4:0] class_value;
+    logic [143:0] beat;
+
+    stream = stream_count;
+    if (stream >= MAX_STREAMS) fail_now("too many streams");
+    line = stream_lines_used;
+    stream_line[stream] = line;
+    stream_tag[stream] = int'(tag);
+    stream_mem[line] = {4'd1, 8'd0, 4'h0, 112'd0, tag};
+    line++;
+    for (int first = 0; first < member.size(); first += 16) begin
+      beat = '0;
+      beat[143:140] = 4'd2;
+      for (int i = first; i < first + 16 && i < member.size(); i++) begin
+        beat[8 * (i - first) +: 8] = member[i];
+        beat[139:132] = 8'(i - first + 1);
+      end
+      stream_mem[line] = beat;
+      line++;
+    end
+    stream_beats[stream] = line - stream_line[stream] - 1;
+    stream_mem[line] = '0;
+    stream_lines_used = line;
+
+    record = record_lines_used;
+    stream_record[stream] = record;
+    state = 8'd0;
+    foreach (body[i]) begin
+      class_value = class_mem[body[i]][4:0];
+      state = trans_mem[2 * state + class_value[4]][8 * class_value[3:0] +: 8];
+      if (state >= accept_mem[0]) begin
+        record_mem[record] = {REC_MATCH, 4'd0, tag, state, 32'(i)};
+        record++;
+      end
+    end
+    record_mem[record] = {final_kind, 4'd0, tag, final_code, 32'(body.size())};
+    record++;
+    record_mem[record] = '0;
+    record_lines_used = record;
+    stream_length[stream] = body.size();
+    stream_final_kind[stream] = int'(final_kind);
+    stream_count++;
+    return stream;
+  endfunction
+
+  // Byte 0 and the letters of "whoami" have 3-bit codes, and the zero lengths of bytes 120 to 255 are two runs
+  // of code 18 split at byte 203, so the literal lengths end in a long run of zeros while byte 0 has a code.
+  function automatic void zero_run_member(input logic [7:0] header [$], output logic [7:0] body [$],
+                                          output logic [7:0] member [$]);
+    int lengths [];
+
+    lengths = new[258];
+    foreach (lengths[i]) lengths[i] = 0;
+    body = '{8'h00, "w", "h", "o", "a", "m", "i", 8'h00};
+    foreach (body[i]) lengths[body[i]] = 3;
+    lengths[256] = 3;
+    lengths[257] = 1;
+    dynamic_member(lengths, 257, 203, header, body, member);
+  endfunction
+
+  // A stream sent whole but without an end beat, so that the next header decides how it ends
+  function automatic void queue_unended(input int stream);
+    queue_stream(stream, stream_beats[stream]);
+    segments[segments.size() - 1].mode = SEGMENT_EXACT;
+  endfunction
+
+  // Gzip headers that the cases lack, built in the bench
+  task automatic run_built_headers();
+    logic [7:0] header [$];
+    logic [7:0] body [$];
+    logic [7:0] member [$];
+    logic [7:0] none [$];
+    int comment_stream;
+    int check_stream;
+    int unended;
+    int slow_stream;
+    int padding;
+    string fields;
+
+    // Streams that end inside ID1 to CM, and inside XFL
+    header = '{8'h1f};
+    queue_stream(add_built_stream(BUILT_TAG + 1, header, none, REC_ERROR, ERR_TRUNCATED));
+    header.push_back(8'h8b);
+    queue_stream(add_built_stream(BUILT_TAG + 2, header, none, REC_ERROR, ERR_TRUNCATED));
+    header.push_back(8'h08);
+    queue_stream(add_built_stream(BUILT_TAG + 3, header, none, REC_ERROR, ERR_TRUNCATED));
+    header = '{8'h1f, 8'h8b, 8'h08, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    queue_stream(add_built_stream(BUILT_TAG + 4, header, none, REC_ERROR, ERR_TRUNCATED));
+
+    // FEXTRA with FCOMMENT, and FEXTRA with FHCRC, both without FNAME
+    header = '{8'h1f, 8'h8b, 8'h08, 8'h14, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'hff,
+               8'h03, 8'h00, "a", "b", "c", "h", "i", 8'h00};
+    zero_run_member(header, body, member);
+    comment_stream = add_built_stream(BUILT_TAG + 5, member, body);
+    queue_stream(comment_stream);
+    header = '{8'h1f, 8'h8b, 8'h08, 8'h06, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'hff,
+               8'h02, 8'h00, "x", "y", 8'h5a, 8'ha5};
+    zero_run_member(header, body, member);
+    check_stream = add_built_stream(BUILT_TAG + 6, member, body);
+    queue_stream(check_stream);
+    wait_streams_done();
+    wait_link_idle();
+
+    // The trailer ends a whole beat with no end beat, and the next header comes only after the engine
+    // has waited in S_TAIL for a while. FNAME pads the member to whole beats, since every byte after the
+    // trailer would be a trailing byte.
+    header = '{8'h1f, 8'h8b, 8'h08, 8'h08, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'hff, 8'h00};
+    zero_run_member(header, body, member);
+    padding = (16 - member.size() % 16) % 16;
+    header.delete(header.size() - 1);
+    repeat (padding) header.push_back("n");
+    header.push_back(8'h00);
+    zero_run_member(header, body, member);
+    unended = add_built_stream(BUILT_TAG + 7, member, body, REC_ERROR, ERR_CUT);
+    queue_unended(unended);
+    wait_link_idle();
+    repeat (300) @(posedge clk);
+    require_open(unended, "the next header");
+    queue_stream(comment_stream);
+    wait_streams_done();
+    wait_link_idle();
+
+    // A bad header drains the rest of its stream, which a new header then cuts
+    header = '{8'h1f, 8'h8b, 8'h08, 8'he0};
+    while (header.size() < 48) header.push_back(8'(random_next()));
+    unended = add_built_stream(BUILT_TAG + 8, header, none, REC_ERROR, ERR_GZIP_HEADER);
+    queue_unended(unended);
+    queue_stream(check_stream);
+    wait_streams_done();
+    wait_link_idle();
+
+    // Every optional field, sent one link half at a time. The extra field, the comment and the header
+    // CRC each cross into a half that has not come yet (at bytes 16, 32 and 40), so each of their states
+    // waits for it.
+    header = '{8'h1f, 8'h8b, 8'h08, 8'h1e, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'hff, 8'h0c, 8'h00};
+    repeat (12) header.push_back(8'(random_next()));
+    fields = "abcdef";
+    foreach (fields[i]) header.push_back(fields[i]);
+    header.push_back(8'h00);
+    fields = "comment";
+    foreach (fields[i]) header.push_back(fields[i]);
+    header = {header, 8'h00, 8'h5a, 8'ha5};
+    zero_run_member(header, body, member);
+    slow_stream = add_built_stream(BUILT_TAG + 9, member, body);
+    link_sent = 0;
+    link_limit = 0;
+    queue_stream(slow_stream);
+    while (link_limit <= 2 * stream_beats[slow_stream] && !failed) begin
+      link_limit++;
+      repeat (40) @(posedge clk);
+    end
+    link_limit = -1;
+    wait_streams_done();
+    wait_link_idle();
+  endtask
+
   // Resets
   task automatic core_reset(input int length);
     @(posedge clk);
@@ -1155,6 +1322,8 @@ module dpi_engine_tb;
     wait_link_idle();
 
     if (name == "blocks") check_copy_rate(find_stream(name, LONG_COPY_TAG));
+
+    if (name == "blocks") run_built_headers();
 
     if (report_figure) begin
       bytes = 0;
