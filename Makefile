@@ -131,16 +131,20 @@ HOOKS_cts := $(LATE_HOOKS)
 HOOKS_cts_cluster := $(LATE_HOOKS)
 HOOKS_grt := $(LATE_HOOKS)
 HOOKS_route := $(LATE_HOOKS)
-HOOKS_final := $(LATE_HOOKS)
+export ECO_HOOKS := $(TOOLS_DIR)/hooks/eco.tcl
+HOOKS_eco := $(LATE_HOOKS) $(ECO_HOOKS)
+HOOKS_final := $(LATE_HOOKS) $(ECO_HOOKS)
 
 $(eval $(call late_stage,dpi_engine,cts,5_stitch,7_cts))
 $(eval $(call late_stage,dpi_engine,grt,7_cts,8_grt))
 $(eval $(call late_stage,dpi_engine,route,8_grt,9_route))
-$(eval $(call late_stage,dpi_engine,final,9_route,final))
+$(eval $(call late_stage,dpi_engine,eco,9_route,9_eco))
+$(eval $(call late_stage,dpi_engine,final,9_eco,final))
 $(eval $(call late_stage,dpi_cluster,cts_cluster,5_stitch,7_cts))
 $(eval $(call late_stage,dpi_cluster,grt,7_cts,8_grt))
 $(eval $(call late_stage,dpi_cluster,route,8_grt,9_route))
-$(eval $(call late_stage,dpi_cluster,final,9_route,final))
+$(eval $(call late_stage,dpi_cluster,eco,9_route,9_eco))
+$(eval $(call late_stage,dpi_cluster,final,9_eco,final))
 $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb
 	@test -f $@
 
@@ -176,8 +180,8 @@ dpi_engine-gds: $(BUILD)/dpi_engine/final.gds
 dpi_cluster-gds: $(BUILD)/dpi_cluster/final.gds
 
 # Pictures of the levels, drawn by openroad without a display
-# $(call picture,LEVEL,DEF,PNG,WIRES,AREA)
-picture = QT_QPA_PLATFORM=offscreen DEF=$(2) PNG=$(3) RESOLUTION=$(if $(5),0.05,$(if $(filter dpi_cluster,$(1)),0.2,0.1)) \
+# $(call picture,LEVEL,DEF,PNG,WIRES,AREA), at a size that suits the run records
+picture = QT_QPA_PLATFORM=offscreen DEF=$(2) PNG=$(3) RESOLUTION=$(if $(5),0.15,$(if $(filter dpi_cluster,$(1)),0.6,0.25)) \
   WIRES="$(4)" AREA="$(5)" EXTRA_LEFS="$(if $(filter dpi_cluster,$(1)),$(BUILD)/dpi_engine/views/dpi_engine.lef)" \
   openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 \
   || { tail -n 20 $(BUILD)/$(1)/logs/picture.log; exit 1; }

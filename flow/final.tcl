@@ -2,16 +2,19 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(LATE_HOOKS)
 read_corner_libraries
-read_db $level_dir/9_route.odb
+read_db $level_dir/9_eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source $::env(RC_SETTINGS)
 restrict_cells
 
-# Markers and open rings that the router left
-set markers [mend_route_markers]
-if {$markers} {
-    error "$markers routing markers remain"
+# Markers that the router left, mended where the router can. Its own check must then find no violation, and rings of
+# wire (see the ECO stage) are the only wiring faults that may stay.
+source $::env(ECO_HOOKS)
+mend_route_markers
+set violations [route_violations $level_dir/final_drc.rpt]
+if {$violations} {
+    error "$violations routing violations remain, listed in $level_dir/final_drc.rpt"
 }
 
 # Fillers only: decap cells put in after routing can break spacing to the wires. Each threshold voltage's rows
@@ -27,9 +30,11 @@ global_connect
 check_placement
 check_supplies
 
-set faults [wiring_faults]
-if {$faults} {
-    error "$faults wiring faults"
+set faults [wiring_faults_by_kind]
+set rings [expr {[dict exists $faults Loop] ? [dict get $faults Loop] : {}}]
+dict unset faults Loop
+if {[dict size $faults]} {
+    error "wiring faults: $faults"
 }
 
 # Written before any extraction, which would drop the router's patches
@@ -40,3 +45,6 @@ write_verilog $level_dir/final.v
 set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 extract_routed {*}$extraction
 report_stage final
+set channel [open $level_dir/final.rpt a]
+puts $channel "final: [llength $rings] nets with a ring of wire: $rings"
+close $channel

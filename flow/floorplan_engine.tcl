@@ -140,6 +140,10 @@ for {set group 0} {$group <= $lanes} {incr group} {
 }
 
 # Channel-side pins in the middle of the south edge, clear of the M5 straps
+# The south row's mirrored engines sit 24 nm off the north row's grid, so that their west-edge pins stay on the M4
+# tracks. A pin of the default depth then holds no M6 track where a via fits, and the cluster's router shorted its M5
+# wires into the engine, so these pins reach 0.216 um in.
+set channel_pin_size {0.024 0.216}
 proc ports_matching {pattern} {
     set names {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -166,7 +170,7 @@ foreach name $channel_pins {
     while {![clear_of_straps $x]} {
         set x [expr {$x + 0.048}]
     }
-    place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
+    place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size $channel_pin_size -force_to_die_boundary
     set x [expr {$x + $channel_pin_pitch}]
 }
 

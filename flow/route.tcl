@@ -31,7 +31,13 @@ extract_routed {*}$extraction
 report_stage 9_route_extracted
 
 # Repair on extracted wires, routing each round again
+# scan_en is constant in both modes, so no earlier repair saw the slew on its tree. Here it is taken free of its case
+# analysis, which also times the scan-in hops at the functional clock, and of timing from the port.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 repair_routed $hold_margin $slew_margin $extraction
+unset_path_exceptions -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
 check_placement
 
 extract_routed {*}$extraction
