@@ -11,8 +11,8 @@ proc set_repair_price {area_per_period} {
 }
 
 # Detailed route within a limit of wall time. Where pins crowd, wires may leave the tracks and tracks move to the pins.
-proc route_detailed {drc_report top_layer time_limit} {
-    detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer $top_layer \
+proc route_detailed {drc_report bottom_layer top_layer time_limit} {
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -droute_time_limit $time_limit -spread_off_track
 }
 
