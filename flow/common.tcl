@@ -35,6 +35,11 @@ proc read_physical_libraries {} {
 # As in synthesis: no fractional drives, latches or flops without a scan twin, and clock gates only from the netlist.
 set restricted_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DHL* DLL* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
 
+# The router's own wires start on M2, as in the kit's stock flow, so that M1 holds the cells' pins and the rails. The
+# first engine GDS broke the rule that a V0 match the width of its M1 (V0.M1.AUX.3) three times, which stock blocks
+# never do.
+set bottom_routing_layer M2
+
 # Repair leaves this share of every slew limit free, since routed wires load the nets more than estimates do
 set slew_margin 10
 

@@ -24,7 +24,7 @@ set tap_distance 25
 set pin_pitch 0.096
 set pin_group_gap 0.96
 set pin_bottom 2.0
-set channel_pin_pitch 0.192
+set channel_pin_pitch 0.288
 
 # Power grid
 set rail_width 0.018

@@ -36,7 +36,7 @@ if {[llength $names]} {
         }
     }
     global_route -end_incremental -allow_congestion
-    route_detailed $level_dir/9_eco_drc.rpt $top_routing_layer $route_time_limit
+    route_detailed $level_dir/9_eco_drc.rpt $bottom_routing_layer $top_routing_layer $route_time_limit
 }
 
 set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]

@@ -141,9 +141,10 @@ for {set group 0} {$group <= $lanes} {incr group} {
 
 # Channel-side pins in the middle of the south edge, clear of the M5 straps
 # The south row's mirrored engines sit 24 nm off the north row's grid, so that their west-edge pins stay on the M4
-# tracks. A pin of the default depth then holds no M6 track where a via fits, and the cluster's router shorted its M5
-# wires into the engine, so these pins reach 0.216 um in.
-set channel_pin_size {0.024 0.216}
+# tracks. The cluster reaches these pins from M6, and with the default depth no M6 track crossed them where a via fits
+# (208 shorts on M5 into the engines), at 0.216 um two tracks did and ten M6 violations stayed. At 0.288 um every pin
+# holds four, six M5 tracks apart.
+set channel_pin_size {0.024 0.288}
 proc ports_matching {pattern} {
     set names {}
     foreach bterm [[ord::get_db_block] getBTerms] {

@@ -23,7 +23,7 @@ restrict_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_guides $level_dir/8_grt.guide
 
-route_detailed $level_dir/9_route_drc.rpt $top_routing_layer $route_time_limit
+route_detailed $level_dir/9_route_drc.rpt $bottom_routing_layer $top_routing_layer $route_time_limit
 check_placement
 
 set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
