@@ -8,6 +8,15 @@ floorplan-check: dpi_engine-timing dpi_engine-views
 	  --cluster-netlist $(BUILD)/dpi_cluster/5_stitch.v --cluster-settings flow/dpi_cluster.tcl \
 	  $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS) $(BUILD)/dpi_engine/views/dpi_engine.lef)
 
+# The same targets on the routed levels: wiring layers, SLVT share and chains of the final netlists
+.PHONY: routed-check
+routed-check: dpi_engine-gds dpi_cluster-gds
+	python3 checks/floorplan.py --engine-start $(BUILD)/dpi_engine/2_scan.def \
+	  --engine-def $(BUILD)/dpi_engine/final.def --engine-netlist $(BUILD)/dpi_engine/final.v \
+	  --engine-settings flow/dpi_engine.tcl --cluster-def $(BUILD)/dpi_cluster/final.def \
+	  --cluster-netlist $(BUILD)/dpi_cluster/final.v --cluster-settings flow/dpi_cluster.tcl \
+	  $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS) $(BUILD)/dpi_engine/views/dpi_engine.lef)
+
 floorplan-check-case:
 	python3 checks/floorplan.py --engine-start tests/cases/checks/floorplan/engine.def \
 	  --engine-def tests/cases/checks/floorplan/engine.def --engine-netlist tests/cases/checks/floorplan/engine.v \

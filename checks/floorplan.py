@@ -66,6 +66,7 @@ class Macro:
         self.name = name
         self.size = None
         self.cls = None
+        self.subclass = None
         self.pin_boxes = []
 
 
@@ -93,6 +94,7 @@ def read_lef(paths):
                 macro.size = (float(words[1]), float(words[3]))
             elif words[0] == "CLASS" and in_pin is None:
                 macro.cls = words[1]
+                macro.subclass = words[2] if len(words) > 2 else None
             elif words[0] == "PIN":
                 in_pin = words[1]
             elif words[0] == "USE" and in_pin and words[1] in ("POWER", "GROUND"):
@@ -341,7 +343,9 @@ def check_layers(report, level, layout, settings, settings_path, highest):
 
 
 def check_slvt(report, level, layout, macros):
-    cells = [component for component in layout.components if macros[component.master].cls != "BLOCK"]
+    # Fillers and taps hold no logic, so the share is of the other cells
+    cells = [component for component in layout.components if macros[component.master].cls != "BLOCK"
+             and macros[component.master].subclass not in ("SPACER", "WELLTAP")]
     slvt = sum(1 for cell in cells if cell.master.endswith("_SL"))
     share = 100.0 * slvt / len(cells) if cells else 100.0
     report.result(f"{level} SLVT share", share <= MAX_SLVT_SHARE,
