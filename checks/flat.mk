@@ -4,10 +4,10 @@ FLAT_DIR ?= $(BUILD)/flat
 SIGNOFF_OUT ?= $(BUILD)/signoff
 ENGINE_NETLIST ?= $(SIGNOFF_OUT)/dpi_engine/layout/final.v
 CLUSTER_NETLIST ?= $(SIGNOFF_OUT)/dpi_cluster/layout/final.v
-ENGINE_SPEF_slow ?= $(SIGNOFF_OUT)/dpi_engine/parasitics/slow.spef
-ENGINE_SPEF_fast ?= $(SIGNOFF_OUT)/dpi_engine/parasitics/fast.spef
-CLUSTER_SPEF_slow ?= $(SIGNOFF_OUT)/dpi_cluster/parasitics/slow.spef
-CLUSTER_SPEF_fast ?= $(SIGNOFF_OUT)/dpi_cluster/parasitics/fast.spef
+ENGINE_SPEF_slow ?= $(SIGNOFF_OUT)/dpi_engine/parasitics/SS.spef
+ENGINE_SPEF_fast ?= $(SIGNOFF_OUT)/dpi_engine/parasitics/FF.spef
+CLUSTER_SPEF_slow ?= $(SIGNOFF_OUT)/dpi_cluster/parasitics/SS.spef
+CLUSTER_SPEF_fast ?= $(SIGNOFF_OUT)/dpi_cluster/parasitics/FF.spef
 
 FLAT_TIMING_TABLES := $(foreach run,func_slow func_fast shift_slow shift_fast,$(FLAT_DIR)/timing_$(run).txt)
 CLOCK_SKEW_TABLES := $(FLAT_DIR)/skew_slow.txt $(FLAT_DIR)/skew_fast.txt
