@@ -25,11 +25,12 @@ sdc = ["constraints/dpi_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/dpi_engine.shift.sdc"]
 
-# Port budgets of the bus plan: 30% of each period inside the engine, 70% outside
+# Port budgets of the bus plan: 30% of each period inside the engine, 70% outside, except the lane controls that
+# enable a station's clock gate, which take 40% inside
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.823]
+input_ns = [0.0, 0.706]
 output_ns = [0.0, 0.823]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
@@ -57,3 +58,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops after the floorplan and the chains are stitched after global placement"
+
+# Crossings between clk and ring_clk, all inside the ring node, and the reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_toggle", "u_ring_node.request_seen", "u_ring_node.pause_requested", "u_ring_node.write_dropped", "u_ring_node.core_reset_seen", "u_ring_node.tables_valid", "u_ring_node.paused"]
+reason = "the request toggle crosses to the core and its acknowledge back; the five status bits cross to the ring one bit a synchronizer, each read as a level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_op", "u_ring_node.held_table", "u_ring_node.held_row", "u_ring_node.held_data"]
+reason = "the held request is written on the ring edge that flips the request toggle and is captured by the core one edge after the synchronized flip, while it is stable"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n", "u_ring_reset.sync_stage2"]
+modes = ["func"]
+reason = "each reset pin enters its own two-stage synchronizer, and the ring reset reaches the core through the ring node's synchronizer"
+
+# The SRAMs' views carry almost no power, so each instance takes the specification's figure on top
+[power]
+macro_mw.fakeram_256x128 = 1.5
+macro_mw.fakeram7_256x32 = 0.5
+macro_mw.fakeram7_64x21 = 0.5
+
+# Coverage exclusions, for code that no input at the ports reaches
+[[coverage.exclude]]
+module = "dpi_copy_seq"
+text = ["if (parity_fault) begin", "parity_fault ? ERR_PARITY"]
+reason = "error 0x0b needs a class-map row with a wrong parity bit, but the ring node makes that bit from the four classes of every row it writes; only a memory fault or the power-up contents of a row never written can give one, and no test at the ports can choose either"
+
+[[coverage.exclude]]
+module = "dpi_ring_node"
+text = ["group_done && row_in_table && !request_free"]
+reason = "at the specified clocks the core side acknowledges a request by the third ring edge after it, and a write group ends at least four ring cycles after any earlier request, so a group never finds the holding register busy"
