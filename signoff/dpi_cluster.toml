@@ -31,6 +31,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops after the floorplan and the chains are stitched after global placement"
 
+# Crossings: the reset pins, and the core reset into the ring controller
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n", "u_core_reset.sync_stage2"]
+modes = ["func"]
+reason = "each reset pin enters its own two-stage synchronizer, and the synchronized core reset reaches the ring controller through a ring_clk synchronizer"
+
 # The engine partition, hardened once and placed in every slot, with views of its routed layout
 [[macro]]
 name = "dpi_engine"
