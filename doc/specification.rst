@@ -169,12 +169,83 @@ A register-to-register segment is at most about 180 um (half an engine, a channe
 Engine port budgets
 ~~~~~~~~~~~~~~~~~~~
 
-Every engine port is registered inside the engine, and the same budget holds in all slots. A path from a register to an output pin, or from an input pin to a register, may take 30% of the period (353 ps). The other 40% of a segment that crosses a channel is left for the channel wire, the slot-to-slot clock skew (20 ps between engine clock pins), the 35 ps setup uncertainty and OCV. So the engine's constraints give each ``clk`` port an outside delay of 823 ps (70% of 1,176 ps), and each ring port 2,800 ps (70% of 4,000 ps).
+Every engine port is registered inside the engine, and the same budget holds in all slots. A path from a register to an output pin, or from an input pin to a register, may take 30% of the period (353 ps). The other 40% of a segment that crosses a channel is left for the channel wire, the slot-to-slot clock skew (20 ps between engine clock pins), the 35 ps setup uncertainty and OCV. So the engine's constraints give each ``clk`` port an outside delay of 823 ps (70% of 1,176 ps), and each ring port 2,800 ps (70% of 4,000 ps). The lane controls that enable a station's clock gate (``dlane_in_valid``, ``rlane_in_valid`` and ``rlane_out_ready``) are the exception. The gate's clock arrives about 100 ps ahead of the registers whose mean arrival the budgets count from, and its enable needs 65 ps of setup, so at 30% the first routed engines missed these paths by 30 to 42 ps. They take 40% inside the engine (an outside delay of 706 ps), and the channel is left 30%, which still holds its 12 um wire, the 20 ps of slot-to-slot skew, the uncertainty and OCV several times over.
+
+The budgets are checked flat: both levels timed together, every slot read from the routed engine's netlist and parasitics, with the cluster's SDC and the engine's own crossings and SRAM derates (``make flat-timing``). A slot's paths are grouped as those inside it, those that enter it through an input pin and those that leave it through an output pin. In the first full pass (run flat-1 in the run table) every group of every slot met setup at SS and hold at FF, in both modes:
+
+.. list-table:: Flat timing of the functional mode, worst slack in ps, setup at SS and hold at FF
+   :header-rows: 1
+
+   * - Slot
+     - Inside, setup
+     - Inside, hold
+     - Inputs, setup
+     - Inputs, hold
+     - Outputs, setup
+     - Outputs, hold
+   * - 0
+     - +56.5
+     - +9.4
+     - +329.6
+     - +41.8
+     - +559.6
+     - +63.8
+   * - 1
+     - +56.5
+     - +9.4
+     - +622.1
+     - +72.8
+     - +626.3
+     - +55.5
+   * - 2
+     - +56.5
+     - +9.4
+     - +610.6
+     - +55.5
+     - +625.4
+     - +54.0
+   * - 3
+     - +56.5
+     - +9.4
+     - +490.7
+     - +54.0
+     - +629.7
+     - +83.1
+   * - 4
+     - +56.5
+     - +9.4
+     - +490.7
+     - +54.5
+     - +630.4
+     - +83.1
+   * - 5
+     - +56.5
+     - +9.4
+     - +610.5
+     - +56.0
+     - +627.0
+     - +54.5
+   * - 6
+     - +56.5
+     - +9.4
+     - +620.4
+     - +72.8
+     - +625.2
+     - +56.0
+   * - 7
+     - +56.5
+     - +9.4
+     - +319.1
+     - +33.0
+     - +559.0
+     - +53.9
+
+The inputs of slots 0 and 7 have the least room, since dispatch and merge in the top strip drive them straight. The engine clock pins of the eight slots lie within 12.0 ps of each other at SS and 13.4 ps at FF, against the 20 ps that the budget allows.
 
 Floorplan
 ---------
 
-The first estimate was 28,000 cells of about 0.16 um2 and 8,837 um2 of macros (six 256x128 of 16.72 x 84 um, one 256x32 of 8.36 x 42 um and one 64x21 of 5.51 x 11.2 um), which at 56% gives an engine of about 23,800 um2. The engine's shape follows from the cluster's 2.3:1 rule. With eight engines in two rows of four, 12 um channels, a 25 um top strip and the 5 um tie strip, an engine of 161 x 148 um gives a cluster of about 712 x 308 um (2.31:1). With six engines the engine would be about 187 x 127 um, giving about 615 x 266 um. The outline is fixed at RTL freeze from the measured area at 56% and the same rule. The current outline comes from the synthesized netlist of commit 418b6e0: 8,840 um2 of macros and 5,657 um2 of cells at the start of placement need a core of 25,887 um2 at 56%. With the cluster's width 25.056 + 4W + 3 x 11.664 + 5.184 and height 2H + 10.8 at 2.3:1, W = 1.15H - 10.098, which gives H = 154.5 um and W = 167.6 um. On the site and row grid (0.432 um by 2.16 um) the engine is 167.616 x 155.52 um, its SRAM gaps are 22.43 um wide, and the cluster is 735.696 x 321.84 um (2.29:1).
+The first estimate was 28,000 cells of about 0.16 um2 and 8,837 um2 of macros (six 256x128 of 16.72 x 84 um, one 256x32 of 8.36 x 42 um and one 64x21 of 5.51 x 11.2 um), which at 56% gives an engine of about 23,800 um2. The engine's shape follows from the cluster's 2.3:1 rule. With eight engines in two rows of four, 12 um channels, a 25 um top strip and the 5 um tie strip, an engine of 161 x 148 um gives a cluster of about 712 x 308 um (2.31:1). With six engines the engine would be about 187 x 127 um, giving about 615 x 266 um. The outline is fixed at RTL freeze from the measured area at 56% and the same rule. At freeze the engine holds 8,840 um2 of macros and 5,891 um2 of cells at the start of placement (scan flops and taps included), 14,731 um2 in all, which needs a core of 26,305 um2 at 56%. With the cluster's width 25.056 + 4W + 3 x 11.664 + 5.184 and height 2H + 10.8 at 2.3:1, W = 1.15H - 10.098, which gives H = 155.7 um and W = 168.9 um. On the site and row grid (0.432 um by 2.16 um) the engine is 168.912 x 155.52 um, which starts placement at 56.1%, its SRAM gaps are 22.86 um wide, and the cluster is 740.880 x 321.84 um (2.30:1). The outline before freeze (167.616 x 155.52 um) had been sized from the cell area ahead of the scan swap and started placement at 56.5%.
 
 ::
 
@@ -204,6 +275,11 @@ Test
 ----
 
 Full scan with clock gating. Each chain holds registers of one clock and at most 2,000 flip-flops. The engine has five ``clk`` chains and one ``ring_clk`` chain, each with its own cluster ports, and the top has three ``clk`` chains and one ``ring_clk`` chain. The first estimate of four and two chains did not hold: the synthesized engine has 8,219 ``clk`` flip-flops, which would put 2,055 in each of four chains, and the top has 4,709. Scan flops replace the functional flops after the floorplan, and chains are stitched by location after global placement. The reset synchronizers stay out of the chains, and no chain ends on a synchronizer's first stage. Clock gates use the ICG cell behind ``dpi_clock_gate``, with its test enable on ``scan_en``.
+
+RTL freeze
+----------
+
+The RTL is frozen at its state in commit 418b6e0, whose last change halved the decoder's dynamic table build. The engine outline in the floorplan section comes from the area of that RTL at the start of placement. After freeze an RTL change needs a reason from a report, a review finding or a failing test, which its commit message names, and the outline stays as it is unless the change moves the engine's area by more than a point of utilization.
 
 Budgets
 -------

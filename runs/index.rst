@@ -83,6 +83,96 @@ Each row is one run of the flow that decided something. Setup is at SS (0.63 V, 
      - 0
      - 41,509
      - 59.2%
+   * - engine-3
+     - before 878c97d
+     - engine
+     - detailed route at the freeze outline 168.912 x 155.52 um
+     - -0.2
+     - -0.2
+     - +10.0
+     - 0
+     - 28 markers
+     - 41,982
+     - 58.8%
+   * - engine-4
+     - before 878c97d
+     - engine
+     - detailed route, rows 2.16 um further from the macros
+     - -41.7
+     - -151.0
+     - +12.3
+     - 0
+     - 1 marker
+     - 41,363
+     - 58.8%
+   * - engine-5
+     - 878c97d
+     - engine
+     - GDS, lane gate controls at 40%
+     - +1.0
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 42,122
+     - 58.9%
+   * - engine-6
+     - 8537809
+     - engine
+     - GDS, scan_en slew repaired, channel pins 0.216 um
+     - +2.8
+     - 0
+     - +10.1
+     - 0
+     - 0, one ring of wire
+     - 42,344
+     - 59.1%
+   * - engine-7
+     - f8c3dae
+     - engine
+     - GDS, router from M2, channel pins 0.288 um deep and apart
+     - +30.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 40,575
+     - 58.6%
+   * - cluster-1
+     - 878c97d
+     - cluster
+     - detailed route with engine-5 views
+     - 
+     - 
+     - 
+     - 0
+     - 359 violations (208 M5 shorts at the south row's pins)
+     - 16,236
+     - 89.5% with the engines
+   * - cluster-2
+     - 8537809
+     - cluster
+     - detailed route with engine-6 views
+     - +116.8
+     - 0
+     - +6.5
+     - 0
+     - 10 violations on M6 at the south row's pins
+     - 16,236
+     - 89.5% with the engines
+   * - cluster-3
+     - f8c3dae
+     - cluster
+     - GDS with engine-7 views
+     - +212.1
+     - 0
+     - +17.4
+     - 0
+     - 0
+     - 16,472
+     - 89.5% with the engines
 
-Records: count.rst (engine count), engine-route.rst (the engine from placement to detailed route).
-Excerpts of the reports are in excerpts/. The pictures are engine_routed.png (the routed engine, signal wires shown, supplies hidden) and cluster_placed.png (the placed cluster, engines as abstracts).
+The sign-off command's runs are so-engine-1 to so-engine-3 (whole, on engine-5, engine-6 and engine-7; so-engine-2 was stopped after its timing and layout checks when engine-7 replaced its layout), so-cluster-early (``--only ir,slack,electrical,clocks,routing`` and ``--only crossings,sdc,constrained,exceptions,structure`` on cluster-3) and so-cluster-1 (whole, on cluster-3). flat-1 is ``make flat-timing clock-skew`` on the netlists and SPEF of so-engine-3 and so-cluster-early. Their figures are in first-pass.rst and the README, and runs/signoff.csv holds the figures that the sign-off command's record check compares with.
+
+Records: count.rst (engine count), engine-route.rst (the engine from placement to detailed route, before freeze), first-pass.rst (both levels to GDS and sign-off).
+Excerpts of the reports are in excerpts/. The pictures are engine_routed.png (the routed engine of engine-7, signal wires shown, supplies hidden), engine_gaps.png (M3 and M5 alone over the engine's macro band, the wiring through the SRAM gaps), cluster_routed.png (cluster-3, engines as abstracts) and cluster_placed.png (the placed cluster of an earlier run, before freeze).
