@@ -91,7 +91,8 @@ Violations by class, from the sign-off command's whole runs (so-engine-2 stopped
      - 3 markers of V0.M1.AUX.3
      - not reached
      - pass
-     - CLUSTER_DRC
+     - 11,285 markers of M4.W.3 (vertical M4 at an even multiple of its minimum width), the first at
+       (48.40, 131.88) um over u_engine[7], not yet traced
    * - Record
      - no row in runs/signoff.csv
      - not reached
@@ -104,7 +105,8 @@ Violations by class, from the sign-off command's whole runs (so-engine-2 stopped
      - IR drop fails, 5.44% on VDD and 5.81% on VSS against 2.2%; every other check passes, the levels check
        on so-engine-3
 
-The cluster's IR drop is the one miss of the pass. It was first run early (``--only ir``, run so-cluster-early),
+The cluster's IR drop and the M4.W.3 markers in its GDS are the misses of the pass; the whole run ended ``SIGNOFF
+FAIL dpi_cluster`` with 27 checks passed, the levels check included. It was first run early (``--only ir``, run so-cluster-early),
 before the engine's own run had a power figure, and then read 0.40% with the top's cells alone. The whole run counts
 each engine at its own 39.7 mW and reads 5.44% on VDD and 5.81% on VSS, worst inside the north-row engines. The
 sign-off command's resistances are about 0.4 ohm a square on M6 to M9 (``ir/VDD.tcl``), and the grid above the

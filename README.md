@@ -4,31 +4,42 @@ Chamoli-DPI is the Deflate compressed-domain pattern-match cluster of a web fire
 
 ![routed engine](runs/engine_routed.png)
 
-The design is **not signed off**. The engine is routed with no DRC marker and meets setup at SS and hold at FF in the router's own timing; the cluster is placed with the engines as abstracts. The cluster's clock tree and routing, fill, GDS, flat timing and the sign-off command's full run at either level are open.
+The design is **not signed off**. Both levels are routed to GDS at full size, with every slot holding the routed engine, and the sign-off command has run whole on each (runs/first-pass.rst). The engine passes it (`SIGNOFF PASS dpi_engine`, run so-engine-3). The cluster misses its static IR-drop share (5.44% on VDD and 5.81% on VSS against 2.2%), which is listed in `signoff/pending` with its cause, and its GDS holds 11,285 markers of the deck's rule M4.W.3, not yet traced; 27 of its checks pass (`SIGNOFF FAIL dpi_cluster`, run so-cluster-1). Flat timing of both levels closes in every slot at SS and FF in both modes.
 
 ## Targets and results
 
-Figures name the commit and the run (runs/index.rst) that made them. Timing figures are the router's own, not sign-off's, and rest on the SRAMs' typical-only views, so they are estimates.
+Figures name the commit and the run (runs/index.rst) that made them. Timing through the SRAMs rests on their typical-only views, so every timing figure is an estimate. "Flow" figures are the router's own timing, "sign-off" figures the sign-off command's, and "flat" figures the project's flat timing of both levels.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Core clock, engine, setup at SS | 1,176 ps | +0.8 ps WNS, routed | f63449b, route-2 | met in the flow, not signed off |
-| Hold at FF, engine | 8 ps uncertainty | +10.6 ps WNS, routed | f63449b, route-2 | met in the flow, not signed off |
-| Core clock, cluster, setup at SS | 1,176 ps | +260.0 ps WNS, placed, ideal clocks | f63449b, place-2 | open until routed |
-| Throughput, engine bench workload | 2.0 bytes a cycle | 2.276 | 418b6e0, `signoff --only bench` | met on RTL |
+| Core clock, engine, setup at SS | 1,176 ps | +57.2 ps (sign-off), +30.8 ps (flow) | f8c3dae, engine-7, so-engine-3 | met, signed off |
+| Hold at FF, engine | 8 ps uncertainty | +8.4 ps (sign-off), +10.2 ps (flow) | f8c3dae, engine-7, so-engine-3 | met, signed off |
+| Core clock, cluster, setup at SS | 1,176 ps | +211.2 ps (sign-off), +212.1 ps (flow) | f8c3dae, cluster-3, so-cluster-1 | met |
+| Hold at FF, cluster | 8 ps uncertainty | +16.5 ps (sign-off), +17.4 ps (flow) | f8c3dae, cluster-3, so-cluster-1 | met |
+| Flat timing in every slot, func and shift, SS and FF | closes | worst setup +56.5 ps, worst hold +6.7 ps (top, FF); every slot inside +56.5 / +9.4 ps | f8c3dae, flat-1 | met |
+| Engine clock pins across slots | within 20 ps | 12.0 ps SS, 13.4 ps FF (flat) | f8c3dae, flat-1 | met |
+| Engine clock insertion at SS | aim 250 ps | 224.6 to 225.7 ps from its pin (flat) | f8c3dae, flat-1 | near the aim |
+| Throughput, engine bench workload | 2.0 bytes a cycle | 2.276 | c1793f8, so-engine-3 | met on RTL |
 | Throughput, slowest engine in the cluster bench | 2.0 bytes a cycle | 2.082 | 418b6e0, cluster bench `test=workload` | met on RTL |
-| Latency, ingress to farthest engine | 6 registers a half | 5 (low), 6 (high) | 6a8773e, `make latency-check` | met |
-| Latency, engine to egress | 6 registers | 5 | 6a8773e, `make latency-check` | met |
-| Engine utilization at the start of placement | 56% | 56.5% | f63449b, place-2 | met |
-| Cluster aspect ratio | about 2.3:1 | 2.29 (735.696 x 321.84 um) | f63449b, place-2 | met |
-| Channels between engines | at most 12 um | 11.664 um | f63449b, place-2 | met |
-| SLVT share | at most 32% of cells | engine 13.0% routed, top 0% placed | f63449b, route-2, place-2 | met so far |
-| Engine routing layers | M1 to M5 | M1 to M5 | f63449b, route-2 | met in the flow |
-| Cells at synthesis | engine 56,000, top 32,000 | engine 33,870, top 9,215 | 418b6e0 | met |
-| Static IR drop, DRC, LVS, power | 0.8% engine, 2.2% cluster | not run | | open |
-| Flat timing in every slot | closes | not run | | open |
+| Latency, ingress to farthest engine | 6 registers a half | 5 (low), 6 (high) | f8c3dae, `make latency-check` | met |
+| Latency, engine to egress | 6 registers | 5 | f8c3dae, `make latency-check` | met |
+| Engine utilization at the start of placement | 56% | 56.1% (168.912 x 155.52 um) | f8c3dae, engine-7 | met, outline frozen |
+| Cluster aspect ratio | 2.2 to 2.4 | 2.30 (740.880 x 321.84 um) | f8c3dae, cluster-3 | met |
+| Channels between engines | at most 12 um | 11.664 um, center 10.776 um | f8c3dae, cluster-3 | met |
+| SRAM gaps in the engine | at least 14 um | 22.86 um | f8c3dae, engine-7 | met |
+| SLVT share | at most 32% of cells | engine 6.9%, cluster 7.0% (routed, fillers and taps left out) | f8c3dae, `make routed-check` | met |
+| Routing layers | engine M1 to M5, cluster M1 to M7, M8 and M9 for power | as the limits | f8c3dae, `make routed-check` | met |
+| DRC, LVS | no marker | engine none, LVS both pass; cluster 11,285 of M4.W.3 | f8c3dae, so-engine-3, so-cluster-1 | engine met, cluster open |
+| Static IR drop | 0.8% engine, 2.2% cluster | engine 0.61%; cluster 5.44% VDD, 5.81% VSS | f8c3dae, so-engine-3, so-cluster-1 | engine met, cluster open |
+| Coverage, lines and branches | 90% at each level | engine 100% / 99.7%, cluster 99.0% / 98.3% | c1793f8, sign-off coverage | met |
+| Mutants | 26 of 30 and 14 of 20 | engine 30/30, 18/20; cluster 29/30, 19/20 | c1793f8, sign-off mutants | met |
+| Cells at synthesis | engine 56,000, top 32,000 | engine 33,924, top 9,215 | f8c3dae | met |
 
-Open items are listed in `signoff/pending`. Weaknesses found so far and not yet closed: the cluster bench leaves eight mutants alive (the bars are met), error 0x0b cannot be caused from the ports, the offset of a cut stream (0x0a) is checked only within bounds, the cluster's scan-in multicycle rests on reasoning alone, and the engine views that the cluster is placed with come from the placed engine with ideal clocks.
+Open items are listed in `signoff/pending`. The weaknesses known and not closed: error 0x0b cannot be caused from the ports, the offset of a cut stream (0x0a) is checked exactly only in the cluster bench's unended-stream test and within bounds elsewhere, four mutant survivors change nothing that a test at the ports can see (reasons in the pending list), and timing through the SRAMs rests on typical-only views.
+
+## RTL freeze
+
+The RTL is frozen at its state in commit 418b6e0. At freeze the engine holds 8,840 um2 of macros and 5,891 um2 of cells at the start of placement, which at 56% and under the cluster's 2.3:1 rule give the engine outline of 168.912 x 155.52 um (56.1% on the site and row grid) and a cluster of 740.880 x 321.84 um (2.30:1). The derivation is in the specification's Floorplan section. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
 ## Building and testing
 
@@ -36,9 +47,11 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It takes about 45 minutes, most of it the cluster's mutant check. It runs the sign-off command's lock, design, bench and mutant checks on both levels, the engine's flow through placement with its CI checks, equivalence of that netlist against the RTL, the sign-off command's early checks on both levels, and the project's own floorplan, latency and four-state reset checks. `make` alone builds both levels through placed timing, and `make dpi_engine-route` takes the engine through detailed routing. A target for the whole sign-off of both levels comes with the GDS, which is not built yet.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the engine's flow through placement with its CI checks, equivalence of that netlist against the RTL, the sign-off command's early checks on both levels (the cluster's with views of the placed engine), and the project's own floorplan, latency and four-state reset checks. It takes about 35 minutes on 15 cores (measured on a clean clone of commit 75f1fe2, beside other runs), most of it the cluster's mutant check.
 
-The build needs the installed ASAP7 kit under `$FLOW_HOME/platforms/asap7`, Python 3, Verilator, OpenROAD and the sign-off command `signoff`, which is the project's sign-off. Synthesis, layout, simulation and equivalence run on the tools named in [tools/README.rst](tools/README.rst), and everything that names them is kept in `tools/`.
+`make` builds both levels to GDS: synthesis, floorplan, scan swap, power grid, placement, scan stitching, clock trees, global and detailed routing, the ECO stage, fill and the GDS merge, with the engine's views written from its routed layout between the levels. Every stage saves a database under `build/`, and a stage runs again only when the content of its inputs changes. `make signoff-engine` and then `make signoff-cluster` run the sign-off command whole on each level. After them, `make flat-timing clock-skew` times both levels flat, every slot read from the engine's netlist and SPEF, at SS and FF in both modes, and measures the engine clock pins across the slots. `make routed-check`, `make scan-shift`, `make scan-paths` and `make reset-x` run the project's own checks, and each has a `-case` target that must fail on the bad inputs in `tests/cases/checks`. `make pictures` draws the levels.
+
+The build needs the installed ASAP7 kit under `$FLOW_HOME/platforms/asap7`, Python 3 with KLayout's module for the GDS merge, OpenROAD for the pictures, and the sign-off command `signoff`, which is the project's sign-off. Synthesis, layout, simulation and equivalence run on the tools named in [tools/README.rst](tools/README.rst), and everything that names them is kept in `tools/`.
 
 ## Layout of the repository
 
