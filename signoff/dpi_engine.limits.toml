@@ -31,3 +31,7 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "bench_bytes_per_cycle"   # 'FIGURE bytes_per_cycle' from the sustained workload run
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"            # the outline set at RTL freeze: 168.912 x 155.52 um, 56% at the start of placement
+max = 26270
