@@ -151,10 +151,10 @@ $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb
 # GDS of a routed level: the DEF's wiring with the kit's cell layouts, SRAMs as black boxes
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# $(call gds_merge,LEVEL,EXTRA_LEFS,EXTRA_GDS)
+# $(call gds_merge,LEVEL,EXTRA_LEFS,EXTRA_GDS,OPTIONS)
 gds_merge = python3 flow/gds_merge.py --def $(BUILD)/$(1)/final.def --top $(1) \
   --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(2)) \
-  $(addprefix --gds ,$(CELL_GDS) $(3)) --black-box 'fakeram.*' --out $(BUILD)/$(1)/final.gds \
+  $(addprefix --gds ,$(CELL_GDS) $(3)) --black-box 'fakeram.*' $(4) --out $(BUILD)/$(1)/final.gds \
   > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 
 $(BUILD)/dpi_engine/stamps/gds.md5: $(BUILD)/dpi_engine/final.def flow/gds_merge.py FORCE
@@ -163,17 +163,19 @@ $(BUILD)/dpi_engine/final.gds: $(BUILD)/dpi_engine/stamps/gds.md5
 	@echo "dpi_engine: gds"
 	@$(call gds_merge,dpi_engine)
 
-# The cluster takes each engine's layout from the engine's own GDS
+# The cluster takes each engine's layout from the engine's own GDS. The engine's SRAMs have no layout there, so the
+# deck would see the landing pads of the engine's SRAM supply vias alone: their supply pins are drawn from the LEF,
+# as the engine's own sign-off takes them.
 $(BUILD)/dpi_cluster/stamps/gds.md5: $(BUILD)/dpi_cluster/final.def $(BUILD)/dpi_engine/final.gds flow/gds_merge.py FORCE
 	@$(update_stamp)
 $(BUILD)/dpi_cluster/final.gds: $(BUILD)/dpi_cluster/stamps/gds.md5
 	@echo "dpi_cluster: gds"
-	@$(call gds_merge,dpi_cluster,$(VIEW_DIR)/dpi_engine.lef,$(BUILD)/dpi_engine/final.gds)
+	@$(call gds_merge,dpi_cluster,$(VIEW_DIR)/dpi_engine.lef,$(BUILD)/dpi_engine/final.gds,--black-box-supplies)
 
 # The cluster's supply feed points for the sign-off command, read off its power grid
 .PHONY: bumps
 bumps: $(BUILD)/dpi_cluster/3_pdn.odb
-	python3 flow/bumps.py --def $(BUILD)/dpi_cluster/3_pdn.def --out signoff/dpi_cluster.bumps.toml
+	python3 flow/bumps.py --def $(BUILD)/dpi_cluster/3_pdn.def --settings flow/dpi_cluster.tcl --out signoff/dpi_cluster.bumps.toml
 
 .PHONY: dpi_engine-gds dpi_cluster-gds
 dpi_engine-gds: $(BUILD)/dpi_engine/final.gds
@@ -208,7 +210,7 @@ early: dpi_engine-timing dpi_engine-views dpi_cluster-synth
 	signoff run signoff/dpi_cluster.toml --early $(BUILD)/dpi_cluster/synth/synth.v
 
 # Whole sign-off of each level, the engine first since the cluster's levels check reads its run
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 14
 
 .PHONY: signoff-engine signoff-cluster
 signoff-engine: dpi_engine-gds
@@ -216,6 +218,32 @@ signoff-engine: dpi_engine-gds
 
 signoff-cluster: dpi_cluster-gds
 	signoff run signoff/dpi_cluster.toml -j $(SIGNOFF_JOBS)
+
+# Sign-off of the whole design: both levels to GDS, the sign-off command on each, then the project's own checks on
+# the netlists and parasitics that those runs exported. Every step runs even when an earlier one fails, and the
+# target fails at the end if any did.
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_STEPS := signoff-engine signoff-cluster flat-timing clock-skew routed-check latency-check scan-shift \
+  scan-paths reset-x
+SIGNOFF_NETLISTS := SCAN_ENGINE_NETLIST=$(SIGNOFF_DIR)/dpi_engine/layout/final.v \
+  SCAN_CLUSTER_NETLIST=$(SIGNOFF_DIR)/dpi_cluster/layout/final.v \
+  SCAN_PATHS_ENGINE=$(SIGNOFF_DIR)/dpi_engine/layout/final.v SCAN_PATHS_CLUSTER=$(SIGNOFF_DIR)/dpi_cluster/layout/final.v
+
+.PHONY: signoff
+signoff: all dpi_engine-views
+	@mkdir -p $(SIGNOFF_DIR)/steps
+	@failed=""; \
+	  for step in $(SIGNOFF_STEPS); do \
+	    echo "make signoff: $$step"; \
+	    if $(MAKE) --no-print-directory $$step $(SIGNOFF_NETLISTS) > $(SIGNOFF_DIR)/steps/$$step.log 2>&1; then \
+	      echo "make signoff: $$step passed"; \
+	    else \
+	      echo "make signoff: $$step FAILED"; failed="$$failed $$step"; \
+	    fi; \
+	    grep -h "^SIGNOFF \|^PASS\|^FAIL\|FAIL:" $(SIGNOFF_DIR)/steps/$$step.log | tail -n 5; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	  echo "make signoff: every step passed"
 
 # The sign-off command's function checks on both levels, mutants included, beside the flow
 SIGNOFF_CORES ?= 12
