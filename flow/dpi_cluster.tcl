@@ -28,19 +28,34 @@ set m5_width 0.216
 set m5_spacing 0.216
 set m5_pitch 5.4
 set m5_offset 1.2
-set m6_width 0.288
-set m6_spacing 0.288
-set m6_pitch 10.8
-set m6_offset 2.0
+# The engines draw their current at the middle of their M5 straps, so M6 and M7 must be dense over them to spread it
+# before it climbs. Widths avoid multiples of 64 nm, which the deck's width rules on M6 and M7 forbid.
+set m6_width 0.544
+set m6_spacing 2.156
+set m6_pitch 5.4
+# Keeps the straps 0.4 um or more clear of both rows' channel-side pins at 155.544 and 166.32 um, so that every pin
+# can be reached from M6
+set m6_offset 2.726
 set m7_width 0.544
-set m7_spacing 0.544
-set m7_pitch 21.6
+set m7_spacing 4.856
+set m7_pitch 10.8
 set m7_offset 4.0
-# M8 and M9 meshes under the bump array: each rail every 50 um both ways, the two rails 25 um apart
-set mesh_width 1.6
-set mesh_spacing 23.4
-set mesh_pitch 50.0
-set mesh_offset 10.0
+
+# M8 and M9 carry power only: straps at the widest that the LEF allows, a rail every 10 um, more straps than bumps
+set mesh_width 2.0
+set mesh_spacing 3.0
+set mesh_pitch 10.0
+set mesh_offset 4.0
+
+# Bump array on M9: each rail every 50 um both ways, the rails 25 um apart in x and y. VDD rows lie 8 um from the
+# middle of each engine row. Read by flow/bumps.py.
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_step 4.0
+set bump_vdd_x 35.0
+set bump_vdd_y 36.08
+set bump_vss_x 10.0
+set bump_vss_y 11.08
 
 # Routing
 # The engines take M1 to M5 under their outlines, so the cluster crosses them on M6 and M7.
