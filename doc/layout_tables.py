@@ -1,0 +1,440 @@
+#!/usr/bin/env python3
+"""Tables of the integration notes and the bus plan, read off the routed DEFs and the engine's LEF abstract."""
+
+import argparse
+import collections
+import os
+import re
+import sys
+from pathlib import Path
+
+ENGINE_COUNT = 8
+COLUMNS = ENGINE_COUNT // 2
+LANES = COLUMNS - 1
+LINK_BITS = 70
+RESULT_BITS = 65
+
+# Register groups inside the engine whose centroids stand for the stations of the bus plan
+ENGINE_GROUPS = {
+    "link": r"u_link_in\.entries",
+    "link_credit": r"u_link_in\.dl_credit",
+    "result": r"u_match_report\.output_data",
+    "ready_use": r"u_match_report\.output_read",
+    "ring": r"u_ring_node\.stage\.",
+    "core_reset": r"u_core_reset\.",
+    "ring_reset": r"u_ring_reset\.",
+}
+for lane in range(LANES):
+    ENGINE_GROUPS[f"forward{lane}"] = rf"forward_lane\[{lane}\]\.u_station\.out_"
+    ENGINE_GROUPS[f"credit{lane}"] = rf"forward_lane\[{lane}\]\.u_station\.in_credit"
+    ENGINE_GROUPS[f"return{lane}"] = rf"return_lane\[{lane}\]\.u_station\.(out|skid)_"
+    ENGINE_GROUPS[f"ready{lane}"] = rf"return_lane\[{lane}\]\.u_station\.in_ready"
+
+
+def read_lef(paths):
+    directions = {}
+    sizes = {}
+    pins = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for macro in re.finditer(r"\nMACRO (\S+)(.*?)\nEND \1", text, re.S):
+            name, body = macro.groups()
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+            for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
+                pin_name, pin_body = pin.groups()
+                direction = re.search(r"DIRECTION (\w+)", pin_body)
+                directions[(name, pin_name)] = direction.group(1) if direction else "INOUT"
+                pins.setdefault(name, {})[pin_name] = pin_body
+    return directions, sizes, pins
+
+
+def read_def(path):
+    components = {}
+    pins = {}
+    nets = {}
+    die = None
+    section = None
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("DIEAREA"):
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                die = (max(numbers[0::2]) / 1000, max(numbers[1::2]) / 1000)
+            head = line.split(" ", 1)[0].strip()
+            if head in ("COMPONENTS", "PINS", "NETS"):
+                section = head
+                continue
+            if head == "END":
+                section = None
+                continue
+            if section == "COMPONENTS":
+                match = re.match(r"\s*- (\S+) (\S+) .*?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+                if match and not match.group(2).startswith(("FILLER", "DECAP")):
+                    components[match.group(1).replace("\\", "")] = (
+                        match.group(2), int(match.group(3)) / 1000, int(match.group(4)) / 1000)
+            elif section == "PINS":
+                match = re.match(r"\s*- (\S+) \+ NET \S+( \+ SPECIAL)?", line)
+                if match:
+                    current = {"special": bool(match.group(2)), "layers": collections.Counter()}
+                    pins[match.group(1)] = current
+                direction = re.search(r"DIRECTION (\w+)", line)
+                if direction:
+                    current["dir"] = direction.group(1)
+                layer = re.search(r"LAYER (\w+)", line)
+                if layer:
+                    current["layers"][layer.group(1)] += 1
+                place = re.search(r"(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+                if place:
+                    current["pos"] = (int(place.group(1)) / 1000, int(place.group(2)) / 1000)
+            elif section == "NETS":
+                match = re.match(r"    - (\S+)(.*)", line)
+                if match:
+                    current = {"conn": [], "wire": collections.Counter()}
+                    nets[match.group(1).replace("\\", "")] = current
+                    rest = match.group(2)
+                else:
+                    rest = line
+                for instance, pin in re.findall(r"\( (\S+) (\S+) \)", rest):
+                    if not re.match(r"-?\d+$|\*$", instance):
+                        current["conn"].append((instance.replace("\\", ""), pin.replace("\\", "")))
+                wire = re.search(r"(?:ROUTED|NEW) (M\d) \( (-?\d+) (-?\d+) (?:-?\d+ )?\) \( (-?\d+|\*) (-?\d+|\*)", rest)
+                if wire:
+                    x0, y0 = int(wire.group(2)), int(wire.group(3))
+                    x1 = x0 if wire.group(4) == "*" else int(wire.group(4))
+                    y1 = y0 if wire.group(5) == "*" else int(wire.group(5))
+                    current["wire"][wire.group(1)] += (abs(x1 - x0) + abs(y1 - y0)) / 1000
+    if die is None:
+        sys.exit(f"layout_tables: {path} has no DIEAREA")
+    return die, components, pins, nets
+
+
+class Cluster:
+    def __init__(self, def_path, lefs):
+        self.directions, self.sizes, _ = read_lef(lefs)
+        self.die, self.components, self.pins, self.nets = read_def(def_path)
+        self.pin_net = {}
+        for name, net in self.nets.items():
+            for instance, pin in net["conn"]:
+                self.pin_net[(instance, pin)] = name
+
+    def direction(self, instance, pin):
+        if instance == "PIN":
+            return "OUTPUT" if self.pins[pin]["dir"] == "INPUT" else "INPUT"
+        return self.directions.get((self.components[instance][0], pin), "INOUT")
+
+    def is_repeater(self, instance):
+        return instance != "PIN" and self.components[instance][0].startswith(("BUF", "INV", "HB"))
+
+    def master_pins(self, instance, direction):
+        master = self.components[instance][0]
+        return [pin for (name, pin), value in self.directions.items() if name == master and value == direction]
+
+    def driver(self, net):
+        for instance, pin in self.nets[net]["conn"]:
+            if self.direction(instance, pin) == "OUTPUT":
+                return instance, pin
+        return None
+
+    def back(self, instance, pin):
+        """The launching pin behind a load, with the repeaters passed and the routed wire by layer"""
+        repeaters = []
+        wire = collections.Counter()
+        net = self.pin_net.get((instance, pin))
+        while net is not None:
+            wire.update(self.nets[net]["wire"])
+            driver = self.driver(net)
+            if driver is None or not self.is_repeater(driver[0]):
+                return driver, repeaters, wire
+            repeaters.append(driver[0])
+            net = self.pin_net.get((driver[0], self.master_pins(driver[0], "INPUT")[0]))
+        return None, repeaters, wire
+
+    def forward(self, instance, pin, repeaters=()):
+        """Every load pin that a driver reaches through repeaters, with the repeaters passed"""
+        net = self.pin_net.get((instance, pin))
+        if net is None:
+            return []
+        loads = []
+        for load, load_pin in self.nets[net]["conn"]:
+            if self.direction(load, load_pin) == "OUTPUT":
+                continue
+            if self.is_repeater(load):
+                for output in self.master_pins(load, "OUTPUT"):
+                    loads += self.forward(load, output, repeaters + (load,))
+            else:
+                loads.append(((load, load_pin), repeaters))
+        return loads
+
+    def place(self, instance):
+        master, x, y = self.components[instance]
+        width, height = self.sizes.get(master, (0, 0))
+        return x + width / 2, y + height / 2
+
+    def centroid(self, pattern):
+        points = [(x, y) for name, (master, x, y) in self.components.items() if re.match(pattern, name)]
+        if not points:
+            sys.exit(f"layout_tables: no cell matches {pattern}")
+        return sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)
+
+
+def engine_origin(cluster, slot):
+    master, x, y = cluster.components[f"u_engine[{slot}]"]
+    return x, y
+
+
+def column(slot):
+    return slot if slot < COLUMNS else ENGINE_COUNT - 1 - slot
+
+
+def row_slots(slot):
+    """Slots from the top strip out to the given slot, along its row"""
+    return [index if slot < COLUMNS else ENGINE_COUNT - 1 - index for index in range(column(slot) + 1)]
+
+
+def to_cluster(cluster, engine_height, slot, point):
+    x0, y0 = engine_origin(cluster, slot)
+    x, y = point
+    # The south row is mirrored about the x axis
+    return (x0 + x, y0 + y) if slot < COLUMNS else (x0 + x, y0 + engine_height - y)
+
+
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def rst_table(title, header, rows):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    return "\n".join(lines) + "\n"
+
+
+def port_groups(pins, die, keep):
+    width, height = die
+    groups = collections.OrderedDict()
+    for name, pin in sorted(pins.items(), key=lambda item: item[0]):
+        if not keep(name, pin):
+            continue
+        base = re.sub(r"\[\d+\]$", "", name)
+        x, y = pin["pos"]
+        edge = "west" if x < 0.2 else "east" if x > width - 0.2 else "south" if y < 0.3 else "north"
+        layer = pin["layers"].most_common(1)[0][0]
+        groups.setdefault((edge, layer, base, pin["dir"]), []).append(y if edge in ("west", "east") else x)
+    return groups
+
+
+def pins_table(cluster, engine_lef):
+    rows = []
+    groups = port_groups(cluster.pins, cluster.die, lambda name, pin: not pin["special"])
+    for (edge, layer, base, direction), where in groups.items():
+        span = f"{min(where):.3f}" if len(where) == 1 else f"{min(where):.3f} to {max(where):.3f}"
+        rows.append([edge, layer, f"``{base}``", direction.lower(), str(len(where)), span])
+    print(rst_table("Cluster signal pins (y from the south-west corner, um)",
+                    ["Edge", "Layer", "Port", "Dir", "Pins", "y"], rows))
+
+    rows = []
+    for name in ("VDD", "VSS"):
+        layers = cluster.pins[name]["layers"]
+        rows.append([f"``{name}``"] + [str(layers.get(layer, 0)) for layer in ("M9", "M8", "M6", "M2", "M1")])
+    print(rst_table("Cluster supply pin shapes", ["Net", "M9", "M8", "M6", "M2", "M1"], rows))
+
+    _, sizes, macro_pins = read_lef([engine_lef])
+    width, height = sizes["dpi_engine"]
+    engine_pins = {}
+    for name, body in macro_pins["dpi_engine"].items():
+        rect = re.search(r"LAYER (\w+)\s*;\s*RECT\s+([\d.\-]+) ([\d.\-]+) ([\d.\-]+) ([\d.\-]+)", body)
+        if "USE POWER" in body or "USE GROUND" in body or not rect:
+            continue
+        x0, y0, x1, y1 = (float(value) for value in rect.groups()[1:])
+        direction = re.search(r"DIRECTION (\w+)", body).group(1)
+        engine_pins[name] = {"pos": ((x0 + x1) / 2, (y0 + y1) / 2), "layers": collections.Counter([rect.group(1)]),
+                             "dir": direction, "special": False}
+    counts = collections.Counter()
+    spans = collections.defaultdict(list)
+    for (edge, layer, base, direction), where in port_groups(engine_pins, (width, height), lambda *_: True).items():
+        counts[(edge, layer)] += len(where)
+        spans[(edge, layer)].extend(where)
+    rows = [[edge, layer, str(count), f"{min(spans[(edge, layer)]):.3f} to {max(spans[(edge, layer)]):.3f}"]
+            for (edge, layer), count in counts.items()]
+    print(rst_table("Engine signal pins (unmirrored, um along the edge)", ["Edge", "Layer", "Pins", "Span"], rows))
+
+
+def chains_table(cluster, stitch_logs):
+    lengths = {}
+    for log in stitch_logs:
+        for index, clock, flops in re.findall(r"chain (\d+) \((\w+)\): (\d+) flops", Path(log).read_text()):
+            lengths[int(index)] = (clock, int(flops))
+    engine_chains = len([index for index in lengths if index < 6])
+    rows = []
+    chain_count = len([name for name in cluster.pins if name.startswith("scan_in[")])
+    for chain in range(chain_count):
+        if chain < ENGINE_COUNT * engine_chains:
+            slot, own = divmod(chain, engine_chains)
+            clock, flops = lengths[own]
+            driver, repeaters_in, _ = cluster.back(f"u_engine[{slot}]", f"scan_in[{own}]")
+            if driver != ("PIN", f"scan_in[{chain}]"):
+                sys.exit(f"layout_tables: engine {slot} scan_in[{own}] is driven by {driver}")
+            loads = cluster.forward(f"u_engine[{slot}]", f"scan_out[{own}]")
+            if [load for load, _ in loads] != [("PIN", f"scan_out[{chain}]")]:
+                sys.exit(f"layout_tables: engine {slot} scan_out[{own}] reaches {loads}")
+            where = f"slot {slot}, chain {own}"
+            repeaters = f"{len(repeaters_in)} / {len(loads[0][1])}"
+        else:
+            clock, flops = lengths[chain]
+            where = "top"
+            repeaters = "-"
+        rows.append([str(chain), where, f"``{clock}``", f"{flops:,}",
+                     f"{cluster.pins[f'scan_in[{chain}]']['pos'][1]:.3f}",
+                     f"{cluster.pins[f'scan_out[{chain}]']['pos'][1]:.3f}", repeaters])
+    print(rst_table("Scan chains at the cluster's ports",
+                    ["Bit", "Chain", "Clock", "Flops", "scan_in y (um)", "scan_out y (um)", "Repeaters in / out"], rows))
+
+
+def segments(cluster, engine_def, engine_height):
+    _, engine_components, _, _ = read_def(engine_def)
+
+    def engine_centroid(pattern):
+        points = [(x, y) for name, (master, x, y) in engine_components.items() if re.match(pattern, name)]
+        if not points:
+            sys.exit(f"layout_tables: no engine cell matches {pattern}")
+        return sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)
+
+    inside = {name: engine_centroid(pattern) for name, pattern in ENGINE_GROUPS.items()}
+    for name, point in inside.items():
+        print(f"engine {name}: {point[0]:.1f}, {point[1]:.1f} um")
+
+    def at(slot, name):
+        return to_cluster(cluster, engine_height, slot, inside[name])
+
+    merge = cluster.centroid(r"u_merge\.(skid|out)_data")
+    merge_ready = cluster.centroid(r"u_merge\.rl_ready")
+    ingress = cluster.centroid(r"u_dispatch\.ingress_data")
+    for slot in range(ENGINE_COUNT):
+        path = row_slots(slot)
+        depth = column(slot)
+        buffer_start = cluster.centroid(rf"u_dispatch\.per_slot\[{slot}\]\.per_entry")
+        credit_end = cluster.centroid(rf"u_dispatch\.per_slot\[{slot}\]\.link_credits")
+
+        forward = []
+        start = max((buffer_start, ingress), key=lambda point: manhattan(point, at(path[0], "link")))
+        for step, engine in enumerate(path):
+            lane = depth - step - 1
+            end = at(engine, f"forward{lane}" if lane >= 0 else "link")
+            forward.append(manhattan(start, end))
+            start = end
+
+        credit = []
+        start = at(slot, "link_credit")
+        for step in range(depth - 1, -1, -1):
+            end = at(path[step], f"credit{depth - step - 1}")
+            credit.append(manhattan(start, end))
+            start = end
+        credit.append(manhattan(start, credit_end))
+
+        result = []
+        start = at(slot, "result")
+        for step in range(depth - 1, -1, -1):
+            end = at(path[step], f"return{depth - step - 1}")
+            result.append(manhattan(start, end))
+            start = end
+        result.append(manhattan(start, merge))
+
+        ready = []
+        start = merge_ready
+        for step, engine in enumerate(path):
+            lane = depth - step - 1
+            end = at(engine, f"ready{lane}" if lane >= 0 else "ready_use")
+            ready.append(manhattan(start, end))
+            start = end
+
+        lane = depth - 1
+        if depth == 0:
+            forward_pins = [f"dl_{field}" for field in ("valid", "sop", "eop")]
+            forward_pins += [f"dl_bytes[{bit}]" for bit in range(3)] + [f"dl_data[{bit}]" for bit in range(64)]
+            result_pins = ["rl_valid"] + [f"rl_data[{bit}]" for bit in range(64)]
+            side_pins = {"credit": "dl_credit", "ready": "rl_ready"}
+        else:
+            forward_pins = [f"dlane_in_{field}[{lane}]" for field in ("valid", "sop", "eop")]
+            forward_pins += [f"dlane_in_bytes[{3 * lane + bit}]" for bit in range(3)]
+            forward_pins += [f"dlane_in_data[{64 * lane + bit}]" for bit in range(64)]
+            result_pins = [f"rlane_out_valid[{lane}]"] + [f"rlane_out_data[{64 * lane + bit}]" for bit in range(64)]
+            side_pins = {"credit": f"dlane_in_credit[{lane}]", "ready": f"rlane_out_ready[{lane}]"}
+        engine = f"u_engine[{path[0]}]"
+        counts = {
+            "forward": [len(cluster.back(engine, pin)[1]) for pin in forward_pins],
+            "ready": [len(cluster.back(engine, side_pins["ready"])[1])],
+            "result": [len(repeaters) for pin in result_pins for _, repeaters in cluster.forward(engine, pin)],
+            "credit": [len(repeaters) for _, repeaters in cluster.forward(engine, side_pins["credit"])],
+        }
+        print(f"link {slot}: forward {fmt(forward)}, credit {fmt(credit)}, result {fmt(result)}, ready {fmt(ready)}")
+        print(f"link {slot} repeaters between the top and the first engine: " +
+              ", ".join(f"{name} {min(values)} to {max(values)}" for name, values in counts.items()))
+
+    ring = []
+    start = cluster.centroid(r"u_ring_ctrl\.stage\.out_")
+    for slot in range(ENGINE_COUNT):
+        end = at(slot, "ring")
+        ring.append(manhattan(start, end))
+        start = end
+    ring.append(manhattan(start, cluster.centroid(r"u_ring_ctrl\.ring_out_")))
+    print(f"ring: {fmt(ring)}")
+    for name, top in (("core_reset", r"u_core_reset"), ("ring_reset", r"u_ring_reset")):
+        source = cluster.centroid(top)
+        print(f"{name}: " + ", ".join(f"slot {slot} {manhattan(source, at(slot, name)):.0f}"
+                                      for slot in range(ENGINE_COUNT)))
+
+    print()
+    for slot in range(ENGINE_COUNT):
+        for port in ("rst_n", "ring_rst_n", "scan_en", "test_mode", "clk", "ring_clk", "ring_in_valid"):
+            driver, repeaters, wire = cluster.back(f"u_engine[{slot}]", port)
+            sites = " ".join(f"({cluster.place(name)[0]:.0f},{cluster.place(name)[1]:.0f})" for name in reversed(repeaters))
+            print(f"slot {slot} {port}: from {driver[0] if driver[0] != 'PIN' else driver[1]}, "
+                  f"{len(repeaters)} repeaters {sites}")
+
+    print()
+    for west, east in ((0, 1), (1, 2), (2, 3), (7, 6), (6, 5), (5, 4)):
+        loads = [(east, f"dl_{field}") for field in ("valid", "sop", "eop")]
+        loads += [(east, f"dl_data[{bit}]") for bit in range(64)]
+        loads += [(west, f"rlane_in_data[{bit}]") for bit in range(3 * 64)]
+        straight = 0
+        repeated = 0
+        for engine, pin in loads:
+            _, repeaters, wire = cluster.back(f"u_engine[{engine}]", pin)
+            straight += set(wire) == {"M4"}
+            repeated += bool(repeaters)
+        print(f"channel {west} to {east}: {straight} of {len(loads)} wires straight on M4, {repeated} with repeaters")
+
+
+def fmt(lengths):
+    return " / ".join(f"{length:.0f}" for length in lengths) + " um"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("table", choices=("pins", "chains", "segments"))
+    parser.add_argument("--build", default="build", help="folder that holds dpi_engine/ and dpi_cluster/")
+    args = parser.parse_args()
+
+    build = Path(args.build)
+    lef_dir = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
+    engine_lef = build / "dpi_engine/views/dpi_engine.lef"
+    lefs = [lef_dir / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")] + [engine_lef]
+    for path in lefs + [build / "dpi_cluster/final.def"]:
+        if not Path(path).is_file():
+            sys.exit(f"layout_tables: no {path}")
+    cluster = Cluster(build / "dpi_cluster/final.def", lefs)
+    engine_height = read_lef([engine_lef])[1]["dpi_engine"][1]
+
+    if args.table == "pins":
+        pins_table(cluster, engine_lef)
+    elif args.table == "chains":
+        chains_table(cluster, [build / "dpi_engine/logs/scan_stitch.log", build / "dpi_cluster/logs/scan_stitch.log"])
+    else:
+        segments(cluster, build / "dpi_engine/final.def", engine_height)
+
+
+if __name__ == "__main__":
+    main()
