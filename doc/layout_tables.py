@@ -262,7 +262,7 @@ def pins_table(cluster, engine_lef):
     print(rst_table("Engine signal pins (unmirrored, um along the edge)", ["Edge", "Layer", "Pins", "Span"], rows))
 
 
-def chains_table(cluster, stitch_logs):
+def chains_table(cluster, stitch_logs, engine_height):
     lengths = {}
     for log in stitch_logs:
         for index, clock, flops in re.findall(r"chain (\d+) \((\w+)\): (\d+) flops", Path(log).read_text()):
@@ -282,15 +282,21 @@ def chains_table(cluster, stitch_logs):
                 sys.exit(f"layout_tables: engine {slot} scan_out[{own}] reaches {loads}")
             where = f"slot {slot}, chain {own}"
             repeaters = f"{len(repeaters_in)} / {len(loads[0][1])}"
+            height = engine_height
+            points = [cluster.pins[f"scan_in[{chain}]"]["pos"]] + [cluster.place(name) for name in reversed(repeaters_in)]
+            points.append(to_cluster(cluster, height, slot, cluster.engine_pins[f"scan_in[{own}]"]))
+            length = f"{sum(manhattan(a, b) for a, b in zip(points, points[1:])):.0f}"
         else:
             clock, flops = lengths[chain]
             where = "top"
             repeaters = "-"
+            length = "-"
         rows.append([str(chain), where, f"``{clock}``", f"{flops:,}",
                      f"{cluster.pins[f'scan_in[{chain}]']['pos'][1]:.3f}",
-                     f"{cluster.pins[f'scan_out[{chain}]']['pos'][1]:.3f}", repeaters])
+                     f"{cluster.pins[f'scan_out[{chain}]']['pos'][1]:.3f}", repeaters, length])
     print(rst_table("Scan chains at the cluster's ports",
-                    ["Bit", "Chain", "Clock", "Flops", "scan_in y (um)", "scan_out y (um)", "Repeaters in / out"], rows))
+                    ["Bit", "Chain", "Clock", "Flops", "scan_in y (um)", "scan_out y (um)", "Repeaters in / out",
+                     "Port to engine pin (um)"], rows))
 
 
 def segments(cluster, engine_def, engine_height):
@@ -395,17 +401,29 @@ def segments(cluster, engine_def, engine_height):
                   f"{len(repeaters)} repeaters {sites}")
 
     print()
-    for west, east in ((0, 1), (1, 2), (2, 3), (7, 6), (6, 5), (5, 4)):
-        loads = [(east, f"dl_{field}") for field in ("valid", "sop", "eop")]
-        loads += [(east, f"dl_data[{bit}]") for bit in range(64)]
-        loads += [(west, f"rlane_in_data[{bit}]") for bit in range(3 * 64)]
+    east_pins = [name for name in cluster.pins_of_engine if cluster.engine_pin_edge[name] == "east"]
+    for west in (0, 1, 2, 7, 6, 5):
         straight = 0
         repeated = 0
-        for engine, pin in loads:
-            _, repeaters, wire = cluster.back(f"u_engine[{engine}]", pin)
+        for pin in east_pins:
+            net = cluster.pin_net.get((f"u_engine[{west}]", pin))
+            wire = cluster.nets[net]["wire"]
             straight += set(wire) == {"M4"}
-            repeated += bool(repeaters)
-        print(f"channel {west} to {east}: {straight} of {len(loads)} wires straight on M4, {repeated} with repeaters")
+            repeated += any(cluster.is_repeater(instance) for instance, _ in cluster.nets[net]["conn"])
+        print(f"channel east of slot {west}: {straight} of {len(east_pins)} wires straight on M4, "
+              f"{repeated} with repeaters")
+    for slot in (0, 7):
+        for port in ("ring_out_valid", "ring_out_data[0]", "ring_out_data[15]"):
+            loads = cluster.forward(f"u_engine[{slot}]", port)
+            print(f"slot {slot} {port}: " + ", ".join(f"{load[0]} after {len(repeaters)} repeaters"
+                                                       for load, repeaters in loads))
+    for slot in range(ENGINE_COUNT - 1):
+        counts = [len(cluster.back(f"u_engine[{slot + 1 if slot != 3 else 4}]", port)[1])
+                  for port in ["ring_in_valid"] + [f"ring_in_data[{bit}]" for bit in range(16)]]
+        print(f"ring hop into slot {slot + 1}: {min(counts)} to {max(counts)} repeaters")
+    counts = [len(cluster.back("u_engine[0]", port)[1]) for port in ["ring_in_valid"] +
+              [f"ring_in_data[{bit}]" for bit in range(16)]]
+    print(f"ring hop into slot 0: {min(counts)} to {max(counts)} repeaters")
 
 
 def fmt(lengths):
@@ -426,12 +444,25 @@ def main():
         if not Path(path).is_file():
             sys.exit(f"layout_tables: no {path}")
     cluster = Cluster(build / "dpi_cluster/final.def", lefs)
-    engine_height = read_lef([engine_lef])[1]["dpi_engine"][1]
+    _, engine_sizes, engine_macro_pins = read_lef([engine_lef])
+    engine_width, engine_height = engine_sizes["dpi_engine"]
+    cluster.engine_pins = {}
+    cluster.engine_pin_edge = {}
+    for name, body in engine_macro_pins["dpi_engine"].items():
+        rect = re.search(r"LAYER (\w+)\s*;\s*RECT\s+([\d.\-]+) ([\d.\-]+) ([\d.\-]+) ([\d.\-]+)", body)
+        if "USE POWER" in body or "USE GROUND" in body or not rect:
+            continue
+        x0, y0, x1, y1 = (float(value) for value in rect.groups()[1:])
+        cluster.engine_pins[name] = ((x0 + x1) / 2, (y0 + y1) / 2)
+        cluster.engine_pin_edge[name] = ("west" if x1 < 0.2 else "east" if x0 > engine_width - 0.2 else
+                                         "south" if y0 < 0.3 else "north")
+    cluster.pins_of_engine = sorted(cluster.engine_pins)
 
     if args.table == "pins":
         pins_table(cluster, engine_lef)
     elif args.table == "chains":
-        chains_table(cluster, [build / "dpi_engine/logs/scan_stitch.log", build / "dpi_cluster/logs/scan_stitch.log"])
+        chains_table(cluster, [build / "dpi_engine/logs/scan_stitch.log", build / "dpi_cluster/logs/scan_stitch.log"],
+                     engine_height)
     else:
         segments(cluster, build / "dpi_engine/final.def", engine_height)
 

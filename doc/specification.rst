@@ -171,76 +171,16 @@ Engine port budgets
 
 Every engine port is registered inside the engine, and the same budget holds in all slots. A path from a register to an output pin, or from an input pin to a register, may take 30% of the period (353 ps). The other 40% of a segment that crosses a channel is left for the channel wire, the slot-to-slot clock skew (20 ps between engine clock pins), the 35 ps setup uncertainty and OCV. So the engine's constraints give each ``clk`` port an outside delay of 823 ps (70% of 1,176 ps), and each ring port 2,800 ps (70% of 4,000 ps). The lane controls that enable a station's clock gate (``dlane_in_valid``, ``rlane_in_valid`` and ``rlane_out_ready``) are the exception. The gate's clock arrives about 100 ps ahead of the registers whose mean arrival the budgets count from, and its enable needs 65 ps of setup, so at 30% the first routed engines missed these paths by 30 to 42 ps. They take 40% inside the engine (an outside delay of 706 ps), and the channel is left 30%, which still holds its 12 um wire, the 20 ps of slot-to-slot skew, the uncertainty and OCV several times over.
 
-The budgets are checked flat: both levels timed together, every slot read from the routed engine's netlist and parasitics, with the cluster's SDC and the engine's own crossings and SRAM derates (``make flat-timing``). A slot's paths are grouped as those inside it, those that enter it through an input pin and those that leave it through an output pin. In the first full pass (run flat-1 in the run table) every group of every slot met setup at SS and hold at FF, in both modes:
+The budgets are checked flat: both levels timed together, every slot read from the routed engine's netlist and parasitics, with the cluster's SDC and the engine's own crossings and SRAM derates (``make flat-timing``). Every group of every slot met setup at SS and hold at FF in both modes in the first full pass. The figures by slot and by segment, and the budget of every engine port group beside its flat figure, are in the bus plan (Chamoli-DPI bus plan and budgets).
 
-.. list-table:: Flat timing of the functional mode, worst slack in ps, setup at SS and hold at FF
-   :header-rows: 1
+As laid out
+~~~~~~~~~~~
 
-   * - Slot
-     - Inside, setup
-     - Inside, hold
-     - Inputs, setup
-     - Inputs, hold
-     - Outputs, setup
-     - Outputs, hold
-   * - 0
-     - +56.5
-     - +9.4
-     - +329.6
-     - +41.8
-     - +559.6
-     - +63.8
-   * - 1
-     - +56.5
-     - +9.4
-     - +622.1
-     - +72.8
-     - +626.3
-     - +55.5
-   * - 2
-     - +56.5
-     - +9.4
-     - +610.6
-     - +55.5
-     - +625.4
-     - +54.0
-   * - 3
-     - +56.5
-     - +9.4
-     - +490.7
-     - +54.0
-     - +629.7
-     - +83.1
-   * - 4
-     - +56.5
-     - +9.4
-     - +490.7
-     - +54.5
-     - +630.4
-     - +83.1
-   * - 5
-     - +56.5
-     - +9.4
-     - +610.5
-     - +56.0
-     - +627.0
-     - +54.5
-   * - 6
-     - +56.5
-     - +9.4
-     - +620.4
-     - +72.8
-     - +625.2
-     - +56.0
-   * - 7
-     - +56.5
-     - +9.4
-     - +319.1
-     - +33.0
-     - +559.0
-     - +53.9
+The bus plan page lists every long net group of the routed cluster (run cluster-3): each dispatch and result link with its credits or readies, the lanes and their ties, the ring, both clocks, both resets, ``scan_en``, ``test_mode`` and the scan wires. It gives their stations, repeater sites, layers, feedthrough ports and segment lengths, and the worst flat slack of each segment. The layout differs from the plan above in three ways, none of which costs timing:
 
-The inputs of slots 0 and 7 have the least room, since dispatch and merge in the top strip drive them straight. The engine clock pins of the eight slots lie within 12.0 ps of each other at SS and 13.4 ps at FF, against the 20 ps that the budget allows.
+- The placer put the stations in the east half of each engine (x 96 to 144 um of 168.9 um), not in the middle. A hop between stations is therefore 177 to 250 um rather than at most about 180 um, and the hop into an own link is 71 um.
+- The repeaters on the ring, reset and test wires came out 60 to 95 um apart, not 150 um.
+- About a third of the channel wires jog on M2, M3 or M6 near the pins instead of running straight on M4.
 
 Floorplan
 ---------
@@ -260,7 +200,7 @@ The first estimate was 28,000 cells of about 0.16 um2 and 8,837 um2 of macros (s
 
 The south row is mirrored about the x axis, so in both rows the SRAMs line the cluster's outer edge, the logic faces the center channel, and the clock, ring and test pins face it. The ring runs from the top strip through N0 to N3, crosses the center channel, and comes back through S3 to S0.
 
-Inside the engine the macro pins are all on their left edge on M4, and nothing crosses a macro sideways, since M5 runs vertically and M6 belongs to the cluster. The six 256x128 macros fill the macro band along the north edge in back-to-back pairs (MY beside R0), pins facing a gap of about 18 um: the two window pairs in the west and middle, the transition pair in the east. Three pairs take 3 x (2 x 16.72 + 18) = 154.3 um of the 161 um. A gap carries both macros' nets down to the logic band on M3 and M5 and holds their hold buffers, so each window pair shares one write-data bus, its read data is rotated inside the gap, and the DFA's 32-to-1 select sits inside the transition gap. Each gap is at least 14 um wide, so its rows get taps. The class map stands in the logic band under the transition gap and the symbol table at the band's west end beside the decoder. Link and lane pins stay within the logic band's height: 547 pins on the west edge at a pitch of 0.096 um (two M4 tracks), 52.5 um in all.
+Inside the engine the macro pins are all on their left edge on M4, and nothing crosses a macro sideways, since M5 runs vertically and M6 belongs to the cluster. The six 256x128 macros fill the macro band along the north edge in back-to-back pairs (MY beside R0), pins facing a gap of about 18 um: the two window pairs in the west and middle, the transition pair in the east. Three pairs take 3 x (2 x 16.72 + 18) = 154.3 um of the 161 um. A gap carries both macros' nets down to the logic band on M3 and M5 and holds their hold buffers, so each window pair shares one write-data bus, its read data is rotated inside the gap, and the DFA's 32-to-1 select sits inside the transition gap. Each gap is at least 14 um wide, so its rows get taps. The class map stands in the logic band under the transition gap and the symbol table at the band's west end beside the decoder. Link and lane pins stay within the logic band's height: 548 pins on the west edge at a pitch of 0.096 um (two M4 tracks), four groups of 137 from 1.98 to 57.37 um above the south edge (run engine-7).
 
 Clock, reset and power
 ----------------------

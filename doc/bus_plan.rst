@@ -1,0 +1,576 @@
+Chamoli-DPI bus plan and budgets
+================================
+
+Every wire that leaves the top strip of ``dpi_cluster`` for an engine slot is registered before it has crossed more than one engine. A dispatch link for slot s leaves the top strip, is registered once in every engine that it passes on the way out (a forward lane station), and ends in the link input buffer of engine s. Its credit comes back the same way, registered once more in each station. A result link goes the other way through the return lane stations to the merge, and its ready follows the dispatch direction. The ring, the resets, the clocks and the test wires run along the center channel with repeaters and no registers.
+
+This page lists each of these net groups with its stations or repeater sites, its feedthrough ports, the length of every register-to-register segment and the worst flat slack of each segment. The plan behind it (two rows of four engines, ``LANES`` = 3, no bus over an engine) is in the specification (Chamoli-DPI specification, section Long-bus plan).
+
+How the figures were taken
+--------------------------
+
+Lengths and repeaters come from the routed layouts of runs engine-7 and cluster-3 (commit f8c3dae). ``doc/layout_tables.py segments`` reads the cluster's final DEF and the engine's final DEF, takes the centroid of each register group (a station's 70 output registers, say) and measures the Manhattan distance from the launching group to the capturing group in cluster coordinates. A segment length is therefore a register-to-register distance, not a wire length, and rounds off the spread of the bits. For the first segment of a dispatch link the farther of the two launching groups is taken (the ingress register for the low half and the slot buffer for the high half).
+
+Slacks come from the flat run flat-1 (commit f8c3dae, ``make flat-timing clock-skew`` on the netlists and SPEF of so-engine-3 and so-cluster-early). Setup is at SS and hold at FF, in the functional mode unless a cell says otherwise. The flat-1 tables give the worst path of each slot's input pins, output pins and inside, not of each segment. So a cell shows either:
+
+- a plain figure, where the worst path of a group lies on this segment, or
+- a floor (for example ``≥ 622.1``), which is the larger of the worst figures of the groups that the segment belongs to. A segment from slot a to slot b belongs to slot a's output group and slot b's input group, so its slack can be no lower than either.
+
+Every figure through an SRAM rests on the SRAMs' typical-only views and is an estimate. The segments of this page touch no SRAM, but the floors are taken over groups that may. Per-segment tables from a flat run are still to come and will replace the floors.
+
+Stations inside the engine
+--------------------------
+
+The placer put the stations where the engine's own timing pulled them, which is in the east half of the engine rather than in its middle. The table gives the centroids in the engine's own coordinates (unmirrored, origin at the south-west corner, 168.912 x 155.52 um). In the south row the engine is mirrored about the x axis, so y counts down from the north edge there.
+
+.. list-table:: Register groups of the bus plan in the engine (um, run engine-7)
+   :header-rows: 1
+
+   * - Group
+     - Lane 0
+     - Lane 1
+     - Lane 2
+   * - forward station, data (70 registers)
+     - 127.6, 8.0
+     - 140.2, 17.5
+     - 137.8, 45.8
+   * - forward station, credit register
+     - 125.8, 10.8
+     - 136.6, 21.9
+     - 95.8, 50.5
+   * - return station, data (130 registers)
+     - 127.1, 12.0
+     - 126.6, 27.2
+     - 121.4, 49.1
+   * - return station, ready register
+     - 134.6, 10.5
+     - 137.8, 17.3
+     - 144.0, 47.0
+
+The own link ends in the link input buffer at 16.1, 9.7 um and its credit starts at 9.7, 7.3 um. Records leave from the match reporter's output register at 5.8, 31.4 um, and ``rl_ready`` is taken at 7.1, 24.3 um. The ring stage is at 103.1, 27.9 um and the two reset synchronizers at 85.8, 1.3 um (core) and 82.7, 1.0 um (ring).
+
+Because the stations sit about 130 um from the west edge, a hop from a station in one column to the station of the next lane in the next column is one column pitch (180.576 um) plus the change in height between the lanes, 177 to 250 um in all. The plan's estimate of at most about 180 um holds only for a lane whose station stays at the same height. The last hop into an own link is short (71 um), because the link input buffer sits at the west edge.
+
+Channel crossings
+-----------------
+
+Between columns the lane wires cross the 11.664 um channel from an east-edge pin to the west-edge pin at the same height. Of the 411 wires of each channel, 272 to 274 are one straight 11.7 um piece of M4 and the rest jog on M2, M3 or M6 near the pins. No channel wire has a repeater. The tie cells of unused lane inputs stand in the channels (x about 204, 385 and 565 um) and in the tie strip east of the last column (x about 737 um), 823 ``TIELOx1_ASAP7_75t_L`` in all.
+
+Inside the engines the lane wires run on M2 to M5 between the edge pins and the stations, buffered by the engine's own repair. Between the top strip and the first engine of a row the router used M2 to M7, with the repeaters counted in the tables.
+
+Dispatch links
+--------------
+
+Each link is 70 wires east (valid, header, end, 3 byte-count bits, 64 data bits) and one credit west. Segments are listed from the top strip outward, and the lane named is the feedthrough pair ``dlane_in_*[i]`` (west edge) to ``dlane_out_*[i]`` (east edge) of that engine.
+
+.. list-table:: Dispatch links, forward wires
+   :header-rows: 1
+
+   * - Link
+     - Stations (engine, lane)
+     - Layers, repeaters to the first engine
+     - Segments (um)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - 0
+     - none, ends in N0
+     - M2 to M7, 1 to 2
+     - 59
+     - ≥ 329.6
+     - ≥ 41.8
+   * - 1
+     - N0 lane 0
+     - M2 to M7, 0 to 2
+     - 169 / 71
+     - ≥ 329.6 / ≥ 622.1
+     - ≥ 41.8 / 72.8
+   * - 2
+     - N0 lane 1, N1 lane 0
+     - M2 to M7, 0 to 3
+     - 191 / 177 / 71
+     - 329.6 / ≥ 622.1 / ≥ 626.3
+     - ≥ 41.8 / ≥ 72.8 / 55.5
+   * - 3
+     - N0 lane 2, N1 lane 1, N2 lane 0
+     - M2 to M7, 0 to 1
+     - 162 / 211 / 177 / 71
+     - ≥ 329.6 / ≥ 622.1 / ≥ 626.3 / ≥ 625.4
+     - ≥ 41.8 / ≥ 72.8 / ≥ 55.5 / 54.0
+   * - 4
+     - S0 lane 2, S1 lane 1, S2 lane 0
+     - M2 to M7, 0 to 1
+     - 160 / 211 / 177 / 71
+     - 319.1 / ≥ 620.4 / ≥ 625.2 / ≥ 627.0
+     - ≥ 33.0 / ≥ 72.8 / ≥ 56.0 / 54.5
+   * - 5
+     - S0 lane 1, S1 lane 0
+     - M2 to M7, 0 to 1
+     - 174 / 177 / 71
+     - ≥ 319.1 / ≥ 620.4 / ≥ 625.2
+     - ≥ 33.0 / ≥ 72.8 / 56.0
+   * - 6
+     - S0 lane 0
+     - M2 to M7, 0 to 2
+     - 163 / 71
+     - ≥ 319.1 / ≥ 620.4
+     - ≥ 33.0 / ≥ 72.8
+   * - 7
+     - none, ends in S0
+     - M2 to M7, 0 to 2
+     - 53
+     - ≥ 319.1
+     - ≥ 33.0
+
+N0 to N3 are slots 0 to 3, and S0 to S3 are slots 7 to 4 (column 0 to column 3 of the south row). The worst setup of any link segment, 319.1 ps, is link 4's first segment from the slot 4 buffer in dispatch to the lane 2 station of slot 7.
+
+.. list-table:: Dispatch links, credits (segments from the engine back to dispatch)
+   :header-rows: 1
+
+   * - Link
+     - Stations
+     - Layers, repeaters to dispatch
+     - Segments (um)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - 0
+     - none
+     - M2 to M7, 0
+     - 82
+     - ≥ 559.6
+     - ≥ 63.8
+   * - 1
+     - N0 lane 0
+     - M2 to M7, 0
+     - 68 / 70
+     - ≥ 626.3 / ≥ 559.6
+     - ≥ 55.5 / ≥ 63.8
+   * - 2
+     - N1 lane 0, N0 lane 1
+     - M2 to M7, 0
+     - 68 / 181 / 122
+     - ≥ 625.4 / ≥ 626.3 / ≥ 559.6
+     - ≥ 72.8 / ≥ 55.5 / ≥ 63.8
+   * - 3
+     - N2 lane 0, N1 lane 1, N0 lane 2
+     - M2 to M7, 0
+     - 68 / 181 / 250 / 106
+     - ≥ 629.7 / ≥ 625.4 / ≥ 626.3 / ≥ 559.6
+     - 83.1 / ≥ 72.8 / ≥ 55.5 / ≥ 63.8
+   * - 4
+     - S2 lane 0, S1 lane 1, S0 lane 2
+     - M2 to M7, 0
+     - 68 / 181 / 250 / 103
+     - ≥ 630.4 / ≥ 627.0 / ≥ 625.2 / ≥ 559.0
+     - 83.1 / ≥ 72.8 / ≥ 56.0 / ≥ 53.9
+   * - 5
+     - S1 lane 0, S0 lane 1
+     - M2 to M7, 0
+     - 68 / 181 / 150
+     - ≥ 627.0 / ≥ 625.2 / ≥ 559.0
+     - 72.8 / ≥ 56.0 / ≥ 53.9
+   * - 6
+     - S0 lane 0
+     - M2 to M7, 0
+     - 68 / 75
+     - ≥ 625.2 / ≥ 559.0
+     - ≥ 56.0 / ≥ 53.9
+   * - 7
+     - none
+     - M2 to M7, 0
+     - 91
+     - ≥ 559.0
+     - ≥ 53.9
+
+Result links
+------------
+
+Each result link is 65 wires west (valid and 64 data bits) and one ready east. Segments are listed from the engine toward the merge, and the lane named is the feedthrough pair ``rlane_in_*[i]`` (east edge) to ``rlane_out_*[i]`` (west edge). A return station is a 2-entry buffer, so the ready is registered in every station as well.
+
+.. list-table:: Result links, records (segments from the engine to the merge)
+   :header-rows: 1
+
+   * - Link
+     - Stations (engine, lane)
+     - Layers, repeaters to the merge
+     - Segments (um)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - 0
+     - none
+     - M2 to M7, 0 to 1
+     - 96
+     - ≥ 559.6
+     - 63.8
+   * - 1
+     - N0 lane 0
+     - M2 to M7, 0
+     - 79 / 198
+     - ≥ 626.3 / 559.6
+     - ≥ 55.5 / ≥ 63.8
+   * - 2
+     - N1 lane 0, N0 lane 1
+     - M2 to M7, 0 to 1
+     - 79 / 196 / 213
+     - ≥ 625.4 / ≥ 626.3 / ≥ 559.6
+     - ≥ 72.8 / ≥ 55.5 / ≥ 63.8
+   * - 3
+     - N2 lane 0, N1 lane 1, N0 lane 2
+     - M2 to M7, 0
+     - 79 / 196 / 208 / 230
+     - ≥ 629.7 / 625.4 / ≥ 626.3 / ≥ 559.6
+     - ≥ 83.1 / ≥ 72.8 / ≥ 55.5 / ≥ 63.8
+   * - 4
+     - S2 lane 0, S1 lane 1, S0 lane 2
+     - M2 to M7, 0 to 1
+     - 79 / 196 / 208 / 167
+     - ≥ 630.4 / 627.0 / ≥ 625.2 / ≥ 559.0
+     - ≥ 83.1 / ≥ 72.8 / ≥ 56.0 / ≥ 53.9
+   * - 5
+     - S1 lane 0, S0 lane 1
+     - M2 to M7, 0 to 1
+     - 79 / 196 / 150
+     - ≥ 627.0 / ≥ 625.2 / ≥ 559.0
+     - ≥ 72.8 / ≥ 56.0 / ≥ 53.9
+   * - 6
+     - S0 lane 0
+     - M2 to M7, 0 to 1
+     - 79 / 164
+     - ≥ 625.2 / 559.0
+     - ≥ 56.0 / ≥ 53.9
+   * - 7
+     - none
+     - M2 to M7, 0
+     - 33
+     - ≥ 559.0
+     - ≥ 53.9
+
+.. list-table:: Result links, readies (segments from the merge outward)
+   :header-rows: 1
+
+   * - Link
+     - Stations
+     - Layers, repeaters to the first engine
+     - Segments (um)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - 0
+     - none
+     - M2 to M7, 2
+     - 44
+     - ≥ 329.6
+     - ≥ 41.8
+   * - 1
+     - N0 lane 0
+     - M2 to M7, 2
+     - 125 / 67
+     - ≥ 329.6 / ≥ 622.1
+     - ≥ 41.8 / ≥ 72.8
+   * - 2
+     - N0 lane 1, N1 lane 0
+     - M2 to M7, 3
+     - 135 / 184 / 67
+     - ≥ 329.6 / 622.1 / ≥ 626.3
+     - ≥ 41.8 / ≥ 72.8 / ≥ 55.5
+   * - 3
+     - N0 lane 2, N1 lane 1, N2 lane 0
+     - M2 to M7, 3
+     - 170 / 204 / 184 / 67
+     - ≥ 329.6 / ≥ 622.1 / 626.3 / ≥ 625.4
+     - ≥ 41.8 / ≥ 72.8 / ≥ 55.5 / ≥ 54.0
+   * - 4
+     - S0 lane 2, S1 lane 1, S2 lane 0
+     - M2 to M7, 4
+     - 175 / 204 / 184 / 67
+     - ≥ 319.1 / ≥ 620.4 / 625.2 / ≥ 627.0
+     - ≥ 33.0 / ≥ 72.8 / ≥ 56.0 / ≥ 54.5
+   * - 5
+     - S0 lane 1, S1 lane 0
+     - M2 to M7, 2
+     - 139 / 184 / 67
+     - ≥ 319.1 / 620.4 / ≥ 625.2
+     - ≥ 33.0 / ≥ 72.8 / ≥ 56.0
+   * - 6
+     - S0 lane 0
+     - M2 to M7, 2
+     - 129 / 67
+     - ≥ 319.1 / ≥ 620.4
+     - ≥ 33.0 / ≥ 72.8
+   * - 7
+     - none
+     - M2 to M7, 1
+     - 49
+     - ≥ 319.1
+     - ≥ 33.0
+
+Lanes and their ties
+--------------------
+
+Every engine has three forward and three return lanes, each with its credit or ready, so every slot carries the same 411 feedthrough pins on its east edge. The lanes that no link needs are still stations in the layout. Their inputs are tied low, and their registers are timed like the others (the worst setup of slot 3's and slot 4's output groups, 629.7 and 630.4 ps, is a tied return lane).
+
+.. list-table:: Lane use by slot (forward and return lane i carry the same link)
+   :header-rows: 1
+
+   * - Engine
+     - Lane 0
+     - Lane 1
+     - Lane 2
+     - Ties
+   * - N0 (slot 0)
+     - link 1
+     - link 2
+     - link 3
+     - none
+   * - N1 (slot 1)
+     - link 2
+     - link 3
+     - unused
+     - lane 2 inputs in the channel west of N1
+   * - N2 (slot 2)
+     - link 3
+     - unused
+     - unused
+     - lanes 1 and 2 in the channel west of N2
+   * - N3 (slot 3)
+     - unused
+     - unused
+     - unused
+     - west lane inputs in the channel, east inputs (result lanes, lane credits) in the tie strip
+   * - S0 (slot 7)
+     - link 6
+     - link 5
+     - link 4
+     - none
+   * - S1 (slot 6)
+     - link 5
+     - link 4
+     - unused
+     - lane 2 inputs in the channel west of S1
+   * - S2 (slot 5)
+     - link 4
+     - unused
+     - unused
+     - lanes 1 and 2 in the channel west of S2
+   * - S3 (slot 4)
+     - unused
+     - unused
+     - unused
+     - as N3
+
+Ring, clocks, resets and test
+-----------------------------
+
+These nets leave the top strip in the center channel and reach each engine at its channel-side pins on M5. The router ran them along the channel on M4 to M7, and repair put repeaters in the channel rows (y 157 to 165 um). The repeater sites below are x positions in um along the channel, in order from the top strip. On the resets and the scan wires the sites came out 60 to 95 um apart, closer than the plan's 150 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net group
+     - Width
+     - Stations or repeater sites
+     - Segments (um)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - Ring (``ring_clk``)
+     - 17 each way
+     - a ring stage in every engine. Repeaters: 1 from the top to N0, 1 to 2 on each hop of the north row, none from N3 to S3 (a short crossing of the center channel on M5 to M7), 2 on each hop of the south row, none from S0 to the top
+     - top to N0 39, then 181 / 181 / 181, N3 to S3 66, then 181 / 181 / 181, S0 to top 45
+     - ≥ 1,313.1 on every hop
+     - 53.9 on S0 to top, ≥ 41.8 elsewhere
+   * - ``rst_n``
+     - 1
+     - cluster synchronizer at 130, 165, then repeaters at 131, 204, 292, 367, 442, 502 and 592, branching to each slot
+     - 23, 164, 345, 526 to N0 to N3, 532, 351, 171, 30 to S3 to S0
+     - slots 2 to 5: 610.6, 490.7, 490.7, 610.5. Slots 0, 1, 6, 7: ≥ 329.6, ≥ 622.1, ≥ 620.4, ≥ 319.1
+     - ≥ 33.0
+   * - ``ring_rst_n``
+     - 1
+     - cluster synchronizer at 133, 164, then repeaters at 130, 194, 286, 346, 437, 497 and 587
+     - 28, 158, 339, 519 to N0 to N3, 526, 346, 165, 35 to S3 to S0
+     - ≥ 1,313.1. In the shift mode, from the port: 5,333.7 (slot 0) to 4,748.1 (slot 4)
+     - ≥ 33.0
+   * - ``clk``
+     - 1
+     - clock tree, 7 buffers from the pin to each engine pin, trunk on M6 and M7 along the center channel, double-spaced nets
+     - 
+     - 
+     - 
+   * - ``ring_clk``
+     - 1
+     - clock tree as ``clk``, 7 buffers to each engine pin
+     - 
+     - 
+     - 
+   * - ``scan_en``
+     - 1
+     - buffer tree of 16 sites from x 10 to 648, with 5 (S0) to 15 (N3, S3) buffers between the pin and an engine
+     - 
+     - constant in both modes, not timed
+     - 
+   * - ``test_mode``
+     - 1
+     - repeaters at 131, 225, 287, 362, 452, 513 and 603, 1 (N0, S0) to 7 (N3, S3) on the way
+     - 
+     - constant in both modes, not timed
+     - 
+   * - Engine scan chains
+     - 48 in, 48 out
+     - repeaters only, 1 to 7 on a ``scan_in`` wire and 2 to 8 on a ``scan_out`` wire, each chain listed in the integration notes (Chamoli-DPI integration notes, section Test)
+     - 121 to 681 from the port to the engine pin
+     - shift mode, ``scan_out`` of the ``ring_clk`` chains: 6,505.5 (slot 0) to 5,807.2 (slot 3)
+     - ``scan_in[0]`` 41.8, ``scan_in[42]`` 33.0, the others ≥ 33.0
+
+The clocks and the two test controls have no segment slack. The clock trees are described with their arrival times in the integration notes (Chamoli-DPI integration notes, section Clocks). ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so the timer sees them as constants. Their wires are checked for slew instead: the worst pin of either in so-cluster-1 is ``u_engine[7]/test_mode`` at 225.1 ps against 319.2 ps at SS. The ring's setup floor is the worst ``ring_clk`` to ``ring_clk`` path of the flat run, which starts at the ``ring_in_data[9]`` port.
+
+Engine port budgets
+-------------------
+
+One set of budgets holds in all eight slots, because every engine port is registered inside the engine and the slots differ only in the wire outside. The engine's SDC gives each port the outside share as its input or output delay, counted from the register nearest the mean clock arrival inside the engine. The figures below are the functional mode unless noted. Both modes assume a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output.
+
+.. list-table:: Engine port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Inside, outside
+     - SDC delay
+     - Reason
+     - Flat figure (flat-1)
+   * - ``dl_valid``, ``dl_sop``, ``dl_eop``, ``dl_bytes``, ``dl_data``, ``rl_ready``, ``dlane_in_sop``, ``dlane_in_eop``, ``dlane_in_bytes``, ``dlane_in_data``, ``dlane_out_credit``, ``rlane_in_data``
+     - ``clk``
+     - 30%, 70%
+     - input 823 ps
+     - the bus plan leaves the engine 353 ps from pin to register, and the rest covers the channel wire, 20 ps of slot-to-slot skew, 35 ps of uncertainty and OCV
+     - worst setup 319.1 ps (slot 7, ``dlane_in_data``), worst hold on a link path 54.0 ps (slot 3, ``dl_*``)
+   * - ``dlane_in_valid``, ``rlane_in_valid``, ``rlane_out_ready``
+     - ``clk``
+     - 40%, 60%
+     - input 706 ps
+     - these enable a station's clock gate, whose clock arrives about 100 ps ahead of the registers and which needs 65 ps of setup. At 30% engine-4 missed them by 30 to 42 ps
+     - worst setup 620.4 ps (slot 6, ``rlane_out_ready[0]``), hold ≥ 33.0 ps
+   * - ``dl_credit``, ``rl_valid``, ``rl_data``, ``dlane_out_*``, ``dlane_in_credit``, ``rlane_out_valid``, ``rlane_out_data``, ``rlane_in_ready``
+     - ``clk``
+     - 30%, 70%
+     - output 823 ps
+     - as the link inputs
+     - worst setup 559.0 ps (slot 7, ``rlane_out_valid[0]`` to the merge), hold 54.0 ps (slot 2, ``dlane_out_*[0]``)
+   * - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[4]``
+     - ``clk``
+     - 30%, 70%
+     - input 823 ps
+     - as the link inputs. ``scan_en`` and ``test_mode`` are constants by case analysis
+     - ``scan_in`` hold 33.0 ps (slot 7) and 41.8 ps (slot 0)
+   * - ``scan_out[0]`` to ``scan_out[4]``
+     - ``clk``
+     - 30%, 70%
+     - output 823 ps
+     - as the link outputs. The cluster's SDC cuts ``scan_out`` in this mode, since nothing reads it
+     - timed in the shift mode only
+   * - ``rst_n``
+     - ``clk``
+     - one period from the outside edge, no hold
+     - input 823 ps and ``set_max_delay`` 1,176 ps
+     - the pin feeds the first stage of the engine's synchronizer and may change at any time
+     - from the cluster's synchronizer, 490.7 ps (slots 3 and 4) to 610.6 ps
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_rst_n``, ``scan_in[5]``
+     - ``ring_clk``
+     - 30%, 70%
+     - input 2,800 ps
+     - the 70% share of the 4,000 ps ring period. ``ring_rst_n`` also has ``set_max_delay`` 4,000 ps and no hold
+     - ≥ 1,313.1 ps setup, ≥ 15.2 ps hold
+   * - ``ring_out_valid``, ``ring_out_data``, ``scan_out[5]``
+     - ``ring_clk``
+     - 30%, 70%
+     - output 2,800 ps
+     - as the ring inputs
+     - hold 53.9 ps (slot 7 to the ring controller)
+   * - every port, shift mode
+     - both at 100 MHz
+     - 70%, 30%
+     - 3,000 ps of 10,000 ps
+     - shift paths are short, so the outside gets a fixed 3 ns
+     - worst setup 4,748.1 ps (``ring_rst_n`` into slot 4), hold as the functional mode
+
+The sign-off configuration of the engine states the same budgets for its own check (input 0 to 0.706 ns and output 0 to 0.823 ns on every port in the functional mode, 2.8 ns on the ring ports, 3.0 ns in the shift mode). It gives the inputs the gate-enable bound of 0.706 ns throughout, which the SDC tightens for the ``clk`` data inputs to 0.823 ns of outside delay.
+
+The cluster's own port budgets face the chip. They are in the integration notes (Chamoli-DPI integration notes, section Port budgets).
+
+Flat timing by slot
+-------------------
+
+The budgets are checked flat: both levels timed together, every slot read from the routed engine's netlist and parasitics, with the cluster's SDC and the engine's own crossings and SRAM derates (``make flat-timing``). In flat-1 every group of every slot met setup at SS and hold at FF, in both modes:
+
+.. list-table:: Flat timing of the functional mode, worst slack in ps, setup at SS and hold at FF (flat-1)
+   :header-rows: 1
+
+   * - Slot
+     - Inside, setup
+     - Inside, hold
+     - Inputs, setup
+     - Inputs, hold
+     - Outputs, setup
+     - Outputs, hold
+   * - 0
+     - +56.5
+     - +9.4
+     - +329.6
+     - +41.8
+     - +559.6
+     - +63.8
+   * - 1
+     - +56.5
+     - +9.4
+     - +622.1
+     - +72.8
+     - +626.3
+     - +55.5
+   * - 2
+     - +56.5
+     - +9.4
+     - +610.6
+     - +55.5
+     - +625.4
+     - +54.0
+   * - 3
+     - +56.5
+     - +9.4
+     - +490.7
+     - +54.0
+     - +629.7
+     - +83.1
+   * - 4
+     - +56.5
+     - +9.4
+     - +490.7
+     - +54.5
+     - +630.4
+     - +83.1
+   * - 5
+     - +56.5
+     - +9.4
+     - +610.5
+     - +56.0
+     - +627.0
+     - +54.5
+   * - 6
+     - +56.5
+     - +9.4
+     - +620.4
+     - +72.8
+     - +625.2
+     - +56.0
+   * - 7
+     - +56.5
+     - +9.4
+     - +319.1
+     - +33.0
+     - +559.0
+     - +53.9
+
+The inputs of slots 0 and 7 have the least room, since dispatch and merge in the top strip drive them. The engine clock pins of the eight slots lie within 12.0 ps of each other at SS and 13.4 ps at FF, against the 20 ps that the budget allows.
+
+What was not checked
+--------------------
+
+- No per-segment flat table exists yet, so most slack cells above are floors.
+- The segment lengths are centroid distances. The longest single bit of a segment can be a few tens of um longer.
+- The slacks rest on the SRAMs' typical-only views and are estimates wherever a group's worst path touches an SRAM.
+- The cluster's grid above M5 is being redesigned for its IR-drop share (see the pending list). New straps on M6 and M7 will take tracks from the center channel, so the ring, reset and test wires must be checked again after that change.
