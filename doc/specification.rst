@@ -185,7 +185,7 @@ The bus plan page lists every long net group of the routed cluster (run cluster-
 Floorplan
 ---------
 
-The first estimate was 28,000 cells of about 0.16 um2 and 8,837 um2 of macros (six 256x128 of 16.72 x 84 um, one 256x32 of 8.36 x 42 um and one 64x21 of 5.51 x 11.2 um), which at 56% gives an engine of about 23,800 um2. The engine's shape follows from the cluster's 2.3:1 rule. With eight engines in two rows of four, 12 um channels, a 25 um top strip and the 5 um tie strip, an engine of 161 x 148 um gives a cluster of about 712 x 308 um (2.31:1). With six engines the engine would be about 187 x 127 um, giving about 615 x 266 um. The outline is fixed at RTL freeze from the measured area at 56% and the same rule. At freeze the engine holds 8,840 um2 of macros and 5,891 um2 of cells at the start of placement (scan flops and taps included), 14,731 um2 in all, which needs a core of 26,305 um2 at 56%. With the cluster's width 25.056 + 4W + 3 x 11.664 + 5.184 and height 2H + 10.8 at 2.3:1, W = 1.15H - 10.098, which gives H = 155.7 um and W = 168.9 um. On the site and row grid (0.432 um by 2.16 um) the engine is 168.912 x 155.52 um, which starts placement at 56.1%, its SRAM gaps are 22.86 um wide, and the cluster is 740.880 x 321.84 um (2.30:1). The outline before freeze (167.616 x 155.52 um) had been sized from the cell area ahead of the scan swap and started placement at 56.5%.
+The plan's first estimate was 28,000 cells of about 0.16 um2 and 8,837 um2 of macros (six 256x128 of 16.72 x 84 um, one 256x32 of 8.36 x 42 um and one 64x21 of 5.51 x 11.2 um), which at 56% gives an engine of about 23,800 um2. The engine's shape follows from the cluster's 2.3:1 rule. With eight engines in two rows of four, 12 um channels, a 25 um top strip and the 5 um tie strip, an engine of 161 x 148 um gives a cluster of about 712 x 308 um (2.31:1). With six engines the engine would be about 187 x 127 um, giving about 615 x 266 um. The outline is fixed at RTL freeze from the measured area at 56% and the same rule. At freeze the engine holds 8,840 um2 of macros and 5,891 um2 of cells at the start of placement (scan flops and taps included), 14,731 um2 in all, which needs a core of 26,305 um2 at 56%. With the cluster's width 25.056 + 4W + 3 x 11.664 + 5.184 and height 2H + 10.8 at 2.3:1, W = 1.15H - 10.098, which gives H = 155.7 um and W = 168.9 um. On the site and row grid (0.432 um by 2.16 um) the engine is 168.912 x 155.52 um, which starts placement at 56.1%, its SRAM gaps are 22.86 um wide, and the cluster is 740.880 x 321.84 um (2.30:1). The outline before freeze (167.616 x 155.52 um) had been sized from the cell area ahead of the scan swap and started placement at 56.5%.
 
 ::
 
@@ -221,6 +221,45 @@ RTL freeze
 
 The RTL is frozen at its state in commit 418b6e0, whose last change halved the decoder's dynamic table build. The engine outline in the floorplan section comes from the area of that RTL at the start of placement. After freeze an RTL change needs a reason from a report, a review finding or a failing test, which its commit message names, and the outline stays as it is unless the change moves the engine's area by more than a point of utilization.
 
+Size
+----
+
+The plan counted 28,000 cells for each engine and 16,000 for the top. The frozen RTL measures more in the engine and less in the top, because the dispatch buffers map to fewer, larger cells than estimated while the decoder's faster table build added logic. The table gives the cells of the runs that produced the current GDS. Tap, end-cap and filler cells are left out, and so are the SRAMs and, in the top, the eight engine instances.
+
+.. list-table:: Cells of the frozen design (RTL of 418b6e0, layout of f8c3dae, runs engine-7 and cluster-3)
+   :header-rows: 1
+
+   * - Level
+     - At synthesis
+     - Placed, after scan stitching
+     - Routed
+     - SRAMs
+   * - engine
+     - 33,924 (8,723 registers)
+     - 37,568
+     - 40,575
+     - 8
+   * - top
+     - 9,207 (4,776 registers)
+     - 11,755
+     - 16,472
+     - 0
+   * - cluster, top and eight engines
+     - 280,599
+     - 312,299
+     - 341,072
+     - 64
+
+Synthesis of the frozen RTL gives the engine 21% more cells than the plan and the top 42% fewer. Repair during placement adds buffers, and the clock trees and hold repair add more, so the routed engine has 40,575 cells. The sign-off command's size check counts 33,810 engine cells and 9,202 top cells at synthesis without buffers and ties, 279,682 for the cluster (runs so-engine-3 and so-cluster-1).
+
+The customer's figure for the cluster is about 240,000 cells and 64 SRAMs as placed. The cluster as placed has 312,299 cells, 30% over that figure, and 64 SRAMs. We keep the eight engines for three reasons:
+
+- The 64 SRAMs are eight engines of eight macros each. Six engines would place 48.
+- The throughput goal of 2.0 inflated bytes a cycle for each engine at 850 MHz gives 13.6 GB/s for eight engines and 10.2 GB/s for six.
+- ``NUM_ENGINES`` was set by the count rule at the first synthesis of the whole RTL (the run record Cell count and the engine count), when eight engines gave 266,758 cells and six 200,325, and eight were nearer 240,000. The engine grew afterwards with the decoder's faster table build, and by the same rule six would now be nearer, but the rule is applied once and the count stands.
+
+The design is neither padded nor cut to meet the cell figure. The cell budgets in the Budgets section below are the measured figures. The sign-off limits stay at twice the plan (56,000 and 32,000 cells at synthesis), which both levels meet.
+
 Budgets
 -------
 
@@ -230,7 +269,7 @@ Budgets
    * - Item
      - Budget
    * - cells
-     - engine 28,000, top 16,000 at synthesis; the specification's ceilings are twice these
+     - engine 33,924, top 9,207 at synthesis, as measured in the Size section (the plan's 28,000 and 16,000 set the sign-off limits of 56,000 and 32,000)
    * - engine utilization
      - 56% at the start of placement
    * - channels

@@ -33,7 +33,8 @@ Figures name the commit and the run (runs/index.rst) that made them. Timing thro
 | Static IR drop | 0.8% engine, 2.2% cluster | engine 0.61%; cluster 5.44% VDD, 5.81% VSS | f8c3dae, so-engine-3, so-cluster-1 | engine met, cluster open |
 | Coverage, lines and branches | 90% at each level | engine 100% / 99.7%, cluster 99.0% / 98.3% | c1793f8, sign-off coverage | met |
 | Mutants | 26 of 30 and 14 of 20 | engine 30/30, 18/20; cluster 29/30, 19/20 | c1793f8, sign-off mutants | met |
-| Cells at synthesis | engine 56,000, top 32,000 | engine 33,924, top 9,215 | f8c3dae | met |
+| Cells at synthesis | engine 56,000, top 32,000 | engine 33,924, top 9,207 | f8c3dae | met |
+| Cluster as placed | about 240,000 cells and 64 SRAMs | 312,299 cells, 64 SRAMs | f8c3dae, engine-7, cluster-3 | 30% over, eight engines kept (specification, Size) |
 
 Open items are listed in `signoff/pending`. The weaknesses known and not closed: error 0x0b cannot be caused from the ports, the offset of a cut stream (0x0a) is checked exactly only in the cluster bench's unended-stream test and within bounds elsewhere, four mutant survivors change nothing that a test at the ports can see (reasons in the pending list), and timing through the SRAMs rests on typical-only views.
 
@@ -65,6 +66,6 @@ The build needs the installed ASAP7 kit under `$FLOW_HOME/platforms/asap7`, Pyth
 | `flow/` | layout stages and settings by level |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, bus plan and budgets, integration notes, and the script that reads their layout tables |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `tools/` | tool commands, synthesis script, hooks and versions |
