@@ -1,0 +1,914 @@
+Chamoli-DPI integration notes
+=============================
+
+``dpi_cluster`` is a hard block of 740.880 x 321.84 um that the chip places four times. All of its 358 signal pins are on the west edge on M4. Its supplies come in from above, through bumps that land on its own M9 straps. Inside, eight copies of the hardened engine ``dpi_engine`` (168.912 x 155.52 um, one GDS) stand in two rows of four east of a 25 um top strip, with the south row mirrored so that the SRAMs line the cluster's north and south edges and the engines' clock, ring and test pins face the center channel. The cluster routes signals on M1 to M7 over its whole outline and keeps M8 and M9 for its power mesh.
+
+These notes give what the chip needs to place, connect, clock, reset, test and sign off the cluster. Figures name their run (runs engine-7 and cluster-3 at commit f8c3dae for the layouts, so-engine-3 and so-cluster-1 for the sign-off command's runs, flat-1 for flat timing). The cluster is not signed off yet, and its open items are listed at the end.
+
+Outline and placement on the die
+--------------------------------
+
+The outline is a rectangle with its origin at the south-west corner, and the core fills the die. Placed R0, the cluster needs nothing of the chip inside its outline. It has no blockage for the chip to respect, because the chip may route nothing over it (see Power).
+
+The bump grid sets how the four clusters can stand. The cluster's supply straps on M8 and M9 repeat every 50 um for each rail, VSS at 10 um and VDD at 35 um from the cluster's origin in both x and y, and its bumps sit where two straps of the same net cross. A cluster therefore fits the chip's bump array only when its origin sits on the array's 50 um grid with that offset. Mirroring about the y axis keeps the pattern (the two rails stay 25 um apart), so an MY cluster fits too, with its origin at 29.12 um modulo 50 um in x where an R0 cluster has it at 0.
+
+For example, four R0 clusters in one column at a y pitch of 350 um keep every cluster on the grid. The column is 740.880 x 1,371.84 um, and each pair of neighbours is 28.16 um apart, which leaves a halo of 14.08 um on the north and south side of each cluster. All four west edges then face the same side, where the chip's ingress and egress logic stands. The halo on the west side holds the chip's drivers and loads of the 358 pins and should be sized by the chip's own routing. Two clusters side by side have not been run through the DRC deck together.
+
+The ports occupy the west edge from y 0.732 to 241.692 um. The north 80 um of the west edge and the other three edges carry no signal pin.
+
+Pins
+----
+
+Every signal pin is an 84 x 24 nm rectangle on M4, touching the west edge, on a 0.48 um pitch. ``clk`` and ``ring_clk`` are fixed at the middle of the edge, facing the center channel. The pin placer placed the others by their connections, so the bits of a bus are not in order along the edge: ``in_data`` alone spans 132 um. The table gives the span of each port. The full list, pin by pin, is the PINS section of the cluster's DEF and the LEF abstract of the hand-off.
+
+.. list-table:: Cluster signal pins (y from the south-west corner, um)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Port
+     - Dir
+     - Pins
+     - y
+   * - west
+     - M4
+     - ``clk``
+     - input
+     - 1
+     - 159.900
+   * - west
+     - M4
+     - ``in_bytes``
+     - input
+     - 4
+     - 161.052 to 177.852
+   * - west
+     - M4
+     - ``in_credit``
+     - output
+     - 8
+     - 159.132 to 165.372
+   * - west
+     - M4
+     - ``in_data``
+     - input
+     - 128
+     - 93.372 to 225.372
+   * - west
+     - M4
+     - ``in_eop``
+     - input
+     - 1
+     - 160.092
+   * - west
+     - M4
+     - ``in_link_up``
+     - output
+     - 1
+     - 160.572
+   * - west
+     - M4
+     - ``in_slot``
+     - input
+     - 3
+     - 162.492 to 166.332
+   * - west
+     - M4
+     - ``in_sop``
+     - input
+     - 1
+     - 154.812
+   * - west
+     - M4
+     - ``in_up``
+     - input
+     - 1
+     - 166.812
+   * - west
+     - M4
+     - ``in_valid``
+     - input
+     - 1
+     - 167.292
+   * - west
+     - M4
+     - ``out_data``
+     - output
+     - 64
+     - 85.212 to 170.172
+   * - west
+     - M4
+     - ``out_ready``
+     - input
+     - 1
+     - 170.652
+   * - west
+     - M4
+     - ``out_valid``
+     - output
+     - 1
+     - 171.132
+   * - west
+     - M4
+     - ``ring_clk``
+     - input
+     - 1
+     - 161.916
+   * - west
+     - M4
+     - ``ring_in_data``
+     - input
+     - 16
+     - 171.612 to 179.292
+   * - west
+     - M4
+     - ``ring_in_valid``
+     - input
+     - 1
+     - 179.772
+   * - west
+     - M4
+     - ``ring_out_data``
+     - output
+     - 16
+     - 152.892 to 184.572
+   * - west
+     - M4
+     - ``ring_out_valid``
+     - output
+     - 1
+     - 185.052
+   * - west
+     - M4
+     - ``ring_rst_n``
+     - input
+     - 1
+     - 185.532
+   * - west
+     - M4
+     - ``rst_n``
+     - input
+     - 1
+     - 186.012
+   * - west
+     - M4
+     - ``scan_en``
+     - input
+     - 1
+     - 186.492
+   * - west
+     - M4
+     - ``scan_in``
+     - input
+     - 52
+     - 0.732 to 227.772
+   * - west
+     - M4
+     - ``scan_out``
+     - output
+     - 52
+     - 73.212 to 241.212
+   * - west
+     - M4
+     - ``test_mode``
+     - input
+     - 1
+     - 241.692
+
+The supply pins are the M9 straps, 15 for each net over the full height of the die, 1.6 um wide. The M8 and M6 straps and the M1 and M2 rails also end at the west and east edges as pin shapes, but the chip connects at M9 only.
+
+.. list-table:: Cluster supply pin shapes
+   :header-rows: 1
+
+   * - Net
+     - M9
+     - M8
+     - M6
+     - M2
+     - M1
+   * - ``VDD``
+     - 15
+     - 12
+     - 60
+     - 1192
+     - 1192
+   * - ``VSS``
+     - 15
+     - 14
+     - 60
+     - 1194
+     - 1194
+
+For reference, the engine's own pins, which the chip never sees, are placed as the bus plan needs them. The west-edge group is the own link and three lanes, the east-edge group the same three lanes one station later, and the channel side holds the clocks, resets, ring and scan pins.
+
+.. list-table:: Engine signal pins (unmirrored, um along the edge)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span
+   * - south
+     - M5
+     - 52
+     - 74.700 to 91.740
+   * - west
+     - M4
+     - 548
+     - 1.980 to 57.372
+   * - east
+     - M4
+     - 411
+     - 1.980 to 43.260
+
+Power
+-----
+
+The cluster's grid above M5 is being redesigned to meet its IR-drop share. This section describes the current grid of the layout of run cluster-3, and the table below is the part that will change.
+
+.. list-table:: Power grid of the cluster as laid out (run cluster-3)
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch for each rail (um)
+     - Where
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - row pitch 2.16
+     - rails along every row
+   * - M5
+     - vertical
+     - 0.216
+     - 5.4
+     - top strip and channels, and the engines' own straps, which are their supply pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 10.8
+     - whole die
+   * - M7
+     - vertical
+     - 0.544
+     - 21.6
+     - whole die
+   * - M8
+     - horizontal
+     - 1.6
+     - 50, VSS at 10 and VDD at 35
+     - whole die
+   * - M9
+     - vertical
+     - 1.6
+     - 50, VSS at 10 and VDD at 35
+     - whole die, the supply pins
+   * - bumps
+     - 
+     - 
+     - 50 both ways
+     - 90 for VDD at (35 + 50i, 35 + 50j), 105 for VSS at (10 + 50i, 10 + 50j)
+   * - static IR drop (so-cluster-1)
+     - 
+     - 
+     - 
+     - 5.44% on VDD and 5.81% on VSS against the cluster's 2.2%
+
+The sign-off command feeds each bump along its M9 strap at five points over 16 um (450 points for VDD and 525 for VSS) and takes the supplies there as ideal. The cluster's power on the bench workload is 319 mW at TT (so-cluster-1), almost all of it the eight engines at 39.66 mW each (so-engine-3). That figure rests on the SRAMs' power as the specification states it (1.5 mW for each 256x128 and 0.5 mW for each smaller macro), so it is an estimate.
+
+The chip may route nothing over the cluster. M1 to M7 carry the cluster's own wiring across the whole outline, and M8 and M9 carry its mesh, which the grid redesign will make denser. The chip's bumps land on the M9 straps at the bump points above.
+
+IR-drop shares
+~~~~~~~~~~~~~~
+
+The static drop allowed on each rail is 3% of the supply. The levels share it, because their drops add: the engine may drop 0.8% from its M5 supply pins to its cells, and the cluster 2.2% from the bumps to the engines' pins and its own cells. Both figures are measured from ideal supplies at the feed points, so the drop in the package and the bumps is not part of the 3%.
+
+.. list-table:: Static IR drop against the shares
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - engine
+     - 0.8%
+     - 0.61%
+     - 0.55%
+     - so-engine-3, pass
+   * - cluster
+     - 2.2%
+     - 5.44%
+     - 5.81%
+     - so-cluster-1, fail, worst inside the north-row engines
+
+Clocks
+------
+
+``clk`` (850 MHz, 1,176 ps) and ``ring_clk`` (250 MHz, 4,000 ps) are asynchronous to each other. In the shift mode both run at 100 MHz and stay asynchronous. Each has one tree from its pin: a root buffer at the pin, a trunk on M6 and M7 along the center channel with double-spaced nets, and 7 buffers to each engine's clock pin. The engines' own trees take it from there.
+
+The chip should expect the insertion delays below from the cluster's clock pins. The port registers are the top's registers that face a port, and their mean arrival is the reference that the port budgets count from.
+
+.. list-table:: Clock arrival after the cluster's clock pin, in ps
+   :header-rows: 1
+
+   * - Clock, corner
+     - Port registers, mean
+     - Every register of both levels
+     - Engine clock pins
+   * - ``clk``, SS
+     - 502.0
+     - 454.7 to 534.8, mean 474.5
+     - 241.3 to 253.3
+   * - ``clk``, TT
+     - 390.6
+     - not read
+     - not read
+   * - ``clk``, FF
+     - 329.4
+     - 296.0 to 382.1, mean 316.7
+     - 166.2 to 179.6
+   * - ``ring_clk``, SS
+     - 390.3
+     - 382.4 to 395.0, mean 388.6
+     - 244.7 to 251.6
+   * - ``ring_clk``, TT
+     - 308.2
+     - not read
+     - not read
+   * - ``ring_clk``, FF
+     - 263.5
+     - 262.3 to 277.7, mean 270.3
+     - 169.2 to 177.5
+
+The port registers' means come from the sign-off command's clock check (so-cluster-1), and the other columns from the flat run (flat-1). The widest register spreads are the SRAM clock pins, which hang on the engines' register trees. Inside an engine the tree adds 224.6 to 225.7 ps at SS and 142.7 to 143.1 ps at FF after its pin.
+
+The cluster assumes that the chip clocks the registers facing its ports so that their clock edge arrives when the cluster's port registers see theirs, 502 ps after the ``clk`` pin at SS. Its SDC carries 35 ps of setup uncertainty and 8 ps of hold uncertainty for that. Any further difference between the chip's edge and the cluster's mean arrival comes out of the outside share of the port budgets below. The cluster's own port registers lie within 10.0 ps of their mean at every corner (so-cluster-1).
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each level synchronizes assertion and release with two flip-flops, and every engine synchronizes the cluster's resets again, so a reset reaches the logic on a clean edge. The minimum lengths cover both synchronizer pairs, a clear cycle and the crossing of the ring reset into the core domain. In test mode (``test_mode`` = 1) the synchronizers are bypassed and the pins reset the logic directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Minimum length
+     - Timing at the pin
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - one ``clk`` period from the outside edge, input delay of 600 ps included, no hold check
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+     - one ``ring_clk`` period from the outside edge, input delay of 1,800 ps included, no hold check
+
+In the shift mode both pins are bounded to one shift period (10,000 ps). The scan shift bench toggles them at random while every chain shifts and passes only if no chain loses a bit. What each reset clears and the behaviour of the ports during reset are in the interface page (Chamoli-DPI interface, section Resets).
+
+Port budgets
+------------
+
+The cluster's SDC gives each port the outside share of its clock period as an input or output delay, counted from the port registers' mean clock arrival. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loads 5 fF, in both modes. The chip must meet these budgets with its own driver and wire.
+
+.. list-table:: Cluster port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside (SDC delay)
+     - Inside
+     - Reason
+     - Figure
+   * - ``in_up``, ``in_valid``, ``in_sop``, ``in_eop``, ``in_slot``, ``in_bytes``, ``in_data``, ``out_ready``, ``scan_en``, ``test_mode``, ``scan_in`` of the ``clk`` chains
+     - ``clk``
+     - input 600 ps
+     - 576 ps
+     - the ingress and egress links of the specification's limits
+     - setup 239.0 ps (flat-1, ``in_slot[0]``) and 211.2 ps (so-cluster-1), hold 6.7 ps at FF (flat-1, ``in_data[82]``)
+   * - ``in_link_up``, ``in_credit``, ``out_valid``, ``out_data``, ``scan_out`` of the ``clk`` chains
+     - ``clk``
+     - output 450 ps
+     - 726 ps
+     - as above. ``scan_out`` is cut in this mode, since nothing reads it while ``scan_en`` is low
+     - setup 335.5 ps (so-cluster-1, ``in_credit[7]``), hold 53.6 ps at FF (``out_data[50]``). flat-1 does not separate these
+   * - ``ring_in_valid``, ``ring_in_data``, ``scan_in`` of the ``ring_clk`` chains
+     - ``ring_clk``
+     - input 1,800 ps
+     - 2,200 ps
+     - the die's ring, registered at every node
+     - setup 1,313.1 ps (flat-1, ``ring_in_data[9]``), hold ≥ 15.2 ps at FF
+   * - ``ring_out_valid``, ``ring_out_data``, ``scan_out`` of the ``ring_clk`` chains
+     - ``ring_clk``
+     - output 1,800 ps
+     - 2,200 ps
+     - as above
+     - ≥ 1,313.1 ps setup (flat-1)
+   * - ``rst_n``, ``ring_rst_n``
+     - own clock
+     - input 600 ps and 1,800 ps, from the clock's source
+     - to one period
+     - see Resets
+     - timed by ``set_max_delay`` alone (so-cluster-1)
+   * - every port, shift mode
+     - both at 100 MHz
+     - 3,000 ps of 10,000 ps
+     - 7,000 ps
+     - shift paths are short
+     - setup 5,757.8 ps (flat-1, ``rst_n``), hold 6.7 ps at FF
+
+``scan_in`` of a ``clk`` chain reaches only scan inputs that ``scan_en`` selects, so in the functional mode these paths carry a two-cycle multicycle, proved by ``make scan-paths`` on the stitched netlists. The ``ring_clk`` chains are bits 5, 11, 17, 23, 29, 35, 41, 47 and 51. The engines' own port budgets are in the bus plan (Chamoli-DPI bus plan and budgets, section Engine port budgets).
+
+Test
+----
+
+The cluster has full scan with 52 chains, one port pair each. ``scan_en`` = 1 and ``test_mode`` = 1 select the shift mode, and both are 0 in the functional mode. ``scan_en`` also drives the test enable of every clock gate. Each chain holds registers of one clock and at most 2,000 flip-flops, so the longest load is 1,680 shift cycles. Chain c of engine slot s is bit 6s + c, chains 0 to 4 on ``clk`` and chain 5 on ``ring_clk``, and bits 48 to 51 are the top's own chains. The reset synchronizers are in no chain.
+
+The table lists every chain with its flip-flops (from the scan stitching of runs engine-7 and cluster-3), its ports' places on the west edge, and the repeaters between the port and the engine's channel-side pin. The engine chains are the same in every slot.
+
+.. list-table:: Scan chains at the cluster's ports
+   :header-rows: 1
+
+   * - Bit
+     - Chain
+     - Clock
+     - Flops
+     - scan_in y (um)
+     - scan_out y (um)
+     - Repeaters in / out
+     - Port to engine pin (um)
+   * - 0
+     - slot 0, chain 0
+     - ``clk``
+     - 1,679
+     - 186.972
+     - 228.252
+     - 1 / 2
+     - 130
+   * - 1
+     - slot 0, chain 1
+     - ``clk``
+     - 1,679
+     - 192.732
+     - 233.532
+     - 2 / 2
+     - 137
+   * - 2
+     - slot 0, chain 2
+     - ``clk``
+     - 1,679
+     - 195.132
+     - 235.932
+     - 2 / 2
+     - 139
+   * - 3
+     - slot 0, chain 3
+     - ``clk``
+     - 1,679
+     - 195.612
+     - 236.412
+     - 2 / 2
+     - 140
+   * - 4
+     - slot 0, chain 4
+     - ``clk``
+     - 1,680
+     - 196.572
+     - 237.852
+     - 2 / 2
+     - 141
+   * - 5
+     - slot 0, chain 5
+     - ``ring_clk``
+     - 323
+     - 225.852
+     - 239.292
+     - 2 / 2
+     - 171
+   * - 6
+     - slot 1, chain 0
+     - ``clk``
+     - 1,679
+     - 226.332
+     - 239.772
+     - 3 / 4
+     - 350
+   * - 7
+     - slot 1, chain 1
+     - ``clk``
+     - 1,679
+     - 226.812
+     - 240.252
+     - 3 / 4
+     - 351
+   * - 8
+     - slot 1, chain 2
+     - ``clk``
+     - 1,679
+     - 227.292
+     - 240.732
+     - 3 / 4
+     - 353
+   * - 9
+     - slot 1, chain 3
+     - ``clk``
+     - 1,679
+     - 227.772
+     - 241.212
+     - 3 / 4
+     - 353
+   * - 10
+     - slot 1, chain 4
+     - ``clk``
+     - 1,680
+     - 187.452
+     - 228.732
+     - 2 / 4
+     - 313
+   * - 11
+     - slot 1, chain 5
+     - ``ring_clk``
+     - 323
+     - 187.932
+     - 229.212
+     - 2 / 4
+     - 314
+   * - 12
+     - slot 2, chain 0
+     - ``clk``
+     - 1,679
+     - 188.412
+     - 229.692
+     - 4 / 6
+     - 492
+   * - 13
+     - slot 2, chain 1
+     - ``clk``
+     - 1,679
+     - 188.892
+     - 230.172
+     - 4 / 6
+     - 493
+   * - 14
+     - slot 2, chain 2
+     - ``clk``
+     - 1,679
+     - 189.372
+     - 230.652
+     - 4 / 6
+     - 495
+   * - 15
+     - slot 2, chain 3
+     - ``clk``
+     - 1,679
+     - 189.852
+     - 231.132
+     - 4 / 6
+     - 495
+   * - 16
+     - slot 2, chain 4
+     - ``clk``
+     - 1,680
+     - 190.332
+     - 231.612
+     - 4 / 6
+     - 496
+   * - 17
+     - slot 2, chain 5
+     - ``ring_clk``
+     - 323
+     - 190.812
+     - 232.092
+     - 4 / 6
+     - 497
+   * - 18
+     - slot 3, chain 0
+     - ``clk``
+     - 1,679
+     - 191.772
+     - 232.572
+     - 7 / 8
+     - 676
+   * - 19
+     - slot 3, chain 1
+     - ``clk``
+     - 1,679
+     - 192.252
+     - 233.052
+     - 7 / 8
+     - 677
+   * - 20
+     - slot 3, chain 2
+     - ``clk``
+     - 1,679
+     - 193.212
+     - 234.012
+     - 6 / 8
+     - 679
+   * - 21
+     - slot 3, chain 3
+     - ``clk``
+     - 1,679
+     - 193.692
+     - 234.492
+     - 7 / 8
+     - 680
+   * - 22
+     - slot 3, chain 4
+     - ``clk``
+     - 1,680
+     - 194.172
+     - 234.972
+     - 7 / 8
+     - 681
+   * - 23
+     - slot 3, chain 5
+     - ``ring_clk``
+     - 323
+     - 194.652
+     - 235.452
+     - 6 / 8
+     - 681
+   * - 24
+     - slot 4, chain 0
+     - ``clk``
+     - 1,679
+     - 152.412
+     - 84.252
+     - 6 / 8
+     - 654
+   * - 25
+     - slot 4, chain 1
+     - ``clk``
+     - 1,679
+     - 151.932
+     - 83.772
+     - 6 / 8
+     - 655
+   * - 26
+     - slot 4, chain 2
+     - ``clk``
+     - 1,679
+     - 151.452
+     - 83.292
+     - 6 / 8
+     - 656
+   * - 27
+     - slot 4, chain 3
+     - ``clk``
+     - 1,679
+     - 150.972
+     - 82.812
+     - 6 / 8
+     - 657
+   * - 28
+     - slot 4, chain 4
+     - ``clk``
+     - 1,680
+     - 150.492
+     - 82.332
+     - 6 / 8
+     - 658
+   * - 29
+     - slot 4, chain 5
+     - ``ring_clk``
+     - 323
+     - 150.012
+     - 81.852
+     - 6 / 8
+     - 659
+   * - 30
+     - slot 5, chain 0
+     - ``clk``
+     - 1,679
+     - 149.532
+     - 81.372
+     - 4 / 6
+     - 476
+   * - 31
+     - slot 5, chain 1
+     - ``clk``
+     - 1,679
+     - 149.052
+     - 80.892
+     - 4 / 6
+     - 477
+   * - 32
+     - slot 5, chain 2
+     - ``clk``
+     - 1,679
+     - 148.572
+     - 80.412
+     - 4 / 6
+     - 479
+   * - 33
+     - slot 5, chain 3
+     - ``clk``
+     - 1,679
+     - 148.092
+     - 79.932
+     - 4 / 6
+     - 479
+   * - 34
+     - slot 5, chain 4
+     - ``clk``
+     - 1,680
+     - 147.612
+     - 79.452
+     - 4 / 6
+     - 480
+   * - 35
+     - slot 5, chain 5
+     - ``ring_clk``
+     - 323
+     - 147.132
+     - 78.972
+     - 4 / 6
+     - 481
+   * - 36
+     - slot 6, chain 0
+     - ``clk``
+     - 1,679
+     - 146.652
+     - 78.492
+     - 2 / 4
+     - 299
+   * - 37
+     - slot 6, chain 1
+     - ``clk``
+     - 1,679
+     - 146.172
+     - 78.012
+     - 2 / 4
+     - 299
+   * - 38
+     - slot 6, chain 2
+     - ``clk``
+     - 1,679
+     - 145.692
+     - 77.532
+     - 2 / 4
+     - 301
+   * - 39
+     - slot 6, chain 3
+     - ``clk``
+     - 1,679
+     - 145.212
+     - 77.052
+     - 2 / 4
+     - 302
+   * - 40
+     - slot 6, chain 4
+     - ``clk``
+     - 1,680
+     - 144.732
+     - 76.572
+     - 2 / 4
+     - 302
+   * - 41
+     - slot 6, chain 5
+     - ``ring_clk``
+     - 323
+     - 144.252
+     - 76.092
+     - 2 / 4
+     - 303
+   * - 42
+     - slot 7, chain 0
+     - ``clk``
+     - 1,679
+     - 143.772
+     - 75.612
+     - 1 / 2
+     - 121
+   * - 43
+     - slot 7, chain 1
+     - ``clk``
+     - 1,679
+     - 143.292
+     - 75.132
+     - 2 / 2
+     - 122
+   * - 44
+     - slot 7, chain 2
+     - ``clk``
+     - 1,679
+     - 142.812
+     - 74.652
+     - 2 / 2
+     - 123
+   * - 45
+     - slot 7, chain 3
+     - ``clk``
+     - 1,679
+     - 142.332
+     - 74.172
+     - 2 / 2
+     - 124
+   * - 46
+     - slot 7, chain 4
+     - ``clk``
+     - 1,680
+     - 141.852
+     - 73.692
+     - 2 / 2
+     - 125
+   * - 47
+     - slot 7, chain 5
+     - ``ring_clk``
+     - 323
+     - 84.732
+     - 73.212
+     - 2 / 3
+     - 182
+   * - 48
+     - top
+     - ``clk``
+     - 1,569
+     - 2.172
+     - 236.892
+     - -
+     - -
+   * - 49
+     - top
+     - ``clk``
+     - 1,570
+     - 1.692
+     - 237.372
+     - -
+     - -
+   * - 50
+     - top
+     - ``clk``
+     - 1,570
+     - 1.212
+     - 238.332
+     - -
+     - -
+   * - 51
+     - top
+     - ``ring_clk``
+     - 63
+     - 0.732
+     - 238.812
+     - -
+     - -
+
+
+The scan shift simulation (``make scan-shift`` on the sign-off command's routed netlists) shifted through all 52 chains and the 6 of the engine. No shift-mode simulation with timing was run.
+
+Views and corners
+-----------------
+
+``make handoff`` writes the views of each level under ``build/handoff/LEVEL/``. This target is being added at the time of writing, so the list below is what it is built to write, not a file list read from a finished run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Corners or modes
+     - Notes
+   * - GDS
+     - 
+     - the cluster's GDS holds the engine's GDS in every slot
+   * - LEF abstract
+     - 
+     - pins as in the Pins section, obstructions over the used layers
+   * - Liberty timing model
+     - SS, TT, FF
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
+   * - netlist with physical cells
+     - 
+     - with supply pins, taps and fillers, for LVS
+   * - netlist without physical cells
+     - 
+     - for simulation and timing
+   * - SPEF
+     - SS, FF
+     - the kit has one set of extraction rules, so the two files hold the same values
+   * - SDC
+     - func, shift
+     - each mode as resolved on the routed level, naming the port reference register
+   * - manifest
+     - 
+     - the files with their checksums and the commit and runs that made them
+
+Timing through the SRAMs rests on their typical-only views at every corner. The SRAMs' Liberty views are typical only, so every view above that carries timing or power through them is an estimate:
+
+- every path into or out of an SRAM, which includes the engine's worst setup path (the write data of window bank 0, +56.5 ps flat at SS) and its minimum period check at the class map,
+- the engine's Liberty models at SS and FF, whose internal arcs through the SRAMs use the typical view with a 10% derate each way,
+- the engines' clock insertion, which includes the SRAM clock pins,
+- the power and static IR drop, which add the specification's 1.5 and 0.5 mW for each macro to what the views state.
+
+Open items
+----------
+
+These stand open at the time of writing, from the pending list and the README:
+
+- The cluster misses its IR-drop share, 5.44% on VDD and 5.81% on VSS against 2.2% (so-cluster-1). The grid above M5 is being redesigned with more straps on M6 to M9, which will change the Power table.
+- The cluster's GDS holds 11,285 markers of the deck's rule M4.W.3 (an M4 wire drawn vertically at an even multiple of its minimum width), the first at (48.40, 131.88) um over ``u_engine[7]``, on 495 of the die's 2,475 windows. They are not traced yet.
+- Error 0x0b (class-map parity) cannot be caused from the ports, so no test shows it.
+- Four mutant survivors (two in each level) change nothing that a test at the ports can see.
+- Timing, power and IR drop through the SRAMs are estimates on typical-only views.
+- The hand-off views are not yet written by a finished run, and the slacks of the bus plan's segments are floors until per-segment flat tables exist.
+- Two clusters side by side, and the cluster with the chip's bumps, have not been checked.
