@@ -1,7 +1,7 @@
 Chamoli-DPI bus plan and budgets
 ================================
 
-Every wire that leaves the top strip of ``dpi_cluster`` for an engine slot is registered before it has crossed more than one engine. A dispatch link for slot s leaves the top strip, is registered once in every engine that it passes on the way out (a forward lane station), and ends in the link input buffer of engine s. Its credit comes back the same way, registered once more in each station. A result link goes the other way through the return lane stations to the merge, and its ready follows the dispatch direction. The ring, the resets, the clocks and the test wires run along the center channel with repeaters and no registers.
+Every link wire that leaves the top strip of ``dpi_cluster`` for an engine slot is registered before it has crossed more than one engine. A dispatch link for slot s leaves the top strip, is registered once in every engine that it passes on the way out (a forward lane station), and ends in the link input buffer of engine s. Its credit comes back the same way, registered once more in each station. A result link goes the other way through the return lane stations to the merge, and its ready follows the dispatch direction. The ring passes through a stage in every engine, and the resets, the clocks and the test wires run along the center channel with repeaters only.
 
 This page lists each of these net groups with its stations or repeater sites, its feedthrough ports, the length of every register-to-register segment and the worst flat slack of each segment. The plan behind it (two rows of four engines, ``LANES`` = 3, no bus over an engine) is in the specification (Chamoli-DPI specification, section Long-bus plan).
 
@@ -20,7 +20,7 @@ Every figure through an SRAM rests on the SRAMs' typical-only views and is an es
 Stations inside the engine
 --------------------------
 
-The placer put the stations where the engine's own timing pulled them, which is in the east half of the engine rather than in its middle. The table gives the centroids in the engine's own coordinates (unmirrored, origin at the south-west corner, 168.912 x 155.52 um). In the south row the engine is mirrored about the x axis, so y counts down from the north edge there.
+The placer put the stations in the east half of the engine rather than in its middle. The table gives the centroids in the engine's own coordinates (unmirrored, origin at the south-west corner, 168.912 x 155.52 um). In the south row the engine is mirrored about the x axis, so y counts down from the north edge there.
 
 .. list-table:: Register groups of the bus plan in the engine (um, run engine-7)
    :header-rows: 1
@@ -48,7 +48,7 @@ The placer put the stations where the engine's own timing pulled them, which is 
 
 The own link ends in the link input buffer at 16.1, 9.7 um and its credit starts at 9.7, 7.3 um. Records leave from the match reporter's output register at 5.8, 31.4 um, and ``rl_ready`` is taken at 7.1, 24.3 um. The ring stage is at 103.1, 27.9 um and the two reset synchronizers at 85.8, 1.3 um (core) and 82.7, 1.0 um (ring).
 
-Because the stations sit about 130 um from the west edge, a hop from a station in one column to the station of the next lane in the next column is one column pitch (180.576 um) plus the change in height between the lanes, 177 to 250 um in all. The plan's estimate of at most about 180 um holds only for a lane whose station stays at the same height. The last hop into an own link is short (71 um), because the link input buffer sits at the west edge.
+Because the stations sit 96 to 144 um from the west edge, a hop from a station in one column to the station of the next lane in the next column is one column pitch (180.576 um) plus the change in height between the lanes, 177 to 250 um in all. The plan's estimate of at most about 180 um holds only for a lane whose station stays at the same height. The last hop into an own link is short (71 um), because the link input buffer sits at the west edge.
 
 Channel crossings
 -----------------
@@ -439,19 +439,19 @@ One set of budgets holds in all eight slots, because every engine port is regist
      - 30%, 70%
      - input 823 ps
      - the bus plan leaves the engine 353 ps from pin to register, and the rest covers the channel wire, 20 ps of slot-to-slot skew, 35 ps of uncertainty and OCV
-     - worst setup 319.1 ps (slot 7, ``dlane_in_data``), worst hold on a link path 54.0 ps (slot 3, ``dl_*``)
+     - worst setup 319.1 ps (slot 7, ``dlane_in_data``). Hold 54.0 ps on the own link of slot 3, ≥ 33.0 ps in every slot
    * - ``dlane_in_valid``, ``rlane_in_valid``, ``rlane_out_ready``
      - ``clk``
      - 40%, 60%
      - input 706 ps
      - these enable a station's clock gate, whose clock arrives about 100 ps ahead of the registers and which needs 65 ps of setup. At 30% engine-4 missed them by 30 to 42 ps
-     - worst setup 620.4 ps (slot 6, ``rlane_out_ready[0]``), hold ≥ 33.0 ps
+     - setup 620.4 ps (slot 6) and 622.1 ps (slot 1) on ``rlane_out_ready[0]``, ≥ 319.1 ps elsewhere. Hold ≥ 33.0 ps
    * - ``dl_credit``, ``rl_valid``, ``rl_data``, ``dlane_out_*``, ``dlane_in_credit``, ``rlane_out_valid``, ``rlane_out_data``, ``rlane_in_ready``
      - ``clk``
      - 30%, 70%
      - output 823 ps
      - as the link inputs
-     - worst setup 559.0 ps (slot 7, ``rlane_out_valid[0]`` to the merge), hold 54.0 ps (slot 2, ``dlane_out_*[0]``)
+     - worst setup 559.0 ps (slot 7, ``rlane_out_valid[0]`` to the merge). Hold 54.0 ps (slot 2, ``dlane_out_sop[0]``), ≥ 53.9 ps in every slot
    * - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[4]``
      - ``clk``
      - 30%, 70%
@@ -469,7 +469,7 @@ One set of budgets holds in all eight slots, because every engine port is regist
      - one period from the outside edge, no hold
      - input 823 ps and ``set_max_delay`` 1,176 ps
      - the pin feeds the first stage of the engine's synchronizer and may change at any time
-     - from the cluster's synchronizer, 490.7 ps (slots 3 and 4) to 610.6 ps
+     - from the cluster's synchronizer, 490.7 ps (slots 3 and 4) to 610.6 ps where flat-1 names the path, ≥ 319.1 ps elsewhere
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_rst_n``, ``scan_in[5]``
      - ``ring_clk``
      - 30%, 70%

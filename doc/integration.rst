@@ -8,7 +8,7 @@ These notes give what the chip needs to place, connect, clock, reset, test and s
 Outline and placement on the die
 --------------------------------
 
-The outline is a rectangle with its origin at the south-west corner, and the core fills the die. Placed R0, the cluster needs nothing of the chip inside its outline. It has no blockage for the chip to respect, because the chip may route nothing over it (see Power).
+The outline is a rectangle with its origin at the south-west corner, and the core fills the die. The whole outline is a keep-out for the chip, which places and routes nothing inside it (see Power).
 
 The bump grid sets how the four clusters can stand. The cluster's supply straps on M8 and M9 repeat every 50 um for each rail, VSS at 10 um and VDD at 35 um from the cluster's origin in both x and y, and its bumps sit where two straps of the same net cross. A cluster therefore fits the chip's bump array only when its origin sits on the array's 50 um grid with that offset. Mirroring about the y axis keeps the pattern (the two rails stay 25 um apart), so an MY cluster fits too, with its origin at 29.12 um modulo 50 um in x where an R0 cluster has it at 0.
 
@@ -308,13 +308,13 @@ Clocks
 
 ``clk`` (850 MHz, 1,176 ps) and ``ring_clk`` (250 MHz, 4,000 ps) are asynchronous to each other. In the shift mode both run at 100 MHz and stay asynchronous. Each has one tree from its pin: a root buffer at the pin, a trunk on M6 and M7 along the center channel with double-spaced nets, and 7 buffers to each engine's clock pin. The engines' own trees take it from there.
 
-The chip should expect the insertion delays below from the cluster's clock pins. The port registers are the top's registers that face a port, and their mean arrival is the reference that the port budgets count from.
+The chip should expect the insertion delays below from the cluster's clock pins. The port budgets count from the mean arrival at the top's own registers, the first column, which is what the cluster's sign-off uses.
 
 .. list-table:: Clock arrival after the cluster's clock pin, in ps
    :header-rows: 1
 
    * - Clock, corner
-     - Port registers, mean
+     - Top's registers, mean
      - Every register of both levels
      - Engine clock pins
    * - ``clk``, SS
@@ -342,9 +342,9 @@ The chip should expect the insertion delays below from the cluster's clock pins.
      - 262.3 to 277.7, mean 270.3
      - 169.2 to 177.5
 
-The port registers' means come from the sign-off command's clock check (so-cluster-1), and the other columns from the flat run (flat-1). The widest register spreads are the SRAM clock pins, which hang on the engines' register trees. Inside an engine the tree adds 224.6 to 225.7 ps at SS and 142.7 to 143.1 ps at FF after its pin.
+The first column comes from the sign-off command's clock check (so-cluster-1), and the other columns from the flat run (flat-1). Note that flat timing counts the port budgets from the mean over both levels (474.5 ps at SS), 27 ps earlier than the cluster alone does. The widest register spreads are the SRAM clock pins, which hang on the engines' register trees. Inside an engine the tree adds 224.6 to 225.7 ps at SS and 142.7 to 143.1 ps at FF after its pin.
 
-The cluster assumes that the chip clocks the registers facing its ports so that their clock edge arrives when the cluster's port registers see theirs, 502 ps after the ``clk`` pin at SS. Its SDC carries 35 ps of setup uncertainty and 8 ps of hold uncertainty for that. Any further difference between the chip's edge and the cluster's mean arrival comes out of the outside share of the port budgets below. The cluster's own port registers lie within 10.0 ps of their mean at every corner (so-cluster-1).
+The cluster assumes that the chip clocks the registers facing its ports so that their clock edge arrives when the top's registers see theirs on average, 502 ps after the ``clk`` pin at SS. Its SDC carries 35 ps of setup uncertainty and 8 ps of hold uncertainty for that. Any further difference between the chip's edge and the cluster's mean arrival comes out of the outside share of the port budgets below. The cluster's own port registers lie within 10.0 ps of their mean at every corner (so-cluster-1).
 
 Resets
 ------
@@ -369,7 +369,7 @@ In the shift mode both pins are bounded to one shift period (10,000 ps). The sca
 Port budgets
 ------------
 
-The cluster's SDC gives each port the outside share of its clock period as an input or output delay, counted from the port registers' mean clock arrival. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loads 5 fF, in both modes. The chip must meet these budgets with its own driver and wire.
+The cluster's SDC gives each port the outside share of its clock period as an input or output delay, counted from the mean clock arrival at the top's registers (see Clocks). Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loads 5 fF, in both modes. The chip must meet these budgets with its own driver and wire.
 
 .. list-table:: Cluster port budgets
    :header-rows: 1

@@ -176,7 +176,7 @@ The budgets are checked flat: both levels timed together, every slot read from t
 As laid out
 ~~~~~~~~~~~
 
-The bus plan page lists every long net group of the routed cluster (run cluster-3): each dispatch and result link with its credits or readies, the lanes and their ties, the ring, both clocks, both resets, ``scan_en``, ``test_mode`` and the scan wires. It gives their stations, repeater sites, layers, feedthrough ports and segment lengths, and the worst flat slack of each segment. The layout differs from the plan above in three ways, none of which costs timing:
+The bus plan page lists every long net group of the routed cluster (run cluster-3): each dispatch and result link with its credits or readies, the lanes and their ties, the ring, both clocks, both resets, ``scan_en``, ``test_mode`` and the scan wires. It gives their stations, repeater sites, layers, feedthrough ports and segment lengths, and the worst flat slack of each segment. The layout differs from the plan above in three ways, and flat-1 still meets every segment:
 
 - The placer put the stations in the east half of each engine (x 96 to 144 um of 168.9 um), not in the middle. A hop between stations is therefore 177 to 250 um rather than at most about 180 um, and the hop into an own link is 71 um.
 - The repeaters on the ring, reset and test wires came out 60 to 95 um apart, not 150 um.
