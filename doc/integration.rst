@@ -893,10 +893,10 @@ Views and corners
      - 
      - the files with their checksums and the commit and runs that made them
 
-Timing through the SRAMs rests on their typical-only views at every corner. The SRAMs' Liberty views are typical only, so every view above that carries timing or power through them is an estimate:
+The SRAMs have a typical Liberty view only, which serves at every corner. Every figure and view that carries timing or power through them is therefore an estimate:
 
 - every path into or out of an SRAM, which includes the engine's worst setup path (the write data of window bank 0, +56.5 ps flat at SS) and its minimum period check at the class map,
-- the engine's Liberty models at SS and FF, whose internal arcs through the SRAMs use the typical view with a 10% derate each way,
+- the engine's Liberty models at every corner, which were made with the SRAMs' typical view (the engine's SDC derates the SRAMs by 10% each way instead of 5%),
 - the engines' clock insertion, which includes the SRAM clock pins,
 - the power and static IR drop, which add the specification's 1.5 and 0.5 mW for each macro to what the views state.
 
