@@ -19,7 +19,7 @@ The ports occupy the west edge from y 0.732 to 241.692 um. The north 80 um of th
 Pins
 ----
 
-Every signal pin is an 84 x 24 nm rectangle on M4, touching the west edge, on a 0.48 um pitch. ``clk`` and ``ring_clk`` are fixed at the middle of the edge, facing the center channel. The pin placer placed the others by their connections, so the bits of a bus are not in order along the edge: ``in_data`` alone spans 132 um. The table gives the span of each port. The full list, pin by pin, is the PINS section of the cluster's DEF and the LEF abstract of the hand-off.
+Every signal pin is an 84 x 24 nm rectangle on M4, touching the west edge, on a 0.48 um pitch. ``clk`` and ``ring_clk`` are fixed at the middle of the edge, facing the center channel. The pin placer placed the others by their connections, so the bits of a bus are not in order along the edge: ``in_data`` alone spans 132 um. The table gives the span of each port. It and the two tables after it were written by ``doc/layout_tables.py pins`` from the final DEF of run cluster-3 and the engine's LEF abstract of run engine-7. The full list, pin by pin, is the PINS section of the cluster's DEF and the LEF abstract of the hand-off.
 
 .. list-table:: Cluster signal pins (y from the south-west corner, um)
    :header-rows: 1
@@ -424,7 +424,7 @@ Test
 
 The cluster has full scan with 52 chains, one port pair each. ``scan_en`` = 1 and ``test_mode`` = 1 select the shift mode, and both are 0 in the functional mode. ``scan_en`` also drives the test enable of every clock gate. Each chain holds registers of one clock and at most 2,000 flip-flops, so the longest load is 1,680 shift cycles. Chain c of engine slot s is bit 6s + c, chains 0 to 4 on ``clk`` and chain 5 on ``ring_clk``, and bits 48 to 51 are the top's own chains. The reset synchronizers are in no chain.
 
-The table lists every chain with its flip-flops (from the scan stitching of runs engine-7 and cluster-3), its ports' places on the west edge, and the repeaters between the port and the engine's channel-side pin. The engine chains are the same in every slot.
+The table lists every chain with its flip-flops (from the scan stitching of runs engine-7 and cluster-3), its ports' places on the west edge, the repeaters between the ports and the engine's channel-side pins, and the distance from the ``scan_in`` port to the engine pin along those repeaters. The engine chains are the same in every slot. ``doc/layout_tables.py chains`` wrote the table from the same layouts, and it stops if a chain's ports do not reach the engine pins that their bit number names.
 
 .. list-table:: Scan chains at the cluster's ports
    :header-rows: 1
