@@ -110,6 +110,22 @@ def read_def(path):
     return die, components, pins, nets
 
 
+def read_engine_pins(engine_lef):
+    """Signal pins of the engine's abstract: centre, layer, direction and edge"""
+    _, sizes, macro_pins = read_lef([engine_lef])
+    width, height = sizes["dpi_engine"]
+    pins = {}
+    for name, body in macro_pins["dpi_engine"].items():
+        rect = re.search(r"LAYER (\w+)\s*;\s*RECT\s+([\d.\-]+) ([\d.\-]+) ([\d.\-]+) ([\d.\-]+)", body)
+        if "USE POWER" in body or "USE GROUND" in body or not rect:
+            continue
+        x0, y0, x1, y1 = (float(value) for value in rect.groups()[1:])
+        edge = "west" if x1 < 0.2 else "east" if x0 > width - 0.2 else "south" if y0 < 0.3 else "north"
+        pins[name] = {"pos": ((x0 + x1) / 2, (y0 + y1) / 2), "layers": collections.Counter([rect.group(1)]),
+                      "dir": re.search(r"DIRECTION (\w+)", body).group(1), "edge": edge, "special": False}
+    return (width, height), pins
+
+
 class Cluster:
     def __init__(self, def_path, lefs):
         self.directions, self.sizes, _ = read_lef(lefs)
@@ -241,17 +257,7 @@ def pins_table(cluster, engine_lef):
         rows.append([f"``{name}``"] + [str(layers.get(layer, 0)) for layer in ("M9", "M8", "M6", "M2", "M1")])
     print(rst_table("Cluster supply pin shapes", ["Net", "M9", "M8", "M6", "M2", "M1"], rows))
 
-    _, sizes, macro_pins = read_lef([engine_lef])
-    width, height = sizes["dpi_engine"]
-    engine_pins = {}
-    for name, body in macro_pins["dpi_engine"].items():
-        rect = re.search(r"LAYER (\w+)\s*;\s*RECT\s+([\d.\-]+) ([\d.\-]+) ([\d.\-]+) ([\d.\-]+)", body)
-        if "USE POWER" in body or "USE GROUND" in body or not rect:
-            continue
-        x0, y0, x1, y1 = (float(value) for value in rect.groups()[1:])
-        direction = re.search(r"DIRECTION (\w+)", body).group(1)
-        engine_pins[name] = {"pos": ((x0 + x1) / 2, (y0 + y1) / 2), "layers": collections.Counter([rect.group(1)]),
-                             "dir": direction, "special": False}
+    (width, height), engine_pins = read_engine_pins(engine_lef)
     counts = collections.Counter()
     spans = collections.defaultdict(list)
     for (edge, layer, base, direction), where in port_groups(engine_pins, (width, height), lambda *_: True).items():
@@ -444,18 +450,9 @@ def main():
         if not Path(path).is_file():
             sys.exit(f"layout_tables: no {path}")
     cluster = Cluster(build / "dpi_cluster/final.def", lefs)
-    _, engine_sizes, engine_macro_pins = read_lef([engine_lef])
-    engine_width, engine_height = engine_sizes["dpi_engine"]
-    cluster.engine_pins = {}
-    cluster.engine_pin_edge = {}
-    for name, body in engine_macro_pins["dpi_engine"].items():
-        rect = re.search(r"LAYER (\w+)\s*;\s*RECT\s+([\d.\-]+) ([\d.\-]+) ([\d.\-]+) ([\d.\-]+)", body)
-        if "USE POWER" in body or "USE GROUND" in body or not rect:
-            continue
-        x0, y0, x1, y1 = (float(value) for value in rect.groups()[1:])
-        cluster.engine_pins[name] = ((x0 + x1) / 2, (y0 + y1) / 2)
-        cluster.engine_pin_edge[name] = ("west" if x1 < 0.2 else "east" if x0 > engine_width - 0.2 else
-                                         "south" if y0 < 0.3 else "north")
+    (engine_width, engine_height), engine_pins = read_engine_pins(engine_lef)
+    cluster.engine_pins = {name: pin["pos"] for name, pin in engine_pins.items()}
+    cluster.engine_pin_edge = {name: pin["edge"] for name, pin in engine_pins.items()}
     cluster.pins_of_engine = sorted(cluster.engine_pins)
 
     if args.table == "pins":
