@@ -571,6 +571,6 @@ What was not checked
 --------------------
 
 - No per-segment flat table exists yet, so most slack cells above are floors.
-- The segment lengths are centroid distances. The longest single bit of a segment can be a few tens of um longer.
+- The segment lengths are centroid distances. The registers of one station spread over up to 70 um (return lane 1 runs from x 80.7 to 150.4 um), so one bit's segment can differ from the listed length by about that much.
 - The slacks rest on the SRAMs' typical-only views and are estimates wherever a group's worst path touches an SRAM.
-- The cluster's grid above M5 is being redesigned for its IR-drop share (see the pending list). New straps on M6 and M7 will take tracks from the center channel, so the ring, reset and test wires must be checked again after that change.
+- The cluster's grid above M5 is being redesigned for its IR-drop share, with more straps on M6 to M9 (see the pending list). Straps on M6 and M7 take tracks that the center channel's wires use now, so the ring, reset and test wires must be checked again after that change.
