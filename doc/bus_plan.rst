@@ -418,7 +418,7 @@ These nets leave the top strip in the center channel and reach each engine at it
      - shift mode, ``scan_out`` of the ``ring_clk`` chains: 6,505.5 (slot 0) to 5,807.2 (slot 3)
      - ``scan_in[0]`` 41.8, ``scan_in[42]`` 33.0, the others ≥ 33.0
 
-The clocks and the two test controls have no segment slack. The clock trees are described with their arrival times in the integration notes (Chamoli-DPI integration notes, section Clocks). ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so the timer sees them as constants. Their wires are checked for slew instead: the worst pin of either in so-cluster-1 is ``u_engine[7]/test_mode`` at 225.1 ps against 319.2 ps at SS. The ring's setup floor is the worst ``ring_clk`` to ``ring_clk`` path of the flat run, which starts at the ``ring_in_data[9]`` port.
+The clocks and the two test controls have no segment slack. The clock trees are described with their arrival times in the integration notes (Chamoli-DPI integration notes, section Clocks). ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so the timer sees them as constants. Their wires are checked for slew instead, and the worst pin of either in so-cluster-1 is ``u_engine[7]/test_mode`` at 225.1 ps against 319.2 ps at SS. The ring's setup floor is the worst ``ring_clk`` to ``ring_clk`` path of the flat run, which starts at the ``ring_in_data[9]`` port.
 
 Engine port budgets
 -------------------
@@ -496,7 +496,7 @@ The cluster's own port budgets face the chip. They are in the integration notes 
 Flat timing by slot
 -------------------
 
-The budgets are checked flat: both levels timed together, every slot read from the routed engine's netlist and parasitics, with the cluster's SDC and the engine's own crossings and SRAM derates (``make flat-timing``). In flat-1 every group of every slot met setup at SS and hold at FF, in both modes:
+The budgets are checked flat, with both levels timed together and every slot read from the routed engine's netlist and parasitics, under the cluster's SDC and the engine's own crossings and SRAM derates (``make flat-timing``). In flat-1 every group of every slot met setup at SS and hold at FF, in both modes:
 
 .. list-table:: Flat timing of the functional mode, worst slack in ps, setup at SS and hold at FF (flat-1)
    :header-rows: 1

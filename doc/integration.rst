@@ -19,7 +19,7 @@ The ports occupy the west edge from y 0.732 to 241.692 um. The north 80 um of th
 Pins
 ----
 
-Every signal pin is an 84 x 24 nm rectangle on M4, touching the west edge, on a 0.48 um pitch. ``clk`` and ``ring_clk`` are fixed at the middle of the edge, facing the center channel. The pin placer placed the others by their connections, so the bits of a bus are not in order along the edge: ``in_data`` alone spans 132 um. The table gives the span of each port. It and the two tables after it were written by ``doc/layout_tables.py pins`` from the final DEF of run cluster-3 and the engine's LEF abstract of run engine-7. The full list, pin by pin, is the PINS section of the cluster's DEF and the LEF abstract of the hand-off.
+Every signal pin is an 84 x 24 nm rectangle on M4, touching the west edge, on a 0.48 um pitch. ``clk`` and ``ring_clk`` are fixed at the middle of the edge, facing the center channel. The pin placer placed the others by their connections, so the bits of a bus are not in order along the edge, and ``in_data`` alone spans 132 um. The table gives the span of each port. It and the two tables after it were written by ``doc/layout_tables.py pins`` from the final DEF of run cluster-3 and the engine's LEF abstract of run engine-7. The full list, pin by pin, is the PINS section of the cluster's DEF and the LEF abstract of the hand-off.
 
 .. list-table:: Cluster signal pins (y from the south-west corner, um)
    :header-rows: 1
@@ -282,7 +282,7 @@ The chip may route nothing over the cluster. M1 to M7 carry the cluster's own wi
 IR-drop shares
 ~~~~~~~~~~~~~~
 
-The static drop allowed on each rail is 3% of the supply. The levels share it, because their drops add: the engine may drop 0.8% from its M5 supply pins to its cells, and the cluster 2.2% from the bumps to the engines' pins and its own cells. Both figures are measured from ideal supplies at the feed points, so the drop in the package and the bumps is not part of the 3%.
+The static drop allowed on each rail is 3% of the supply. The levels share it, because their drops add. The engine may drop 0.8% from its M5 supply pins to its cells, and the cluster 2.2% from the bumps to the engines' pins and its own cells. Both figures are measured from ideal supplies at the feed points, so the drop in the package and the bumps is not part of the 3%.
 
 .. list-table:: Static IR drop against the shares
    :header-rows: 1

@@ -171,7 +171,7 @@ Engine port budgets
 
 Every engine port is registered inside the engine, and the same budget holds in all slots. A path from a register to an output pin, or from an input pin to a register, may take 30% of the period (353 ps). The other 40% of a segment that crosses a channel is left for the channel wire, the slot-to-slot clock skew (20 ps between engine clock pins), the 35 ps setup uncertainty and OCV. So the engine's constraints give each ``clk`` port an outside delay of 823 ps (70% of 1,176 ps), and each ring port 2,800 ps (70% of 4,000 ps). The lane controls that enable a station's clock gate (``dlane_in_valid``, ``rlane_in_valid`` and ``rlane_out_ready``) are the exception. The gate's clock arrives about 100 ps ahead of the registers whose mean arrival the budgets count from, and its enable needs 65 ps of setup, so at 30% the first routed engines missed these paths by 30 to 42 ps. They take 40% inside the engine (an outside delay of 706 ps), and the channel is left 30%, which still holds its 12 um wire, the 20 ps of slot-to-slot skew, the uncertainty and OCV several times over.
 
-The budgets are checked flat: both levels timed together, every slot read from the routed engine's netlist and parasitics, with the cluster's SDC and the engine's own crossings and SRAM derates (``make flat-timing``). Every group of every slot met setup at SS and hold at FF in both modes in the first full pass. The figures by slot and by segment, and the budget of every engine port group beside its flat figure, are in the bus plan (Chamoli-DPI bus plan and budgets).
+The budgets are checked flat, with both levels timed together and every slot read from the routed engine's netlist and parasitics, under the cluster's SDC and the engine's own crossings and SRAM derates (``make flat-timing``). Every group of every slot met setup at SS and hold at FF in both modes in the first full pass. The figures by slot and by segment, and the budget of every engine port group beside its flat figure, are in the bus plan (Chamoli-DPI bus plan and budgets).
 
 As laid out
 ~~~~~~~~~~~
