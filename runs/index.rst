@@ -172,7 +172,7 @@ Each row is one run of the flow that decided something. Setup is at SS (0.63 V, 
      - 16,472
      - 89.5% with the engines
 
-The sign-off command's runs are so-engine-1 to so-engine-3 (whole, on engine-5, engine-6 and engine-7; so-engine-2 was stopped after its timing and layout checks when engine-7 replaced its layout), so-cluster-early (``--only ir,slack,electrical,clocks,routing`` and ``--only crossings,sdc,constrained,exceptions,structure`` on cluster-3) and so-cluster-1 (whole, on cluster-3). flat-1 is ``make flat-timing clock-skew`` on the netlists and SPEF of so-engine-3 and so-cluster-early. Their figures are in first-pass.rst and the README, and runs/signoff.csv holds the figures that the sign-off command's record check compares with.
+The sign-off command's runs are so-engine-1 to so-engine-3 (whole, on engine-5, engine-6 and engine-7; so-engine-2 was stopped after its timing and layout checks when engine-7 replaced its layout), so-cluster-early (``--only ir,slack,electrical,clocks,routing`` and ``--only crossings,sdc,constrained,exceptions,structure`` on cluster-3) and so-cluster-1 (whole, on cluster-3). flat-1 is ``make flat-timing clock-skew`` on the netlists and SPEF of so-engine-3 and so-cluster-early, and flat-2 is ``make flat-timing`` at 79d6363 on those of so-engine-3 and so-cluster-1. Their figures are in first-pass.rst and the README, and runs/signoff.csv holds the figures that the sign-off command's record check compares with.
 
-Records: count.rst (engine count), engine-route.rst (the engine from placement to detailed route, before freeze), first-pass.rst (both levels to GDS and sign-off).
+Records: count.rst (engine count), engine-route.rst (the engine from placement to detailed route, before freeze), first-pass.rst (both levels to GDS and sign-off), flat-2.rst (dangling drivers, slot pins and long-bus segments read flat).
 Excerpts of the reports are in excerpts/. The pictures are engine_routed.png (the routed engine of engine-7, signal wires shown, supplies hidden), engine_gaps.png (M3 and M5 alone over the engine's macro band, the wiring through the SRAM gaps), cluster_routed.png (cluster-3, engines as abstracts) and cluster_placed.png (the placed cluster of an earlier run, before freeze).
