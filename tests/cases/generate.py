@@ -22,12 +22,13 @@ RECORD_DIGITS = 16
 
 
 class Stream:
-    def __init__(self, tag, data, what, expect="end", original=None):
+    def __init__(self, tag, data, what, expect="end", original=None, bad_rows=()):
         self.tag = tag
         self.data = data
         self.what = what
         self.expect = expect
         self.original = original
+        self.bad_rows = bad_rows
 
 
 class Rules:
@@ -629,6 +630,49 @@ def short_case(rules):
     return streams
 
 
+# Class-map row of the bytes 0x3c to 0x3f ('<', '=', '>' and '?'), which the bench writes with a wrong parity bit
+PARITY_ROW = 15
+
+
+def parity_case(rules):
+    rng = random.Random(1007)
+    bodies = BodyWriter(rng)
+    bad = (PARITY_ROW,)
+    row_bytes = set(range(4 * PARITY_ROW, 4 * PARITY_ROW + 4))
+    streams = []
+
+    # Matches, then '<' as a literal with about 1 KiB of HTML behind it
+    lead = b"term union select passwd from accounts where name like whoami; "
+    first = lead + bodies.body("html", 1200)
+    streams.append(Stream(0x4b00, gzip_text(first), "matches, then '<' as a literal and a long tail", "error0b",
+                          original=first, bad_rows=bad))
+
+    # The very first byte
+    streams.append(Stream(0x4b01, gzip_text(bodies.body("html", 600)), "'<' as the first byte", "error0b",
+                          bad_rows=bad))
+
+    # No byte of the row, so the engine scans it whole
+    clean = bodies.body("json", 700)
+    clean = clean[:300] + b" union select " + clean[300:500] + b"/etc/passwd" + clean[500:]
+    if row_bytes & set(clean):
+        raise ValueError("the clean parity stream holds a byte of the bad row")
+    streams.append(Stream(0x4b02, gzip_text(clean), "JSON with no byte of the row", original=clean, bad_rows=bad))
+
+    # '?' inside a stored block that follows a fixed block
+    text = plant(rng, bodies.body("json", 300), rules.samples(rng, 8), 6.0)
+    text = bytes(byte for byte in text if byte not in row_bytes)
+    stored = b"GET /search.php?q=onload" + bytes(64)
+    bits = writer.BitWriter()
+    writer.fixed_block(bits, lz77_tokens(text), 0)
+    writer.stored_block(bits, stored, 1)
+    streams.append(Stream(0x4b03, writer.gzip_member(bits.data(), text + stored),
+                          "'?' in a stored block after a fixed block", "error0b", bad_rows=bad))
+
+    # The first stream again, once the ring has written the row anew
+    streams.append(Stream(0x4b04, gzip_text(first), "the first stream after the row is rewritten", original=first))
+    return streams
+
+
 CASES = [
     ("short", short_case),
     ("workload", workload_case),
@@ -636,6 +680,7 @@ CASES = [
     ("far", far_case),
     ("blocks", blocks_case),
     ("malformed", malformed_case),
+    ("parity", parity_case),
 ]
 
 
@@ -665,6 +710,15 @@ def check_distances(streams, results, problems):
                  if command.kind == model.CMD_COPY and command.b > 8192]
     if len(punt_copy) != 1 or punt_copy[0].b != 8193 or final_name(punt) != "punt":
         problems.append("distances: the last stream must punt at its one copy at 8193")
+
+
+def check_parity(streams, results, problems):
+    if results[0].matches < 3 or (results[0].records[-1] & 0xFFFFFFFF) < 60:
+        problems.append("parity: the first stream needs matches before its fault")
+    if results[1].records[-1] & 0xFFFFFFFF:
+        problems.append("parity: the second stream must fail at its first byte")
+    if len(streams[0].original) - (results[0].records[-1] & 0xFFFFFFFF) < 1000:
+        problems.append("parity: the first stream needs a long tail behind its fault")
 
 
 def case_files(name, streams, results):
@@ -714,11 +768,15 @@ def main(argv=None):
         if args.cases and name not in args.cases:
             continue
         streams = builder(rules)
-        results = [model.run_stream(stream.tag, stream.data, rules.tables) for stream in streams]
+        results = [model.run_stream(stream.tag, stream.data, rules.tables, bad_class_rows=stream.bad_rows)
+                   for stream in streams]
         for stream, result in zip(streams, results):
             check_stream(rules, stream, result, problems)
         if name == "distances":
             check_distances(streams, results, problems)
+        if name == "parity":
+            check_parity(streams, results, problems)
+            files["parity/row.hex"] = "%02x\n" % PARITY_ROW
         files.update(case_files(name, streams, results))
         print("%-10s %3d streams %8d bytes in %8d bytes out %6d records %5d matches" % (
             name, len(streams), sum(len(stream.data) for stream in streams),
