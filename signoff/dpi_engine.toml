@@ -82,12 +82,16 @@ macro_mw.fakeram_256x128 = 1.5
 macro_mw.fakeram7_256x32 = 0.5
 macro_mw.fakeram7_64x21 = 0.5
 
-# Coverage exclusions, for code that no input at the ports reaches
-[[coverage.exclude]]
-module = "dpi_copy_seq"
-text = ["if (parity_fault) begin", "parity_fault ? ERR_PARITY"]
-reason = "error 0x0b needs a class-map row with a wrong parity bit, but the ring node makes that bit from the four classes of every row it writes; only a memory fault or the power-up contents of a row never written can give one, and no test at the ports can choose either"
+# The bench's parity run writes a class-map row with a wrong parity bit through a backdoor in the SRAM model, and
+# checks the decoder's registers from inside. The bench of the design file may not reach inside the engine, since
+# it also runs on netlists, and already holds twelve runs, so this run is an extra bench.
+[[extra_bench]]
+top = "dpi_engine_tb"
+files = ["tb/dpi_bench_pkg.sv", "tb/dpi_engine_tb.sv", "tb/dpi_engine_internal.sv"]
+plusargs = ["+test=parity"]
+timescale = "1ns/1ps"
 
+# Coverage exclusions, for code that no input at the ports reaches
 [[coverage.exclude]]
 module = "dpi_ring_node"
 text = ["group_done && row_in_table && !request_free"]

@@ -269,6 +269,15 @@ module dpi_engine_tb;
   int job_pause = 0;
   int job_polls = 0;
 
+  // Class-map backdoor, served by a module that tb/dpi_engine_internal.sv binds into the SRAM model
+  int backdoor_row = 0;
+  bit backdoor_write = 1'b0;
+  logic [20:0] backdoor_value = '0;
+  logic [20:0] backdoor_old = '0;
+  int backdoor_served = 0;
+  event backdoor_request;
+  bit parity_good = 1'b0;
+
   // Failure
   bit failed = 1'b0;
 
@@ -1309,6 +1318,26 @@ module dpi_engine_tb;
     expect_status(0, 16'hffff, 16'h0002, "after load and resume");
   endtask
 
+  // Class-map rows
+  function automatic logic [20:0] class_row(input int row);
+    logic [19:0] classes;
+    for (int lane = 0; lane < 4; lane++) classes[5 * lane +: 5] = class_mem[4 * row + lane][4:0];
+    return {^classes, classes};
+  endfunction
+
+  // Reads a class-map row of the SRAM model into backdoor_old, and on a write replaces it
+  task automatic class_map_backdoor(input int row, input bit write, input logic [20:0] value);
+    int served;
+    @(negedge clk);
+    served = backdoor_served;
+    backdoor_row = row;
+    backdoor_write = write;
+    backdoor_value = value;
+    -> backdoor_request;
+    @(posedge clk);
+    if (backdoor_served != served + 1) fail_now("no class-map backdoor answered; the run needs tb/dpi_engine_internal.sv");
+  endtask
+
   // Runs
   task automatic run_case(input string name, input bit report_figure);
     longint bytes;
@@ -1722,6 +1751,52 @@ module dpi_engine_tb;
     wait_link_idle();
   endtask
 
+  // No port can give error 0x0b, because the ring node makes every parity bit it writes. So the row named in
+  // parity/row.hex is read back through the backdoor, to see the node's parity, and written with its parity
+  // bit inverted. With +parity_bit=good the backdoor writes the correct bit, and the run must fail on the
+  // first missing error record.
+  task automatic run_parity();
+    logic [7:0] row_file [1];
+    int row;
+    int first;
+    logic [20:0] good_row;
+
+    start_up();
+    load_and_resume();
+    row_file[0] = 8'hff;
+    $readmemh({case_root, "/parity/row.hex"}, row_file);
+    if ($isunknown(row_file[0]) || row_file[0] > 8'd63) fail_now("parity/row.hex gives no class-map row");
+    row = int'(row_file[0]);
+    good_row = class_row(row);
+    class_map_backdoor(row, 1'b0, '0);
+    if (backdoor_old !== good_row)
+      fail_now($sformatf("class-map row %0d holds %06h after the ring load, expected %06h", row, backdoor_old, good_row));
+    class_map_backdoor(row, 1'b1, parity_good ? good_row : good_row ^ 21'h100000);
+
+    // Faults in a literal, in the first byte and in a stored block, with clean streams between and behind
+    first = first_of("parity");
+    for (int stream = first; stream < first + 4; stream++) queue_stream(stream);
+    queue_stream(first + 2);
+    wait_streams_done();
+    wait_link_idle();
+    expect_status(0, 16'hffff, 16'h0002, "after the parity errors");
+
+    // A ring write of the row gives it its parity back
+    ring_command(RING_PAUSE, 0);
+    wait_paused(0);
+    class_words(row, 1);
+    ring_write(0, TABLE_CLASS, row);
+    ring_drain();
+    resume(0);
+    expect_status(0, 16'hffff, 16'h0002, "after the row was written again");
+    class_map_backdoor(row, 1'b0, '0);
+    if (backdoor_old !== good_row)
+      fail_now($sformatf("class-map row %0d holds %06h after the ring write, expected %06h", row, backdoor_old, good_row));
+    queue_stream(first + 4);
+    wait_streams_done();
+    wait_link_idle();
+  endtask
+
   // Both resets at their minimum length, started one clk cycle later at each step across a table write
   task automatic run_both_resets();
     int first;
@@ -1854,6 +1929,14 @@ module dpi_engine_tb;
     end
   end
 
+  initial begin
+    while (!started) @(posedge clk);
+    if (test_name == "parity") begin
+      run_parity();
+      finished = 1'b1;
+    end
+  end
+
   // Main
   initial begin
     string cases [$];
@@ -1862,6 +1945,7 @@ module dpi_engine_tb;
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("seed=%d", seed));
     ring_trace = $test$plusargs("ring_trace");
+    parity_good = $test$plusargs("parity_bit=good");
     random_seed(seed);
     for (int i = 0; i < MAX_STREAMS; i++) header_sent_cycle[i] = -1;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1883,6 +1967,7 @@ module dpi_engine_tb;
       "backpressure": cases = '{"malformed", "short", "workload"};
       "lanes", "both_resets": cases.push_back("short");
       "ring", "core_reset", "ring_reset": cases = '{"short", "workload"};
+      "parity": cases.push_back("parity");
       default: fail_now($sformatf("unknown test '%s'", test_name));
     endcase
     load_rules();
