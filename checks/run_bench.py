@@ -9,6 +9,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--name", required=True)
 parser.add_argument("--log", required=True)
 parser.add_argument("--timeout", type=int, default=1800, help="seconds")
+parser.add_argument("--prefix", default="", help="text before PASS and FAIL on a verdict line, such as 'BENCH '")
 parser.add_argument("command", nargs=argparse.REMAINDER, help="after --")
 arguments = parser.parse_args()
 command = arguments.command[1:] if arguments.command[:1] == ["--"] else arguments.command
@@ -27,11 +28,13 @@ except OSError as error:
     sys.exit(1)
 
 lines = open(arguments.log, errors="replace").read().splitlines()
-verdicts = [line for line in lines if line.startswith(("PASS", "FAIL"))]
+pass_word = arguments.prefix + "PASS"
+fail_word = arguments.prefix + "FAIL"
+verdicts = [line for line in lines if line.startswith((pass_word, fail_word))]
 for line in verdicts[:20]:
     print(line)
-passed = status == 0 and any(line.startswith("PASS") for line in verdicts) \
-    and not any(line.startswith("FAIL") for line in verdicts)
+passed = status == 0 and any(line.startswith(pass_word) for line in verdicts) \
+    and not any(line.startswith(fail_word) for line in verdicts)
 if passed:
     print(f"PASS {arguments.name}")
     sys.exit(0)
