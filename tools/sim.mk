@@ -68,3 +68,35 @@ scan-shift-case:
 	  { $(call scan_shift,cluster,$(SCAN_CLUSTER_NETLIST),--engine-netlist $(SCAN_CASE)/5_stitch.v,$(SCAN_CASE)/cluster); } \
 	    || status=1; \
 	  exit $$status
+
+# The engine bench's parity run on the RTL in four states, with the bench parts that reach inside the engine
+INTERNAL_DIR := $(CHECKS_DIR)/internal
+INTERNAL_CASES := tests/cases/checks/internal
+ENGINE_BENCH := tb/dpi_bench_pkg.sv tb/dpi_engine_tb.sv tb/dpi_engine_internal.sv
+
+.PHONY: internal-checks internal-checks-parity-case internal-checks-cl-code-case internal-checks-match-case
+
+# $(call engine_internal,RTL,LOG,PLUSARGS)
+engine_internal = mkdir -p $(INTERNAL_DIR) && python3 checks/sim_models.py --out $(CHECKS_DIR)/rtl_models && \
+  python3 checks/run_bench.py --name "internal checks dpi_engine" --prefix "BENCH " --log $(2) -- \
+    $(SIM_RUN) $(1)/dpi_pkg.sv $$(ls $(1)/*.sv | grep -v /dpi_pkg.sv) $(RESET_X_MODELS) $(ENGINE_BENCH) \
+    --top dpi_engine_tb +test=parity $(3)
+
+internal-checks:
+	@$(call engine_internal,$(RTL_DIR),$(INTERNAL_DIR)/parity.log,)
+
+# Failing cases: the backdoor writes the correct parity bit, so error 0x0b never comes
+internal-checks-parity-case:
+	@$(call engine_internal,$(RTL_DIR),$(INTERNAL_DIR)/parity_case.log,+parity_bit=good)
+
+# Failing cases: a copy of the RTL with a decoder register also written outside its own cycles
+# $(call internal_patch_case,PATCH)
+internal_patch_case = rm -rf $(INTERNAL_DIR)/$(1) && mkdir -p $(INTERNAL_DIR) && cp -r $(RTL_DIR) $(INTERNAL_DIR)/$(1) && \
+  patch -s -p2 -d $(INTERNAL_DIR)/$(1) < $(INTERNAL_CASES)/$(1).patch && \
+  $(call engine_internal,$(INTERNAL_DIR)/$(1),$(INTERNAL_DIR)/$(1).log,)
+
+internal-checks-cl-code-case:
+	@$(call internal_patch_case,cl_code_outside_assign)
+
+internal-checks-match-case:
+	@$(call internal_patch_case,match_entry_every_cycle)
