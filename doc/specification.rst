@@ -276,6 +276,45 @@ Test
 
 Full scan with clock gating. Each chain holds registers of one clock and at most 2,000 flip-flops. The engine has five ``clk`` chains and one ``ring_clk`` chain, each with its own cluster ports, and the top has three ``clk`` chains and one ``ring_clk`` chain. The first estimate of four and two chains did not hold: the synthesized engine has 8,219 ``clk`` flip-flops, which would put 2,055 in each of four chains, and the top has 4,709. Scan flops replace the functional flops after the floorplan, and chains are stitched by location after global placement. The reset synchronizers stay out of the chains, and no chain ends on a synchronizer's first stage. Clock gates use the ICG cell behind ``dpi_clock_gate``, with its test enable on ``scan_en``.
 
+Engine bench
+~~~~~~~~~~~~
+
+The engine bench (``tb/dpi_engine_tb.sv``) drives the engine's ports alone and checks every record, credit, lane beat and ring word exactly, against the records that the reference model wrote into the test cases. A run is chosen with ``+test=NAME``. The first twelve runs below make up the bench of the engine's design file, which the sign-off command also runs on the netlists. The parity run reaches inside the engine, so it is an extra bench of the engine's sign-off configuration, together with ``tb/dpi_engine_internal.sv``, and counts for coverage and mutants but not at a release.
+
+.. list-table:: Engine bench runs
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - the sustained workload and its throughput figure
+   * - ``distances``
+     - every copy distance from 1 to 8,192, and a punt at 8,193
+   * - ``blocks``
+     - stored, fixed and dynamic blocks, the copy rate of long copies, built gzip headers, short and unended streams
+   * - ``malformed``
+     - errors 0x01 to 0x0a, and a pause in the tail of a faulty stream
+   * - ``far``
+     - streams compressed with a 32 KiB window, which punt
+   * - ``backpressure``, twice (seeds 1 and 2)
+     - random ready and gaps on both links, long stalls, records held back and released at once
+   * - ``lanes``
+     - forward and return lanes at random and at full rate
+   * - ``ring``
+     - commands for other nodes, bad check bits, incomplete groups, writes while running and while paused, pause, DROPPED
+   * - ``core_reset``, ``ring_reset``
+     - each reset in the middle of a stream or a table load, at the minimum length, and the core reset in test mode
+   * - ``both_resets``
+     - both resets together at the minimum length, 24 times across a table write, from a random start state
+   * - ``parity``
+     - error 0x0b by fault injection into the class map, and the decoder's register checks
+
+Error 0x0b cannot be caused at the ports, because the ring node makes the parity bit of every class-map row it writes. The parity run therefore uses a backdoor. ``tb/dpi_engine_internal.sv`` binds a small module into the class map's SRAM model (``fakeram7_64x21``), and on the bench's request that module reads or replaces a row of the model's array (``mem``) by a hierarchical reference. The run loads the tables over the ring and reads row 15 back (bytes 0x3c to 0x3f), which shows the parity bit that the node made. It then writes the row with bit 20 inverted and sends streams 0x4b00 to 0x4b03 of the parity case, with 0x4b02 once more behind them. A faulty stream must give its matches before the faulty byte and then a single error record of code 0x0b, slot 0, with the stream's tag and the number of bytes inflated before that byte as its offset. Its remaining beats must be taken and dropped (every link credit comes back), the next stream must run normally, and STATUS must read 0x0002 afterwards. The run then pauses the engine, writes row 15 over the ring, resumes, reads the row back with its parity restored, and sends stream 0x4b04, which must end normally. With ``+parity_bit=good`` the backdoor writes the correct bit, and the run fails at the first missing error record.
+
+A copy's head byte can give 0x0b only if the row goes bad in the middle of a stream, because the first byte of that row that a stream inflates is always a literal. No run does that, so the head-byte case is untested.
+
+The same file binds register checks into ``dpi_huffman``. The code-length codes (``cl_code``) may change only after a cycle in ``H_CL_ASSIGN``, and the match table's write entry (``match_write_distance``, ``match_write_symbol``, ``match_write_code``, ``match_write_length``) only after a cycle that places a symbol. A write outside those cycles is overwritten before it is read, so no port can see it, and the sign-off mutant check left two such mutants alive. That check simulates a flattened netlist in which these registers carry no name that a bench could reach, so the register checks catch the two changes only on the RTL. The project's own simulation of the parity run applies each change to a copy of the RTL and must fail.
+
 RTL freeze
 ----------
 

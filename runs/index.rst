@@ -172,7 +172,7 @@ Each row is one run of the flow that decided something. Setup is at SS (0.63 V, 
      - 16,472
      - 89.5% with the engines
 
-The sign-off command's runs are so-engine-1 to so-engine-3 (whole, on engine-5, engine-6 and engine-7; so-engine-2 was stopped after its timing and layout checks when engine-7 replaced its layout), so-cluster-early (``--only ir,slack,electrical,clocks,routing`` and ``--only crossings,sdc,constrained,exceptions,structure`` on cluster-3) and so-cluster-1 (whole, on cluster-3). flat-1 is ``make flat-timing clock-skew`` on the netlists and SPEF of so-engine-3 and so-cluster-early. Their figures are in first-pass.rst and the README, and runs/signoff.csv holds the figures that the sign-off command's record check compares with.
+The sign-off command's runs are so-engine-1 to so-engine-3 (whole, on engine-5, engine-6 and engine-7; so-engine-2 was stopped after its timing and layout checks when engine-7 replaced its layout), so-cluster-early (``--only ir,slack,electrical,clocks,routing`` and ``--only crossings,sdc,constrained,exceptions,structure`` on cluster-3) and so-cluster-1 (whole, on cluster-3). flat-1 is ``make flat-timing clock-skew`` on the netlists and SPEF of so-engine-3 and so-cluster-early. Their figures are in first-pass.rst and the README, and runs/signoff.csv holds the figures that the sign-off command's record check compares with. The function checks of the engine's parity run are so-engine-base (``--only coverage``) and so-engine-mut (``--only mutants``) on commit 1e12de5, and so-engine-tb (``--only design,bench,coverage``) and so-engine-mut2 (``--only mutants``) with the parity run, all recorded in engine-parity.rst.
 
-Records: count.rst (engine count), engine-route.rst (the engine from placement to detailed route, before freeze), first-pass.rst (both levels to GDS and sign-off).
+Records: count.rst (engine count), engine-route.rst (the engine from placement to detailed route, before freeze), first-pass.rst (both levels to GDS and sign-off), engine-parity.rst (error 0x0b by fault injection, and the engine's surviving mutants).
 Excerpts of the reports are in excerpts/. The pictures are engine_routed.png (the routed engine of engine-7, signal wires shown, supplies hidden), engine_gaps.png (M3 and M5 alone over the engine's macro band, the wiring through the SRAM gaps), cluster_routed.png (cluster-3, engines as abstracts) and cluster_placed.png (the placed cluster of an earlier run, before freeze).

@@ -31,11 +31,11 @@ Figures name the commit and the run (runs/index.rst) that made them. Timing thro
 | Routing layers | engine M1 to M5, cluster M1 to M7, M8 and M9 for power | as the limits | f8c3dae, `make routed-check` | met |
 | DRC, LVS | no marker | engine none, LVS both pass; cluster 11,285 of M4.W.3 | f8c3dae, so-engine-3, so-cluster-1 | engine met, cluster open |
 | Static IR drop | 0.8% engine, 2.2% cluster | engine 0.61%; cluster 5.44% VDD, 5.81% VSS | f8c3dae, so-engine-3, so-cluster-1 | engine met, cluster open |
-| Coverage, lines and branches | 90% at each level | engine 100% / 99.7%, cluster 99.0% / 98.3% | c1793f8, sign-off coverage | met |
-| Mutants | 26 of 30 and 14 of 20 | engine 30/30, 18/20; cluster 29/30, 19/20 | c1793f8, sign-off mutants | met |
+| Coverage, lines and branches | 90% at each level | engine 100% / 99.72% with the parity points counted (99.2% / 99.2% by the design's own bench alone), cluster 99.0% / 98.3% | engine e007db5, so-engine-tb; cluster c1793f8, sign-off coverage | met |
+| Mutants | 26 of 30 and 14 of 20 | engine 30/30, 18/20; cluster 29/30, 19/20 | engine e007db5, so-engine-mut2; cluster c1793f8, sign-off mutants | met |
 | Cells at synthesis | engine 56,000, top 32,000 | engine 33,924, top 9,215 | f8c3dae | met |
 
-Open items are listed in `signoff/pending`. The weaknesses known and not closed: error 0x0b cannot be caused from the ports, the offset of a cut stream (0x0a) is checked exactly only in the cluster bench's unended-stream test and within bounds elsewhere, four mutant survivors change nothing that a test at the ports can see (reasons in the pending list), and timing through the SRAMs rests on typical-only views.
+Open items are listed in `signoff/pending`. The weaknesses known and not closed: error 0x0b cannot be caused from the ports (the engine bench causes it through a backdoor in the SRAM model, the cluster bench not at all), the offset of a cut stream (0x0a) is checked exactly only in the cluster bench's unended-stream test and within bounds elsewhere, four mutant survivors change nothing that a test at the ports can see, and the engine's two are caught by register checks on the RTL but not in the sign-off mutant check (reasons in the pending list), and timing through the SRAMs rests on typical-only views.
 
 ## RTL freeze
 
@@ -47,9 +47,9 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the engine's flow through placement with its CI checks, equivalence of that netlist against the RTL, the sign-off command's early checks on both levels (the cluster's with views of the placed engine), and the project's own floorplan, latency and four-state reset checks. It takes about 35 minutes on 15 cores (measured on a clean clone of commit 75f1fe2, beside other runs), most of it the cluster's mutant check.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the engine's flow through placement with its CI checks, equivalence of that netlist against the RTL, the sign-off command's early checks on both levels (the cluster's with views of the placed engine), and the project's own floorplan, latency and four-state reset checks and the engine bench's parity run with its register checks. It takes about 35 minutes on 15 cores (measured on a clean clone of commit 75f1fe2, beside other runs), most of it the cluster's mutant check.
 
-`make` builds both levels to GDS: synthesis, floorplan, scan swap, power grid, placement, scan stitching, clock trees, global and detailed routing, the ECO stage, fill and the GDS merge, with the engine's views written from its routed layout between the levels. Every stage saves a database under `build/`, and a stage runs again only when the content of its inputs changes. `make signoff-engine` and then `make signoff-cluster` run the sign-off command whole on each level. After them, `make flat-timing clock-skew` times both levels flat, every slot read from the engine's netlist and SPEF, at SS and FF in both modes, and measures the engine clock pins across the slots. `make routed-check`, `make scan-shift`, `make scan-paths` and `make reset-x` run the project's own checks, and each has a `-case` target that must fail on the bad inputs in `tests/cases/checks`. `make pictures` draws the levels.
+`make` builds both levels to GDS: synthesis, floorplan, scan swap, power grid, placement, scan stitching, clock trees, global and detailed routing, the ECO stage, fill and the GDS merge, with the engine's views written from its routed layout between the levels. Every stage saves a database under `build/`, and a stage runs again only when the content of its inputs changes. `make signoff-engine` and then `make signoff-cluster` run the sign-off command whole on each level. After them, `make flat-timing clock-skew` times both levels flat, every slot read from the engine's netlist and SPEF, at SS and FF in both modes, and measures the engine clock pins across the slots. `make routed-check`, `make scan-shift`, `make scan-paths`, `make reset-x` and `make internal-checks` run the project's own checks, and each has a `-case` target that must fail on the bad inputs in `tests/cases/checks`. `make pictures` draws the levels.
 
 The build needs the installed ASAP7 kit under `$FLOW_HOME/platforms/asap7`, Python 3 with KLayout's module for the GDS merge, OpenROAD for the pictures, and the sign-off command `signoff`, which is the project's sign-off. Synthesis, layout, simulation and equivalence run on the tools named in [tools/README.rst](tools/README.rst), and everything that names them is kept in `tools/`.
 
