@@ -279,7 +279,7 @@ Full scan with clock gating. Each chain holds registers of one clock and at most
 Engine bench
 ~~~~~~~~~~~~
 
-The engine bench (``tb/dpi_engine_tb.sv``) drives the engine's ports alone and checks every record, credit, lane beat and ring word exactly, against the records that the reference model wrote into the test cases. A run is chosen with ``+test=NAME``. The first twelve runs below make up the bench of the engine's design file, which the sign-off command also runs on the netlists. The parity run reaches inside the engine, so it is an extra bench of the engine's sign-off configuration, together with ``tb/dpi_engine_internal.sv``, and counts for coverage and mutants but not at a release.
+The engine bench (``tb/dpi_engine_tb.sv``) drives the engine's ports alone and checks every record, credit, lane beat and ring word exactly, against the records that the reference model wrote into the test cases. A run is chosen with ``+test=NAME``. Every run below but ``parity`` belongs to the bench of the engine's design file, twelve runs in all, which is the most that the sign-off command takes, and that bench also runs on the netlists. The parity run reaches inside the engine, so it is an extra bench of the engine's sign-off configuration, together with ``tb/dpi_engine_internal.sv``, and counts for coverage and mutants but not at a release.
 
 .. list-table:: Engine bench runs
    :header-rows: 1

@@ -1,4 +1,4 @@
-// Bench parts that reach inside dpi_engine, compiled only into the engine's extra bench
+// Bench parts that reach inside dpi_engine, compiled only for the parity run
 
 // Class-map backdoor
 module dpi_class_map_backdoor;
