@@ -209,7 +209,74 @@ The engine's ``clk`` pin is at the middle of its channel side, and its own tree 
 
 Every functional register has a synchronous reset or none. Each level synchronizes both the assertion and the release of each reset with two flip-flops that have no reset of their own, so a reset takes effect on a clean edge and never reaches synchronous-reset logic or a clock-gate enable between edges. The cluster's synchronized resets drive the engines' reset pins, and each engine synchronizes them again, so an engine leaves reset a fixed two cycles after the cluster and its first credits reach a dispatch that is already running. In test mode each synchronizer is bypassed so the reset pins control the logic directly. A clock gate's enable is forced on while its domain's reset is asserted, so synchronous resets reach gated registers. The minimum lengths in the interface page cover both synchronizer pairs, a clear cycle and the crossing of the ring reset into the core domain (two or three core cycles, well inside 8 ring cycles).
 
-The engine's grid is M1 and M2 rails with M5 straps, which are also its supply pins. The cluster adds M6 and M7 straps that land on them, and M8 and M9 meshes fed from a bump array on M9 (each rail every 50 um in both directions, the two rails offset by 25 um). Static IR drop is shared out between the levels, since their drops add: 0.8% of the supply in the engine and 2.2% in the cluster, counting each 256x128 at 1.5 mW and each smaller macro at 0.5 mW.
+The engine's grid is M1 and M2 rails with M5 straps, which are also its supply pins. The cluster adds M6 and M7 straps that land on them, and M8 and M9 meshes fed from a bump array on M9. Static IR drop is shared out between the levels, since their drops add: 0.8% of the supply in the engine and 2.2% in the cluster, counting each 256x128 at 1.5 mW and each smaller macro at 0.5 mW.
+
+Power grid above M5
+~~~~~~~~~~~~~~~~~~~
+
+The grid above M5 is sized from the path that the current takes. We work in the typical corner of the sign-off's power check (0.7 V), so the cluster's 2.2% is 15.4 mV, and we aim at about 1.8% to leave room for later changes.
+
+Each engine draws 39.66 mW in its own run (so-engine-3, SRAMs at the figures above), 56.7 mA on each rail. Eight engines draw 453 mA and the top's own cells 2.4 mA (1.7 mW). The current enters the cluster's grid at the engine's M5 pin straps, 31 of each rail at a 5.4 um pitch. The sign-off's solver takes each engine's current at the middle of those straps, 77.78 um up the die in the south row and 244.08 um in the north row, which we read off the current map of so-cluster-1. The current therefore runs along M5 from the middle row to the nearest M6 strap of its rail, along M6 to an M7 crossing, along M7 to an M8 strap, and over the M8 and M9 mesh to a bump.
+
+With the sign-off's sheet resistances (0.463 ohm a square on M5, 0.38 on M6, 0.401 on M7 to M9) and cut resistances (11.8 ohm on V5, 8.2 on V6 and V7, 6.3 on V8), the pieces of that path are:
+
+.. list-table:: Path from an engine's M5 straps to a bump, worst rail (VDD, so-cluster-2-ir)
+   :header-rows: 1
+
+   * - Piece
+     - Grid of so-cluster-1
+     - Grid now
+     - Current, worst segment now
+     - Drop now
+   * - M5 strap (0.216 um, 2.14 ohm/um), middle to the first M6 crossing of its rail
+     - up to 4.3 um, one M6 of each rail every 10.8 um
+     - 0.8 to 1.9 um, one every 5.4 um
+     - 1.54 mA over 1.0 um
+     - about 3.3 mV
+   * - V5 array at that crossing
+     - 4 cuts, 2.95 ohm
+     - 24 cuts, 0.49 ohm
+     - 0.61 mA
+     - 0.3 mV
+   * - M6 strap to the next M7 crossing
+     - 0.288 um (1.32 ohm/um), M7 every 21.6 um
+     - 0.544 um (0.70 ohm/um), M7 every 10.8 um
+     - 1.07 mA, at most 5.4 um
+     - about 2 mV
+   * - V6 array
+     - 7 x 3 cuts
+     - 49 cuts, 0.17 ohm
+     - 2.03 mA
+     - 0.3 mV
+   * - M7 strap to the next M8 strap of its rail
+     - 0.544 um (0.74 ohm/um), M8 every 50 um, 16 um from the north row's middle
+     - the same strap, M8 every 10 um, at most 5 um
+     - 1.47 mA
+     - about 2.7 mV
+   * - V7 and V8 arrays
+     - 1.6 um straps
+     - 182 and 306 cuts, 0.05 and 0.02 ohm
+     - 0.58 and 0.59 mA
+     - under 0.1 mV
+   * - M8 and M9 mesh to the bump
+     - 1.6 um straps (0.25 ohm/um) every 50 um, 8.3 mA in one M8 segment
+     - 2.0 um straps (0.20 ohm/um) every 10 um
+     - 2.30 mA on M8, 2.08 mA on M9
+     - about 2 mV
+   * - Whole path
+     - 38.1 mV, 5.44% (VDD), 5.81% (VSS)
+     - 
+     - 
+     - about 10.6 mV, against 10.3 mV (1.47%) from the solver
+
+In the old grid each M5 strap of the north row ran 4.3 um to a four-cut V5 array, M7 carried the current 16 um to an M8 strap, and one M8 strap fed each bump, which put 8.3 mA in one M8 segment. The grid now spreads the current on every layer before it climbs:
+
+- M6: 0.544 um every 5.4 um on each rail, so every M5 strap meets its rail's M6 within 2.7 um of any point and its middle within 1.9 um. The offset keeps the straps 0.4 um clear of both rows' channel-side pins, at 155.544 and 166.32 um, which the router reaches from M6.
+- M7: 0.544 um every 10.8 um on each rail.
+- M8 and M9: 2.0 um, the widest that the LEF allows, every 10 um on each rail, so that a bump's 16 um pad covers at least one M9 strap of its rail.
+- Bumps: each rail every 50 um both ways, the two rails 25 um apart in x and y, VDD rows 8 um from the middle of each engine row. Each bump feeds every M9 strap of its rail under its pad, at points 4 um apart (``flow/bumps.py`` writes them from the grid and the settings in ``flow/dpi_cluster.tcl``).
+
+Widths on M6 and M7 avoid multiples of 64 nm, since the deck's width rules on those layers forbid them, and M6 uses 0.544 um rather than 0.576. The straps take about 20% of M6 and M7 over the whole cluster. M6 and M7 over the engines carry only power and the clock trunks, and the cluster's other wiring on them stays in the top strip and the channels. Global route of the first run with this grid had no overflow.
 
 Test
 ----
