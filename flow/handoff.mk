@@ -1,0 +1,160 @@
+# Hand-off views of both levels, included by the Makefile after tools/tools.mk and checks/flat.mk
+
+# Routed levels to hand off: $(HANDOFF_SOURCE)/LEVEL/final.odb and final.gds
+HANDOFF_SOURCE ?= $(BUILD)
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_RUN ?= handoff
+HANDOFF_SOURCE_RUN ?=
+
+# Flat timing tables to hand on, as make flat-timing and clock-skew leave them
+HANDOFF_FLAT_DIR ?= $(FLAT_DIR)
+FLAT_RUN ?=
+
+HANDOFF_LEVELS := dpi_engine dpi_cluster
+HANDOFF_SUPPLY_dpi_engine := M5
+HANDOFF_SUPPLY_dpi_cluster := M8,M9
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+
+# $(call handoff_session,LEVEL,SCRIPT,LOG,SETTINGS)
+handoff_session = @mkdir -p $(HANDOFF_DIR)/$(1)/logs && echo "$(1): hand-off $(3)" && \
+  LEVEL=$(1) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_DB=$(HANDOFF_SOURCE)/$(1)/final.odb $(4) \
+  $(call layout,$(ROOT)/flow/$(2),$(HANDOFF_DIR)/$(1)/logs/$(3).log)
+
+# The cluster times every slot by the engine's hand-off model of the same corner
+handoff_engine_lib = $(if $(filter dpi_cluster,$(1)),ENGINE_LIB=$(HANDOFF_DIR)/dpi_engine/dpi_engine_$(2).lib)
+HANDOFF_ENGINE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dpi_engine/dpi_engine_$(corner).lib)
+
+# $(1) level, $(2) extra inputs of its sessions
+define handoff_level
+$(1)_HANDOFF := $$(HANDOFF_DIR)/$(1)
+$(1)_HANDOFF_INPUTS := $$(HANDOFF_SOURCE)/$(1)/final.odb $$(FLOW_HOOKS) $$(LATE_HOOKS) $(2)
+$(1)_HANDOFF_SDC := $$(foreach mode,$$(HANDOFF_MODES),$$($(1)_HANDOFF)/$(1)_$$(mode).sdc)
+$(1)_HANDOFF_SOURCE_SDC := $$(foreach mode,$$(HANDOFF_MODES),$$($(1)_HANDOFF)/constraints/$(1).$$(mode).sdc)
+$(1)_HANDOFF_FILES := $$($(1)_HANDOFF)/$(1).gds $$($(1)_HANDOFF)/$(1).lef \
+  $$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/$(1)_$$(corner).lib) \
+  $$($(1)_HANDOFF)/$(1)_lvs.v $$($(1)_HANDOFF)/$(1)_sim.v $$($(1)_HANDOFF)/$(1)_SS.spef $$($(1)_HANDOFF)/$(1)_FF.spef \
+  $$($(1)_HANDOFF_SDC) $$($(1)_HANDOFF_SOURCE_SDC)
+
+# Views, one corner a session; the slow session also writes the abstract and the netlists
+$$($(1)_HANDOFF)/stamps/views.md5: $$($(1)_HANDOFF_INPUTS) constraints/$(1).func.sdc flow/handoff_views.tcl FORCE
+	@$$(update_stamp)
+$$($(1)_HANDOFF)/$(1).lef $$($(1)_HANDOFF)/$(1)_lvs.v $$($(1)_HANDOFF)/$(1)_sim.v $$($(1)_HANDOFF)/$(1)_SS.spef \
+  $$($(1)_HANDOFF)/$(1)_slow.lib &: $$($(1)_HANDOFF)/stamps/views.md5
+	$$(call handoff_session,$(1),handoff_views.tcl,views_slow,HANDOFF_CORNER=slow \
+	  SDC=$$(ROOT)/constraints/$(1).func.sdc $$(call handoff_engine_lib,$(1),slow))
+$$($(1)_HANDOFF)/$(1)_typical.lib: $$($(1)_HANDOFF)/stamps/views.md5
+	$$(call handoff_session,$(1),handoff_views.tcl,views_typical,HANDOFF_CORNER=typical \
+	  SDC=$$(ROOT)/constraints/$(1).func.sdc $$(call handoff_engine_lib,$(1),typical))
+$$($(1)_HANDOFF)/$(1)_FF.spef $$($(1)_HANDOFF)/$(1)_fast.lib &: $$($(1)_HANDOFF)/stamps/views.md5
+	$$(call handoff_session,$(1),handoff_views.tcl,views_fast,HANDOFF_CORNER=fast \
+	  SDC=$$(ROOT)/constraints/$(1).func.sdc $$(call handoff_engine_lib,$(1),fast))
+
+# Constraints of each mode, resolved on the routed level, and as written
+$$($(1)_HANDOFF)/stamps/sdc.md5: $$($(1)_HANDOFF_INPUTS) $$(foreach mode,$$(HANDOFF_MODES),constraints/$(1).$$(mode).sdc) \
+  flow/handoff_sdc.tcl FORCE
+	@$$(update_stamp)
+$$($(1)_HANDOFF_SDC): $$($(1)_HANDOFF)/$(1)_%.sdc: $$($(1)_HANDOFF)/stamps/sdc.md5
+	$$(call handoff_session,$(1),handoff_sdc.tcl,sdc_$$*,SDC=$$(ROOT)/constraints/$(1).$$*.sdc HANDOFF_SDC=$$@ \
+	  $$(call handoff_engine_lib,$(1),slow))
+$$($(1)_HANDOFF_SOURCE_SDC): $$($(1)_HANDOFF)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $$(@D) && cp $$< $$@
+
+# Layout, copied so that a later run of the flow leaves the hand-off as it is
+$$($(1)_HANDOFF)/$(1).gds: $$(HANDOFF_SOURCE)/$(1)/final.gds
+	@mkdir -p $$(@D) && echo "$(1): hand-off gds" && cp $$< $$@
+endef
+
+$(eval $(call handoff_level,dpi_engine,))
+$(eval $(call handoff_level,dpi_cluster,$(HANDOFF_ENGINE_LIBS)))
+
+HANDOFF_FILES := $(dpi_engine_HANDOFF_FILES) $(dpi_cluster_HANDOFF_FILES)
+HANDOFF_LEFS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level).lef)
+HANDOFF_LIBS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib))
+
+# Every abstract and model read back into the router
+.PHONY: handoff handoff-flat handoff-readback handoff-compare handoff-case handoff-readback-case handoff-gds-case
+handoff-readback: $(HANDOFF_LEFS) $(HANDOFF_LIBS)
+	@mkdir -p $(HANDOFF_DIR)/logs && echo "hand-off: read-back of every abstract and model"
+	@READBACK_LEFS="$(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_DIR)/$(level)/$(level).lef=$(HANDOFF_SUPPLY_$(level)))" \
+	  READBACK_LIBS="$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(level)=$(corner)=$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib))" \
+	  $(call layout,$(ROOT)/flow/handoff_readback.tcl,$(HANDOFF_DIR)/logs/readback.log)
+	@grep -E '^(PASS|FAIL)' $(HANDOFF_DIR)/logs/readback.log
+
+# Flat timing tables go in as they lie in HANDOFF_FLAT_DIR; handoff-flat makes them first
+$(HANDOFF_DIR)/manifest.toml: $(HANDOFF_FILES) flow/handoff_manifest.py FORCE
+	@rm -rf $(HANDOFF_DIR)/flat && mkdir -p $(HANDOFF_DIR)/flat
+	@for table in $(HANDOFF_FLAT_DIR)/timing_*.txt $(HANDOFF_FLAT_DIR)/skew_*.txt; do \
+	  if [ -f $$table ]; then cp $$table $(HANDOFF_DIR)/flat/ && echo "hand-off: flat table $$table"; fi; \
+	done
+	@ls $(HANDOFF_DIR)/flat | grep -q . || echo "hand-off: no flat timing tables in $(HANDOFF_FLAT_DIR)"
+	python3 flow/handoff_manifest.py write --handoff $(HANDOFF_DIR) --source $(HANDOFF_SOURCE) --run $(HANDOFF_RUN) \
+	  --source-run "$(HANDOFF_SOURCE_RUN)" --flat-run "$(FLAT_RUN)"
+
+handoff: handoff-readback $(HANDOFF_DIR)/manifest.toml
+
+handoff-flat:
+	$(MAKE) --no-print-directory flat-timing clock-skew
+	$(MAKE) --no-print-directory handoff
+
+# The cluster's model against flat timing at each port of the ingress, egress and ring
+COMPARE_DIR := $(HANDOFF_DIR)/compare
+COMPARE_CORNERS := slow fast
+
+$(COMPARE_DIR)/dpi_cluster_model.v: $(HANDOFF_DIR)/dpi_cluster/dpi_cluster_sim.v flow/handoff_compare.py
+	@mkdir -p $(@D)
+	python3 flow/handoff_compare.py wrapper --netlist $< --top dpi_cluster --out $@
+
+# $(call compare_session,SIDE,CORNER,SETTINGS)
+compare_session = @mkdir -p $(COMPARE_DIR)/logs && echo "hand-off compare: $(1) at $(2)" && \
+  COMPARE_SIDE=$(1) COMPARE_CORNER=$(2) COMPARE_TABLE=$(COMPARE_DIR)/$(1)_$(2).txt \
+  COMPARE_SDC=$(ROOT)/constraints/dpi_cluster.compare.sdc $(3) \
+  $(call layout,$(ROOT)/flow/handoff_compare.tcl,$(COMPARE_DIR)/logs/$(1)_$(2).log)
+
+# $(1) corner, $(2) extraction corner
+define compare_corner
+$$(COMPARE_DIR)/flat_$(1).txt: $$(foreach level,$$(HANDOFF_LEVELS),$$(HANDOFF_DIR)/$$(level)/$$(level)_sim.v \
+  $$(HANDOFF_DIR)/$$(level)/$$(level)_$(2).spef) constraints/dpi_cluster.compare.sdc constraints/dpi_cluster.flat.sdc \
+  flow/handoff_compare.tcl
+	$$(call compare_session,flat,$(1),FLAT_SDC=$$(ROOT)/constraints/dpi_cluster.flat.sdc \
+	  COMPARE_NETLISTS="$$(HANDOFF_DIR)/dpi_engine/dpi_engine_sim.v $$(HANDOFF_DIR)/dpi_cluster/dpi_cluster_sim.v" \
+	  COMPARE_SPEFS="$$(HANDOFF_DIR)/dpi_cluster/dpi_cluster_$(2).spef $$(HANDOFF_DIR)/dpi_engine/dpi_engine_$(2).spef")
+$$(COMPARE_DIR)/model_$(1).txt: $$(HANDOFF_DIR)/dpi_cluster/dpi_cluster_$(1).lib $$(COMPARE_DIR)/dpi_cluster_model.v \
+  constraints/dpi_cluster.compare.sdc flow/handoff_compare.tcl
+	$$(call compare_session,model,$(1),COMPARE_MODEL=$$< COMPARE_NETLISTS=$$(COMPARE_DIR)/dpi_cluster_model.v)
+endef
+
+$(eval $(call compare_corner,slow,SS))
+$(eval $(call compare_corner,fast,FF))
+
+handoff-compare: $(foreach corner,$(COMPARE_CORNERS),$(COMPARE_DIR)/flat_$(corner).txt $(COMPARE_DIR)/model_$(corner).txt)
+	python3 flow/handoff_compare.py join $^ | tee $(COMPARE_DIR)/compare.txt
+
+# Failing cases: bad views must fail the read-back, a cluster GDS without an engine in every slot the manifest
+HANDOFF_CASES := tests/cases/checks/handoff
+
+handoff-readback-case:
+	@mkdir -p $(HANDOFF_DIR)/cases
+	@if ( READBACK_LEFS="dpi_engine=$(ROOT)/$(HANDOFF_CASES)/engine_supply.lef=M5" \
+	  READBACK_LIBS="dpi_engine=slow=$(ROOT)/$(HANDOFF_CASES)/engine_cut.lib dpi_engine=fast=$(ROOT)/$(HANDOFF_CASES)/engine_pins.lib" \
+	  $(call layout,$(ROOT)/flow/handoff_readback.tcl,$(HANDOFF_DIR)/cases/readback.log) ) > /dev/null 2>&1; then \
+	  echo "FAIL the bad views passed the read-back"; exit 1; fi
+	@grep '^FAIL' $(HANDOFF_DIR)/cases/readback.log
+	@while read -r fault; do \
+	  grep -q -F -- "$$fault" $(HANDOFF_DIR)/cases/readback.log || { echo "FAIL the read-back did not report: $$fault"; exit 1; }; \
+	done < $(HANDOFF_CASES)/readback_faults.txt
+	@echo "PASS the read-back failed on the bad views with every listed fault"
+
+handoff-gds-case:
+	@mkdir -p $(HANDOFF_DIR)/cases
+	@if python3 flow/handoff_manifest.py gds $(HANDOFF_CASES)/cluster_seven_slots.gds --top dpi_cluster --slots 8 \
+	  > $(HANDOFF_DIR)/cases/gds.log 2>&1; then cat $(HANDOFF_DIR)/cases/gds.log; \
+	  echo "FAIL the bad GDS passed"; exit 1; fi
+	@cat $(HANDOFF_DIR)/cases/gds.log
+	@while read -r fault; do \
+	  grep -q -F -- "$$fault" $(HANDOFF_DIR)/cases/gds.log || { echo "FAIL the GDS check did not report: $$fault"; exit 1; }; \
+	done < $(HANDOFF_CASES)/gds_faults.txt
+	@echo "PASS the GDS check failed on the bad cluster GDS with every listed fault"
+
+handoff-case: handoff-readback-case handoff-gds-case

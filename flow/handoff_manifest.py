@@ -1,0 +1,197 @@
+#!/usr/bin/env python3
+"""Checks the hand-off folder and writes its manifest: every file with the stage, run and commit that made it."""
+
+import argparse
+import hashlib
+import re
+import subprocess
+import sys
+from datetime import datetime, timezone
+from pathlib import Path
+
+LEVELS = ("dpi_engine", "dpi_cluster")
+BLOCK = "dpi_engine"
+SLOTS = 8
+
+
+class HandoffError(Exception):
+    pass
+
+
+# Files of one level: name, stage that made it, what it is for
+def level_files(level):
+    views = "hand-off views session"
+    return [
+        (f"{level}.gds", "final", "layout, fillers placed and merged with the cell layouts" +
+         (f", the engine in each of the {SLOTS} slots" if level == "dpi_cluster" else "")),
+        (f"{level}.lef", f"{views}, slow", "abstract: pins by layer, obstructions, supply pins"),
+        (f"{level}_slow.lib", f"{views}, slow", "timing model at SS, functional mode"),
+        (f"{level}_typical.lib", f"{views}, typical", "timing model at TT, functional mode"),
+        (f"{level}_fast.lib", f"{views}, fast", "timing model at FF, functional mode"),
+        (f"{level}_lvs.v", f"{views}, slow", "netlist with supplies and physical-only cells, for LVS"),
+        (f"{level}_sim.v", f"{views}, slow", "netlist without supplies and physical-only cells, for simulation"),
+        (f"{level}_SS.spef", f"{views}, slow", "parasitics, SS extraction corner"),
+        (f"{level}_FF.spef", f"{views}, fast", "parasitics, FF extraction corner"),
+        (f"{level}_func.sdc", "hand-off constraints session, func", "functional mode, as resolved on the routed level"),
+        (f"{level}_shift.sdc", "hand-off constraints session, shift", "scan shift mode, as resolved on the routed level"),
+        (f"constraints/{level}.func.sdc", "constraints", "functional mode as written, sources the sign-off helper"),
+        (f"constraints/{level}.shift.sdc", "constraints", "scan shift mode as written, sources the sign-off helper"),
+    ]
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with path.open("rb") as stream:
+        for block in iter(lambda: stream.read(1 << 22), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def check_gds(path, top, slots):
+    """The top cell is the level, and the cluster holds a non-empty engine in every slot."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(str(path))
+    faults = []
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [top]:
+        faults.append(f"{path}: top cells {tops}, {top} expected")
+        return faults
+    cell = layout.cell(top)
+    if not slots:
+        if cell.is_empty():
+            faults.append(f"{path}: {top} is empty")
+        return faults
+    count = sum(inst.size() for inst in cell.each_inst() if layout.cell(inst.cell_index).name == BLOCK)
+    if count != slots:
+        faults.append(f"{path}: {count} {BLOCK} instances, {slots} expected")
+    block = layout.cell(BLOCK)
+    if block is None or block.is_empty() or not block.child_cells():
+        faults.append(f"{path}: the {BLOCK} cell holds no layout")
+    return faults
+
+
+def estimate_note(path):
+    with path.open() as stream:
+        head = stream.read(4096)
+    match = re.search(r"^/\* estimate: (.*?) \*/", head, re.M)
+    return match.group(1) if match else None
+
+
+def git(*args):
+    result = subprocess.run(["git", *args], capture_output=True, text=True)
+    if result.returncode:
+        raise HandoffError(f"git {' '.join(args)}: {result.stderr.strip()}")
+    return result.stdout.strip()
+
+
+def quote(text):
+    return '"' + str(text).replace("\\", "\\\\").replace('"', '\\"') + '"'
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    gds = commands.add_parser("gds", help="check one GDS alone")
+    gds.add_argument("path", type=Path)
+    gds.add_argument("--top", required=True)
+    gds.add_argument("--slots", type=int, default=0)
+    write = commands.add_parser("write", help="check the hand-off folder and write its manifest")
+    write.add_argument("--handoff", type=Path, required=True)
+    write.add_argument("--source", type=Path, required=True, help="build folder of the routed levels")
+    write.add_argument("--run", required=True)
+    write.add_argument("--source-run", default="")
+    write.add_argument("--flat-run", default="")
+    args = parser.parse_args()
+
+    if args.command == "gds":
+        faults = check_gds(args.path, args.top, args.slots)
+        for fault in faults:
+            print(f"FAIL {fault}")
+        print("FAIL" if faults else f"PASS {args.path}")
+        return 1 if faults else 0
+
+    try:
+        commit = git("rev-parse", "HEAD")
+        dirty = bool(git("status", "--porcelain", "--untracked-files=no"))
+    except HandoffError as error:
+        print(f"FAIL {error}")
+        return 1
+
+    faults = []
+    entries = []
+    for level in LEVELS:
+        database = args.source / level / "final.odb"
+        if not database.is_file():
+            faults.append(f"no routed database {database}")
+            continue
+        for name, stage, content in level_files(level):
+            path = args.handoff / level / name
+            if not path.is_file() or path.stat().st_size == 0:
+                faults.append(f"missing or empty: {path}")
+                continue
+            entry = {"path": f"{level}/{name}", "level": level, "content": content, "stage": stage,
+                     "sha256": sha256(path)}
+            if stage == "final":
+                entry["source"] = str(args.source / level / "final.gds")
+                entry["run"] = args.source_run or "not named"
+                entry["commit"] = "that of the source run"
+                faults.extend(check_gds(path, level, SLOTS if level == "dpi_cluster" else 0))
+            else:
+                entry["source"] = str(database)
+                entry["run"] = args.run
+                entry["commit"] = commit
+                entry["dirty"] = dirty
+            if name.endswith(".lib"):
+                note = estimate_note(path)
+                entry["estimate"] = note is not None
+                if note:
+                    entry["note"] = note
+            entries.append(entry)
+
+    # Flat timing reports, if any were copied in
+    for path in sorted((args.handoff / "flat").glob("*")):
+        entries.append({"path": f"flat/{path.name}", "level": "dpi_cluster with every slot flat",
+                        "content": "flat timing table", "stage": "flat timing",
+                        "run": args.flat_run or "not named", "commit": "that of the flat run",
+                        "sha256": sha256(path)})
+
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if faults:
+        return 1
+
+    databases = {level: sha256(args.source / level / "final.odb") for level in LEVELS}
+    lines = [
+        "# Hand-off of dpi_engine and dpi_cluster, written by flow/handoff_manifest.py",
+        "# Timing through the SRAMs rests on their typical-only views: models with estimate = true are estimates.",
+        "# Every model was written from the functional SDC without set_driving_cell. In the cluster's model the checks",
+        "# at the inputs carry the functional OCV derates and the clock-to-output arcs do not, so a reader must derate",
+        "# the instance's cell delays (0.95 early, 1.05 late), as the project's own SDCs do.",
+        "# The kit has one set of extraction rules, so the SS and FF SPEF files carry the same net capacitances.",
+        "",
+        "[run]",
+        f"name = {quote(args.run)}",
+        f"commit = {quote(commit)}",
+        f"dirty = {'true' if dirty else 'false'}",
+        f"written = {quote(datetime.now(timezone.utc).strftime('%Y-%m-%dT%H:%M:%SZ'))}",
+        f"source = {quote(args.source)}",
+        f"source_run = {quote(args.source_run or 'not named')}",
+    ]
+    for level, digest in databases.items():
+        lines.append(f"source_sha256.{level} = {quote(digest)}")
+    for entry in entries:
+        lines += ["", "[[file]]"]
+        for key, value in entry.items():
+            lines.append(f"{key} = {('true' if value else 'false') if isinstance(value, bool) else quote(value)}")
+    manifest = args.handoff / "manifest.toml"
+    manifest.write_text("\n".join(lines) + "\n")
+    estimates = sum(1 for entry in entries if entry.get("estimate"))
+    print(f"PASS {manifest}: {len(entries)} files, {estimates} models marked as estimates, commit {commit[:7]}"
+          f"{' (dirty)' if dirty else ''}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
