@@ -98,37 +98,47 @@ handoff-flat:
 	$(MAKE) --no-print-directory flat-timing clock-skew
 	$(MAKE) --no-print-directory handoff
 
-# The cluster's model against flat timing at each port of the ingress, egress and ring
+# Each level's model against flat timing at each functional port: the engine against its netlist, the cluster
+# against both netlists with the engine's in every slot
 COMPARE_DIR := $(HANDOFF_DIR)/compare
 COMPARE_CORNERS := slow fast
+COMPARE_SDC_dpi_engine := constraints/dpi_engine.compare.sdc
+COMPARE_SDC_dpi_cluster := constraints/dpi_cluster.compare.sdc constraints/dpi_cluster.flat.sdc
+COMPARE_NETLISTS_dpi_engine := $(HANDOFF_DIR)/dpi_engine/dpi_engine_sim.v
+COMPARE_NETLISTS_dpi_cluster := $(HANDOFF_DIR)/dpi_engine/dpi_engine_sim.v $(HANDOFF_DIR)/dpi_cluster/dpi_cluster_sim.v
+COMPARE_TABLES := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(COMPARE_CORNERS),\
+  $(COMPARE_DIR)/$(level)_flat_$(corner).txt $(COMPARE_DIR)/$(level)_model_$(corner).txt))
 
-$(COMPARE_DIR)/dpi_cluster_model.v: $(HANDOFF_DIR)/dpi_cluster/dpi_cluster_sim.v flow/handoff_compare.py
-	@mkdir -p $(@D)
-	python3 flow/handoff_compare.py wrapper --netlist $< --top dpi_cluster --out $@
+# $(call compare_session,LEVEL,SIDE,CORNER,SETTINGS)
+compare_session = @mkdir -p $(COMPARE_DIR)/logs && echo "$(1): hand-off compare, $(2) at $(3)" && \
+  LEVEL=$(1) COMPARE_SIDE=$(2) COMPARE_CORNER=$(3) COMPARE_TABLE=$(COMPARE_DIR)/$(1)_$(2)_$(3).txt $(4) \
+  $(call layout,$(ROOT)/flow/handoff_compare.tcl,$(COMPARE_DIR)/logs/$(1)_$(2)_$(3).log)
 
-# $(call compare_session,SIDE,CORNER,SETTINGS)
-compare_session = @mkdir -p $(COMPARE_DIR)/logs && echo "hand-off compare: $(1) at $(2)" && \
-  COMPARE_SIDE=$(1) COMPARE_CORNER=$(2) COMPARE_TABLE=$(COMPARE_DIR)/$(1)_$(2).txt \
-  COMPARE_SDC=$(ROOT)/constraints/dpi_cluster.compare.sdc $(3) \
-  $(call layout,$(ROOT)/flow/handoff_compare.tcl,$(COMPARE_DIR)/logs/$(1)_$(2).log)
-
-# $(1) corner, $(2) extraction corner
+# $(1) level, $(2) corner, $(3) extraction corner
 define compare_corner
-$$(COMPARE_DIR)/flat_$(1).txt: $$(foreach level,$$(HANDOFF_LEVELS),$$(HANDOFF_DIR)/$$(level)/$$(level)_sim.v \
-  $$(HANDOFF_DIR)/$$(level)/$$(level)_$(2).spef) constraints/dpi_cluster.compare.sdc constraints/dpi_cluster.flat.sdc \
+$$(COMPARE_DIR)/$(1)_flat_$(2).txt: $$(COMPARE_NETLISTS_$(1)) $$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
+  $$(if $$(filter dpi_cluster,$(1)),$$(HANDOFF_DIR)/dpi_engine/dpi_engine_$(3).spef) $$(COMPARE_SDC_$(1)) \
   flow/handoff_compare.tcl
-	$$(call compare_session,flat,$(1),FLAT_SDC=$$(ROOT)/constraints/dpi_cluster.flat.sdc \
-	  COMPARE_NETLISTS="$$(HANDOFF_DIR)/dpi_engine/dpi_engine_sim.v $$(HANDOFF_DIR)/dpi_cluster/dpi_cluster_sim.v" \
-	  COMPARE_SPEFS="$$(HANDOFF_DIR)/dpi_cluster/dpi_cluster_$(2).spef $$(HANDOFF_DIR)/dpi_engine/dpi_engine_$(2).spef")
-$$(COMPARE_DIR)/model_$(1).txt: $$(HANDOFF_DIR)/dpi_cluster/dpi_cluster_$(1).lib $$(COMPARE_DIR)/dpi_cluster_model.v \
-  constraints/dpi_cluster.compare.sdc flow/handoff_compare.tcl
-	$$(call compare_session,model,$(1),COMPARE_MODEL=$$< COMPARE_NETLISTS=$$(COMPARE_DIR)/dpi_cluster_model.v)
+	$$(call compare_session,$(1),flat,$(2),COMPARE_SDC="$$(addprefix $$(ROOT)/,$$(COMPARE_SDC_$(1)))" \
+	  COMPARE_NETLISTS="$$(COMPARE_NETLISTS_$(1))" COMPARE_SPEF=$$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
+	  $$(if $$(filter dpi_cluster,$(1)),SLOT_SPEF=$$(HANDOFF_DIR)/dpi_engine/dpi_engine_$(3).spef))
+$$(COMPARE_DIR)/$(1)_model_$(2).txt: $$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib $$(COMPARE_DIR)/$(1)_model.v \
+  $$(firstword $$(COMPARE_SDC_$(1))) flow/handoff_compare.tcl
+	$$(call compare_session,$(1),model,$(2),COMPARE_SDC=$$(ROOT)/$$(firstword $$(COMPARE_SDC_$(1))) COMPARE_MODEL=$$< \
+	  COMPARE_NETLISTS=$$(COMPARE_DIR)/$(1)_model.v)
 endef
 
-$(eval $(call compare_corner,slow,SS))
-$(eval $(call compare_corner,fast,FF))
+define compare_wrapper
+$$(COMPARE_DIR)/$(1)_model.v: $$(HANDOFF_DIR)/$(1)/$(1)_sim.v flow/handoff_compare.py
+	@mkdir -p $$(@D)
+	python3 flow/handoff_compare.py wrapper --netlist $$< --top $(1) --out $$@
+endef
 
-handoff-compare: $(foreach corner,$(COMPARE_CORNERS),$(COMPARE_DIR)/flat_$(corner).txt $(COMPARE_DIR)/model_$(corner).txt)
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call compare_wrapper,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call compare_corner,$(level),slow,SS)))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call compare_corner,$(level),fast,FF)))
+
+handoff-compare: $(COMPARE_TABLES)
 	python3 flow/handoff_compare.py join $^ | tee $(COMPARE_DIR)/compare.txt
 
 # Failing cases: bad views must fail the read-back, a cluster GDS without an engine in every slot the manifest

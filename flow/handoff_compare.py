@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Port slack of the cluster through its timing model against flat timing: the model's wrapper, and the joined table."""
+"""Port slack of a level through its timing model against flat timing: the model's wrapper, and the joined table."""
 
 import argparse
 import re
@@ -41,7 +41,7 @@ def read_table(path):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
-        if words[0] in ("side", "corner") and len(words) == 2:
+        if words[0] in ("level", "side", "corner") and len(words) == 2:
             table[words[0]] = words[1]
         elif words[0] == "port" and len(words) == 5:
             group, port, *slacks = words[1:]
@@ -86,8 +86,8 @@ def compare(flat, model):
     return rows
 
 
-def print_rows(corner, rows):
-    print(f"\n{corner}: slack in ps, difference = model - flat (positive: the model is optimistic)")
+def print_rows(level, corner, rows):
+    print(f"\n{level} at {corner}: slack in ps, difference = model - flat (positive: the model is optimistic)")
     print(f"{'group':<12}{'side':<7}{'ports':>6}{'timed':>6}{'flat worst':>11}{'model worst':>12}"
           f"{'diff min':>10}{'diff mean':>10}{'diff max':>10}  at max{'':<20}only flat / model")
     for row in rows:
@@ -119,9 +119,10 @@ def main():
             raise TableError("tables must come in pairs, flat then model")
         for flat_path, model_path in zip(args.pairs[::2], args.pairs[1::2]):
             flat, model = read_table(flat_path), read_table(model_path)
-            if (flat.get("side"), model.get("side")) != ("flat", "model") or flat.get("corner") != model.get("corner"):
-                raise TableError(f"{flat_path} and {model_path} are no flat and model pair of one corner")
-            print_rows(flat["corner"], compare(flat, model))
+            if ((flat.get("side"), model.get("side")) != ("flat", "model") or flat.get("corner") != model.get("corner")
+                    or flat.get("level") != model.get("level")):
+                raise TableError(f"{flat_path} and {model_path} are no flat and model pair of one level and corner")
+            print_rows(flat["level"], flat["corner"], compare(flat, model))
     except TableError as error:
         print(f"FAIL {error}")
         return 1

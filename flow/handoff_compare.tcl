@@ -1,13 +1,17 @@
-# Slack of every ingress, egress and ring port of the cluster at one corner, timed either flat (both netlists and
-# their hand-off SPEF) or through the cluster's hand-off timing model alone
+# Slack of every functional port of a level at one corner, timed either flat (its netlist and SPEF, for the cluster
+# with the engine's in every slot) or through the level's hand-off timing model alone
 source $::env(FLOW_HOOKS)
 
+set level $::env(LEVEL)
 set ::compare_side $::env(COMPARE_SIDE)
 set corner $::env(COMPARE_CORNER)
 set table $::env(COMPARE_TABLE)
 file delete $table
-set inputs [dict get {flat {COMPARE_SDC FLAT_SDC COMPARE_NETLISTS COMPARE_SPEFS} model {COMPARE_SDC COMPARE_NETLISTS COMPARE_MODEL}} \
+set inputs [dict get {flat {COMPARE_SDC COMPARE_NETLISTS COMPARE_SPEF} model {COMPARE_SDC COMPARE_NETLISTS COMPARE_MODEL}} \
     $::compare_side]
+if {[info exists ::env(SLOT_SPEF)]} {
+    lappend inputs SLOT_SPEF
+}
 foreach name $inputs {
     if {![info exists ::env($name)] || ![llength $::env($name)]} {
         error "missing input $name: not set"
@@ -29,29 +33,31 @@ if {$::compare_side eq "flat"} {
     foreach netlist $::env(COMPARE_NETLISTS) {
         read_verilog $netlist
     }
-    link_design dpi_cluster
+    link_design $level
 } else {
     read_liberty $::env(COMPARE_MODEL)
     foreach netlist $::env(COMPARE_NETLISTS) {
         read_verilog $netlist
     }
-    link_design dpi_cluster_model
+    link_design ${level}_model
 }
 
 # Constraints and parasitics
-# The cluster's SPEF comes first, then the engine's once for every slot.
+# The level's SPEF comes first, then in the cluster the engine's once for every slot.
 set ::clock_tree_built 1
-read_constraints $::env(COMPARE_SDC)
+foreach sdc $::env(COMPARE_SDC) {
+    read_constraints $sdc
+}
 if {$::compare_side eq "flat"} {
-    read_constraints $::env(FLAT_SDC)
-    lassign $::env(COMPARE_SPEFS) cluster_spef engine_spef
-    read_spef $cluster_spef
-    set slots [lsort -dictionary [lmap cell [get_cells -filter "ref_name == dpi_engine" *] {get_full_name $cell}]]
-    if {[llength $slots] != 8} {
-        error "[llength $slots] engine slots found, 8 expected"
-    }
-    foreach slot $slots {
-        read_spef -path $slot $engine_spef
+    read_spef $::env(COMPARE_SPEF)
+    if {[info exists ::env(SLOT_SPEF)]} {
+        set slots [lsort -dictionary [lmap cell [get_cells -filter "ref_name == dpi_engine" *] {get_full_name $cell}]]
+        if {[llength $slots] != 8} {
+            error "[llength $slots] engine slots found, 8 expected"
+        }
+        foreach slot $slots {
+            read_spef -path $slot $::env(SLOT_SPEF)
+        }
     }
 }
 
@@ -70,17 +76,30 @@ proc worst {side direction port} {
     return $slack
 }
 
-set groups {
-    ingress_in {in_up in_valid in_sop in_eop in_slot[*] in_bytes[*] in_data[*]}
-    ingress_out {in_link_up in_credit[*]}
-    egress_in {out_ready}
-    egress_out {out_valid out_data[*]}
-    ring_in {ring_in_valid ring_in_data[*]}
-    ring_out {ring_out_valid ring_out_data[*]}
-}
+set groups [dict get {
+    dpi_cluster {
+        ingress_in {in_up in_valid in_sop in_eop in_slot[*] in_bytes[*] in_data[*]}
+        ingress_out {in_link_up in_credit[*]}
+        egress_in {out_ready}
+        egress_out {out_valid out_data[*]}
+        ring_in {ring_in_valid ring_in_data[*]}
+        ring_out {ring_out_valid ring_out_data[*]}
+    }
+    dpi_engine {
+        link_in {dl_valid dl_sop dl_eop dl_bytes[*] dl_data[*] rl_ready}
+        link_out {dl_credit rl_valid rl_data[*]}
+        lane_in {dlane_in_valid[*] dlane_in_sop[*] dlane_in_eop[*] dlane_in_bytes[*] dlane_in_data[*]
+            dlane_out_credit[*] rlane_in_valid[*] rlane_in_data[*] rlane_out_ready[*]}
+        lane_out {dlane_out_valid[*] dlane_out_sop[*] dlane_out_eop[*] dlane_out_bytes[*] dlane_out_data[*]
+            dlane_in_credit[*] rlane_out_valid[*] rlane_out_data[*] rlane_in_ready[*]}
+        ring_in {ring_in_valid ring_in_data[*]}
+        ring_out {ring_out_valid ring_out_data[*]}
+    }
+} $level]
 
 set channel [open $table.new w]
-puts $channel "# cluster port slack, times in ps"
+puts $channel "# port slack, times in ps"
+puts $channel "level $level"
 puts $channel "side $::compare_side"
 puts $channel "corner $corner"
 puts $channel "# group port setup hold"
