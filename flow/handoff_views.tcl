@@ -64,7 +64,8 @@ set ::clock_tree_built 1
 read_constraints $view_sdc
 extract_routed -ext_model_file $rules
 
-# Boundary paths that start or end at an SRAM, or at an engine whose own model is an estimate
+# Boundary paths that start or end at an SRAM, or at an engine whose own model is an estimate. The clock ports are
+# counted apart, since they reach the SRAMs' clock pins in any block that holds one.
 set estimate_names {fakeram*}
 foreach lib $extra_libs {
     set channel [open $lib]
@@ -74,34 +75,54 @@ foreach lib $extra_libs {
         lappend estimate_names dpi_engine
     }
 }
-set estimate_pins {}
-foreach pin [concat [get_fanout -from [all_inputs] -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
-    if {[get_property $pin is_port]} {
-        continue
-    }
-    set cell_name [get_property [get_property $pin instance] ref_name]
-    foreach pattern $estimate_names {
-        if {[string match $pattern $cell_name]} {
-            lappend estimate_pins [get_full_name $pin]
-            break
+
+proc estimated_pins {pins} {
+    set found {}
+    foreach pin $pins {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set cell_name [get_property [get_property $pin instance] ref_name]
+        foreach pattern $::estimate_names {
+            if {[string match $pattern $cell_name]} {
+                lappend found [get_full_name $pin]
+                break
+            }
         }
     }
+    return [lsort -unique $found]
 }
-set estimate_pins [lsort -unique $estimate_pins]
-puts "boundary paths reach [llength $estimate_pins] pins of SRAMs or estimated engines: [lrange $estimate_pins 0 9]"
+
+set data_inputs [all_inputs -no_clocks]
+set clock_inputs [lmap port [all_inputs] {
+    if {$port in $data_inputs} continue
+    set port
+}]
+set data_pins [estimated_pins [concat [get_fanout -from $data_inputs -endpoints_only] \
+    [get_fanin -to [all_outputs] -startpoints_only]]]
+set clock_pins [estimated_pins [get_fanout -from $clock_inputs -endpoints_only]]
+puts "boundary data paths reach [llength $data_pins] pins of SRAMs or estimated engines: [lrange $data_pins 0 9]"
+puts "clock ports reach [llength $clock_pins] of them: [lrange $clock_pins 0 9]"
 
 set lib_file $out_dir/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner $lib_file
 
 # Estimate note after the first line of the model
-if {[llength $estimate_pins]} {
+set estimates [join $estimate_names {, }]
+if {[llength $data_pins]} {
+    set note "boundary data paths reach [llength $data_pins] pins whose timing rests on the SRAMs' typical-only\
+        views ($estimates), so the arcs of those paths are estimates."
+} elseif {[llength $clock_pins]} {
+    set note "no boundary data path starts or ends at an SRAM, but the clock trees reach [llength $clock_pins] SRAM\
+        clock pins whose load comes from the SRAMs' typical-only views, so the clock latency in the arcs is an\
+        estimate."
+}
+if {[llength $data_pins] || [llength $clock_pins]} {
     set channel [open $lib_file]
     set text [read $channel]
     close $channel
     set cut [string first \n $text]
-    set note "/* estimate: boundary paths reach [llength $estimate_pins] pins whose timing rests on the SRAMs'\
-        typical-only views ([join $estimate_names {, }]), so the arcs of those paths are estimates. */"
     set channel [open $lib_file w]
-    puts -nonewline $channel "[string range $text 0 $cut]$note\n[string range $text $cut+1 end]"
+    puts -nonewline $channel "[string range $text 0 $cut]/* estimate: $note */\n[string range $text $cut+1 end]"
     close $channel
 }
