@@ -74,7 +74,8 @@ HANDOFF_LIBS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_COR
   $(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib))
 
 # Every abstract and model read back into the router
-.PHONY: handoff handoff-flat handoff-readback handoff-compare handoff-case handoff-readback-case handoff-gds-case
+.PHONY: handoff handoff-flat handoff-readback handoff-compare handoff-case handoff-readback-case handoff-gds-case \
+  handoff-stamps-case
 handoff-readback: $(HANDOFF_LEFS) $(HANDOFF_LIBS)
 	@mkdir -p $(HANDOFF_DIR)/logs && echo "hand-off: read-back of every abstract and model"
 	@READBACK_LEFS="$(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_DIR)/$(level)/$(level).lef=$(HANDOFF_SUPPLY_$(level)))" \
@@ -82,11 +83,11 @@ handoff-readback: $(HANDOFF_LEFS) $(HANDOFF_LIBS)
 	  $(call layout,$(ROOT)/flow/handoff_readback.tcl,$(HANDOFF_DIR)/logs/readback.log)
 	@grep -E '^(PASS|FAIL)' $(HANDOFF_DIR)/logs/readback.log
 
-# Flat timing tables go in as they lie in HANDOFF_FLAT_DIR; handoff-flat makes them first
+# Flat timing tables and reports go in as they lie in HANDOFF_FLAT_DIR; handoff-flat makes them first
 $(HANDOFF_DIR)/manifest.toml: $(HANDOFF_FILES) flow/handoff_manifest.py FORCE
 	@rm -rf $(HANDOFF_DIR)/flat && mkdir -p $(HANDOFF_DIR)/flat
-	@for table in $(HANDOFF_FLAT_DIR)/timing_*.txt $(HANDOFF_FLAT_DIR)/skew_*.txt; do \
-	  if [ -f $$table ]; then cp $$table $(HANDOFF_DIR)/flat/ && echo "hand-off: flat table $$table"; fi; \
+	@for table in $(HANDOFF_FLAT_DIR)/timing_*.txt $(HANDOFF_FLAT_DIR)/skew_*.txt $(HANDOFF_FLAT_DIR)/reports/*.rpt; do \
+	  if [ -f $$table ]; then cp $$table $(HANDOFF_DIR)/flat/ && echo "hand-off: flat report $$table"; fi; \
 	done
 	@ls $(HANDOFF_DIR)/flat | grep -q . || echo "hand-off: no flat timing tables in $(HANDOFF_FLAT_DIR)"
 	python3 flow/handoff_manifest.py write --handoff $(HANDOFF_DIR) --source $(HANDOFF_SOURCE) --run $(HANDOFF_RUN) \
@@ -141,7 +142,8 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call compare_corner,$(level),fast,FF)
 handoff-compare: $(COMPARE_TABLES)
 	python3 flow/handoff_compare.py join $^ | tee $(COMPARE_DIR)/compare.txt
 
-# Failing cases: bad views must fail the read-back, a cluster GDS without an engine in every slot the manifest
+# Failing cases: bad views must fail the read-back, a cluster GDS without an engine in every slot the manifest, and
+# a stamp whose input has changed since its sessions ran the manifest too
 HANDOFF_CASES := tests/cases/checks/handoff
 
 handoff-readback-case:
@@ -167,4 +169,13 @@ handoff-gds-case:
 	done < $(HANDOFF_CASES)/gds_faults.txt
 	@echo "PASS the GDS check failed on the bad cluster GDS with every listed fault"
 
-handoff-case: handoff-readback-case handoff-gds-case
+handoff-stamps-case:
+	@mkdir -p $(HANDOFF_DIR)/cases
+	@if python3 flow/handoff_manifest.py stamps $(HANDOFF_CASES)/stale.md5 > $(HANDOFF_DIR)/cases/stamps.log 2>&1; then \
+	  cat $(HANDOFF_DIR)/cases/stamps.log; echo "FAIL the stale stamp passed"; exit 1; fi
+	@cat $(HANDOFF_DIR)/cases/stamps.log
+	@grep -q -F "engine_pins.lib changed after its sessions started" $(HANDOFF_DIR)/cases/stamps.log && \
+	  grep -q -F "absent.lib is gone" $(HANDOFF_DIR)/cases/stamps.log && \
+	  echo "PASS the stamp check failed on an input changed and an input removed"
+
+handoff-case: handoff-readback-case handoff-gds-case handoff-stamps-case

@@ -72,6 +72,20 @@ def check_gds(path, top, slots):
     return faults
 
 
+def stale_inputs(stamps):
+    """Inputs whose content differs from the checksum that a stamp took before its sessions ran."""
+    faults = []
+    for stamp in stamps:
+        for line in stamp.read_text().splitlines():
+            digest, _, name = line.partition("  ")
+            path = Path(name)
+            if not path.is_file():
+                faults.append(f"{stamp}: input {name} is gone")
+            elif hashlib.md5(path.read_bytes()).hexdigest() != digest:
+                faults.append(f"{stamp}: input {name} changed after its sessions started, run the hand-off again")
+    return faults
+
+
 def estimate_note(path):
     with path.open() as stream:
         head = stream.read(4096)
@@ -97,6 +111,8 @@ def main():
     gds.add_argument("path", type=Path)
     gds.add_argument("--top", required=True)
     gds.add_argument("--slots", type=int, default=0)
+    stamps = commands.add_parser("stamps", help="check that the inputs of some stamps are unchanged")
+    stamps.add_argument("stamps", nargs="+", type=Path)
     write = commands.add_parser("write", help="check the hand-off folder and write its manifest")
     write.add_argument("--handoff", type=Path, required=True)
     write.add_argument("--source", type=Path, required=True, help="build folder of the routed levels")
@@ -105,11 +121,14 @@ def main():
     write.add_argument("--flat-run", default="")
     args = parser.parse_args()
 
-    if args.command == "gds":
-        faults = check_gds(args.path, args.top, args.slots)
+    if args.command in ("gds", "stamps"):
+        if args.command == "gds":
+            faults = check_gds(args.path, args.top, args.slots)
+        else:
+            faults = stale_inputs(args.stamps)
         for fault in faults:
             print(f"FAIL {fault}")
-        print("FAIL" if faults else f"PASS {args.path}")
+        print("FAIL" if faults else "PASS")
         return 1 if faults else 0
 
     try:
@@ -138,6 +157,8 @@ def main():
                 entry["run"] = args.source_run or "not named"
                 entry["commit"] = "that of the source run"
                 faults.extend(check_gds(path, level, SLOTS if level == "dpi_cluster" else 0))
+                if sha256(args.source / level / "final.gds") != entry["sha256"]:
+                    faults.append(f"{path}: the flow's GDS changed after it was copied, run the hand-off again")
             else:
                 entry["source"] = str(database)
                 entry["run"] = args.run
@@ -150,10 +171,14 @@ def main():
                     entry["note"] = note
             entries.append(entry)
 
+    # The routed databases may be rebuilt while the hand-off runs
+    faults.extend(stale_inputs(sorted(args.handoff.glob("*/stamps/*.md5"))))
+
     # Flat timing reports, if any were copied in
     for path in sorted((args.handoff / "flat").glob("*")):
         entries.append({"path": f"flat/{path.name}", "level": "dpi_cluster with every slot flat",
-                        "content": "flat timing table", "stage": "flat timing",
+                        "content": "flat timing " + ("report" if path.suffix == ".rpt" else "table"),
+                        "stage": "flat timing",
                         "run": args.flat_run or "not named", "commit": "that of the flat run",
                         "sha256": sha256(path)})
 
