@@ -174,5 +174,7 @@ Each row is one run of the flow that decided something. Setup is at SS (0.63 V, 
 
 The sign-off command's runs are so-engine-1 to so-engine-3 (whole, on engine-5, engine-6 and engine-7; so-engine-2 was stopped after its timing and layout checks when engine-7 replaced its layout), so-cluster-early (``--only ir,slack,electrical,clocks,routing`` and ``--only crossings,sdc,constrained,exceptions,structure`` on cluster-3) and so-cluster-1 (whole, on cluster-3). flat-1 is ``make flat-timing clock-skew`` on the netlists and SPEF of so-engine-3 and so-cluster-early. Their figures are in first-pass.rst and the README, and runs/signoff.csv holds the figures that the sign-off command's record check compares with.
 
-Records: count.rst (engine count), engine-route.rst (the engine from placement to detailed route, before freeze), first-pass.rst (both levels to GDS and sign-off).
+handoff-1 and handoff-2 are ``make handoff``, the second on engine-7 and the cluster rebuilt with its new power grid, and compare-0 and compare-1 are the comparisons of their models with flat timing, the second by ``make handoff-compare``.
+
+Records: count.rst (engine count), engine-route.rst (the engine from placement to detailed route, before freeze), first-pass.rst (both levels to GDS and sign-off), handoff.rst (hand-off views and the models against flat timing).
 Excerpts of the reports are in excerpts/. The pictures are engine_routed.png (the routed engine of engine-7, signal wires shown, supplies hidden), engine_gaps.png (M3 and M5 alone over the engine's macro band, the wiring through the SRAM gaps), cluster_routed.png (cluster-3, engines as abstracts) and cluster_placed.png (the placed cluster of an earlier run, before freeze).

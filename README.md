@@ -34,6 +34,7 @@ Figures name the commit and the run (runs/index.rst) that made them. Timing thro
 | Coverage, lines and branches | 90% at each level | engine 100% / 99.7%, cluster 99.0% / 98.3% | c1793f8, sign-off coverage | met |
 | Mutants | 26 of 30 and 14 of 20 | engine 30/30, 18/20; cluster 29/30, 19/20 | c1793f8, sign-off mutants | met |
 | Cells at synthesis | engine 56,000, top 32,000 | engine 33,924, top 9,215 | f8c3dae | met |
+| Hand-off models against flat timing, every port | none set | within 1.3 ps, at most 0.1 ps optimistic, with the reader's cell-delay derates | ae048f7, handoff-2 | measured |
 
 Open items are listed in `signoff/pending`. The weaknesses known and not closed: error 0x0b cannot be caused from the ports, the offset of a cut stream (0x0a) is checked exactly only in the cluster bench's unended-stream test and within bounds elsewhere, four mutant survivors change nothing that a test at the ports can see (reasons in the pending list), and timing through the SRAMs rests on typical-only views.
 
@@ -51,6 +52,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 
 `make` builds both levels to GDS: synthesis, floorplan, scan swap, power grid, placement, scan stitching, clock trees, global and detailed routing, the ECO stage, fill and the GDS merge, with the engine's views written from its routed layout between the levels. Every stage saves a database under `build/`, and a stage runs again only when the content of its inputs changes. `make signoff-engine` and then `make signoff-cluster` run the sign-off command whole on each level. After them, `make flat-timing clock-skew` times both levels flat, every slot read from the engine's netlist and SPEF, at SS and FF in both modes, and measures the engine clock pins across the slots. `make routed-check`, `make scan-shift`, `make scan-paths` and `make reset-x` run the project's own checks, and each has a `-case` target that must fail on the bad inputs in `tests/cases/checks`. `make pictures` draws the levels.
 
+`make handoff` writes the hand-off views of both levels into `build/handoff/` from the routed databases: the GDS, the abstract with its supply pins, timing models at SS, TT and FF, netlists for LVS and for simulation, SPEF at SS and FF, the constraints of both modes and a manifest. It reads every abstract and model back into the router and checks that the cluster's GDS holds the engine in every slot. `make handoff-compare` times each level's model against its flat netlist at every port, and `make handoff-case` must fail on the bad views in `tests/cases/checks`. The models' clock-to-output arcs carry no OCV derate, so a reader derates the model's cell delays as our SDCs do. The hand-off description in `doc/` (Chamoli-DPI hand-off views) lists the files and how to read them. `HANDOFF_SOURCE` points the hand-off at another build folder, and `make handoff-flat` runs flat timing first and hands on its tables.
+
 The build needs the installed ASAP7 kit under `$FLOW_HOME/platforms/asap7`, Python 3 with KLayout's module for the GDS merge, OpenROAD for the pictures, and the sign-off command `signoff`, which is the project's sign-off. Synthesis, layout, simulation and equivalence run on the tools named in [tools/README.rst](tools/README.rst), and everything that names them is kept in `tools/`.
 
 ## Layout of the repository
@@ -65,6 +68,6 @@ The build needs the installed ASAP7 kit under `$FLOW_HOME/platforms/asap7`, Pyth
 | `flow/` | layout stages and settings by level |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, hand-off views |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `tools/` | tool commands, synthesis script, hooks and versions |
