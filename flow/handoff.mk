@@ -16,10 +16,15 @@ HANDOFF_SUPPLY_dpi_cluster := M8,M9
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
+# Commit of the work tree that ran a step, marked dirty where tracked files differ from it, for the manifest
+# $(call record_commit,FILE)
+record_commit = echo "$$(git rev-parse HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ' dirty')" > $(1)
+
 # $(call handoff_session,LEVEL,SCRIPT,LOG,SETTINGS)
 handoff_session = @mkdir -p $(HANDOFF_DIR)/$(1)/logs && echo "$(1): hand-off $(3)" && \
   LEVEL=$(1) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_DB=$(HANDOFF_SOURCE)/$(1)/final.odb $(4) \
-  $(call layout,$(ROOT)/flow/$(2),$(HANDOFF_DIR)/$(1)/logs/$(3).log)
+  $(call layout,$(ROOT)/flow/$(2),$(HANDOFF_DIR)/$(1)/logs/$(3).log) && \
+  $(call record_commit,$(HANDOFF_DIR)/$(1)/logs/$(3).commit)
 
 # The cluster times every slot by the engine's hand-off model of the same corner
 handoff_engine_lib = $(if $(filter dpi_cluster,$(1)),ENGINE_LIB=$(HANDOFF_DIR)/dpi_engine/dpi_engine_$(2).lib)
@@ -58,11 +63,11 @@ $$($(1)_HANDOFF_SDC): $$($(1)_HANDOFF)/$(1)_%.sdc: $$($(1)_HANDOFF)/stamps/sdc.m
 	$$(call handoff_session,$(1),handoff_sdc.tcl,sdc_$$*,SDC=$$(ROOT)/constraints/$(1).$$*.sdc HANDOFF_SDC=$$@ \
 	  $$(call handoff_engine_lib,$(1),slow))
 $$($(1)_HANDOFF_SOURCE_SDC): $$($(1)_HANDOFF)/constraints/%.sdc: constraints/%.sdc
-	@mkdir -p $$(@D) && cp $$< $$@
+	@mkdir -p $$(@D) $$($(1)_HANDOFF)/logs && cp $$< $$@ && $$(call record_commit,$$($(1)_HANDOFF)/logs/copy_$$*.commit)
 
 # Layout, copied so that a later run of the flow leaves the hand-off as it is
 $$($(1)_HANDOFF)/$(1).gds: $$(HANDOFF_SOURCE)/$(1)/final.gds
-	@mkdir -p $$(@D) && echo "$(1): hand-off gds" && cp $$< $$@
+	@mkdir -p $$(@D)/logs && echo "$(1): hand-off gds" && cp $$< $$@ && $$(call record_commit,$$(@D)/logs/copy_gds.commit)
 endef
 
 $(eval $(call handoff_level,dpi_engine,))

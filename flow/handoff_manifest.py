@@ -18,24 +18,29 @@ class HandoffError(Exception):
     pass
 
 
-# Files of one level: name, stage that made it, what it is for
+# Files of one level: name, stage that made it, the step whose commit record it takes, what it is for
 def level_files(level):
     views = "hand-off views session"
     return [
-        (f"{level}.gds", "final", "layout, fillers placed and merged with the cell layouts" +
+        (f"{level}.gds", "final", "copy_gds", "layout, fillers placed and merged with the cell layouts" +
          (f", the engine in each of the {SLOTS} slots" if level == "dpi_cluster" else "")),
-        (f"{level}.lef", f"{views}, slow", "abstract: pins by layer, obstructions, supply pins"),
-        (f"{level}_slow.lib", f"{views}, slow", "timing model at SS, functional mode"),
-        (f"{level}_typical.lib", f"{views}, typical", "timing model at TT, functional mode"),
-        (f"{level}_fast.lib", f"{views}, fast", "timing model at FF, functional mode"),
-        (f"{level}_lvs.v", f"{views}, slow", "netlist with supplies and physical-only cells, for LVS"),
-        (f"{level}_sim.v", f"{views}, slow", "netlist without supplies and physical-only cells, for simulation"),
-        (f"{level}_SS.spef", f"{views}, slow", "parasitics, SS extraction corner"),
-        (f"{level}_FF.spef", f"{views}, fast", "parasitics, FF extraction corner"),
-        (f"{level}_func.sdc", "hand-off constraints session, func", "functional mode, as resolved on the routed level"),
-        (f"{level}_shift.sdc", "hand-off constraints session, shift", "scan shift mode, as resolved on the routed level"),
-        (f"constraints/{level}.func.sdc", "constraints", "functional mode as written, sources the sign-off helper"),
-        (f"constraints/{level}.shift.sdc", "constraints", "scan shift mode as written, sources the sign-off helper"),
+        (f"{level}.lef", f"{views}, slow", "views_slow", "abstract: pins by layer, obstructions, supply pins"),
+        (f"{level}_slow.lib", f"{views}, slow", "views_slow", "timing model at SS, functional mode"),
+        (f"{level}_typical.lib", f"{views}, typical", "views_typical", "timing model at TT, functional mode"),
+        (f"{level}_fast.lib", f"{views}, fast", "views_fast", "timing model at FF, functional mode"),
+        (f"{level}_lvs.v", f"{views}, slow", "views_slow", "netlist with supplies and physical-only cells, for LVS"),
+        (f"{level}_sim.v", f"{views}, slow", "views_slow",
+         "netlist without supplies and physical-only cells, for simulation"),
+        (f"{level}_SS.spef", f"{views}, slow", "views_slow", "parasitics, SS extraction corner"),
+        (f"{level}_FF.spef", f"{views}, fast", "views_fast", "parasitics, FF extraction corner"),
+        (f"{level}_func.sdc", "hand-off constraints session, func", "sdc_func",
+         "functional mode, as resolved on the routed level"),
+        (f"{level}_shift.sdc", "hand-off constraints session, shift", "sdc_shift",
+         "scan shift mode, as resolved on the routed level"),
+        (f"constraints/{level}.func.sdc", "constraints, copied", f"copy_{level}.func",
+         "functional mode as written, sources the sign-off helper"),
+        (f"constraints/{level}.shift.sdc", "constraints, copied", f"copy_{level}.shift",
+         "scan shift mode as written, sources the sign-off helper"),
     ]
 
 
@@ -145,25 +150,29 @@ def main():
         if not database.is_file():
             faults.append(f"no routed database {database}")
             continue
-        for name, stage, content in level_files(level):
+        for name, stage, step, content in level_files(level):
             path = args.handoff / level / name
             if not path.is_file() or path.stat().st_size == 0:
                 faults.append(f"missing or empty: {path}")
                 continue
             entry = {"path": f"{level}/{name}", "level": level, "content": content, "stage": stage,
                      "sha256": sha256(path)}
+            record = args.handoff / level / "logs" / f"{step}.commit"
+            if not record.is_file() or not record.read_text().split():
+                faults.append(f"no commit record {record} for {path}")
+                continue
+            step_commit, *mark = record.read_text().split()
             if stage == "final":
                 entry["source"] = str(args.source / level / "final.gds")
-                entry["run"] = args.source_run or "not named"
-                entry["commit"] = "that of the source run"
+                entry["source_run"] = args.source_run or "not named"
                 faults.extend(check_gds(path, level, SLOTS if level == "dpi_cluster" else 0))
                 if sha256(args.source / level / "final.gds") != entry["sha256"]:
                     faults.append(f"{path}: the flow's GDS changed after it was copied, run the hand-off again")
             else:
                 entry["source"] = str(database)
-                entry["run"] = args.run
-                entry["commit"] = commit
-                entry["dirty"] = dirty
+            entry["run"] = args.run
+            entry["commit"] = step_commit
+            entry["dirty"] = mark == ["dirty"]
             if name.endswith(".lib"):
                 note = estimate_note(path)
                 entry["estimate"] = note is not None
@@ -195,6 +204,8 @@ def main():
         "# at the inputs carry the functional OCV derates and the clock-to-output arcs do not, so a reader must derate",
         "# the instance's cell delays (0.95 early, 1.05 late), as the project's own SDCs do.",
         "# The kit has one set of extraction rules, so the SS and FF SPEF files carry the same net capacitances.",
+        "",
+        "# A file's commit is that of the step that made it; [run] gives the commit at the manifest's writing.",
         "",
         "[run]",
         f"name = {quote(args.run)}",
