@@ -1,7 +1,7 @@
 Hand-off runs
 =============
 
-Run handoff-2 wrote the hand-off views of both levels at commit ae048f7, from the engine of run engine-7 and from the
+Run handoff-2 wrote the hand-off views of both levels at commit 5789aa1, from the engine of run engine-7 and from the
 cluster as rebuilt with its new power grid (routed database SHA-256 ``f2575d20...``, no run name yet). It was made
 with
 
@@ -9,7 +9,9 @@ with
       HANDOFF_FLAT_DIR=<its flat folder> HANDOFF_RUN=handoff-2 FLAT_RUN=flat-1 \
       HANDOFF_SOURCE_RUN="engine-7, cluster rebuilt with the new power grid"
 
-and took 2 min 11 s of wall time on 4 threads, from an empty output folder. Every abstract and model read back, the
+and took 1 min 56 s of wall time on 4 threads, from an empty output folder. It was first run at ae048f7 and again at
+5789aa1, once the manifest took each file's commit from the step that made it, and compare-1 came out the same in
+every row. Every abstract and model read back, the
 cluster's GDS holds the engine in all eight slots, and the manifest lists 32 files. The engine's abstract has 1,011
 signal pins and the cluster's 358, each equal to its models' pins at all three corners.
 
@@ -43,7 +45,8 @@ The first comparison of a model with flat timing (compare-0) read the model with
 the derates of the functional SDC were already in its arcs. The inputs agreed within 0.7 ps, but every output came
 out optimistic at both corners, on setup and hold alike, by about 5% of its clock-to-output delay. The model's
 checks at the inputs carry the derates, and its clock-to-output arcs do not. The compare-0 figures below were taken
-again on the models of handoff-2, with the four OCV derate lines taken out of a copy of each comparison SDC.
+again on the models of handoff-2 at ae048f7, with the four OCV derate lines taken out of a copy of each comparison
+SDC.
 
 Read with the functional cell-delay derates on the model's instance (compare-1, part of handoff-2), every port of
 both levels agrees with flat timing within 1.3 ps, and the model is never more than 0.1 ps optimistic. The derate
