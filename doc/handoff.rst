@@ -104,10 +104,12 @@ the level.
 Manifest
 --------
 
-``manifest.toml`` names the run, the commit and whether the work tree held changes, the source folder and the
-SHA-256 of each level's routed database. Each file has an entry with its stage, run, commit, checksum and, for a
-model, whether it is an estimate. The copied GDS files carry the run of the source folder, which is given by hand
-(``HANDOFF_SOURCE_RUN``), since the flow records no commit in its databases.
+``manifest.toml`` names the run, the source folder and the SHA-256 of each level's routed database. Each file has
+an entry with its stage, run, checksum and the commit of the step that made it, marked dirty where tracked files
+differed from that commit, and a model also says whether it is an estimate. A file that a later ``make handoff``
+did not need to write again keeps the commit of the step that wrote it. The copied GDS files also carry the run of
+the source folder, which is given by hand (``HANDOFF_SOURCE_RUN``), since the flow records no commit in its
+databases.
 
 The manifest is written only after every file is present and the checks below pass. It also fails when a routed
 database changed after the sessions that read it had started, or when the flow's GDS changed after it was copied.
