@@ -8,7 +8,6 @@ include tools/tools.mk
 include tools/sim.mk
 include checks/checks.mk
 include checks/flat.mk
-include flow/handoff.mk
 
 # The includes bring rules of their own, so the default is named
 .DEFAULT_GOAL := all
@@ -239,3 +238,6 @@ ci-checks: ci-function ci-flow equiv early latency-check floorplan-check reset-x
 
 clean-flow:
 	rm -rf $(BUILD)/dpi_engine $(BUILD)/dpi_cluster
+
+# Hand-off views, after the layout rules whose hooks its sessions read
+include flow/handoff.mk

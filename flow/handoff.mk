@@ -1,4 +1,4 @@
-# Hand-off views of both levels, included by the Makefile after tools/tools.mk and checks/flat.mk
+# Hand-off views of both levels, included at the end of the Makefile
 
 # Routed levels to hand off: $(HANDOFF_SOURCE)/LEVEL/final.odb and final.gds
 HANDOFF_SOURCE ?= $(BUILD)
@@ -89,7 +89,7 @@ handoff-readback: $(HANDOFF_LEFS) $(HANDOFF_LIBS)
 	@grep -E '^(PASS|FAIL)' $(HANDOFF_DIR)/logs/readback.log
 
 # Flat timing tables and reports go in as they lie in HANDOFF_FLAT_DIR; handoff-flat makes them first
-$(HANDOFF_DIR)/manifest.toml: $(HANDOFF_FILES) flow/handoff_manifest.py FORCE
+$(HANDOFF_DIR)/manifest.toml: $(HANDOFF_FILES) flow/handoff_manifest.py handoff-readback FORCE
 	@rm -rf $(HANDOFF_DIR)/flat && mkdir -p $(HANDOFF_DIR)/flat
 	@for table in $(HANDOFF_FLAT_DIR)/timing_*.txt $(HANDOFF_FLAT_DIR)/skew_*.txt $(HANDOFF_FLAT_DIR)/reports/*.rpt; do \
 	  if [ -f $$table ]; then cp $$table $(HANDOFF_DIR)/flat/ && echo "hand-off: flat report $$table"; fi; \
