@@ -34,7 +34,7 @@ Figures name the commit and the run (runs/index.rst) that made them. Timing thro
 | Coverage, lines and branches | 90% at each level | engine 100% / 99.7%, cluster 99.0% / 98.3% | c1793f8, sign-off coverage | met |
 | Mutants | 26 of 30 and 14 of 20 | engine 30/30, 18/20; cluster 29/30, 19/20 | c1793f8, sign-off mutants | met |
 | Cells at synthesis | engine 56,000, top 32,000 | engine 33,924, top 9,215 | f8c3dae | met |
-| Hand-off models against flat timing, every port | none set | within 1.3 ps, at most 0.1 ps optimistic, with the reader's cell-delay derates | 5789aa1, handoff-2 | measured |
+| Hand-off models against flat timing, every port | none set | within 1.3 ps, at most 0.1 ps optimistic, with the reader's cell-delay derates | bc64869, handoff-2 | measured |
 
 Open items are listed in `signoff/pending`. The weaknesses known and not closed: error 0x0b cannot be caused from the ports, the offset of a cut stream (0x0a) is checked exactly only in the cluster bench's unended-stream test and within bounds elsewhere, four mutant survivors change nothing that a test at the ports can see (reasons in the pending list), and timing through the SRAMs rests on typical-only views.
 
