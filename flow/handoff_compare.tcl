@@ -1,5 +1,4 @@
-# Slack of every functional port of a level at one corner, timed either flat (its netlist and SPEF, for the cluster
-# with the engine's in every slot) or through the level's hand-off timing model alone
+# Port slack of a level at one corner, timed flat or through its hand-off model
 source $::env(FLOW_HOOKS)
 
 set level $::env(LEVEL)

@@ -1,5 +1,4 @@
-# Reads every hand-off LEF and Liberty back and fails on any reader error or warning, a block without supply pins
-# on its grid's layers, or a model whose pins differ from its abstract
+# Read-back of the hand-off abstracts and models
 
 set faults {}
 

@@ -41,8 +41,8 @@ if {$corner eq "slow"} {
 }
 
 # Parasitics for the integrator
-# The kit has one set of extraction rules, so the SS and FF files hold the same values and differ in name only. Plain
-# extraction keeps the coupling capacitances that the SPEF should carry.
+# The kit has one set of extraction rules, so the SS and FF files carry the same net capacitances. Plain extraction
+# keeps the coupling capacitances that the SPEF should carry.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 source $::env(RC_SETTINGS)
 set spef_corner [dict get {slow SS typical TT fast FF} $corner]
