@@ -13,9 +13,9 @@ and took 1 min 56 s of wall time on 4 threads, from an empty output folder. It w
 5789aa1, once the manifest took each file's commit from the step that made it. At bc64869 the views' stamps took the
 late hooks in as well, so ``make handoff`` wrote the views, models, netlists, SPEF and constraints again (2 min 2 s
 with the comparison) and kept the GDS copies of 5789aa1, as the manifest shows. compare-1 came out the same in every
-row on all three. Every abstract and model read back, the
-cluster's GDS holds the engine in all eight slots, and the manifest lists 32 files. The engine's abstract has 1,011
-signal pins and the cluster's 358, each equal to its models' pins at all three corners.
+row on all three. Every abstract and model read back, the cluster's GDS holds the engine in all eight slots, and the
+manifest lists 32 files. The engine's abstract has 1,011 signal pins and the cluster's 358, each equal to its models'
+pins at all three corners.
 
 .. list-table::
    :header-rows: 1
