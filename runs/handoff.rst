@@ -3,7 +3,7 @@ Hand-off runs
 
 Run handoff-2 wrote the hand-off views of both levels at commit 5789aa1, from the engine of run engine-7 and from the
 cluster as rebuilt with its new power grid (routed database SHA-256 ``f2575d20...``, no run name yet). It was made
-with
+with::
 
     make handoff handoff-compare THREADS=4 HANDOFF_SOURCE=<build folder of the latest layout> \
       HANDOFF_FLAT_DIR=<its flat folder> HANDOFF_RUN=handoff-2 FLAT_RUN=flat-1 \
