@@ -262,7 +262,10 @@ ci:
 	$(MAKE) --no-print-directory ENGINE_VIEW_STAGE=5_stitch ci-checks
 
 .PHONY: ci-checks
-ci-checks: ci-function ci-flow equiv early latency-check floorplan-check reset-x internal-checks
+ci-checks: ci-function ci-flow equiv early latency-check floorplan-check reset-x internal-checks handoff-case
 
 clean-flow:
 	rm -rf $(BUILD)/dpi_engine $(BUILD)/dpi_cluster
+
+# Hand-off views, after the layout rules whose hooks its sessions read
+include flow/handoff.mk
