@@ -213,11 +213,14 @@ early: dpi_engine-timing dpi_engine-views dpi_cluster-synth
 SIGNOFF_JOBS ?= 14
 
 .PHONY: signoff-engine signoff-cluster
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff-engine: dpi_engine-gds
-	signoff run signoff/dpi_engine.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/dpi_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-cluster: dpi_cluster-gds
-	signoff run signoff/dpi_cluster.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/dpi_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Sign-off of the whole design: both levels to GDS, the sign-off command on each, then the project's own checks on
 # the netlists and parasitics that those runs exported. Every step runs even when an earlier one fails, and the
@@ -258,11 +261,19 @@ ci-function-cluster:
 	signoff run signoff/dpi_cluster.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_cluster -j $(SIGNOFF_CORES)
 
 # The engine's views come from its placed layout here, so that CI needs no routing
+# Each step is timed, and the first that fails stops the run.
+CI_STEPS := ci-function-engine ci-function-cluster ci-flow equiv early latency-check floorplan-check reset-x \
+  internal-checks handoff-case
+
 ci:
-	$(MAKE) --no-print-directory ENGINE_VIEW_STAGE=5_stitch ci-checks
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory ENGINE_VIEW_STAGE=5_stitch $$step || { echo "ci: $$step FAILED"; exit 1; }; \
+	  echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	done
 
 .PHONY: ci-checks
-ci-checks: ci-function ci-flow equiv early latency-check floorplan-check reset-x internal-checks handoff-case
+ci-checks: $(CI_STEPS)
 
 clean-flow:
 	rm -rf $(BUILD)/dpi_engine $(BUILD)/dpi_cluster

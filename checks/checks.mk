@@ -1,7 +1,7 @@
 # Own checks of the floorplan, scan and latency targets, included by the Makefile after tools/tools.mk
 
 .PHONY: floorplan-check floorplan-check-case latency-check latency-check-case
-floorplan-check: dpi_engine-timing dpi_engine-views
+floorplan-check: dpi_engine-timing dpi_engine-views dpi_cluster-stitch
 	python3 checks/floorplan.py --engine-start $(BUILD)/dpi_engine/2_scan.def \
 	  --engine-def $(BUILD)/dpi_engine/5_stitch.def --engine-netlist $(BUILD)/dpi_engine/5_stitch.v \
 	  --engine-settings flow/dpi_engine.tcl --cluster-def $(BUILD)/dpi_cluster/5_stitch.def \
