@@ -1,0 +1,121 @@
+Cluster closure: DRC trace and the power grid above M5
+=======================================================
+
+Run so-cluster-1 failed two checks of the cluster: the deck's rule M4.W.3 with 11,285 markers, and static IR drop
+at 5.44% on VDD and 5.81% on VSS against the cluster's 2.2%. Both were traced to their cause before anything was
+changed. Every layout run used 8 threads.
+
+M4.W.3 in the cluster's GDS
+---------------------------
+
+The first marker, at (48.40, 131.88) um over ``u_engine[7]``, is the M4 landing pad of one of the engine's own via
+arrays, ``VIA_via4_5_216_96_2_1_250_58`` inside the cell ``dpi_engine``, 0.216 x 0.096 um on the VDD strap at
+x = 48.18 to 48.396 um. The rule flags a vertical M4 edge whose length is a multiple of 48 nm on a shape narrower
+than 481 nm, and the pad's ends are 96 nm long. These arrays join the engine's M5 straps to the SRAMs' supply pins,
+which are M4 strips 0.096 um tall across each macro. The SRAMs have no layout in the kit, so the GDS merge leaves
+their cells empty, and the pad stood alone in the cluster's GDS.
+
+We mapped every marker of so-cluster-1 into the engine's own coordinates (each slot's placement and orientation from
+the cluster's DEF): all 11,285 lie inside an SRAM outline, at the x positions of the M5 straps, 2,216 in bank 0 down
+to 10 in the class map. None come from routed wires, the 0.288 um channel-side pins, non-default rules, fill or the
+24 nm offset of the south row.
+
+The engine's own run is clean because the sign-off command takes a black box at the level it checks as its LEF pins
+and leaves its outline out of the deck's windows: in so-engine-3, 25 of the 55 windows touched an SRAM and their M4
+stopped at its edge. One level up, the same SRAMs sit inside the engine's GDS, where the command does not know them
+as black boxes. So the shapes are the engine's, and they are right for any SRAM whose supply pins are where its LEF
+puts them.
+
+The fix is in the cluster's GDS merge: each empty SRAM cell inside the engine now carries the supply pins of its LEF
+(M4, drawing and pin layers), so the pads land on metal as they will on the real macro. The engine's GDS, its
+views and its sign-off are unchanged. A probe of the rule on two windows of the new cluster GDS, over the first
+marker and over the north-row slot 1, found no such edge, where the engine's GDS alone shows 92 in a 9 x 9 um window
+of the symbol table. The whole run below gives the deck's own count.
+
+Before taking the engine as clean we ran its deck on two more draws of windows: so-engine-drc-2 (``--seed 2``) and
+so-engine-drc-3 (``--seed 3``), 55 windows each, on the GDS of engine-7. Both passed, with 20,898 and 22,669
+markers in the nine rules that stock blocks break too. With so-engine-3 that is three draws of 55 of the engine's
+272 windows, about half the die given the overlap of the draws.
+
+Static IR drop
+--------------
+
+The current map of so-cluster-1 (``ir/VDD.current.csv``) showed where the drop came from. The solver takes each
+engine's current at the middle of its M5 pin straps. In the north row the nearest M6 strap of the rail was 4.3 um
+from there, behind a four-cut V5 array, M7 then carried the current up to 16 um to an M8 strap, and one M8 strap fed
+each bump, which put 8.3 mA in one M8 segment. The specification's section on the power grid above M5 derives the
+new grid piece by piece. To try grids quickly we ran the same static analysis on the power-grid stage alone (about a
+minute a rail), first on the old grid, where it gave 5.44% on VDD exactly as so-cluster-1 did, then on candidates:
+
+.. list-table:: Static drop on the power-grid stage, engines at 39.66 mW each
+   :header-rows: 1
+
+   * - Candidate
+     - VDD
+     - VSS
+   * - old grid
+     - 5.91% (5.44% with the old bump file)
+     - 5.81%
+   * - M8 and M9 at 2.0 um every 10 um, bumps fed under 16 um pads
+     - 3.02%
+     - 3.21%
+   * - and M7 every 10.8 um
+     - 2.34%
+     - 2.51%
+   * - and M6 0.576 um every 5.4 um, M7 every 21.6 um
+     - 1.94%
+     - 1.72%
+   * - M6 0.576 um every 5.4 um and M7 every 10.8 um
+     - 1.50%
+     - 1.30%
+   * - the same with M6 at 0.544 um (0.576 um is a multiple of 64 nm, which the deck's M6 width rule forbids)
+     - 1.49%
+     - 1.31%
+   * - and the M6 offset moved to 2.726 um
+     - 1.47%
+     - 1.49%
+
+The first layout run with the new grid, cluster-4, routed without overflow at global route but left 315 router
+markers: M5 signal wires shorted to the north row's channel-side pins and V6 cuts too close, all at y = 166.24 to
+166.61 um, and the cluster's M5 VDD straps in the center channel within 75 nm of the south row's M5 pin ends at
+155.553 um. An M6 strap lay 0.1 um from the north row's pins, and a V5 array in the channel had pulled an M5 strap end
+down to 155.628 um. Moving the M6 offset from 2.0 to 2.726 um keeps every M6 strap 0.4 um or more clear of both rows'
+pins. The second run, cluster-5, routed clean.
+
+.. list-table:: Cluster layout and sign-off figures
+   :header-rows: 1
+
+   * - Run
+     - cluster-3, so-cluster-1
+     - cluster-5, so-cluster-ir
+   * - Grid above M5
+     - M6 0.288/10.8, M7 0.544/21.6, M8 and M9 1.6/50 um
+     - M6 0.544/5.4, M7 0.544/10.8, M8 and M9 2.0/10 um
+   * - Global route overflow
+     - 0
+     - 0
+   * - Router markers after routing
+     - 0
+     - 0
+   * - Setup at SS, router's timing after routing
+     - +212.1 ps
+     - +129.2 ps
+   * - Hold at FF, router's timing after routing
+     - +17.4 ps
+     - +16.4 ps
+   * - Static IR drop, VDD and VSS
+     - 5.44%, 5.81%
+     - 1.47%, 1.49%
+   * - Largest segment current
+     - 8.30 mA (M8)
+     - 3.12 mA
+
+Setup lost 83 ps at the flow's own timing, since the straps now take about 20% of M6 and M7 and some top-strip wires
+detour. It keeps a margin of 129 ps.
+
+so-cluster-ir is ``signoff run --only power,ir`` on cluster-5 at commit 4556550. Its IR check failed only because
+the pending list still held the row for the drop, which the command requires to be removed once nothing fails under
+it. The power check passed at 319.2 mW.
+
+Not run here: the whole sign-off of cluster-5, which the release run of ``make signoff`` gives. The faults that an
+independent review of the grid found are in the design review.
