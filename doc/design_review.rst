@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it, working concrete cases through it and recomputing its budgets. Each fault below was shown with a failing case, and the specification carries the fix. The last column names the test or run that shows the fix holds. A second round of cases (R2-1 and R2-2) came later from a reading of the plan and the requirements, and L-1 was found at the first layout.
+The plan was reviewed before design work by readers who had no part in it, working concrete cases through it and recomputing its budgets. Each fault below was shown with a failing case, and the specification carries the fix. The last column names the test or run that shows the fix holds. A second round of cases (R2-1 and R2-2) came later from a reading of the plan and the requirements, and L-1 was found at the first layout. The grid above M5 was redesigned after the first sign-off of the cluster, and a reader who had no part in it worked through the new grid with the requirements (PG-1 to PG-6).
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,33 @@ The plan was reviewed before design work by readers who had no part in it, worki
      - The engine has 8,219 ``clk`` flip-flops at its first synthesis, so four ``clk`` chains hold 2,055 each, over the limit of 2,000; the top's 4,709 need three.
      - Five ``clk`` chains and one ``ring_clk`` chain in the engine, three and one in the top; 6N + 4 scan ports on the cluster.
      - scan stitching fails on a chain over 2,000 flip-flops; the scan shift simulation through every chain
+   * - PG-1
+     - medium
+     - The sign-off's solver ties every pin shape of an engine to one node, so the current that enters each M5 strap is not fixed: in ``u_engine[4]`` it ranged from 1.21 mA near the east edge to 2.07 mA, and the 10.3 mV reported is the drop at that shared node. With an equal share on each strap, still at its middle, a resistor model of M5 to M9 scaled to the solver gave about 13.2 mV on VDD (1.88%) and 10.9 mV on VSS.
+     - The specification states the tie and gives the untied figure beside the solver's. Both stay inside the cluster's 2.2%, and the 1.8% aim is met only by the solver's figure. A load spread over the engine, as the cells draw it, gave 0.70% in the same model.
+     - so-cluster-ir (1.47% VDD, 1.49% VSS); the release run's ir check
+   * - PG-2
+     - medium
+     - The integration notes still placed the bumps at 10 and 35 um in both x and y, with 450 and 525 feed points and the mesh "to be made denser".
+     - The integration notes give the array as built (VDD at 35, 36.08 um and VSS at 10, 11.08 um modulo 50 um, 84 and 105 bumps, 840 and 1,050 feed points) and say that the IR figure holds at that offset.
+     - reading of the integration notes against ``signoff/dpi_cluster.bumps.toml``
+   * - PG-3
+     - medium
+     - No requirement or package rule backs the bump array: the rails are staggered by 25 um in x and y, opposite-rail bumps are 35.4 um apart, 16 um pads leave 9 um between them, and the IR result rests on these feed points alone.
+     - The array is stated as an assumption that chip integration confirms with the package. A 25 um shift in y moved the drop by +8% (VDD) and -11% (VSS) in the review's model.
+     - none in this repository: the package is outside it
+   * - PG-4
+     - low
+     - The specification's path table named VDD as the worst rail, but VSS drops 10.4 mV (1.49%) against VDD's 10.3 mV (1.47%).
+     - The table names both rails.
+     - so-cluster-ir
+   * - PG-5
+     - low
+     - The specification said 31 straps of each rail (VSS has 32 and a 5.15 um piece) and about 20% of M6 and M7 (M7 is 10.1%).
+     - Corrected in the specification.
+     - reading of ``3_pdn.def`` of cluster-5
+   * - PG-6
+     - low
+     - A comment in the cluster's layout settings stated where the solver injects an engine's current as where the engine draws it.
+     - The comment now says that the sign-off's solver takes the current there.
+     - the layout of cluster-5 rebuilt with the new comment is identical (same DEF)

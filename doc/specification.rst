@@ -216,11 +216,11 @@ Power grid above M5
 
 The grid above M5 is sized from the path that the current takes. We work in the typical corner of the sign-off's power check (0.7 V), so the cluster's 2.2% is 15.4 mV, and we aim at about 1.8% to leave room for later changes.
 
-Each engine draws 39.66 mW in its own run (so-engine-3, SRAMs at the figures above), 56.7 mA on each rail. Eight engines draw 453 mA and the top's own cells 2.4 mA (1.7 mW). The current enters the cluster's grid at the engine's M5 pin straps, 31 of each rail at a 5.4 um pitch. The sign-off's solver takes each engine's current at the middle of those straps, 77.78 um up the die in the south row and 244.08 um in the north row, which we read off the current map of so-cluster-1. The current therefore runs along M5 from the middle row to the nearest M6 strap of its rail, along M6 to an M7 crossing, along M7 to an M8 strap, and over the M8 and M9 mesh to a bump.
+Each engine draws 39.66 mW in its own run (so-engine-3, SRAMs at the figures above), 56.7 mA on each rail. Eight engines draw 453 mA and the top's own cells 2.4 mA (1.7 mW). The current enters the cluster's grid at the engine's M5 pin straps, 31 for VDD and 32 for VSS at a 5.4 um pitch. The sign-off's solver takes each engine's current at the middle of those straps, 77.78 um up the die in the south row and 244.08 um in the north row, which we read off the current map of so-cluster-1. It also ties all pin shapes of an engine to one node, so the straps share the current unevenly (1.2 to 2.1 mA in ``u_engine[4]``), and the drop it reports is the drop at that node. The current therefore runs along M5 from the middle row to the nearest M6 strap of its rail, along M6 to an M7 crossing, along M7 to an M8 strap, and over the M8 and M9 mesh to a bump.
 
 With the sign-off's sheet resistances (0.463 ohm a square on M5, 0.38 on M6, 0.401 on M7 to M9) and cut resistances (11.8 ohm on V5, 8.2 on V6 and V7, 6.3 on V8), the pieces of that path are:
 
-.. list-table:: Path from an engine's M5 straps to a bump, worst rail (VDD, so-cluster-2-ir)
+.. list-table:: Path from an engine's M5 straps to a bump, VDD (so-cluster-ir)
    :header-rows: 1
 
    * - Piece
@@ -267,7 +267,7 @@ With the sign-off's sheet resistances (0.463 ohm a square on M5, 0.38 on M6, 0.4
      - 38.1 mV, 5.44% (VDD), 5.81% (VSS)
      - 
      - 
-     - about 10.6 mV, against 10.3 mV (1.47%) from the solver
+     - about 10.6 mV, against 10.3 mV (1.47%) from the solver, and 10.4 mV (1.49%) on VSS
 
 In the old grid each M5 strap of the north row ran 4.3 um to a four-cut V5 array, M7 carried the current 16 um to an M8 strap, and one M8 strap fed each bump, which put 8.3 mA in one M8 segment. The grid now spreads the current on every layer before it climbs:
 
@@ -276,7 +276,9 @@ In the old grid each M5 strap of the north row ran 4.3 um to a four-cut V5 array
 - M8 and M9: 2.0 um, the widest that the LEF allows, every 10 um on each rail, so that a bump's 16 um pad covers at least one M9 strap of its rail.
 - Bumps: each rail every 50 um both ways, the two rails 25 um apart in x and y, VDD rows 8 um from the middle of each engine row. Each bump feeds every M9 strap of its rail under its pad, at points 4 um apart (``flow/bumps.py`` writes them from the grid and the settings in ``flow/dpi_cluster.tcl``).
 
-Widths on M6 and M7 avoid multiples of 64 nm, since the deck's width rules on those layers forbid them, and M6 uses 0.544 um rather than 0.576. The straps take about 20% of M6 and M7 over the whole cluster. M6 and M7 over the engines carry only power and the clock trunks, and the cluster's other wiring on them stays in the top strip and the channels. Global route of the first run with this grid had no overflow.
+Widths on M6 and M7 avoid multiples of 64 nm, since the deck's width rules on those layers forbid them, and M6 uses 0.544 um rather than 0.576. The straps take 20% of M6 and 10% of M7 over the whole cluster. M6 and M7 over the engines carry only power and the clock trunks, and the cluster's other wiring on them stays in the top strip and the channels. Global route of the first run with this grid had no overflow.
+
+The solver's figures, 1.47% on VDD and 1.49% on VSS (so-cluster-ir), meet the aim of about 1.8%. They rest on its tie of each engine's pins to one node. A resistor model of M5 to M9 with an equal share of the current on every strap, still at its middle, gave about 1.9% on VDD, still inside the 2.2%, and the same model with the load spread over the engine, as its cells draw it, gave 0.7%. With the engine's own 0.61% (VDD) and 0.55% (VSS), each rail stays within the 3% of the requirements. The bump array itself is an assumption that chip integration confirms with the package: the drop holds for bumps at these offsets, and a shift of 25 um in y moved it by about 10% in that model.
 
 Test
 ----

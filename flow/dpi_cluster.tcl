@@ -28,8 +28,8 @@ set m5_width 0.216
 set m5_spacing 0.216
 set m5_pitch 5.4
 set m5_offset 1.2
-# The engines draw their current at the middle of their M5 straps, so M6 and M7 must be dense over them to spread it
-# before it climbs. Widths avoid multiples of 64 nm, which the deck's width rules on M6 and M7 forbid.
+# The sign-off's solver takes an engine's current at the middle of its M5 straps, so M6 and M7 are dense over the
+# engines to spread it before it climbs. Widths avoid multiples of 64 nm, which the deck's width rules on M6 and M7 forbid.
 set m6_width 0.544
 set m6_spacing 2.156
 set m6_pitch 5.4
