@@ -69,7 +69,11 @@
       "+test=workload",
       "+test=every_slot",
       "+test=load_while_streaming",
-      "+test=resets +seed=1 +verilator+rand+reset+2"
+      "+test=resets +seed=1 +verilator+rand+reset+2",
+      "+test=reset_sweep +seed=5",
+      "+test=reset_start +order=together +seed=2 +verilator+rand+reset+2",
+      "+test=reset_start +order=core_last +seed=3 +verilator+rand+reset+2",
+      "+test=reset_start +order=ring_last +seed=4 +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -184,6 +184,27 @@ module dpi_cluster_tb;
   int ring_release_age = -1;
   bit ring_window = 1'b1;
   bit core_low_seen = 1'b0;
+  bit ring_unknown = 1'b0;
+  bit junk_in_reset = 1'b0;
+  real core_pin_time = 0.0;
+  real ring_pin_time = 0.0;
+  string start_order = "together";
+
+  // Reset sweep across a request crossing
+  localparam int SEGMENT_EITHER = 2;
+  localparam logic [7:0] ACCEPT_NONE = 8'hff;
+  localparam int CROSSING_CYCLES = 3;
+  localparam int OUTCOME_OPEN = 0;
+  localparam int OUTCOME_KEPT = 1;
+  localparam int OUTCOME_LANDED = 2;
+  bit ring_mark_armed = 1'b0;
+  real ring_mark_time = 0.0;
+  real flip_time = 0.0;
+  int write_outcome [N];
+  logic [15:0] engine_status [N];
+  int cluster_dropped = 0;
+  int probe_stream = -1;
+  logic [7:0] probe_body [$];
 
   // Throughput
   bit measure = 1'b0;
@@ -519,6 +540,13 @@ module dpi_cluster_tb;
   endfunction
 
   // Record checking
+  function automatic logic [63:0] final_record(input int stream);
+    int record;
+    record = stream_record[stream];
+    while (!is_final_record(record_mem[record]) && record < RECORD_LINES - 1) record++;
+    return record_mem[record];
+  endfunction
+
   function automatic void finish_segment(input int slot);
     segment_head[slot]++;
     finals_seen++;
@@ -548,6 +576,23 @@ module dpi_cluster_tb;
     segment = slot_segments[slot][index];
     expected = record_with_slot(record_mem[segment.next], slot);
     offset = longint'(record[31:0]);
+
+    // The stream ran before or after a write of ACCEPT_BASE = 0xff that a reset cut, and its first record tells which
+    if (segment.mode == SEGMENT_EITHER) begin
+      if (record === expected && record_kind(expected) == REC_MATCH) begin
+        write_outcome[slot] = OUTCOME_KEPT;
+        segment.mode = SEGMENT_EXACT;
+        slot_segments[slot][index].mode = SEGMENT_EXACT;
+      end else if (record === record_with_slot(final_record(segment.stream), slot)) begin
+        write_outcome[slot] = OUTCOME_LANDED;
+        finish_segment(slot);
+        return;
+      end else begin
+        fail_now($sformatf("slot %0d stream tag %04h: got %s, expected %s or the end record alone", slot,
+                           stream_tag[segment.stream], record_text(record), record_text(expected)));
+        return;
+      end
+    end
 
     if (segment.mode != SEGMENT_CUT) begin
       if (record !== expected) begin
@@ -602,6 +647,7 @@ module dpi_cluster_tb;
       core_reset_left = core_reset_request;
       core_reset_request = 0;
       core_reset_age = 0;
+      core_pin_time = $realtime;
       rst_n = 1'b0;
       out_hold = 1'b0;
       for (int slot = 0; slot < N; slot++) begin
@@ -612,6 +658,11 @@ module dpi_cluster_tb;
     end
     if (core_reset_left == 0) return;
     core_reset_age++;
+    if (junk_in_reset && core_reset_age == core_reset_left / 2) begin
+      junk_in_reset = 1'b0;
+      junk_slot = SLOT_BITS'(random_below(N));
+      junk_request = 1'b1;
+    end
     if (core_reset_age == RESET_LAG) begin
       core_quiet = 1'b1;
       for (int slot = 0; slot < N; slot++) segment_head[slot] = segment_tail[slot];
@@ -746,7 +797,7 @@ module dpi_cluster_tb;
     if (ring_trace)
       $display("ring %0d: out %b/%04h expected %0d %b/%04h", ring_cycle, ring_out_valid, ring_out_data, entry.care,
                entry.valid, entry.data);
-    if (checks_on && $isunknown(ring_out_valid)) fail_now("ring_out_valid is unknown");
+    if (checks_on && !ring_unknown && $isunknown(ring_out_valid)) fail_now("ring_out_valid is unknown");
     case (entry.care)
       RING_EXACT: begin
         if (ring_out_valid !== entry.valid || (entry.valid && ring_out_data !== entry.data))
@@ -773,12 +824,15 @@ module dpi_cluster_tb;
       ring_reset_age = 0;
       ring_release_age = -1;
       ring_window = 1'b1;
+      ring_pin_time = $realtime;
       ring_rst_n = 1'b0;
       for (int i = 0; i < ring_delay_line.size(); i++)
         ring_delay_line[i].care = i + 1 < RESET_LAG ? RING_IGNORE : RING_QUIET;
     end else if (ring_reset_left > 0) begin
       ring_reset_age++;
+      if (ring_reset_age == RESET_LAG) ring_unknown = 1'b0;
       if (ring_reset_age == ring_reset_left) begin
+        ring_unknown = 1'b0;
         ring_rst_n = 1'b1;
         ring_reset_left = 0;
         ring_release_age = 0;
@@ -791,8 +845,15 @@ module dpi_cluster_tb;
     // Drive
     job_step();
     if (ring_rst_n && ring_release_age >= 0 && ring_after_release.size() > 0) word = ring_after_release.pop_front();
-    else if (ring_queue.size() > 0) word = ring_queue.pop_front();
-    else word = 17'd0;
+    else if (ring_queue.size() > 0) begin
+      word = ring_queue.pop_front();
+      if (ring_mark_armed) begin
+        ring_mark_armed = 1'b0;
+        ring_mark_time = $realtime;
+      end
+    end else begin
+      word = 17'd0;
+    end
     ring_in_valid = word[16];
     ring_in_data = word[16] ? word[15:0] : 16'(random_next());
     if (ring_trace) $display("ring %0d: in %b/%04h", ring_cycle, ring_in_valid, ring_in_data);
@@ -809,7 +870,7 @@ module dpi_cluster_tb;
     end
 
     // Predict
-    entry.care = ring_reset_age + RING_DELAY < RESET_LAG ? RING_IGNORE : RING_QUIET;
+    entry.care = ring_unknown || ring_reset_age + RING_DELAY < RESET_LAG ? RING_IGNORE : RING_QUIET;
     entry.valid = 1'b0;
     entry.data = 16'd0;
     entry.node = -1;
@@ -1634,6 +1695,278 @@ module dpi_cluster_tb;
   endtask
 
 
+  // STATUS of every engine in one pass. The reads follow each other on the ring and the replies return in slot order.
+  task automatic read_engine_status();
+    longint deadline;
+    while ((ring_queue.size() != 0 || ring_window || jobs.size() != 0 || reply_count != 0) && !failed)
+      @(posedge ring_clk);
+    for (int slot = 0; slot < N; slot++) push_read(slot + 1, 0);
+    deadline = ring_cycle + 4 * N + 2 * RING_DELAY + 20;
+    while (reply_count < N && !failed) begin
+      if (ring_cycle > deadline) fail_now("no reply to a STATUS read of every engine");
+      @(posedge ring_clk);
+    end
+    for (int slot = 0; slot < N; slot++) engine_status[slot] = pop_reply(slot + 1);
+  endtask
+
+  // A fixed block that walks up a path, "../" once as literals and twice more as one copy, then "etc/passwd"
+  function automatic int add_probe_stream(input logic [15:0] tag);
+    logic [7:0] header [$];
+    logic [7:0] member [$];
+    logic [7:0] text [$];
+    bit stream [$];
+
+    header = '{8'h1f, 8'h8b, 8'h08, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'hff};
+    probe_body.delete();
+    fixed_block_start(stream);
+    text = '{"i", "d", "=", ".", ".", "/"};
+    foreach (text[i]) fixed_literal(stream, probe_body, text[i]);
+    fixed_copy(stream, probe_body, 6, 3);
+    text = '{"e", "t", "c", "/", "p", "a", "s", "s", "w", "d"};
+    foreach (text[i]) fixed_literal(stream, probe_body, text[i]);
+    fixed_block_end(stream);
+    close_member(header, stream, probe_body, member);
+    return add_built_stream(tag, member, probe_body);
+  endfunction
+
+  // Only the transition rows that the probe stream steps through, the class map and ACCEPT_BASE, to every engine
+  task automatic load_probe_tables();
+    bit needed [256];
+    logic [7:0] state;
+    logic [4:0] class_value;
+
+    foreach (needed[i]) needed[i] = 1'b0;
+    state = 8'd0;
+    foreach (probe_body[i]) begin
+      needed[state] = 1'b1;
+      class_value = class_mem[probe_body[i]][4:0];
+      state = trans_mem[2 * state + class_value[4]][8 * class_value[3:0] +: 8];
+    end
+    while (ring_window && !failed) @(posedge ring_clk);
+    for (int row = 0; row < 256; row++) begin
+      if (!needed[row]) continue;
+      trans_words(0, row, 1);
+      push_write(BROADCAST, TABLE_TRANS_LOW, row);
+      trans_words(1, row, 1);
+      push_write(BROADCAST, TABLE_TRANS_HIGH, row);
+    end
+    class_words(0, 64);
+    push_write(BROADCAST, TABLE_CLASS, 0);
+    accept_words();
+    push_write(BROADCAST, TABLE_CONTROL, 0);
+    ring_drain();
+  endtask
+
+  task automatic queue_probe_all(input int mode);
+    for (int slot = 0; slot < N; slot++) begin
+      queue_stream(slot, probe_stream);
+      slot_segments[slot][(segment_tail[slot] - 1) % SLOT_STREAMS].mode = mode;
+      write_outcome[slot] = OUTCOME_OPEN;
+    end
+  endtask
+
+  // Every engine paused with its tables valid and ACCEPT_BASE as loaded, and one more bad header at the cluster
+  task automatic prepare_crossing();
+    ring_command(RING_PAUSE, BROADCAST);
+    accept_words();
+    push_write(BROADCAST, TABLE_CONTROL, 0);
+    ring_push(ring_header(RING_READ, 0) ^ 16'h0001);
+    ring_push_idle();
+    ring_settle();
+    if (cluster_dropped < 255) cluster_dropped++;
+    read_engine_status();
+    for (int slot = 0; slot < N; slot++) begin
+      if (engine_status[slot] !== 16'h0013)
+        fail_now($sformatf("engine %0d STATUS %04h before a crossing, expected 0013", slot, engine_status[slot]));
+    end
+  endtask
+
+  // A broadcast write of ACCEPT_BASE = 0xff, then a broadcast resume two cycles after its last word. The header
+  // leaves the bench at the marked time, the value word follows two cycles later, and engine s takes it and flips
+  // its request toggle s + 1 cycles after the cluster's node does.
+  task automatic push_crossing();
+    while ((ring_queue.size() != 0 || ring_window || jobs.size() != 0 || reply_count != 0) && !failed)
+      @(posedge ring_clk);
+    ring_mark_armed = 1'b1;
+    table_words.delete();
+    table_words.push_back({8'd0, ACCEPT_NONE});
+    push_write(BROADCAST, TABLE_CONTROL, 0);
+    ring_push(ring_header(RING_RESUME, BROADCAST));
+    ring_push_idle();
+    while (ring_mark_armed && !failed) @(posedge ring_clk);
+    flip_time = ring_mark_time + 3.5 * ring_period_ns;
+  endtask
+
+  // Only a resume that reached engine s after the core pin fell can land after the core reset, which leaves that
+  // engine running, or paused by the ring reset with CORE_RESET_SEEN cleared.
+  function automatic bit resume_after(input int slot, input real pin_time);
+    return flip_time + (slot + 2) * ring_period_ns > pin_time;
+  endfunction
+
+  // A write whose crossing had ended before the reset pin fell must have landed.
+  function automatic void check_outcomes(input string what, input real pin_time);
+    string landed;
+    landed = "";
+    for (int slot = 0; slot < N; slot++) begin
+      if (write_outcome[slot] == OUTCOME_OPEN) fail_now($sformatf("%s: slot %0d gave no record", what, slot));
+      if (write_outcome[slot] == OUTCOME_KEPT
+          && pin_time >= flip_time + (slot + CROSSING_CYCLES) * ring_period_ns)
+        fail_now($sformatf("%s: engine %0d lost a write whose crossing ended before the reset", what, slot));
+      landed = {landed, write_outcome[slot] == OUTCOME_LANDED ? "1" : "0"};
+    end
+    $display("%s: pin %0.2f ns after engine 0 took the write, landed in engines 0 to 7: %s", what,
+             pin_time - flip_time, landed);
+  endfunction
+
+  // Core reset of minimum length, its pin falling at the offset-th falling edge of clk after engine 0's flip (0 and
+  // below count back from the last one before it). The clock's falling edges lie on whole periods from time 0.
+  task automatic sweep_core(input int offset);
+    string what;
+    real fall;
+
+    prepare_crossing();
+    push_crossing();
+    fall = ($floor(flip_time / period_ns) + offset) * period_ns;
+    #(fall - period_ns / 4.0 - $realtime);
+    junk_in_reset = 1'b1;
+    core_reset_request = 8;
+    while ((core_reset_request != 0 || core_reset_left != 0) && !failed) @(posedge clk);
+    what = $sformatf("core reset at %0d", offset);
+
+    // Engines that took the resume after release run, the others hold their streams
+    wait_link_up();
+    queue_probe_all(SEGMENT_EITHER);
+    ring_settle();
+    read_engine_status();
+    for (int slot = 0; slot < N; slot++) begin
+      if (engine_status[slot] !== 16'h0015 && (engine_status[slot] !== 16'h0002 || !resume_after(slot, core_pin_time)))
+        fail_now($sformatf("%s: engine %0d STATUS %04h, expected 0015%s", what, slot, engine_status[slot],
+                           resume_after(slot, core_pin_time) ? " or 0002" : ""));
+    end
+    expect_register(0, 1, 16'h0001, {what, ": cluster STATUS"});
+    expect_register(0, 2, 16'(cluster_dropped), {what, ": cluster DROPPED kept"});
+    for (int slot = 0; slot < N; slot++) begin
+      if (engine_status[slot] === 16'h0015 && !head_untouched(slot))
+        fail_now($sformatf("%s: paused engine %0d took a stream", what, slot));
+    end
+    resume_all();
+    wait_streams_done();
+    wait_credits_home();
+    check_outcomes(what, core_pin_time);
+  endtask
+
+  // Ring reset of minimum length, alone or with a core reset of minimum length, its pin falling half a ring cycle
+  // before the edge offset cycles after engine 0's flip
+  task automatic sweep_ring(input int offset, input bit with_core);
+    string what;
+
+    prepare_crossing();
+    push_crossing();
+    while ($realtime < flip_time + (offset - 1) * ring_period_ns - 0.01 && !failed) @(posedge ring_clk);
+    ring_reset_request = 8;
+    if (with_core) begin
+      junk_in_reset = 1'b1;
+      core_reset_request = 8;
+    end
+    while ((ring_reset_request != 0 || ring_reset_left != 0 || core_reset_request != 0 || core_reset_left != 0)
+           && !failed)
+      @(posedge clk);
+    what = $sformatf("%s at %0d", with_core ? "both resets" : "ring reset", offset);
+
+    // Every engine holds its streams until the resume
+    if (with_core) wait_link_up();
+    queue_probe_all(SEGMENT_EITHER);
+    ring_drain();
+    ring_settle();
+    read_engine_status();
+    for (int slot = 0; slot < N; slot++) begin
+      if (with_core ? engine_status[slot] !== 16'h0015
+                      && (engine_status[slot] !== 16'h0011 || !resume_after(slot, core_pin_time))
+                    : engine_status[slot] !== 16'h0011)
+        fail_now($sformatf("%s: engine %0d STATUS %04h, expected %s", what, slot, engine_status[slot],
+                           !with_core ? "0011" : resume_after(slot, core_pin_time) ? "0015 or 0011" : "0015"));
+    end
+    cluster_dropped = 0;
+    expect_register(0, 2, 16'h0000, {what, ": cluster DROPPED"});
+    if (with_core) expect_register(0, 1, 16'h0001, {what, ": cluster STATUS"});
+    for (int slot = 0; slot < N; slot++) begin
+      if (!head_untouched(slot)) fail_now($sformatf("%s: engine %0d took a stream before resume", what, slot));
+    end
+    resume_all();
+    wait_streams_done();
+    wait_credits_home();
+    check_outcomes(what, ring_pin_time);
+  endtask
+
+  // Each reset at its minimum length starting in every cycle of one request crossing, the core reset in clk cycles
+  // and the ring reset, alone and with the core reset, in ring cycles
+  task automatic run_reset_sweep();
+    load_probe_tables();
+    resume_all();
+    for (int offset = -3; offset <= 17 && !failed; offset++) sweep_core(offset);
+    for (int offset = -2; offset <= 5 && !failed; offset++) sweep_ring(offset, 1'b0);
+    for (int offset = -2; offset <= 5 && !failed; offset++) sweep_ring(offset, 1'b1);
+  endtask
+
+  // Power-up from a random state, each pin low for exactly its minimum length. Either both pins start low, or one
+  // domain runs unreset until its own reset follows the other's.
+  task automatic start_minimum();
+    logic [15:0] status_mask;
+
+    status_mask = 16'hffff;
+    case (start_order)
+      "together": begin
+        core_reset_request = 7;
+        ring_reset_request = 7;
+      end
+      "core_last": begin
+        ring_reset_request = 7;
+        while ((ring_reset_request != 0 || ring_reset_left != 0) && !failed) @(posedge ring_clk);
+        repeat (4) @(posedge ring_clk);
+        core_reset_request = 8;
+      end
+      "ring_last": begin
+        // Requests that the unreset ring side made may have cleared CORE_RESET_SEEN.
+        status_mask = 16'hfffb;
+        core_reset_request = 7;
+        while ((core_reset_request != 0 || core_reset_left != 0) && !failed) @(posedge clk);
+        repeat (10) @(posedge clk);
+        ring_reset_request = 8;
+      end
+      default: fail_now($sformatf("unknown order '%s'", start_order));
+    endcase
+    while ((core_reset_request != 0 || core_reset_left != 0 && core_reset_age < 3
+            || !ring_unknown && (ring_reset_request != 0 || ring_reset_left != 0 && ring_reset_age < 3)) && !failed)
+      @(posedge clk);
+    checks_on = 1'b1;
+    while ((core_reset_request != 0 || core_reset_left != 0 || ring_reset_request != 0 || ring_reset_left != 0)
+           && !failed)
+      @(posedge clk);
+
+    wait_link_up();
+    sender_up = 1'b1;
+    ring_settle();
+    wait_credits_home();
+    expect_register(0, 0, 16'(N), "cluster ID after a reset of minimum length");
+    expect_register(0, 1, 16'h0001, "cluster STATUS after a reset of minimum length");
+    expect_register(0, 2, 16'h0000, "cluster DROPPED after a reset of minimum length");
+    read_engine_status();
+    for (int slot = 0; slot < N; slot++) begin
+      if ((engine_status[slot] & status_mask) !== (16'h0015 & status_mask))
+        fail_now($sformatf("engine %0d STATUS %04h after a reset of minimum length, expected 0015 under mask %04h",
+                           slot, engine_status[slot], status_mask));
+    end
+  endtask
+
+  task automatic run_reset_start();
+    load_probe_tables();
+    resume_all();
+    expect_all_status(16'hffff, 16'h0002, "after the probe tables and resume");
+    queue_probe_all(SEGMENT_EXACT);
+    wait_streams_done();
+    wait_credits_home();
+  endtask
+
   // First-record latency of each slot, one slot at a time. The ports show only the sum of both
   // directions, so the difference between slots is checked exactly and the value itself against bounds.
   task automatic run_latency();
@@ -1781,6 +2114,24 @@ module dpi_cluster_tb;
 
   initial begin
     while (!started) @(posedge clk);
+    if (test_name == "reset_sweep") begin
+      start_up();
+      run_reset_sweep();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    while (!started) @(posedge clk);
+    if (test_name == "reset_start") begin
+      start_minimum();
+      run_reset_start();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    while (!started) @(posedge clk);
     if (test_name == "resets") begin
       start_up();
       load_and_resume_all();
@@ -1799,6 +2150,12 @@ module dpi_cluster_tb;
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("seed=%d", seed));
     ring_trace = $test$plusargs("ring_trace");
+    void'($value$plusargs("order=%s", start_order));
+    if (test_name == "reset_start" && start_order == "core_last") rst_n = 1'b1;
+    if (test_name == "reset_start" && start_order == "ring_last") begin
+      ring_rst_n = 1'b1;
+      ring_unknown = 1'b1;
+    end
     random_seed(seed);
     for (int slot = 0; slot < N; slot++) begin
       beat_head[slot] = 0;
@@ -1830,10 +2187,13 @@ module dpi_cluster_tb;
       "workload": cases.push_back("workload");
       "every_slot": cases = '{"short", "bad_header", "malformed", "far", "blocks"};
       "load_while_streaming", "resets": cases = '{"short", "workload"};
+      "reset_sweep", "reset_start": ;
       default: fail_now($sformatf("unknown test '%s'", test_name));
     endcase
     load_rules();
     foreach (cases[i]) load_case(cases[i]);
+    probe_stream = add_probe_stream(16'h7c00);
+    for (int slot = 0; slot < N; slot++) write_outcome[slot] = OUTCOME_OPEN;
 
     started = 1'b1;
     while (!finished && !failed) @(posedge clk);
