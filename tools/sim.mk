@@ -68,3 +68,41 @@ scan-shift-case:
 	  { $(call scan_shift,cluster,$(SCAN_CLUSTER_NETLIST),--engine-netlist $(SCAN_CASE)/5_stitch.v,$(SCAN_CASE)/cluster); } \
 	    || status=1; \
 	  exit $$status
+
+# The cluster testbench inside a wrapper that adds internal assertions on the engines' decoders
+PROBE_BENCH = tb/dpi_bench_pkg.sv tb/dpi_cluster_tb.sv tb/dpi_cluster_probe_tb.sv
+
+# $(call probe,RTL,LOG,PLUSARGS)
+probe = mkdir -p $(CHECKS_DIR) && python3 checks/sim_models.py --out $(CHECKS_DIR)/rtl_models && \
+  python3 checks/run_bench.py --name "probe $(3)" --log $(2) -- \
+    $(SIM_RUN) $(1)/dpi_pkg.sv $$(ls $(1)/*.sv | grep -v /dpi_pkg.sv) $(RESET_X_MODELS) $(PROBE_BENCH) \
+    --top dpi_cluster_probe_tb $(3)
+
+.PHONY: mutant-probe mutant-probe-case reset-sweep-case
+mutant-probe:
+	@$(call probe,$(RTL_DIR),$(CHECKS_DIR)/probe.log,+test=workload +seed=1)
+
+# Failing cases: the two cluster mutant survivors, each in its own copy of the RTL and in every engine. Distance
+# entry 10 takes its gate's clock inverted, and the length half's gate opens on every act.
+PROBE_CASE := $(CHECKS_DIR)/probe_case
+
+mutant-probe-case:
+	@rm -rf $(PROBE_CASE) && mkdir -p $(PROBE_CASE) && cp -r $(RTL_DIR) $(PROBE_CASE)/entry && cp -r $(RTL_DIR) $(PROBE_CASE)/length
+	@sed -i '/dpi_clock_gate distance_gate (/{n;s/(clk)/(e == 10 ? ~clk : clk)/}' $(PROBE_CASE)/entry/dpi_huffman_match.sv
+	@sed -i 's/^    \.enable    (state == H_LITLEN && act),$$/    .enable    (act),/' $(PROBE_CASE)/length/dpi_huffman.sv
+	@! cmp -s $(RTL_DIR)/dpi_huffman_match.sv $(PROBE_CASE)/entry/dpi_huffman_match.sv
+	@! cmp -s $(RTL_DIR)/dpi_huffman.sv $(PROBE_CASE)/length/dpi_huffman.sv
+	@failed=0; \
+	  { $(call probe,$(PROBE_CASE)/entry,$(PROBE_CASE)/entry.log,+test=workload +seed=1); } || failed=$$((failed + 1)); \
+	  { $(call probe,$(PROBE_CASE)/length,$(PROBE_CASE)/length.log,+test=workload +seed=1); } || failed=$$((failed + 1)); \
+	  if [ $$failed -eq 2 ]; then exit 1; fi; echo "the probe passed on $$((2 - failed)) of the two survivors"
+
+# Failing case of the reset sweep: the ring node's acknowledge follows the core reset, so after a core reset the
+# core sees the last request again and a resume that crossed before the reset lands twice
+SWEEP_CASE := $(CHECKS_DIR)/sweep_case
+
+reset-sweep-case:
+	@rm -rf $(SWEEP_CASE) && mkdir -p $(CHECKS_DIR) && cp -r $(RTL_DIR) $(SWEEP_CASE)
+	@sed -i "s/^    request_seen <= request_sync;$$/    request_seen <= rst ? 1'b0 : request_sync;/" $(SWEEP_CASE)/dpi_ring_node.sv
+	@! cmp -s $(RTL_DIR)/dpi_ring_node.sv $(SWEEP_CASE)/dpi_ring_node.sv
+	@$(call probe,$(SWEEP_CASE),$(SWEEP_CASE)/sweep.log,+test=reset_sweep +seed=5)
