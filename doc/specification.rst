@@ -276,6 +276,80 @@ Test
 
 Full scan with clock gating. Each chain holds registers of one clock and at most 2,000 flip-flops. The engine has five ``clk`` chains and one ``ring_clk`` chain, each with its own cluster ports, and the top has three ``clk`` chains and one ``ring_clk`` chain. The first estimate of four and two chains did not hold: the synthesized engine has 8,219 ``clk`` flip-flops, which would put 2,055 in each of four chains, and the top has 4,709. Scan flops replace the functional flops after the floorplan, and chains are stitched by location after global placement. The reset synchronizers stay out of the chains, and no chain ends on a synchronizer's first stage. Clock gates use the ICG cell behind ``dpi_clock_gate``, with its test enable on ``scan_en``.
 
+Reset tests
+~~~~~~~~~~~
+
+The resets are tested by runs of the cluster testbench, each named below by its ``+test`` plusarg. Every run checks the ports in every cycle. From the seventh cycle of a core reset ``in_link_up``, ``in_credit`` and ``out_valid`` must be 0, and ``in_link_up`` must stay 0 for three cycles after ``rst_n`` rises. Every ring word must leave ``ring_out`` exactly as predicted wherever no ring reset acts, and ``ring_out_valid`` must be 0 from the seventh ring cycle of a ring reset until the first words sent after it come out. Every reset below starts and ends at a falling edge of its own clock.
+
+.. list-table:: Reset cases and the runs that cover them
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - What the run does
+   * - Core reset alone, in mid-traffic
+     - ``resets``
+     - A core reset of 12 cycles, 1,500 cycles after the workload streams were queued on every slot. Afterwards the cluster's DROPPED is kept, every engine reads PAUSED and CORE_RESET_SEEN with TABLES_VALID clear, streams queued before the resume give no record for 2,000 cycles, and after the resume they give exact records from the tables loaded before the reset.
+   * - Ring reset alone, in mid-traffic
+     - ``resets``
+     - A ring reset of 8 cycles while every slot is in a stream of about 8 KiB. The streams end with exact records, DROPPED falls from 255 to 0, every engine reads PAUSE_REQUESTED with TABLES_VALID and CORE_RESET_SEEN clear, and no slot takes its next stream before a resume. A second ring reset cuts a broadcast write whose remaining words look like resume headers, and every engine must still read paused afterwards.
+   * - An access in the first cycle after the core reset
+     - ``resets``
+     - An ingress header on a random slot in the cycle in which ``rst_n`` rises, which must be dropped, since the testbench expects no record and no credit for it, and a read of the cluster's STATUS sent in the first ring cycle after ``rst_n`` rises, which must return CORE_RESET_SEEN.
+   * - An access in the first cycle after the ring reset
+     - ``resets``
+     - A broadcast write and ten broadcast resumes starting in the first ring cycle after ``ring_rst_n`` rises. No node has seen an idle word yet, so all are dropped and every engine stays paused with TABLES_VALID clear.
+   * - Each reset at its minimum length, alone
+     - ``resets``, ``reset_sweep``
+     - In ``resets``, a core reset of 8 cycles in mid-traffic followed by a reload of ACCEPT_BASE, a resume and exact streams, and the ring resets above. In ``reset_sweep``, 21 core resets and 8 ring resets, all of minimum length (below).
+   * - Both resets at their minimum length, together
+     - ``resets``, ``reset_sweep``, ``reset_start +order=together``
+     - In ``resets``, both pins fall within one ring cycle of each other, at three points of a table write 8 ``clk`` cycles apart. The cluster must then read STATUS 1 and DROPPED 0, every engine PAUSED, CORE_RESET_SEEN and PAUSE_REQUESTED, and every slot must return its 4 credits. A reload of row 0, ACCEPT_BASE and a resume must then give exact streams. In ``reset_sweep``, 8 more pairs across a request crossing (below).
+   * - From a random start state
+     - ``reset_start`` (three runs), ``resets``
+     - Every register and memory starts at a random value (``+verilator+rand+reset+2``). In ``reset_start`` each pin is low for exactly its minimum length from power-up, in three orders: both at once (``together``), the ring first and the core about 4 ring cycles after ``ring_rst_n`` rises (``core_last``), and the core first and the ring about 10 ``clk`` cycles after ``rst_n`` rises (``ring_last``). The domain whose pin is still high runs unreset until its own reset, and its ports are not judged until then. Afterwards ``in_link_up`` must rise within 8 cycles, every slot must return exactly 4 credits, the cluster must read ID 8, STATUS 1 and DROPPED 0, and every engine STATUS 0x15 (in ``ring_last`` CORE_RESET_SEEN is not judged, because requests from the unreset ring side may have cleared it). Then the transition rows that one fixed-code stream steps through, the class map and ACCEPT_BASE are loaded, and that stream must give exact records on every slot. The power-up of ``resets`` also starts from a random state, with both pins low for about 12 ring cycles.
+   * - In each cycle of a transfer between ``clk`` and ``ring_clk``
+     - ``reset_sweep``
+     - Each reset at its minimum length, started in every cycle of one request crossing in the ring nodes, as described below.
+
+The sweep uses one request crossing of the ring node, from the ring edge at which the node flips its request toggle to the third ring edge after it, by which the acknowledge is back on the ring side. Before each reset all engines are paused with valid tables, and one bad header is counted at the cluster's node. We then send a broadcast write of ACCEPT_BASE = 0xff and, two ring cycles after its last word, a broadcast resume. Engine 0 takes the write's last word 3.5 ring cycles after the write's header leaves the testbench, and engine s takes it s ring cycles later, so one reset meets the eight engines at eight points of their crossings.
+
+.. list-table:: Reset starts in ``reset_sweep``
+   :header-rows: 1
+
+   * - Reset
+     - Where its pin falls
+     - Count
+   * - Core alone
+     - at each falling edge of ``clk`` from the fourth before engine 0's flip to the seventeenth after it, which spans the write's crossing and the resume's
+     - 21
+   * - Ring alone
+     - half a ring cycle before each ring edge from two before engine 0's flip to five after it
+     - 8
+   * - Both
+     - as the ring reset alone, with the core pin falling in the half ring cycle before the ring pin
+     - 8
+
+An ingress header is sent in the fourth cycle of every core reset and must be dropped. After each reset the testbench queues one fixed-code stream on every slot, reads every engine's STATUS and the cluster's registers, checks that no paused engine has given a record, resumes every engine and waits for the streams. The rules are these:
+
+.. list-table:: Checks after each reset of the sweep
+   :header-rows: 1
+
+   * - Reset
+     - Engine STATUS
+     - Cluster
+   * - Core alone
+     - 0x15, or 0x02 in an engine that the resume reached after the core pin fell, since that resume may land after the release and leave the engine running
+     - STATUS 1, DROPPED kept
+   * - Ring alone
+     - 0x11
+     - DROPPED 0
+   * - Both
+     - 0x15, or 0x11 in an engine that the resume reached after the core pin fell, since a resume that lands between the two releases clears CORE_RESET_SEEN before the ring reset pauses the engine again
+     - STATUS 1, DROPPED 0
+
+A write that a reset cut short may or may not have landed, but it must land whole. The rule set has 253 states, so with ACCEPT_BASE = 0xff no byte gives a match, and the stream's records show which happened. The matches of the loaded tables come out if the write was lost, and the end record alone if it landed. Any other record fails the run, and so does a lost write whose crossing had ended (three ring cycles after the engine's flip) before the pin fell. A request seen twice shows as an engine left running or with the wrong STATUS. In the sign-off bench check's run of ``reset_sweep`` (seed 5), for example, a core pin that fell 0.85 ns after engine 0's flip let the write land in engines 0 and 4 to 7 and lost it in engines 1 to 3, which took it 4 to 12 ns after engine 0.
+
 RTL freeze
 ----------
 
