@@ -234,7 +234,7 @@ ci:
 	$(MAKE) --no-print-directory ENGINE_VIEW_STAGE=5_stitch ci-checks
 
 .PHONY: ci-checks
-ci-checks: ci-function ci-flow equiv early latency-check floorplan-check reset-x
+ci-checks: ci-function ci-flow equiv early latency-check floorplan-check reset-x mutant-probe
 
 clean-flow:
 	rm -rf $(BUILD)/dpi_engine $(BUILD)/dpi_cluster

@@ -35,7 +35,7 @@ Figures name the commit and the run (runs/index.rst) that made them. Timing thro
 | Mutants | 26 of 30 and 14 of 20 | engine 30/30, 18/20; cluster 29/30, 19/20 | c1793f8, sign-off mutants | met |
 | Cells at synthesis | engine 56,000, top 32,000 | engine 33,924, top 9,215 | f8c3dae | met |
 
-Open items are listed in `signoff/pending`. The weaknesses known and not closed: error 0x0b cannot be caused from the ports, the offset of a cut stream (0x0a) is checked exactly only in the cluster bench's unended-stream test and within bounds elsewhere, four mutant survivors change nothing that a test at the ports can see (reasons in the pending list), and timing through the SRAMs rests on typical-only views.
+Open items are listed in `signoff/pending`. The weaknesses known and not closed: error 0x0b cannot be caused from the ports, the offset of a cut stream (0x0a) is checked exactly only in the cluster bench's unended-stream test and within bounds elsewhere, four mutant survivors change nothing that a test at the ports can see (reasons in the pending list), of which the cluster's two are caught only by the internal assertions of `make mutant-probe`, which the sign-off command's mutant check cannot count, and timing through the SRAMs rests on typical-only views.
 
 ## RTL freeze
 
@@ -47,9 +47,9 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the engine's flow through placement with its CI checks, equivalence of that netlist against the RTL, the sign-off command's early checks on both levels (the cluster's with views of the placed engine), and the project's own floorplan, latency and four-state reset checks. It takes about 35 minutes on 15 cores (measured on a clean clone of commit 75f1fe2, beside other runs), most of it the cluster's mutant check.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the engine's flow through placement with its CI checks, equivalence of that netlist against the RTL, the sign-off command's early checks on both levels (the cluster's with views of the placed engine), and the project's own floorplan, latency, four-state reset and internal assertion checks. It takes about 35 minutes on 15 cores (measured on a clean clone of commit 75f1fe2, beside other runs), most of it the cluster's mutant check.
 
-`make` builds both levels to GDS: synthesis, floorplan, scan swap, power grid, placement, scan stitching, clock trees, global and detailed routing, the ECO stage, fill and the GDS merge, with the engine's views written from its routed layout between the levels. Every stage saves a database under `build/`, and a stage runs again only when the content of its inputs changes. `make signoff-engine` and then `make signoff-cluster` run the sign-off command whole on each level. After them, `make flat-timing clock-skew` times both levels flat, every slot read from the engine's netlist and SPEF, at SS and FF in both modes, and measures the engine clock pins across the slots. `make routed-check`, `make scan-shift`, `make scan-paths` and `make reset-x` run the project's own checks, and each has a `-case` target that must fail on the bad inputs in `tests/cases/checks`. `make pictures` draws the levels.
+`make` builds both levels to GDS: synthesis, floorplan, scan swap, power grid, placement, scan stitching, clock trees, global and detailed routing, the ECO stage, fill and the GDS merge, with the engine's views written from its routed layout between the levels. Every stage saves a database under `build/`, and a stage runs again only when the content of its inputs changes. `make signoff-engine` and then `make signoff-cluster` run the sign-off command whole on each level. After them, `make flat-timing clock-skew` times both levels flat, every slot read from the engine's netlist and SPEF, at SS and FF in both modes, and measures the engine clock pins across the slots. `make routed-check`, `make scan-shift`, `make scan-paths`, `make reset-x` and `make mutant-probe` run the project's own checks, and each has a `-case` target that must fail on the bad inputs in `tests/cases/checks`. `make reset-sweep-case` runs the cluster bench's reset sweep on a copy of the RTL with a ring-node fault, and must fail too. `make pictures` draws the levels.
 
 The build needs the installed ASAP7 kit under `$FLOW_HOME/platforms/asap7`, Python 3 with KLayout's module for the GDS merge, OpenROAD for the pictures, and the sign-off command `signoff`, which is the project's sign-off. Synthesis, layout, simulation and equivalence run on the tools named in [tools/README.rst](tools/README.rst), and everything that names them is kept in `tools/`.
 
