@@ -304,7 +304,7 @@ The resets are tested by runs of the cluster testbench, each named below by its 
      - In ``resets``, a core reset of 8 cycles in mid-traffic followed by a reload of ACCEPT_BASE, a resume and exact streams, and the ring resets above. In ``reset_sweep``, 21 core resets and 8 ring resets, all of minimum length (below).
    * - Both resets at their minimum length, together
      - ``resets``, ``reset_sweep``, ``reset_start +order=together``
-     - In ``resets``, both pins fall within one ring cycle of each other, at three points of a table write 8 ``clk`` cycles apart. The cluster must then read STATUS 1 and DROPPED 0, every engine PAUSED, CORE_RESET_SEEN and PAUSE_REQUESTED, and every slot must return its 4 credits. A reload of row 0, ACCEPT_BASE and a resume must then give exact streams. In ``reset_sweep``, 8 more pairs across a request crossing (below).
+     - In ``resets``, both pins fall within one ring cycle of each other, at three points of a table write 8 ``clk`` cycles apart. The cluster must then read STATUS 1 and DROPPED 0, every engine PAUSED, CORE_RESET_SEEN and PAUSE_REQUESTED with TABLES_VALID clear, and every slot must return its 4 credits. A reload of row 0, ACCEPT_BASE and a resume must then give exact streams. In ``reset_sweep``, 8 more pairs across a request crossing (below).
    * - From a random start state
      - ``reset_start`` (three runs), ``resets``
      - Every register and memory starts at a random value (``+verilator+rand+reset+2``). In ``reset_start`` each pin is low for exactly its minimum length from power-up, in three orders: both at once (``together``), the ring first and the core about 4 ring cycles after ``ring_rst_n`` rises (``core_last``), and the core first and the ring about 10 ``clk`` cycles after ``rst_n`` rises (``ring_last``). The domain whose pin is still high runs unreset until its own reset, and its ports are not judged until then. Afterwards ``in_link_up`` must rise within 8 cycles, every slot must return exactly 4 credits, the cluster must read ID 8, STATUS 1 and DROPPED 0, and every engine STATUS 0x15 (in ``ring_last`` CORE_RESET_SEEN is not judged, because requests from the unreset ring side may have cleared it). Then the transition rows that one fixed-code stream steps through, the class map and ACCEPT_BASE are loaded, and that stream must give exact records on every slot. The power-up of ``resets`` also starts from a random state, with both pins low for about 12 ring cycles.

@@ -32,7 +32,8 @@ Figures name the commit and the run (runs/index.rst) that made them. Timing thro
 | DRC, LVS | no marker | engine none, LVS both pass; cluster 11,285 of M4.W.3 | f8c3dae, so-engine-3, so-cluster-1 | engine met, cluster open |
 | Static IR drop | 0.8% engine, 2.2% cluster | engine 0.61%; cluster 5.44% VDD, 5.81% VSS | f8c3dae, so-engine-3, so-cluster-1 | engine met, cluster open |
 | Coverage, lines and branches | 90% at each level | engine 100% / 99.7%, cluster 99.0% / 98.3% | c1793f8, sign-off coverage | met |
-| Mutants | 26 of 30 and 14 of 20 | engine 30/30, 18/20; cluster 29/30, 19/20 | c1793f8, sign-off mutants | met |
+| Mutants | 26 of 30 and 14 of 20 | engine 30/30, 18/20; cluster 29/30, 19/20 | engine c1793f8, cluster 805fbb7, sign-off mutants | met |
+| Reset tests | every case of the specification's reset tests | 8 cluster bench runs pass, among them a sweep of 37 resets of minimum length across one request crossing | 805fbb7, sign-off bench | met on RTL |
 | Cells at synthesis | engine 56,000, top 32,000 | engine 33,924, top 9,215 | f8c3dae | met |
 
 Open items are listed in `signoff/pending`. The weaknesses known and not closed: error 0x0b cannot be caused from the ports, the offset of a cut stream (0x0a) is checked exactly only in the cluster bench's unended-stream test and within bounds elsewhere, four mutant survivors change nothing that a test at the ports can see (reasons in the pending list), of which the cluster's two are caught only by the internal assertions of `make mutant-probe`, which the sign-off command's mutant check cannot count, and timing through the SRAMs rests on typical-only views.
