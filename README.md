@@ -32,12 +32,13 @@ Figures name the commit and the run (runs/index.rst) that made them. Timing thro
 | DRC, LVS | no marker | engine none, LVS both pass; cluster 11,285 of M4.W.3 | f8c3dae, so-engine-3, so-cluster-1 | engine met, cluster open |
 | Static IR drop | 0.8% engine, 2.2% cluster | engine 0.61%; cluster 5.44% VDD, 5.81% VSS | f8c3dae, so-engine-3, so-cluster-1 | engine met, cluster open |
 | Coverage, lines and branches | 90% at each level | engine 100% / 99.72% with the parity points counted (99.2% / 99.2% by the design's own bench alone), cluster 99.0% / 98.3% | engine e007db5, so-engine-tb; cluster c1793f8, sign-off coverage | met |
-| Mutants | 26 of 30 and 14 of 20 | engine 30/30, 18/20; cluster 29/30, 19/20 | engine e007db5, so-engine-mut2; cluster c1793f8, sign-off mutants | met |
+| Mutants | 26 of 30 and 14 of 20 | engine 30/30, 18/20; cluster 29/30, 19/20 | engine e007db5, so-engine-mut2; cluster 805fbb7, sign-off mutants | met |
+| Reset tests | every case of the specification's reset tests | 8 cluster bench runs pass, among them a sweep of 37 resets of minimum length across one request crossing | 805fbb7, sign-off bench | met on RTL |
 | Cells at synthesis | engine 56,000, top 32,000 | engine 33,924, top 9,207 | f8c3dae | met |
 | Cluster as placed | about 240,000 cells and 64 SRAMs | 312,299 cells, 64 SRAMs | f8c3dae, engine-7, cluster-3 | 30% over, eight engines kept (specification, Size) |
 | Hand-off models against flat timing, every port | none set | within 1.3 ps, at most 0.1 ps optimistic, with the reader's cell-delay derates | bc64869, handoff-2 | measured |
 
-Open items are listed in `signoff/pending`. The weaknesses known and not closed: error 0x0b cannot be caused from the ports (the engine bench causes it through a backdoor in the SRAM model, the cluster bench not at all), the offset of a cut stream (0x0a) is checked exactly only in the cluster bench's unended-stream test and within bounds elsewhere, four mutant survivors change nothing that a test at the ports can see, and the engine's two are caught by register checks on the RTL but not in the sign-off mutant check (reasons in the pending list), and timing through the SRAMs rests on typical-only views.
+Open items are listed in `signoff/pending`. The weaknesses known and not closed: error 0x0b cannot be caused from the ports (the engine bench causes it through a backdoor in the SRAM model, the cluster bench not at all), the offset of a cut stream (0x0a) is checked exactly only in the cluster bench's unended-stream test and within bounds elsewhere, four mutant survivors change nothing that a test at the ports can see, and the engine's two are caught by register checks on the RTL but not in the sign-off mutant check, the cluster's two are caught only by the internal assertions of `make mutant-probe`, which the sign-off command's mutant check cannot count either (reasons in the pending list), and timing through the SRAMs rests on typical-only views.
 
 ## RTL freeze
 
@@ -49,9 +50,9 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the engine's flow through placement with its CI checks, equivalence of that netlist against the RTL, the sign-off command's early checks on both levels (the cluster's with views of the placed engine), and the project's own floorplan, latency and four-state reset checks and the engine bench's parity run with its register checks. It takes about 35 minutes on 15 cores (measured on a clean clone of commit 75f1fe2, beside other runs), most of it the cluster's mutant check.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the engine's flow through placement with its CI checks, equivalence of that netlist against the RTL, the sign-off command's early checks on both levels (the cluster's with views of the placed engine), and the project's own floorplan, latency and four-state reset checks, the engine bench's parity run with its register checks and the cluster bench's internal assertions. It takes about 35 minutes on 15 cores (measured on a clean clone of commit 75f1fe2, beside other runs), most of it the cluster's mutant check.
 
-`make` builds both levels to GDS: synthesis, floorplan, scan swap, power grid, placement, scan stitching, clock trees, global and detailed routing, the ECO stage, fill and the GDS merge, with the engine's views written from its routed layout between the levels. Every stage saves a database under `build/`, and a stage runs again only when the content of its inputs changes. `make signoff-engine` and then `make signoff-cluster` run the sign-off command whole on each level. After them, `make flat-timing clock-skew` times both levels flat, every slot read from the engine's netlist and SPEF, at SS and FF in both modes, and measures the engine clock pins across the slots. It also lists every dangling driver and slot pin left open against the lane plan, writes the whole reports to `build/flat/reports/`, and writes `build/flat/bus_plan.txt`, the worst slack of every long-bus segment (runs/flat-2.rst). `make routed-check`, `make scan-shift`, `make scan-paths`, `make reset-x` and `make internal-checks` run the project's own checks, and each has a `-case` target that must fail on the bad inputs in `tests/cases/checks`. `make pictures` draws the levels.
+`make` builds both levels to GDS: synthesis, floorplan, scan swap, power grid, placement, scan stitching, clock trees, global and detailed routing, the ECO stage, fill and the GDS merge, with the engine's views written from its routed layout between the levels. Every stage saves a database under `build/`, and a stage runs again only when the content of its inputs changes. `make signoff-engine` and then `make signoff-cluster` run the sign-off command whole on each level. After them, `make flat-timing clock-skew` times both levels flat, every slot read from the engine's netlist and SPEF, at SS and FF in both modes, and measures the engine clock pins across the slots. It also lists every dangling driver and slot pin left open against the lane plan, writes the whole reports to `build/flat/reports/`, and writes `build/flat/bus_plan.txt`, the worst slack of every long-bus segment (runs/flat-2.rst). `make routed-check`, `make scan-shift`, `make scan-paths`, `make reset-x`, `make internal-checks` and `make mutant-probe` run the project's own checks, and each has a `-case` target that must fail on the bad inputs in `tests/cases/checks`. `make reset-sweep-case` runs the cluster bench's reset sweep on a copy of the RTL with a ring-node fault, and must fail too. `make pictures` draws the levels.
 
 `make handoff` writes the hand-off views of both levels into `build/handoff/` from the routed databases: the GDS, the abstract with its supply pins, timing models at SS, TT and FF, netlists for LVS and for simulation, SPEF at SS and FF, the constraints of both modes and a manifest. It reads every abstract and model back into the router and checks that the cluster's GDS holds the engine in every slot. `make handoff-compare` times each level's model against its flat netlist at every port, and `make handoff-case` must fail on the bad views in `tests/cases/checks`. The models' clock-to-output arcs carry no OCV derate, so a reader derates the model's cell delays as our SDCs do. The hand-off description in `doc/` (Chamoli-DPI hand-off views) lists the files and how to read them. `HANDOFF_SOURCE` points the hand-off at another build folder, and `make handoff-flat` runs flat timing first and hands on its tables.
 
