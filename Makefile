@@ -148,13 +148,16 @@ $(eval $(call late_stage,dpi_cluster,final,9_eco,final))
 $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb
 	@test -f $@
 
-# GDS of a routed level: the DEF's wiring with the kit's cell layouts, SRAMs as black boxes
+# GDS of a routed level: the DEF's wiring with the kit's cell layouts, SRAMs as black boxes. An SRAM has no layout in
+# the kit, so the deck one level up would see the landing pads of the engine's SRAM supply vias alone. Each SRAM cell
+# therefore carries the supply pins of its LEF, at both levels, so that the engine inside the cluster is drawn as in
+# its own GDS.
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# $(call gds_merge,LEVEL,EXTRA_LEFS,EXTRA_GDS,OPTIONS)
+# $(call gds_merge,LEVEL,EXTRA_LEFS,EXTRA_GDS)
 gds_merge = python3 flow/gds_merge.py --def $(BUILD)/$(1)/final.def --top $(1) \
   --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(2)) \
-  $(addprefix --gds ,$(CELL_GDS) $(3)) --black-box 'fakeram.*' $(4) --out $(BUILD)/$(1)/final.gds \
+  $(addprefix --gds ,$(CELL_GDS) $(3)) --black-box 'fakeram.*' --out $(BUILD)/$(1)/final.gds \
   > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 
 $(BUILD)/dpi_engine/stamps/gds.md5: $(BUILD)/dpi_engine/final.def flow/gds_merge.py FORCE
@@ -163,14 +166,12 @@ $(BUILD)/dpi_engine/final.gds: $(BUILD)/dpi_engine/stamps/gds.md5
 	@echo "dpi_engine: gds"
 	@$(call gds_merge,dpi_engine)
 
-# The cluster takes each engine's layout from the engine's own GDS. The engine's SRAMs have no layout there, so the
-# deck would see the landing pads of the engine's SRAM supply vias alone: their supply pins are drawn from the LEF,
-# as the engine's own sign-off takes them.
+# The cluster takes each engine's layout from the engine's own GDS
 $(BUILD)/dpi_cluster/stamps/gds.md5: $(BUILD)/dpi_cluster/final.def $(BUILD)/dpi_engine/final.gds flow/gds_merge.py FORCE
 	@$(update_stamp)
 $(BUILD)/dpi_cluster/final.gds: $(BUILD)/dpi_cluster/stamps/gds.md5
 	@echo "dpi_cluster: gds"
-	@$(call gds_merge,dpi_cluster,$(VIEW_DIR)/dpi_engine.lef,$(BUILD)/dpi_engine/final.gds,--black-box-supplies)
+	@$(call gds_merge,dpi_cluster,$(VIEW_DIR)/dpi_engine.lef,$(BUILD)/dpi_engine/final.gds)
 
 # The cluster's supply feed points for the sign-off command, read off its power grid
 .PHONY: bumps

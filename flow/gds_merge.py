@@ -18,8 +18,8 @@ def layer_map(tech_file):
     return layers
 
 
-def draw_supplies(layout, cell, lef_files, layers):
-    """The macro's power and ground pins, as its LEF draws them, on their drawing and pin layers."""
+def draw_pins(layout, cell, lef_files, layers):
+    """The macro's pins, as its LEF draws them, on their drawing and pin layers; obstructions stay out."""
     for lef in lef_files:
         with open(lef) as handle:
             text = handle.read()
@@ -30,8 +30,6 @@ def draw_supplies(layout, cell, lef_files, layers):
         sys.exit(f"gds: no LEF describes the black box {cell.name}")
     count = 0
     for pin in re.finditer(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", macro.group(1), re.M | re.S):
-        if not re.search(r"USE (POWER|GROUND)", pin.group(2)):
-            continue
         layer = None
         for line in pin.group(2).splitlines():
             words = line.replace(";", " ").split()
@@ -45,7 +43,7 @@ def draw_supplies(layout, cell, lef_files, layers):
                     cell.shapes(layout.layer(info)).insert(box)
                 count += 1
     if count == 0:
-        sys.exit(f"gds: the LEF of {cell.name} has no supply pins")
+        sys.exit(f"gds: the LEF of {cell.name} has no pins")
     return count
 
 
@@ -57,8 +55,6 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then cells and macros")
     parser.add_argument("--gds", action="append", default=[], help="layouts of the cells, later files win")
     parser.add_argument("--black-box", default="", help="regular expression of macros that have no layout")
-    parser.add_argument("--black-box-supplies", action="store_true",
-                        help="draw the supply pins of each black box from its LEF")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -90,15 +86,14 @@ def main():
     result.create_cell(args.top).copy_tree(top)
 
     black_box = re.compile(args.black_box) if args.black_box else None
-    layers = layer_map(args.tech) if args.black_box_supplies else {}
+    # A black box keeps the pins of its LEF, so that the vias and wires that land on them are not left alone
+    layers = layer_map(args.tech)
     errors = 0
     for cell in result.each_cell():
         if cell.is_empty() and cell.name != args.top:
-            if black_box and black_box.fullmatch(cell.name) and args.black_box_supplies:
-                count = draw_supplies(result, cell, args.lef, layers)
-                print(f"gds: {cell.name} has no layout, {count} supply pin shapes drawn from its LEF")
-            elif black_box and black_box.fullmatch(cell.name):
-                print(f"gds: {cell.name} has no layout and stays a black box")
+            if black_box and black_box.fullmatch(cell.name):
+                count = draw_pins(result, cell, args.lef, layers)
+                print(f"gds: {cell.name} has no layout, {count} pin shapes drawn from its LEF")
             else:
                 print(f"gds: {cell.name} has no layout")
                 errors += 1
