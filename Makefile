@@ -228,7 +228,7 @@ signoff-cluster: dpi_cluster-gds
 # target fails at the end if any did.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-engine signoff-cluster flat-timing clock-skew routed-check latency-check scan-shift \
-  scan-paths reset-x internal-checks
+  scan-paths reset-x internal-checks mutant-probe
 SIGNOFF_NETLISTS := SCAN_ENGINE_NETLIST=$(SIGNOFF_DIR)/dpi_engine/layout/final.v \
   SCAN_CLUSTER_NETLIST=$(SIGNOFF_DIR)/dpi_cluster/layout/final.v \
   SCAN_PATHS_ENGINE=$(SIGNOFF_DIR)/dpi_engine/layout/final.v SCAN_PATHS_CLUSTER=$(SIGNOFF_DIR)/dpi_cluster/layout/final.v
