@@ -26,9 +26,15 @@ stopped at its edge. One level up, the same SRAMs sit inside the engine's GDS, w
 as black boxes. So the shapes are the engine's, and they are right for any SRAM whose supply pins are where its LEF
 puts them.
 
-The fix is in the cluster's GDS merge: each empty SRAM cell inside the engine now carries the supply pins of its LEF
-(M4, drawing and pin layers), so the pads land on metal as they will on the real macro. The engine's GDS, its
-views and its sign-off are unchanged. A probe of the rule on two windows of the new cluster GDS, over the first
+The fix is in the GDS merge: each empty SRAM cell now carries the pins of its LEF (M4, drawing and pin layers, no
+obstructions), so the pads land on metal as they will on the real macro. We first drew them in the cluster's copy
+of the engine alone. The first release run of ``make signoff`` (commit 7e8e7e2) then failed the cluster's lvs,
+``dpi_engine is not drawn as in its library``, because the sign-off holds the engine inside the cluster to the
+engine's own GDS. Drawing the supply pins in the engine's GDS as well failed the engine's lvs with 1,376 open nets,
+each an SRAM signal pin ``with no placed shape``: once an SRAM cell holds any shape, the sign-off traces its pins by
+their shapes. So both levels now draw every pin of the LEF. The signal pins are 24 nm squares that the routed M4
+wire ending on each already covers, so they add no shape to the deck's M4. The engine's lvs then passed
+(``--only lvs``), and the second release run signs off both levels on these GDS files. A probe of the rule on two windows of the new cluster GDS, over the first
 marker and over the north-row slot 1, found no such edge, where the engine's GDS alone shows 92 in a 9 x 9 um window
 of the symbol table. The whole run below gives the deck's own count.
 
