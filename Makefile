@@ -148,10 +148,7 @@ $(eval $(call late_stage,dpi_cluster,final,9_eco,final))
 $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb
 	@test -f $@
 
-# GDS of a routed level: the DEF's wiring with the kit's cell layouts, SRAMs as black boxes. An SRAM has no layout in
-# the kit, so the deck one level up would see the landing pads of the engine's SRAM supply vias alone. Each SRAM cell
-# therefore carries the supply pins of its LEF, at both levels, so that the engine inside the cluster is drawn as in
-# its own GDS.
+# GDS of a routed level: the DEF's wiring with the kit's cell layouts, SRAMs as black boxes
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # $(call gds_merge,LEVEL,EXTRA_LEFS,EXTRA_GDS)
@@ -227,7 +224,7 @@ signoff-cluster: dpi_cluster-gds
 # the netlists and parasitics that those runs exported. Every step runs even when an earlier one fails, and the
 # target fails at the end if any did.
 SIGNOFF_DIR := $(BUILD)/signoff
-SIGNOFF_STEPS := signoff-engine signoff-cluster flat-timing clock-skew routed-check latency-check scan-shift \
+SIGNOFF_STEPS := signoff-engine signoff-cluster drc-blackbox flat-timing clock-skew routed-check latency-check scan-shift \
   scan-paths reset-x internal-checks mutant-probe
 SIGNOFF_NETLISTS := SCAN_ENGINE_NETLIST=$(SIGNOFF_DIR)/dpi_engine/layout/final.v \
   SCAN_CLUSTER_NETLIST=$(SIGNOFF_DIR)/dpi_cluster/layout/final.v \
@@ -264,7 +261,7 @@ ci-function-cluster:
 # The engine's views come from its placed layout here, so that CI needs no routing
 # Each step is timed, and the first that fails stops the run.
 CI_STEPS := ci-function-engine ci-function-cluster ci-flow equiv early latency-check floorplan-check reset-x \
-  internal-checks mutant-probe handoff-case
+  internal-checks mutant-probe handoff-case drc-blackbox-case
 
 ci:
 	@for step in $(CI_STEPS); do \

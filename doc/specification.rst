@@ -276,7 +276,7 @@ In the old grid each M5 strap of the north row ran 4.3 um to a four-cut V5 array
 - M8 and M9: 2.0 um, the widest that the LEF allows, every 10 um on each rail, so that a bump's 16 um pad covers at least one M9 strap of its rail.
 - Bumps: each rail every 50 um both ways, the two rails 25 um apart in x and y, VDD rows 8 um from the middle of each engine row. Each bump feeds every M9 strap of its rail under its pad, at points 4 um apart (``flow/bumps.py`` writes them from the grid and the settings in ``flow/dpi_cluster.tcl``).
 
-Widths on M6 and M7 avoid multiples of 64 nm, since the deck's width rules on those layers forbid them, and M6 uses 0.544 um rather than 0.576. The straps take 20% of M6 and 10% of M7 over the whole cluster. M6 and M7 over the engines carry only power and the clock trunks, and the cluster's other wiring on them stays in the top strip and the channels. Global route of the first run with this grid had no overflow.
+Widths on M6 and M7 avoid multiples of 64 nm, since the deck's width rules on those layers forbid them, and M6 uses 0.544 um rather than 0.576. The straps take 20% of M6 and 10% of M7 over the whole cluster. Over the engines M6 and M7 carry power, the clock trunks and some of the cluster's test and scan wiring (about 14.6 mm of M6 and 5.2 mm of M7 in cluster-5, mostly over slots 0 and 7), and the rest of its wiring stays in the top strip and the channels. Global route of the first run with this grid had no overflow.
 
 The solver's figures, 1.47% on VDD and 1.49% on VSS (so-cluster-ir), meet the aim of about 1.8%. They rest on its tie of each engine's pins to one node. A resistor model of M5 to M9 with an equal share of the current on every strap, still at its middle, gave about 1.9% on VDD, still inside the 2.2%, and the same model with the load spread over the engine, as its cells draw it, gave 0.7%. With the engine's own 0.61% (VDD) and 0.55% (VSS), each rail stays within the 3% of the requirements. The bump array itself is an assumption that chip integration confirms with the package: the drop holds for bumps at these offsets, and a shift of 25 um in y moved it by about 10% in that model.
 

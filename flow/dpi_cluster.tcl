@@ -72,7 +72,9 @@ set place_density 0.55
 # Repair aims this far past the clock, since stitching and legalizing later take some of it back
 set setup_margin 30
 set area_per_period 20
-set hold_margin 10
+# The cluster's own run counts port delays from the mean clock arrival of its registers, and flat timing from that of
+# every register, the slots' included, which came 15 ps later at FF and left scan_in[48] at -0.1 ps flat
+set hold_margin 25
 
 # Clock tree
 # The engines' models give the insertion delay behind each clk pin, which the tree balances the top's registers

@@ -8,45 +8,6 @@ import sys
 import klayout.db as db
 
 
-def layer_map(tech_file):
-    """Drawing and pin layers of each routing layer, from the technology's LEF and DEF layer map."""
-    with open(tech_file) as handle:
-        text = handle.read()
-    layers = {}
-    for name, number, datatype in re.findall(r"'(\w+)(?:\.PIN)? : (\d+)/(\d+)'", text):
-        layers.setdefault(name, []).append(db.LayerInfo(int(number), int(datatype)))
-    return layers
-
-
-def draw_pins(layout, cell, lef_files, layers):
-    """The macro's pins, as its LEF draws them, on their drawing and pin layers; obstructions stay out."""
-    for lef in lef_files:
-        with open(lef) as handle:
-            text = handle.read()
-        macro = re.search(rf"^MACRO {re.escape(cell.name)}\s*$(.*?)^END {re.escape(cell.name)}\s*$", text, re.M | re.S)
-        if macro:
-            break
-    else:
-        sys.exit(f"gds: no LEF describes the black box {cell.name}")
-    count = 0
-    for pin in re.finditer(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", macro.group(1), re.M | re.S):
-        layer = None
-        for line in pin.group(2).splitlines():
-            words = line.replace(";", " ").split()
-            if words[:1] == ["LAYER"]:
-                layer = words[1]
-            elif words[:1] == ["RECT"]:
-                if layer not in layers:
-                    sys.exit(f"gds: {cell.name} pin {pin.group(1)} is on {layer}, which the layer map lacks")
-                box = db.DBox(*[float(value) for value in words[1:5]])
-                for info in layers[layer]:
-                    cell.shapes(layout.layer(info)).insert(box)
-                count += 1
-    if count == 0:
-        sys.exit(f"gds: the LEF of {cell.name} has no pins")
-    return count
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -86,14 +47,11 @@ def main():
     result.create_cell(args.top).copy_tree(top)
 
     black_box = re.compile(args.black_box) if args.black_box else None
-    # A black box keeps the pins of its LEF, so that the vias and wires that land on them are not left alone
-    layers = layer_map(args.tech)
     errors = 0
     for cell in result.each_cell():
         if cell.is_empty() and cell.name != args.top:
             if black_box and black_box.fullmatch(cell.name):
-                count = draw_pins(result, cell, args.lef, layers)
-                print(f"gds: {cell.name} has no layout, {count} pin shapes drawn from its LEF")
+                print(f"gds: {cell.name} has no layout and stays a black box")
             else:
                 print(f"gds: {cell.name} has no layout")
                 errors += 1
