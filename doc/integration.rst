@@ -3,23 +3,48 @@ Chamoli-DPI integration notes
 
 ``dpi_cluster`` is a hard block of 740.880 x 321.84 um that the chip places four times. All of its 358 signal pins are on the west edge on M4. Its supplies come in from above, through bumps that land on its own M9 straps. Inside, eight copies of the hardened engine ``dpi_engine`` (168.912 x 155.52 um, one GDS) stand in two rows of four east of a 25 um top strip, with the south row mirrored so that the SRAMs line the cluster's north and south edges and the engines' clock, ring and test pins face the center channel. The cluster routes signals on M1 to M7 over its whole outline and keeps M8 and M9 for its power mesh.
 
-These notes give what the chip needs to place, connect, clock, reset, test and sign off the cluster. Figures name their run (runs engine-7 and cluster-3 at commit f8c3dae for the layouts, so-engine-3 and so-cluster-1 for the sign-off command's runs, flat-1 for flat timing). The cluster is not signed off yet, and its open items are listed at the end.
+These notes give what the chip needs to place, connect, clock, reset, test and sign off the cluster. Figures name their run. The cluster's layout is that of run cluster-5 (commit 4556550), which has the signal pins and scan chains of cluster-3 and the grid above M5 redesigned for IR drop, and the engine's is that of engine-7 (commit f8c3dae). The power and IR figures of the cluster come from so-cluster-ir, the sign-off command's power and IR checks on cluster-5. The clock and port timing figures were taken on cluster-3 (so-cluster-1 and flat timing flat-1) and the engine's on so-engine-3. The cluster is not signed off yet, and its open items are listed at the end.
 
 Outline and placement on the die
 --------------------------------
 
 The outline is a rectangle with its origin at the south-west corner, and the core fills the die. The whole outline is a keep-out for the chip, which places and routes nothing inside it (see Power).
 
-The bump grid sets how the four clusters can stand. The cluster's supply straps on M8 and M9 repeat every 50 um for each rail, VSS at 10 um and VDD at 35 um from the cluster's origin in both x and y, and its bumps sit where two straps of the same net cross. A cluster therefore fits the chip's bump array only when its origin sits on the array's 50 um grid with that offset. Mirroring about the y axis keeps the pattern (the two rails stay 25 um apart), so an MY cluster fits too, with its origin at 29.12 um modulo 50 um in x where an R0 cluster has it at 0.
+The bump grid sets how the four clusters can stand. Each rail has a bump every 50 um both ways, VDD at (35, 36.08) um and VSS at (10, 11.08) um from the cluster's origin, modulo 50 um. The two rails are 25 um apart in x and y, and the VDD rows lie about 8 um from the middle of each engine row. The IR figures below hold for bumps at exactly these places, so a cluster should stand with its origin on the chip's 50 um bump grid at that offset.
 
 For example, four R0 clusters in one column at a y pitch of 350 um keep every cluster on the grid. The column is 740.880 x 1,371.84 um, and each pair of neighbours is 28.16 um apart, which leaves a halo of 14.08 um on the north and south side of each cluster. All four west edges then face the same side, where the chip's ingress and egress logic stands. The halo on the west side holds the chip's drivers and loads of the 358 pins and should be sized by the chip's own routing. Two clusters side by side have not been run through the DRC deck together.
+
+Because the rails are half a pitch apart, a mirrored cluster also fits. Its bumps then land on the same points of its own layout as in an R0 cluster, and its drop is the same. With the chip's array counted so that an R0 cluster fits at an origin of (0, 0) modulo 50 um, the origins that fit are:
+
+.. list-table:: Cluster origin on the chip's bump array, modulo 50 um
+   :header-rows: 1
+
+   * - Orientation
+     - x (um)
+     - y (um)
+   * - R0
+     - 0
+     - 0
+   * - MY
+     - 29.12
+     - 0
+   * - MX
+     - 0
+     - 0.32
+   * - R180
+     - 29.12
+     - 0.32
+
+For example, an MX cluster with its origin at (0, 350.32) um has its top edge at chip y = 672.16 um. The chip's VDD bump row at y = 636.08 um lies 36.08 um below that edge, which is y = 36.08 um in the cluster's own coordinates, as in an R0 cluster.
+
+A cluster at another offset still connects, since the M9 straps of each rail are 10 um apart and every 16 um pad covers at least one strap of its net wherever it lands on the outline. Its drop would differ, and no such case has been analysed.
 
 The ports occupy the west edge from y 0.732 to 241.692 um. The north 80 um of the west edge and the other three edges carry no signal pin.
 
 Pins
 ----
 
-Every signal pin is an 84 x 24 nm rectangle on M4, touching the west edge, on a 0.48 um pitch. ``clk`` and ``ring_clk`` are fixed at the middle of the edge, facing the center channel. The pin placer placed the others by their connections, so the bits of a bus are not in order along the edge, and ``in_data`` alone spans 132 um. The table gives the span of each port. It and the two tables after it were written by ``doc/layout_tables.py pins`` from the final DEF of run cluster-3 and the engine's LEF abstract of run engine-7. The full list, pin by pin, is the PINS section of the cluster's DEF and the LEF abstract of the hand-off.
+Every signal pin is an 84 x 24 nm rectangle on M4, touching the west edge, on a 0.48 um pitch. ``clk`` and ``ring_clk`` are fixed at the middle of the edge, facing the center channel. The pin placer placed the others by their connections, so the bits of a bus are not in order along the edge, and ``in_data`` alone spans 132 um. The table gives the span of each port. It and the two tables after it were written by ``doc/layout_tables.py pins`` from the final DEF of run cluster-5 and the engine's LEF abstract of run engine-7. The full list, pin by pin, is the PINS section of the cluster's DEF and the LEF abstract of the hand-off.
 
 .. list-table:: Cluster signal pins (y from the south-west corner, um)
    :header-rows: 1
@@ -175,7 +200,7 @@ Every signal pin is an 84 x 24 nm rectangle on M4, touching the west edge, on a 
      - 1
      - 241.692
 
-The supply pins are the M9 straps, 15 for each net over the full height of the die, 1.6 um wide. The M8 and M6 straps and the M1 and M2 rails also end at the west and east edges as pin shapes, but the chip connects at M9 only.
+The supply pins are the M9 straps, 74 for each net over the full height of the die, 2.0 um wide. They run 9 nm past the north and south edges. The M8 and M6 straps and the M1 and M2 rails also end at the west and east edges as pin shapes, one at each end, so the 64 M8 shapes of a net are its 32 straps. The chip connects at M9 only. M7 and M5 have no pin shapes.
 
 .. list-table:: Cluster supply pin shapes
    :header-rows: 1
@@ -187,15 +212,15 @@ The supply pins are the M9 straps, 15 for each net over the full height of the d
      - M2
      - M1
    * - ``VDD``
-     - 15
-     - 12
-     - 60
+     - 74
+     - 64
+     - 118
      - 1192
      - 1192
    * - ``VSS``
-     - 15
-     - 14
-     - 60
+     - 74
+     - 64
+     - 120
      - 1194
      - 1194
 
@@ -224,9 +249,9 @@ For reference, the engine's own pins, which the chip never sees, are placed as t
 Power
 -----
 
-The cluster's grid above M5 is being redesigned to meet its IR-drop share. This section describes the current grid of the layout of run cluster-3, and the table below is the part that will change.
+The grid runs from the cell rails on M1 and M2 to a mesh on M8 and M9, on which the chip's bumps land. The engines take their supplies at their own M5 straps, and the cluster's M6 straps cross every one of them. The widths and pitches were chosen to spread each engine's current before it climbs, and the specification derives them piece by piece (Chamoli-DPI specification, section Power grid above M5). The table gives the grid as read off the final DEF of run cluster-5, with the centre of the first strap of each rail.
 
-.. list-table:: Power grid of the cluster as laid out (run cluster-3)
+.. list-table:: Power grid of the cluster as laid out (run cluster-5)
    :header-rows: 1
 
    * - Layer
@@ -237,47 +262,44 @@ The cluster's grid above M5 is being redesigned to meet its IR-drop share. This 
    * - M1, M2
      - horizontal
      - 0.018
-     - row pitch 2.16
-     - rails along every row
+     - 0.54, VSS at 0 and VDD at 0.27
+     - rails on the edges of every 0.27 um row
    * - M5
      - vertical
      - 0.216
      - 5.4
-     - top strip and channels, and the engines' own straps, which are their supply pins
+     - top strip, channels and tie strip, and the engines' own straps, which are their supply pins
    * - M6
      - horizontal
-     - 0.288
-     - 10.8
+     - 0.544
+     - 5.4, VSS at 2.726 and VDD at 5.426
      - whole die
    * - M7
      - vertical
      - 0.544
-     - 21.6
+     - 10.8, VSS at 4.0 and VDD at 9.4
      - whole die
    * - M8
      - horizontal
-     - 1.6
-     - 50, VSS at 10 and VDD at 35
+     - 2.0
+     - 10, VSS at 4 and VDD at 9
      - whole die
    * - M9
      - vertical
-     - 1.6
-     - 50, VSS at 10 and VDD at 35
+     - 2.0
+     - 10, VSS at 4 and VDD at 9
      - whole die, the supply pins
    * - bumps
      - 
-     - 
+     - pad 16
      - 50 both ways
-     - 90 for VDD at (35 + 50i, 35 + 50j), 105 for VSS at (10 + 50i, 10 + 50j)
-   * - static IR drop (so-cluster-1)
-     - 
-     - 
-     - 
-     - 5.44% on VDD and 5.81% on VSS against the cluster's 2.2%
+     - 84 for VDD at (35 + 50i, 36.08 + 50j) with i = 0 to 13 and j = 0 to 5, 105 for VSS at (10 + 50i, 11.08 + 50j) with i = 0 to 14 and j = 0 to 6
 
-The sign-off command feeds each bump along its M9 strap at five points over 16 um (450 points for VDD and 525 for VSS) and takes the supplies there as ideal. The cluster's power on the bench workload is 319 mW at TT (so-cluster-1), almost all of it the eight engines at 39.66 mW each (so-engine-3). That figure rests on the SRAMs' power as the specification states it (1.5 mW for each 256x128 and 0.5 mW for each smaller macro), so it is an estimate.
+Every pad covers two M9 straps of its net, 10 um apart. The sign-off command feeds each bump on both straps at five points 4 um apart along each (840 points for VDD and 1,050 for VSS) and takes the supplies there as ideal. A bump counts only if its whole pad lies on the outline, which leaves out the VDD column at x = 735 um, whose pads would overhang the east edge by 2.12 um.
 
-The chip may route nothing over the cluster. M1 to M7 carry the cluster's own wiring across the whole outline, and M8 and M9 carry its mesh, which the grid redesign will make denser. The chip's bumps land on the M9 straps at the bump points above.
+The cluster's power on the bench workload is 319.2 mW at TT (so-cluster-ir), almost all of it the eight engines at 39.66 mW each (so-engine-3). That figure rests on the SRAMs' power as the specification states it (1.5 mW for each 256x128 and 0.5 mW for each smaller macro), so it is an estimate.
+
+The chip may route nothing over the cluster. M1 to M7 carry the cluster's own wiring across the whole outline, and M8 and M9 carry its mesh. The chip's bumps land on the M9 straps at the bump points above.
 
 IR-drop shares
 ~~~~~~~~~~~~~~
@@ -299,9 +321,11 @@ The static drop allowed on each rail is 3% of the supply. The levels share it, b
      - so-engine-3, pass
    * - cluster
      - 2.2%
-     - 5.44%
-     - 5.81%
-     - so-cluster-1, fail, worst inside the north-row engines
+     - 1.47%
+     - 1.49%
+     - so-cluster-ir, pass
+
+The two levels together drop at most 2.08% on VDD and 2.04% on VSS. The cluster's worst points lie inside the east column of engines, in ``u_engine[4]`` at (651.2, 119.2) um for VDD and in ``u_engine[3]`` at (651.4, 202.5) um for VSS.
 
 Clocks
 ------
@@ -424,7 +448,7 @@ Test
 
 The cluster has full scan with 52 chains, one port pair each. ``scan_en`` = 1 and ``test_mode`` = 1 select the shift mode, and both are 0 in the functional mode. ``scan_en`` also drives the test enable of every clock gate. Each chain holds registers of one clock and at most 2,000 flip-flops, so the longest load is 1,680 shift cycles. Chain c of engine slot s is bit 6s + c, chains 0 to 4 on ``clk`` and chain 5 on ``ring_clk``, and bits 48 to 51 are the top's own chains. The reset synchronizers are in no chain.
 
-The table lists every chain with its flip-flops (from the scan stitching of runs engine-7 and cluster-3), its ports' places on the west edge, the repeaters between the ports and the engine's channel-side pins, and the distance from the ``scan_in`` port to the engine pin along those repeaters. The engine chains are the same in every slot. ``doc/layout_tables.py chains`` wrote the table from the same layouts, and it stops if a chain's ports do not reach the engine pins that their bit number names.
+The table lists every chain with its flip-flops (from the scan stitching of runs engine-7 and cluster-5), its ports' places on the west edge, the repeaters between the ports and the engine's channel-side pins, and the distance from the ``scan_in`` port to the engine pin along those repeaters. The engine chains are the same in every slot. ``doc/layout_tables.py chains`` wrote the table from the same layouts, and it stops if a chain's ports do not reach the engine pins that their bit number names.
 
 .. list-table:: Scan chains at the cluster's ports
    :header-rows: 1
@@ -860,7 +884,7 @@ The scan shift simulation (``make scan-shift`` on the sign-off command's routed 
 Views and corners
 -----------------
 
-``make handoff`` writes the views of each level under ``build/handoff/LEVEL/``. This target is being added at the time of writing, so the list below is what it is built to write, not a file list read from a finished run.
+``make handoff`` writes the views of each level under ``build/handoff/LEVEL/``. Run handoff-2 wrote them from the layouts of engine-7 and cluster-5 (its routed cluster database has the checksum of cluster-5's), and the hand-off description lists every file (Chamoli-DPI hand-off views, section Files of a level).
 
 .. list-table::
    :header-rows: 1
@@ -905,10 +929,10 @@ Open items
 
 These stand open at the time of writing, from the pending list and the README:
 
-- The cluster misses its IR-drop share, 5.44% on VDD and 5.81% on VSS against 2.2% (so-cluster-1). The grid above M5 is being redesigned with more straps on M6 to M9, which will change the Power table.
-- The cluster's GDS holds 11,285 markers of the deck's rule M4.W.3 (an M4 wire drawn vertically at an even multiple of its minimum width), the first at (48.40, 131.88) um over ``u_engine[7]``, on 495 of the die's 2,475 windows. They are not traced yet.
+- The cluster's whole sign-off on cluster-5 has not finished. Its GDS now carries the SRAMs' LEF supply pins inside each engine, which gives the landing pads of the engine's SRAM supply vias the metal they land on in a real macro. Those pads were the 11,285 markers of rule M4.W.3 in so-cluster-1 (run record Cluster closure, section M4.W.3 in the cluster's GDS). A probe of two windows of the new GDS found none, and the deck's count over the whole die will come from that sign-off.
+- The clock arrivals and port figures above were taken on cluster-3. Cluster-5 has 83 ps less setup slack at the router's own timing (+129.2 ps against +212.1 ps), so they must be read again from a flat run on cluster-5.
 - Error 0x0b (class-map parity) cannot be caused from the ports, so no test shows it.
 - Four mutant survivors (two in each level) change nothing that a test at the ports can see.
 - Timing, power and IR drop through the SRAMs are estimates on typical-only views.
-- The hand-off views are not yet written by a finished run, and the slacks of the bus plan's segments are floors until per-segment flat tables exist.
+- The slacks of the bus plan's segments are floors until per-segment flat tables exist.
 - Two clusters side by side, and the cluster with the chip's bumps, have not been checked.
