@@ -98,6 +98,21 @@ flat-timing-good-case: $(FLAT_DIR)/timing_func_slow.txt
 	  -e 's|^report .*|report good_func_slow.rpt|' -e 's| $(ROOT)/| |g' $< > $(FLAT_CASES)/good_func_slow.txt
 	grep -E '^#|slack \((MET|VIOLATED)\)' $(FLAT_DIR)/reports/timing_func_slow.rpt > $(FLAT_CASES)/good_func_slow.rpt
 
+# The bus plan's link tables are written from the long-bus table, and their script stops on a table that does not
+# give every link segment of the lane plan with its functional slack
+BUS_CASES := tests/cases/checks/bus_tables
+
+.PHONY: bus-tables-case
+bus-tables-case:
+	python3 doc/layout_tables.py bus --plan-only --bus-plan $(BUS_CASES)/good_bus_plan.txt
+	@mkdir -p $(FLAT_DIR)/cases && for change in $(BUS_CASES)/bad_*.diff; do \
+	  name=$$(basename $$change .diff); message=$$(sed -n 's/^\# expect: //p' $$change); \
+	  $(call expect_failure,$$name,patch -s -r - -o $(FLAT_DIR)/cases/$$name.txt $(BUS_CASES)/good_bus_plan.txt $$change && \
+	    python3 doc/layout_tables.py bus --plan-only --bus-plan $(FLAT_DIR)/cases/$$name.txt,$$message) || exit 1; \
+	done
+	@$(call expect_failure,bus_tables_missing_table,python3 doc/layout_tables.py bus --plan-only \
+	  --bus-plan $(BUS_CASES)/absent.txt,no $(BUS_CASES)/absent.txt)
+
 clock-skew-case:
 	python3 checks/clock_skew.py $(SKEW_CASES)/good_*.txt
 	@$(call table_cases,checks/clock_skew.py,$(SKEW_CASES))

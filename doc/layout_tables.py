@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Tables of the integration notes and the bus plan, read off the routed DEFs and the engine's LEF abstract."""
+"""Tables of the integration notes and the bus plan, from the routed DEFs, the engine's abstract and a flat run."""
 
 import argparse
 import collections
@@ -183,6 +183,19 @@ class Cluster:
                 loads.append(((load, load_pin), repeaters))
         return loads
 
+    def forward_wire(self, instance, pin):
+        """Routed wire by layer from a driver to its loads, through repeaters"""
+        net = self.pin_net.get((instance, pin))
+        wire = collections.Counter()
+        if net is None:
+            return wire
+        wire.update(self.nets[net]["wire"])
+        for load, load_pin in self.nets[net]["conn"]:
+            if self.direction(load, load_pin) != "OUTPUT" and self.is_repeater(load):
+                for output in self.master_pins(load, "OUTPUT"):
+                    wire.update(self.forward_wire(load, output))
+        return wire
+
     def place(self, instance):
         master, x, y = self.components[instance]
         width, height = self.sizes.get(master, (0, 0))
@@ -305,18 +318,20 @@ def chains_table(cluster, stitch_logs, engine_height):
                      "Port to engine pin (um)"], rows))
 
 
-def segments(cluster, engine_def, engine_height):
+def engine_points(engine_def):
+    """Centroid of each register group of the bus plan, in the engine's own coordinates"""
     _, engine_components, _, _ = read_def(engine_def)
-
-    def engine_centroid(pattern):
-        points = [(x, y) for name, (master, x, y) in engine_components.items() if re.match(pattern, name)]
-        if not points:
+    points = {}
+    for name, pattern in ENGINE_GROUPS.items():
+        matches = [(x, y) for instance, (master, x, y) in engine_components.items() if re.match(pattern, instance)]
+        if not matches:
             sys.exit(f"layout_tables: no engine cell matches {pattern}")
-        return sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)
+        points[name] = (sum(x for x, _ in matches) / len(matches), sum(y for _, y in matches) / len(matches))
+    return points
 
-    inside = {name: engine_centroid(pattern) for name, pattern in ENGINE_GROUPS.items()}
-    for name, point in inside.items():
-        print(f"engine {name}: {point[0]:.1f}, {point[1]:.1f} um")
+
+def link_paths(cluster, inside, engine_height):
+    """Segment lengths of every link and, between the top and the first engine, its repeaters and wire layers"""
 
     def at(slot, name):
         return to_cluster(cluster, engine_height, slot, inside[name])
@@ -324,12 +339,14 @@ def segments(cluster, engine_def, engine_height):
     merge = cluster.centroid(r"u_merge\.(skid|out)_data")
     merge_ready = cluster.centroid(r"u_merge\.rl_ready")
     ingress = cluster.centroid(r"u_dispatch\.ingress_data")
+    links = []
     for slot in range(ENGINE_COUNT):
         path = row_slots(slot)
         depth = column(slot)
         buffer_start = cluster.centroid(rf"u_dispatch\.per_slot\[{slot}\]\.per_entry")
         credit_end = cluster.centroid(rf"u_dispatch\.per_slot\[{slot}\]\.link_credits")
 
+        # The first segment starts at the farther of the ingress register and the slot buffer
         forward = []
         start = max((buffer_start, ingress), key=lambda point: manhattan(point, at(path[0], "link")))
         for step, engine in enumerate(path):
@@ -375,15 +392,41 @@ def segments(cluster, engine_def, engine_height):
             result_pins = [f"rlane_out_valid[{lane}]"] + [f"rlane_out_data[{64 * lane + bit}]" for bit in range(64)]
             side_pins = {"credit": f"dlane_in_credit[{lane}]", "ready": f"rlane_out_ready[{lane}]"}
         engine = f"u_engine[{path[0]}]"
-        counts = {
-            "forward": [len(cluster.back(engine, pin)[1]) for pin in forward_pins],
-            "ready": [len(cluster.back(engine, side_pins["ready"])[1])],
-            "result": [len(repeaters) for pin in result_pins for _, repeaters in cluster.forward(engine, pin)],
-            "credit": [len(repeaters) for _, repeaters in cluster.forward(engine, side_pins["credit"])],
+        forward_back = [cluster.back(engine, pin) for pin in forward_pins]
+        ready_back = cluster.back(engine, side_pins["ready"])
+        result_loads = [cluster.forward(engine, pin) for pin in result_pins]
+        credit_loads = cluster.forward(engine, side_pins["credit"])
+        repeaters = {
+            "forward": [len(found[1]) for found in forward_back],
+            "ready": [len(ready_back[1])],
+            "result": [len(passed) for loads in result_loads for _, passed in loads],
+            "credit": [len(passed) for _, passed in credit_loads],
         }
-        print(f"link {slot}: forward {fmt(forward)}, credit {fmt(credit)}, result {fmt(result)}, ready {fmt(ready)}")
-        print(f"link {slot} repeaters between the top and the first engine: " +
-              ", ".join(f"{name} {min(values)} to {max(values)}" for name, values in counts.items()))
+        layers = {
+            "forward": sum((found[2] for found in forward_back), collections.Counter()),
+            "ready": ready_back[2],
+            "result": sum((cluster.forward_wire(engine, pin) for pin in result_pins), collections.Counter()),
+            "credit": cluster.forward_wire(engine, side_pins["credit"]),
+        }
+        links.append({"slot": slot, "path": path, "depth": depth, "repeaters": repeaters, "layers": layers,
+                      "lengths": {"forward": forward, "credit": credit, "result": result, "ready": ready}})
+    return links
+
+
+def segments(cluster, engine_def, engine_height):
+    inside = engine_points(engine_def)
+    for name, point in inside.items():
+        print(f"engine {name}: {point[0]:.1f}, {point[1]:.1f} um")
+
+    def at(slot, name):
+        return to_cluster(cluster, engine_height, slot, inside[name])
+
+    for link in link_paths(cluster, inside, engine_height):
+        lengths = link["lengths"]
+        print(f"link {link['slot']}: forward {fmt(lengths['forward'])}, credit {fmt(lengths['credit'])}, "
+              f"result {fmt(lengths['result'])}, ready {fmt(lengths['ready'])}")
+        print(f"link {link['slot']} repeaters between the top and the first engine: " +
+              ", ".join(f"{name} {min(values)} to {max(values)}" for name, values in link["repeaters"].items()))
 
     ring = []
     start = cluster.centroid(r"u_ring_ctrl\.stage\.out_")
@@ -432,15 +475,129 @@ def segments(cluster, engine_def, engine_height):
     print(f"ring hop into slot 0: {min(counts)} to {max(counts)} repeaters")
 
 
+def read_bus_plan(path):
+    """Rows of the flat run's long-bus table by group, each a segment with its four figures"""
+    if not Path(path).is_file():
+        sys.exit(f"layout_tables: no {path}")
+    columns = None
+    groups = collections.defaultdict(list)
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if fields[0] == "group":
+            columns = fields[3:]
+            if columns != ["func", "SS", "func", "FF", "shift", "SS", "shift", "FF"]:
+                sys.exit(f"layout_tables: {path}:{number}: unknown columns {' '.join(columns)}")
+            continue
+        if columns is None or len(fields) != 7:
+            sys.exit(f"layout_tables: {path}:{number}: cannot read this line: {line}")
+        group, segment, figure, *values = fields
+        groups[group].append((segment, figure, values))
+    if not groups:
+        sys.exit(f"layout_tables: {path} has no rows")
+    return groups
+
+
+def engine_name(slot):
+    return f"N{slot}" if slot < COLUMNS else f"S{ENGINE_COUNT - 1 - slot}"
+
+
+def span(values):
+    return str(min(values)) if min(values) == max(values) else f"{min(values)} to {max(values)}"
+
+
+def layer_span(wire):
+    used = sorted(int(layer[1:]) for layer, length in wire.items() if length > 0)
+    return f"M{used[0]} to M{used[-1]}" if used else "no wire"
+
+
+# Group of the long-bus table, the part of each link that it covers, caption and route header
+BUS_TABLES = (
+    ("link", "forward", "Dispatch links, forward wires", "Layers, repeaters to the first engine"),
+    ("credit", "credit", "Dispatch links, credits from the engine back to dispatch", "Layers, repeaters to dispatch"),
+    ("result", "result", "Result links, records from the engine to the merge", "Layers, repeaters to the merge"),
+    ("ready", "ready", "Result links, readies from the merge outward", "Layers, repeaters to the first engine"),
+)
+
+
+def link_stations(slot, part):
+    """Stations of a link in the order that its words travel, as (engine, lane)"""
+    path = row_slots(slot)
+    depth = column(slot)
+    stations = [(path[step], depth - step - 1) for step in range(depth)]
+    return stations[::-1] if part in ("credit", "result") else stations
+
+
+def bus_rows(bus_plan):
+    """Setup and hold of every link segment, checked against the segments that the lane plan gives"""
+    groups = read_bus_plan(bus_plan)
+    rows = {}
+    for group, part, _, _ in BUS_TABLES:
+        for slot in range(ENGINE_COUNT):
+            names = [f"slot{engine}.lane{lane}" for engine, lane in link_stations(slot, part)]
+            own = f"slot{slot}.link"
+            hops = {"forward": ["dispatch"] + names + [own], "ready": ["merge"] + names + [own],
+                    "credit": [own] + names + ["dispatch"], "result": [own] + names + ["merge"]}[part]
+            expected = [f"{a}>{b}" for a, b in zip(hops, hops[1:])]
+            found = groups.get(f"{group}{slot}", [])
+            if [segment for segment, _, _ in found] != expected:
+                sys.exit(f"layout_tables: {bus_plan} gives {group}{slot} as "
+                         f"{' '.join(segment for segment, _, _ in found) or 'nothing'}, the lane plan as "
+                         f"{' '.join(expected)}")
+            setup, hold = [], []
+            for segment, figure, values in found:
+                if figure != "slack" or not all(re.fullmatch(r"-?\d+\.\d", value) for value in values[:2]):
+                    sys.exit(f"layout_tables: {bus_plan}: {group}{slot} {segment} has no functional slack")
+                setup.append(float(values[0]))
+                hold.append(float(values[1]))
+            rows[(group, slot)] = (setup, hold)
+    return rows
+
+
+def bus_tables(cluster, engine_def, engine_height, rows, runs):
+    links = link_paths(cluster, engine_points(engine_def), engine_height)
+    suffix = f" ({runs})" if runs else ""
+    for group, part, caption, route_header in BUS_TABLES:
+        table = []
+        for link in links:
+            slot = link["slot"]
+            setup, hold = rows[(group, slot)]
+            lengths = link["lengths"][part]
+            if len(lengths) != len(setup):
+                sys.exit(f"layout_tables: {group}{slot} has {len(lengths)} segments in the layout, "
+                         f"{len(setup)} in the bus table")
+            stations = link_stations(slot, part)
+            where = ", ".join(f"{engine_name(engine)} lane {lane}" for engine, lane in stations)
+            if not stations:
+                where = f"none, ends in {engine_name(slot)}" if part == "forward" else "none"
+            table.append([str(slot), where, f"{layer_span(link['layers'][part])}, {span(link['repeaters'][part])}",
+                          " / ".join(f"{length:.0f}" for length in lengths),
+                          " / ".join(f"{value:,.1f}" for value in setup),
+                          " / ".join(f"{value:,.1f}" for value in hold)])
+        header = ["Link", "Stations (engine, lane)" if part in ("forward", "result") else "Stations", route_header,
+                  "Segments (um)", "Setup at SS (ps)", "Hold at FF (ps)"]
+        print(rst_table(caption + suffix, header, table))
+
+
 def fmt(lengths):
     return " / ".join(f"{length:.0f}" for length in lengths) + " um"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("table", choices=("pins", "chains", "segments"))
+    parser.add_argument("table", choices=("pins", "chains", "segments", "bus"))
     parser.add_argument("--build", default="build", help="folder that holds dpi_engine/ and dpi_cluster/")
+    parser.add_argument("--bus-plan", default="build/flat/bus_plan.txt", help="long-bus table of a flat run, for bus")
+    parser.add_argument("--runs", help="runs named in the captions of the bus tables")
+    parser.add_argument("--plan-only", action="store_true", help="check the long-bus table alone, without a layout")
     args = parser.parse_args()
+
+    # The long-bus table is checked against the lane plan before any layout is read
+    rows = bus_rows(args.bus_plan) if args.table == "bus" else None
+    if rows is not None and args.plan_only:
+        print(f"layout_tables: {args.bus_plan} gives every link segment of the lane plan")
+        return
 
     build = Path(args.build)
     lef_dir = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
@@ -460,6 +617,8 @@ def main():
     elif args.table == "chains":
         chains_table(cluster, [build / "dpi_engine/logs/scan_stitch.log", build / "dpi_cluster/logs/scan_stitch.log"],
                      engine_height)
+    elif args.table == "bus":
+        bus_tables(cluster, build / "dpi_engine/final.def", engine_height, rows, args.runs)
     else:
         segments(cluster, build / "dpi_engine/final.def", engine_height)
 
