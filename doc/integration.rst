@@ -325,7 +325,7 @@ The static drop allowed on each rail is 3% of the supply. The levels share it, b
      - 1.49%
      - so-cluster-ir, pass
 
-The two levels together drop at most 2.08% on VDD and 2.04% on VSS. The cluster's worst points lie inside the east column of engines, in ``u_engine[4]`` at (651.2, 119.2) um for VDD and in ``u_engine[3]`` at (651.4, 202.5) um for VSS.
+The two levels together drop at most 2.08% on VDD and 2.04% on VSS. Like the power, these drops rest on the SRAMs' power as the specification states it and are estimates. The cluster's worst points lie inside the east column of engines, in ``u_engine[4]`` at (651.2, 119.2) um for VDD and in ``u_engine[3]`` at (651.4, 202.5) um for VSS.
 
 Clocks
 ------
