@@ -37,7 +37,7 @@ Because the rails are half a pitch apart, a mirrored cluster also fits. Its bump
 
 For example, an MX cluster with its origin at (0, 350.32) um has its top edge at chip y = 672.16 um. The chip's VDD bump row at y = 636.08 um lies 36.08 um below that edge, which is y = 36.08 um in the cluster's own coordinates, as in an R0 cluster.
 
-A cluster at another offset still connects, since the M9 straps of each rail are 10 um apart and every 16 um pad covers at least one strap of its net wherever it lands on the outline. Its drop would differ, and no such case has been analysed.
+A cluster at another offset still connects, since the M9 straps of each rail are 10 um apart and every 16 um pad covers at least one strap of its net wherever it lands on the outline. Its drop would differ. In the design review's resistor model a shift of 25 um in y moved the drop by +8% on VDD and -11% on VSS (Design review, PG-3). No requirement or package rule fixes this array yet, so the chip must confirm it with the package.
 
 The ports occupy the west edge from y 0.732 to 241.692 um. The north 80 um of the west edge and the other three edges carry no signal pin.
 
@@ -325,7 +325,7 @@ The static drop allowed on each rail is 3% of the supply. The levels share it, b
      - 1.49%
      - so-cluster-ir, pass
 
-The two levels together drop at most 2.08% on VDD and 2.04% on VSS. Like the power, these drops rest on the SRAMs' power as the specification states it and are estimates. The cluster's worst points lie inside the east column of engines, in ``u_engine[4]`` at (651.2, 119.2) um for VDD and in ``u_engine[3]`` at (651.4, 202.5) um for VSS.
+The two levels together drop at most 2.08% on VDD and 2.04% on VSS. Like the power, these drops rest on the SRAMs' power as the specification states it and are estimates. Note that the sign-off's solver ties all pin shapes of an engine to one node and reports the drop at that node. With an equal share of the current on every M5 strap, a resistor model of M5 to M9 gave about 1.9% on VDD, still inside the 2.2% (Chamoli-DPI specification, section Power grid above M5). The cluster's worst points lie inside the east column of engines, in ``u_engine[4]`` at (651.2, 119.2) um for VDD and in ``u_engine[3]`` at (651.4, 202.5) um for VSS.
 
 Clocks
 ------
@@ -929,8 +929,8 @@ Open items
 
 These stand open at the time of writing, from the pending list and the README:
 
-- The cluster's whole sign-off on cluster-5 has not finished. Its GDS now carries the SRAMs' LEF supply pins inside each engine, which gives the landing pads of the engine's SRAM supply vias the metal they land on in a real macro. Those pads were the 11,285 markers of rule M4.W.3 in so-cluster-1 (run record Cluster closure, section M4.W.3 in the cluster's GDS). A probe of two windows of the new GDS found none, and the deck's count over the whole die will come from that sign-off.
-- The clock arrivals and port figures above were taken on cluster-3. Cluster-5 has 83 ps less setup slack at the router's own timing (+129.2 ps against +212.1 ps), so they must be read again from a flat run on cluster-5.
+- The cluster fails DRC and LVS in the first release run of ``make signoff`` (commit 7e8e7e2, on the layout of cluster-5). Its GDS carried the SRAMs' LEF pins inside the cluster's copy of the engine, so the engine was not drawn as in its own library and LVS stopped there. On its 495 of the die's 2,475 windows the deck found none of the 11,285 markers of rule M4.W.3 that so-cluster-1 had (run record Cluster closure, section M4.W.3 in the cluster's GDS), but 1,108 of rule M4.S.2 (M4 spacing of 40 nm), the first at (50.39, 140.70) um in ``u_engine[7]``. Every one of them lies inside an SRAM outline.
+- The clock arrivals and port figures above were taken on cluster-3. Cluster-5 has 83 ps less setup slack at the router's own timing (+129.2 ps against +212.1 ps). The flat timing of the first release run on cluster-5 failed, with hold missed by 0.1 ps in the shift mode at FF from ``scan_in[48]`` to the scan input of ``u_merge.out_data[62]``, so its figures are not copied here.
 - Error 0x0b (class-map parity) cannot be caused from the ports, so no test shows it.
 - Four mutant survivors (two in each level) change nothing that a test at the ports can see.
 - Timing, power and IR drop through the SRAMs are estimates on typical-only views.
