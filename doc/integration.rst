@@ -934,5 +934,5 @@ These stand open at the time of writing, from the pending list and the README:
 - Error 0x0b (class-map parity) cannot be caused from the ports, so no test shows it.
 - Four mutant survivors (two in each level) change nothing that a test at the ports can see.
 - Timing, power and IR drop through the SRAMs are estimates on typical-only views.
-- The slacks of the bus plan's segments are floors until per-segment flat tables exist.
+- Most slacks of the bus plan's segments are still floors from flat-1, where the flat tables named no path of the segment.
 - Two clusters side by side, and the cluster with the chip's bumps, have not been checked.
