@@ -21,27 +21,43 @@ to 10 in the class map. None come from routed wires, the 0.288 um channel-side p
 24 nm offset of the south row.
 
 The engine's own run is clean because the sign-off command takes a black box at the level it checks as its LEF pins
-and leaves its outline out of the deck's windows: in so-engine-3, 25 of the 55 windows touched an SRAM and their M4
-stopped at its edge. One level up, the same SRAMs sit inside the engine's GDS, where the command does not know them
+and leaves its outline out of the deck's windows: in so-engine-3, 25 of the 55 windows touched an SRAM, and in the one
+we read (window 8) the M4 stopped at the SRAM's edge. One level up, the same SRAMs sit inside the engine's GDS, where the command does not know them
 as black boxes. So the shapes are the engine's, and they are right for any SRAM whose supply pins are where its LEF
 puts them.
 
-The fix is in the GDS merge: each empty SRAM cell now carries the pins of its LEF (M4, drawing and pin layers, no
-obstructions), so the pads land on metal as they will on the real macro. We first drew them in the cluster's copy
-of the engine alone. The first release run of ``make signoff`` (commit 7e8e7e2) then failed the cluster's lvs,
-``dpi_engine is not drawn as in its library``, because the sign-off holds the engine inside the cluster to the
-engine's own GDS. Drawing the supply pins in the engine's GDS as well failed the engine's lvs with 1,376 open nets,
-each an SRAM signal pin ``with no placed shape``: once an SRAM cell holds any shape, the sign-off traces its pins by
-their shapes. So both levels now draw every pin of the LEF. The signal pins are 24 nm squares that the routed M4
-wire ending on each already covers, so they add no shape to the deck's M4. The engine's lvs then passed
-(``--only lvs``), and the second release run signs off both levels on these GDS files. A probe of the rule on two windows of the new cluster GDS, over the first
-marker and over the north-row slot 1, found no such edge, where the engine's GDS alone shows 92 in a 9 x 9 um window
-of the symbol table. The whole run below gives the deck's own count.
+We tried to fix it in the GDS merge, by drawing the pins of its LEF (M4, drawing and pin layers, no obstructions)
+into each empty SRAM cell, so that the pads land on metal as they will on the real macro. Three tries, all
+undone:
+
+.. list-table:: SRAM pins drawn into the GDS
+   :header-rows: 1
+
+   * - Try
+     - Result
+   * - supply pins in the cluster's copy of the engine alone (first release run, commit 7e8e7e2)
+     - no M4.W.3 marker left, but the cluster's lvs failed (``dpi_engine is not drawn as in its library``), since the
+       sign-off holds the engine inside the cluster to the engine's own GDS. The same deck run found 1,108 markers of
+       M4.S.2, all inside SRAM outlines
+   * - supply pins in the engine's GDS too
+     - the engine's lvs failed with 1,376 open nets, each an SRAM signal pin ``with no placed shape``: once an SRAM
+       cell holds any shape, the sign-off traces its pins by their shapes
+   * - every pin of the LEF at both levels (commit 512a249)
+     - the engine's lvs passed (``--only lvs``). The M4.S.2 markers come from the LEF itself, whose supply strips
+       end 24 nm from the signal pins at the macro's edge, where the routed wire to each pin begins. No real SRAM
+       layout would have them, so drawing the LEF as layout only moves the fault. The run was stopped
+
+So the GDS keeps the SRAMs as black boxes, as the engine's own sign-off takes them, and the item is listed as a
+fault of the sign-off command (``dpi_cluster:drc`` in the pending list, a ``tool:`` row): it leaves a black box out
+of the deck at the level that places it, but not inside a hardened block one level up. ``make drc-blackbox`` stands
+in. It reads the cluster run's report and markers, fails on any failing drc item other than the rules that the
+black boxes explain (M4.W.3), and fails on any of their markers outside an SRAM outline of a slot. On so-cluster-1
+it places all 11,285 markers inside SRAMs, and ``make drc-blackbox-case`` fails on a marker between the slots.
 
 Before taking the engine as clean we ran its deck on two more draws of windows: so-engine-drc-2 (``--seed 2``) and
 so-engine-drc-3 (``--seed 3``), 55 windows each, on the GDS of engine-7. Both passed, with 20,898 and 22,669
 markers in the nine rules that stock blocks break too. With so-engine-3 that is three draws of 55 of the engine's
-272 windows, about half the die given the overlap of the draws.
+272 windows, at most 165 windows, since draws may overlap (we did not count the overlap).
 
 Static IR drop
 --------------
@@ -88,6 +104,14 @@ markers: M5 signal wires shorted to the north row's channel-side pins and V6 cut
 down to 155.628 um. Moving the M6 offset from 2.0 to 2.726 um keeps every M6 strap 0.4 um or more clear of both rows'
 pins. The second run, cluster-5, routed clean.
 
+Flat timing of cluster-5 (first release run) then missed hold by 0.1 ps at FF from ``scan_in[48]`` to the first
+flop of its chain, ``u_merge.out_data[62]``, in both modes, while the cluster's own run read +15.3 ps. Port delays
+are counted from the register nearest the mean clock arrival, and flat timing takes that mean over every register,
+the slots' included, which came about 15 ps later than the cluster's own. The cluster now repairs hold to 25 ps
+instead of 10. cluster-6 routed clean with 4,562 more cells (hold buffers), setup +127.1 ps and hold +25.2 ps at the
+router's timing, and flat timing on its exported netlist and SPEF (``--only parasitics``) read hold +6.4 ps and
+setup +56.5 ps worst.
+
 .. list-table:: Cluster layout and sign-off figures
    :header-rows: 1
 
@@ -123,5 +147,5 @@ so-cluster-ir is ``signoff run --only power,ir`` on cluster-5 at commit 4556550.
 the pending list still held the row for the drop, which the command requires to be removed once nothing fails under
 it. The power check passed at 319.2 mW.
 
-Not run here: the whole sign-off of cluster-5, which the release run of ``make signoff`` gives. The faults that an
-independent review of the grid found are in the design review.
+The whole sign-off of cluster-6 is the release run of ``make signoff`` (release.rst). The faults that an
+independent review of the grid found are in the design review (PG-1 to PG-6).

@@ -193,6 +193,17 @@ Each row is one run of the flow that decided something. Setup is at SS (0.63 V, 
      - 0
      - 15,989 (fillers and taps left out)
      - 89.5% with the engines
+   * - cluster-6
+     - ce4dd8b
+     - cluster
+     - GDS with engine-7 views, hold repaired to 25 ps
+     - +127.1
+     - 0
+     - +25.2
+     - 0
+     - 0
+     - 20,551 (fillers and taps left out)
+     - 89.5% with the engines
 
 The sign-off command's runs are so-engine-1 to so-engine-3 (whole, on engine-5, engine-6 and engine-7; so-engine-2 was stopped after its timing and layout checks when engine-7 replaced its layout), so-cluster-early (``--only ir,slack,electrical,clocks,routing`` and ``--only crossings,sdc,constrained,exceptions,structure`` on cluster-3) and so-cluster-1 (whole, on cluster-3). flat-1 is ``make flat-timing clock-skew`` on the netlists and SPEF of so-engine-3 and so-cluster-early, and flat-2 is ``make flat-timing`` at 79d6363 on those of so-engine-3 and so-cluster-1. Their figures are in first-pass.rst and the README, and runs/signoff.csv holds the figures that the sign-off command's record check compares with. The function checks of the engine's parity run are so-engine-base (``--only coverage``) and so-engine-mut (``--only mutants``) on commit 1e12de5, and so-engine-tb (``--only design,bench,coverage``) and so-engine-mut2 (``--only mutants``) with the parity run, all recorded in engine-parity.rst. so-engine-drc-2 and so-engine-drc-3 are ``--only drc`` with ``--seed 2`` and ``--seed 3`` on engine-7, and so-cluster-ir is ``--only power,ir`` on cluster-5, all recorded in cluster-closure.rst.
 
