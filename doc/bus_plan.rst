@@ -62,7 +62,7 @@ Dispatch links
 
 Each link is 70 wires east (valid, header, end, 3 byte-count bits, 64 data bits) and one credit west. Segments are listed from the top strip outward, and the lane named is the feedthrough pair ``dlane_in_*[i]`` (west edge) to ``dlane_out_*[i]`` (east edge) of that engine.
 
-.. list-table:: Dispatch links, forward wires
+.. list-table:: Dispatch links, forward wires (engine-7, cluster-6, flat-r3 at a35a869)
    :header-rows: 1
 
    * - Link
@@ -75,54 +75,54 @@ Each link is 70 wires east (valid, header, end, 3 byte-count bits, 64 data bits)
      - none, ends in N0
      - M2 to M7, 1 to 2
      - 59
-     - ≥ 329.6
-     - ≥ 41.8
+     - 212.0
+     - 109.3
    * - 1
      - N0 lane 0
      - M2 to M7, 0 to 2
      - 169 / 71
-     - ≥ 329.6 / ≥ 622.1
-     - ≥ 41.8 / 72.8
+     - 260.8 / 735.1
+     - 122.2 / 62.4
    * - 2
      - N0 lane 1, N1 lane 0
-     - M2 to M7, 0 to 3
+     - M2 to M7, 0 to 2
      - 191 / 177 / 71
-     - 329.6 / ≥ 622.1 / ≥ 626.3
-     - ≥ 41.8 / ≥ 72.8 / 55.5
+     - 247.1 / 664.0 / 719.8
+     - 142.4 / 83.5 / 62.3
    * - 3
      - N0 lane 2, N1 lane 1, N2 lane 0
      - M2 to M7, 0 to 1
-     - 162 / 211 / 177 / 71
-     - ≥ 329.6 / ≥ 622.1 / ≥ 626.3 / ≥ 625.4
-     - ≥ 41.8 / ≥ 72.8 / ≥ 55.5 / 54.0
+     - 163 / 211 / 177 / 71
+     - 248.5 / 681.6 / 648.1 / 737.5
+     - 126.7 / 98.8 / 83.1 / 60.0
    * - 4
      - S0 lane 2, S1 lane 1, S2 lane 0
      - M2 to M7, 0 to 1
      - 160 / 211 / 177 / 71
-     - 319.1 / ≥ 620.4 / ≥ 625.2 / ≥ 627.0
-     - ≥ 33.0 / ≥ 72.8 / ≥ 56.0 / 54.5
+     - 252.5 / 683.2 / 647.1 / 738.5
+     - 124.4 / 99.0 / 83.2 / 60.0
    * - 5
      - S0 lane 1, S1 lane 0
      - M2 to M7, 0 to 1
      - 174 / 177 / 71
-     - ≥ 319.1 / ≥ 620.4 / ≥ 625.2
-     - ≥ 33.0 / ≥ 72.8 / 56.0
+     - 252.1 / 662.7 / 720.4
+     - 136.4 / 83.4 / 62.3
    * - 6
      - S0 lane 0
      - M2 to M7, 0 to 2
      - 163 / 71
-     - ≥ 319.1 / ≥ 620.4
-     - ≥ 33.0 / ≥ 72.8
+     - 239.1 / 735.5
+     - 126.8 / 62.3
    * - 7
      - none, ends in S0
      - M2 to M7, 0 to 2
      - 53
-     - ≥ 319.1
-     - ≥ 33.0
+     - 217.7
+     - 108.1
 
 N0 to N3 are slots 0 to 3, and S0 to S3 are slots 7 to 4 (column 0 to column 3 of the south row). The worst setup of any link segment, 319.1 ps, is link 4's first segment from the slot 4 buffer in dispatch to the lane 2 station of slot 7.
 
-.. list-table:: Dispatch links, credits (segments from the engine back to dispatch)
+.. list-table:: Dispatch links, credits from the engine back to dispatch (engine-7, cluster-6, flat-r3 at a35a869)
    :header-rows: 1
 
    * - Link
@@ -133,59 +133,59 @@ N0 to N3 are slots 0 to 3, and S0 to S3 are slots 7 to 4 (column 0 to column 3 o
      - Hold at FF (ps)
    * - 0
      - none
-     - M2 to M7, 0
+     - M3 to M7, 0
      - 82
-     - ≥ 559.6
-     - ≥ 63.8
+     - 668.0
+     - 89.7
    * - 1
      - N0 lane 0
-     - M2 to M7, 0
-     - 68 / 70
-     - ≥ 626.3 / ≥ 559.6
-     - ≥ 55.5 / ≥ 63.8
+     - M3 to M7, 0
+     - 68 / 71
+     - 817.7 / 590.9
+     - 73.0 / 93.6
    * - 2
      - N1 lane 0, N0 lane 1
-     - M2 to M7, 0
-     - 68 / 181 / 122
-     - ≥ 625.4 / ≥ 626.3 / ≥ 559.6
-     - ≥ 72.8 / ≥ 55.5 / ≥ 63.8
+     - M3 to M7, 0
+     - 68 / 181 / 114
+     - 815.8 / 730.5 / 608.5
+     - 62.9 / 140.5 / 97.5
    * - 3
      - N2 lane 0, N1 lane 1, N0 lane 2
-     - M2 to M7, 0
+     - M3 to M4, 0
      - 68 / 181 / 250 / 106
-     - ≥ 629.7 / ≥ 625.4 / ≥ 626.3 / ≥ 559.6
-     - 83.1 / ≥ 72.8 / ≥ 55.5 / ≥ 63.8
+     - 816.4 / 729.4 / 750.1 / 657.3
+     - 77.1 / 130.1 / 132.1 / 94.3
    * - 4
      - S2 lane 0, S1 lane 1, S0 lane 2
-     - M2 to M7, 0
+     - M3 to M4, 0
      - 68 / 181 / 250 / 103
-     - ≥ 630.4 / ≥ 627.0 / ≥ 625.2 / ≥ 559.0
-     - 83.1 / ≥ 72.8 / ≥ 56.0 / ≥ 53.9
+     - 816.7 / 729.4 / 749.8 / 635.3
+     - 77.0 / 130.1 / 132.2 / 81.6
    * - 5
      - S1 lane 0, S0 lane 1
-     - M2 to M7, 0
+     - M2 to M4, 0
      - 68 / 181 / 150
-     - ≥ 627.0 / ≥ 625.2 / ≥ 559.0
-     - 72.8 / ≥ 56.0 / ≥ 53.9
+     - 815.1 / 730.6 / 631.7
+     - 63.2 / 140.5 / 78.3
    * - 6
      - S0 lane 0
-     - M2 to M7, 0
+     - M3 to M7, 0
      - 68 / 75
-     - ≥ 625.2 / ≥ 559.0
-     - ≥ 56.0 / ≥ 53.9
+     - 816.8 / 608.4
+     - 73.4 / 91.7
    * - 7
      - none
-     - M2 to M7, 0
-     - 91
-     - ≥ 559.0
-     - ≥ 53.9
+     - M3 to M7, 0
+     - 88
+     - 653.0
+     - 62.2
 
 Result links
 ------------
 
 Each result link is 65 wires west (valid and 64 data bits) and one ready east. Segments are listed from the engine toward the merge, and the lane named is the feedthrough pair ``rlane_in_*[i]`` (east edge) to ``rlane_out_*[i]`` (west edge). A return station is a 2-entry buffer, so the ready is registered in every station as well.
 
-.. list-table:: Result links, records (segments from the engine to the merge)
+.. list-table:: Result links, records from the engine to the merge (engine-7, cluster-6, flat-r3 at a35a869)
    :header-rows: 1
 
    * - Link
@@ -197,53 +197,53 @@ Each result link is 65 wires west (valid and 64 data bits) and one ready east. S
    * - 0
      - none
      - M2 to M7, 0 to 1
-     - 96
-     - ≥ 559.6
-     - 63.8
+     - 97
+     - 506.3
+     - 62.9
    * - 1
      - N0 lane 0
      - M2 to M7, 0
-     - 79 / 198
-     - ≥ 626.3 / 559.6
-     - ≥ 55.5 / ≥ 63.8
+     - 79 / 199
+     - 650.3 / 487.0
+     - 87.1 / 94.4
    * - 2
      - N1 lane 0, N0 lane 1
      - M2 to M7, 0 to 1
      - 79 / 196 / 213
-     - ≥ 625.4 / ≥ 626.3 / ≥ 559.6
-     - ≥ 72.8 / ≥ 55.5 / ≥ 63.8
+     - 648.9 / 634.5 / 518.0
+     - 76.7 / 103.4 / 89.3
    * - 3
      - N2 lane 0, N1 lane 1, N0 lane 2
      - M2 to M7, 0
      - 79 / 196 / 208 / 230
-     - ≥ 629.7 / 625.4 / ≥ 626.3 / ≥ 559.6
-     - ≥ 83.1 / ≥ 72.8 / ≥ 55.5 / ≥ 63.8
+     - 649.8 / 632.6 / 666.7 / 510.0
+     - 90.9 / 93.1 / 88.3 / 87.7
    * - 4
      - S2 lane 0, S1 lane 1, S0 lane 2
      - M2 to M7, 0 to 1
      - 79 / 196 / 208 / 167
-     - ≥ 630.4 / 627.0 / ≥ 625.2 / ≥ 559.0
-     - ≥ 83.1 / ≥ 72.8 / ≥ 56.0 / ≥ 53.9
+     - 650.2 / 634.3 / 666.0 / 507.9
+     - 90.8 / 93.2 / 88.0 / 70.5
    * - 5
      - S1 lane 0, S0 lane 1
      - M2 to M7, 0 to 1
      - 79 / 196 / 150
-     - ≥ 627.0 / ≥ 625.2 / ≥ 559.0
-     - ≥ 72.8 / ≥ 56.0 / ≥ 53.9
+     - 649.3 / 635.4 / 513.1
+     - 76.7 / 103.6 / 81.2
    * - 6
      - S0 lane 0
      - M2 to M7, 0 to 1
      - 79 / 164
-     - ≥ 625.2 / 559.0
-     - ≥ 56.0 / ≥ 53.9
+     - 650.5 / 486.6
+     - 87.2 / 81.4
    * - 7
      - none
      - M2 to M7, 0
      - 33
-     - ≥ 559.0
-     - ≥ 53.9
+     - 510.1
+     - 73.2
 
-.. list-table:: Result links, readies (segments from the merge outward)
+.. list-table:: Result links, readies from the merge outward (engine-7, cluster-6, flat-r3 at a35a869)
    :header-rows: 1
 
    * - Link
@@ -255,51 +255,51 @@ Each result link is 65 wires west (valid and 64 data bits) and one ready east. S
    * - 0
      - none
      - M2 to M7, 2
-     - 44
-     - ≥ 329.6
-     - ≥ 41.8
+     - 39
+     - 606.1
+     - 139.1
    * - 1
      - N0 lane 0
      - M2 to M7, 2
-     - 125 / 67
-     - ≥ 329.6 / ≥ 622.1
-     - ≥ 41.8 / ≥ 72.8
+     - 129 / 67
+     - 515.1 / 748.1
+     - 181.0 / 79.7
    * - 2
      - N0 lane 1, N1 lane 0
-     - M2 to M7, 3
-     - 135 / 184 / 67
-     - ≥ 329.6 / 622.1 / ≥ 626.3
-     - ≥ 41.8 / ≥ 72.8 / ≥ 55.5
+     - M2 to M7, 4
+     - 139 / 184 / 67
+     - 340.7 / 628.5 / 732.5
+     - 239.4 / 133.5 / 79.5
    * - 3
      - N0 lane 2, N1 lane 1, N2 lane 0
-     - M2 to M7, 3
-     - 170 / 204 / 184 / 67
-     - ≥ 329.6 / ≥ 622.1 / 626.3 / ≥ 625.4
-     - ≥ 41.8 / ≥ 72.8 / ≥ 55.5 / ≥ 54.0
+     - M2 to M7, 4
+     - 175 / 204 / 184 / 67
+     - 411.6 / 654.5 / 612.9 / 750.5
+     - 230.8 / 100.7 / 133.3 / 77.3
    * - 4
      - S0 lane 2, S1 lane 1, S2 lane 0
      - M2 to M7, 4
-     - 175 / 204 / 184 / 67
-     - ≥ 319.1 / ≥ 620.4 / 625.2 / ≥ 627.0
-     - ≥ 33.0 / ≥ 72.8 / ≥ 56.0 / ≥ 54.5
+     - 180 / 204 / 184 / 67
+     - 331.4 / 652.2 / 612.0 / 749.8
+     - 265.5 / 101.6 / 133.7 / 77.5
    * - 5
      - S0 lane 1, S1 lane 0
-     - M2 to M7, 2
-     - 139 / 184 / 67
-     - ≥ 319.1 / 620.4 / ≥ 625.2
-     - ≥ 33.0 / ≥ 72.8 / ≥ 56.0
+     - M2 to M7, 3
+     - 144 / 184 / 67
+     - 424.4 / 627.5 / 731.8
+     - 203.5 / 133.9 / 79.7
    * - 6
      - S0 lane 0
-     - M2 to M7, 2
-     - 129 / 67
-     - ≥ 319.1 / ≥ 620.4
-     - ≥ 33.0 / ≥ 72.8
+     - M2 to M7, 3
+     - 134 / 67
+     - 441.8 / 747.5
+     - 211.4 / 79.8
    * - 7
      - none
-     - M2 to M7, 1
-     - 49
-     - ≥ 319.1
-     - ≥ 33.0
+     - M2 to M6, 3
+     - 44
+     - 528.6
+     - 164.1
 
 Lanes and their ties
 --------------------

@@ -1,19 +1,19 @@
 name,figure,value
 dpi_cluster,bench_bytes_per_cycle,2.082
-dpi_cluster,cell_area_um2,2887.23
+dpi_cluster,cell_area_um2,3216.39
 dpi_cluster,core_area_um2,238445
 dpi_cluster,die_area_um2,238445
 dpi_cluster,excepted_endpoints,714
 dpi_cluster,exceptions,17
-dpi_cluster,hold_slack_ns,0.016536
+dpi_cluster,hold_slack_ns,0.024464
 dpi_cluster,max_delays_ns,15.176
 dpi_cluster,multicycles,3
 dpi_cluster,period_ns,1.176
-dpi_cluster,power_mw,318.988
-dpi_cluster,setup_slack_ns,0.211237
+dpi_cluster,power_mw,319.191
+dpi_cluster,setup_slack_ns,0.128894
 dpi_cluster,synth_cells,9207
 dpi_cluster,timed_endpoints,25868
-dpi_cluster,wire_length_um,239234
+dpi_cluster,wire_length_um,244579
 dpi_engine,bench_bytes_per_cycle,2.276
 dpi_engine,bench_cycles,129861
 dpi_engine,cell_area_um2,6454.73
