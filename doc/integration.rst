@@ -3,7 +3,7 @@ Chamoli-DPI integration notes
 
 ``dpi_cluster`` is a hard block of 740.880 x 321.84 um that the chip places four times. All of its 358 signal pins are on the west edge on M4. Its supplies come in from above, through bumps that land on its own M9 straps. Inside, eight copies of the hardened engine ``dpi_engine`` (168.912 x 155.52 um, one GDS) stand in two rows of four east of a 25 um top strip, with the south row mirrored so that the SRAMs line the cluster's north and south edges and the engines' clock, ring and test pins face the center channel. The cluster routes signals on M1 to M7 over its whole outline and keeps M8 and M9 for its power mesh.
 
-These notes give what the chip needs to place, connect, clock, reset, test and sign off the cluster. Figures name their run. The cluster's layout is that of run cluster-5 (commit 4556550), which has the signal pins and scan chains of cluster-3 and the grid above M5 redesigned for IR drop, and the engine's is that of engine-7 (commit f8c3dae). The power and IR figures of the cluster come from so-cluster-ir, the sign-off command's power and IR checks on cluster-5. The clock and port timing figures were taken on cluster-3 (so-cluster-1 and flat timing flat-1) and the engine's on so-engine-3. The cluster is not signed off yet, and its open items are listed at the end.
+These notes give what the chip needs to place, connect, clock, reset, test and sign off the cluster. Figures name their run. The cluster's layout is that of release 1.0 (commit a35a869, run release-3), cluster-6, which has the signal pins and scan chains of cluster-3, the grid above M5 redesigned for IR drop (cluster-5) and hold repaired to 25 ps. The engine's is that of engine-7 (commit f8c3dae). The power and IR figures of the cluster come from so-cluster-ir on cluster-5 and agree with so-cluster-r3 of release-3 (1.47% VDD, 1.49% VSS). The clock arrivals and port timing figures were taken on cluster-3 (so-cluster-1 and flat timing flat-1) and the engine's on so-engine-3. The engine is signed off and the cluster is not, and its open items are listed at the end.
 
 Outline and placement on the die
 --------------------------------
@@ -929,10 +929,9 @@ Open items
 
 These stand open at the time of writing, from the pending list and the README:
 
-- The cluster fails DRC and LVS in the first release run of ``make signoff`` (commit 7e8e7e2, on the layout of cluster-5). Its GDS carried the SRAMs' LEF pins inside the cluster's copy of the engine, so the engine was not drawn as in its own library and LVS stopped there. On its 495 of the die's 2,475 windows the deck found none of the 11,285 markers of rule M4.W.3 that so-cluster-1 had (run record Cluster closure, section M4.W.3 in the cluster's GDS), but 1,108 of rule M4.S.2 (M4 spacing of 40 nm), the first at (50.39, 140.70) um in ``u_engine[7]``. Every one of them lies inside an SRAM outline.
-- The clock arrivals and port figures above were taken on cluster-3. Cluster-5 has 83 ps less setup slack at the router's own timing (+129.2 ps against +212.1 ps). The flat timing of the first release run on cluster-5 failed, with hold missed by 0.1 ps in the shift mode at FF from ``scan_in[48]`` to the scan input of ``u_merge.out_data[62]``, so its figures are not copied here.
-- Error 0x0b (class-map parity) cannot be caused from the ports, so no test shows it.
+- The cluster's sign-off in release-3 gives SIGNOFF OPEN with one open item, 11,587 markers of the deck's rule M4.W.3, every one inside an SRAM outline of an engine slot on the landing pads of the engine's SRAM supply vias. The sign-off command leaves those black boxes out of the deck at the engine's level but not one level up, and ``make drc-blackbox`` stands in (run record Cluster closure). A chip-level deck run with the real SRAM layouts merged in would settle it.
+- The clock arrivals and port figures above were taken on cluster-3. In release-3 the cluster signs off at +128.9 ps setup and +24.5 ps hold, and flat timing closes with worst hold +6.4 ps at the ingress ports (run record Release 1.0).
+- Error 0x0b (class-map parity) cannot be caused from the cluster's ports. The engine bench causes it through a backdoor into the SRAM model.
 - Four mutant survivors (two in each level) change nothing that a test at the ports can see.
 - Timing, power and IR drop through the SRAMs are estimates on typical-only views.
-- Most slacks of the bus plan's segments are still floors from flat-1, where the flat tables named no path of the segment.
 - Two clusters side by side, and the cluster with the chip's bumps, have not been checked.
