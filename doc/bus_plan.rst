@@ -8,14 +8,11 @@ This page lists each of these net groups with its stations or repeater sites, it
 How the figures were taken
 --------------------------
 
-Lengths and repeaters come from the routed layouts of runs engine-7 and cluster-3 (commit f8c3dae). ``doc/layout_tables.py segments`` reads the cluster's final DEF and the engine's final DEF, takes the centroid of each register group (a station's 70 output registers, say) and measures the Manhattan distance from the launching group to the capturing group in cluster coordinates. A segment length is therefore a register-to-register distance, not a wire length, and rounds off the spread of the bits. For the first segment of a dispatch link the farther of the two launching groups is taken (the ingress register for the low half and the slot buffer for the high half).
+Lengths and repeaters come from the routed layouts of runs engine-7 and cluster-6 (commit a35a869). ``doc/layout_tables.py segments`` reads the cluster's final DEF and the engine's final DEF, takes the centroid of each register group (a station's 70 output registers, say) and measures the Manhattan distance from the launching group to the capturing group in cluster coordinates. A segment length is therefore a register-to-register distance, not a wire length, and rounds off the spread of the bits. For the first segment of a dispatch link the farther of the two launching groups is taken (the ingress register for the low half and the slot buffer for the high half).
 
-Slacks come from the flat run flat-1 (commit f8c3dae, ``make flat-timing clock-skew`` on the netlists and SPEF of so-engine-3 and so-cluster-early). Setup is at SS and hold at FF, in the functional mode unless a cell says otherwise. The flat-1 tables give the worst path of each slot's input pins, output pins and inside, not of each segment. So a cell shows either:
+Slacks come from the release run flat-r3, which is ``make signoff`` from a clean clone of commit a35a869. It times the netlists and SPEF of the sign-off runs so-engine-r3 (passed) and so-cluster-r3 (open on DRC only) together. Setup is at SS and hold at FF, in the functional mode unless a cell says otherwise. Besides the worst path of each slot group, flat-r3 writes a long-bus table with the worst setup and hold of every register-to-register segment of the plan in both modes. The four link tables below are generated from that table by ``doc/layout_tables.py bus``, which adds the lengths, layers and repeaters of cluster-6. Every slack on this page is the figure of its own segment or group.
 
-- a plain figure, where the worst path of a group lies on this segment, or
-- a floor (for example ``≥ 622.1``), which is the larger of the worst figures of the groups that the segment belongs to. A segment from slot a to slot b belongs to slot a's output group and slot b's input group, so its slack can be no lower than either.
-
-Every figure through an SRAM rests on the SRAMs' typical-only views and is an estimate. The segments of this page touch no SRAM, but the floors are taken over groups that may. Per-segment tables from a flat run are still to come and will replace the floors.
+Every figure through an SRAM rests on the SRAMs' typical-only views and is an estimate. No segment of this page passes through an SRAM.
 
 Stations inside the engine
 --------------------------
@@ -120,7 +117,7 @@ Each link is 70 wires east (valid, header, end, 3 byte-count bits, 64 data bits)
      - 217.7
      - 108.1
 
-N0 to N3 are slots 0 to 3, and S0 to S3 are slots 7 to 4 (column 0 to column 3 of the south row). The worst setup of any link segment, 319.1 ps, is link 4's first segment from the slot 4 buffer in dispatch to the lane 2 station of slot 7.
+N0 to N3 are slots 0 to 3, and S0 to S3 are slots 7 to 4 (column 0 to column 3 of the south row). The worst setup of any link segment, 212.0 ps, is link 0's only forward segment, from dispatch to the link input buffer of slot 0. Link 7 into slot 7 follows at 217.7 ps. The worst hold, 60.0 ps, is on the last forward segments of links 3 and 4, where a lane 0 station feeds the link input buffer of slot 3 or slot 4.
 
 .. list-table:: Dispatch links, credits from the engine back to dispatch (engine-7, cluster-6, flat-r3 at a35a869)
    :header-rows: 1
@@ -304,7 +301,7 @@ Each result link is 65 wires west (valid and 64 data bits) and one ready east. S
 Lanes and their ties
 --------------------
 
-Every engine has three forward and three return lanes, each with its credit or ready, so every slot carries the same 411 feedthrough pins on its east edge. The lanes that no link needs are still stations in the layout. Their inputs are tied low, and their registers are timed like the others (the worst setup of slot 3's and slot 4's output groups, 629.7 and 630.4 ps, is a tied return lane).
+Every engine has three forward and three return lanes, each with its credit or ready, so every slot carries the same 411 feedthrough pins on its east edge. The lanes that no link needs are still stations in the layout. Their inputs are tied low, and their registers are timed like the others (the worst setup of slot 3's and slot 4's output groups, 634.2 and 635.3 ps, is a tied return lane).
 
 .. list-table:: Lane use by slot (forward and return lane i carry the same link)
    :header-rows: 1
@@ -358,7 +355,7 @@ Every engine has three forward and three return lanes, each with its credit or r
 Ring, clocks, resets and test
 -----------------------------
 
-These nets leave the top strip in the center channel and reach each engine at its channel-side pins on M5. The router ran them along the channel on M4 to M7, and repair put repeaters in the channel rows (y 157 to 165 um). The repeater sites below are x positions in um along the channel, in order from the top strip. On the resets and the scan wires the sites came out 60 to 95 um apart, closer than the plan's 150 um.
+These nets leave the top strip in the center channel and reach each engine at its channel-side pins on M5. The router ran them along the channel on M4 to M7, and repair put repeaters in the channel rows (y 157 to 165 um). The repeater sites below are x positions in um along the channel, in order from the top strip. On the resets the sites came out 49 to 107 um apart, closer than the plan's 150 um.
 
 .. list-table::
    :header-rows: 1
@@ -372,21 +369,21 @@ These nets leave the top strip in the center channel and reach each engine at it
    * - Ring (``ring_clk``)
      - 17 each way
      - a ring stage in every engine. Repeaters: 1 from the top to N0, 1 to 2 on each hop of the north row, none from N3 to S3 (a short crossing of the center channel on M5 to M7), 2 on each hop of the south row, none from S0 to the top
-     - top to N0 39, then 181 / 181 / 181, N3 to S3 66, then 181 / 181 / 181, S0 to top 45
-     - ≥ 1,313.1 on every hop
-     - 53.9 on S0 to top, ≥ 41.8 elsewhere
+     - top to N0 40, then 181 / 181 / 181, N3 to S3 66, then 181 / 181 / 181, S0 to top 45
+     - 2,720.8 (S1 to S0) to 3,539.2 (S0 to top)
+     - 53.6 on S0 to top, 65.5 to 171.6 elsewhere
    * - ``rst_n``
      - 1
-     - cluster synchronizer at 130, 165, then repeaters at 131, 204, 292, 367, 442, 502 and 592, branching to each slot
-     - 23, 164, 345, 526 to N0 to N3, 532, 351, 171, 30 to S3 to S0
-     - slots 2 to 5: 610.6, 490.7, 490.7, 610.5. Slots 0, 1, 6, 7: ≥ 329.6, ≥ 622.1, ≥ 620.4, ≥ 319.1
-     - ≥ 33.0
+     - cluster synchronizer at 130, 164, then repeaters at 130 (two), 199, 292, 352, 442, 502 and 592, branching to each slot
+     - 23, 165, 345, 526 to N0 to N3, 532, 352, 171, 29 to S3 to S0
+     - slots 0 to 7: 798.7, 699.6, 547.0, 402.4, 402.1, 546.7, 700.5, 798.5
+     - 83.0 (slot 0) to 265.9 (slot 4)
    * - ``ring_rst_n``
      - 1
-     - cluster synchronizer at 133, 164, then repeaters at 130, 194, 286, 346, 437, 497 and 587
-     - 28, 158, 339, 519 to N0 to N3, 526, 346, 165, 35 to S3 to S0
-     - ≥ 1,313.1. In the shift mode, from the port: 5,333.7 (slot 0) to 4,748.1 (slot 4)
-     - ≥ 33.0
+     - cluster synchronizer at 133, 165, then repeaters at 129, 130, 179, 286, 346, 437, 497 and 587
+     - 28, 158, 339, 520 to N0 to N3, 527, 346, 166, 35 to S3 to S0
+     - 3,069.8 (slot 4) to 3,556.1 (slot 0). In the shift mode, from the port: 5,290.1 (slot 0) to 4,785.4 (slot 4)
+     - 92.7 (slot 0) to 312.0 (slot 4)
    * - ``clk``
      - 1
      - clock tree, 7 buffers from the pin to each engine pin, trunk on M6 and M7 along the center channel, double-spaced nets
@@ -401,7 +398,7 @@ These nets leave the top strip in the center channel and reach each engine at it
      - 
    * - ``scan_en``
      - 1
-     - buffer tree of 16 sites from x 10 to 648, with 5 (S0) to 15 (N3, S3) buffers between the pin and an engine
+     - buffer tree of 17 sites from x 10 to 647, with 7 (S0) to 13 (N3, S3) buffers between the pin and an engine
      - 
      - constant in both modes, not timed
      - 
@@ -413,12 +410,12 @@ These nets leave the top strip in the center channel and reach each engine at it
      - 
    * - Engine scan chains
      - 48 in, 48 out
-     - repeaters only, 1 to 7 on a ``scan_in`` wire and 2 to 8 on a ``scan_out`` wire, each chain listed in the integration notes (Chamoli-DPI integration notes, section Test)
+     - repeaters only, 1 to 6 on a ``scan_in`` wire and 2 to 8 on a ``scan_out`` wire, each chain listed in the integration notes (Chamoli-DPI integration notes, section Test)
      - 121 to 681 from the port to the engine pin
-     - shift mode, ``scan_out`` of the ``ring_clk`` chains: 6,505.5 (slot 0) to 5,807.2 (slot 3)
-     - ``scan_in[0]`` 41.8, ``scan_in[42]`` 33.0, the others ≥ 33.0
+     - shift mode, ``scan_out`` of the ``ring_clk`` chains: 6,451.4 (slot 0) to 5,844.7 (slot 4)
+     - ``scan_in[0]`` 46.0, ``scan_in[42]`` 34.5, the others 48.4 or more
 
-The clocks and the two test controls have no segment slack. The clock trees are described with their arrival times in the integration notes (Chamoli-DPI integration notes, section Clocks). ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so the timer sees them as constants. Their wires are checked for slew instead, and the worst pin of either in so-cluster-1 is ``u_engine[7]/test_mode`` at 225.1 ps against 319.2 ps at SS. The ring's setup floor is the worst ``ring_clk`` to ``ring_clk`` path of the flat run, which starts at the ``ring_in_data[9]`` port.
+The clocks and the two test controls have no segment slack. The clock trees are described with their arrival times in the integration notes (Chamoli-DPI integration notes, section Clocks). ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so the timer sees them as constants. Their wires are checked for slew instead, and the worst pin of either in flat-r3 is ``u_engine[7]/test_mode`` at 238.3 ps against 319.2 ps at SS. The ring's own port path, from ``ring_in_data[9]`` to the ring controller, has 1,314.7 ps of setup and is not an engine segment.
 
 Engine port budgets
 -------------------
@@ -433,31 +430,31 @@ One set of budgets holds in all eight slots, because every engine port is regist
      - Inside, outside
      - SDC delay
      - Reason
-     - Flat figure (flat-1)
+     - Flat figure (flat-r3)
    * - ``dl_valid``, ``dl_sop``, ``dl_eop``, ``dl_bytes``, ``dl_data``, ``rl_ready``, ``dlane_in_sop``, ``dlane_in_eop``, ``dlane_in_bytes``, ``dlane_in_data``, ``dlane_out_credit``, ``rlane_in_data``
      - ``clk``
      - 30%, 70%
      - input 823 ps
      - the bus plan leaves the engine 353 ps from pin to register, and the rest covers the channel wire, 20 ps of slot-to-slot skew, 35 ps of uncertainty and OCV
-     - worst setup 319.1 ps (slot 7, ``dlane_in_data``). Hold 54.0 ps on the own link of slot 3, ≥ 33.0 ps in every slot
+     - worst setup 212.0 ps (slot 0, own link from dispatch). Hold 60.0 ps on the own links of slots 3 and 4
    * - ``dlane_in_valid``, ``rlane_in_valid``, ``rlane_out_ready``
      - ``clk``
      - 40%, 60%
      - input 706 ps
      - these enable a station's clock gate, whose clock arrives about 100 ps ahead of the registers and which needs 65 ps of setup. At 30% engine-4 missed them by 30 to 42 ps
-     - setup 620.4 ps (slot 6) and 622.1 ps (slot 1) on ``rlane_out_ready[0]``, ≥ 319.1 ps elsewhere. Hold ≥ 33.0 ps
+     - worst setup 247.1 ps (slot 0, ``dlane_in_valid[1]`` from dispatch) and 331.4 ps on a ready (slot 7, ``rlane_out_ready[2]`` from the merge). No hold figure is reported for the gate enables on their own
    * - ``dl_credit``, ``rl_valid``, ``rl_data``, ``dlane_out_*``, ``dlane_in_credit``, ``rlane_out_valid``, ``rlane_out_data``, ``rlane_in_ready``
      - ``clk``
      - 30%, 70%
      - output 823 ps
      - as the link inputs
-     - worst setup 559.0 ps (slot 7, ``rlane_out_valid[0]`` to the merge). Hold 54.0 ps (slot 2, ``dlane_out_sop[0]``), ≥ 53.9 ps in every slot
+     - worst setup 486.6 ps (slot 7, ``rlane_out_valid[0]`` to the merge). Hold 60.0 ps (slots 2 and 5, ``dlane_out_sop[0]``)
    * - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[4]``
      - ``clk``
      - 30%, 70%
      - input 823 ps
      - as the link inputs. ``scan_en`` and ``test_mode`` are constants by case analysis
-     - ``scan_in`` hold 33.0 ps (slot 7) and 41.8 ps (slot 0)
+     - ``scan_in`` hold 34.5 ps (slot 7) and 46.0 ps (slot 0)
    * - ``scan_out[0]`` to ``scan_out[4]``
      - ``clk``
      - 30%, 70%
@@ -469,25 +466,25 @@ One set of budgets holds in all eight slots, because every engine port is regist
      - one period from the outside edge, no hold
      - input 823 ps and ``set_max_delay`` 1,176 ps
      - the pin feeds the first stage of the engine's synchronizer and may change at any time
-     - from the cluster's synchronizer, 490.7 ps (slots 3 and 4) to 610.6 ps where flat-1 names the path, ≥ 319.1 ps elsewhere
+     - from the cluster's synchronizer, 402.1 ps (slot 4) to 798.7 ps (slot 0)
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_rst_n``, ``scan_in[5]``
      - ``ring_clk``
      - 30%, 70%
      - input 2,800 ps
      - the 70% share of the 4,000 ps ring period. ``ring_rst_n`` also has ``set_max_delay`` 4,000 ps and no hold
-     - ≥ 1,313.1 ps setup, ≥ 15.2 ps hold
+     - setup 2,720.8 ps (slot 7 from slot 6), hold 65.5 ps (slot 0 from the ring controller)
    * - ``ring_out_valid``, ``ring_out_data``, ``scan_out[5]``
      - ``ring_clk``
      - 30%, 70%
      - output 2,800 ps
      - as the ring inputs
-     - hold 53.9 ps (slot 7 to the ring controller)
+     - setup 2,720.8 ps (slot 6 to slot 7), hold 53.6 ps (slot 7 to the ring controller)
    * - every port, shift mode
      - both at 100 MHz
      - 70%, 30%
      - 3,000 ps of 10,000 ps
      - shift paths are short, so the outside gets a fixed 3 ns
-     - worst setup 4,748.1 ps (``ring_rst_n`` into slot 4), hold as the functional mode
+     - worst setup 4,785.4 ps (``ring_rst_n`` into slot 4), hold as the functional mode
 
 The sign-off configuration of the engine states the same budgets for its own check (input 0 to 0.706 ns and output 0 to 0.823 ns on every port in the functional mode, 2.8 ns on the ring ports, 3.0 ns in the shift mode). It gives the inputs the gate-enable bound of 0.706 ns throughout, which the SDC tightens for the ``clk`` data inputs to 0.823 ns of outside delay.
 
@@ -496,9 +493,9 @@ The cluster's own port budgets face the chip. They are in the integration notes 
 Flat timing by slot
 -------------------
 
-The budgets are checked flat, with both levels timed together and every slot read from the routed engine's netlist and parasitics, under the cluster's SDC and the engine's own crossings and SRAM derates (``make flat-timing``). In flat-1 every group of every slot met setup at SS and hold at FF, in both modes:
+The budgets are checked flat, with both levels timed together and every slot read from the routed engine's netlist and parasitics, under the cluster's SDC and the engine's own crossings and SRAM derates (``make flat-timing``). In flat-r3 every group of every slot met setup at SS and hold at FF, in both modes, and the flat timing check passed. The inside setup runs into an SRAM write port and is an estimate.
 
-.. list-table:: Flat timing of the functional mode, worst slack in ps, setup at SS and hold at FF (flat-1)
+.. list-table:: Flat timing of the functional mode, worst slack in ps, setup at SS and hold at FF (flat-r3)
    :header-rows: 1
 
    * - Slot
@@ -511,66 +508,66 @@ The budgets are checked flat, with both levels timed together and every slot rea
    * - 0
      - +56.5
      - +9.4
-     - +329.6
-     - +41.8
-     - +559.6
-     - +63.8
+     - +212.0
+     - +46.0
+     - +487.0
+     - +62.4
    * - 1
      - +56.5
      - +9.4
-     - +622.1
-     - +72.8
-     - +626.3
-     - +55.5
+     - +628.5
+     - +62.4
+     - +612.9
+     - +62.3
    * - 2
      - +56.5
      - +9.4
-     - +610.6
-     - +55.5
-     - +625.4
-     - +54.0
+     - +547.0
+     - +62.3
+     - +630.9
+     - +60.0
    * - 3
      - +56.5
      - +9.4
-     - +490.7
-     - +54.0
-     - +629.7
-     - +83.1
+     - +402.4
+     - +60.0
+     - +634.2
+     - +77.1
    * - 4
      - +56.5
      - +9.4
-     - +490.7
-     - +54.5
-     - +630.4
-     - +83.1
+     - +402.1
+     - +60.0
+     - +635.3
+     - +77.0
    * - 5
      - +56.5
      - +9.4
-     - +610.5
-     - +56.0
-     - +627.0
-     - +54.5
+     - +546.7
+     - +62.3
+     - +629.3
+     - +60.0
    * - 6
      - +56.5
      - +9.4
-     - +620.4
-     - +72.8
-     - +625.2
-     - +56.0
+     - +627.5
+     - +62.3
+     - +612.0
+     - +62.3
    * - 7
      - +56.5
      - +9.4
-     - +319.1
-     - +33.0
-     - +559.0
-     - +53.9
+     - +217.7
+     - +34.5
+     - +486.6
+     - +53.6
 
-The inputs of slots 0 and 7 have the least room, since dispatch and merge in the top strip drive them. The engine clock pins of the eight slots lie within 12.0 ps of each other at SS and 13.4 ps at FF, against the 20 ps that the budget allows.
+The inputs of slots 0 and 7 have the least room, since dispatch and merge in the top strip drive them. The engine clock pins of the eight slots lie within 6.7 ps of each other at SS and 4.5 ps at FF, against the 20 ps that the budget allows.
 
 What was not checked
 --------------------
 
-- No per-segment flat table exists yet, so most slack cells above are floors.
 - The segment lengths are centroid distances. The registers of one station spread over up to 70 um (return lane 1 runs from x 80.7 to 150.4 um), so one bit's segment can differ from the listed length by about that much.
-- The slacks rest on the SRAMs' typical-only views and are estimates wherever a group's worst path touches an SRAM.
+- The slacks rest on the SRAMs' typical-only views and are estimates wherever a group's worst path touches an SRAM (the inside setup of every slot).
+- The hold of the clock-gate enables (``dlane_in_valid``, ``rlane_in_valid``, ``rlane_out_ready``) is not reported on its own, because no segment's worst hold path ends at a clock gate.
 - The cluster's grid above M5 is being redesigned for its IR-drop share, with more straps on M6 to M9 (see the pending list). Straps on M6 and M7 take tracks that the center channel's wires use now, so the ring, reset and test wires must be checked again after that change.
