@@ -570,4 +570,4 @@ What was not checked
 - The segment lengths are centroid distances. The registers of one station spread over up to 70 um (return lane 1 runs from x 80.7 to 150.4 um), so one bit's segment can differ from the listed length by about that much.
 - The slacks rest on the SRAMs' typical-only views and are estimates wherever a group's worst path touches an SRAM (the inside setup of every slot).
 - The hold of the clock-gate enables (``dlane_in_valid``, ``rlane_in_valid``, ``rlane_out_ready``) is not reported on its own, because no segment's worst hold path ends at a clock gate.
-- The cluster's grid above M5 is being redesigned for its IR-drop share, with more straps on M6 to M9 (see the pending list). Straps on M6 and M7 take tracks that the center channel's wires use now, so the ring, reset and test wires must be checked again after that change.
+- The cluster's grid above M5 was redesigned for its IR-drop share (cluster-5), with straps that take 20% of M6 and 10% of M7. The ring, reset and test wires above were read again on cluster-6, which carries that grid.
