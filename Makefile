@@ -224,7 +224,7 @@ signoff-cluster: dpi_cluster-gds
 # the netlists and parasitics that those runs exported. Every step runs even when an earlier one fails, and the
 # target fails at the end if any did.
 SIGNOFF_DIR := $(BUILD)/signoff
-SIGNOFF_STEPS := signoff-engine signoff-cluster drc-blackbox flat-timing clock-skew routed-check latency-check scan-shift \
+SIGNOFF_STEPS := signoff-engine signoff-cluster flat-timing clock-skew routed-check latency-check scan-shift \
   scan-paths reset-x internal-checks mutant-probe
 SIGNOFF_NETLISTS := SCAN_ENGINE_NETLIST=$(SIGNOFF_DIR)/dpi_engine/layout/final.v \
   SCAN_CLUSTER_NETLIST=$(SIGNOFF_DIR)/dpi_cluster/layout/final.v \
@@ -261,7 +261,7 @@ ci-function-cluster:
 # The engine's views come from its placed layout here, so that CI needs no routing
 # Each step is timed, and the first that fails stops the run.
 CI_STEPS := ci-function-engine ci-function-cluster ci-flow equiv early latency-check floorplan-check reset-x \
-  internal-checks mutant-probe handoff-case drc-blackbox-case
+  internal-checks mutant-probe handoff-case
 
 ci:
 	@for step in $(CI_STEPS); do \

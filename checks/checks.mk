@@ -52,21 +52,3 @@ scan-paths-case:
 	  echo "$$report" | grep '^fault: ' | LC_ALL=C sort | diff - $(SCAN_PATHS_CASE)/faults.txt && \
 	  echo "PASS the scan_in path check failed on the bad case with the listed faults"
 
-# The cluster's DRC markers of the rules that the SRAM black boxes explain must all lie inside an SRAM of a slot. The
-# sign-off command leaves a black box out of the deck at its own level, but not inside a hardened block one level up.
-DRC_BLACKBOX_RULES := M4.W.3
-DRC_BLACKBOX_CASE := tests/cases/checks/drc_blackbox
-drc_blackbox = python3 checks/drc_blackbox.py --report $(1)/report.json --violations $(1)/drc/violations.txt \
-  --cluster-def $(2) --engine-def $(3) $(addprefix --lef ,$(SRAM_LEFS)) $(addprefix --rule ,$(DRC_BLACKBOX_RULES))
-
-.PHONY: drc-blackbox drc-blackbox-case
-drc-blackbox:
-	@$(call drc_blackbox,$(BUILD)/signoff/dpi_cluster,$(BUILD)/dpi_cluster/final.def,$(BUILD)/dpi_engine/final.def)
-
-# The bad case holds one marker between the slots, which must fail the check
-drc-blackbox-case:
-	@if $(call drc_blackbox,$(DRC_BLACKBOX_CASE),$(DRC_BLACKBOX_CASE)/cluster.def,$(DRC_BLACKBOX_CASE)/engine.def) \
-	  > $(CHECKS_DIR)/drc_blackbox_case.log 2>&1; then \
-	  cat $(CHECKS_DIR)/drc_blackbox_case.log; echo "FAIL the bad case passed the black-box check"; exit 1; fi; \
-	  grep -q "marker at (120.000, 160.048) lies outside every SRAM" $(CHECKS_DIR)/drc_blackbox_case.log && \
-	  echo "PASS the black-box check failed on the bad case's marker between the slots"

@@ -209,7 +209,7 @@ The engine's ``clk`` pin is at the middle of its channel side, and its own tree 
 
 Every functional register has a synchronous reset or none. Each level synchronizes both the assertion and the release of each reset with two flip-flops that have no reset of their own, so a reset takes effect on a clean edge and never reaches synchronous-reset logic or a clock-gate enable between edges. The cluster's synchronized resets drive the engines' reset pins, and each engine synchronizes them again, so an engine leaves reset a fixed two cycles after the cluster and its first credits reach a dispatch that is already running. In test mode each synchronizer is bypassed so the reset pins control the logic directly. A clock gate's enable is forced on while its domain's reset is asserted, so synchronous resets reach gated registers. The minimum lengths in the interface page cover both synchronizer pairs, a clear cycle and the crossing of the ring reset into the core domain (two or three core cycles, well inside 8 ring cycles).
 
-The engine's grid is M1 and M2 rails with M5 straps, which are also its supply pins. The cluster adds M6 and M7 straps that land on them, and M8 and M9 meshes fed from a bump array on M9. Static IR drop is shared out between the levels, since their drops add: 0.8% of the supply in the engine and 2.2% in the cluster, counting each 256x128 at 1.5 mW and each smaller macro at 0.5 mW.
+The engine's grid is M1 and M2 rails with M5 straps, which are also its supply pins. The straps cross the SRAMs' M4 supply pins and land on them with V4 arrays. A V4 pad alone is 0.216 x 0.096 um, which the deck's M4.W.3 forbids unless the SRAM's own metal merges with it, and the SRAMs have no layout in our GDS. Each landing therefore carries an M4 bar of its net, 0.528 um along the pin, so that the engine's own shapes are legal without the macro under them. The cluster adds M6 and M7 straps that land on them, and M8 and M9 meshes fed from a bump array on M9. Static IR drop is shared out between the levels, since their drops add: 0.8% of the supply in the engine and 2.2% in the cluster, counting each 256x128 at 1.5 mW and each smaller macro at 0.5 mW.
 
 Power grid above M5
 ~~~~~~~~~~~~~~~~~~~
