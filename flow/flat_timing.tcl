@@ -156,25 +156,28 @@ foreach pin [get_pins -hierarchical -filter "direction == output" *] {
     if {[$pin is_hierarchical]} {
         continue
     }
+    # Repair can move an output's loads to a new cell and leave the old pin with no net at all, which the annotation
+    # report still counts as an unannotated driver.
     set net [$pin net]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set loaded 0
-    foreach leaf [leaf_pins $net] {
-        if {[$leaf is_load]} {
-            set loaded 1
-            break
+    set net_name -
+    if {$net ne "NULL"} {
+        set loaded 0
+        foreach leaf [leaf_pins $net] {
+            if {[$leaf is_load]} {
+                set loaded 1
+                break
+            }
         }
-    }
-    if {$loaded} {
-        continue
+        if {$loaded} {
+            continue
+        }
+        set net_name [get_full_name $net]
     }
     set name [get_full_name $pin]
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     regexp {[^/]+$} $name port
     set slot_pin [expr {[dict exists $slot_pin_of $name] ? [dict get $slot_pin_of $name] : "-"}]
-    lappend dangling "$name $cell/$port [get_full_name $net] $slot_pin"
+    lappend dangling "$name $cell/$port $net_name $slot_pin"
     dict set dangling_names $name 1
 }
 
