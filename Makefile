@@ -8,6 +8,7 @@ include tools/tools.mk
 include tools/sim.mk
 include checks/checks.mk
 include checks/flat.mk
+include doc/integration.mk
 
 # The includes bring rules of their own, so the default is named
 .DEFAULT_GOAL := all

@@ -255,20 +255,23 @@ def port_groups(pins, die, keep):
     return groups
 
 
-def pins_table(cluster, engine_lef):
+def pins_table(cluster, engine_lef, runs):
+    blocks = []
     rows = []
     groups = port_groups(cluster.pins, cluster.die, lambda name, pin: not pin["special"])
     for (edge, layer, base, direction), where in groups.items():
         span = f"{min(where):.3f}" if len(where) == 1 else f"{min(where):.3f} to {max(where):.3f}"
         rows.append([edge, layer, f"``{base}``", direction.lower(), str(len(where)), span])
-    print(rst_table("Cluster signal pins (y from the south-west corner, um)",
-                    ["Edge", "Layer", "Port", "Dir", "Pins", "y"], rows))
+    source = (f"``make integration-tables`` wrote this table and the two below from the final DEF of run "
+              f"{runs['cluster']} and the engine's LEF abstract of run {runs['engine']} (``doc/layout_tables.py pins``).\n\n")
+    blocks.append(("pins", source + rst_table("Cluster signal pins (y from the south-west corner, um)",
+                                              ["Edge", "Layer", "Port", "Dir", "Pins", "y"], rows)))
 
     rows = []
     for name in ("VDD", "VSS"):
         layers = cluster.pins[name]["layers"]
         rows.append([f"``{name}``"] + [str(layers.get(layer, 0)) for layer in ("M9", "M8", "M6", "M2", "M1")])
-    print(rst_table("Cluster supply pin shapes", ["Net", "M9", "M8", "M6", "M2", "M1"], rows))
+    blocks.append(("supply-pins", rst_table("Cluster supply pin shapes", ["Net", "M9", "M8", "M6", "M2", "M1"], rows)))
 
     (width, height), engine_pins = read_engine_pins(engine_lef)
     counts = collections.Counter()
@@ -278,17 +281,23 @@ def pins_table(cluster, engine_lef):
         spans[(edge, layer)].extend(where)
     rows = [[edge, layer, str(count), f"{min(spans[(edge, layer)]):.3f} to {max(spans[(edge, layer)]):.3f}"]
             for (edge, layer), count in counts.items()]
-    print(rst_table("Engine signal pins (unmirrored, um along the edge)", ["Edge", "Layer", "Pins", "Span"], rows))
+    blocks.append(("engine-pins", rst_table("Engine signal pins (unmirrored, um along the edge)",
+                                            ["Edge", "Layer", "Pins", "Span"], rows)))
+    return blocks
 
 
-def chains_table(cluster, stitch_logs, engine_height):
+def chains_table(cluster, stitch_logs, engine_height, runs):
     lengths = {}
     for log in stitch_logs:
         for index, clock, flops in re.findall(r"chain (\d+) \((\w+)\): (\d+) flops", Path(log).read_text()):
             lengths[int(index)] = (clock, int(flops))
     engine_chains = len([index for index in lengths if index < 6])
-    rows = []
     chain_count = len([name for name in cluster.pins if name.startswith("scan_in[")])
+    top_chains = range(ENGINE_COUNT * engine_chains, chain_count)
+    missing = [str(chain) for chain in list(range(engine_chains)) + list(top_chains) if chain not in lengths]
+    if not engine_chains or missing:
+        sys.exit(f"layout_tables: the scan stitching logs give no length of chain {', '.join(missing) or 0}")
+    rows = []
     for chain in range(chain_count):
         if chain < ENGINE_COUNT * engine_chains:
             slot, own = divmod(chain, engine_chains)
@@ -313,9 +322,12 @@ def chains_table(cluster, stitch_logs, engine_height):
         rows.append([str(chain), where, f"``{clock}``", f"{flops:,}",
                      f"{cluster.pins[f'scan_in[{chain}]']['pos'][1]:.3f}",
                      f"{cluster.pins[f'scan_out[{chain}]']['pos'][1]:.3f}", repeaters, length])
-    print(rst_table("Scan chains at the cluster's ports",
-                    ["Bit", "Chain", "Clock", "Flops", "scan_in y (um)", "scan_out y (um)", "Repeaters in / out",
-                     "Port to engine pin (um)"], rows))
+    source = (f"``make integration-tables`` wrote the table from the scan stitching of runs {runs['engine']} "
+              f"and {runs['cluster']} and the cluster's final DEF (``doc/layout_tables.py chains``), which stops if a chain's "
+              "ports do not reach the engine pins that their bit number names.\n\n")
+    return [("chains", source + rst_table("Scan chains at the cluster's ports",
+                                          ["Bit", "Chain", "Clock", "Flops", "scan_in y (um)", "scan_out y (um)",
+                                           "Repeaters in / out", "Port to engine pin (um)"], rows))]
 
 
 def engine_points(engine_def):
@@ -521,6 +533,9 @@ BUS_TABLES = (
 )
 
 
+BUS_BLOCKS = ("dispatch-links", "dispatch-credits", "result-links", "result-readies")
+
+
 def link_stations(slot, part):
     """Stations of a link in the order that its words travel, as (engine, lane)"""
     path = row_slots(slot)
@@ -551,18 +566,19 @@ def bus_rows(bus_plan):
                     sys.exit(f"layout_tables: {bus_plan}: {group}{slot} {segment} has no functional slack")
                 setup.append(float(values[0]))
                 hold.append(float(values[1]))
-            rows[(group, slot)] = (setup, hold)
+            rows[(group, slot)] = (setup, hold, expected)
     return rows
 
 
-def bus_tables(cluster, engine_def, engine_height, rows, runs):
+def bus_tables(cluster, engine_def, engine_height, rows, runs, flat_run):
     links = link_paths(cluster, engine_points(engine_def), engine_height)
     suffix = f" ({runs})" if runs else ""
-    for group, part, caption, route_header in BUS_TABLES:
+    blocks = []
+    for block, (group, part, caption, route_header) in zip(BUS_BLOCKS, BUS_TABLES):
         table = []
         for link in links:
             slot = link["slot"]
-            setup, hold = rows[(group, slot)]
+            setup, hold, _ = rows[(group, slot)]
             lengths = link["lengths"][part]
             if len(lengths) != len(setup):
                 sys.exit(f"layout_tables: {group}{slot} has {len(lengths)} segments in the layout, "
@@ -577,7 +593,30 @@ def bus_tables(cluster, engine_def, engine_height, rows, runs):
                           " / ".join(f"{value:,.1f}" for value in hold)])
         header = ["Link", "Stations (engine, lane)" if part in ("forward", "result") else "Stations", route_header,
                   "Segments (um)", "Setup at SS (ps)", "Hold at FF (ps)"]
-        print(rst_table(caption + suffix, header, table))
+        blocks.append((block, rst_table(caption + suffix, header, table)))
+    blocks.append(("link-worst", worst_links(rows, flat_run)))
+    return blocks
+
+
+def place_name(name):
+    if name in ("dispatch", "merge"):
+        return name if name == "dispatch" else "the merge"
+    slot, end = re.fullmatch(r"slot(\d+)\.(link|lane\d)", name).groups()
+    return f"slot {slot}'s own link" if end == "link" else f"slot {slot}'s lane {end[4:]} station"
+
+
+def worst_links(rows, flat_run):
+    """Sentence naming the worst setup and hold of every link segment, ties included"""
+    wires = {"link": "the forward wires", "credit": "the credit", "result": "the records", "ready": "the ready"}
+    parts = []
+    for side, index in (("setup", 0), ("hold", 1)):
+        segments = [(round(values[index][step], 1), group, slot, values[2][step])
+                    for (group, slot), values in rows.items() for step in range(len(values[2]))]
+        worst = min(value for value, *_ in segments)
+        where = [f"{wires[group]} of link {slot} from {place_name(segment.split('>')[0])} to "
+                 f"{place_name(segment.split('>')[1])}" for value, group, slot, segment in segments if value == worst]
+        parts.append(f"the worst {side} is {worst:,.1f} ps, on {' and on '.join(where)}")
+    return f"Over every link segment in {flat_run}, {parts[0]}, and {parts[1]}.\n"
 
 
 def fmt(lengths):
@@ -590,8 +629,17 @@ def main():
     parser.add_argument("--build", default="build", help="folder that holds dpi_engine/ and dpi_cluster/")
     parser.add_argument("--bus-plan", default="build/flat/bus_plan.txt", help="long-bus table of a flat run, for bus")
     parser.add_argument("--runs", help="runs named in the captions of the bus tables")
+    parser.add_argument("--flat-run", default="the flat run", help="flat run named beside the bus tables")
     parser.add_argument("--plan-only", action="store_true", help="check the long-bus table alone, without a layout")
+    parser.add_argument("--engine-layout", default="-", help="run of the engine's layout, named by pins and chains")
+    parser.add_argument("--cluster-layout", default="-", help="run of the cluster's layout")
+    parser.add_argument("--blocks", type=Path, help="write each table to BLOCKS/NAME.rst for doc/generated.py")
     args = parser.parse_args()
+
+    if args.blocks and args.table in ("pins", "chains") and "-" in (args.engine_layout, args.cluster_layout):
+        sys.exit("layout_tables: name the layouts' runs (--engine-layout, --cluster-layout) for the documents")
+    if args.blocks and args.table == "bus" and (not args.runs or args.flat_run == "the flat run"):
+        sys.exit("layout_tables: name the runs of the bus tables (--runs, --flat-run) for the documents")
 
     # The long-bus table is checked against the lane plan before any layout is read
     rows = bus_rows(args.bus_plan) if args.table == "bus" else None
@@ -612,15 +660,29 @@ def main():
     cluster.engine_pin_edge = {name: pin["edge"] for name, pin in engine_pins.items()}
     cluster.pins_of_engine = sorted(cluster.engine_pins)
 
+    runs = {"engine": args.engine_layout, "cluster": args.cluster_layout}
     if args.table == "pins":
-        pins_table(cluster, engine_lef)
+        blocks = pins_table(cluster, engine_lef, runs)
     elif args.table == "chains":
-        chains_table(cluster, [build / "dpi_engine/logs/scan_stitch.log", build / "dpi_cluster/logs/scan_stitch.log"],
-                     engine_height)
+        logs = [build / "dpi_engine/logs/scan_stitch.log", build / "dpi_cluster/logs/scan_stitch.log"]
+        for path in logs:
+            if not path.is_file():
+                sys.exit(f"layout_tables: no {path}")
+        blocks = chains_table(cluster, logs, engine_height, runs)
     elif args.table == "bus":
-        bus_tables(cluster, build / "dpi_engine/final.def", engine_height, rows, args.runs)
+        blocks = bus_tables(cluster, build / "dpi_engine/final.def", engine_height, rows, args.runs, args.flat_run)
     else:
         segments(cluster, build / "dpi_engine/final.def", engine_height)
+        return
+
+    if args.blocks:
+        args.blocks.mkdir(parents=True, exist_ok=True)
+        for name, text in blocks:
+            (args.blocks / f"{name}.rst").write_text(text)
+            print(f"layout_tables: {args.blocks / name}.rst")
+    else:
+        for _, text in blocks:
+            print(text)
 
 
 if __name__ == "__main__":

@@ -1,0 +1,68 @@
+# Generated tables of the integration notes and the bus plan, included by the Makefile after checks/flat.mk
+
+# Every table comes from one build: its layouts, the sign-off runs of both levels on them and the flat run on the
+# sign-off runs' netlists and parasitics. The documents cite the runs by name, so the names are given on the command
+# line, for example
+#   make integration-tables ENGINE_LAYOUT_RUN=engine-8 CLUSTER_LAYOUT_RUN=cluster-7 ENGINE_SIGNOFF_RUN=so-engine-r4 \
+#     CLUSTER_SIGNOFF_RUN=so-cluster-r4 FLAT_RUN=flat-r4
+INTEGRATION_BUILD ?= $(BUILD)
+INTEGRATION_SIGNOFF ?= $(INTEGRATION_BUILD)/signoff
+ENGINE_SIGNOFF_DIR ?= $(INTEGRATION_SIGNOFF)/dpi_engine
+CLUSTER_SIGNOFF_DIR ?= $(INTEGRATION_SIGNOFF)/dpi_cluster
+INTEGRATION_FLAT ?= $(INTEGRATION_BUILD)/flat
+INTEGRATION_BLOCKS := $(BUILD)/integration
+RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
+INTEGRATION_RUNS := ENGINE_LAYOUT_RUN CLUSTER_LAYOUT_RUN ENGINE_SIGNOFF_RUN CLUSTER_SIGNOFF_RUN FLAT_RUN RUN_COMMIT
+INTEGRATION_DOCS := doc/integration.rst doc/bus_plan.rst
+
+# The blocks are all written before any document is touched, so a fault in one leaves both documents as they were
+.PHONY: integration-tables
+integration-tables:
+	@missing="$(strip $(foreach name,$(INTEGRATION_RUNS),$(if $($(name)),,$(name))))"; \
+	  if [ -n "$$missing" ]; then echo "integration-tables: name the runs: $$missing"; exit 1; fi
+	@rm -rf $(INTEGRATION_BLOCKS)
+	python3 doc/timing_tables.py --cluster-signoff $(CLUSTER_SIGNOFF_DIR) --engine-signoff $(ENGINE_SIGNOFF_DIR) \
+	  --flat $(INTEGRATION_FLAT) --build $(INTEGRATION_BUILD) --cluster-run $(CLUSTER_SIGNOFF_RUN) \
+	  --engine-run $(ENGINE_SIGNOFF_RUN) --flat-run $(FLAT_RUN) --commit $(RUN_COMMIT) --blocks $(INTEGRATION_BLOCKS)
+	python3 doc/layout_tables.py pins --build $(INTEGRATION_BUILD) --engine-layout $(ENGINE_LAYOUT_RUN) \
+	  --cluster-layout $(CLUSTER_LAYOUT_RUN) --blocks $(INTEGRATION_BLOCKS)
+	python3 doc/layout_tables.py chains --build $(INTEGRATION_BUILD) --engine-layout $(ENGINE_LAYOUT_RUN) \
+	  --cluster-layout $(CLUSTER_LAYOUT_RUN) --blocks $(INTEGRATION_BLOCKS)
+	python3 doc/layout_tables.py bus --build $(INTEGRATION_BUILD) --bus-plan $(INTEGRATION_FLAT)/bus_plan.txt \
+	  --runs "$(ENGINE_LAYOUT_RUN), $(CLUSTER_LAYOUT_RUN), $(FLAT_RUN) at $(RUN_COMMIT)" --flat-run $(FLAT_RUN) \
+	  --blocks $(INTEGRATION_BLOCKS)
+	python3 doc/generated.py $(INTEGRATION_BLOCKS) $(INTEGRATION_DOCS)
+
+# Failing cases: the clock and port tables from a sign-off run without its clock check and from no run at all, and
+# a document whose marked block was not written
+TIMING_CASES := tests/cases/checks/timing_tables
+timing_tables = python3 doc/timing_tables.py --cluster-signoff $(TIMING_CASES)/$(1) --engine-signoff $(TIMING_CASES)/engine \
+  --flat $(TIMING_CASES)/flat --cluster-run so-cluster --engine-run so-engine --flat-run flat --commit 0000000 $(2)
+
+.PHONY: integration-tables-case
+integration-tables-case:
+	@rm -rf $(FLAT_DIR)/cases/blocks
+	$(call timing_tables,cluster,--blocks $(FLAT_DIR)/cases/blocks)
+	@$(call expect_failure,timing_tables_no_clocks,$(call timing_tables,cluster_no_clocks),has no clocks check)
+	@$(call expect_failure,timing_tables_missing_report,$(call timing_tables,absent),no $(TIMING_CASES)/absent/report.json)
+	@$(call expect_failure,generated_missing_block,python3 doc/generated.py $(FLAT_DIR)/cases/blocks $(INTEGRATION_DOCS),no block pins was written)
+
+# The passing inputs are real runs cut to the lines and checks that the tables read, with the flat run's inputs moved
+# into the case folder
+TIMING_CASE_LINES := ^(corner|mode|source|slots|annotation|unconstrained|reference|input|end)|^segment (ingress|egress|ring|rst_n|ring_rst_n|scan[0-9]+)[[:space:]]
+cut_report = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); json.dump({"top": report["top"], \
+  "checks": {name: report["checks"][name] for name in sys.argv[3:]}}, open(sys.argv[2], "w"), indent=1)' $(1) $(2) $(3)
+
+.PHONY: integration-tables-good-case
+integration-tables-good-case:
+	mkdir -p $(addprefix $(TIMING_CASES)/,flat engine cluster cluster_no_clocks)
+	for table in timing_func_slow timing_func_fast timing_shift_slow timing_shift_fast; do \
+	  { echo "# Cut by make integration-tables-good-case from $$table.txt of a flat run, report left out"; \
+	    echo "report cut"; grep -E '$(TIMING_CASE_LINES)' $(INTEGRATION_FLAT)/$$table.txt; } | \
+	  sed -e 's| $(ENGINE_SIGNOFF_DIR)/| $(TIMING_CASES)/engine/|' -e 's| $(CLUSTER_SIGNOFF_DIR)/| $(TIMING_CASES)/cluster/|' \
+	    -e 's| run [^ ]* name | run - name |' -e 's| $(ROOT)/| |g' > $(TIMING_CASES)/flat/$$table.txt; \
+	done
+	cp $(INTEGRATION_FLAT)/skew_slow.txt $(INTEGRATION_FLAT)/skew_fast.txt $(TIMING_CASES)/flat/
+	$(call cut_report,$(ENGINE_SIGNOFF_DIR)/report.json,$(TIMING_CASES)/engine/report.json,clocks)
+	$(call cut_report,$(CLUSTER_SIGNOFF_DIR)/report.json,$(TIMING_CASES)/cluster/report.json,slack clocks constrained)
+	$(call cut_report,$(CLUSTER_SIGNOFF_DIR)/report.json,$(TIMING_CASES)/cluster_no_clocks/report.json,slack constrained)
