@@ -10,7 +10,7 @@ How the figures were taken
 
 Lengths and repeaters come from the routed layouts of runs engine-7 and cluster-6 (commit a35a869). ``doc/layout_tables.py segments`` reads the cluster's final DEF and the engine's final DEF, takes the centroid of each register group (a station's 70 output registers, say) and measures the Manhattan distance from the launching group to the capturing group in cluster coordinates. A segment length is therefore a register-to-register distance, not a wire length, and rounds off the spread of the bits. For the first segment of a dispatch link the farther of the two launching groups is taken (the ingress register for the low half and the slot buffer for the high half).
 
-Slacks come from the release run flat-r3, which is ``make signoff`` from a clean clone of commit a35a869. It times the netlists and SPEF of the sign-off runs so-engine-r3 (passed) and so-cluster-r3 (open on DRC only) together. Setup is at SS and hold at FF, in the functional mode unless a cell says otherwise. Besides the worst path of each slot group, flat-r3 writes a long-bus table with the worst setup and hold of every register-to-register segment of the plan in both modes. The four link tables below are generated from that table by ``doc/layout_tables.py bus``, which adds the lengths, layers and repeaters of cluster-6. Every slack on this page is the figure of its own segment or group.
+Slacks come from the release run flat-r3, which is ``make signoff`` from a clean clone of commit a35a869. It times the netlists and SPEF of the sign-off runs so-engine-r3 (passed) and so-cluster-r3 (open on DRC only) together. Setup is at SS and hold at FF, in the functional mode unless a cell says otherwise. Besides the worst path of each slot group, flat-r3 writes a long-bus table with the worst setup and hold of every register-to-register segment of the plan in both modes. ``make integration-tables`` writes the four link tables below from that table (``doc/layout_tables.py bus``) and adds the lengths, layers and repeaters of cluster-6. The link tables and the sentence after the first of them name the runs that they were written from, and every other slack on this page is flat-r3's. Every slack is the figure of its own segment or group.
 
 Every figure through an SRAM rests on the SRAMs' typical-only views and is an estimate. No segment of this page passes through an SRAM.
 
@@ -59,7 +59,9 @@ Dispatch links
 
 Each link is 70 wires east (valid, header, end, 3 byte-count bits, 64 data bits) and one credit west. Segments are listed from the top strip outward, and the lane named is the feedthrough pair ``dlane_in_*[i]`` (west edge) to ``dlane_out_*[i]`` (east edge) of that engine.
 
-.. list-table:: Dispatch links, forward wires (engine-7, cluster-6, flat-r3 at a35a869)
+.. begin generated dispatch-links, written by make integration-tables: do not edit by hand
+
+.. list-table:: Dispatch links, forward wires (engine-8, cluster-7, flat-l1 at 741bee8)
    :header-rows: 1
 
    * - Link
@@ -72,54 +74,64 @@ Each link is 70 wires east (valid, header, end, 3 byte-count bits, 64 data bits)
      - none, ends in N0
      - M2 to M7, 1 to 2
      - 59
-     - 212.0
-     - 109.3
+     - 264.9
+     - 84.5
    * - 1
      - N0 lane 0
      - M2 to M7, 0 to 2
      - 169 / 71
-     - 260.8 / 735.1
-     - 122.2 / 62.4
+     - 235.1 / 731.1
+     - 110.8 / 72.1
    * - 2
      - N0 lane 1, N1 lane 0
      - M2 to M7, 0 to 2
-     - 191 / 177 / 71
-     - 247.1 / 664.0 / 719.8
-     - 142.4 / 83.5 / 62.3
+     - 179 / 177 / 71
+     - 256.7 / 698.7 / 741.6
+     - 127.7 / 93.8 / 52.3
    * - 3
      - N0 lane 2, N1 lane 1, N2 lane 0
-     - M2 to M7, 0 to 1
-     - 163 / 211 / 177 / 71
-     - 248.5 / 681.6 / 648.1 / 737.5
-     - 126.7 / 98.8 / 83.1 / 60.0
+     - M2 to M7, 0 to 2
+     - 161 / 211 / 177 / 71
+     - 303.4 / 657.8 / 709.7 / 742.7
+     - 119.0 / 109.4 / 72.9 / 59.7
    * - 4
      - S0 lane 2, S1 lane 1, S2 lane 0
-     - M2 to M7, 0 to 1
-     - 160 / 211 / 177 / 71
-     - 252.5 / 683.2 / 647.1 / 738.5
-     - 124.4 / 99.0 / 83.2 / 60.0
+     - M2 to M7, 0 to 2
+     - 159 / 211 / 177 / 71
+     - 271.3 / 657.9 / 707.0 / 743.5
+     - 118.7 / 109.7 / 72.8 / 59.7
    * - 5
      - S0 lane 1, S1 lane 0
-     - M2 to M7, 0 to 1
-     - 174 / 177 / 71
-     - 252.1 / 662.7 / 720.4
-     - 136.4 / 83.4 / 62.3
+     - M2 to M7, 0 to 2
+     - 177 / 177 / 71
+     - 266.7 / 698.2 / 742.4
+     - 123.5 / 93.1 / 52.2
    * - 6
      - S0 lane 0
      - M2 to M7, 0 to 2
      - 163 / 71
-     - 239.1 / 735.5
-     - 126.8 / 62.3
+     - 253.7 / 731.1
+     - 113.8 / 72.4
    * - 7
      - none, ends in S0
-     - M2 to M7, 0 to 2
+     - M2 to M7, 1 to 2
      - 53
-     - 217.7
-     - 108.1
+     - 257.4
+     - 86.1
 
-N0 to N3 are slots 0 to 3, and S0 to S3 are slots 7 to 4 (column 0 to column 3 of the south row). The worst setup of any link segment, 212.0 ps, is link 0's only forward segment, from dispatch to the link input buffer of slot 0. Link 7 into slot 7 follows at 217.7 ps. The worst hold, 60.0 ps, is on the last forward segments of links 3 and 4, where a lane 0 station feeds the link input buffer of slot 3 or slot 4.
+.. end generated dispatch-links
 
-.. list-table:: Dispatch links, credits from the engine back to dispatch (engine-7, cluster-6, flat-r3 at a35a869)
+N0 to N3 are slots 0 to 3, and S0 to S3 are slots 7 to 4 (column 0 to column 3 of the south row). A slot's own link ends in its link input buffer.
+
+.. begin generated link-worst, written by make integration-tables: do not edit by hand
+
+Over every link segment in flat-l1, the worst setup is 235.1 ps, on the forward wires of link 1 from dispatch to slot 0's lane 0 station, and the worst hold is 52.2 ps, on the forward wires of link 5 from slot 6's lane 0 station to slot 5's own link.
+
+.. end generated link-worst
+
+.. begin generated dispatch-credits, written by make integration-tables: do not edit by hand
+
+.. list-table:: Dispatch links, credits from the engine back to dispatch (engine-8, cluster-7, flat-l1 at 741bee8)
    :header-rows: 1
 
    * - Link
@@ -131,58 +143,62 @@ N0 to N3 are slots 0 to 3, and S0 to S3 are slots 7 to 4 (column 0 to column 3 o
    * - 0
      - none
      - M3 to M7, 0
-     - 82
-     - 668.0
-     - 89.7
+     - 77
+     - 635.5
+     - 74.8
    * - 1
      - N0 lane 0
      - M3 to M7, 0
-     - 68 / 71
-     - 817.7 / 590.9
-     - 73.0 / 93.6
+     - 67 / 78
+     - 845.7 / 594.0
+     - 60.2 / 98.9
    * - 2
      - N1 lane 0, N0 lane 1
-     - M3 to M7, 0
-     - 68 / 181 / 114
-     - 815.8 / 730.5 / 608.5
-     - 62.9 / 140.5 / 97.5
+     - M3 to M6, 0
+     - 67 / 183 / 126
+     - 823.3 / 783.0 / 554.9
+     - 73.7 / 106.1 / 107.1
    * - 3
      - N2 lane 0, N1 lane 1, N0 lane 2
-     - M3 to M4, 0
-     - 68 / 181 / 250 / 106
-     - 816.4 / 729.4 / 750.1 / 657.3
-     - 77.1 / 130.1 / 132.1 / 94.3
+     - M2 to M5, 0
+     - 67 / 183 / 233 / 126
+     - 833.4 / 761.5 / 800.4 / 645.8
+     - 73.9 / 119.3 / 104.8 / 87.5
    * - 4
      - S2 lane 0, S1 lane 1, S0 lane 2
-     - M3 to M4, 0
-     - 68 / 181 / 250 / 103
-     - 816.7 / 729.4 / 749.8 / 635.3
-     - 77.0 / 130.1 / 132.2 / 81.6
+     - M2 to M4, 0
+     - 67 / 183 / 233 / 121
+     - 833.7 / 761.5 / 800.4 / 657.5
+     - 73.9 / 119.4 / 104.7 / 85.8
    * - 5
      - S1 lane 0, S0 lane 1
-     - M2 to M4, 0
-     - 68 / 181 / 150
-     - 815.1 / 730.6 / 631.7
-     - 63.2 / 140.5 / 78.3
+     - M3 to M7, 0
+     - 67 / 183 / 118
+     - 822.8 / 783.8 / 610.8
+     - 74.1 / 105.6 / 103.7
    * - 6
      - S0 lane 0
-     - M3 to M7, 0
-     - 68 / 75
-     - 816.8 / 608.4
-     - 73.4 / 91.7
+     - M2 to M7, 0
+     - 67 / 71
+     - 845.6 / 566.6
+     - 60.2 / 127.2
    * - 7
      - none
      - M3 to M7, 0
-     - 88
-     - 653.0
-     - 62.2
+     - 89
+     - 607.5
+     - 81.4
+
+.. end generated dispatch-credits
 
 Result links
 ------------
 
 Each result link is 65 wires west (valid and 64 data bits) and one ready east. Segments are listed from the engine toward the merge, and the lane named is the feedthrough pair ``rlane_in_*[i]`` (east edge) to ``rlane_out_*[i]`` (west edge). A return station is a 2-entry buffer, so the ready is registered in every station as well.
 
-.. list-table:: Result links, records from the engine to the merge (engine-7, cluster-6, flat-r3 at a35a869)
+.. begin generated result-links, written by make integration-tables: do not edit by hand
+
+.. list-table:: Result links, records from the engine to the merge (engine-8, cluster-7, flat-l1 at 741bee8)
    :header-rows: 1
 
    * - Link
@@ -194,53 +210,57 @@ Each result link is 65 wires west (valid and 64 data bits) and one ready east. S
    * - 0
      - none
      - M2 to M7, 0 to 1
-     - 97
-     - 506.3
-     - 62.9
+     - 100
+     - 504.5
+     - 87.9
    * - 1
      - N0 lane 0
      - M2 to M7, 0
-     - 79 / 199
-     - 650.3 / 487.0
-     - 87.1 / 94.4
+     - 79 / 202
+     - 666.3 / 504.3
+     - 58.9 / 103.9
    * - 2
      - N1 lane 0, N0 lane 1
      - M2 to M7, 0 to 1
-     - 79 / 196 / 213
-     - 648.9 / 634.5 / 518.0
-     - 76.7 / 103.4 / 89.3
+     - 79 / 198 / 217
+     - 644.7 / 651.8 / 499.2
+     - 72.0 / 61.6 / 109.8
    * - 3
      - N2 lane 0, N1 lane 1, N0 lane 2
      - M2 to M7, 0
-     - 79 / 196 / 208 / 230
-     - 649.8 / 632.6 / 666.7 / 510.0
-     - 90.9 / 93.1 / 88.3 / 87.7
+     - 79 / 198 / 207 / 233
+     - 654.7 / 629.6 / 667.0 / 509.9
+     - 72.3 / 74.8 / 65.5 / 112.9
    * - 4
      - S2 lane 0, S1 lane 1, S0 lane 2
      - M2 to M7, 0 to 1
-     - 79 / 196 / 208 / 167
-     - 650.2 / 634.3 / 666.0 / 507.9
-     - 90.8 / 93.2 / 88.0 / 70.5
+     - 79 / 198 / 207 / 168
+     - 655.1 / 631.2 / 666.7 / 518.9
+     - 72.4 / 74.8 / 65.4 / 91.5
    * - 5
      - S1 lane 0, S0 lane 1
      - M2 to M7, 0 to 1
-     - 79 / 196 / 150
-     - 649.3 / 635.4 / 513.1
-     - 76.7 / 103.6 / 81.2
+     - 79 / 198 / 153
+     - 645.1 / 653.2 / 495.9
+     - 72.4 / 61.2 / 80.4
    * - 6
      - S0 lane 0
      - M2 to M7, 0 to 1
-     - 79 / 164
-     - 650.5 / 486.6
-     - 87.2 / 81.4
+     - 79 / 168
+     - 667.3 / 501.3
+     - 58.5 / 75.7
    * - 7
      - none
      - M2 to M7, 0
-     - 33
-     - 510.1
-     - 73.2
+     - 35
+     - 512.7
+     - 70.2
 
-.. list-table:: Result links, readies from the merge outward (engine-7, cluster-6, flat-r3 at a35a869)
+.. end generated result-links
+
+.. begin generated result-readies, written by make integration-tables: do not edit by hand
+
+.. list-table:: Result links, readies from the merge outward (engine-8, cluster-7, flat-l1 at 741bee8)
    :header-rows: 1
 
    * - Link
@@ -251,52 +271,54 @@ Each result link is 65 wires west (valid and 64 data bits) and one ready east. S
      - Hold at FF (ps)
    * - 0
      - none
-     - M2 to M7, 2
-     - 39
-     - 606.1
-     - 139.1
+     - M2 to M7, 3
+     - 49
+     - 558.8
+     - 157.9
    * - 1
      - N0 lane 0
-     - M2 to M7, 2
-     - 129 / 67
-     - 515.1 / 748.1
-     - 181.0 / 79.7
+     - M2 to M7, 3
+     - 123 / 67
+     - 453.6 / 742.3
+     - 205.3 / 94.9
    * - 2
      - N0 lane 1, N1 lane 0
      - M2 to M7, 4
-     - 139 / 184 / 67
-     - 340.7 / 628.5 / 732.5
-     - 239.4 / 133.5 / 79.5
+     - 147 / 186 / 67
+     - 361.5 / 632.8 / 753.4
+     - 236.7 / 142.9 / 75.0
    * - 3
      - N0 lane 2, N1 lane 1, N2 lane 0
      - M2 to M7, 4
-     - 175 / 204 / 184 / 67
-     - 411.6 / 654.5 / 612.9 / 750.5
-     - 230.8 / 100.7 / 133.3 / 77.3
+     - 166 / 208 / 186 / 67
+     - 361.2 / 606.1 / 644.9 / 754.5
+     - 230.5 / 141.2 / 122.7 / 82.5
    * - 4
      - S0 lane 2, S1 lane 1, S2 lane 0
-     - M2 to M7, 4
-     - 180 / 204 / 184 / 67
-     - 331.4 / 652.2 / 612.0 / 749.8
-     - 265.5 / 101.6 / 133.7 / 77.5
+     - M2 to M7, 5
+     - 169 / 208 / 186 / 67
+     - 317.7 / 604.4 / 644.8 / 754.0
+     - 261.7 / 141.9 / 122.5 / 82.7
    * - 5
      - S0 lane 1, S1 lane 0
-     - M2 to M7, 3
-     - 144 / 184 / 67
-     - 424.4 / 627.5 / 731.8
-     - 203.5 / 133.9 / 79.7
+     - M2 to M5, 5
+     - 150 / 186 / 67
+     - 264.8 / 631.6 / 753.1
+     - 275.7 / 143.6 / 75.1
    * - 6
      - S0 lane 0
-     - M2 to M7, 3
-     - 134 / 67
-     - 441.8 / 747.5
-     - 211.4 / 79.8
+     - M2 to M7, 5
+     - 127 / 67
+     - 355.6 / 741.5
+     - 246.3 / 95.4
    * - 7
      - none
-     - M2 to M6, 3
-     - 44
-     - 528.6
-     - 164.1
+     - M2 to M5, 2
+     - 53
+     - 632.2
+     - 127.1
+
+.. end generated result-readies
 
 Lanes and their ties
 --------------------

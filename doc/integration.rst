@@ -3,7 +3,13 @@ Chamoli-DPI integration notes
 
 ``dpi_cluster`` is a hard block of 740.880 x 321.84 um that the chip places four times. All of its 358 signal pins are on the west edge on M4. Its supplies come in from above, through bumps that land on its own M9 straps. Inside, eight copies of the hardened engine ``dpi_engine`` (168.912 x 155.52 um, one GDS) stand in two rows of four east of a 25 um top strip, with the south row mirrored so that the SRAMs line the cluster's north and south edges and the engines' clock, ring and test pins face the center channel. The cluster routes signals on M1 to M7 over its whole outline and keeps M8 and M9 for its power mesh.
 
-These notes give what the chip needs to place, connect, clock, reset, test and sign off the cluster. Figures name their run. The cluster's layout is that of release 1.0 (commit a35a869, run release-3), cluster-6, which has the signal pins and scan chains of cluster-3, the grid above M5 redesigned for IR drop (cluster-5) and hold repaired to 25 ps. The engine's is that of engine-7 (commit f8c3dae). The power and IR figures of the cluster come from so-cluster-ir on cluster-5 and agree with so-cluster-r3 of release-3 (1.47% VDD, 1.49% VSS). The clock arrivals and port timing figures were taken on cluster-3 (so-cluster-1 and flat timing flat-1) and the engine's on so-engine-3. The engine is signed off and the cluster is not, and its open items are listed at the end.
+These notes give what the chip needs to place, connect, clock, reset, test and sign off the cluster. Figures name their run. The cluster's layout is that of release 1.0 (commit a35a869, run release-3), cluster-6, which has the signal pins and scan chains of cluster-3, the grid above M5 redesigned for IR drop (cluster-5) and hold repaired to 25 ps. The engine's is that of engine-7 (commit f8c3dae). The power and IR figures of the cluster come from so-cluster-ir on cluster-5 and agree with so-cluster-r3 of release-3 (1.47% VDD, 1.49% VSS). The engine is signed off and the cluster is not, and its open items are listed at the end.
+
+.. begin generated timing-runs, written by make integration-tables: do not edit by hand
+
+The clock arrivals and port figures come from the sign-off runs so-cluster-l1 of the cluster and so-engine-l1 of the engine, and from run flat-l1, which timed their netlists and parasitics flat, all at commit 741bee8.
+
+.. end generated timing-runs
 
 Outline and placement on the die
 --------------------------------
@@ -44,7 +50,11 @@ The ports occupy the west edge from y 0.732 to 241.692 um. The north 80 um of th
 Pins
 ----
 
-Every signal pin is an 84 x 24 nm rectangle on M4, touching the west edge, on a 0.48 um pitch. ``clk`` and ``ring_clk`` are fixed at the middle of the edge, facing the center channel. The pin placer placed the others by their connections, so the bits of a bus are not in order along the edge, and ``in_data`` alone spans 132 um. The table gives the span of each port. It and the two tables after it were written by ``doc/layout_tables.py pins`` from the final DEF of run cluster-5 and the engine's LEF abstract of run engine-7. The full list, pin by pin, is the PINS section of the cluster's DEF and the LEF abstract of the hand-off.
+Every signal pin is an 84 x 24 nm rectangle on M4, touching the west edge, on a 0.48 um pitch. ``clk`` and ``ring_clk`` are fixed at the middle of the edge, facing the center channel. The pin placer placed the others by their connections, so the bits of a bus are not in order along the edge, and ``in_data`` alone spans 132 um. The table gives the span of each port. The full list, pin by pin, is the PINS section of the cluster's DEF and the LEF abstract of the hand-off.
+
+.. begin generated pins, written by make integration-tables: do not edit by hand
+
+``make integration-tables`` wrote this table and the two below from the final DEF of run cluster-7 and the engine's LEF abstract of run engine-8 (``doc/layout_tables.py pins``).
 
 .. list-table:: Cluster signal pins (y from the south-west corner, um)
    :header-rows: 1
@@ -200,7 +210,11 @@ Every signal pin is an 84 x 24 nm rectangle on M4, touching the west edge, on a 
      - 1
      - 241.692
 
+.. end generated pins
+
 The supply pins are the M9 straps, 74 for each net over the full height of the die, 2.0 um wide. They run 9 nm past the north and south edges. The M8 and M6 straps and the M1 and M2 rails also end at the west and east edges as pin shapes, one at each end, so the 64 M8 shapes of a net are its 32 straps. The chip connects at M9 only. M7 and M5 have no pin shapes.
+
+.. begin generated supply-pins, written by make integration-tables: do not edit by hand
 
 .. list-table:: Cluster supply pin shapes
    :header-rows: 1
@@ -224,7 +238,11 @@ The supply pins are the M9 straps, 74 for each net over the full height of the d
      - 1194
      - 1194
 
+.. end generated supply-pins
+
 For reference, the engine's own pins, which the chip never sees, are placed as the bus plan needs them. The west-edge group is the own link and three lanes, the east-edge group the same three lanes one station later, and the channel side holds the clocks, resets, ring and scan pins.
+
+.. begin generated engine-pins, written by make integration-tables: do not edit by hand
 
 .. list-table:: Engine signal pins (unmirrored, um along the edge)
    :header-rows: 1
@@ -245,6 +263,8 @@ For reference, the engine's own pins, which the chip never sees, are placed as t
      - M4
      - 411
      - 1.980 to 43.260
+
+.. end generated engine-pins
 
 Power
 -----
@@ -334,6 +354,8 @@ Clocks
 
 The chip should expect the insertion delays below from the cluster's clock pins. The port budgets count from the mean arrival at the top's own registers, the first column, which is what the cluster's sign-off uses.
 
+.. begin generated clocks, written by make integration-tables: do not edit by hand
+
 .. list-table:: Clock arrival after the cluster's clock pin, in ps
    :header-rows: 1
 
@@ -342,33 +364,41 @@ The chip should expect the insertion delays below from the cluster's clock pins.
      - Every register of both levels
      - Engine clock pins
    * - ``clk``, SS
-     - 502.0
-     - 454.7 to 534.8, mean 474.5
-     - 241.3 to 253.3
+     - 535.9
+     - 488.8 to 542.7, mean 509.1
+     - 329.9 to 340.3
    * - ``clk``, TT
-     - 390.6
+     - 419.4
      - not read
      - not read
    * - ``clk``, FF
-     - 329.4
-     - 296.0 to 382.1, mean 316.7
-     - 166.2 to 179.6
+     - 355.4
+     - 321.7 to 363.5, mean 341.0
+     - 226.5 to 237.9
    * - ``ring_clk``, SS
-     - 390.3
-     - 382.4 to 395.0, mean 388.6
-     - 244.7 to 251.6
+     - 387.6
+     - 382.0 to 393.0, mean 387.2
+     - 255.2 to 264.0
    * - ``ring_clk``, TT
-     - 308.2
+     - 307.7
      - not read
      - not read
    * - ``ring_clk``, FF
-     - 263.5
-     - 262.3 to 277.7, mean 270.3
-     - 169.2 to 177.5
+     - 264.0
+     - 262.9 to 277.8, mean 271.6
+     - 177.3 to 186.4
 
-The first column comes from the sign-off command's clock check (so-cluster-1), and the other columns from the flat run (flat-1). Note that flat timing counts the port budgets from the mean over both levels (474.5 ps at SS), 27 ps earlier than the cluster alone does. The widest register spreads are the SRAM clock pins, which hang on the engines' register trees. Inside an engine the tree adds 224.6 to 225.7 ps at SS and 142.7 to 143.1 ps at FF after its pin.
+``make integration-tables`` wrote the table from the clock check of the cluster's sign-off run so-cluster-l1 (first column) and from the flat run flat-l1 (the other columns), which has no TT session. Flat timing counts the port budgets from the register nearest the mean over both levels, 509.1 ps at SS, which is 26.8 ps earlier than the cluster alone counts them. Inside an engine the tree adds 169.9 to 170.6 ps at SS and 107.2 to 107.4 ps at FF after its pin (flat-l1). The engine's own sign-off run so-engine-l1 puts the mean of its registers 186.1 ps after its ``clk`` pin at SS, 139.8 ps at TT and 115.3 ps at FF.
 
-The cluster assumes that the chip clocks the registers facing its ports so that their clock edge arrives when the top's registers see theirs on average, 502 ps after the ``clk`` pin at SS. Its SDC carries 35 ps of setup uncertainty and 8 ps of hold uncertainty for that. Any further difference between the chip's edge and the cluster's mean arrival comes out of the outside share of the port budgets below. The cluster's own port registers lie within 10.0 ps of their mean at every corner (so-cluster-1).
+.. end generated clocks
+
+The cluster assumes that the chip clocks the registers facing its ports so that their clock edge arrives when the top's registers see theirs on average, the first column of the table. Its SDC carries 35 ps of setup uncertainty and 8 ps of hold uncertainty for that. Any further difference between the chip's edge and the cluster's mean arrival comes out of the outside share of the port budgets below.
+
+.. begin generated port-registers, written by make integration-tables: do not edit by hand
+
+At SS that mean is 535.9 ps after the ``clk`` pin. The cluster's own port registers (231 on ``clk`` and 61 on ``ring_clk``) lie within 8.1 ps of the mean of the top's registers at every corner (so-cluster-l1).
+
+.. end generated port-registers
 
 Resets
 ------
@@ -395,6 +425,10 @@ Port budgets
 
 The cluster's SDC gives each port the outside share of its clock period as an input or output delay, counted from the mean clock arrival at the top's registers (see Clocks). Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loads 5 fF, in both modes. The chip must meet these budgets with its own driver and wire.
 
+The Figure column gives the worst slack at the ports of each group, setup at SS and hold at FF, and the port on that path. Flat timing gives it for every group. The cluster's sign-off reports only its worst path into the registers and its worst path to the outputs, so its figure stands only in the group whose port such a path names.
+
+.. begin generated port-budgets, written by make integration-tables: do not edit by hand
+
 .. list-table:: Cluster port budgets
    :header-rows: 1
 
@@ -409,37 +443,39 @@ The cluster's SDC gives each port the outside share of its clock period as an in
      - input 600 ps
      - 576 ps
      - the ingress and egress links of the specification's limits
-     - setup 239.0 ps (flat-1, ``in_slot[0]``) and 211.2 ps (so-cluster-1), hold 6.7 ps at FF (flat-1, ``in_data[82]``)
+     - setup 132.8 ps (flat-l1, ``in_slot[1]``) and 100.8 ps (so-cluster-l1, ``in_slot[1]``), hold 25.9 ps at FF (flat-l1, ``in_sop``)
    * - ``in_link_up``, ``in_credit``, ``out_valid``, ``out_data``, ``scan_out`` of the ``clk`` chains
      - ``clk``
      - output 450 ps
      - 726 ps
      - as above. ``scan_out`` is cut in this mode, since nothing reads it while ``scan_en`` is low
-     - setup 335.5 ps (so-cluster-1, ``in_credit[7]``), hold 53.6 ps at FF (``out_data[50]``). flat-1 does not separate these
+     - setup 275.6 ps (flat-l1, ``in_credit[0]``) and 336.3 ps (so-cluster-l1, ``in_credit[0]``), hold 44.8 ps at FF (flat-l1, ``out_data[20]``) and 58.3 ps (so-cluster-l1, ``out_data[20]``)
    * - ``ring_in_valid``, ``ring_in_data``, ``scan_in`` of the ``ring_clk`` chains
      - ``ring_clk``
      - input 1,800 ps
      - 2,200 ps
      - the die's ring, registered at every node
-     - setup 1,313.1 ps (flat-1, ``ring_in_data[9]``), hold ≥ 15.2 ps at FF
+     - setup 1,260.9 ps (flat-l1, ``ring_in_data[5]``), hold 35.9 ps at FF (flat-l1, ``ring_in_data[13]``)
    * - ``ring_out_valid``, ``ring_out_data``, ``scan_out`` of the ``ring_clk`` chains
      - ``ring_clk``
      - output 1,800 ps
      - 2,200 ps
      - as above
-     - ≥ 1,313.1 ps setup (flat-1)
+     - setup 1,785.4 ps (flat-l1, ``ring_out_data[15]``), hold 81.9 ps at FF (flat-l1, ``ring_out_data[3]``)
    * - ``rst_n``, ``ring_rst_n``
      - own clock
      - input 600 ps and 1,800 ps, from the clock's source
      - to one period
      - see Resets
-     - timed by ``set_max_delay`` alone (so-cluster-1)
+     - setup 434.3 ps (``rst_n``) and 2,057.7 ps (``ring_rst_n``) at SS (flat-l1), timed by ``set_max_delay`` alone and without hold, as the constraint check of so-cluster-l1 reports
    * - every port, shift mode
      - both at 100 MHz
      - 3,000 ps of 10,000 ps
      - 7,000 ps
      - shift paths are short
-     - setup 5,757.8 ps (flat-1, ``rst_n``), hold 6.7 ps at FF
+     - setup 5,750.3 ps (flat-l1, ``rst_n``) and 5,722.4 ps (so-cluster-l1, ``rst_n``), hold 25.9 ps at FF (flat-l1, ``in_sop``)
+
+.. end generated port-budgets
 
 ``scan_in`` of a ``clk`` chain reaches only scan inputs that ``scan_en`` selects, so in the functional mode these paths carry a two-cycle multicycle, proved by ``make scan-paths`` on the stitched netlists. The ``ring_clk`` chains are bits 5, 11, 17, 23, 29, 35, 41, 47 and 51. The engines' own port budgets are in the bus plan (Chamoli-DPI bus plan and budgets, section Engine port budgets).
 
@@ -448,7 +484,11 @@ Test
 
 The cluster has full scan with 52 chains, one port pair each. ``scan_en`` = 1 and ``test_mode`` = 1 select the shift mode, and both are 0 in the functional mode. ``scan_en`` also drives the test enable of every clock gate. Each chain holds registers of one clock and at most 2,000 flip-flops, so the longest load is 1,680 shift cycles. Chain c of engine slot s is bit 6s + c, chains 0 to 4 on ``clk`` and chain 5 on ``ring_clk``, and bits 48 to 51 are the top's own chains. The reset synchronizers are in no chain.
 
-The table lists every chain with its flip-flops (from the scan stitching of runs engine-7 and cluster-5), its ports' places on the west edge, the repeaters between the ports and the engine's channel-side pins, and the distance from the ``scan_in`` port to the engine pin along those repeaters. The engine chains are the same in every slot. ``doc/layout_tables.py chains`` wrote the table from the same layouts, and it stops if a chain's ports do not reach the engine pins that their bit number names.
+The table lists every chain with its flip-flops, its ports' places on the west edge, the repeaters between the ports and the engine's channel-side pins, and the distance from the ``scan_in`` port to the engine pin along those repeaters. The engine chains are the same in every slot.
+
+.. begin generated chains, written by make integration-tables: do not edit by hand
+
+``make integration-tables`` wrote the table from the scan stitching of runs engine-8 and cluster-7 and the cluster's final DEF (``doc/layout_tables.py chains``), which stops if a chain's ports do not reach the engine pins that their bit number names.
 
 .. list-table:: Scan chains at the cluster's ports
    :header-rows: 1
@@ -476,7 +516,7 @@ The table lists every chain with its flip-flops (from the scan stitching of runs
      - 192.732
      - 233.532
      - 2 / 2
-     - 137
+     - 136
    * - 2
      - slot 0, chain 2
      - ``clk``
@@ -515,7 +555,7 @@ The table lists every chain with its flip-flops (from the scan stitching of runs
      - 1,679
      - 226.332
      - 239.772
-     - 3 / 4
+     - 2 / 4
      - 350
    * - 7
      - slot 1, chain 1
@@ -523,7 +563,7 @@ The table lists every chain with its flip-flops (from the scan stitching of runs
      - 1,679
      - 226.812
      - 240.252
-     - 3 / 4
+     - 2 / 4
      - 351
    * - 8
      - slot 1, chain 2
@@ -531,15 +571,15 @@ The table lists every chain with its flip-flops (from the scan stitching of runs
      - 1,679
      - 227.292
      - 240.732
-     - 3 / 4
-     - 353
+     - 4 / 4
+     - 352
    * - 9
      - slot 1, chain 3
      - ``clk``
      - 1,679
      - 227.772
      - 241.212
-     - 3 / 4
+     - 4 / 4
      - 353
    * - 10
      - slot 1, chain 4
@@ -564,7 +604,7 @@ The table lists every chain with its flip-flops (from the scan stitching of runs
      - 188.412
      - 229.692
      - 4 / 6
-     - 492
+     - 493
    * - 13
      - slot 2, chain 1
      - ``clk``
@@ -588,7 +628,7 @@ The table lists every chain with its flip-flops (from the scan stitching of runs
      - 189.852
      - 231.132
      - 4 / 6
-     - 495
+     - 497
    * - 16
      - slot 2, chain 4
      - ``clk``
@@ -611,15 +651,15 @@ The table lists every chain with its flip-flops (from the scan stitching of runs
      - 1,679
      - 191.772
      - 232.572
-     - 7 / 8
-     - 676
+     - 6 / 8
+     - 677
    * - 19
      - slot 3, chain 1
      - ``clk``
      - 1,679
      - 192.252
      - 233.052
-     - 7 / 8
+     - 6 / 8
      - 677
    * - 20
      - slot 3, chain 2
@@ -628,14 +668,14 @@ The table lists every chain with its flip-flops (from the scan stitching of runs
      - 193.212
      - 234.012
      - 6 / 8
-     - 679
+     - 680
    * - 21
      - slot 3, chain 3
      - ``clk``
      - 1,679
      - 193.692
      - 234.492
-     - 7 / 8
+     - 6 / 8
      - 680
    * - 22
      - slot 3, chain 4
@@ -643,7 +683,7 @@ The table lists every chain with its flip-flops (from the scan stitching of runs
      - 1,680
      - 194.172
      - 234.972
-     - 7 / 8
+     - 6 / 8
      - 681
    * - 23
      - slot 3, chain 5
@@ -819,7 +859,7 @@ The table lists every chain with its flip-flops (from the scan stitching of runs
      - 1,679
      - 142.812
      - 74.652
-     - 2 / 2
+     - 2 / 3
      - 123
    * - 45
      - slot 7, chain 3
@@ -827,7 +867,7 @@ The table lists every chain with its flip-flops (from the scan stitching of runs
      - 1,679
      - 142.332
      - 74.172
-     - 2 / 2
+     - 2 / 3
      - 124
    * - 46
      - slot 7, chain 4
@@ -877,6 +917,8 @@ The table lists every chain with its flip-flops (from the scan stitching of runs
      - 238.812
      - -
      - -
+
+.. end generated chains
 
 
 The scan shift simulation (``make scan-shift`` on the sign-off command's routed netlists) shifted through all 52 chains and the 6 of the engine. No shift-mode simulation with timing was run.
@@ -930,7 +972,6 @@ Open items
 These stand open at the time of writing, from the pending list and the README:
 
 - The cluster's sign-off in release-3 gives SIGNOFF OPEN with one open item, 11,587 markers of the deck's rule M4.W.3, every one inside an SRAM outline of an engine slot on the landing pads of the engine's SRAM supply vias. The sign-off command leaves those black boxes out of the deck at the engine's level but not one level up, and ``make drc-blackbox`` stands in (run record Cluster closure). A chip-level deck run with the real SRAM layouts merged in would settle it.
-- The clock arrivals and port figures above were taken on cluster-3. In release-3 the cluster signs off at +128.9 ps setup and +24.5 ps hold, and flat timing closes with worst hold +6.4 ps at the ingress ports (run record Release 1.0).
 - Error 0x0b (class-map parity) cannot be caused from the cluster's ports. The engine bench causes it through a backdoor into the SRAM model.
 - Four mutant survivors (two in each level) change nothing that a test at the ports can see.
 - Timing, power and IR drop through the SRAMs are estimates on typical-only views.
