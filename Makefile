@@ -262,7 +262,7 @@ ci-function-cluster:
 # The engine's views come from its placed layout here, so that CI needs no routing
 # Each step is timed, and the first that fails stops the run.
 CI_STEPS := ci-function-engine ci-function-cluster ci-flow equiv early latency-check floorplan-check reset-x \
-  internal-checks mutant-probe handoff-case
+  internal-checks mutant-probe handoff-case integration-tables-case bus-tables-case
 
 ci:
 	@for step in $(CI_STEPS); do \
