@@ -209,7 +209,10 @@ early: dpi_engine-timing dpi_engine-views dpi_cluster-synth
 	signoff run signoff/dpi_cluster.toml --early $(BUILD)/dpi_cluster/synth/synth.v
 
 # Whole sign-off of each level, the engine first since the cluster's levels check reads its run
-SIGNOFF_JOBS ?= 14
+# The cluster's mutant check holds two proofs of about 16 GB each for its first ten minutes, and its survivors' proof
+# at its end. At 14 jobs the other checks beside them took up to 22 GB, and a proof was killed for want of memory on
+# a machine of 47 GB. Fewer jobs leave the proofs room, at the cost of a longer drc.
+SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff-engine signoff-cluster
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
