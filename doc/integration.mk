@@ -15,6 +15,12 @@ RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
 INTEGRATION_RUNS := ENGINE_LAYOUT_RUN CLUSTER_LAYOUT_RUN ENGINE_SIGNOFF_RUN CLUSTER_SIGNOFF_RUN FLAT_RUN RUN_COMMIT
 INTEGRATION_DOCS := doc/integration.rst doc/bus_plan.rst
 
+# The views and their models are compared with flat timing only by make handoff-compare, so its output is optional.
+# Without it the notes say that no comparison was run on this build.
+HANDOFF_COMPARE ?=
+HANDOFF_COMPARE_RUN ?=
+handoff_figures = $(if $(HANDOFF_COMPARE),--handoff-compare $(HANDOFF_COMPARE) --handoff-run "$(HANDOFF_COMPARE_RUN)")
+
 # The blocks are all written before any document is touched, so a fault in one leaves both documents as they were
 .PHONY: integration-tables
 integration-tables:
@@ -23,21 +29,25 @@ integration-tables:
 	@rm -rf $(INTEGRATION_BLOCKS)
 	python3 doc/timing_tables.py --cluster-signoff $(CLUSTER_SIGNOFF_DIR) --engine-signoff $(ENGINE_SIGNOFF_DIR) \
 	  --flat $(INTEGRATION_FLAT) --build $(INTEGRATION_BUILD) --cluster-run $(CLUSTER_SIGNOFF_RUN) \
-	  --engine-run $(ENGINE_SIGNOFF_RUN) --flat-run $(FLAT_RUN) --commit $(RUN_COMMIT) --blocks $(INTEGRATION_BLOCKS)
+	  --engine-run $(ENGINE_SIGNOFF_RUN) --flat-run $(FLAT_RUN) --commit $(RUN_COMMIT) \
+	  --engine-layout $(ENGINE_LAYOUT_RUN) --cluster-layout $(CLUSTER_LAYOUT_RUN) $(handoff_figures) \
+	  --blocks $(INTEGRATION_BLOCKS)
 	python3 doc/layout_tables.py pins --build $(INTEGRATION_BUILD) --engine-layout $(ENGINE_LAYOUT_RUN) \
 	  --cluster-layout $(CLUSTER_LAYOUT_RUN) --blocks $(INTEGRATION_BLOCKS)
 	python3 doc/layout_tables.py chains --build $(INTEGRATION_BUILD) --engine-layout $(ENGINE_LAYOUT_RUN) \
 	  --cluster-layout $(CLUSTER_LAYOUT_RUN) --blocks $(INTEGRATION_BLOCKS)
 	python3 doc/layout_tables.py bus --build $(INTEGRATION_BUILD) --bus-plan $(INTEGRATION_FLAT)/bus_plan.txt \
 	  --runs "$(ENGINE_LAYOUT_RUN), $(CLUSTER_LAYOUT_RUN), $(FLAT_RUN) at $(RUN_COMMIT)" --flat-run $(FLAT_RUN) \
-	  --blocks $(INTEGRATION_BLOCKS)
+	  --engine-layout $(ENGINE_LAYOUT_RUN) --cluster-layout $(CLUSTER_LAYOUT_RUN) --blocks $(INTEGRATION_BLOCKS)
 	python3 doc/generated.py $(INTEGRATION_BLOCKS) $(INTEGRATION_DOCS)
 
-# Failing cases: the clock and port tables from a sign-off run without its clock check and from no run at all, and
-# a document whose marked block was not written
+# Failing cases: the clock and port tables from a sign-off run without its clock check, from one whose IR item
+# cannot be read and from no run at all, a hand-off comparison that is not there, and a document whose marked block
+# was not written
 TIMING_CASES := tests/cases/checks/timing_tables
 timing_tables = python3 doc/timing_tables.py --cluster-signoff $(TIMING_CASES)/$(1) --engine-signoff $(TIMING_CASES)/engine \
-  --flat $(TIMING_CASES)/flat --cluster-run so-cluster --engine-run so-engine --flat-run flat --commit 0000000 $(2)
+  --flat $(TIMING_CASES)/flat --cluster-run so-cluster --engine-run so-engine --flat-run flat --commit 0000000 \
+  --engine-layout engine --cluster-layout cluster $(2)
 
 .PHONY: integration-tables-case
 integration-tables-case:
@@ -45,24 +55,35 @@ integration-tables-case:
 	$(call timing_tables,cluster,--blocks $(FLAT_DIR)/cases/blocks)
 	@$(call expect_failure,timing_tables_no_clocks,$(call timing_tables,cluster_no_clocks),has no clocks check)
 	@$(call expect_failure,timing_tables_missing_report,$(call timing_tables,absent),no $(TIMING_CASES)/absent/report.json)
+	@$(call expect_failure,timing_tables_bad_ir,$(call timing_tables,cluster_bad_ir),cannot read ir item drop/VDD)
+	@$(call expect_failure,timing_tables_missing_compare,$(call timing_tables,cluster,--handoff-compare \
+	  $(TIMING_CASES)/absent.txt --handoff-run handoff),no $(TIMING_CASES)/absent.txt)
 	@$(call expect_failure,generated_missing_block,python3 doc/generated.py $(FLAT_DIR)/cases/blocks $(INTEGRATION_DOCS),no block pins was written)
 
 # The passing inputs are real runs cut to the lines and checks that the tables read, with the flat run's inputs moved
 # into the case folder
-TIMING_CASE_LINES := ^(corner|mode|source|slots|annotation|unconstrained|reference|input|end)|^segment (ingress|egress|ring|rst_n|ring_rst_n|scan[0-9]+)[[:space:]]
+TIMING_CASE_LINES := ^(corner|mode|source|slots|annotation|unconstrained|reference|input|end|slack|segment)([[:space:]]|$$)
 cut_report = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); json.dump({"top": report["top"], \
   "checks": {name: report["checks"][name] for name in sys.argv[3:]}}, open(sys.argv[2], "w"), indent=1)' $(1) $(2) $(3)
 
 .PHONY: integration-tables-good-case
 integration-tables-good-case:
-	mkdir -p $(addprefix $(TIMING_CASES)/,flat engine cluster cluster_no_clocks)
+	mkdir -p $(addprefix $(TIMING_CASES)/,flat engine cluster cluster_no_clocks cluster_bad_ir)
 	for table in timing_func_slow timing_func_fast timing_shift_slow timing_shift_fast; do \
 	  { echo "# Cut by make integration-tables-good-case from $$table.txt of a flat run, report left out"; \
 	    echo "report cut"; grep -E '$(TIMING_CASE_LINES)' $(INTEGRATION_FLAT)/$$table.txt; } | \
 	  sed -e 's| $(ENGINE_SIGNOFF_DIR)/| $(TIMING_CASES)/engine/|' -e 's| $(CLUSTER_SIGNOFF_DIR)/| $(TIMING_CASES)/cluster/|' \
-	    -e 's| run [^ ]* name | run - name |' -e 's| $(ROOT)/| |g' > $(TIMING_CASES)/flat/$$table.txt; \
+	    -e 's| run [^ ]* name | run - name |' -e 's| /[^ ]*/constraints/| constraints/|g' \
+	    > $(TIMING_CASES)/flat/$$table.txt; \
 	done
 	cp $(INTEGRATION_FLAT)/skew_slow.txt $(INTEGRATION_FLAT)/skew_fast.txt $(TIMING_CASES)/flat/
-	$(call cut_report,$(ENGINE_SIGNOFF_DIR)/report.json,$(TIMING_CASES)/engine/report.json,clocks)
-	$(call cut_report,$(CLUSTER_SIGNOFF_DIR)/report.json,$(TIMING_CASES)/cluster/report.json,slack clocks constrained)
-	$(call cut_report,$(CLUSTER_SIGNOFF_DIR)/report.json,$(TIMING_CASES)/cluster_no_clocks/report.json,slack constrained)
+	sed 's| $(INTEGRATION_FLAT)/| |' $(INTEGRATION_FLAT)/bus_plan.txt > $(TIMING_CASES)/flat/bus_plan.txt
+	$(call cut_report,$(ENGINE_SIGNOFF_DIR)/report.json,$(TIMING_CASES)/engine/report.json,clocks slack power ir drc)
+	$(call cut_report,$(CLUSTER_SIGNOFF_DIR)/report.json,$(TIMING_CASES)/cluster/report.json,\
+	  slack clocks constrained power ir drc)
+	$(call cut_report,$(CLUSTER_SIGNOFF_DIR)/report.json,$(TIMING_CASES)/cluster_no_clocks/report.json,\
+	  slack constrained power ir drc)
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  [item.update(text="1.47 percent at u_engine[4]") for item in report["checks"]["ir"]["items"] \
+	   if item["name"] == "drop/VDD"]; json.dump(report, open(sys.argv[2], "w"), indent=1)' \
+	  $(TIMING_CASES)/cluster/report.json $(TIMING_CASES)/cluster_bad_ir/report.json

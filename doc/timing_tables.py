@@ -14,6 +14,7 @@ ROOT = Path(__file__).resolve().parent.parent
 CLOCKS = ("clk", "ring_clk")
 CORNERS = ("SS", "TT", "FF")
 FLAT_CORNERS = {"SS": "slow", "FF": "fast"}
+COLUMNS = 4
 
 # Chain c of slot s is bit 6s + c and chain 5 of each engine runs on ring_clk, as does the top's last chain
 ENGINE_CHAINS = 6
@@ -392,6 +393,382 @@ def clock_blocks(cluster, engine, skews, runs, slots):
     return table + "\n" + text, registers
 
 
+# Power and IR drop
+
+def power_total(report):
+    """Power in mW of the workload run and its corner, from the power check's total item"""
+    text = item_text(report, "power", "total")
+    match = re.fullmatch(r"(\d+(?:\.\d*)?) mW on the run (\S+), mode (\w+), corner (\w+)", text)
+    if not match:
+        fail(f"{report['path']}: cannot read power item total: '{text}'")
+    return float(match.group(1)), match.group(2), match.group(4)
+
+
+def ir_drop(report, net):
+    """Drop in percent, its limit and the instance and point where it is worst"""
+    text = item_text(report, "ir", f"drop/{net}")
+    match = re.fullmatch(r"(\d+(?:\.\d*)?) % \(at most (\d+(?:\.\d*)?)\), \S+ mV at (\S+) \((-?[\d.]+), (-?[\d.]+)\)",
+                         text)
+    if not match:
+        fail(f"{report['path']}: cannot read ir item drop/{net}: '{text}'")
+    return float(match.group(1)), float(match.group(2)), match.group(3), (float(match.group(4)),
+                                                                           float(match.group(5)))
+
+
+def percent(value):
+    return f"{value:.2f}%"
+
+
+def power_blocks(cluster, engine, runs, slots):
+    cluster_mw, workload, corner = power_total(cluster)
+    engine_mw, _, engine_corner = power_total(engine)
+    if corner != engine_corner:
+        fail(f"{cluster['path']} gives the power at {corner}, {engine['path']} at {engine_corner}")
+    engine_note = [note for note in cluster["checks"]["power"].get("notes", [])
+                   if re.fullmatch(r"each dpi_engine counts with the (\S+) mW of its own run", note)]
+    if not engine_note:
+        fail(f"{cluster['path']}: the power check does not say what each engine counts with")
+    counted = float(re.search(r"the (\S+) mW", engine_note[0]).group(1))
+    if abs(counted - engine_mw) > 0.01:
+        fail(f"{cluster['path']} counts each engine with {counted} mW, {engine['path']} gives {engine_mw:.2f} mW")
+    power = (f"The cluster's power on the bench workload ({workload}) is {cluster_mw:,.1f} mW at {corner} "
+             f"({runs['cluster']}). Each engine counts with the {engine_mw:.2f} mW of its own run {runs['engine']}, "
+             f"{slots * engine_mw:,.1f} mW in all.\n")
+
+    rows = []
+    drops = {}
+    for level, report, run in (("engine", engine, runs["engine"]), ("cluster", cluster, runs["cluster"])):
+        found = {net: ir_drop(report, net) for net in ("VDD", "VSS")}
+        limits = {limit for _, limit, _, _ in found.values()}
+        if len(limits) != 1:
+            fail(f"{report['path']}: the ir check gives the two rails different limits")
+        status = report["checks"]["ir"].get("status")
+        rows.append([level, f"{limits.pop():g}%", percent(found["VDD"][0]), percent(found["VSS"][0]),
+                     f"{run}, {status}"])
+        drops[level] = found
+    table = rst_table("Static IR drop against the shares", ["Level", "Share", "VDD", "VSS", "Run"], rows)
+    totals = {net: drops["engine"][net][0] + drops["cluster"][net][0] for net in ("VDD", "VSS")}
+    worst = {net: drops["cluster"][net] for net in ("VDD", "VSS")}
+    text = (f"The two levels together drop at most {percent(totals['VDD'])} on VDD and {percent(totals['VSS'])} on "
+            f"VSS. The cluster's worst points in {runs['cluster']} are in ``{worst['VDD'][2]}`` at "
+            f"({worst['VDD'][3][0]:.1f}, {worst['VDD'][3][1]:.1f}) um for VDD and in ``{worst['VSS'][2]}`` at "
+            f"({worst['VSS'][3][0]:.1f}, {worst['VSS'][3][1]:.1f}) um for VSS.\n")
+    return power, table + "\n" + text
+
+
+# Design rules
+
+def drc_block(cluster, engine, runs):
+    parts = []
+    for level, report, run in (("engine", engine, runs["engine"]), ("cluster", cluster, runs["cluster"])):
+        status = report["checks"]["drc"].get("status")
+        markers = figure(report, "drc", "drc_violations")
+        verb = {"pass": "passes", "fail": "fails"}.get(status, f"is {status}")
+        parts.append(f"{verb} on the {level} in {run} ({markers:,.0f} judged markers)")
+    return f"The sign-off's drc check {parts[0]} and {parts[1]}.\n"
+
+
+# Engine paths through the SRAMs
+
+def sram_path_block(engine, tables, runs, slots):
+    table = tables[("func", "slow")]
+    values = []
+    for slot in range(slots):
+        entry = table["slack"].get((f"slot{slot}.inside", "setup"))
+        if entry is None or entry[0] is None:
+            fail(f"{table['path']}: slot {slot} has no inside setup path")
+        values.append(entry)
+    flat_end = values[0][2].split("/", 1)[1]
+    same = all(end.split("/", 1)[1] == flat_end for _, _, end in values)
+    signoff_value, _, signoff_end = slack_item(engine, "setup/func/SS")
+    where = "in every slot" if same else f"in slot 0 (the others {span([value for value, _, _ in values[1:]], table['path'])} ps)"
+    text = (f"The engine's worst setup path in {runs['flat']} ends at ``{flat_end}`` {where}, "
+            f"{min(value for value, _, _ in values):+.1f} ps flat at SS. Timed alone in {runs['engine']}, the engine "
+            f"finds its worst setup at ``{signoff_end}``, {signoff_value:+.1f} ps at SS.")
+    if ".macro/" not in flat_end or ".macro/" not in signoff_end:
+        text += " Not every one of these paths ends at an SRAM pin."
+    return text + "\n"
+
+
+# Hand-off comparison, when it was run on this build
+
+def handoff_block(compare, run):
+    if compare is None:
+        return ("The hand-off views were not compared with flat timing on this build (``make handoff-compare``), so "
+                "these notes name no hand-off run and give no figure of the models.\n")
+    if not compare.is_file():
+        fail(f"no {compare}")
+    differences = []
+    levels = set()
+    corners = set()
+    level = None
+    for number, line in enumerate(compare.read_text().splitlines(), 1):
+        heading = re.match(r"(\w+) at (\w+): slack in ps", line)
+        if heading:
+            level = heading.group(1)
+            levels.add(level)
+            corners.add(heading.group(2))
+            continue
+        if not line.strip() or line.startswith("group") or line.startswith(("PASS", "FAIL", "wrapper")):
+            if line.startswith("FAIL"):
+                fail(f"{compare}:{number}: the comparison failed: {line}")
+            continue
+        row = re.fullmatch(r"(\S+)\s+(setup|hold)\s+(\d+)\s+(\d+)\s+(?:(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+"
+                           r"(-?[\d.]+)\s+(-?[\d.]+)\s+\S+|-\s+-\s+-\s+-\s+-)\s+(\d+) / (\d+)", line.strip())
+        if not row or level is None:
+            fail(f"{compare}:{number}: cannot read this line: {line}")
+        if row.group(5) is not None:
+            differences += [float(row.group(7)), float(row.group(9))]
+    if levels != {"dpi_engine", "dpi_cluster"} or corners != {"slow", "fast"} or not differences:
+        fail(f"{compare} does not compare both levels at both corners")
+    optimistic = max(differences)
+    return (f"``make handoff-compare`` timed each level's model of run {run} against its flat netlist at every "
+            f"functional port at SS and FF: the models lie within "
+            f"{max(abs(value) for value in differences):.1f} ps of flat timing, at most "
+            f"{max(optimistic, 0):.1f} ps optimistic.\n")
+
+
+# Engine ports and slots in the flat run
+
+def slot_of(place):
+    match = re.fullmatch(r"slot(\d+)(?:\.(link|lane\d))?", place)
+    return None if match is None else int(match.group(1))
+
+
+def place_text(place):
+    if place in ("dispatch", "merge", "ring_ctrl", "top", "port", "synchronizer"):
+        return {"merge": "the merge", "ring_ctrl": "the ring controller", "port": "the port",
+                "synchronizer": "the synchronizer", "top": "the top"}.get(place, place)
+    match = re.fullmatch(r"slot(\d+)(?:\.(link|lane(\d)))?", place)
+    if not match:
+        fail(f"no place named {place} in the lane plan")
+    slot, end, lane = match.groups()
+    if end is None:
+        return f"slot {slot}"
+    return f"slot {slot}'s own link" if end == "link" else f"slot {slot}'s lane {lane} station"
+
+
+def link_segments(tables, mode, corner):
+    """Every segment of the links and the ring with its figure and worst path, by group"""
+    kind = {"slow": "setup", "fast": "hold"}[corner]
+    rows = []
+    for (group, name, side), (value, start, end) in tables[(mode, corner)]["segments"].items():
+        if side != kind or value is None:
+            continue
+        if re.fullmatch(r"(link|credit|result|ready)\d+|ring", group):
+            source, target = name.split(">")
+            rows.append({"group": group, "from": source, "to": target, "value": value, "start": start, "end": end})
+    return rows
+
+
+def segment_text(row):
+    group = re.sub(r"\d+$", "", row["group"])
+    what = {"link": "link {}", "credit": "credit of link {}", "result": "result link {}", "ready": "ready of link {}",
+            "ring": "ring"}[group].format(row["group"][len(group):])
+    return f"{what}, {place_text(row['from'])} to {place_text(row['to'])}"
+
+
+def worst_of(rows, where):
+    if not rows:
+        fail(f"flat run: no segment {where}")
+    return min(rows, key=lambda row: row["value"])
+
+
+def engine_port_table(tables, runs, slots):
+    flat = runs["flat"]
+    inward = {}
+    outward = {}
+    for corner in ("slow", "fast"):
+        rows = [row for row in link_segments(tables, "func", corner) if row["group"] != "ring"]
+        into = [row for row in rows if slot_of(row["to"]) is not None]
+        inward[corner] = {"data": [row for row in into if not row["end"].endswith("icg/ENA")],
+                          "gate": [row for row in into if row["end"].endswith("icg/ENA")]}
+        outward[corner] = [row for row in rows if slot_of(row["from"]) is not None]
+    ring = {corner: [row for row in link_segments(tables, "func", corner) if row["group"] == "ring"]
+            for corner in ("slow", "fast")}
+
+    def cell(setup, hold, setup_where, hold_where):
+        parts = []
+        if setup:
+            worst = worst_of(setup, setup_where)
+            parts.append(f"worst setup {ps(worst['value'])} ps ({segment_text(worst)})")
+        if hold:
+            worst = worst_of(hold, hold_where)
+            parts.append(f"hold {ps(worst['value'])} ps ({segment_text(worst)})")
+        return ". ".join(part[0].upper() + part[1:] for part in parts)
+
+    data = cell(inward["slow"]["data"], inward["fast"]["data"], "into an engine register", "into an engine register")
+    gate_setup = worst_of(inward["slow"]["gate"], "into a clock gate of an engine")
+    gate = (f"Worst setup {ps(gate_setup['value'])} ps ({segment_text(gate_setup)}). No hold figure is reported for "
+            f"the gate enables on their own" if not inward["fast"]["gate"] else
+            cell(inward["slow"]["gate"], inward["fast"]["gate"], "into a clock gate", "into a clock gate"))
+    outputs = cell(outward["slow"], outward["fast"], "out of an engine", "out of an engine")
+
+    scan = {}
+    for chain in range(slots * ENGINE_CHAINS):
+        if chain_clock(chain, slots) == "clk":
+            value = segment(tables[("func", "fast")], f"scan{chain}", "scan_in>chain")[0]
+            if value is None:
+                fail(f"{tables[('func', 'fast')]['path']}: scan{chain} scan_in>chain has no hold path")
+            scan[chain] = value
+    low = sorted(scan, key=scan.get)[:2]
+    scan_cell = "``scan_in`` hold " + " and ".join(f"{ps(scan[chain])} ps (``scan_in[{chain}]``, slot "
+                                                   f"{chain // ENGINE_CHAINS})" for chain in low)
+    resets = [segment(tables[("func", "slow")], "rst_n", f"top>slot{slot}")[0] for slot in range(slots)]
+    if None in resets:
+        fail(f"{tables[('func', 'slow')]['path']}: a slot's rst_n has no setup path")
+    low_slot, high_slot = resets.index(min(resets)), resets.index(max(resets))
+    reset_cell = (f"from the cluster's synchronizer, {ps(min(resets))} ps (slot {low_slot}) to {ps(max(resets))} ps "
+                  f"(slot {high_slot})")
+    ring_in = cell([row for row in ring["slow"] if slot_of(row["to"]) is not None],
+                   [row for row in ring["fast"] if slot_of(row["to"]) is not None], "into an engine", "into an engine")
+    ring_out = cell([row for row in ring["slow"] if slot_of(row["from"]) is not None],
+                    [row for row in ring["fast"] if slot_of(row["from"]) is not None], "out of an engine",
+                    "out of an engine")
+    shift = []
+    for (group, name, side), (value, _, _) in tables[("shift", "slow")]["segments"].items():
+        if side == "setup" and value is not None and ">" in name and (
+                re.fullmatch(r"(link|credit|result|ready)\d+|ring|rst_n|ring_rst_n", group)):
+            source, target = name.split(">")
+            if slot_of(target) is not None:
+                shift.append((value, group, target))
+    if not shift:
+        fail(f"{tables[('shift', 'slow')]['path']}: no shift-mode segment into an engine")
+    value, group, target = min(shift)
+    shift_cell = (f"worst setup {ps(value)} ps (``{group}`` into {place_text(target)}), hold as the "
+                  f"functional mode")
+
+    rows = [
+        ["``dl_valid``, ``dl_sop``, ``dl_eop``, ``dl_bytes``, ``dl_data``, ``rl_ready``, ``dlane_in_sop``, "
+         "``dlane_in_eop``, ``dlane_in_bytes``, ``dlane_in_data``, ``dlane_out_credit``, ``rlane_in_data``",
+         "``clk``", "30%, 70%", "input 823 ps",
+         "the bus plan leaves the engine 353 ps from pin to register, and the rest covers the channel wire, 20 ps "
+         "of slot-to-slot skew, 35 ps of uncertainty and OCV", data],
+        ["``dlane_in_valid``, ``rlane_in_valid``, ``rlane_out_ready``", "``clk``", "40%, 60%", "input 706 ps",
+         "these enable a station's clock gate, whose clock arrives about 100 ps ahead of the registers and which "
+         "needs 65 ps of setup", gate],
+        ["``dl_credit``, ``rl_valid``, ``rl_data``, ``dlane_out_*``, ``dlane_in_credit``, ``rlane_out_valid``, "
+         "``rlane_out_data``, ``rlane_in_ready``", "``clk``", "30%, 70%", "output 823 ps", "as the link inputs",
+         outputs],
+        ["``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[4]``", "``clk``", "30%, 70%", "input 823 ps",
+         "as the link inputs. ``scan_en`` and ``test_mode`` are constants by case analysis", scan_cell],
+        ["``scan_out[0]`` to ``scan_out[4]``", "``clk``", "30%, 70%", "output 823 ps",
+         "as the link outputs. The cluster's SDC cuts ``scan_out`` in this mode, since nothing reads it",
+         "timed in the shift mode only"],
+        ["``rst_n``", "``clk``", "one period from the outside edge, no hold",
+         "input 823 ps and ``set_max_delay`` 1,176 ps",
+         "the pin feeds the first stage of the engine's synchronizer and may change at any time", reset_cell],
+        ["``ring_in_valid``, ``ring_in_data``, ``ring_rst_n``, ``scan_in[5]``", "``ring_clk``", "30%, 70%",
+         "input 2,800 ps", "the 70% share of the 4,000 ps ring period. ``ring_rst_n`` also has ``set_max_delay`` "
+         "4,000 ps and no hold", ring_in],
+        ["``ring_out_valid``, ``ring_out_data``, ``scan_out[5]``", "``ring_clk``", "30%, 70%", "output 2,800 ps",
+         "as the ring inputs", ring_out],
+        ["every port, shift mode", "both at 100 MHz", "70%, 30%", "3,000 ps of 10,000 ps",
+         "shift paths are short, so the outside gets a fixed 3 ns", shift_cell],
+    ]
+    source = (f"``make integration-tables`` wrote the flat figures from the long-bus segments of {flat}. A "
+              f"segment's figure is the worst path of the whole segment, so a port group is given the segments whose "
+              f"worst path ends at a register of its kind.\n\n")
+    return source + rst_table("Engine port budgets", ["Ports", "Clock", "Inside, outside", "SDC delay", "Reason",
+                                                      f"Flat figure ({flat})"], rows)
+
+
+def slot_blocks(tables, skews, runs, slots):
+    flat = runs["flat"]
+    rows = []
+    for slot in range(slots):
+        row = [str(slot)]
+        for part in ("inside", "in", "out"):
+            for corner, side in (("slow", "setup"), ("fast", "hold")):
+                entry = tables[("func", corner)]["slack"].get((f"slot{slot}.{part}", side))
+                if entry is None or entry[0] is None:
+                    fail(f"{tables[('func', corner)]['path']}: slot {slot} has no {part} {side} path")
+                row.append(f"{entry[0]:+.1f}")
+        rows.append(row)
+    table = rst_table(f"Flat timing of the functional mode, worst slack in ps, setup at SS and hold at FF ({flat})",
+                      ["Slot", "Inside, setup", "Inside, hold", "Inputs, setup", "Inputs, hold", "Outputs, setup",
+                       "Outputs, hold"], rows)
+
+    negative = []
+    faults = []
+    for (mode, corner), flat_table in sorted(tables.items()):
+        for (group, side), (value, _, _) in flat_table["slack"].items():
+            if value is not None and value < 0:
+                negative.append(f"{group} {side} in the {mode} mode at {corner}")
+        faults += flat_timing.faults_of(flat_table, slots)
+    verdict = ("every group of every slot met setup at SS and hold at FF, in both modes" if not negative else
+               f"{len(negative)} groups missed: {', '.join(negative)}")
+    check = ("and the flat timing check finds no fault in its tables" if not faults else
+             f"and the flat timing check finds {len(faults)} faults in its tables, the first: {faults[0]}")
+    inside = tables[("func", "slow")]["slack"][("slot0.inside", "setup")][2].split("/", 1)[1]
+    text = f"In {flat} {verdict}, {check}."
+    if ".macro/" in inside:
+        text += f" The inside setup ends at an SRAM pin (``{inside}``) and is an estimate."
+    intro = text + "\n"
+
+    inputs = sorted(range(slots), key=lambda slot: tables[("func", "slow")]["slack"][(f"slot{slot}.in", "setup")][0])
+    spreads = {corner: clock_skew.pin_spread(skews[corner], "clk", slots) for corner in ("slow", "fast")}
+    if None in spreads.values():
+        fail("flat run: no engine clk pin arrivals")
+    reason = ", since dispatch and merge in the top strip drive them" if set(inputs[:2]) == {0, slots - 1} else ""
+    after = (f"The inputs of slots {min(inputs[:2])} and {max(inputs[:2])} have the least room in {flat}{reason}. The engine "
+             f"clock pins of the slots lie within {spreads['slow']:.1f} ps of each other at SS and "
+             f"{spreads['fast']:.1f} ps at FF, against the 20 ps that the budget allows.\n")
+    return intro, table + "\n" + after
+
+
+def tied_lane_block(tables, runs):
+    """The worst output setup of the last column's slots, which the lane plan leaves without a link"""
+    slow = tables[("func", "slow")]
+    parts = []
+    for slot in (COLUMNS - 1, COLUMNS):
+        value, start, _ = slow["slack"][(f"slot{slot}.out", "setup")]
+        match = re.match(rf"u_engine\[{slot}\]/return_lane\[(\d)\]\.", start)
+        if value is None or not match:
+            fail(f"{slow['path']}: the worst output setup of slot {slot} does not start in a return lane")
+        parts.append(ps(value))
+    return (f"Their inputs are tied low, and their registers are timed like the others (the worst setup of slot "
+            f"{COLUMNS - 1}'s and slot {COLUMNS}'s output groups, {parts[0]} and {parts[1]} ps in {runs['flat']}, "
+            f"starts in a return lane that no link uses).\n")
+
+
+def test_control_block(tables, bus_rows, runs, slots):
+    slews = []
+    for group in ("scan_en", "test_mode"):
+        for slot in range(slots):
+            key = (group, f"port>slot{slot}", "slew")
+            if key not in bus_rows:
+                fail(f"long-bus table: no slew of {group} at slot {slot}")
+            slews.append((bus_rows[key], f"u_engine[{slot}]/{group}"))
+    value, pin = max(slews)
+    ring_value, ring_start, _ = segment(tables[("func", "slow")], "ring", "ring_in>ring_ctrl")
+    if ring_value is None:
+        fail(f"{tables[('func', 'slow')]['path']}: ring ring_in>ring_ctrl has no setup path")
+    return (f"Their wires are checked for slew instead, and the worst pin of either in {runs['flat']} is ``{pin}`` at "
+            f"{ps(value)} ps against the flat check's limit of {flat_timing.SLEW_LIMIT:.0f} ps at SS. The ring's own "
+            f"port path, from ``{ring_start}`` to the ring controller, has {ps(ring_value)} ps of setup and is not an "
+            f"engine segment.\n")
+
+
+def read_bus_rows(path):
+    """Figures of the long-bus table at func SS, by group, segment and figure"""
+    if not path.is_file():
+        fail(f"no {path}")
+    rows = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#") or fields[0] == "group":
+            continue
+        if len(fields) != 7:
+            fail(f"{path}:{number}: cannot read this line: {line}")
+        if fields[3] != "none":
+            try:
+                rows[tuple(fields[:3])] = float(fields[3])
+            except ValueError:
+                fail(f"{path}:{number}: cannot read this line: {line}")
+    return rows
+
+
 def rst_table(title, header, rows):
     lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [header] + rows:
@@ -410,28 +787,61 @@ def main():
     parser.add_argument("--engine-run", required=True, help="name of the engine's sign-off run")
     parser.add_argument("--flat-run", required=True, help="name of the flat run")
     parser.add_argument("--commit", required=True, help="commit of the build")
+    parser.add_argument("--engine-layout", required=True, help="run of the engine's layout")
+    parser.add_argument("--cluster-layout", required=True, help="run of the cluster's layout")
+    parser.add_argument("--handoff-compare", type=Path, help="output of make handoff-compare on this build")
+    parser.add_argument("--handoff-run", help="name of the hand-off run that was compared")
     parser.add_argument("--slots", type=int, default=8)
     parser.add_argument("--blocks", type=Path, help="write each block to BLOCKS/NAME.rst for doc/generated.py")
     args = parser.parse_args()
+    if args.handoff_compare and not args.handoff_run:
+        fail("name the hand-off run (--handoff-run) whose comparison is given")
 
-    cluster = read_report(args.cluster_signoff, "dpi_cluster", ("slack", "clocks", "constrained"))
-    engine = read_report(args.engine_signoff, "dpi_engine", ("clocks",))
+    cluster = read_report(args.cluster_signoff, "dpi_cluster", ("slack", "clocks", "constrained", "power", "ir", "drc"))
+    engine = read_report(args.engine_signoff, "dpi_engine", ("clocks", "slack", "power", "ir", "drc"))
+    runs = {"cluster": args.cluster_run, "engine": args.engine_run, "flat": args.flat_run}
+    power, ir = power_blocks(cluster, engine, runs, args.slots)
+    drc = drc_block(cluster, engine, runs)
     tables, skews = read_flat(args.flat, args.slots)
+    bus_rows = read_bus_rows(args.flat / "bus_plan.txt")
     same_build(tables, args.engine_signoff, args.cluster_signoff)
     if args.build:
         same_layouts(cluster, args.build, "dpi_cluster", ("build/dpi_cluster/final.def",
                                                            "build/dpi_engine/views/dpi_engine.lef"))
         same_layouts(engine, args.build, "dpi_engine", ("build/dpi_engine/final.def",))
 
-    runs = {"cluster": args.cluster_run, "engine": args.engine_run, "flat": args.flat_run}
     clocks, registers = clock_blocks(cluster, engine, skews, runs, args.slots)
+    slots_intro, slots_table = slot_blocks(tables, skews, runs, args.slots)
+    layouts = f"runs {args.engine_layout} and {args.cluster_layout}"
     blocks = {
-        "timing-runs": (f"The clock arrivals and port figures come from the sign-off runs {args.cluster_run} of the "
-                        f"cluster and {args.engine_run} of the engine, and from run {args.flat_run}, which timed "
-                        f"their netlists and parasitics flat, all at commit {args.commit}.\n"),
+        "timing-runs": (f"The layouts are those of {layouts} at commit {args.commit}. The power, IR drop, clock "
+                        f"arrivals and port figures come from their sign-off runs {args.engine_run} of the engine and "
+                        f"{args.cluster_run} of the cluster, and from run {args.flat_run}, which timed the sign-off "
+                        f"runs' netlists and parasitics flat.\n"),
         "clocks": clocks,
         "port-registers": registers,
         "port-budgets": port_table(tables, cluster, runs, args.slots),
+        "power": power,
+        "ir-drop": ir,
+        "sram-paths": sram_path_block(engine, tables, runs, args.slots),
+        "drc": drc,
+        "handoff": handoff_block(args.handoff_compare, args.handoff_run),
+        "bus-layout-runs": (f"Lengths and repeaters come from the routed layouts of {layouts} (commit "
+                            f"{args.commit}).\n"),
+        "bus-flat-runs": (f"Slacks come from run {args.flat_run}, which times the netlists and SPEF of the sign-off "
+                          f"runs {args.engine_run} and {args.cluster_run} together. Setup is at SS and hold at FF, in "
+                          f"the functional mode unless a cell says otherwise. Besides the worst path of each slot "
+                          f"group, {args.flat_run} writes a long-bus table with the worst setup and hold of every "
+                          f"register-to-register segment of the plan in both modes. ``make integration-tables`` "
+                          f"writes the tables and slack sentences of this page from that table and the slot groups "
+                          f"(``doc/layout_tables.py bus`` and ``doc/timing_tables.py``), with the lengths, layers and "
+                          f"repeaters of {args.cluster_layout}, and each names the runs that it was written from. "
+                          f"Every slack is the figure of its own segment or group.\n"),
+        "engine-port-budgets": engine_port_table(tables, runs, args.slots),
+        "flat-slots-intro": slots_intro,
+        "flat-slots": slots_table,
+        "tied-lanes": tied_lane_block(tables, runs),
+        "test-controls": test_control_block(tables, bus_rows, runs, args.slots),
     }
     if args.blocks:
         args.blocks.mkdir(parents=True, exist_ok=True)
