@@ -77,14 +77,15 @@ def read_def(path):
             elif section == "PINS":
                 match = re.match(r"\s*- (\S+) \+ NET \S+( \+ SPECIAL)?", line)
                 if match:
-                    current = {"special": bool(match.group(2)), "layers": collections.Counter()}
+                    current = {"special": bool(match.group(2)), "layers": collections.Counter(), "rects": []}
                     pins[match.group(1)] = current
                 direction = re.search(r"DIRECTION (\w+)", line)
                 if direction:
                     current["dir"] = direction.group(1)
-                layer = re.search(r"LAYER (\w+)", line)
+                layer = re.search(r"LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
                 if layer:
                     current["layers"][layer.group(1)] += 1
+                    current["rects"].append((layer.group(1), *(int(value) for value in layer.groups()[1:])))
                 place = re.search(r"(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
                 if place:
                     current["pos"] = (int(place.group(1)) / 1000, int(place.group(2)) / 1000)
@@ -130,6 +131,7 @@ class Cluster:
     def __init__(self, def_path, lefs):
         self.directions, self.sizes, _ = read_lef(lefs)
         self.die, self.components, self.pins, self.nets = read_def(def_path)
+        self.def_path = def_path
         self.pin_net = {}
         for name, net in self.nets.items():
             for instance, pin in net["conn"]:
@@ -262,8 +264,12 @@ def pins_table(cluster, engine_lef, runs):
     for (edge, layer, base, direction), where in groups.items():
         span = f"{min(where):.3f}" if len(where) == 1 else f"{min(where):.3f} to {max(where):.3f}"
         rows.append([edge, layer, f"``{base}``", direction.lower(), str(len(where)), span])
+    span, shape, supply = pin_prose(cluster, runs)
     source = (f"``make integration-tables`` wrote this table and the two below from the final DEF of run "
               f"{runs['cluster']} and the engine's LEF abstract of run {runs['engine']} (``doc/layout_tables.py pins``).\n\n")
+    blocks.append(("power-grid", grid_table(cluster.def_path, runs)))
+    blocks.append(("pin-span", span))
+    blocks.append(("pin-shapes", shape))
     blocks.append(("pins", source + rst_table("Cluster signal pins (y from the south-west corner, um)",
                                               ["Edge", "Layer", "Port", "Dir", "Pins", "y"], rows)))
 
@@ -271,7 +277,7 @@ def pins_table(cluster, engine_lef, runs):
     for name in ("VDD", "VSS"):
         layers = cluster.pins[name]["layers"]
         rows.append([f"``{name}``"] + [str(layers.get(layer, 0)) for layer in ("M9", "M8", "M6", "M2", "M1")])
-    blocks.append(("supply-pins", rst_table("Cluster supply pin shapes", ["Net", "M9", "M8", "M6", "M2", "M1"], rows)))
+    blocks.append(("supply-pins", supply + rst_table("Cluster supply pin shapes", ["Net", "M9", "M8", "M6", "M2", "M1"], rows)))
 
     (width, height), engine_pins = read_engine_pins(engine_lef)
     counts = collections.Counter()
@@ -284,6 +290,162 @@ def pins_table(cluster, engine_lef, runs):
     blocks.append(("engine-pins", rst_table("Engine signal pins (unmirrored, um along the edge)",
                                             ["Edge", "Layer", "Pins", "Span"], rows)))
     return blocks
+
+
+def pin_rects(pin):
+    """Shapes of a DEF pin in um, placed, as (layer, x0, y0, x1, y1)"""
+    x, y = pin["pos"]
+    return [(layer, x + x0 / 1000, y + y0 / 1000, x + x1 / 1000, y + y1 / 1000)
+            for layer, x0, y0, x1, y1 in pin["rects"]]
+
+
+def number(value):
+    return f"{value:.3f}".rstrip("0").rstrip(".")
+
+
+def pin_prose(cluster, runs):
+    """Sentences on the signal and supply pins that the tables do not show"""
+    width, height = cluster.die
+    signals = {name: pin for name, pin in cluster.pins.items() if not pin["special"]}
+    shapes = collections.Counter()
+    edges = collections.Counter()
+    places = []
+    for name, pin in signals.items():
+        rects = pin_rects(pin)
+        if len(rects) != 1:
+            sys.exit(f"layout_tables: pin {name} has {len(rects)} shapes, the Pins section gives one")
+        layer, x0, y0, x1, y1 = rects[0]
+        shapes[(layer, round((x1 - x0) * 1000), round((y1 - y0) * 1000))] += 1
+        edges["west" if x0 <= 0.001 else "east" if x1 >= width - 0.001 else "south" if y0 <= 0.001 else
+              "north" if y1 >= height - 0.001 else "inside"] += 1
+        places.append(pin["pos"][1])
+    if len(shapes) != 1 or set(edges) != {"west"}:
+        sys.exit(f"layout_tables: the signal pins are not one shape on the west edge ({dict(shapes)}, "
+                 f"{dict(edges)}), which the Pins section assumes")
+    (layer, pin_width, pin_height), = shapes
+    places.sort()
+    # The clock pins are fixed by hand off the track grid, so the pitch is the commonest step between neighbours
+    steps = collections.Counter(round(b - a, 3) for a, b in zip(places, places[1:]))
+    pitch = steps.most_common(1)[0][0]
+    base = min(places, key=lambda y: sum(abs(round((y - other) / pitch) * pitch - (y - other)) < 0.001
+                                         for other in places) * -1)
+    off_grid = sorted(name for name, pin in signals.items()
+                      if abs(round((pin["pos"][1] - base) / pitch) * pitch - (pin["pos"][1] - base)) > 0.001)
+    spans = {}
+    for name, pin in signals.items():
+        spans.setdefault(re.sub(r"\[\d+\]$", "", name), []).append(pin["pos"][1])
+    if "in_data" not in spans:
+        sys.exit("layout_tables: the cluster's DEF has no in_data pins")
+    north = height - places[-1]
+    span = (f"In {runs['cluster']} the {len(signals)} signal pins occupy the west edge from y {places[0]:.3f} to "
+            f"{places[-1]:.3f} um. The north {north:.1f} um of the west edge and the other three edges carry no "
+            f"signal pin.\n")
+    exceptions = f", apart from {' and '.join(f'``{name}``' for name in off_grid)}," if off_grid else ","
+    shape = (f"Every signal pin of {runs['cluster']} is a rectangle of {pin_width} x {pin_height} nm on {layer}, "
+             f"touching the west edge, on a {number(pitch)} um pitch{exceptions} and ``in_data`` alone spans "
+             f"{max(spans['in_data']) - min(spans['in_data']):.0f} um.\n")
+
+    counts = {}
+    for net in ("VDD", "VSS"):
+        if net not in cluster.pins:
+            sys.exit(f"layout_tables: the cluster's DEF has no supply pin {net}")
+        rects = pin_rects(cluster.pins[net])
+        straps = [rect for rect in rects if rect[0] == "M9"]
+        if not straps:
+            sys.exit(f"layout_tables: {net} has no M9 pin shape")
+        widths = {round(x1 - x0, 3) for _, x0, _, x1, _ in straps}
+        overhang = {round(max(-y0, y1 - height) * 1000) for _, _, y0, _, y1 in straps}
+        if len(widths) != 1 or len(overhang) != 1:
+            sys.exit(f"layout_tables: the M9 pin shapes of {net} differ in width or length")
+        for layer in ("M8", "M6", "M2", "M1"):
+            ends = [rect for rect in rects if rect[0] == layer]
+            west = sum(1 for _, x0, _, _, _ in ends if x0 <= 0.001)
+            east = sum(1 for _, _, _, x1, _ in ends if x1 >= width - 0.001)
+            if not ends or west != east or west + east != len(ends):
+                sys.exit(f"layout_tables: the {layer} pin shapes of {net} are not one at each end of every strap")
+        m8 = [rect for rect in rects if rect[0] == "M8"]
+        counts[net] = (len(straps), widths.pop(), overhang.pop(), len(m8), {rect[0] for rect in rects})
+    if counts["VDD"][:3] != counts["VSS"][:3] or counts["VDD"][3] != counts["VSS"][3]:
+        sys.exit(f"layout_tables: VDD and VSS have different M9 or M8 pin shapes ({counts})")
+    straps, strap_width, overhang, m8, layers = counts["VDD"]
+    absent = sorted({f"M{level}" for level in range(5, 10)} - layers - counts["VSS"][4], key=lambda name: int(name[1:]),
+                    reverse=True)
+    supply = (f"The supply pins are the M9 straps, {straps} for each net over the full height of the die, "
+              f"{strap_width:.1f} um wide ({runs['cluster']}). They run {overhang} nm past the north and south "
+              f"edges. The M8 and M6 straps and the M1 and M2 rails also end at the west and east edges as pin "
+              f"shapes, one at each end, so the {m8} M8 shapes of a net are its {m8 // 2} straps. "
+              f"{' and '.join(absent)} {'has' if len(absent) == 1 else 'have'} no pin shapes.\n\n")
+    return span, shape, supply
+
+
+# Where each layer of the cluster's grid runs, which the DEF does not say
+GRID_PLACES = {
+    "M1": "rails on the edges of every 0.27 um row",
+    "M5": "top strip, channels and tie strip, and the engines' own straps, which are their supply pins",
+    "M6": "whole die",
+    "M7": "whole die",
+    "M8": "whole die",
+    "M9": "whole die, the supply pins",
+}
+
+
+def read_grid(path):
+    """Stripe and follow-pin wires of VDD and VSS by net and layer, as (width, direction, centre), in um"""
+    wires = collections.defaultdict(set)
+    section = False
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("SPECIALNETS"):
+                section = True
+                continue
+            if not section:
+                continue
+            if line.startswith("END SPECIALNETS"):
+                break
+            match = re.match(r"\s*- (\S+)", line)
+            if match:
+                net = match.group(1)
+            wire = re.search(r"(?:ROUTED|NEW) (M\d) (\d+) \+ SHAPE (STRIPE|FOLLOWPIN) \( (-?\d+) (-?\d+) \) "
+                             r"\( (-?\d+|\*) (-?\d+|\*) \)", line)
+            if wire and net in ("VDD", "VSS"):
+                layer, width, _, x0, y0, x1, y1 = wire.groups()
+                vertical = x1 == "*" or x1 == x0
+                wires[(net, layer)].add((int(width) / 1000, "vertical" if vertical else "horizontal",
+                                         (int(x0) if vertical else int(y0)) / 1000))
+    return wires
+
+
+def grid_table(def_path, runs):
+    wires = read_grid(def_path)
+    rows = []
+    for layer in ("M1", "M2", "M5", "M6", "M7", "M8", "M9"):
+        found = {}
+        for net in ("VSS", "VDD"):
+            shapes = wires.get((net, layer))
+            if not shapes:
+                sys.exit(f"layout_tables: {def_path} has no {net} stripe on {layer}")
+            widths = collections.Counter(width for width, _, _ in shapes)
+            directions = {direction for _, direction, _ in shapes}
+            width = widths.most_common(1)[0][0]
+            centres = sorted({centre for shape_width, _, centre in shapes if shape_width == width})
+            if len(directions) != 1 or len(centres) < 2:
+                sys.exit(f"layout_tables: the {net} stripes on {layer} are not one set of parallel straps")
+            pitch = collections.Counter(round(b - a, 3) for a, b in zip(centres, centres[1:])).most_common(1)[0][0]
+            found[net] = (width, directions.pop(), pitch, centres[0])
+        if found["VSS"][:3] != found["VDD"][:3]:
+            sys.exit(f"layout_tables: VDD and VSS differ in width, direction or pitch on {layer}")
+        width, direction, pitch, _ = found["VDD"]
+        rows.append([layer, direction, number(width) if width % 1 else f"{width:.1f}", number(pitch),
+                     f"VSS at {number(found['VSS'][3])} and VDD at {number(found['VDD'][3])}"])
+    # The follow-pin rails of M1 and M2 are one row of the table
+    if rows[0][1:] != rows[1][1:]:
+        sys.exit("layout_tables: the M1 and M2 rails differ")
+    rows = [["M1, M2"] + rows[0][1:]] + rows[2:]
+    table = [[layer, direction, width, f"{pitch}, {first}", GRID_PLACES[layer.split(",")[0]]]
+             for layer, direction, width, pitch, first in rows]
+    return rst_table(f"Power grid of the cluster as laid out (run {runs['cluster']})",
+                     ["Layer", "Direction", "Width (um)", "Pitch for each rail (um), first centre", "Where"], table)
 
 
 def chains_table(cluster, stitch_logs, engine_height, runs):
@@ -570,7 +732,7 @@ def bus_rows(bus_plan):
     return rows
 
 
-def bus_tables(cluster, engine_def, engine_height, rows, runs, flat_run):
+def bus_tables(cluster, engine_def, engine_height, rows, runs, flat_run, bus_plan):
     links = link_paths(cluster, engine_points(engine_def), engine_height)
     suffix = f" ({runs})" if runs else ""
     blocks = []
@@ -595,7 +757,273 @@ def bus_tables(cluster, engine_def, engine_height, rows, runs, flat_run):
                   "Segments (um)", "Setup at SS (ps)", "Hold at FF (ps)"]
         blocks.append((block, rst_table(caption + suffix, header, table)))
     blocks.append(("link-worst", worst_links(rows, flat_run)))
-    return blocks
+    return blocks + channel_blocks(cluster, engine_def, engine_height, read_bus_plan(bus_plan), runs, flat_run)
+
+
+STATION_ROWS = (
+    ("forward", "forward station, data ({} registers)"),
+    ("credit", "forward station, credit register"),
+    ("return", "return station, data ({} registers)"),
+    ("ready", "return station, ready register"),
+)
+
+
+def station_blocks(cluster, engine_def, engine_size, runs):
+    """Register groups of the bus plan inside the engine and the hops between them"""
+    engine_width, engine_height = engine_size
+    _, engine_components, _, _ = read_def(engine_def)
+    inside = engine_points(engine_def)
+    rows = []
+    for group, label in STATION_ROWS:
+        count = sum(1 for name in engine_components if re.match(ENGINE_GROUPS[f"{group}0"], name))
+        rows.append([label.format(count)] + [f"{inside[f'{group}{lane}'][0]:.1f}, {inside[f'{group}{lane}'][1]:.1f}"
+                                             for lane in range(LANES)])
+    xs = [inside[f"{group}{lane}"][0] for group, _ in STATION_ROWS for lane in range(LANES)]
+    half = "east half" if min(xs) > engine_width / 2 else "west half" if max(xs) < engine_width / 2 else "middle"
+    intro = (f"The placer put the stations in the {half} of the engine in {runs['engine']}. The table gives the "
+             f"centroids in the engine's own coordinates (unmirrored, origin at the south-west corner, "
+             f"{engine_width:.3f} x {engine_height:.2f} um). In the south row the engine is mirrored about the x axis, "
+             f"so y counts down from the north edge there.\n\n")
+    table = rst_table(f"Register groups of the bus plan in the engine (um, run {runs['engine']})",
+                      ["Group", "Lane 0", "Lane 1", "Lane 2"], rows)
+
+    def at(name):
+        return f"{inside[name][0]:.1f}, {inside[name][1]:.1f} um"
+
+    places = (f"The own link ends in the link input buffer at {at('link')} and its credit starts at "
+              f"{at('link_credit')}. Records leave from the match reporter's output register at {at('result')}, and "
+              f"``rl_ready`` is taken at {at('ready_use')}. The ring stage is at {at('ring')} and the two reset "
+              f"synchronizers at {at('core_reset')} (core) and {at('ring_reset')} (ring).\n")
+
+    links = link_paths(cluster, inside, engine_height)
+    hops = [length for link in links for part in ("forward", "credit", "result", "ready")
+            for length in link["lengths"][part][1:-1]]
+    last = [link["lengths"]["forward"][-1] for link in links if link["depth"] > 0]
+    pitch = engine_origin(cluster, 1)[0] - engine_origin(cluster, 0)[0]
+    if not hops or not last:
+        sys.exit("layout_tables: no link passes a station, so no hop between columns can be given")
+    hop_text = (f"Because the stations sit {min(xs):.0f} to {max(xs):.0f} um from the west edge, a hop from a station "
+                f"in one column to the station of the next lane in the next column is one column pitch "
+                f"({pitch:.3f} um) plus the change in height between the lanes, {min(hops):.0f} to {max(hops):.0f} um "
+                f"in all ({runs['engine']}, {runs['cluster']}). The plan's estimate of at most about 180 um holds only "
+                f"for a lane whose station stays at the same height. The last hop into an own link is "
+                f"{span([round(value) for value in last])} um, because the link input buffer sits at the west edge.\n")
+    return [("stations", intro + table), ("station-places", places), ("station-hops", hop_text)]
+
+
+def words(items):
+    return items[0] if len(items) == 1 else ", ".join(items[:-1]) + " and " + items[-1] if items else ""
+
+
+def crossing_block(cluster, runs):
+    """Lane wires across the channels between columns, and the tie cells of unused lane inputs"""
+    east_pins = [name for name in cluster.pins_of_engine if cluster.engine_pin_edge[name] == "east"]
+    straight, repeated, jogs = [], [], collections.Counter()
+    for west in [slot for slot in range(ENGINE_COUNT) if column(slot) < COLUMNS - 1]:
+        count_straight = count_repeated = 0
+        for pin in east_pins:
+            net = cluster.pin_net.get((f"u_engine[{west}]", pin))
+            if net is None:
+                sys.exit(f"layout_tables: u_engine[{west}]/{pin} has no net")
+            wire = cluster.nets[net]["wire"]
+            if set(wire) == {"M4"}:
+                count_straight += 1
+            else:
+                jogs.update(layer for layer in wire if layer != "M4")
+            count_repeated += any(cluster.is_repeater(instance) for instance, _ in cluster.nets[net]["conn"])
+        straight.append(count_straight)
+        repeated.append(count_repeated)
+    ties = sorted(cluster.components[name][1] for name in cluster.components
+                  if cluster.components[name][0].startswith("TIELO"))
+    if not ties:
+        sys.exit("layout_tables: the cluster's DEF has no tie cell")
+    masters = {cluster.components[name][0] for name in cluster.components
+               if cluster.components[name][0].startswith("TIELO")}
+    places = [[ties[0]]]
+    for x in ties[1:]:
+        if x - places[-1][-1] > 10:
+            places.append([])
+        places[-1].append(x)
+    middles = [round(sum(group) / len(group)) for group in places]
+    layers = words(sorted(jogs, key=lambda name: int(name[1:]))) or "no other layer"
+    repeaters = ("No channel wire has a repeater." if max(repeated) == 0 else
+                 f"{span(repeated)} wires of a channel have a repeater.")
+    return ("channel-crossings",
+            f"Between columns the lane wires cross the channel from an east-edge pin to the west-edge pin at the same "
+            f"height. In {runs['cluster']}, of the {len(east_pins)} wires of each channel, {span(straight)} are one "
+            f"straight piece of M4 and the rest jog on {layers} near the pins. {repeaters} The tie cells of unused "
+            f"lane inputs stand at x about {words([str(x) for x in middles])} um, {len(ties)} "
+            f"{' and '.join(f'``{name}``' for name in sorted(masters))} in all.\n")
+
+
+def plan_value(groups, group, segment, column):
+    """One figure of the long-bus table, None where the segment has no path"""
+    index = {"func SS": 0, "func FF": 1, "shift SS": 2, "shift FF": 3}[column]
+    for name, _, values in groups.get(group, []):
+        if name == segment:
+            if values[index] == "none":
+                return None
+            if not re.fullmatch(r"-?\d+\.\d", values[index]):
+                sys.exit(f"layout_tables: the long-bus table gives {group} {segment} as '{values[index]}'")
+            return float(values[index])
+    sys.exit(f"layout_tables: the long-bus table has no row {group} {segment}")
+
+
+def figure_span(pairs, unit=""):
+    """'low (where) to high (where)' of (value, where) pairs"""
+    low, high = min(pairs), max(pairs)
+    return f"{low[0]:,.1f}{unit} ({low[1]}) to {high[0]:,.1f}{unit} ({high[1]})"
+
+
+def site_list(cluster, instances):
+    """x positions of repeaters in order along the channel, with repeats counted"""
+    places = collections.Counter(round(cluster.place(name)[0]) for name in instances)
+    return ", ".join(f"{x} (two)" if count == 2 else f"{x} ({count})" if count > 2 else f"{x}"
+                     for x, count in sorted(places.items()))
+
+
+def count_text(counts):
+    """'low (engines) to high (engines)' of per-slot counts"""
+    low, high = min(counts.values()), max(counts.values())
+    if low == high:
+        return str(low)
+    names = {value: ", ".join(engine_name(slot) for slot in sorted(counts, key=column) if counts[slot] == value)
+             for value in (low, high)}
+    return f"{low} ({names[low]}) to {high} ({names[high]})"
+
+
+def channel_blocks(cluster, engine_def, engine_height, groups, runs, flat_run):
+    """The ring, reset, clock and test nets along the center channel, with their slacks"""
+    inside = engine_points(engine_def)
+
+    def at(slot, name):
+        return to_cluster(cluster, engine_height, slot, inside[name])
+
+    ring_pins = ["ring_in_valid"] + [f"ring_in_data[{bit}]" for bit in range(16)]
+    order = list(range(ENGINE_COUNT))
+    sites_y = []
+    layers = collections.Counter()
+
+    # Ring
+    hop_repeaters = []
+    for slot in order:
+        found = [cluster.back(f"u_engine[{slot}]", pin) for pin in ring_pins]
+        counts = [len(repeaters) for _, repeaters, _ in found]
+        for _, repeaters, wire in found:
+            sites_y += [cluster.place(name)[1] for name in repeaters]
+            layers.update(wire)
+        hop_repeaters.append(span(counts))
+    back_counts = [len(passed) for pin in ["ring_out_valid"] + [f"ring_out_data[{bit}]" for bit in range(16)]
+                   for _, passed in cluster.forward(f"u_engine[{order[-1]}]", pin)]
+    names = ["top"] + [engine_name(slot) for slot in order] + ["top"]
+    repeaters_text = "; ".join(f"{names[index]} to {names[index + 1]} {text}"
+                               for index, text in enumerate(hop_repeaters + [span(back_counts)]))
+    lengths = []
+    start = cluster.centroid(r"u_ring_ctrl\.stage\.out_")
+    for slot in order:
+        lengths.append(manhattan(start, at(slot, "ring")))
+        start = at(slot, "ring")
+    lengths.append(manhattan(start, cluster.centroid(r"u_ring_ctrl\.ring_out_")))
+    segments_text = "; ".join(f"{names[index]} to {names[index + 1]} {value:.0f}" for index, value in enumerate(lengths))
+    hops = ["ring_ctrl>slot0"] + [f"slot{a}>slot{b}" for a, b in zip(order, order[1:])] + [f"slot{order[-1]}>ring_ctrl"]
+    setups = [(plan_value(groups, "ring", hop, "func SS"), f"{names[index]} to {names[index + 1]}")
+              for index, hop in enumerate(hops)]
+    holds = [(plan_value(groups, "ring", hop, "func FF"), f"{names[index]} to {names[index + 1]}")
+             for index, hop in enumerate(hops)]
+    ring_row = ["Ring (``ring_clk``)", f"{len(ring_pins)} each way",
+                f"a ring stage in every engine. Repeaters on each hop: {repeaters_text}", segments_text,
+                figure_span(setups), figure_span(holds)]
+
+    # Resets
+    reset_rows = []
+    reset_gaps = []
+    for port, synchronizer, inside_name in (("rst_n", "u_core_reset", "core_reset"),
+                                            ("ring_rst_n", "u_ring_reset", "ring_reset")):
+        repeaters = set()
+        for slot in order:
+            _, passed, wire = cluster.back(f"u_engine[{slot}]", port)
+            repeaters.update(passed)
+            layers.update(wire)
+        sites_y += [cluster.place(name)[1] for name in repeaters]
+        xs = sorted({round(cluster.place(name)[0]) for name in repeaters})
+        reset_gaps += [b - a for a, b in zip(xs, xs[1:])]
+        source = cluster.centroid(synchronizer)
+        north = [f"{manhattan(source, at(slot, inside_name)):.0f}" for slot in order[:COLUMNS]]
+        south = [f"{manhattan(source, at(slot, inside_name)):.0f}" for slot in reversed(order[COLUMNS:])]
+        lengths_text = f"{', '.join(north)} to N0 to N3, {', '.join(south)} to S0 to S3"
+        sites = (f"cluster synchronizer at {source[0]:.0f}, {source[1]:.0f}, then repeaters at "
+                 f"{site_list(cluster, repeaters)}, branching to each slot")
+        setup = [(plan_value(groups, port, f"top>slot{slot}", "func SS"), f"slot {slot}") for slot in order]
+        hold = [(plan_value(groups, port, f"top>slot{slot}", "func FF"), f"slot {slot}") for slot in order]
+        shift = [(plan_value(groups, port, f"top>slot{slot}", "shift SS"), f"slot {slot}") for slot in order]
+        if any(value is None for value, _ in setup + hold + shift):
+            sys.exit(f"layout_tables: the long-bus table has no path for a slot of {port}")
+        if port == "rst_n":
+            setup_text = f"slots 0 to {ENGINE_COUNT - 1}: " + ", ".join(f"{value:,.1f}" for value, _ in setup)
+        else:
+            setup_text = (f"{figure_span(setup)}. In the shift mode, from the port: {figure_span(shift)}")
+        reset_rows.append([f"``{port}``", "1", sites, lengths_text, setup_text, figure_span(hold)])
+
+    # Clocks and test controls
+    clock_rows = []
+    for port in ("clk", "ring_clk"):
+        counts = {slot: len(cluster.back(f"u_engine[{slot}]", port)[1]) for slot in order}
+        text = ("clock tree, {} buffers from the pin to each engine pin, trunk on M6 and M7 along the center channel, "
+                "double-spaced nets" if port == "clk" else "clock tree as ``clk``, {} buffers to each engine pin")
+        clock_rows.append([f"``{port}``", "1", text.format(count_text(counts)), "", "", ""])
+    test_rows = []
+    for port in ("scan_en", "test_mode"):
+        repeaters = set()
+        counts = {}
+        for slot in order:
+            _, passed, wire = cluster.back(f"u_engine[{slot}]", port)
+            repeaters.update(passed)
+            counts[slot] = len(passed)
+            layers.update(wire)
+        sites_y += [cluster.place(name)[1] for name in repeaters]
+        xs = sorted(round(cluster.place(name)[0]) for name in repeaters)
+        if port == "scan_en":
+            text = (f"buffer tree of {len(repeaters)} sites from x {xs[0]} to {xs[-1]}, with {count_text(counts)} "
+                    f"buffers between the pin and an engine")
+        else:
+            text = f"repeaters at {site_list(cluster, repeaters)}, {count_text(counts)} on the way"
+        test_rows.append([f"``{port}``", "1", text, "", "constant in both modes, not timed", ""])
+
+    # Engine scan chains
+    chains = ENGINE_COUNT * 6
+    into, out_of, reach = [], [], []
+    for chain in range(chains):
+        slot, own = divmod(chain, 6)
+        _, passed_in, _ = cluster.back(f"u_engine[{slot}]", f"scan_in[{own}]")
+        loads = cluster.forward(f"u_engine[{slot}]", f"scan_out[{own}]")
+        into.append(len(passed_in))
+        out_of += [len(passed) for _, passed in loads]
+        points = [cluster.pins[f"scan_in[{chain}]"]["pos"]] + [cluster.place(name) for name in reversed(passed_in)]
+        points.append(to_cluster(cluster, engine_height, slot, cluster.engine_pins[f"scan_in[{own}]"]))
+        reach.append(sum(manhattan(a, b) for a, b in zip(points, points[1:])))
+    ring_chains = [(plan_value(groups, f"scan{slot * 6 + 5}", "chain>scan_out", "shift SS"), f"slot {slot}")
+                   for slot in order]
+    holds = sorted((plan_value(groups, f"scan{chain}", "scan_in>chain", "func FF"), chain) for chain in range(chains))
+    if any(value is None for value, _ in ring_chains + holds):
+        sys.exit("layout_tables: the long-bus table has no path for an engine scan chain")
+    hold_text = (f"``scan_in[{holds[0][1]}]`` {holds[0][0]:.1f}, ``scan_in[{holds[1][1]}]`` {holds[1][0]:.1f}, "
+                 f"the others {holds[2][0]:.1f} or more")
+    scan_row = ["Engine scan chains", f"{chains} in, {chains} out",
+                f"repeaters only, {span(into)} on a ``scan_in`` wire and {span(out_of)} on a ``scan_out`` wire, each "
+                f"chain listed in the integration notes (Chamoli-DPI integration notes, section Test)",
+                f"{min(reach):.0f} to {max(reach):.0f} from the port to the engine pin",
+                f"shift mode, ``scan_out`` of the ``ring_clk`` chains: {figure_span(ring_chains)}", hold_text]
+
+    caption = f"Ring, resets, clocks and test nets ({runs})"
+    table = rst_table(caption, ["Net group", "Width", "Stations or repeater sites", "Segments (um)",
+                                "Setup at SS (ps)", "Hold at FF (ps)"],
+                      [ring_row] + reset_rows + clock_rows + test_rows + [scan_row])
+    routes = (f"These nets leave the top strip in the center channel and reach each engine at its channel-side pins. "
+              f"The router ran them on {layer_span(layers)}, and repair put repeaters in the channel rows "
+              f"(y {min(sites_y):.0f} to {max(sites_y):.0f} um). The repeater sites below are x positions in um along "
+              f"the channel, in order from the top strip. On the resets the sites came out {min(reset_gaps)} to "
+              f"{max(reset_gaps)} um apart, against the plan's 150 um.\n")
+    return [("channel-routes", routes), ("channel-nets", table)]
 
 
 def place_name(name):
@@ -670,7 +1098,12 @@ def main():
                 sys.exit(f"layout_tables: no {path}")
         blocks = chains_table(cluster, logs, engine_height, runs)
     elif args.table == "bus":
-        blocks = bus_tables(cluster, build / "dpi_engine/final.def", engine_height, rows, args.runs, args.flat_run)
+        if args.engine_layout == "-" or args.cluster_layout == "-":
+            sys.exit("layout_tables: name the layouts' runs (--engine-layout, --cluster-layout) for the bus tables")
+        blocks = bus_tables(cluster, build / "dpi_engine/final.def", engine_height, rows, args.runs, args.flat_run,
+                            args.bus_plan)
+        blocks += station_blocks(cluster, build / "dpi_engine/final.def", (engine_width, engine_height), runs)
+        blocks.append(crossing_block(cluster, runs))
     else:
         segments(cluster, build / "dpi_engine/final.def", engine_height)
         return
