@@ -8,18 +8,30 @@ This page lists each of these net groups with its stations or repeater sites, it
 How the figures were taken
 --------------------------
 
-Lengths and repeaters come from the routed layouts of runs engine-7 and cluster-6 (commit a35a869). ``doc/layout_tables.py segments`` reads the cluster's final DEF and the engine's final DEF, takes the centroid of each register group (a station's 70 output registers, say) and measures the Manhattan distance from the launching group to the capturing group in cluster coordinates. A segment length is therefore a register-to-register distance, not a wire length, and rounds off the spread of the bits. For the first segment of a dispatch link the farther of the two launching groups is taken (the ingress register for the low half and the slot buffer for the high half).
+.. begin generated bus-layout-runs, written by make integration-tables: do not edit by hand
 
-Slacks come from the release run flat-r3, which is ``make signoff`` from a clean clone of commit a35a869. It times the netlists and SPEF of the sign-off runs so-engine-r3 (passed) and so-cluster-r3 (open on DRC only) together. Setup is at SS and hold at FF, in the functional mode unless a cell says otherwise. Besides the worst path of each slot group, flat-r3 writes a long-bus table with the worst setup and hold of every register-to-register segment of the plan in both modes. ``make integration-tables`` writes the four link tables below from that table (``doc/layout_tables.py bus``) and adds the lengths, layers and repeaters of cluster-6. The link tables and the sentence after the first of them name the runs that they were written from, and every other slack on this page is flat-r3's. Every slack is the figure of its own segment or group.
+Lengths and repeaters come from the routed layouts of runs engine-8 and cluster-7 (commit 741bee8).
+
+.. end generated bus-layout-runs
+
+``doc/layout_tables.py segments`` reads the cluster's final DEF and the engine's final DEF, takes the centroid of each register group (a station's 70 output registers, say) and measures the Manhattan distance from the launching group to the capturing group in cluster coordinates. A segment length is therefore a register-to-register distance, not a wire length, and rounds off the spread of the bits. For the first segment of a dispatch link the farther of the two launching groups is taken (the ingress register for the low half and the slot buffer for the high half).
+
+.. begin generated bus-flat-runs, written by make integration-tables: do not edit by hand
+
+Slacks come from run flat-l1, which times the netlists and SPEF of the sign-off runs so-engine-l1 and so-cluster-l1 together. Setup is at SS and hold at FF, in the functional mode unless a cell says otherwise. Besides the worst path of each slot group, flat-l1 writes a long-bus table with the worst setup and hold of every register-to-register segment of the plan in both modes. ``make integration-tables`` writes the tables and slack sentences of this page from that table and the slot groups (``doc/layout_tables.py bus`` and ``doc/timing_tables.py``), with the lengths, layers and repeaters of cluster-7, and each names the runs that it was written from. Every slack is the figure of its own segment or group.
+
+.. end generated bus-flat-runs
 
 Every figure through an SRAM rests on the SRAMs' typical-only views and is an estimate. No segment of this page passes through an SRAM.
 
 Stations inside the engine
 --------------------------
 
-The placer put the stations in the east half of the engine rather than in its middle. The table gives the centroids in the engine's own coordinates (unmirrored, origin at the south-west corner, 168.912 x 155.52 um). In the south row the engine is mirrored about the x axis, so y counts down from the north edge there.
+.. begin generated stations, written by make integration-tables: do not edit by hand
 
-.. list-table:: Register groups of the bus plan in the engine (um, run engine-7)
+The placer put the stations in the east half of the engine in engine-8. The table gives the centroids in the engine's own coordinates (unmirrored, origin at the south-west corner, 168.912 x 155.52 um). In the south row the engine is mirrored about the x axis, so y counts down from the north edge there.
+
+.. list-table:: Register groups of the bus plan in the engine (um, run engine-8)
    :header-rows: 1
 
    * - Group
@@ -27,30 +39,46 @@ The placer put the stations in the east half of the engine rather than in its mi
      - Lane 1
      - Lane 2
    * - forward station, data (70 registers)
-     - 127.6, 8.0
-     - 140.2, 17.5
-     - 137.8, 45.8
+     - 128.0, 8.1
+     - 140.4, 17.2
+     - 138.5, 45.3
    * - forward station, credit register
-     - 125.8, 10.8
-     - 136.6, 21.9
-     - 95.8, 50.5
+     - 129.1, 11.9
+     - 132.9, 18.1
+     - 113.2, 51.0
    * - return station, data (130 registers)
-     - 127.1, 12.0
-     - 126.6, 27.2
-     - 121.4, 49.1
+     - 129.1, 11.7
+     - 128.3, 28.2
+     - 122.9, 48.9
    * - return station, ready register
-     - 134.6, 10.5
-     - 137.8, 17.3
-     - 144.0, 47.0
+     - 135.8, 10.8
+     - 144.8, 25.4
+     - 140.4, 48.6
 
-The own link ends in the link input buffer at 16.1, 9.7 um and its credit starts at 9.7, 7.3 um. Records leave from the match reporter's output register at 5.8, 31.4 um, and ``rl_ready`` is taken at 7.1, 24.3 um. The ring stage is at 103.1, 27.9 um and the two reset synchronizers at 85.8, 1.3 um (core) and 82.7, 1.0 um (ring).
+.. end generated stations
 
-Because the stations sit 96 to 144 um from the west edge, a hop from a station in one column to the station of the next lane in the next column is one column pitch (180.576 um) plus the change in height between the lanes, 177 to 250 um in all. The plan's estimate of at most about 180 um holds only for a lane whose station stays at the same height. The last hop into an own link is short (71 um), because the link input buffer sits at the west edge.
+.. begin generated station-places, written by make integration-tables: do not edit by hand
+
+The own link ends in the link input buffer at 16.3, 9.8 um and its credit starts at 10.5, 7.0 um. Records leave from the match reporter's output register at 5.6, 33.3 um, and ``rl_ready`` is taken at 7.1, 25.6 um. The ring stage is at 102.8, 28.0 um and the two reset synchronizers at 85.9, 1.3 um (core) and 82.6, 1.1 um (ring).
+
+.. end generated station-places
+
+.. begin generated station-hops, written by make integration-tables: do not edit by hand
+
+Because the stations sit 113 to 145 um from the west edge, a hop from a station in one column to the station of the next lane in the next column is one column pitch (180.576 um) plus the change in height between the lanes, 177 to 233 um in all (engine-8, cluster-7). The plan's estimate of at most about 180 um holds only for a lane whose station stays at the same height. The last hop into an own link is 71 um, because the link input buffer sits at the west edge.
+
+.. end generated station-hops
 
 Channel crossings
 -----------------
 
-Between columns the lane wires cross the 11.664 um channel from an east-edge pin to the west-edge pin at the same height. Of the 411 wires of each channel, 272 to 274 are one straight 11.7 um piece of M4 and the rest jog on M2, M3 or M6 near the pins. No channel wire has a repeater. The tie cells of unused lane inputs stand in the channels (x about 204, 385 and 565 um) and in the tie strip east of the last column (x about 737 um), 823 ``TIELOx1_ASAP7_75t_L`` in all.
+The channels between columns are 11.664 um wide, and the tie strip lies east of the last column.
+
+.. begin generated channel-crossings, written by make integration-tables: do not edit by hand
+
+Between columns the lane wires cross the channel from an east-edge pin to the west-edge pin at the same height. In cluster-7, of the 411 wires of each channel, 214 to 222 are one straight piece of M4 and the rest jog on M2, M3, M5 and M6 near the pins. 74 wires of a channel have a repeater. The tie cells of unused lane inputs stand at x about 3, 204, 385, 565 and 737 um, 823 ``TIELOx1_ASAP7_75t_L`` in all.
+
+.. end generated channel-crossings
 
 Inside the engines the lane wires run on M2 to M5 between the edge pins and the stations, buffered by the engine's own repair. Between the top strip and the first engine of a row the router used M2 to M7, with the repeaters counted in the tables.
 
@@ -323,7 +351,13 @@ Each result link is 65 wires west (valid and 64 data bits) and one ready east. S
 Lanes and their ties
 --------------------
 
-Every engine has three forward and three return lanes, each with its credit or ready, so every slot carries the same 411 feedthrough pins on its east edge. The lanes that no link needs are still stations in the layout. Their inputs are tied low, and their registers are timed like the others (the worst setup of slot 3's and slot 4's output groups, 634.2 and 635.3 ps, is a tied return lane).
+Every engine has three forward and three return lanes, each with its credit or ready, so every slot carries the same 411 feedthrough pins on its east edge. The lanes that no link needs are still stations in the layout.
+
+.. begin generated tied-lanes, written by make integration-tables: do not edit by hand
+
+Their inputs are tied low, and their registers are timed like the others (the worst setup of slot 3's and slot 4's output groups, 640.1 and 641.3 ps in flat-l1, starts in a return lane that no link uses).
+
+.. end generated tied-lanes
 
 .. list-table:: Lane use by slot (forward and return lane i carry the same link)
    :header-rows: 1
@@ -377,9 +411,15 @@ Every engine has three forward and three return lanes, each with its credit or r
 Ring, clocks, resets and test
 -----------------------------
 
-These nets leave the top strip in the center channel and reach each engine at its channel-side pins on M5. The router ran them along the channel on M4 to M7, and repair put repeaters in the channel rows (y 157 to 165 um). The repeater sites below are x positions in um along the channel, in order from the top strip. On the resets the sites came out 49 to 107 um apart, closer than the plan's 150 um.
+.. begin generated channel-routes, written by make integration-tables: do not edit by hand
 
-.. list-table::
+These nets leave the top strip in the center channel and reach each engine at its channel-side pins. The router ran them on M2 to M7, and repair put repeaters in the channel rows (y 157 to 165 um). The repeater sites below are x positions in um along the channel, in order from the top strip. On the resets the sites came out 32 to 101 um apart, against the plan's 150 um.
+
+.. end generated channel-routes
+
+.. begin generated channel-nets, written by make integration-tables: do not edit by hand
+
+.. list-table:: Ring, resets, clocks and test nets (engine-8, cluster-7, flat-l1 at 741bee8)
    :header-rows: 1
 
    * - Net group
@@ -390,22 +430,22 @@ These nets leave the top strip in the center channel and reach each engine at it
      - Hold at FF (ps)
    * - Ring (``ring_clk``)
      - 17 each way
-     - a ring stage in every engine. Repeaters: 1 from the top to N0, 1 to 2 on each hop of the north row, none from N3 to S3 (a short crossing of the center channel on M5 to M7), 2 on each hop of the south row, none from S0 to the top
-     - top to N0 40, then 181 / 181 / 181, N3 to S3 66, then 181 / 181 / 181, S0 to top 45
-     - 2,720.8 (S1 to S0) to 3,539.2 (S0 to top)
-     - 53.6 on S0 to top, 65.5 to 171.6 elsewhere
+     - a ring stage in every engine. Repeaters on each hop: top to N0 1; N0 to N1 1 to 2; N1 to N2 1 to 2; N2 to N3 1 to 2; N3 to S3 0; S3 to S2 2; S2 to S1 2; S1 to S0 2; S0 to top 0
+     - top to N0 40; N0 to N1 181; N1 to N2 181; N2 to N3 181; N3 to S3 67; S3 to S2 181; S2 to S1 181; S1 to S0 181; S0 to top 44
+     - 2,634.1 (S1 to S0) to 3,537.9 (S0 to top)
+     - 51.0 (top to N0) to 163.7 (S1 to S0)
    * - ``rst_n``
      - 1
-     - cluster synchronizer at 130, 164, then repeaters at 130 (two), 199, 292, 352, 442, 502 and 592, branching to each slot
-     - 23, 165, 345, 526 to N0 to N3, 532, 352, 171, 29 to S3 to S0
-     - slots 0 to 7: 798.7, 699.6, 547.0, 402.4, 402.1, 546.7, 700.5, 798.5
-     - 83.0 (slot 0) to 265.9 (slot 4)
+     - cluster synchronizer at 122, 162, then repeaters at 123 (two), 199, 292, 380, 472, 573, branching to each slot
+     - 17, 175, 356, 536 to N0 to N3, 19, 177, 358, 538 to S0 to S3
+     - slots 0 to 7: 836.6, 690.0, 536.4, 449.3, 449.4, 536.4, 689.0, 836.8
+     - 61.4 (slot 7) to 237.4 (slot 3)
    * - ``ring_rst_n``
      - 1
-     - cluster synchronizer at 133, 165, then repeaters at 129, 130, 179, 286, 346, 437, 497 and 587
-     - 28, 158, 339, 520 to N0 to N3, 527, 346, 166, 35 to S3 to S0
-     - 3,069.8 (slot 4) to 3,556.1 (slot 0). In the shift mode, from the port: 5,290.1 (slot 0) to 4,785.4 (slot 4)
-     - 92.7 (slot 0) to 312.0 (slot 4)
+     - cluster synchronizer at 132, 164, then repeaters at 129 (two), 161, 259, 327, 425, 495, 582, branching to each slot
+     - 27, 159, 340, 520 to N0 to N3, 35, 166, 347, 527 to S0 to S3
+     - 3,058.8 (slot 4) to 3,593.2 (slot 0). In the shift mode, from the port: 4,993.6 (slot 4) to 5,539.8 (slot 0)
+     - 77.0 (slot 0) to 313.7 (slot 4)
    * - ``clk``
      - 1
      - clock tree, 7 buffers from the pin to each engine pin, trunk on M6 and M7 along the center channel, double-spaced nets
@@ -420,13 +460,13 @@ These nets leave the top strip in the center channel and reach each engine at it
      - 
    * - ``scan_en``
      - 1
-     - buffer tree of 17 sites from x 10 to 647, with 7 (S0) to 13 (N3, S3) buffers between the pin and an engine
+     - buffer tree of 19 sites from x 12 to 647, with 5 (N0) to 13 (N3, S3) buffers between the pin and an engine
      - 
      - constant in both modes, not timed
      - 
    * - ``test_mode``
      - 1
-     - repeaters at 131, 225, 287, 362, 452, 513 and 603, 1 (N0, S0) to 7 (N3, S3) on the way
+     - repeaters at 124, 194, 287, 362, 452, 513, 603, 1 (N0, S0) to 7 (N3, S3) on the way
      - 
      - constant in both modes, not timed
      - 
@@ -434,15 +474,27 @@ These nets leave the top strip in the center channel and reach each engine at it
      - 48 in, 48 out
      - repeaters only, 1 to 6 on a ``scan_in`` wire and 2 to 8 on a ``scan_out`` wire, each chain listed in the integration notes (Chamoli-DPI integration notes, section Test)
      - 121 to 681 from the port to the engine pin
-     - shift mode, ``scan_out`` of the ``ring_clk`` chains: 6,451.4 (slot 0) to 5,844.7 (slot 4)
-     - ``scan_in[0]`` 46.0, ``scan_in[42]`` 34.5, the others 48.4 or more
+     - shift mode, ``scan_out`` of the ``ring_clk`` chains: 5,895.5 (slot 3) to 6,486.1 (slot 0)
+     - ``scan_in[42]`` 30.5, ``scan_in[43]`` 32.5, the others 36.2 or more
 
-The clocks and the two test controls have no segment slack. The clock trees are described with their arrival times in the integration notes (Chamoli-DPI integration notes, section Clocks). ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so the timer sees them as constants. Their wires are checked for slew instead, and the worst pin of either in flat-r3 is ``u_engine[7]/test_mode`` at 238.3 ps against 319.2 ps at SS. The ring's own port path, from ``ring_in_data[9]`` to the ring controller, has 1,314.7 ps of setup and is not an engine segment.
+.. end generated channel-nets
+
+The clocks and the two test controls have no segment slack. The clock trees are described with their arrival times in the integration notes (Chamoli-DPI integration notes, section Clocks). ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so the timer sees them as constants.
+
+.. begin generated test-controls, written by make integration-tables: do not edit by hand
+
+Their wires are checked for slew instead, and the worst pin of either in flat-l1 is ``u_engine[7]/test_mode`` at 214.0 ps against the flat check's limit of 320 ps at SS. The ring's own port path, from ``ring_in_data[5]`` to the ring controller, has 1,260.9 ps of setup and is not an engine segment.
+
+.. end generated test-controls
 
 Engine port budgets
 -------------------
 
 One set of budgets holds in all eight slots, because every engine port is registered inside the engine and the slots differ only in the wire outside. The engine's SDC gives each port the outside share as its input or output delay, counted from the register nearest the mean clock arrival inside the engine. The figures below are the functional mode unless noted. Both modes assume a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output.
+
+.. begin generated engine-port-budgets, written by make integration-tables: do not edit by hand
+
+``make integration-tables`` wrote the flat figures from the long-bus segments of flat-l1. A segment's figure is the worst path of the whole segment, so a port group is given the segments whose worst path ends at a register of its kind.
 
 .. list-table:: Engine port budgets
    :header-rows: 1
@@ -452,31 +504,31 @@ One set of budgets holds in all eight slots, because every engine port is regist
      - Inside, outside
      - SDC delay
      - Reason
-     - Flat figure (flat-r3)
+     - Flat figure (flat-l1)
    * - ``dl_valid``, ``dl_sop``, ``dl_eop``, ``dl_bytes``, ``dl_data``, ``rl_ready``, ``dlane_in_sop``, ``dlane_in_eop``, ``dlane_in_bytes``, ``dlane_in_data``, ``dlane_out_credit``, ``rlane_in_data``
      - ``clk``
      - 30%, 70%
      - input 823 ps
      - the bus plan leaves the engine 353 ps from pin to register, and the rest covers the channel wire, 20 ps of slot-to-slot skew, 35 ps of uncertainty and OCV
-     - worst setup 212.0 ps (slot 0, own link from dispatch). Hold 60.0 ps on the own links of slots 3 and 4
+     - Worst setup 235.1 ps (link 1, dispatch to slot 0's lane 0 station). Hold 52.2 ps (link 5, slot 6's lane 0 station to slot 5's own link)
    * - ``dlane_in_valid``, ``rlane_in_valid``, ``rlane_out_ready``
      - ``clk``
      - 40%, 60%
      - input 706 ps
-     - these enable a station's clock gate, whose clock arrives about 100 ps ahead of the registers and which needs 65 ps of setup. At 30% engine-4 missed them by 30 to 42 ps
-     - worst setup 247.1 ps (slot 0, ``dlane_in_valid[1]`` from dispatch) and 331.4 ps on a ready (slot 7, ``rlane_out_ready[2]`` from the merge). No hold figure is reported for the gate enables on their own
+     - these enable a station's clock gate, whose clock arrives about 100 ps ahead of the registers and which needs 65 ps of setup
+     - Worst setup 264.8 ps (ready of link 5, the merge to slot 7's lane 1 station). No hold figure is reported for the gate enables on their own
    * - ``dl_credit``, ``rl_valid``, ``rl_data``, ``dlane_out_*``, ``dlane_in_credit``, ``rlane_out_valid``, ``rlane_out_data``, ``rlane_in_ready``
      - ``clk``
      - 30%, 70%
      - output 823 ps
      - as the link inputs
-     - worst setup 486.6 ps (slot 7, ``rlane_out_valid[0]`` to the merge). Hold 60.0 ps (slots 2 and 5, ``dlane_out_sop[0]``)
+     - Worst setup 495.9 ps (result link 5, slot 7's lane 1 station to the merge). Hold 52.2 ps (link 5, slot 6's lane 0 station to slot 5's own link)
    * - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[4]``
      - ``clk``
      - 30%, 70%
      - input 823 ps
      - as the link inputs. ``scan_en`` and ``test_mode`` are constants by case analysis
-     - ``scan_in`` hold 34.5 ps (slot 7) and 46.0 ps (slot 0)
+     - ``scan_in`` hold 30.5 ps (``scan_in[42]``, slot 7) and 32.5 ps (``scan_in[43]``, slot 7)
    * - ``scan_out[0]`` to ``scan_out[4]``
      - ``clk``
      - 30%, 70%
@@ -488,25 +540,27 @@ One set of budgets holds in all eight slots, because every engine port is regist
      - one period from the outside edge, no hold
      - input 823 ps and ``set_max_delay`` 1,176 ps
      - the pin feeds the first stage of the engine's synchronizer and may change at any time
-     - from the cluster's synchronizer, 402.1 ps (slot 4) to 798.7 ps (slot 0)
+     - from the cluster's synchronizer, 449.3 ps (slot 3) to 836.8 ps (slot 7)
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_rst_n``, ``scan_in[5]``
      - ``ring_clk``
      - 30%, 70%
      - input 2,800 ps
      - the 70% share of the 4,000 ps ring period. ``ring_rst_n`` also has ``set_max_delay`` 4,000 ps and no hold
-     - setup 2,720.8 ps (slot 7 from slot 6), hold 65.5 ps (slot 0 from the ring controller)
+     - Worst setup 2,634.1 ps (ring, slot 6 to slot 7). Hold 51.0 ps (ring, the ring controller to slot 0)
    * - ``ring_out_valid``, ``ring_out_data``, ``scan_out[5]``
      - ``ring_clk``
      - 30%, 70%
      - output 2,800 ps
      - as the ring inputs
-     - setup 2,720.8 ps (slot 6 to slot 7), hold 53.6 ps (slot 7 to the ring controller)
+     - Worst setup 2,634.1 ps (ring, slot 6 to slot 7). Hold 54.2 ps (ring, slot 7 to the ring controller)
    * - every port, shift mode
      - both at 100 MHz
      - 70%, 30%
      - 3,000 ps of 10,000 ps
      - shift paths are short, so the outside gets a fixed 3 ns
-     - worst setup 4,785.4 ps (``ring_rst_n`` into slot 4), hold as the functional mode
+     - worst setup 4,993.6 ps (``ring_rst_n`` into slot 4), hold as the functional mode
+
+.. end generated engine-port-budgets
 
 The sign-off configuration of the engine states the same budgets for its own check (input 0 to 0.706 ns and output 0 to 0.823 ns on every port in the functional mode, 2.8 ns on the ring ports, 3.0 ns in the shift mode). It gives the inputs the gate-enable bound of 0.706 ns throughout, which the SDC tightens for the ``clk`` data inputs to 0.823 ns of outside delay.
 
@@ -515,9 +569,17 @@ The cluster's own port budgets face the chip. They are in the integration notes 
 Flat timing by slot
 -------------------
 
-The budgets are checked flat, with both levels timed together and every slot read from the routed engine's netlist and parasitics, under the cluster's SDC and the engine's own crossings and SRAM derates (``make flat-timing``). In flat-r3 every group of every slot met setup at SS and hold at FF, in both modes, and the flat timing check passed. The inside setup runs into an SRAM write port and is an estimate.
+The budgets are checked flat, with both levels timed together and every slot read from the routed engine's netlist and parasitics, under the cluster's SDC and the engine's own crossings and SRAM derates (``make flat-timing``).
 
-.. list-table:: Flat timing of the functional mode, worst slack in ps, setup at SS and hold at FF (flat-r3)
+.. begin generated flat-slots-intro, written by make integration-tables: do not edit by hand
+
+In flat-l1 every group of every slot met setup at SS and hold at FF, in both modes, and the flat timing check finds no fault in its tables. The inside setup ends at an SRAM pin (``u_window.banks[1].u_bank.macro/addr_in[7]``) and is an estimate.
+
+.. end generated flat-slots-intro
+
+.. begin generated flat-slots, written by make integration-tables: do not edit by hand
+
+.. list-table:: Flat timing of the functional mode, worst slack in ps, setup at SS and hold at FF (flat-l1)
    :header-rows: 1
 
    * - Slot
@@ -528,63 +590,65 @@ The budgets are checked flat, with both levels timed together and every slot rea
      - Outputs, setup
      - Outputs, hold
    * - 0
-     - +56.5
-     - +9.4
-     - +212.0
-     - +46.0
-     - +487.0
-     - +62.4
+     - +47.5
+     - +9.8
+     - +235.1
+     - +36.2
+     - +499.2
+     - +72.1
    * - 1
-     - +56.5
-     - +9.4
-     - +628.5
-     - +62.4
-     - +612.9
-     - +62.3
+     - +47.5
+     - +9.8
+     - +606.1
+     - +72.0
+     - +616.9
+     - +52.3
    * - 2
-     - +56.5
-     - +9.4
-     - +547.0
-     - +62.3
-     - +630.9
-     - +60.0
+     - +47.5
+     - +9.8
+     - +536.4
+     - +52.3
+     - +618.3
+     - +59.7
    * - 3
-     - +56.5
-     - +9.4
-     - +402.4
-     - +60.0
-     - +634.2
-     - +77.1
+     - +47.5
+     - +9.8
+     - +449.3
+     - +59.7
+     - +640.1
+     - +72.3
    * - 4
-     - +56.5
-     - +9.4
-     - +402.1
-     - +60.0
-     - +635.3
-     - +77.0
+     - +47.5
+     - +9.8
+     - +449.4
+     - +59.7
+     - +641.3
+     - +72.4
    * - 5
-     - +56.5
-     - +9.4
-     - +546.7
-     - +62.3
-     - +629.3
-     - +60.0
+     - +47.5
+     - +9.8
+     - +536.4
+     - +52.2
+     - +617.4
+     - +59.7
    * - 6
-     - +56.5
-     - +9.4
-     - +627.5
-     - +62.3
-     - +612.0
-     - +62.3
+     - +47.5
+     - +9.8
+     - +604.4
+     - +72.4
+     - +616.5
+     - +52.2
    * - 7
-     - +56.5
-     - +9.4
-     - +217.7
-     - +34.5
-     - +486.6
-     - +53.6
+     - +47.5
+     - +9.8
+     - +253.7
+     - +30.5
+     - +495.9
+     - +54.2
 
-The inputs of slots 0 and 7 have the least room, since dispatch and merge in the top strip drive them. The engine clock pins of the eight slots lie within 6.7 ps of each other at SS and 4.5 ps at FF, against the 20 ps that the budget allows.
+The inputs of slots 0 and 7 have the least room in flat-l1, since dispatch and merge in the top strip drive them. The engine clock pins of the slots lie within 10.4 ps of each other at SS and 11.4 ps at FF, against the 20 ps that the budget allows.
+
+.. end generated flat-slots
 
 What was not checked
 --------------------
@@ -592,4 +656,4 @@ What was not checked
 - The segment lengths are centroid distances. The registers of one station spread over up to 70 um (return lane 1 runs from x 80.7 to 150.4 um), so one bit's segment can differ from the listed length by about that much.
 - The slacks rest on the SRAMs' typical-only views and are estimates wherever a group's worst path touches an SRAM (the inside setup of every slot).
 - The hold of the clock-gate enables (``dlane_in_valid``, ``rlane_in_valid``, ``rlane_out_ready``) is not reported on its own, because no segment's worst hold path ends at a clock gate.
-- The cluster's grid above M5 was redesigned for its IR-drop share (cluster-5), with straps that take 20% of M6 and 10% of M7. The ring, reset and test wires above were read again on cluster-6, which carries that grid.
+- The cluster's grid above M5 was redesigned for its IR-drop share, with straps that take 20% of M6 and 10% of M7. The ring, reset and test wires above are read from the layout that their table names, which carries that grid.

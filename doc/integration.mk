@@ -58,7 +58,7 @@ integration-tables-case:
 	@$(call expect_failure,timing_tables_bad_ir,$(call timing_tables,cluster_bad_ir),cannot read ir item drop/VDD)
 	@$(call expect_failure,timing_tables_missing_compare,$(call timing_tables,cluster,--handoff-compare \
 	  $(TIMING_CASES)/absent.txt --handoff-run handoff),no $(TIMING_CASES)/absent.txt)
-	@$(call expect_failure,generated_missing_block,python3 doc/generated.py $(FLAT_DIR)/cases/blocks $(INTEGRATION_DOCS),no block pins was written)
+	@$(call expect_failure,generated_missing_block,python3 doc/generated.py $(FLAT_DIR)/cases/blocks $(INTEGRATION_DOCS),no block pin-span was written)
 
 # The passing inputs are real runs cut to the lines and checks that the tables read, with the flat run's inputs moved
 # into the case folder

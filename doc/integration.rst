@@ -1,13 +1,13 @@
 Chamoli-DPI integration notes
 =============================
 
-``dpi_cluster`` is a hard block of 740.880 x 321.84 um that the chip places four times. All of its 358 signal pins are on the west edge on M4. Its supplies come in from above, through bumps that land on its own M9 straps. Inside, eight copies of the hardened engine ``dpi_engine`` (168.912 x 155.52 um, one GDS) stand in two rows of four east of a 25 um top strip, with the south row mirrored so that the SRAMs line the cluster's north and south edges and the engines' clock, ring and test pins face the center channel. The cluster routes signals on M1 to M7 over its whole outline and keeps M8 and M9 for its power mesh.
+``dpi_cluster`` is a hard block of 740.880 x 321.84 um that the chip places four times. All of its signal pins are on the west edge on M4. Its supplies come in from above, through bumps that land on its own M9 straps. Inside, eight copies of the hardened engine ``dpi_engine`` (168.912 x 155.52 um, one GDS) stand in two rows of four east of a 25 um top strip, with the south row mirrored so that the SRAMs line the cluster's north and south edges and the engines' clock, ring and test pins face the center channel. The cluster routes signals on M1 to M7 over its whole outline and keeps M8 and M9 for its power mesh.
 
-These notes give what the chip needs to place, connect, clock, reset, test and sign off the cluster. Figures name their run. The cluster's layout is that of release 1.0 (commit a35a869, run release-3), cluster-6, which has the signal pins and scan chains of cluster-3, the grid above M5 redesigned for IR drop (cluster-5) and hold repaired to 25 ps. The engine's is that of engine-7 (commit f8c3dae). The power and IR figures of the cluster come from so-cluster-ir on cluster-5 and agree with so-cluster-r3 of release-3 (1.47% VDD, 1.49% VSS). The engine is signed off and the cluster is not, and its open items are listed at the end.
+These notes give what the chip needs to place, connect, clock, reset, test and sign off the cluster. Figures name their run, and the open items are listed at the end.
 
 .. begin generated timing-runs, written by make integration-tables: do not edit by hand
 
-The clock arrivals and port figures come from the sign-off runs so-cluster-l1 of the cluster and so-engine-l1 of the engine, and from run flat-l1, which timed their netlists and parasitics flat, all at commit 741bee8.
+The layouts are those of runs engine-8 and cluster-7 at commit 741bee8. The power, IR drop, clock arrivals and port figures come from their sign-off runs so-engine-l1 of the engine and so-cluster-l1 of the cluster, and from run flat-l1, which timed the sign-off runs' netlists and parasitics flat.
 
 .. end generated timing-runs
 
@@ -18,7 +18,7 @@ The outline is a rectangle with its origin at the south-west corner, and the cor
 
 The bump grid sets how the four clusters can stand. Each rail has a bump every 50 um both ways, VDD at (35, 36.08) um and VSS at (10, 11.08) um from the cluster's origin, modulo 50 um. The two rails are 25 um apart in x and y, and the VDD rows lie about 8 um from the middle of each engine row. The IR figures below hold for bumps at exactly these places, so a cluster should stand with its origin on the chip's 50 um bump grid at that offset.
 
-For example, four R0 clusters in one column at a y pitch of 350 um keep every cluster on the grid. The column is 740.880 x 1,371.84 um, and each pair of neighbours is 28.16 um apart, which leaves a halo of 14.08 um on the north and south side of each cluster. All four west edges then face the same side, where the chip's ingress and egress logic stands. The halo on the west side holds the chip's drivers and loads of the 358 pins and should be sized by the chip's own routing. Two clusters side by side have not been run through the DRC deck together.
+For example, four R0 clusters in one column at a y pitch of 350 um keep every cluster on the grid. The column is 740.880 x 1,371.84 um, and each pair of neighbours is 28.16 um apart, which leaves a halo of 14.08 um on the north and south side of each cluster. All four west edges then face the same side, where the chip's ingress and egress logic stands. The halo on the west side holds the chip's drivers and loads of the signal pins and should be sized by the chip's own routing. Two clusters side by side have not been run through the DRC deck together.
 
 Because the rails are half a pitch apart, a mirrored cluster also fits. Its bumps then land on the same points of its own layout as in an R0 cluster, and its drop is the same. With the chip's array counted so that an R0 cluster fits at an origin of (0, 0) modulo 50 um, the origins that fit are:
 
@@ -45,12 +45,22 @@ For example, an MX cluster with its origin at (0, 350.32) um has its top edge at
 
 A cluster at another offset still connects, since the M9 straps of each rail are 10 um apart and every 16 um pad covers at least one strap of its net wherever it lands on the outline. Its drop would differ. In the design review's resistor model a shift of 25 um in y moved the drop by +8% on VDD and -11% on VSS (Design review, PG-3). No requirement or package rule fixes this array yet, so the chip must confirm it with the package.
 
-The ports occupy the west edge from y 0.732 to 241.692 um. The north 80 um of the west edge and the other three edges carry no signal pin.
+.. begin generated pin-span, written by make integration-tables: do not edit by hand
+
+In cluster-7 the 358 signal pins occupy the west edge from y 0.732 to 241.692 um. The north 80.1 um of the west edge and the other three edges carry no signal pin.
+
+.. end generated pin-span
 
 Pins
 ----
 
-Every signal pin is an 84 x 24 nm rectangle on M4, touching the west edge, on a 0.48 um pitch. ``clk`` and ``ring_clk`` are fixed at the middle of the edge, facing the center channel. The pin placer placed the others by their connections, so the bits of a bus are not in order along the edge, and ``in_data`` alone spans 132 um. The table gives the span of each port. The full list, pin by pin, is the PINS section of the cluster's DEF and the LEF abstract of the hand-off.
+.. begin generated pin-shapes, written by make integration-tables: do not edit by hand
+
+Every signal pin of cluster-7 is a rectangle of 84 x 24 nm on M4, touching the west edge, on a 0.48 um pitch, apart from ``clk`` and ``ring_clk``, and ``in_data`` alone spans 132 um.
+
+.. end generated pin-shapes
+
+``clk`` and ``ring_clk`` are fixed at the middle of the edge, facing the center channel. The pin placer placed the others by their connections, so the bits of a bus are not in order along the edge. The table gives the span of each port. The full list, pin by pin, is the PINS section of the cluster's DEF and the LEF abstract of the hand-off.
 
 .. begin generated pins, written by make integration-tables: do not edit by hand
 
@@ -212,9 +222,9 @@ Every signal pin is an 84 x 24 nm rectangle on M4, touching the west edge, on a 
 
 .. end generated pins
 
-The supply pins are the M9 straps, 74 for each net over the full height of the die, 2.0 um wide. They run 9 nm past the north and south edges. The M8 and M6 straps and the M1 and M2 rails also end at the west and east edges as pin shapes, one at each end, so the 64 M8 shapes of a net are its 32 straps. The chip connects at M9 only. M7 and M5 have no pin shapes.
-
 .. begin generated supply-pins, written by make integration-tables: do not edit by hand
+
+The supply pins are the M9 straps, 74 for each net over the full height of the die, 2.0 um wide (cluster-7). They run 9 nm past the north and south edges. The M8 and M6 straps and the M1 and M2 rails also end at the west and east edges as pin shapes, one at each end, so the 64 M8 shapes of a net are its 32 straps. M7 and M5 have no pin shapes.
 
 .. list-table:: Cluster supply pin shapes
    :header-rows: 1
@@ -239,6 +249,8 @@ The supply pins are the M9 straps, 74 for each net over the full height of the d
      - 1194
 
 .. end generated supply-pins
+
+The chip connects at M9 only.
 
 For reference, the engine's own pins, which the chip never sees, are placed as the bus plan needs them. The west-edge group is the own link and three lanes, the east-edge group the same three lanes one station later, and the channel side holds the clocks, resets, ring and scan pins.
 
@@ -269,15 +281,17 @@ For reference, the engine's own pins, which the chip never sees, are placed as t
 Power
 -----
 
-The grid runs from the cell rails on M1 and M2 to a mesh on M8 and M9, on which the chip's bumps land. The engines take their supplies at their own M5 straps, and the cluster's M6 straps cross every one of them. The widths and pitches were chosen to spread each engine's current before it climbs, and the specification derives them piece by piece (Chamoli-DPI specification, section Power grid above M5). The table gives the grid as read off the final DEF of run cluster-5, with the centre of the first strap of each rail.
+The grid runs from the cell rails on M1 and M2 to a mesh on M8 and M9, on which the chip's bumps land. The engines take their supplies at their own M5 straps, and the cluster's M6 straps cross every one of them. The widths and pitches were chosen to spread each engine's current before it climbs, and the specification derives them piece by piece (Chamoli-DPI specification, section Power grid above M5). ``make integration-tables`` writes the table from the cluster's final DEF, with the centre of the first strap of each rail.
 
-.. list-table:: Power grid of the cluster as laid out (run cluster-5)
+.. begin generated power-grid, written by make integration-tables: do not edit by hand
+
+.. list-table:: Power grid of the cluster as laid out (run cluster-7)
    :header-rows: 1
 
    * - Layer
      - Direction
      - Width (um)
-     - Pitch for each rail (um)
+     - Pitch for each rail (um), first centre
      - Where
    * - M1, M2
      - horizontal
@@ -287,7 +301,7 @@ The grid runs from the cell rails on M1 and M2 to a mesh on M8 and M9, on which 
    * - M5
      - vertical
      - 0.216
-     - 5.4
+     - 5.4, VSS at 1.2 and VDD at 1.632
      - top strip, channels and tie strip, and the engines' own straps, which are their supply pins
    * - M6
      - horizontal
@@ -297,7 +311,7 @@ The grid runs from the cell rails on M1 and M2 to a mesh on M8 and M9, on which 
    * - M7
      - vertical
      - 0.544
-     - 10.8, VSS at 4.0 and VDD at 9.4
+     - 10.8, VSS at 4 and VDD at 9.4
      - whole die
    * - M8
      - horizontal
@@ -309,15 +323,18 @@ The grid runs from the cell rails on M1 and M2 to a mesh on M8 and M9, on which 
      - 2.0
      - 10, VSS at 4 and VDD at 9
      - whole die, the supply pins
-   * - bumps
-     - 
-     - pad 16
-     - 50 both ways
-     - 84 for VDD at (35 + 50i, 36.08 + 50j) with i = 0 to 13 and j = 0 to 5, 105 for VSS at (10 + 50i, 11.08 + 50j) with i = 0 to 14 and j = 0 to 6
 
-Every pad covers two M9 straps of its net, 10 um apart. The sign-off command feeds each bump on both straps at five points 4 um apart along each (840 points for VDD and 1,050 for VSS) and takes the supplies there as ideal. A bump counts only if its whole pad lies on the outline, which leaves out the VDD column at x = 735 um, whose pads would overhang the east edge by 2.12 um.
+.. end generated power-grid
 
-The cluster's power on the bench workload is 319.2 mW at TT (so-cluster-ir), almost all of it the eight engines at 39.66 mW each (so-engine-3). That figure rests on the SRAMs' power as the specification states it (1.5 mW for each 256x128 and 0.5 mW for each smaller macro), so it is an estimate.
+The bumps have 16 um pads on a 50 um grid both ways, 84 for VDD at (35 + 50i, 36.08 + 50j) um with i = 0 to 13 and j = 0 to 5, and 105 for VSS at (10 + 50i, 11.08 + 50j) um with i = 0 to 14 and j = 0 to 6. Every pad covers two M9 straps of its net, 10 um apart. The sign-off command feeds each bump on both straps at five points 4 um apart along each (840 points for VDD and 1,050 for VSS) and takes the supplies there as ideal. A bump counts only if its whole pad lies on the outline, which leaves out the VDD column at x = 735 um, whose pads would overhang the east edge by 2.12 um.
+
+.. begin generated power, written by make integration-tables: do not edit by hand
+
+The cluster's power on the bench workload (test=workload) is 319.1 mW at TT (so-cluster-l1). Each engine counts with the 39.66 mW of its own run so-engine-l1, 317.3 mW in all.
+
+.. end generated power
+
+That figure rests on the SRAMs' power as the specification states it (1.5 mW for each 256x128 and 0.5 mW for each smaller macro), so it is an estimate.
 
 The chip may route nothing over the cluster. M1 to M7 carry the cluster's own wiring across the whole outline, and M8 and M9 carry its mesh. The chip's bumps land on the M9 straps at the bump points above.
 
@@ -325,6 +342,8 @@ IR-drop shares
 ~~~~~~~~~~~~~~
 
 The static drop allowed on each rail is 3% of the supply. The levels share it, because their drops add. The engine may drop 0.8% from its M5 supply pins to its cells, and the cluster 2.2% from the bumps to the engines' pins and its own cells. Both figures are measured from ideal supplies at the feed points, so the drop in the package and the bumps is not part of the 3%.
+
+.. begin generated ir-drop, written by make integration-tables: do not edit by hand
 
 .. list-table:: Static IR drop against the shares
    :header-rows: 1
@@ -336,16 +355,20 @@ The static drop allowed on each rail is 3% of the supply. The levels share it, b
      - Run
    * - engine
      - 0.8%
-     - 0.61%
-     - 0.55%
-     - so-engine-3, pass
+     - 0.51%
+     - 0.46%
+     - so-engine-l1, pass
    * - cluster
      - 2.2%
      - 1.47%
      - 1.49%
-     - so-cluster-ir, pass
+     - so-cluster-l1, pass
 
-The two levels together drop at most 2.08% on VDD and 2.04% on VSS. Like the power, these drops rest on the SRAMs' power as the specification states it and are estimates. Note that the sign-off's solver ties all pin shapes of an engine to one node and reports the drop at that node. With an equal share of the current on every M5 strap, a resistor model of M5 to M9 gave about 1.9% on VDD, still inside the 2.2% (Chamoli-DPI specification, section Power grid above M5). The cluster's worst points lie inside the east column of engines, in ``u_engine[4]`` at (651.2, 119.2) um for VDD and in ``u_engine[3]`` at (651.4, 202.5) um for VSS.
+The two levels together drop at most 1.98% on VDD and 1.94% on VSS. The cluster's worst points in so-cluster-l1 are in ``u_engine[4]`` at (651.2, 119.2) um for VDD and in ``u_engine[3]`` at (651.4, 202.5) um for VSS.
+
+.. end generated ir-drop
+
+Like the power, these drops rest on the SRAMs' power as the specification states it and are estimates. Note that the sign-off's solver ties all pin shapes of an engine to one node and reports the drop at that node. With an equal share of the current on every M5 strap, a resistor model of M5 to M9 gave about 1.9% on VDD, still inside the 2.2% (Chamoli-DPI specification, section Power grid above M5).
 
 Clocks
 ------
@@ -926,7 +949,13 @@ The scan shift simulation (``make scan-shift`` on the sign-off command's routed 
 Views and corners
 -----------------
 
-``make handoff`` writes the views of each level under ``build/handoff/LEVEL/``. Run handoff-2 wrote them from the layouts of engine-7 and cluster-5 (its routed cluster database has the checksum of cluster-5's), and the hand-off description lists every file (Chamoli-DPI hand-off views, section Files of a level).
+``make handoff`` writes the views of each level under ``build/handoff/LEVEL/``, and the hand-off description lists every file (Chamoli-DPI hand-off views, section Files of a level).
+
+.. begin generated handoff, written by make integration-tables: do not edit by hand
+
+The hand-off views were not compared with flat timing on this build (``make handoff-compare``), so these notes name no hand-off run and give no figure of the models.
+
+.. end generated handoff
 
 .. list-table::
    :header-rows: 1
@@ -961,17 +990,30 @@ Views and corners
 
 The SRAMs have a typical Liberty view only, which serves at every corner. Every figure and view that carries timing or power through them is therefore an estimate:
 
-- every path into or out of an SRAM, which includes the engine's worst setup path (the write data of window bank 0, +56.5 ps flat at SS) and its minimum period check at the class map,
+- every path into or out of an SRAM, which includes the engine's worst setup path (below) and its minimum period check at the class map,
 - the engine's Liberty models at every corner, which were made with the SRAMs' typical view (the engine's SDC derates the SRAMs by 10% each way instead of 5%),
 - the engines' clock insertion, which includes the SRAM clock pins,
 - the power and static IR drop, which add the specification's 1.5 and 0.5 mW for each macro to what the views state.
 
+.. begin generated sram-paths, written by make integration-tables: do not edit by hand
+
+The engine's worst setup path in flat-l1 ends at ``u_window.banks[1].u_bank.macro/addr_in[7]`` in every slot, +47.5 ps flat at SS. Timed alone in so-engine-l1, the engine finds its worst setup at ``u_window.banks[0].u_bank.macro/wd_in[37]``, +52.6 ps at SS.
+
+.. end generated sram-paths
+
 Open items
 ----------
 
-These stand open at the time of writing, from the pending list and the README:
+The M4.W.3 markers that release 1.0 left on the landing pads of the engine's SRAM supply vias are gone, since the engine's grid now draws an M4 bar under every V4 landing on an SRAM supply pin (run record SRAM supply landings: the cluster's M4.W.3 markers).
 
-- The cluster's sign-off in release-3 gives SIGNOFF OPEN with one open item, 11,587 markers of the deck's rule M4.W.3, every one inside an SRAM outline of an engine slot on the landing pads of the engine's SRAM supply vias. The sign-off command leaves those black boxes out of the deck at the engine's level but not one level up, and ``make drc-blackbox`` stands in (run record Cluster closure). A chip-level deck run with the real SRAM layouts merged in would settle it.
+.. begin generated drc, written by make integration-tables: do not edit by hand
+
+The sign-off's drc check passes on the engine in so-engine-l1 (0 judged markers) and passes on the cluster in so-cluster-l1 (0 judged markers).
+
+.. end generated drc
+
+These stand open:
+
 - Error 0x0b (class-map parity) cannot be caused from the cluster's ports. The engine bench causes it through a backdoor into the SRAM model.
 - Four mutant survivors (two in each level) change nothing that a test at the ports can see.
 - Timing, power and IR drop through the SRAMs are estimates on typical-only views.

@@ -56,7 +56,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 
 `make` builds both levels to GDS: synthesis, floorplan, scan swap, power grid, placement, scan stitching, clock trees, global and detailed routing, the ECO stage, fill and the GDS merge, with the engine's views written from its routed layout between the levels. Every stage saves a database under `build/`, and a stage runs again only when the content of its inputs changes. `make signoff-engine` and then `make signoff-cluster` run the sign-off command whole on each level. After them, `make flat-timing clock-skew` times both levels flat, every slot read from the engine's netlist and SPEF, at SS and FF in both modes, and measures the engine clock pins across the slots. It also lists every dangling driver and slot pin left open against the lane plan, writes the whole reports to `build/flat/reports/`, and writes `build/flat/bus_plan.txt`, the worst slack of every long-bus segment (runs/flat-2.rst). `make routed-check`, `make scan-shift`, `make scan-paths`, `make reset-x`, `make internal-checks` and `make mutant-probe` run the project's own checks, and each has a `-case` target that must fail on the bad inputs in `tests/cases/checks`. `make reset-sweep-case` runs the cluster bench's reset sweep on a copy of the RTL with a ring-node fault, and must fail too. `make pictures` draws the levels.
 
-`make integration-tables` rewrites the generated parts of the integration notes and the bus plan from one build: the pin and scan-chain tables from its layouts, the clock arrivals and port budgets from the sign-off runs of both levels and the flat run, and the link tables from the flat run's long-bus table. It stops unless the layouts are those that the sign-off runs checked and the flat run read the sign-off runs' netlists and parasitics, and it writes no document unless every table could be read. The documents name the runs, so they are given on the command line as `ENGINE_LAYOUT_RUN`, `CLUSTER_LAYOUT_RUN`, `ENGINE_SIGNOFF_RUN`, `CLUSTER_SIGNOFF_RUN`, `FLAT_RUN` and `RUN_COMMIT` (by default the checked-out commit). `INTEGRATION_BUILD`, `INTEGRATION_SIGNOFF` and `INTEGRATION_FLAT` point it at another build's layouts, sign-off runs and flat run, and `make integration-tables-case` must fail on its bad inputs.
+`make integration-tables` rewrites the generated parts of the integration notes and the bus plan from one build: from its layouts the pins and supply pins, the power grid, the scan chains, the bus plan's stations, channel crossings and the repeaters of the ring, reset and test nets; from the sign-off runs of both levels the power, the IR drop, the drc result, the clock arrivals and the cluster's port budgets; and from the flat run the engine's port budgets, the slack of every slot and every long-bus segment, the link tables and the spread of the engine clock pins. It stops unless the layouts are those that the sign-off runs checked and the flat run read the sign-off runs' netlists and parasitics, and it writes no document unless every block could be read. The documents name the runs, so they are given on the command line as `ENGINE_LAYOUT_RUN`, `CLUSTER_LAYOUT_RUN`, `ENGINE_SIGNOFF_RUN`, `CLUSTER_SIGNOFF_RUN`, `FLAT_RUN` and `RUN_COMMIT` (by default the checked-out commit). `INTEGRATION_BUILD`, `INTEGRATION_SIGNOFF` and `INTEGRATION_FLAT` point it at another build's layouts, sign-off runs and flat run. The hand-off models are compared with flat timing only by `make handoff-compare`, so its output is optional: `HANDOFF_COMPARE` names it and `HANDOFF_COMPARE_RUN` the hand-off run, and without them the notes say that no comparison was run on the build. `make integration-tables-case` must fail on its bad inputs.
 
 `make handoff` writes the hand-off views of both levels into `build/handoff/` from the routed databases: the GDS, the abstract with its supply pins, timing models at SS, TT and FF, netlists for LVS and for simulation, SPEF at SS and FF, the constraints of both modes and a manifest. It reads every abstract and model back into the router and checks that the cluster's GDS holds the engine in every slot. `make handoff-compare` times each level's model against its flat netlist at every port, and `make handoff-case` must fail on the bad views in `tests/cases/checks`. The models' clock-to-output arcs carry no OCV derate, so a reader derates the model's cell delays as our SDCs do. The hand-off description in `doc/` (Chamoli-DPI hand-off views) lists the files and how to read them. `HANDOFF_SOURCE` points the hand-off at another build folder, and `make handoff-flat` runs flat timing first and hands on its tables.
 
