@@ -337,7 +337,7 @@ The resets are tested by runs of the cluster testbench, each named below by its 
      - What the run does
    * - Core reset alone, in mid-traffic
      - ``resets``
-     - A core reset of 12 cycles, 1,500 cycles after the workload streams were queued on every slot. Afterwards the cluster's DROPPED is kept, every engine reads PAUSED and CORE_RESET_SEEN with TABLES_VALID clear, streams queued before the resume give no record for 2,000 cycles, and after the resume they give exact records from the tables loaded before the reset.
+     - A core reset of 12 cycles, 1,500 cycles after the workload streams were queued on every slot. Afterwards the cluster's DROPPED is kept, every engine reads PAUSED and CORE_RESET_SEEN with TABLES_VALID clear, streams queued before the resume give no record for 1,000 cycles, and after the resume they give exact records from the tables loaded before the reset.
    * - Ring reset alone, in mid-traffic
      - ``resets``
      - A ring reset of 8 cycles while every slot is in a stream of about 8 KiB. The streams end with exact records, DROPPED falls from 255 to 0, every engine reads PAUSE_REQUESTED with TABLES_VALID and CORE_RESET_SEEN clear, and no slot takes its next stream before a resume. A second ring reset cuts a broadcast write whose remaining words look like resume headers, and every engine must still read paused afterwards.

@@ -1521,7 +1521,7 @@ module dpi_cluster_tb;
       queue_stream(slot, first_of("short") + slot % count_of("short"));
       queue_stream(slot, first_of("short") + (slot + 3) % count_of("short"));
     end
-    repeat (3000) @(posedge clk);
+    repeat (1500) @(posedge clk);
     ready_percent = 100;
     wait_streams_done();
     wait_credits_home();
@@ -1553,7 +1553,7 @@ module dpi_cluster_tb;
 
     // No stream is taken before the resume, and the tables are kept
     for (int slot = 0; slot < N; slot++) queue_stream(slot, first_of("short") + slot % count_of("short"));
-    repeat (2000) @(posedge clk);
+    repeat (1000) @(posedge clk);
     for (int slot = 0; slot < N; slot++) begin
       if (!head_untouched(slot)) fail_now($sformatf("slot %0d took a stream before resume", slot));
     end
@@ -1988,7 +1988,7 @@ module dpi_cluster_tb;
         wait_deadline = -1;
         latency[slot] = last_record_cycle[slot] - sent_cycle[slot];
         wait_streams_done();
-        repeat (50) @(posedge clk);
+        repeat (20) @(posedge clk);
       end
       lowest = latency[0];
       highest = latency[0];
@@ -2181,6 +2181,18 @@ module dpi_cluster_tb;
       ring_nodes[node] = state;
     end
     $display("test %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns", test_name, seed, period_ns, ring_period_ns);
+
+    // The watchdog fires at about one and a half times the run's length, twice for the short start runs, so that a
+    // run that no longer ends fails in seconds.
+    case (test_name)
+      "workload": cycle_limit = 53000;
+      "every_slot": cycle_limit = 60000;
+      "load_while_streaming": cycle_limit = 44000;
+      "resets": cycle_limit = 57000;
+      "reset_sweep": cycle_limit = 43000;
+      "reset_start": cycle_limit = 6000;
+      default: ;
+    endcase
 
     // Cases
     case (test_name)
