@@ -181,8 +181,9 @@ dpi_engine-gds: $(BUILD)/dpi_engine/final.gds
 dpi_cluster-gds: $(BUILD)/dpi_cluster/final.gds
 
 # Pictures of the levels, drawn by openroad without a display
-# $(call picture,LEVEL,DEF,PNG,WIRES,AREA), at a size that suits the run records
-picture = QT_QPA_PLATFORM=offscreen DEF=$(2) PNG=$(3) RESOLUTION=$(if $(5),0.15,$(if $(filter dpi_cluster,$(1)),0.6,0.25)) \
+# $(call picture,LEVEL,DEF,PNG,WIRES,AREA[,RESOLUTION,SUPPLIES]), at a size that suits the run records
+picture = QT_QPA_PLATFORM=offscreen DEF=$(2) PNG=$(3) \
+  RESOLUTION=$(or $(6),$(if $(5),0.15,$(if $(filter dpi_cluster,$(1)),0.6,0.25))) SUPPLIES="$(7)" \
   WIRES="$(4)" AREA="$(5)" EXTRA_LEFS="$(if $(filter dpi_cluster,$(1)),$(BUILD)/dpi_engine/views/dpi_engine.lef)" \
   openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 \
   || { tail -n 20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
@@ -196,9 +197,13 @@ $(BUILD)/%/routed.png: $(BUILD)/%/final.def flow/picture.tcl
 $(BUILD)/dpi_engine/gaps.png: $(BUILD)/dpi_engine/final.def flow/picture.tcl
 	$(call picture,dpi_engine,$<,$@,M3 M5,0 60 168.912 155.52)
 
+# The west end of u_dfa.u_trans_low's supply pins, with the M4 bars under the V4 landings of the M5 straps
+$(BUILD)/dpi_engine/landings.png: $(BUILD)/dpi_engine/final.def flow/picture.tcl
+	$(call picture,dpi_engine,$<,$@,M4 V4 M5,151.9 118.0 158.5 121.2,0.005,1)
+
 .PHONY: pictures
 pictures: $(foreach level,dpi_engine dpi_cluster,$(BUILD)/$(level)/placed.png $(BUILD)/$(level)/routed.png) \
-  $(BUILD)/dpi_engine/gaps.png
+  $(BUILD)/dpi_engine/gaps.png $(BUILD)/dpi_engine/landings.png
 
 # CI: the engine through global placement, its last netlist against the RTL, and the early sign-off run of both
 # levels, the engine on its placed DEF and the cluster on its synthesized netlist with the engine's views

@@ -6,7 +6,8 @@ foreach lef [concat $::env(CELL_LEFS) $::env(SRAM_LEFS) $::env(EXTRA_LEFS)] {
 }
 read_def $::env(DEF)
 
-# Supplies hidden, since the straps and rails would cover the rest. WIRES may also name the layers to show.
+# Supplies hidden unless SUPPLIES=1, since the straps and rails would cover the rest. WIRES may also name the layers
+# to show.
 set wires [expr {[info exists ::env(WIRES)] ? $::env(WIRES) : 0}]
 set options {}
 foreach layer [[ord::get_db_tech] getLayers] {
@@ -18,7 +19,9 @@ foreach layer [[ord::get_db_tech] getLayers] {
         lappend options -display_option [list "Layers/$name" false]
     }
 }
-lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+if {![info exists ::env(SUPPLIES)] || $::env(SUPPLIES) ne "1"} {
+    lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+}
 if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
     lappend options -area $::env(AREA)
 }

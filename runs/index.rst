@@ -233,4 +233,4 @@ Records: count.rst (engine count), engine-route.rst (the engine from placement t
 
 handoff-1 and handoff-2 are ``make handoff``, the second on engine-7 and the cluster rebuilt with its new power grid, and compare-0 and compare-1 are the comparisons of their models with flat timing, the second by ``make handoff-compare``.
 
-Excerpts of the reports are in excerpts/. The pictures are engine_routed.png (the routed engine of engine-7, signal wires shown, supplies hidden), engine_gaps.png (M3 and M5 alone over the engine's macro band, the wiring through the SRAM gaps), cluster_routed.png (cluster-5, engines as abstracts; cluster-6 differs by its hold buffers) and cluster_placed.png (the placed cluster of an earlier run, before freeze).
+Excerpts of the reports are in excerpts/. The pictures, drawn by ``make pictures``, are engine_routed.png (the routed engine of engine-8, signal wires shown, supplies hidden), engine_gaps.png (M3 and M5 alone over engine-8's macro band, the wiring through the SRAM gaps), engine_landings.png (M4, V4 and M5 with the supplies over the west end of ``u_dfa.u_trans_low`` in engine-8: the M5 straps, the SRAM's M4 supply pins and, brighter, the 0.528 um M4 bars under each landing, those of the first strap slid east of the signal pins), cluster_routed.png (cluster-7, engines as abstracts) and cluster_placed.png (the placed cluster of an earlier run, before freeze).
