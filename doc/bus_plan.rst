@@ -10,7 +10,7 @@ How the figures were taken
 
 .. begin generated bus-layout-runs, written by make integration-tables: do not edit by hand
 
-Lengths and repeaters come from the routed layouts of runs engine-8 and cluster-7 (commit 741bee8).
+Lengths and repeaters come from the routed layouts of runs engine-8 and cluster-7 (commit 31c10a9).
 
 .. end generated bus-layout-runs
 
@@ -18,7 +18,7 @@ Lengths and repeaters come from the routed layouts of runs engine-8 and cluster-
 
 .. begin generated bus-flat-runs, written by make integration-tables: do not edit by hand
 
-Slacks come from run flat-l1, which times the netlists and SPEF of the sign-off runs so-engine-l1 and so-cluster-l1 together. Setup is at SS and hold at FF, in the functional mode unless a cell says otherwise. Besides the worst path of each slot group, flat-l1 writes a long-bus table with the worst setup and hold of every register-to-register segment of the plan in both modes. ``make integration-tables`` writes the tables and slack sentences of this page from that table and the slot groups (``doc/layout_tables.py bus`` and ``doc/timing_tables.py``), with the lengths, layers and repeaters of cluster-7, and each names the runs that it was written from. Every slack is the figure of its own segment or group.
+Slacks come from run flat-r4, which times the netlists and SPEF of the sign-off runs so-engine-r4 and so-cluster-r4 together. Setup is at SS and hold at FF, in the functional mode unless a cell says otherwise. Besides the worst path of each slot group, flat-r4 writes a long-bus table with the worst setup and hold of every register-to-register segment of the plan in both modes. ``make integration-tables`` writes the tables and slack sentences of this page from that table and the slot groups (``doc/layout_tables.py bus`` and ``doc/timing_tables.py``), with the lengths, layers and repeaters of cluster-7, and each names the runs that it was written from. Every slack is the figure of its own segment or group.
 
 .. end generated bus-flat-runs
 
@@ -89,7 +89,7 @@ Each link is 70 wires east (valid, header, end, 3 byte-count bits, 64 data bits)
 
 .. begin generated dispatch-links, written by make integration-tables: do not edit by hand
 
-.. list-table:: Dispatch links, forward wires (engine-8, cluster-7, flat-l1 at 741bee8)
+.. list-table:: Dispatch links, forward wires (engine-8, cluster-7, flat-r4 at 31c10a9)
    :header-rows: 1
 
    * - Link
@@ -153,13 +153,13 @@ N0 to N3 are slots 0 to 3, and S0 to S3 are slots 7 to 4 (column 0 to column 3 o
 
 .. begin generated link-worst, written by make integration-tables: do not edit by hand
 
-Over every link segment in flat-l1, the worst setup is 235.1 ps, on the forward wires of link 1 from dispatch to slot 0's lane 0 station, and the worst hold is 52.2 ps, on the forward wires of link 5 from slot 6's lane 0 station to slot 5's own link.
+Over every link segment in flat-r4, the worst setup is 235.1 ps, on the forward wires of link 1 from dispatch to slot 0's lane 0 station, and the worst hold is 52.2 ps, on the forward wires of link 5 from slot 6's lane 0 station to slot 5's own link.
 
 .. end generated link-worst
 
 .. begin generated dispatch-credits, written by make integration-tables: do not edit by hand
 
-.. list-table:: Dispatch links, credits from the engine back to dispatch (engine-8, cluster-7, flat-l1 at 741bee8)
+.. list-table:: Dispatch links, credits from the engine back to dispatch (engine-8, cluster-7, flat-r4 at 31c10a9)
    :header-rows: 1
 
    * - Link
@@ -226,7 +226,7 @@ Each result link is 65 wires west (valid and 64 data bits) and one ready east. S
 
 .. begin generated result-links, written by make integration-tables: do not edit by hand
 
-.. list-table:: Result links, records from the engine to the merge (engine-8, cluster-7, flat-l1 at 741bee8)
+.. list-table:: Result links, records from the engine to the merge (engine-8, cluster-7, flat-r4 at 31c10a9)
    :header-rows: 1
 
    * - Link
@@ -288,7 +288,7 @@ Each result link is 65 wires west (valid and 64 data bits) and one ready east. S
 
 .. begin generated result-readies, written by make integration-tables: do not edit by hand
 
-.. list-table:: Result links, readies from the merge outward (engine-8, cluster-7, flat-l1 at 741bee8)
+.. list-table:: Result links, readies from the merge outward (engine-8, cluster-7, flat-r4 at 31c10a9)
    :header-rows: 1
 
    * - Link
@@ -355,7 +355,7 @@ Every engine has three forward and three return lanes, each with its credit or r
 
 .. begin generated tied-lanes, written by make integration-tables: do not edit by hand
 
-Their inputs are tied low, and their registers are timed like the others (the worst setup of slot 3's and slot 4's output groups, 640.1 and 641.3 ps in flat-l1, starts in a return lane that no link uses).
+Their inputs are tied low, and their registers are timed like the others (the worst setup of slot 3's and slot 4's output groups, 640.1 and 641.3 ps in flat-r4, starts in a return lane that no link uses).
 
 .. end generated tied-lanes
 
@@ -419,7 +419,7 @@ These nets leave the top strip in the center channel and reach each engine at it
 
 .. begin generated channel-nets, written by make integration-tables: do not edit by hand
 
-.. list-table:: Ring, resets, clocks and test nets (engine-8, cluster-7, flat-l1 at 741bee8)
+.. list-table:: Ring, resets, clocks and test nets (engine-8, cluster-7, flat-r4 at 31c10a9)
    :header-rows: 1
 
    * - Net group
@@ -483,7 +483,7 @@ The clocks and the two test controls have no segment slack. The clock trees are 
 
 .. begin generated test-controls, written by make integration-tables: do not edit by hand
 
-Their wires are checked for slew instead, and the worst pin of either in flat-l1 is ``u_engine[7]/test_mode`` at 214.0 ps against the flat check's limit of 320 ps at SS. The ring's own port path, from ``ring_in_data[5]`` to the ring controller, has 1,260.9 ps of setup and is not an engine segment.
+Their wires are checked for slew instead, and the worst pin of either in flat-r4 is ``u_engine[7]/test_mode`` at 214.0 ps against the flat check's limit of 320 ps at SS. The ring's own port path, from ``ring_in_data[5]`` to the ring controller, has 1,260.9 ps of setup and is not an engine segment.
 
 .. end generated test-controls
 
@@ -494,7 +494,7 @@ One set of budgets holds in all eight slots, because every engine port is regist
 
 .. begin generated engine-port-budgets, written by make integration-tables: do not edit by hand
 
-``make integration-tables`` wrote the flat figures from the long-bus segments of flat-l1. A segment's figure is the worst path of the whole segment, so a port group is given the segments whose worst path ends at a register of its kind.
+``make integration-tables`` wrote the flat figures from the long-bus segments of flat-r4. A segment's figure is the worst path of the whole segment, so a port group is given the segments whose worst path ends at a register of its kind.
 
 .. list-table:: Engine port budgets
    :header-rows: 1
@@ -504,7 +504,7 @@ One set of budgets holds in all eight slots, because every engine port is regist
      - Inside, outside
      - SDC delay
      - Reason
-     - Flat figure (flat-l1)
+     - Flat figure (flat-r4)
    * - ``dl_valid``, ``dl_sop``, ``dl_eop``, ``dl_bytes``, ``dl_data``, ``rl_ready``, ``dlane_in_sop``, ``dlane_in_eop``, ``dlane_in_bytes``, ``dlane_in_data``, ``dlane_out_credit``, ``rlane_in_data``
      - ``clk``
      - 30%, 70%
@@ -573,13 +573,13 @@ The budgets are checked flat, with both levels timed together and every slot rea
 
 .. begin generated flat-slots-intro, written by make integration-tables: do not edit by hand
 
-In flat-l1 every group of every slot met setup at SS and hold at FF, in both modes, and the flat timing check finds no fault in its tables. The inside setup ends at an SRAM pin (``u_window.banks[1].u_bank.macro/addr_in[7]``) and is an estimate.
+In flat-r4 every group of every slot met setup at SS and hold at FF, in both modes, and the flat timing check finds no fault in its tables. The inside setup ends at an SRAM pin (``u_window.banks[1].u_bank.macro/addr_in[7]``) and is an estimate.
 
 .. end generated flat-slots-intro
 
 .. begin generated flat-slots, written by make integration-tables: do not edit by hand
 
-.. list-table:: Flat timing of the functional mode, worst slack in ps, setup at SS and hold at FF (flat-l1)
+.. list-table:: Flat timing of the functional mode, worst slack in ps, setup at SS and hold at FF (flat-r4)
    :header-rows: 1
 
    * - Slot
@@ -646,7 +646,7 @@ In flat-l1 every group of every slot met setup at SS and hold at FF, in both mod
      - +495.9
      - +54.2
 
-The inputs of slots 0 and 7 have the least room in flat-l1, since dispatch and merge in the top strip drive them. The engine clock pins of the slots lie within 10.4 ps of each other at SS and 11.4 ps at FF, against the 20 ps that the budget allows.
+The inputs of slots 0 and 7 have the least room in flat-r4, since dispatch and merge in the top strip drive them. The engine clock pins of the slots lie within 10.4 ps of each other at SS and 11.4 ps at FF, against the 20 ps that the budget allows.
 
 .. end generated flat-slots
 

@@ -7,7 +7,7 @@ These notes give what the chip needs to place, connect, clock, reset, test and s
 
 .. begin generated timing-runs, written by make integration-tables: do not edit by hand
 
-The layouts are those of runs engine-8 and cluster-7 at commit 741bee8. The power, IR drop, clock arrivals and port figures come from their sign-off runs so-engine-l1 of the engine and so-cluster-l1 of the cluster, and from run flat-l1, which timed the sign-off runs' netlists and parasitics flat.
+The layouts are those of runs engine-8 and cluster-7 at commit 31c10a9. The power, IR drop, clock arrivals and port figures come from their sign-off runs so-engine-r4 of the engine and so-cluster-r4 of the cluster, and from run flat-r4, which timed the sign-off runs' netlists and parasitics flat.
 
 .. end generated timing-runs
 
@@ -330,7 +330,7 @@ The bumps have 16 um pads on a 50 um grid both ways, 84 for VDD at (35 + 50i, 36
 
 .. begin generated power, written by make integration-tables: do not edit by hand
 
-The cluster's power on the bench workload (test=workload) is 319.1 mW at TT (so-cluster-l1). Each engine counts with the 39.66 mW of its own run so-engine-l1, 317.3 mW in all.
+The cluster's power on the bench workload (test=workload) is 319.1 mW at TT (so-cluster-r4). Each engine counts with the 39.66 mW of its own run so-engine-r4, 317.3 mW in all.
 
 .. end generated power
 
@@ -357,14 +357,14 @@ The static drop allowed on each rail is 3% of the supply. The levels share it, b
      - 0.8%
      - 0.51%
      - 0.46%
-     - so-engine-l1, pass
+     - so-engine-r4, pass
    * - cluster
      - 2.2%
      - 1.47%
      - 1.49%
-     - so-cluster-l1, pass
+     - so-cluster-r4, pass
 
-The two levels together drop at most 1.98% on VDD and 1.94% on VSS. The cluster's worst points in so-cluster-l1 are in ``u_engine[4]`` at (651.2, 119.2) um for VDD and in ``u_engine[3]`` at (651.4, 202.5) um for VSS.
+The two levels together drop at most 1.98% on VDD and 1.94% on VSS. The cluster's worst points in so-cluster-r4 are in ``u_engine[4]`` at (651.2, 119.2) um for VDD and in ``u_engine[3]`` at (651.4, 202.5) um for VSS.
 
 .. end generated ir-drop
 
@@ -411,7 +411,7 @@ The chip should expect the insertion delays below from the cluster's clock pins.
      - 262.9 to 277.8, mean 271.6
      - 177.3 to 186.4
 
-``make integration-tables`` wrote the table from the clock check of the cluster's sign-off run so-cluster-l1 (first column) and from the flat run flat-l1 (the other columns), which has no TT session. Flat timing counts the port budgets from the register nearest the mean over both levels, 509.1 ps at SS, which is 26.8 ps earlier than the cluster alone counts them. Inside an engine the tree adds 169.9 to 170.6 ps at SS and 107.2 to 107.4 ps at FF after its pin (flat-l1). The engine's own sign-off run so-engine-l1 puts the mean of its registers 186.1 ps after its ``clk`` pin at SS, 139.8 ps at TT and 115.3 ps at FF.
+``make integration-tables`` wrote the table from the clock check of the cluster's sign-off run so-cluster-r4 (first column) and from the flat run flat-r4 (the other columns), which has no TT session. Flat timing counts the port budgets from the register nearest the mean over both levels, 509.1 ps at SS, which is 26.8 ps earlier than the cluster alone counts them. Inside an engine the tree adds 169.9 to 170.6 ps at SS and 107.2 to 107.4 ps at FF after its pin (flat-r4). The engine's own sign-off run so-engine-r4 puts the mean of its registers 186.1 ps after its ``clk`` pin at SS, 139.8 ps at TT and 115.3 ps at FF.
 
 .. end generated clocks
 
@@ -419,7 +419,7 @@ The cluster assumes that the chip clocks the registers facing its ports so that 
 
 .. begin generated port-registers, written by make integration-tables: do not edit by hand
 
-At SS that mean is 535.9 ps after the ``clk`` pin. The cluster's own port registers (231 on ``clk`` and 61 on ``ring_clk``) lie within 8.1 ps of the mean of the top's registers at every corner (so-cluster-l1).
+At SS that mean is 535.9 ps after the ``clk`` pin. The cluster's own port registers (231 on ``clk`` and 61 on ``ring_clk``) lie within 8.1 ps of the mean of the top's registers at every corner (so-cluster-r4).
 
 .. end generated port-registers
 
@@ -466,37 +466,37 @@ The Figure column gives the worst slack at the ports of each group, setup at SS 
      - input 600 ps
      - 576 ps
      - the ingress and egress links of the specification's limits
-     - setup 132.8 ps (flat-l1, ``in_slot[1]``) and 100.8 ps (so-cluster-l1, ``in_slot[1]``), hold 25.9 ps at FF (flat-l1, ``in_sop``)
+     - setup 132.8 ps (flat-r4, ``in_slot[1]``) and 100.8 ps (so-cluster-r4, ``in_slot[1]``), hold 25.9 ps at FF (flat-r4, ``in_sop``)
    * - ``in_link_up``, ``in_credit``, ``out_valid``, ``out_data``, ``scan_out`` of the ``clk`` chains
      - ``clk``
      - output 450 ps
      - 726 ps
      - as above. ``scan_out`` is cut in this mode, since nothing reads it while ``scan_en`` is low
-     - setup 275.6 ps (flat-l1, ``in_credit[0]``) and 336.3 ps (so-cluster-l1, ``in_credit[0]``), hold 44.8 ps at FF (flat-l1, ``out_data[20]``) and 58.3 ps (so-cluster-l1, ``out_data[20]``)
+     - setup 275.6 ps (flat-r4, ``in_credit[0]``) and 336.3 ps (so-cluster-r4, ``in_credit[0]``), hold 44.8 ps at FF (flat-r4, ``out_data[20]``) and 58.3 ps (so-cluster-r4, ``out_data[20]``)
    * - ``ring_in_valid``, ``ring_in_data``, ``scan_in`` of the ``ring_clk`` chains
      - ``ring_clk``
      - input 1,800 ps
      - 2,200 ps
      - the die's ring, registered at every node
-     - setup 1,260.9 ps (flat-l1, ``ring_in_data[5]``), hold 35.9 ps at FF (flat-l1, ``ring_in_data[13]``)
+     - setup 1,260.9 ps (flat-r4, ``ring_in_data[5]``), hold 35.9 ps at FF (flat-r4, ``ring_in_data[13]``)
    * - ``ring_out_valid``, ``ring_out_data``, ``scan_out`` of the ``ring_clk`` chains
      - ``ring_clk``
      - output 1,800 ps
      - 2,200 ps
      - as above
-     - setup 1,785.4 ps (flat-l1, ``ring_out_data[15]``), hold 81.9 ps at FF (flat-l1, ``ring_out_data[3]``)
+     - setup 1,785.4 ps (flat-r4, ``ring_out_data[15]``), hold 81.9 ps at FF (flat-r4, ``ring_out_data[3]``)
    * - ``rst_n``, ``ring_rst_n``
      - own clock
      - input 600 ps and 1,800 ps, from the clock's source
      - to one period
      - see Resets
-     - setup 434.3 ps (``rst_n``) and 2,057.7 ps (``ring_rst_n``) at SS (flat-l1), timed by ``set_max_delay`` alone and without hold, as the constraint check of so-cluster-l1 reports
+     - setup 434.3 ps (``rst_n``) and 2,057.7 ps (``ring_rst_n``) at SS (flat-r4), timed by ``set_max_delay`` alone and without hold, as the constraint check of so-cluster-r4 reports
    * - every port, shift mode
      - both at 100 MHz
      - 3,000 ps of 10,000 ps
      - 7,000 ps
      - shift paths are short
-     - setup 5,750.3 ps (flat-l1, ``rst_n``) and 5,722.4 ps (so-cluster-l1, ``rst_n``), hold 25.9 ps at FF (flat-l1, ``in_sop``)
+     - setup 5,750.3 ps (flat-r4, ``rst_n``) and 5,722.4 ps (so-cluster-r4, ``rst_n``), hold 25.9 ps at FF (flat-r4, ``in_sop``)
 
 .. end generated port-budgets
 
@@ -953,7 +953,7 @@ Views and corners
 
 .. begin generated handoff, written by make integration-tables: do not edit by hand
 
-The hand-off views were not compared with flat timing on this build (``make handoff-compare``), so these notes name no hand-off run and give no figure of the models.
+``make handoff-compare`` timed each level's model of run handoff-3 against its flat netlist at every functional port at SS and FF: the models lie within 1.2 ps of flat timing, at most 0.1 ps optimistic.
 
 .. end generated handoff
 
@@ -997,18 +997,18 @@ The SRAMs have a typical Liberty view only, which serves at every corner. Every 
 
 .. begin generated sram-paths, written by make integration-tables: do not edit by hand
 
-The engine's worst setup path in flat-l1 ends at ``u_window.banks[1].u_bank.macro/addr_in[7]`` in every slot, +47.5 ps flat at SS. Timed alone in so-engine-l1, the engine finds its worst setup at ``u_window.banks[0].u_bank.macro/wd_in[37]``, +52.6 ps at SS.
+The engine's worst setup path in flat-r4 ends at ``u_window.banks[1].u_bank.macro/addr_in[7]`` in every slot, +47.5 ps flat at SS. Timed alone in so-engine-r4, the engine finds its worst setup at ``u_window.banks[0].u_bank.macro/wd_in[37]``, +52.6 ps at SS.
 
 .. end generated sram-paths
 
 Open items
 ----------
 
-The M4.W.3 markers that release 1.0 left on the landing pads of the engine's SRAM supply vias are gone, since the engine's grid now draws an M4 bar under every V4 landing on an SRAM supply pin (run record SRAM supply landings: the cluster's M4.W.3 markers).
+Both levels are signed off in release 1.1 (commit 31c10a9, run release-4): the sign-off command gives SIGNOFF PASS on the engine and on the cluster, and every project script passes. The M4.W.3 markers that release 1.0 left on the landing pads of the engine's SRAM supply vias are gone, since the engine's grid now draws an M4 bar under every V4 landing on an SRAM supply pin (run record SRAM supply landings: the cluster's M4.W.3 markers).
 
 .. begin generated drc, written by make integration-tables: do not edit by hand
 
-The sign-off's drc check passes on the engine in so-engine-l1 (0 judged markers) and passes on the cluster in so-cluster-l1 (0 judged markers).
+The sign-off's drc check passes on the engine in so-engine-r4 (0 judged markers) and passes on the cluster in so-cluster-r4 (0 judged markers).
 
 .. end generated drc
 

@@ -1,31 +1,31 @@
 name,figure,value
 dpi_cluster,bench_bytes_per_cycle,2.082
-dpi_cluster,cell_area_um2,3216.39
+dpi_cluster,cell_area_um2,3352.39
 dpi_cluster,core_area_um2,238445
 dpi_cluster,die_area_um2,238445
 dpi_cluster,excepted_endpoints,714
 dpi_cluster,exceptions,17
-dpi_cluster,hold_slack_ns,0.024464
+dpi_cluster,hold_slack_ns,0.02428
 dpi_cluster,max_delays_ns,15.176
 dpi_cluster,multicycles,3
 dpi_cluster,period_ns,1.176
-dpi_cluster,power_mw,319.191
-dpi_cluster,setup_slack_ns,0.128894
+dpi_cluster,power_mw,319.074
+dpi_cluster,setup_slack_ns,0.100849
 dpi_cluster,synth_cells,9207
 dpi_cluster,timed_endpoints,25868
-dpi_cluster,wire_length_um,244579
+dpi_cluster,wire_length_um,245725
 dpi_engine,bench_bytes_per_cycle,2.276
 dpi_engine,bench_cycles,129861
-dpi_engine,cell_area_um2,6454.73
+dpi_engine,cell_area_um2,6407.97
 dpi_engine,core_area_um2,26269.2
 dpi_engine,die_area_um2,26269.2
 dpi_engine,excepted_endpoints,2028
 dpi_engine,exceptions,18
-dpi_engine,hold_slack_ns,0.008372
+dpi_engine,hold_slack_ns,0.003729
 dpi_engine,max_delays_ns,15.176
 dpi_engine,period_ns,1.176
-dpi_engine,power_mw,39.6649
-dpi_engine,setup_slack_ns,0.05721
+dpi_engine,power_mw,39.658
+dpi_engine,setup_slack_ns,0.05257
 dpi_engine,synth_cells,33924
 dpi_engine,timed_endpoints,37892
-dpi_engine,wire_length_um,358530
+dpi_engine,wire_length_um,358514

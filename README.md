@@ -4,41 +4,41 @@ Chamoli-DPI is the Deflate compressed-domain pattern-match cluster of a web fire
 
 ![routed cluster](runs/cluster_routed.png)
 
-Both levels are routed to GDS at full size, every slot holding the routed engine, and release 1.0 (commit a35a869) is the commit whose `make signoff` run from a clean clone (release-3, runs/release.rst) gives these results. The engine is **signed off** (`SIGNOFF PASS dpi_engine`). The cluster is **not signed off**: its sign-off gives `SIGNOFF OPEN dpi_cluster`, with 27 checks passed and one open item, 11,587 markers of the deck's rule M4.W.3. Every one lies inside an SRAM outline of an engine slot, on the landing pads of the engine's own SRAM supply vias. The sign-off command leaves the SRAM black boxes out of the deck at the engine's level, where the engine passes, but not inside the engine's GDS one level up, so the item stands in `signoff/pending` as a fault of the command, and `make drc-blackbox` stands in for it (runs/cluster-closure.rst). Every project script passed in that run, and flat timing closes in every slot at SS and FF in both modes.
+Both levels are routed to GDS at full size, every slot holding the routed engine. Release 1.1 is commit 31c10a9, whose `make signoff` run from a clean clone (release-4, runs/release-1.1.rst) gives these results: **both levels are signed off**, `SIGNOFF PASS dpi_engine` and `SIGNOFF PASS dpi_cluster`, every project script passes, and flat timing closes in every slot at SS and FF in both modes. The cluster's one open item of release 1.0, 11,587 markers of the deck's M4.W.3 on lone V4 pads of the engine's SRAM supply landings, was closed in the engine's grid: every landing now carries an M4 bar of its net along the SRAM pin, legal without the SRAM's metal (runs/sram-landing.rst). Release 1.0 (a35a869, release-3, runs/release.rst) signed off the engine alone.
 
 ## Targets and results
 
-Figures name the commit and the run (runs/index.rst) that made them. release-3 is `make signoff` from a clean clone of commit a35a869 (runs/release.rst): its layouts are engine-7 and cluster-6, its sign-off runs so-engine-r3 and so-cluster-r3, and its flat run flat-r3. Timing and power through the SRAMs rest on their typical-only views, so those figures are estimates. "Flow" figures are the router's own timing, "sign-off" figures the sign-off command's, and "flat" figures the project's flat timing of both levels.
+Figures name the commit and the run (runs/index.rst) that made them. release-4 is `make signoff` from a clean clone of commit 31c10a9 (runs/release-1.1.rst): its layouts are engine-8 and cluster-7, its sign-off runs so-engine-r4 and so-cluster-r4, and its flat run flat-r4. Timing and power through the SRAMs rest on their typical-only views, so those figures are estimates. "Flow" figures are the router's own timing, "sign-off" figures the sign-off command's, and "flat" figures the project's flat timing of both levels.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Core clock, engine, setup at SS | 1,176 ps | +57.2 ps (sign-off), +30.8 ps (flow) | a35a869, so-engine-r3 | met |
-| Hold at FF, engine | 8 ps uncertainty | +8.4 ps (sign-off), +10.2 ps (flow) | a35a869, so-engine-r3 | met |
-| Core clock, cluster, setup at SS | 1,176 ps | +128.9 ps (sign-off), +127.1 ps (flow) | a35a869, so-cluster-r3 | met |
-| Hold at FF, cluster | 8 ps uncertainty | +24.5 ps (sign-off), +25.2 ps (flow) | a35a869, so-cluster-r3 | met |
-| Flat timing in every slot, func and shift, SS and FF | closes | worst setup +56.5 ps (inside every slot), worst hold +6.4 ps (top, ingress, FF); every slot inside +56.5 / +9.4 ps | a35a869, flat-r3 | met |
-| Engine clock pins across slots | within 20 ps | 6.7 ps SS, 4.5 ps FF (flat) | a35a869, flat-r3 | met |
-| Throughput, engine bench workload | 2.0 bytes a cycle | 2.276 | a35a869, so-engine-r3 | met on RTL |
-| Throughput, slowest engine in the cluster bench | 2.0 bytes a cycle | 2.082 | a35a869, so-cluster-r3 | met on RTL |
-| Latency, ingress to farthest engine | 6 registers a half | 5 (low), 6 (high) | a35a869, `make latency-check` in release-3 | met |
-| Latency, engine to egress | 6 registers | 5 | a35a869, `make latency-check` in release-3 | met |
+| Core clock, engine, setup at SS | 1,176 ps | +52.6 ps (sign-off), +29.1 ps (flow) | 31c10a9, so-engine-r4 | met |
+| Hold at FF, engine | 8 ps uncertainty | +3.7 ps (sign-off, at the port rlane_in_data[146]), +10.2 ps (flow) | 31c10a9, so-engine-r4 | met |
+| Core clock, cluster, setup at SS | 1,176 ps | +100.8 ps (sign-off), +108.6 ps (flow) | 31c10a9, so-cluster-r4 | met |
+| Hold at FF, cluster | 8 ps uncertainty | +24.3 ps (sign-off), +25.0 ps (flow) | 31c10a9, so-cluster-r4 | met |
+| Flat timing in every slot, func and shift, SS and FF | closes | worst setup +47.5 ps (inside every slot, func at SS), worst hold +9.8 ps (inside every slot, FF); top +132.8 / +24.3 ps | 31c10a9, flat-r4 | met |
+| Engine clock pins across slots | within 20 ps | 10.4 ps SS, 11.4 ps FF (flat) | 31c10a9, flat-r4 | met |
+| Throughput, engine bench workload | 2.0 bytes a cycle | 2.276 | 31c10a9, so-engine-r4 | met on RTL |
+| Throughput, slowest engine in the cluster bench | 2.0 bytes a cycle | 2.082 | 31c10a9, so-cluster-r4 | met on RTL |
+| Latency, ingress to farthest engine | 6 registers a half | 5 (low), 6 (high) | 31c10a9, `make latency-check` in release-4 | met |
+| Latency, engine to egress | 6 registers | 5 | 31c10a9, `make latency-check` in release-4 | met |
 | Engine utilization at the start of placement | 56% | 56.1% (168.912 x 155.52 um) | f8c3dae, engine-7 | met, outline frozen |
-| Cluster aspect ratio | 2.2 to 2.4 | 2.30 (740.880 x 321.84 um) | a35a869, `make routed-check` in release-3 | met |
-| Channels between engines | at most 12 um | 11.664 um, center 10.776 um | a35a869, `make routed-check` in release-3 | met |
+| Cluster aspect ratio | 2.2 to 2.4 | 2.30 (740.880 x 321.84 um) | 31c10a9, `make routed-check` in release-4 | met |
+| Channels between engines | at most 12 um | 11.664 um, center 10.776 um | 31c10a9, `make routed-check` in release-4 | met |
 | SRAM gaps in the engine | at least 14 um | 22.86 um | f8c3dae, engine-7 | met |
-| SLVT share | at most 32% of cells | engine 6.9%, top 2.4% (routed, fillers and taps left out) | a35a869, `make routed-check` in release-3 | met |
-| Routing layers | engine M1 to M5, cluster M1 to M7, M8 and M9 for power | as the limits | a35a869, `make routed-check` in release-3 | met |
-| DRC | no marker | engine none; cluster 11,587 of M4.W.3, all inside SRAM outlines (`make drc-blackbox` passes) | a35a869, so-engine-r3, so-cluster-r3, `make drc-blackbox` | engine met; cluster open, tool fault |
-| LVS | passes | both levels pass | a35a869, so-engine-r3, so-cluster-r3 | met |
-| Static IR drop, each rail | 3% in all: engine 0.8%, cluster 2.2% | engine 0.61%; cluster 1.47% VDD, 1.49% VSS (estimate, SRAM power as specified) | a35a869, so-engine-r3, so-cluster-r3 | met |
-| Coverage, lines and branches | 90% at each level | engine 100% / 99.72% with the parity run (99.2% / 99.2% by the design's own bench alone), cluster 99.03% / 98.30% | a35a869, so-engine-r3, so-cluster-r3 | met |
-| Mutants | 26 of 30 and 14 of 20 | engine 30/30, 18/20; cluster 29/30, 19/20 | a35a869, so-engine-r3, so-cluster-r3 | met |
-| Reset tests | every case of the specification's reset tests | 8 cluster bench runs pass, among them a sweep of 37 resets of minimum length across one request crossing | a35a869, so-cluster-r3 bench | met on RTL |
-| Cells at synthesis | engine 56,000, top 32,000 | engine 33,924, top 9,207 | a35a869, so-engine-r3, so-cluster-r3 | met |
+| SLVT share | at most 32% of cells | engine 14.8% (5,935 of 40,136), top 1.6% (356 of 22,428), placed cells with taps, fillers left out | 31c10a9, `make routed-check` in release-4 | met |
+| Routing layers | engine M1 to M5, cluster M1 to M7, M8 and M9 for power | as the limits | 31c10a9, `make routed-check` in release-4 | met |
+| DRC | no marker | none at either level (engine 55 of 272 windows, cluster 495 of 2,475, the sign-off's default draw) | 31c10a9, so-engine-r4, so-cluster-r4 | met |
+| LVS | passes | both levels pass | 31c10a9, so-engine-r4, so-cluster-r4 | met |
+| Static IR drop, each rail | 3% in all: engine 0.8%, cluster 2.2% | engine 0.51% VDD, 0.46% VSS; cluster 1.47% VDD, 1.49% VSS (estimate, SRAM power as specified) | 31c10a9, so-engine-r4, so-cluster-r4 | met |
+| Coverage, lines and branches | 90% at each level | engine 100% / 99.72% with the parity run (99.2% / 99.2% by the design's own bench alone), cluster 99.03% / 98.30% | 31c10a9, so-engine-r4, so-cluster-r4 | met |
+| Mutants | 26 of 30 and 14 of 20 | engine 30/30, 18/20; cluster 29/30, 19/20, every proof finished | 31c10a9, so-engine-r4, so-cluster-r4 | met |
+| Reset tests | every case of the specification's reset tests | 8 cluster bench runs pass, among them a sweep of 37 resets of minimum length across one request crossing | 31c10a9, so-cluster-r4 bench | met on RTL |
+| Cells at synthesis | engine 56,000, top 32,000 | engine 33,924, top 9,207 | 31c10a9, so-engine-r4, so-cluster-r4 | met |
 | Cluster as placed | about 240,000 cells and 64 SRAMs | 312,299 cells, 64 SRAMs | f8c3dae, engine-7, cluster-3 | 30% over, eight engines kept (specification, Size) |
-| Hand-off models against flat timing, every port | none set | within 1.3 ps, at most 0.1 ps optimistic, with the reader's cell-delay derates | bc64869, handoff-2 | measured |
+| Hand-off models against flat timing, every port | none set | within 1.2 ps, at most 0.1 ps optimistic, with the reader's cell-delay derates | 31c10a9, handoff-3 on the release-4 build | measured |
 
-Open items are listed in `signoff/pending`: the cluster's M4.W.3 markers above (a `tool:` row), error 0x0b, which no test at the cluster's ports can cause (the engine bench causes it through a backdoor into the SRAM model), and four mutant survivors that change nothing at the ports. The engine's two are caught by register checks and the cluster's two by the internal assertions of `make mutant-probe`, on the RTL, which the sign-off command's mutant check cannot count. Other known weaknesses: the offset of a cut stream (0x0a) is checked exactly only in the cluster bench's unended-stream test, timing and power through the SRAMs rest on typical-only views, the bump array is an assumption that chip integration confirms with the package (specification, Power grid above M5), and the drop that the sign-off reports rests on its solver tying each engine's pins to one node (about 1.9% on VDD without that tie, design review PG-1).
+Open items are listed in `signoff/pending`: error 0x0b, which no test at the cluster's ports can cause (the engine bench causes it through a backdoor into the SRAM model), and four mutant survivors that change nothing at the ports. The engine's two are caught by register checks and the cluster's two by the internal assertions of `make mutant-probe`, on the RTL, which the sign-off command's mutant check cannot count. Other known weaknesses: the offset of a cut stream (0x0a) is checked exactly only in the cluster bench's unended-stream test, timing and power through the SRAMs rest on typical-only views, the bump array is an assumption that chip integration confirms with the package (specification, Power grid above M5), the drop that the sign-off reports rests on its solver tying each engine's pins to one node (about 1.9% on VDD without that tie, design review PG-1), DRC was judged on the sign-off's default draw of windows only, and the release run's memory peaked at 46.5 of 47 GB with the cluster's mutant proofs, so the sign-off must run alone on this machine (runs/release-1.1.rst).
 
 ## RTL freeze
 
