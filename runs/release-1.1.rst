@@ -12,7 +12,7 @@ documents and records only.
 What changed since release 1.0: the engine's grid draws an M4 bar under every V4 landing on an SRAM supply pin, so
 the cluster's GDS no longer breaks M4.W.3 (SRAM supply landings: the cluster's M4.W.3 markers), the flat timing
 check lists an output pin with no net as a dangling driver, the cluster bench's watchdogs are sized to each run
-(Cluster bench run lengths and CI time), and the sign-off runs at 8 jobs in place of 14.
+(Cluster bench: run lengths and the CI time of the cluster's function checks), and the sign-off runs at 8 jobs in place of 14.
 
 Verdicts
 --------
