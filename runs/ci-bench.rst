@@ -199,7 +199,7 @@ The sign-off's gate-level runs were not run with the new watchdogs. They run the
 random start that made a run half as long again would now fail there. The two ``-case`` targets of the probe and the
 mutant probe ran with the project's simulator on the RTL only.
 
-Later runs settled both. In release-4 (commit 31c10a9) the cluster's gate-level check passed with the new watchdogs,
+Later runs settled the first point. In release-4 (commit 31c10a9) the cluster's gate-level check passed with the new watchdogs,
 16 of 16 items on the synthesized and the final netlist. ``.ci/run`` on a clean clone of 99d8016 passed in 1,548 s
 with the Makefile's 12 jobs, the cluster's function checks taking 1,136 s, against 1,636 s on the clean clone of
 3dc3b45. The release run's last steps shared the machine for the first ten minutes, and a single pair of runs
