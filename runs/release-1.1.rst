@@ -120,4 +120,6 @@ FF: the models lie within 1.2 ps of flat timing and are at most 0.1 ps optimisti
 the run names engine-8, cluster-7, so-engine-r4, so-cluster-r4, flat-r4 and handoff-3 then regenerated every
 generated block of the integration notes and the bus plan from this build.
 
-Not run in release-4: the ``-case`` targets (CI runs them), and DRC windows beyond the sign-off's default draw.
+Not run in release-4: the ``-case`` targets (CI runs them), and DRC windows beyond the sign-off's default draw. After
+the release, ``--only drc --seed 2`` passed on the same cluster layout (clu-drc-s2, SRAM supply landings: the
+cluster's M4.W.3 markers).

@@ -61,6 +61,9 @@ Runs
    * - so-cluster-l1
      - cluster-7, every check but mutants (a bench change was being measured beside it), 14 jobs
      - drc and lvs pass, and every other check but ``record``, whose figures had moved from release 1.0
+   * - clu-drc-s2
+     - cluster-7 (the layout of release 1.1), ``--only drc --seed 2``, 14 jobs, after release-4
+     - pass, 495 windows, 163 of them with landing bars (7,614 bars), no M4.W.3 marker in the deck's output
 
 The drc of so-cluster-l1 ran on 495 of 2,475 windows. 150 of them hold landing bars, 6,872 bars in all, and the
 deck's own output for those windows holds no M4.W.3 marker. 463,207 markers in 15 rules that stock blocks break
@@ -97,6 +100,6 @@ too were not judged, as before.
 The timing and area figures moved because the engine was routed again, not because of the bars: the router's
 result changes with any change of its input, and the cluster's top cells follow the engine's new views (cell area
 3,352 against 3,216 um2, which the record check flagged). Timing through the SRAMs rests on their typical-only
-views, so those figures are estimates. The M4.W.3 figures of the cluster cover the windows drawn by the default
-seed only. The ``dpi_cluster:drc`` row in the pending list and its stand-in check, ``make drc-blackbox``, were
+views, so those figures are estimates. The M4.W.3 figures of the cluster cover two draws of windows, the default seed and seed 2, and
+not the whole die. The ``dpi_cluster:drc`` row in the pending list and its stand-in check, ``make drc-blackbox``, were
 removed with its bad case and CI step, since the item they stood for now passes.

@@ -38,7 +38,7 @@ Figures name the commit and the run (runs/index.rst) that made them. release-4 i
 | Cluster as placed | about 240,000 cells and 64 SRAMs | 312,299 cells, 64 SRAMs | f8c3dae, engine-7, cluster-3 | 30% over, eight engines kept (specification, Size) |
 | Hand-off models against flat timing, every port | none set | within 1.2 ps, at most 0.1 ps optimistic, with the reader's cell-delay derates | 31c10a9, handoff-3 on the release-4 build | measured |
 
-Open items are listed in `signoff/pending`: error 0x0b, which no test at the cluster's ports can cause (the engine bench causes it through a backdoor into the SRAM model), and four mutant survivors that change nothing at the ports. The engine's two are caught by register checks and the cluster's two by the internal assertions of `make mutant-probe`, on the RTL, which the sign-off command's mutant check cannot count. Other known weaknesses: the offset of a cut stream (0x0a) is checked exactly only in the cluster bench's unended-stream test, timing and power through the SRAMs rest on typical-only views, the bump array is an assumption that chip integration confirms with the package (specification, Power grid above M5), the drop that the sign-off reports rests on its solver tying each engine's pins to one node (about 1.9% on VDD without that tie, design review PG-1), DRC was judged on the sign-off's default draw of windows only, and the release run's memory peaked at 46.5 of 47 GB with the cluster's mutant proofs, so the sign-off must run alone on this machine (runs/release-1.1.rst).
+Open items are listed in `signoff/pending`: error 0x0b, which no test at the cluster's ports can cause (the engine bench causes it through a backdoor into the SRAM model), and four mutant survivors that change nothing at the ports. The engine's two are caught by register checks and the cluster's two by the internal assertions of `make mutant-probe`, on the RTL, which the sign-off command's mutant check cannot count. Other known weaknesses: the offset of a cut stream (0x0a) is checked exactly only in the cluster bench's unended-stream test, timing and power through the SRAMs rest on typical-only views, the bump array is an assumption that chip integration confirms with the package (specification, Power grid above M5), the drop that the sign-off reports rests on its solver tying each engine's pins to one node (about 1.9% on VDD without that tie, design review PG-1), DRC was judged on sampled windows, the sign-off's default draw at both levels and one more draw of each (runs/sram-landing.rst), and the release run's memory peaked at 46.5 of 47 GB with the cluster's mutant proofs, so the sign-off must run alone on this machine (runs/release-1.1.rst).
 
 ## RTL freeze
 
