@@ -9,6 +9,7 @@ include tools/sim.mk
 include checks/checks.mk
 include checks/flat.mk
 include doc/integration.mk
+include eco/eco.mk
 
 # The includes bring rules of their own, so the default is named
 .DEFAULT_GOAL := all

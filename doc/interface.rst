@@ -257,12 +257,53 @@ Checks. A header whose check bits are wrong is dropped with all its data words (
 
 Commands:
 
-- Write (1). Data word 1: bits 15:14 select the table (0 transition low half, 1 transition high half, 2 class map, 3 control), bits 7:0 give the first row. Then the data, in groups that each write one row, the row counting up after each group. A transition row is 8 words, word j holding bits 16j + 15 to 16j. A class-map row is 4 words, word k holding the class of byte 4r + k in bits 4:0. A control row is 1 word: row 0 of an engine is ``ACCEPT_BASE`` in bits 7:0, and row 0 of the cluster's node clears the STATUS bits where the word has ones. An incomplete last group is discarded. Rows beyond a table's end are discarded.
+- Write (1). Data word 1: bits 15:14 select the table (0 transition low half, 1 transition high half, 2 class map, 3 control), bits 7:0 give the first row. Then the data, in groups that each write one row, the row counting up after each group. A transition row is 8 words, word j holding bits 16j + 15 to 16j. A class-map row is 4 words, word k holding the class of byte 4r + k in bits 4:0. A control row is 1 word: row 0 of an engine is ``ACCEPT_BASE`` in bits 7:0 and, from release 1.2, ``PARITY_INJECT`` in bit 8 (below), and row 0 of the cluster's node clears the STATUS bits where the word has ones. An incomplete last group is discarded. Rows beyond a table's end are discarded.
 - Read (2). Data word 1 holds the register address in bits 7:0, and data word 2 is a place holder that the target replaces with the register's value. The reply travels on to ``ring_out``. A broadcast read is passed on unchanged.
 - Pause (3), header only. The engine finishes its current stream and then takes no new one.
 - Resume (4), header only. The engine marks its tables valid, clears CORE_RESET_SEEN, WRITE_DROPPED and its pause request, and takes streams again.
 
 An engine writes its tables only while it is paused (STATUS.PAUSED = 1). A group that arrives while it is not is discarded and sets WRITE_DROPPED. Writes and pauses to one engine take effect in ring order. A broadcast write lands in the engines that are paused and is discarded with WRITE_DROPPED in the others.
+
+Parity injection
+~~~~~~~~~~~~~~~~
+
+From release 1.2 an engine can be told to write bad class-map rows, so that chip validation and the driver can test the path of error 0x0b. Bit 8 of control row 0 is ``PARITY_INJECT``. Bits 15:9 of that word stay unused and are ignored.
+
+.. list-table:: Engine control row 0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - ``ACCEPT_BASE``
+   * - 8
+     - ``PARITY_INJECT``: while 1, every class-map row is written with bit 20 equal to the inverse of the even parity of bits 19:0
+   * - 15:9
+     - unused
+
+The two fields are written by the same word, so a driver that sets or clears ``PARITY_INJECT`` must write ``ACCEPT_BASE`` again with it. Like every table write, the word lands only while the engine is paused. A control write that is discarded (engine not paused, WRITE_DROPPED set) changes neither field.
+
+A class-map row takes the value of ``PARITY_INJECT`` that holds when the engine takes the row's write request off the ring. Writes to one engine land in ring order, so every class-map group that follows the control word on the ring is affected, and no group before it. For example, a write command of control row 0 with 0x0180 (``ACCEPT_BASE`` 0x80, ``PARITY_INJECT`` 1), then a write of class-map row 15, gives row 15 a bad parity bit, and a byte 0x3c to 0x3f that steps the DFA in a later stream then ends that stream with error 0x0b at the offset of that byte. Writing control row 0 again with bit 8 clear ends the injection. Rows written while it was set stay bad until they are written again.
+
+A reset of either domain clears ``PARITY_INJECT`` and leaves ``ACCEPT_BASE`` and the tables as they are:
+
+.. list-table:: Resets and parity injection
+   :header-rows: 1
+
+   * - Reset
+     - ``PARITY_INJECT``
+     - Rows already written
+   * - core (``rst_n``)
+     - cleared by the third ``clk`` edge after the pin falls, one edge after the core's synchronizer asserts the reset
+     - unchanged; a bad row stays bad
+   * - ring (``ring_rst_n``)
+     - cleared once the core sees the ring reset: by 2 ``ring_clk`` edges and then 3 ``clk`` edges after the pin falls
+     - unchanged
+   * - both
+     - cleared
+     - unchanged
+
+After a reset the first class-map write that lands has the good parity, whatever was written before the reset. A group in flight when a reset meets it lands whole or not at all (see the resets of the specification's test section), and a group that lands before the core sees a ring reset takes the value that held before the reset.
 
 .. list-table:: Engine registers (read at hop s + 1)
    :header-rows: 1
