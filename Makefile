@@ -153,11 +153,11 @@ $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb
 # GDS of a routed level: the DEF's wiring with the kit's cell layouts, SRAMs as black boxes
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# $(call gds_merge,LEVEL,EXTRA_LEFS,EXTRA_GDS)
-gds_merge = python3 flow/gds_merge.py --def $(BUILD)/$(1)/final.def --top $(1) \
+# $(call gds_merge,LEVEL,EXTRA_LEFS,EXTRA_GDS[,LEVEL_DIR])
+gds_merge = python3 flow/gds_merge.py --def $(or $(4),$(BUILD)/$(1))/final.def --top $(1) \
   --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(2)) \
-  $(addprefix --gds ,$(CELL_GDS) $(3)) --black-box 'fakeram.*' --out $(BUILD)/$(1)/final.gds \
-  > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+  $(addprefix --gds ,$(CELL_GDS) $(3)) --black-box 'fakeram.*' --out $(or $(4),$(BUILD)/$(1))/final.gds \
+  > $(or $(4),$(BUILD)/$(1))/logs/gds.log 2>&1 || { tail -n 20 $(or $(4),$(BUILD)/$(1))/logs/gds.log; exit 1; }
 
 $(BUILD)/dpi_engine/stamps/gds.md5: $(BUILD)/dpi_engine/final.def flow/gds_merge.py FORCE
 	@$(update_stamp)

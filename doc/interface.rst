@@ -267,7 +267,7 @@ An engine writes its tables only while it is paused (STATUS.PAUSED = 1). A group
 Parity injection
 ~~~~~~~~~~~~~~~~
 
-From release 1.2 an engine can be told to write bad class-map rows, so that chip validation and the driver can test the path of error 0x0b. Bit 8 of control row 0 is ``PARITY_INJECT``. Bits 15:9 of that word stay unused and are ignored.
+From release 1.2 an engine can be told to write bad class-map rows, so that chip validation and the driver can test the path of error 0x0b. Bit 8 of control row 0 is ``PARITY_INJECT``. Bits 15:9 of that word stay unused and are ignored. Release 1.1 ignored bits 15:8, so a driver written for it must write bit 8 as 0.
 
 .. list-table:: Engine control row 0
    :header-rows: 1
@@ -294,16 +294,16 @@ A reset of either domain clears ``PARITY_INJECT`` and leaves ``ACCEPT_BASE`` and
      - ``PARITY_INJECT``
      - Rows already written
    * - core (``rst_n``)
-     - cleared by the third ``clk`` edge after the pin falls, one edge after the core's synchronizer asserts the reset
+     - cleared at the third ``clk`` edge after the engine's ``rst_n`` falls, one edge after the engine's synchronizer asserts the reset; at the cluster's ``rst_n``, the fifth
      - unchanged; a bad row stays bad
    * - ring (``ring_rst_n``)
-     - cleared once the core sees the ring reset: by 2 ``ring_clk`` edges and then 3 ``clk`` edges after the pin falls
+     - cleared once the core sees the ring reset: 2 ``ring_clk`` edges after the engine's ``ring_rst_n`` falls and then 3 ``clk`` edges; at the cluster's ``ring_rst_n``, 4 ``ring_clk`` edges and then 3 ``clk`` edges
      - unchanged
    * - both
      - cleared
      - unchanged
 
-After a reset the first class-map write that lands has the good parity, whatever was written before the reset. A group in flight when a reset meets it lands whole or not at all (see the resets of the specification's test section), and a group that lands before the core sees a ring reset takes the value that held before the reset.
+Each count assumes that the pin meets the setup time of the first edge. A pin that falls closer to an edge can take one more edge of each synchronizer's clock. After a reset the first class-map write that lands has the good parity, whatever was written before the reset. A group in flight when a reset meets it lands whole or not at all (see the resets of the specification's test section), and a group that lands before the core sees a ring reset takes the value that held before the reset.
 
 .. list-table:: Engine registers (read at hop s + 1)
    :header-rows: 1

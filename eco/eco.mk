@@ -29,3 +29,90 @@ $(ECO_ENGINE)/synth/synth.v: $(ECO_ENGINE)/stamps/synth.md5
 	@$(call synthesize,dpi_engine,$(@D),$(ROOT)/constraints/dpi_engine.func.sdc,)
 
 eco-synth: $(ECO_ENGINE)/synth/synth.v
+
+# The patch: the cones of the registers that the RTL patch adds or changes, against release 1.1's routed netlist
+ECO_REGISTERS := u_ring_node.held_inject u_ring_node.tbl_inject u_ring_node.parity_inject u_ring_node.tbl_data[20]
+
+$(ECO_ENGINE)/stamps/patch.md5: $(ECO_ENGINE)/synth/synth.v $(BUILD)/dpi_engine/final.v flow/eco_patch.py \
+  checks/netlist.py checks/scan_paths.py FORCE
+	@$(update_stamp)
+$(ECO_ENGINE)/patch.tcl: $(ECO_ENGINE)/stamps/patch.md5
+	@echo "dpi_engine (ECO): patch"
+	@python3 flow/eco_patch.py --netlist $(ECO_ENGINE)/synth/synth.v --records $(ECO_ENGINE)/synth/registers.tsv \
+	  --base $(BUILD)/dpi_engine/final.v $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS)) \
+	  $(addprefix --liberty ,$(SS_LIBS)) $(addprefix --register ,$(ECO_REGISTERS)) --out $@
+
+# Layout stages on release 1.1's routed engine; the last one is the flow's own final stage
+eco_stage = @mkdir -p $(ECO_ENGINE)/logs && echo "dpi_engine (ECO): $(1)" && \
+  LEVEL=dpi_engine LEVEL_DIR=$(ECO_ENGINE) BASE_DIR=$(BUILD)/dpi_engine ECO_PATCH=$(ECO_ENGINE)/patch.tcl \
+  FLOW_DIR=$(ROOT)/flow SDC=$(ROOT)/constraints/dpi_engine.func.sdc \
+  $(call layout,$(ROOT)/flow/$(1).tcl,$(ECO_ENGINE)/logs/$(1).log)
+
+$(ECO_ENGINE)/stamps/eco_parity.md5: $(BUILD)/dpi_engine/final.odb $(ECO_ENGINE)/patch.tcl flow/eco_parity.tcl \
+  $(dpi_engine_SETTINGS) $(LATE_HOOKS) FORCE
+	@$(update_stamp)
+$(ECO_ENGINE)/eco_patch.odb: $(ECO_ENGINE)/stamps/eco_parity.md5
+	$(call eco_stage,eco_parity)
+
+$(ECO_ENGINE)/stamps/eco_parity_route.md5: $(ECO_ENGINE)/eco_patch.odb flow/eco_parity_route.tcl \
+  $(dpi_engine_SETTINGS) $(LATE_HOOKS) FORCE
+	@$(update_stamp)
+$(ECO_ENGINE)/9_eco.odb: $(ECO_ENGINE)/stamps/eco_parity_route.md5
+	$(call eco_stage,eco_parity_route)
+
+$(ECO_ENGINE)/stamps/final.md5: $(ECO_ENGINE)/9_eco.odb flow/final.tcl $(dpi_engine_SETTINGS) $(HOOKS_final) FORCE
+	@$(update_stamp)
+$(ECO_ENGINE)/final.odb: $(ECO_ENGINE)/stamps/final.md5
+	$(call eco_stage,final)
+$(ECO_ENGINE)/final.def $(ECO_ENGINE)/final.v: $(ECO_ENGINE)/final.odb
+	@test -f $@
+
+.PHONY: eco-patch eco-place eco-route eco-final
+eco-patch: $(ECO_ENGINE)/patch.tcl
+eco-place: $(ECO_ENGINE)/eco_patch.odb
+eco-route: $(ECO_ENGINE)/9_eco.odb
+eco-final: $(ECO_ENGINE)/final.odb
+
+# Views and GDS of the ECO's engine, as for release 1.1's
+ECO_VIEW_DIR := $(ECO_ENGINE)/views
+ECO_ENGINE_VIEWS := $(ECO_VIEW_DIR)/dpi_engine.lef $(foreach corner,slow typical fast,$(ECO_VIEW_DIR)/dpi_engine_$(corner).lib)
+
+$(ECO_ENGINE)/stamps/views.md5: $(ECO_ENGINE)/final.odb $(dpi_engine_SETTINGS) flow/engine_views.tcl $(LATE_HOOKS) FORCE
+	@$(update_stamp)
+
+eco_view_stage = @mkdir -p $(ECO_ENGINE)/logs && echo "dpi_engine (ECO): $(1) view" && \
+  VIEW_CORNER=$(1) VIEW_STAGE=final LEVEL=dpi_engine LEVEL_DIR=$(ECO_ENGINE) FLOW_DIR=$(ROOT)/flow \
+  SDC=$(ROOT)/constraints/dpi_engine.func.sdc \
+  $(call layout,$(ROOT)/flow/engine_views.tcl,$(ECO_ENGINE)/logs/engine_views_$(1).log)
+
+$(ECO_VIEW_DIR)/dpi_engine.lef $(ECO_VIEW_DIR)/dpi_engine_slow.lib &: $(ECO_ENGINE)/stamps/views.md5
+	$(call eco_view_stage,slow)
+$(ECO_VIEW_DIR)/dpi_engine_typical.lib: $(ECO_ENGINE)/stamps/views.md5
+	$(call eco_view_stage,typical)
+$(ECO_VIEW_DIR)/dpi_engine_fast.lib: $(ECO_ENGINE)/stamps/views.md5
+	$(call eco_view_stage,fast)
+
+$(ECO_ENGINE)/stamps/gds.md5: $(ECO_ENGINE)/final.def flow/gds_merge.py FORCE
+	@$(update_stamp)
+$(ECO_ENGINE)/final.gds: $(ECO_ENGINE)/stamps/gds.md5
+	@echo "dpi_engine (ECO): gds"
+	@$(call gds_merge,dpi_engine,,,$(ECO_ENGINE))
+
+# The cluster keeps release 1.1's layout and takes the ECO's engine in every slot
+$(ECO_CLUSTER)/stamps/def.md5: $(BUILD)/dpi_cluster/final.def FORCE
+	@$(update_stamp)
+$(ECO_CLUSTER)/final.def: $(ECO_CLUSTER)/stamps/def.md5
+	@mkdir -p $(@D)/logs && cp $(BUILD)/dpi_cluster/final.def $@
+
+$(ECO_CLUSTER)/stamps/gds.md5: $(ECO_CLUSTER)/final.def $(ECO_ENGINE)/final.gds $(ECO_VIEW_DIR)/dpi_engine.lef \
+  flow/gds_merge.py FORCE
+	@$(update_stamp)
+$(ECO_CLUSTER)/final.gds: $(ECO_CLUSTER)/stamps/gds.md5
+	@echo "dpi_cluster (ECO): gds"
+	@$(call gds_merge,dpi_cluster,$(ECO_VIEW_DIR)/dpi_engine.lef,$(ECO_ENGINE)/final.gds,$(ECO_CLUSTER))
+
+.PHONY: eco eco-views eco-engine-gds eco-cluster-gds
+eco-views: $(ECO_ENGINE_VIEWS)
+eco-engine-gds: $(ECO_ENGINE)/final.gds
+eco-cluster-gds: $(ECO_CLUSTER)/final.gds
+eco: eco-engine-gds eco-views eco-cluster-gds

@@ -2,11 +2,10 @@
 
 The registers named by --register are new or have a new next-state function. For each, we walk the fan-in cone of its
 D pin in the new netlist. The walk stops at registers, ports and SRAM outputs, which keep their names in the routed
-database, and at any gate output that a net of the netlist the database was built from already gives: the same
-registers and ports behind it, and the same values on 4,096 random assignments of them. Such a net is in the
-database under its name from synthesis. A match by simulation is no proof, so the ECO's netlist is proved equal to
-the resynthesized one afterwards. Every gate passed is copied. The patch is written as Tcl lists for the layout's ECO
-stage: new cells, pin connections, and the D pin of each register.
+database, and at any gate output that a net of the routed netlist already gives: the same registers and ports behind
+it, and the same values on 4,096 random assignments of them. A match by simulation is no proof, so the ECO's
+netlist is proved equal to the resynthesized one afterwards. Every gate passed is copied. The patch is written as Tcl lists for the layout's ECO
+stage: new cells, pin connections, and the D pin and clock port of each register.
 """
 
 import argparse
@@ -167,11 +166,12 @@ def tcl_word(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="resynthesized netlist")
-    parser.add_argument("--base", required=True, help="netlist that the routed database was built from")
+    parser.add_argument("--base", required=True, help="netlist of the routed database")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--register", action="append", required=True,
-                        help="register instance name in the resynthesized netlist")
+                        help="register of the RTL, as synthesis's register record names it")
+    parser.add_argument("--records", required=True, help="register record of the resynthesized netlist")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -188,7 +188,7 @@ def main():
         print(f"FAIL {error}")
         return 1
 
-    # Every gate output of the base netlist by its leaves and values
+    # Every gate output of the routed netlist by its leaves and values
     known = {}
     for net in sorted(base.driver):
         if not base.is_leaf(net):
@@ -230,15 +230,27 @@ def main():
         nets[net] = ref
         return ref
 
+    instances = {}
+    for line in open(args.records):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) >= 3 and not line.startswith("#"):
+            instances[fields[0]] = (fields[1], fields[2])
+
     registers = []
     try:
-        for register in args.register:
+        for source in args.register:
+            if instances.get(source, ("",))[0] != "kept":
+                raise NetlistError(f"synthesis did not keep register {source}")
+            register = instances[source][1]
             if register not in new.cells:
                 raise NetlistError(f"no register {register} in {args.netlist}")
             cell, bound = new.cells[register]
             if not cell.startswith("DFF"):
                 raise NetlistError(f"{register} is a {cell}, not a plain flop")
-            registers.append((register, cell, reference(bound["D"])))
+            clock = bound.get("CLK")
+            if clock not in new.ports:
+                raise NetlistError(f"{register} is clocked by {clock}, not by a clock port")
+            registers.append((register, cell, reference(bound["D"]), clock))
     except NetlistError as error:
         print(f"FAIL {error}")
         return 1
@@ -255,8 +267,8 @@ def main():
         for name, pin, ref in connections:
             out.write(f"    {tcl_word(name)} {tcl_word(pin)} {word(ref)}\n")
         out.write("}\nset patch_registers {\n")
-        for register, cell, ref in registers:
-            out.write(f"    {tcl_word(register)} {tcl_word(cell)} {word(ref)}\n")
+        for register, cell, ref, clock in registers:
+            out.write(f"    {tcl_word(register)} {tcl_word(cell)} {word(ref)} {tcl_word(clock)}\n")
         out.write("}\n")
     print(f"eco patch: {len(registers)} registers, {len(copied)} gates copied, {len(reused)} nets reused, "
           f"{len(connections)} pin connections")
