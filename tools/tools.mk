@@ -57,3 +57,6 @@ EQUIV_DIR := $(BUILD)/dpi_engine/equiv
 equiv: $(BUILD)/dpi_engine/5_stitch.v $(BUILD)/dpi_engine/synth/synth.v
 	THREADS=$(THREADS) EQUIV=$(EQUIV) SYNTH=$(SYNTH) RTL_DIR=$(RTL_DIR) \
 	  $(TOOLS_DIR)/equiv.sh dpi_engine $(BUILD)/dpi_engine/5_stitch.v $(EQUIV_DIR)
+
+# $(call prove_equal,TOP,GOLDEN,CANDIDATE,OUT_DIR): two gate netlists, scan_en held at 0
+prove_equal = THREADS=$(THREADS) EQUIV=$(EQUIV) $(TOOLS_DIR)/eco_equiv.sh $(1) $(2) $(3) $(4)
