@@ -38,7 +38,8 @@ reset-x-case:
 # Scan shift through every chain of a stitched netlist
 SCAN_ENGINE_NETLIST ?= $(BUILD)/dpi_engine/5_stitch.v
 SCAN_CLUSTER_NETLIST ?= $(BUILD)/dpi_cluster/5_stitch.v
-SCAN_LEFS = $(CELL_LEFS) $(SRAM_LEFS) $(BUILD)/dpi_engine/views/dpi_engine.lef
+SCAN_ENGINE_LEF ?= $(BUILD)/dpi_engine/views/dpi_engine.lef
+SCAN_LEFS = $(CELL_LEFS) $(SRAM_LEFS) $(SCAN_ENGINE_LEF)
 
 .PHONY: scan-shift scan-shift-engine scan-shift-cluster scan-shift-case
 scan-shift: scan-shift-engine scan-shift-cluster
