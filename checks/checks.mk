@@ -9,13 +9,20 @@ floorplan-check: dpi_engine-timing dpi_engine-views dpi_cluster-stitch
 	  $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS) $(BUILD)/dpi_engine/views/dpi_engine.lef)
 
 # The same targets on the routed levels: wiring layers, SLVT share and chains of the final netlists
+# Another layout of both levels can be given as ROUTED_ENGINE and ROUTED_CLUSTER (folders), with the targets that
+# build it as ROUTED_INPUTS.
+ROUTED_ENGINE ?= $(BUILD)/dpi_engine
+ROUTED_CLUSTER ?= $(BUILD)/dpi_cluster
+ROUTED_CLUSTER_NETLIST ?= $(ROUTED_CLUSTER)/final.v
+ROUTED_INPUTS ?= dpi_engine-gds dpi_cluster-gds
+
 .PHONY: routed-check
-routed-check: dpi_engine-gds dpi_cluster-gds
+routed-check: $(ROUTED_INPUTS)
 	python3 checks/floorplan.py --engine-start $(BUILD)/dpi_engine/2_scan.def \
-	  --engine-def $(BUILD)/dpi_engine/final.def --engine-netlist $(BUILD)/dpi_engine/final.v \
-	  --engine-settings flow/dpi_engine.tcl --cluster-def $(BUILD)/dpi_cluster/final.def \
-	  --cluster-netlist $(BUILD)/dpi_cluster/final.v --cluster-settings flow/dpi_cluster.tcl \
-	  $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS) $(BUILD)/dpi_engine/views/dpi_engine.lef)
+	  --engine-def $(ROUTED_ENGINE)/final.def --engine-netlist $(ROUTED_ENGINE)/final.v \
+	  --engine-settings flow/dpi_engine.tcl --cluster-def $(ROUTED_CLUSTER)/final.def \
+	  --cluster-netlist $(ROUTED_CLUSTER_NETLIST) --cluster-settings flow/dpi_cluster.tcl \
+	  $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS) $(ROUTED_ENGINE)/views/dpi_engine.lef)
 
 floorplan-check-case:
 	python3 checks/floorplan.py --engine-start tests/cases/checks/floorplan/engine.def \
@@ -24,8 +31,11 @@ floorplan-check-case:
 	  --cluster-netlist tests/cases/checks/floorplan/cluster.v --cluster-settings tests/cases/checks/floorplan/cluster.tcl \
 	  $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS) tests/cases/checks/floorplan/dpi_engine.lef)
 
-latency-check: dpi_engine-synth dpi_cluster-synth
-	python3 checks/latency.py --cluster $(BUILD)/dpi_cluster/synth/synth.v --engine $(BUILD)/dpi_engine/synth/synth.v \
+LATENCY_ENGINE ?= $(BUILD)/dpi_engine/synth/synth.v
+LATENCY_CLUSTER ?= $(BUILD)/dpi_cluster/synth/synth.v
+
+latency-check: $(LATENCY_ENGINE) $(LATENCY_CLUSTER)
+	python3 checks/latency.py --cluster $(LATENCY_CLUSTER) --engine $(LATENCY_ENGINE) \
 	  $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS))
 
 latency-check-case:
