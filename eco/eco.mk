@@ -29,3 +29,5 @@ $(ECO_ENGINE)/synth/synth.v: $(ECO_ENGINE)/stamps/synth.md5
 	@$(call synthesize,dpi_engine,$(@D),$(ROOT)/constraints/dpi_engine.func.sdc,)
 
 eco-synth: $(ECO_ENGINE)/synth/synth.v
+
+include eco/checks.mk
