@@ -231,8 +231,9 @@ signoff-cluster: dpi_cluster-gds
 	signoff run signoff/dpi_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Sign-off of the whole design: both levels to GDS, the sign-off command on each, then the project's own checks on
-# the netlists and parasitics that those runs exported. Every step runs even when an earlier one fails, and the
-# target fails at the end if any did.
+# the netlists and parasitics that those runs exported, and after them the same checks on release 1.2's ECO
+# (ECO_SIGNOFF_STEPS, eco/checks.mk). Every step runs even when an earlier one fails, and the target fails at the end
+# if any did.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-engine signoff-cluster flat-timing clock-skew routed-check latency-check scan-shift \
   scan-paths reset-x internal-checks mutant-probe
@@ -244,7 +245,7 @@ SIGNOFF_NETLISTS := SCAN_ENGINE_NETLIST=$(SIGNOFF_DIR)/dpi_engine/layout/final.v
 signoff: all dpi_engine-views
 	@mkdir -p $(SIGNOFF_DIR)/steps
 	@failed=""; \
-	  for step in $(SIGNOFF_STEPS); do \
+	  for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
 	    echo "make signoff: $$step"; \
 	    if $(MAKE) --no-print-directory $$step $(SIGNOFF_NETLISTS) > $(SIGNOFF_DIR)/steps/$$step.log 2>&1; then \
 	      echo "make signoff: $$step passed"; \
