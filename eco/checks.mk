@@ -8,27 +8,35 @@ BASE_ENGINE_NETLIST ?= $(BUILD)/dpi_engine/final.v
 ECO_PROOF_DIR := $(ECO_DIR)/proof
 PARITY_INJECT := u_ring_node.parity_inject$$_SDFFE_PP0P_
 
-# $(call eco_proof,OUT_DIR,VALUE): the ECO netlist with parity_inject held at VALUE against release 1.1's
+# $(call eco_proof,OUT_DIR,EDITS): a copy of the ECO netlist with EDITS (eco/edit_netlist.py) against release 1.1's
 eco_proof = mkdir -p $(1) && \
-  python3 eco/hold_register.py $(BASE_ENGINE_NETLIST) $(1)/base.v --remove-output scan_out && \
-  python3 eco/hold_register.py $(ECO_ENGINE_NETLIST) $(1)/eco.v --hold '$(PARITY_INJECT)=$(2)' --remove-output scan_out && \
+  python3 eco/edit_netlist.py $(BASE_ENGINE_NETLIST) $(1)/base.v --remove-output scan_out && \
+  python3 eco/edit_netlist.py $(ECO_ENGINE_NETLIST) $(1)/eco.v $(2) --remove-output scan_out && \
   $(call prove_equal,dpi_engine,$(1)/base.v,$(1)/eco.v,$(1)/equiv)
 
 .PHONY: eco-proof eco-proof-case
 eco-proof: $(ECO_ENGINE_NETLIST) $(BASE_ENGINE_NETLIST)
-	@$(call eco_proof,$(ECO_PROOF_DIR)/held_0,0)
+	@$(call eco_proof,$(ECO_PROOF_DIR)/held_0,--hold '$(PARITY_INJECT)=0')
 
-# Failing case: with parity_inject held at 1 every class-map row is written with bit 20 inverted
+# $(call eco_proof_case,NAME,EDITS): the proof must end in a difference, not in a pass or a refusal
+eco_proof_case = if ( $(call eco_proof,$(ECO_PROOF_DIR)/$(1),$(2)) ) > $(ECO_PROOF_DIR)/$(1).log 2>&1; then \
+    cat $(ECO_PROOF_DIR)/$(1).log; echo "FAIL $(1): the proof passed"; exit 1; \
+  fi; \
+  cat $(ECO_PROOF_DIR)/$(1).log; \
+  if grep -q "^forward: the netlists differ" $(ECO_PROOF_DIR)/$(1).log; then \
+    echo "PASS $(1): the proof found the difference"; \
+  else \
+    echo "FAIL $(1): the proof ended without a difference"; exit 1; \
+  fi
+
+# Failing cases: parity_inject held at 1, so every class-map row is written with bit 20 inverted, and parity_inject
+# held at 0 with the patch's one XOR2 (the inversion of bit 20) made an XNOR2
 eco-proof-case: $(ECO_ENGINE_NETLIST) $(BASE_ENGINE_NETLIST)
-	@mkdir -p $(ECO_PROOF_DIR) && if ( $(call eco_proof,$(ECO_PROOF_DIR)/held_1,1) ) > $(ECO_PROOF_DIR)/held_1.log 2>&1; then \
-	  cat $(ECO_PROOF_DIR)/held_1.log; echo "FAIL the proof passed with parity_inject held at 1"; exit 1; \
-	fi; \
-	cat $(ECO_PROOF_DIR)/held_1.log; \
-	if grep -q "^forward: the netlists differ" $(ECO_PROOF_DIR)/held_1.log; then \
-	  echo "PASS the proof found the difference with parity_inject held at 1"; \
-	else \
-	  echo "FAIL the proof with parity_inject held at 1 ended without a difference"; exit 1; \
-	fi
+	@mkdir -p $(ECO_PROOF_DIR)
+	@$(call eco_proof_case,held_1,--hold '$(PARITY_INJECT)=1')
+	@xor=$$(grep -o -E '^ *XOR2[A-Za-z0-9_]* eco_[0-9]+ ' $(ECO_ENGINE_NETLIST) | awk '{print $$2 "=" $$1}'); \
+	  if [ $$(echo "$$xor" | grep -c .) -ne 1 ]; then echo "FAIL xnor: the patch holds no single XOR2 ($$xor)"; exit 1; fi; \
+	  $(call eco_proof_case,xnor,--hold '$(PARITY_INJECT)=0' --master $$(echo $$xor | sed 's/=XOR2/=XNOR2/'))
 
 # Release 1.1's rules run again on the ECO's files, each in a make of its own with the inputs overridden
 ECO_MAKE_ARGS := -f $(firstword $(MAKEFILE_LIST)) --no-print-directory

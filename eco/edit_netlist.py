@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a flat netlist with registers held at a constant and output ports turned into wires.
+"""Copy of a flat netlist with registers held at a constant, cells given another master and output ports made wires.
 
 A held flop is replaced by a tie cell on its output net (TIEHI on QN for 0, TIELO for 1, the other way round on Q),
 so whatever it read is left without a load and whatever it fed sees the constant.
@@ -39,9 +39,20 @@ def hold(text, instance, value):
     pin = outputs[0]
     tie = TIE[(pin, value)]
     name = f"{instance}_held_{value}"
-    replacement = f"\n{match.group(1)}{tie} {escaped(name)}(.{'H' if tie.startswith('TIEHI') else 'L'}({pins[pin]}));"
+    net = pins[pin] + (" " if pins[pin].startswith("\\") else "")
+    replacement = f"\n{match.group(1)}{tie} {escaped(name)}(.{'H' if tie.startswith('TIEHI') else 'L'}({net}));"
     print(f"{instance} ({master}): {pin} net {pins[pin]} tied by {tie}, held at {value}")
     return text[:match.start()] + replacement + text[match.end():]
+
+
+def set_master(text, instance, master):
+    pattern = re.compile(r"\n(\s*)([A-Za-z0-9_]+)(\s+" + re.escape(escaped(instance).rstrip()) + r"\s*\()")
+    found = list(pattern.finditer(text))
+    if len(found) != 1:
+        fail(f"{len(found)} instances named {instance}")
+    match = found[0]
+    print(f"{instance}: {match.group(2)} made {master}")
+    return text[:match.start(2)] + master + text[match.end(2):]
 
 
 def remove_output(text, port):
@@ -66,6 +77,8 @@ parser.add_argument("netlist")
 parser.add_argument("out")
 parser.add_argument("--hold", action="append", default=[], metavar="INSTANCE=VALUE",
                     help="flop instance name as written in the netlist, without the backslash, and 0 or 1")
+parser.add_argument("--master", action="append", default=[], metavar="INSTANCE=MASTER",
+                    help="another cell with the same pins, for a failing case")
 parser.add_argument("--remove-output", action="append", default=[], metavar="PORT")
 arguments = parser.parse_args()
 
@@ -79,6 +92,11 @@ for item in arguments.hold:
     if value not in ("0", "1") or not instance:
         fail(f"bad --hold {item}")
     text = hold(text, instance, int(value))
+for item in arguments.master:
+    instance, _, master = item.rpartition("=")
+    if not instance or not master:
+        fail(f"bad --master {item}")
+    text = set_master(text, instance, master)
 for port in arguments.remove_output:
     text = remove_output(text, port)
 
