@@ -82,3 +82,30 @@ These were written down before the first ECO run, and the sign-off goals of the 
      - 60
      - 90
      - 13 new nets, 10 nets that gain a load, the output nets of 5 registers and one port buffer that the copies read, 3 clock leaf nets, 3 scan enable nets, 3 scan nets that change ends, the old D net of ``tbl_data[20]``, and about 20 neighbours that the detailed router moves
+
+Verification
+------------
+
+``make eco-proof`` proves the ECO's routed engine equal to release 1.1's with ``parity_inject`` held at 0. The equivalence tool holds only top inputs at a constant, so the register is held in a copy of the ECO netlist, where a tie cell drives its QN net high. The new flops sit in the scan chains, so ``scan_out`` is taken off both netlists and ``scan_en`` is held at 0. The tool's comparison runs one way, so it runs twice with the netlists swapped, and the proof passes only when both runs end in a proof. ``make eco-proof-case`` must find a difference twice: with ``parity_inject`` held at 1, and with it held at 0 and the patch's XOR2 made an XNOR2.
+
+``make signoff`` runs the project's own checks on the ECO after those of release 1.1 (``ECO_SIGNOFF_STEPS``). Each step is release 1.1's rule, run by a make of its own with the ECO's inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Inputs
+   * - ``eco-flat-timing``, ``eco-clock-skew``
+     - netlists and SS and FF SPEF exported by the ECO's sign-off runs (``build/signoff/dpi_engine_eco`` and ``dpi_cluster_eco``), tables in ``build/eco/flat``
+   * - ``eco-routed-check``
+     - final DEF, netlist and abstract of ``build/eco/dpi_engine``, the DEF of ``build/eco/dpi_cluster`` and the cluster netlist of its sign-off run
+   * - ``eco-latency-check``
+     - the ECO's routed engine netlist, with release 1.1's synthesized cluster
+   * - ``eco-scan-shift``, ``eco-scan-paths``
+     - the netlists exported by the ECO's sign-off runs, and the ECO's engine abstract
+   * - ``eco-reset-x``, ``eco-internal-checks``
+     - the patched RTL in ``build/eco/rtl``
+   * - ``eco-proof``
+     - ``build/eco/dpi_engine/final.v`` against ``build/dpi_engine/final.v``
+
+Two inputs stay those of release 1.1. The routed check takes the engine's start of placement from release 1.1, since the ECO was placed into its routed engine. Latency is read on the routed engine netlist, because the ECO's synthesized netlist is never laid out. Note that most steps read the exports of the ECO's sign-off runs, so those runs must come ahead of them in ``ECO_SIGNOFF_STEPS``.
