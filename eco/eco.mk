@@ -116,3 +116,4 @@ eco-views: $(ECO_ENGINE_VIEWS)
 eco-engine-gds: $(ECO_ENGINE)/final.gds
 eco-cluster-gds: $(ECO_CLUSTER)/final.gds
 eco: eco-engine-gds eco-views eco-cluster-gds
+include eco/checks.mk
