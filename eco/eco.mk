@@ -111,9 +111,18 @@ $(ECO_CLUSTER)/final.gds: $(ECO_CLUSTER)/stamps/gds.md5
 	@echo "dpi_cluster (ECO): gds"
 	@$(call gds_merge,dpi_cluster,$(ECO_VIEW_DIR)/dpi_engine.lef,$(ECO_ENGINE)/final.gds,$(ECO_CLUSTER))
 
+# Its database, written by OpenROAD, whose sign-off reads it
+$(ECO_CLUSTER)/stamps/odb.md5: $(ECO_CLUSTER)/final.def $(ECO_VIEW_DIR)/dpi_engine.lef flow/eco_cluster_db.tcl FORCE
+	@$(update_stamp)
+$(ECO_CLUSTER)/final.odb: $(ECO_CLUSTER)/stamps/odb.md5
+	@echo "dpi_cluster (ECO): database"
+	@ENGINE_LEF=$(ECO_VIEW_DIR)/dpi_engine.lef CLUSTER_DEF=$(ECO_CLUSTER)/final.def CLUSTER_ODB=$@ \
+	  openroad -no_splash -exit flow/eco_cluster_db.tcl > $(ECO_CLUSTER)/logs/odb.log 2>&1 \
+	  || { tail -n 20 $(ECO_CLUSTER)/logs/odb.log; exit 1; }
+
 .PHONY: eco eco-views eco-engine-gds eco-cluster-gds
 eco-views: $(ECO_ENGINE_VIEWS)
 eco-engine-gds: $(ECO_ENGINE)/final.gds
-eco-cluster-gds: $(ECO_CLUSTER)/final.gds
+eco-cluster-gds: $(ECO_CLUSTER)/final.gds $(ECO_CLUSTER)/final.odb
 eco: eco-engine-gds eco-views eco-cluster-gds
 include eco/checks.mk
