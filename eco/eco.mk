@@ -29,3 +29,14 @@ $(ECO_ENGINE)/synth/synth.v: $(ECO_ENGINE)/stamps/synth.md5
 	@$(call synthesize,dpi_engine,$(@D),$(ROOT)/constraints/dpi_engine.func.sdc,)
 
 eco-synth: $(ECO_ENGINE)/synth/synth.v
+
+# Patched benches
+$(ECO_DIR)/stamps/tb.md5: $(wildcard tb/*.sv tb/*.svh) eco/tb.patch FORCE
+	@$(update_stamp)
+$(ECO_TB)/.patched: $(ECO_DIR)/stamps/tb.md5
+	@rm -rf $(ECO_TB) && mkdir -p $(ECO_TB) && cp tb/*.sv tb/*.svh $(ECO_TB)/
+	@patch -s -p1 -d $(ECO_DIR) < eco/tb.patch
+	@touch $@
+
+.PHONY: eco-tb
+eco-tb: $(ECO_TB)/.patched
