@@ -138,3 +138,24 @@ reset-sweep-case:
 	@sed -i "s/^    request_seen <= request_sync;$$/    request_seen <= rst ? 1'b0 : request_sync;/" $(SWEEP_CASE)/dpi_ring_node.sv
 	@! cmp -s $(RTL_DIR)/dpi_ring_node.sv $(SWEEP_CASE)/dpi_ring_node.sv
 	@$(call probe,$(SWEEP_CASE),$(SWEEP_CASE)/sweep.log,+test=reset_sweep +seed=5)
+
+# Failing case of the ECO benches: the parity_inject runs on release 1.1's RTL, which ignores PARITY_INJECT, must stop
+# at the first error 0x0b record that does not come
+ECO_TB_CASE := $(CHECKS_DIR)/eco_tb_case
+
+# $(call eco_tb_case,LEVEL,MESSAGE)
+eco_tb_case = mkdir -p $(ECO_TB_CASE) && python3 checks/sim_models.py --out $(CHECKS_DIR)/rtl_models && \
+  if python3 checks/run_bench.py --name "parity_inject dpi_$(1) on release 1.1" --prefix "BENCH " \
+       --log $(ECO_TB_CASE)/$(1).log -- \
+       $(SIM_RUN) $(RTL_DIR)/dpi_pkg.sv $$(ls $(RTL_DIR)/*.sv | grep -v /dpi_pkg.sv) $(RESET_X_MODELS) \
+       $(ECO_TB)/dpi_bench_pkg.sv $(ECO_TB)/dpi_$(1)_tb.sv --top dpi_$(1)_tb +test=parity_inject; then \
+    echo "eco-tb-case: the $(1) run passed on release 1.1's RTL, but must fail"; exit 1; \
+  elif ! grep -qF "BENCH FAIL: $(2)" $(ECO_TB_CASE)/$(1).log; then \
+    echo "eco-tb-case: the $(1) run failed without '$(2)'"; exit 1; \
+  fi; \
+  echo "eco-tb-case: the $(1) run failed on release 1.1's RTL as it must, with '$(2)'"
+
+.PHONY: eco-tb-case
+eco-tb-case: eco-tb
+	@$(call eco_tb_case,engine,record mismatch on stream tag 4b00 record 3)
+	@$(call eco_tb_case,cluster,record mismatch on slot 5 stream tag 4b00 record 3)
