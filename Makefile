@@ -268,10 +268,20 @@ ci-function-engine:
 ci-function-cluster:
 	signoff run signoff/dpi_cluster.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_cluster -j $(SIGNOFF_CORES)
 
+# Release 1.2: the design and bench checks of both ECO levels, on the patched RTL and benches. The ECO levels'
+# mutant checks are kept out of CI.
+.PHONY: eco-ci-engine eco-ci-cluster
+eco-ci-engine: eco-rtl eco-tb
+	signoff run signoff/dpi_engine_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco_ci_engine -j $(SIGNOFF_CORES)
+
+eco-ci-cluster: eco-rtl eco-tb
+	signoff run signoff/dpi_cluster_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco_ci_cluster -j $(SIGNOFF_CORES)
+
 # The engine's views come from its placed layout here, so that CI needs no routing
 # Each step is timed, and the first that fails stops the run.
 CI_STEPS := ci-function-engine ci-function-cluster ci-flow equiv early latency-check floorplan-check reset-x \
-  internal-checks mutant-probe handoff-case integration-tables-case bus-tables-case
+  internal-checks mutant-probe handoff-case integration-tables-case bus-tables-case eco-ci-engine eco-ci-cluster \
+  eco-tb-case
 
 ci:
 	@for step in $(CI_STEPS); do \
