@@ -1,17 +1,18 @@
 --- a/tb/dpi_cluster_tb.sv
 +++ b/tb/dpi_cluster_tb.sv
-@@ -18,6 +18,10 @@
+@@ -18,6 +18,11 @@
    localparam int BROADCAST = 63;
    localparam int LONG_WAIT = 2000000;
  
-+  // Parity injection
++  // Parity injection, with a workload stream of 4,395 bytes that a ring reset of MIDDLE_RING_RESET cycles outlasts
 +  localparam int INJECT_SLOT = 5;
++  localparam logic [15:0] MIDDLE_TAG = 16'h1002;
 +  localparam int MIDDLE_RING_RESET = 1000;
 +
    // Clocks and resets
    logic clk = 1'b0;
    logic ring_clk = 1'b0;
-@@ -242,6 +246,8 @@
+@@ -242,6 +247,8 @@
    int reply_count = 0;
    ring_node_t ring_nodes [RING_NODES];
    logic [15:0] table_words [$];
@@ -20,7 +21,7 @@
  
    // Reads run as jobs of the ring process, one at a time
    localparam int JOB_CHECK = 0;
-@@ -844,6 +850,7 @@
+@@ -844,6 +851,7 @@
  
      // Drive
      job_step();
@@ -28,7 +29,7 @@
      if (ring_rst_n && ring_release_age >= 0 && ring_after_release.size() > 0) word = ring_after_release.pop_front();
      else if (ring_queue.size() > 0) begin
        word = ring_queue.pop_front();
-@@ -979,6 +986,18 @@
+@@ -979,6 +987,18 @@
      jobs_done++;
    endfunction
  
@@ -47,7 +48,7 @@
    function automatic int submit_job(input int kind, input int hop, input int address, input logic [15:0] mask,
                                      input logic [15:0] value, input string when, input bit at_core_release = 1'b0);
      ring_job_t job;
-@@ -1043,6 +1062,11 @@
+@@ -1043,6 +1063,11 @@
      table_words.push_back({8'd0, accept_mem[0]});
    endfunction
  
@@ -59,7 +60,7 @@
    // ACCEPT_BASE goes to each engine by its own hop, because a control row at hop 0 is the cluster's own.
    function automatic void push_tables(input int hop);
      for (int part = 0; part < 4; part++) begin
-@@ -1216,9 +1240,11 @@
+@@ -1216,9 +1241,11 @@
    endfunction
  
    // Streams built here go after the loaded cases. Their records come from the tables as the DFA is defined:
@@ -73,7 +74,7 @@
      int stream;
      int line;
      int record;
-@@ -1258,12 +1284,12 @@
+@@ -1258,12 +1285,12 @@
          record++;
        end
      end
@@ -88,7 +89,7 @@
      stream_count++;
      return stream;
    endfunction
-@@ -2077,6 +2103,197 @@
+@@ -2077,6 +2104,197 @@
      wait_credits_home();
    endtask
  
@@ -152,7 +153,7 @@
 +    if ($isunknown(row_file[0]) || row_file[0] > 8'd63) fail_now("parity/row.hex gives no class-map row");
 +    row = int'(row_file[0]);
 +    first = first_of("parity");
-+    middle = stream_near("workload", 64'd5000);
++    middle = find_stream("workload", MIDDLE_TAG);
 +
 +    // Tables by broadcast, with the bit set in one engine around the transition rows, which stay good, and
 +    // around the class-map row at the end, which is bad there alone
@@ -286,7 +287,7 @@
    // One process per run, so that the simulator builds each as a function of its own
    initial begin
      while (!started) @(posedge clk);
-@@ -2132,6 +2349,15 @@
+@@ -2132,6 +2350,15 @@
  
    initial begin
      while (!started) @(posedge clk);
@@ -302,7 +303,7 @@
      if (test_name == "resets") begin
        start_up();
        load_and_resume_all();
-@@ -2191,6 +2417,7 @@
+@@ -2191,6 +2418,7 @@
        "resets": cycle_limit = 57000;
        "reset_sweep": cycle_limit = 43000;
        "reset_start": cycle_limit = 6000;
@@ -310,7 +311,7 @@
        default: ;
      endcase
  
-@@ -2200,11 +2427,13 @@
+@@ -2200,11 +2428,13 @@
        "every_slot": cases = '{"short", "bad_header", "malformed", "far", "blocks"};
        "load_while_streaming", "resets": cases = '{"short", "workload"};
        "reset_sweep", "reset_start": ;
@@ -326,17 +327,17 @@
      started = 1'b1;
 --- a/tb/dpi_engine_tb.sv
 +++ b/tb/dpi_engine_tb.sv
-@@ -18,6 +18,10 @@
-   localparam logic [15:0] LONG_COPY_TAG = 16'h5018;
+@@ -19,6 +19,10 @@
    localparam logic [15:0] FAULT_TAIL_TAG = 16'h4048;
    localparam logic [15:0] BUILT_TAG = 16'h7a00;
-+  localparam logic [15:0] MIDDLE_TAG = 16'h1002;
-+
-+  // Ring cycles of a ring reset that a stream of MIDDLE_TAG ends inside
-+  localparam int MIDDLE_RING_RESET = 1000;
  
++  // Parity injection, with a workload stream of 4,395 bytes that a ring reset of MIDDLE_RING_RESET cycles outlasts
++  localparam logic [15:0] MIDDLE_TAG = 16'h1002;
++  localparam int MIDDLE_RING_RESET = 1000;
++
    // Clocks and resets
    logic clk = 1'b0;
+   logic ring_clk = 1'b0;
 @@ -258,6 +262,8 @@
    int reply_count = 0;
    ring_node_t ring_nodes [RING_NODES];
