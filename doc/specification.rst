@@ -318,11 +318,42 @@ The engine bench (``tb/dpi_engine_tb.sv``) drives the engine's ports alone and c
    * - ``parity``
      - error 0x0b by fault injection into the class map, and the decoder's register checks
 
-Error 0x0b cannot be caused at the ports, because the ring node makes the parity bit of every class-map row it writes. The parity run therefore uses a backdoor. ``tb/dpi_engine_internal.sv`` binds a small module into the class map's SRAM model (``fakeram7_64x21``), and on the bench's request that module reads or replaces a row of the model's array (``mem``) by a hierarchical reference. The run loads the tables over the ring and reads row 15 back (bytes 0x3c to 0x3f), which shows the parity bit that the node made. It then writes the row with bit 20 inverted and sends streams 0x4b00 to 0x4b03 of the parity case, with 0x4b02 once more behind them. A faulty stream must give its matches before the faulty byte and then a single error record of code 0x0b, slot 0, with the stream's tag and the number of bytes inflated before that byte as its offset. Its remaining beats must be taken and dropped (every link credit comes back), the next stream must run normally, and STATUS must read 0x0002 afterwards. The run then pauses the engine, writes row 15 over the ring, resumes, reads the row back with its parity restored, and sends stream 0x4b04, which must end normally. With ``+parity_bit=good`` the backdoor writes the correct bit, and the run fails at the first missing error record.
+In release 1.1, error 0x0b cannot be caused at the ports, because the ring node makes the parity bit of every class-map row it writes. The parity run therefore uses a backdoor. ``tb/dpi_engine_internal.sv`` binds a small module into the class map's SRAM model (``fakeram7_64x21``), and on the bench's request that module reads or replaces a row of the model's array (``mem``) by a hierarchical reference. The run loads the tables over the ring and reads row 15 back (bytes 0x3c to 0x3f), which shows the parity bit that the node made. It then writes the row with bit 20 inverted and sends streams 0x4b00 to 0x4b03 of the parity case, with 0x4b02 once more behind them. A faulty stream must give its matches before the faulty byte and then a single error record of code 0x0b, slot 0, with the stream's tag and the number of bytes inflated before that byte as its offset. Its remaining beats must be taken and dropped (every link credit comes back), the next stream must run normally, and STATUS must read 0x0002 afterwards. The run then pauses the engine, writes row 15 over the ring, resumes, reads the row back with its parity restored, and sends stream 0x4b04, which must end normally. With ``+parity_bit=good`` the backdoor writes the correct bit, and the run fails at the first missing error record.
 
 A copy's head byte can give 0x0b only if the row goes bad in the middle of a stream, because the first byte of that row that a stream inflates is always a literal. No run does that, so the head-byte case is untested.
 
 The same file binds register checks into ``dpi_huffman``. The code-length codes (``cl_code``) may change only after a cycle in ``H_CL_ASSIGN``, and the match table's write entry (``match_write_distance``, ``match_write_symbol``, ``match_write_code``, ``match_write_length``) only after a cycle that places a symbol. A write outside those cycles is overwritten before it is read, so no port can see it, and the sign-off mutant check left two such mutants alive. That check simulates a flattened netlist in which these registers carry no name that a bench could reach, so the register checks catch the two changes only on the RTL. The project's own simulation of the parity run applies each change to a copy of the RTL and must fail.
+
+Parity injection runs
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds a ``parity_inject`` run to both benches. It comes with the ECO's bench patch, since the benches of release 1.1 stay as they are, so it runs only in the ECO configurations: as an extra bench of the engine's, whose design file already holds twelve runs, and as the ninth run of the cluster's design file. Both runs drive the ring and link ports alone, so error 0x0b now comes from the ports, and the ECO cluster's coverage takes in the parity fault without an exclusion.
+
+The engine run writes ``PARITY_INJECT`` with ``ACCEPT_BASE`` in control row 0. The bit is set while the whole transition table is written, which must stay good, cleared for the class map, and set again before row 15, the row of the parity case. Streams 0x4b00 to 0x4b03 and 0x4b02 once more must then give exactly the records of the parity run. In 0x4b00, for example, three matches come first and then error 0x0b at offset 63, the first ``<``. Every link credit must come back, and STATUS must read 0x0002. With the bit cleared the row stays bad, so 0x4b01 still ends with 0x0b at offset 0, and once the row is written again 0x4b04 ends normally.
+
+The resets use class-map rows 60 to 63, whose bytes (0xf0 to 0xff) appear in no stream of the short and workload cases. For row r the bench builds a fixed-code stream of literals, ``../../etc/passwd``, byte 4r + 1, then `` union select benchmark(1)``, 43 bytes in all. Over a good row it gives matches at offsets 2, 5, 15, 29 and 40 and ends at 43. Over a bad row it gives the first three and then error 0x0b at offset 16. Each reset starts 500 cycles into workload stream 0x1002 (4,395 bytes), with the bit set:
+
+.. list-table:: Resets in the parity_inject runs
+   :header-rows: 1
+
+   * - Reset
+     - Rows written with the bit set
+     - Access in the first cycle after it
+     - Checks afterwards
+   * - core, 12 cycles
+     - 62 and 63
+     - a write of row 61 sent in the first ring cycle after ``rst_n`` rises, which lands, since the engine is paused
+     - STATUS 0x05 (under mask 0xffe7). After a resume with no control write, row 61 is good, rows 62 and 63 are still bad, and the matches show ``ACCEPT_BASE`` kept.
+   * - ring, 1,000 ring cycles
+     - 61
+     - a write of control row 0 with bit 8 set and ``ACCEPT_BASE`` 0xff, sent in the first ring cycle after ``ring_rst_n`` rises, which no node takes
+     - The stream ends normally inside the reset, and STATUS reads 0x11 (under mask 0xfff7). Row 60 is then written and the engine resumed. Row 60 is good with all its matches, and rows 61 and 62 are bad.
+
+The ring reset is that long so that the stream ends inside it and the engine is paused when the dropped write comes, because a running engine would discard the write anyway. The engine run then sends a control word with the bit set while 0x1002 runs, which must be discarded (STATUS 0x000a), writes rows 60 to 63 again and checks that their streams and 0x4b04 end normally.
+
+The cluster run does the same in engine 5 (hop 6). ``PARITY_INJECT`` is set in that engine alone and the class-map rows go by broadcast, so a row is bad in engine 5 and good in the others. Every other slot takes clean streams at the same time (0x4b04, which carries the bytes of 0x4b00, then 0x4b02, and each row stream with the records of a good row) and must give exact records throughout. In the resets 0x1002 runs on every slot, the row written after the core reset goes to hop 6, and the dropped control word after the ring reset is a broadcast. The discarded control word while running is not repeated.
+
+``make eco-tb-case`` runs both on the RTL of release 1.1 in the project's simulator. Each must fail at the fourth record of 0x4b00, the error record that does not come.
 
 Reset tests
 ~~~~~~~~~~~
