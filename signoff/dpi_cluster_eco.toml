@@ -1,4 +1,4 @@
-# The cluster top of release 1.2, with the ECO engine: function settings beside the specification's limits
+# The cluster top of release 1.2, with the ECO engine: implementation settings beside the specification's limits
 include = ["signoff/dpi_cluster.limits.toml", "signoff/dpi_cluster.bumps.toml"]
 design = "designs/dpi_cluster_eco.json"
 patience = 3

@@ -1,4 +1,4 @@
-# The engine partition of release 1.2, with the parity-injection ECO: function settings beside the specification's limits
+# The engine partition of release 1.2, with the parity-injection ECO: implementation settings beside the specification's limits
 include = "signoff/dpi_engine.limits.toml"
 design = "designs/dpi_engine_eco.json"
 patience = 3
