@@ -139,16 +139,29 @@ reset-sweep-case:
 	@! cmp -s $(RTL_DIR)/dpi_ring_node.sv $(SWEEP_CASE)/dpi_ring_node.sv
 	@$(call probe,$(SWEEP_CASE),$(SWEEP_CASE)/sweep.log,+test=reset_sweep +seed=5)
 
+# The ECO benches' parity_inject runs on the patched RTL. The sign-off command's bench check leaves out the engine's,
+# an extra bench that only its coverage and mutant checks run.
+ECO_TB_RUNS := $(CHECKS_DIR)/eco_tb
+
+# $(call eco_tb_run,LEVEL,RTL,LOG)
+eco_tb_run = python3 checks/sim_models.py --out $(CHECKS_DIR)/rtl_models && \
+  python3 checks/run_bench.py --name "parity_inject dpi_$(1)" --prefix "BENCH " --log $(3) -- \
+    $(SIM_RUN) $(2)/dpi_pkg.sv $$(ls $(2)/*.sv | grep -v /dpi_pkg.sv) $(RESET_X_MODELS) \
+    $(ECO_TB)/dpi_bench_pkg.sv $(ECO_TB)/dpi_$(1)_tb.sv --top dpi_$(1)_tb +test=parity_inject
+
+.PHONY: eco-tb-runs
+eco-tb-runs: eco-rtl eco-tb
+	@mkdir -p $(ECO_TB_RUNS)
+	@$(call eco_tb_run,engine,$(ECO_RTL),$(ECO_TB_RUNS)/engine.log)
+	@$(call eco_tb_run,cluster,$(ECO_RTL),$(ECO_TB_RUNS)/cluster.log)
+
 # Failing case of the ECO benches: the parity_inject runs on release 1.1's RTL, which ignores PARITY_INJECT, must stop
 # at the first error 0x0b record that does not come
 ECO_TB_CASE := $(CHECKS_DIR)/eco_tb_case
 
 # $(call eco_tb_case,LEVEL,MESSAGE)
-eco_tb_case = mkdir -p $(ECO_TB_CASE) && python3 checks/sim_models.py --out $(CHECKS_DIR)/rtl_models && \
-  if python3 checks/run_bench.py --name "parity_inject dpi_$(1) on release 1.1" --prefix "BENCH " \
-       --log $(ECO_TB_CASE)/$(1).log -- \
-       $(SIM_RUN) $(RTL_DIR)/dpi_pkg.sv $$(ls $(RTL_DIR)/*.sv | grep -v /dpi_pkg.sv) $(RESET_X_MODELS) \
-       $(ECO_TB)/dpi_bench_pkg.sv $(ECO_TB)/dpi_$(1)_tb.sv --top dpi_$(1)_tb +test=parity_inject; then \
+eco_tb_case = mkdir -p $(ECO_TB_CASE) && \
+  if $(call eco_tb_run,$(1),$(RTL_DIR),$(ECO_TB_CASE)/$(1).log); then \
     echo "eco-tb-case: the $(1) run passed on release 1.1's RTL, but must fail"; exit 1; \
   elif ! grep -qF "BENCH FAIL: $(2)" $(ECO_TB_CASE)/$(1).log; then \
     echo "eco-tb-case: the $(1) run failed without '$(2)'"; exit 1; \
