@@ -281,7 +281,7 @@ eco-ci-cluster: eco-rtl eco-tb
 # Each step is timed, and the first that fails stops the run.
 CI_STEPS := ci-function-engine ci-function-cluster ci-flow equiv early latency-check floorplan-check reset-x \
   internal-checks mutant-probe handoff-case integration-tables-case bus-tables-case eco-ci-engine eco-ci-cluster \
-  eco-tb-case
+  eco-tb-runs eco-tb-case
 
 ci:
 	@for step in $(CI_STEPS); do \
