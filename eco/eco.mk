@@ -30,6 +30,17 @@ $(ECO_ENGINE)/synth/synth.v: $(ECO_ENGINE)/stamps/synth.md5
 
 eco-synth: $(ECO_ENGINE)/synth/synth.v
 
+# Patched benches
+$(ECO_DIR)/stamps/tb.md5: $(wildcard tb/*.sv tb/*.svh) eco/tb.patch FORCE
+	@$(update_stamp)
+$(ECO_TB)/.patched: $(ECO_DIR)/stamps/tb.md5
+	@rm -rf $(ECO_TB) && mkdir -p $(ECO_TB) && cp tb/*.sv tb/*.svh $(ECO_TB)/
+	@patch -s -p1 -d $(ECO_DIR) < eco/tb.patch
+	@touch $@
+
+.PHONY: eco-tb
+eco-tb: $(ECO_TB)/.patched
+
 # The patch: the cones of the registers that the RTL patch adds or changes, against release 1.1's routed netlist
 ECO_REGISTERS := u_ring_node.held_inject u_ring_node.tbl_inject u_ring_node.parity_inject u_ring_node.tbl_data[20]
 
