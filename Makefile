@@ -215,20 +215,22 @@ early: dpi_engine-timing dpi_engine-views dpi_cluster-synth
 	signoff run signoff/dpi_cluster.toml --early $(BUILD)/dpi_cluster/synth/synth.v
 
 # Whole sign-off of each level, the engine first since the cluster's levels check reads its run
-# The cluster's mutant check holds two proofs of about 16 GB each for its first ten minutes, and its survivors' proof
-# at its end. At 14 jobs the other checks beside them took up to 22 GB, and a proof was killed for want of memory on
-# a machine of 47 GB. Fewer jobs leave the proofs room, at the cost of a longer drc.
-SIGNOFF_JOBS ?= 8
+# Job counts come from memory sampled during the sign-off runs; runs/release-1.2.rst gives the samples. The cluster's
+# mutant check holds two proofs of up to 17 GB each for about six minutes, beside the command's own 8 GB, and every
+# other tool run that the job count lets stand beside them adds up to 6 GB (an OpenROAD check). The engine's runs stay
+# under 21 GB.
+SIGNOFF_JOBS_ENGINE ?= 8
+SIGNOFF_JOBS_CLUSTER ?= 3
 
 .PHONY: signoff-engine signoff-cluster
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
 signoff-engine: dpi_engine-gds
-	signoff run signoff/dpi_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/dpi_engine.toml -j $(SIGNOFF_JOBS_ENGINE) $(SIGNOFF_ARGS)
 
 signoff-cluster: dpi_cluster-gds
-	signoff run signoff/dpi_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/dpi_cluster.toml -j $(SIGNOFF_JOBS_CLUSTER) $(SIGNOFF_ARGS)
 
 # Sign-off of the whole design: both levels to GDS, the sign-off command on each, then the project's own checks on
 # the netlists and parasitics that those runs exported, and after them the same checks on release 1.2's ECO
@@ -242,7 +244,7 @@ SIGNOFF_NETLISTS := SCAN_ENGINE_NETLIST=$(SIGNOFF_DIR)/dpi_engine/layout/final.v
   SCAN_PATHS_ENGINE=$(SIGNOFF_DIR)/dpi_engine/layout/final.v SCAN_PATHS_CLUSTER=$(SIGNOFF_DIR)/dpi_cluster/layout/final.v
 
 .PHONY: signoff
-signoff: all dpi_engine-views
+signoff: all dpi_engine-views eco
 	@mkdir -p $(SIGNOFF_DIR)/steps
 	@failed=""; \
 	  for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \

@@ -136,4 +136,13 @@ eco-views: $(ECO_ENGINE_VIEWS)
 eco-engine-gds: $(ECO_ENGINE)/final.gds
 eco-cluster-gds: $(ECO_CLUSTER)/final.gds $(ECO_CLUSTER)/final.odb
 eco: eco-engine-gds eco-views eco-cluster-gds
+# Sign-off of the ECO's levels, after release 1.1's; the cluster's levels check reads the ECO engine's run
+.PHONY: signoff-engine-eco signoff-cluster-eco
+signoff-engine-eco: eco-engine-gds eco-views eco-rtl eco-tb
+	signoff run signoff/dpi_engine_eco.toml -j $(SIGNOFF_JOBS_ENGINE) $(SIGNOFF_ARGS)
+
+signoff-cluster-eco: eco-cluster-gds eco-rtl eco-tb
+	signoff run signoff/dpi_cluster_eco.toml -j $(SIGNOFF_JOBS_CLUSTER) $(SIGNOFF_ARGS)
+
+ECO_SIGNOFF_STEPS := signoff-engine-eco signoff-cluster-eco
 include eco/checks.mk

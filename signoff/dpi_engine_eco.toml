@@ -3,12 +3,26 @@ include = "signoff/dpi_engine.limits.toml"
 design = "designs/dpi_engine_eco.json"
 patience = 3
 
-# ECO layout: [frozen] and [[goal]] are added here with the routed ECO engine
-
 [files]
 synth = "build/eco/dpi_engine/synth/synth.v"
 def = "build/eco/dpi_engine/final.def"
 gds = "build/eco/dpi_engine/final.gds"
+
+# The ECO is placed into release 1.1's routed engine, which keeps its ports, pins and every cell's place
+[frozen]
+start = "build/dpi_engine/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["_49134_"]
+reason = "_49134_ fed only the old D pin of tbl_data[20], and goes once that pin moves to its patched cone"
+
+# Goals at 1.5 times the ECO plan's estimates of 16 cells and 60 nets
+[[goal]]
+figure = "cells_added"
+max = 24
+
+[[goal]]
+figure = "nets_rerouted"
+max = 90
 
 [[macro]]
 name = "fakeram_256x128"
