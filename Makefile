@@ -232,10 +232,11 @@ signoff-engine: dpi_engine-gds
 signoff-cluster: dpi_cluster-gds
 	signoff run signoff/dpi_cluster.toml -j $(SIGNOFF_JOBS_CLUSTER) $(SIGNOFF_ARGS)
 
-# Sign-off of the whole design: both levels to GDS, the sign-off command on each, then the project's own checks on
-# the netlists and parasitics that those runs exported, and after them the same checks on release 1.2's ECO
-# (ECO_SIGNOFF_STEPS, eco/checks.mk). Every step runs even when an earlier one fails, and the target fails at the end
-# if any did.
+# Sign-off of the whole design: both levels to GDS, the sign-off command on each, and the project's own checks on
+# the netlists and parasitics that those runs exported, for release 1.1 and for release 1.2's ECO (ECO_SIGNOFF_STEPS,
+# eco/checks.mk). Both engines run first, since each cluster's levels check reads its engine's run, and the ECO's
+# cluster and checks come before release 1.1's cluster, so that the ECO's results are known first. Every step runs
+# even when an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-engine signoff-cluster flat-timing clock-skew routed-check latency-check scan-shift \
   scan-paths reset-x internal-checks mutant-probe
@@ -243,11 +244,14 @@ SIGNOFF_NETLISTS := SCAN_ENGINE_NETLIST=$(SIGNOFF_DIR)/dpi_engine/layout/final.v
   SCAN_CLUSTER_NETLIST=$(SIGNOFF_DIR)/dpi_cluster/layout/final.v \
   SCAN_PATHS_ENGINE=$(SIGNOFF_DIR)/dpi_engine/layout/final.v SCAN_PATHS_CLUSTER=$(SIGNOFF_DIR)/dpi_cluster/layout/final.v
 
+SIGNOFF_ORDER = signoff-engine signoff-engine-eco $(filter-out signoff-engine-eco,$(ECO_SIGNOFF_STEPS)) \
+  $(filter-out signoff-engine,$(SIGNOFF_STEPS))
+
 .PHONY: signoff
 signoff: all dpi_engine-views eco
 	@mkdir -p $(SIGNOFF_DIR)/steps
 	@failed=""; \
-	  for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
+	  for step in $(SIGNOFF_ORDER); do \
 	    echo "make signoff: $$step"; \
 	    if $(MAKE) --no-print-directory $$step $(SIGNOFF_NETLISTS) > $(SIGNOFF_DIR)/steps/$$step.log 2>&1; then \
 	      echo "make signoff: $$step passed"; \

@@ -83,6 +83,8 @@ These were written down before the first ECO run, and the sign-off goals of the 
      - 90
      - 13 new nets, 10 nets that gain a load, the output nets of 5 registers and one port buffer that the copies read, 3 clock leaf nets, 3 scan enable nets, 3 scan nets that change ends, the old D net of ``tbl_data[20]``, and about 20 neighbours that the detailed router moves
 
+The cluster keeps every cell and wire of its own (see the first paragraph), so its estimates are 0 cells and 0 nets, and its goals stand at 0 and 0.
+
 Verification
 ------------
 
