@@ -505,7 +505,7 @@ The Figure column gives the worst slack at the ports of each group, setup at SS 
 Test
 ----
 
-The cluster has full scan with 52 chains, one port pair each. ``scan_en`` = 1 and ``test_mode`` = 1 select the shift mode, and both are 0 in the functional mode. ``scan_en`` also drives the test enable of every clock gate. Each chain holds registers of one clock and at most 2,000 flip-flops, so the longest load is 1,680 shift cycles. Chain c of engine slot s is bit 6s + c, chains 0 to 4 on ``clk`` and chain 5 on ``ring_clk``, and bits 48 to 51 are the top's own chains. The reset synchronizers are in no chain.
+The cluster has full scan with 52 chains, one port pair each. ``scan_en`` = 1 and ``test_mode`` = 1 select the shift mode, and both are 0 in the functional mode. ``scan_en`` also drives the test enable of every clock gate. Each chain holds registers of one clock and at most 2,000 flip-flops, and the text above the table below gives the longest chain and so the shift cycles of a full load. Chain c of engine slot s is bit 6s + c, chains 0 to 4 on ``clk`` and chain 5 on ``ring_clk``, and bits 48 to 51 are the top's own chains. The reset synchronizers are in no chain.
 
 The table lists every chain with its flip-flops, its ports' places on the west edge, the repeaters between the ports and the engine's channel-side pins, and the distance from the ``scan_in`` port to the engine pin along those repeaters. The engine chains are the same in every slot.
 

@@ -148,10 +148,16 @@ def same_build(tables, engine_folder, cluster_folder):
 def same_layouts(report, build, level, files):
     """The layouts that the tables of pins and chains read must be those that the sign-off run checked"""
     recorded = report.get("inputs", {})
-    for name in files:
+    for file in files:
+        # The sign-off configuration names its inputs from the project's root: build/LEVEL/..., or build/eco/LEVEL/...
+        # for the ECO, whatever clone the build folder lies in
+        parts = (build / file).parts
+        if "build" not in parts:
+            fail(f"{build} is not a build folder")
+        name = "/".join(parts[len(parts) - 1 - parts[::-1].index("build"):])
         if name not in recorded:
             fail(f"{report['path']} records no checksum of {name}")
-        path = build / Path(name).relative_to("build")
+        path = build / file
         if not path.is_file():
             fail(f"no {path}")
         digest = hashlib.sha256(path.read_bytes()).hexdigest()
@@ -806,9 +812,8 @@ def main():
     bus_rows = read_bus_rows(args.flat / "bus_plan.txt")
     same_build(tables, args.engine_signoff, args.cluster_signoff)
     if args.build:
-        same_layouts(cluster, args.build, "dpi_cluster", ("build/dpi_cluster/final.def",
-                                                           "build/dpi_engine/views/dpi_engine.lef"))
-        same_layouts(engine, args.build, "dpi_engine", ("build/dpi_engine/final.def",))
+        same_layouts(cluster, args.build, "dpi_cluster", ("dpi_cluster/final.def", "dpi_engine/views/dpi_engine.lef"))
+        same_layouts(engine, args.build, "dpi_engine", ("dpi_engine/final.def",))
 
     clocks, registers = clock_blocks(cluster, engine, skews, runs, args.slots)
     slots_intro, slots_table = slot_blocks(tables, skews, runs, args.slots)
