@@ -90,7 +90,7 @@ Verification
 
 ``make eco-proof`` proves the ECO's routed engine equal to release 1.1's with ``parity_inject`` held at 0. The equivalence tool holds only top inputs at a constant, so the register is held in a copy of the ECO netlist, where a tie cell drives its QN net high. The new flops sit in the scan chains, so ``scan_out`` is taken off both netlists and ``scan_en`` is held at 0. The tool's comparison runs one way, so it runs twice with the netlists swapped, and the proof passes only when both runs end in a proof. ``make eco-proof-case`` must find a difference twice: with ``parity_inject`` held at 1, and with it held at 0 and the patch's XOR2 made an XNOR2.
 
-``make signoff`` runs the project's own checks on the ECO after those of release 1.1 (``ECO_SIGNOFF_STEPS``). Each step is release 1.1's rule, run by a make of its own with the ECO's inputs:
+``make signoff`` runs the ECO's two sign-off runs and the project's own checks on the ECO after release 1.1's engine and before release 1.1's cluster (``SIGNOFF_ORDER`` in the Makefile, ``ECO_SIGNOFF_STEPS`` in ``eco/``). Each step is release 1.1's rule, run by a make of its own with the ECO's inputs:
 
 .. list-table::
    :header-rows: 1

@@ -8,11 +8,13 @@ ECO_TB := $(ECO_DIR)/tb
 ECO_ENGINE := $(ECO_DIR)/dpi_engine
 ECO_CLUSTER := $(ECO_DIR)/dpi_cluster
 
-# Patched copies
-$(ECO_DIR)/stamps/rtl.md5: $(wildcard $(RTL_DIR)/*.sv) eco/rtl.patch FORCE
+# Patched copies, always of release 1.1's RTL in rtl/: RTL_DIR names the patched copy in the ECO's synthesis and
+# checks, and a target-specific value is seen by the prerequisites too
+RELEASE_RTL := $(ROOT)/rtl
+$(ECO_DIR)/stamps/rtl.md5: $(wildcard $(RELEASE_RTL)/*.sv) eco/rtl.patch FORCE
 	@$(update_stamp)
 $(ECO_RTL)/.patched: $(ECO_DIR)/stamps/rtl.md5
-	@rm -rf $(ECO_RTL) && mkdir -p $(ECO_RTL) && cp $(RTL_DIR)/*.sv $(ECO_RTL)/
+	@rm -rf $(ECO_RTL) && mkdir -p $(ECO_RTL) && cp $(RELEASE_RTL)/*.sv $(ECO_RTL)/
 	@patch -s -p1 -d $(ECO_DIR) < eco/rtl.patch
 	@touch $@
 
@@ -23,7 +25,7 @@ eco-rtl: $(ECO_RTL)/.patched
 $(ECO_ENGINE)/stamps/synth.md5: $(ECO_RTL)/.patched constraints/dpi_engine.func.sdc tools/synth.tcl tools/tools.mk FORCE
 	@mkdir -p $(@D) && md5sum $(ECO_RTL)/*.sv constraints/dpi_engine.func.sdc tools/synth.tcl tools/tools.mk > $@.new && \
 	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(ECO_ENGINE)/synth/synth.v: RTL_DIR := $(ECO_RTL)
+$(ECO_ENGINE)/synth/synth.v: private RTL_DIR := $(ECO_RTL)
 $(ECO_ENGINE)/synth/synth.v: $(ECO_ENGINE)/stamps/synth.md5
 	@mkdir -p $(@D) && echo "dpi_engine (ECO): synthesis"
 	@$(call synthesize,dpi_engine,$(@D),$(ROOT)/constraints/dpi_engine.func.sdc,)
