@@ -55,12 +55,13 @@ def main():
                 target = os.path.join(arguments.out, f"{name}_{threshold}.v")
                 copy(source, target, [(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{threshold}")])
                 written.append(target)
-        # Tap cells have no model and no pins
+        # Tap and filler cells have no model and no pins; a routed netlist names the fillers too
         target = os.path.join(arguments.out, "tapcells.v")
         with open(target, "w") as output:
-            output.write(STAMP.format(source="the tap cells' LEF"))
+            output.write(STAMP.format(source="the tap and filler cells' LEF"))
             for threshold in THRESHOLDS:
-                output.write(f"module TAPCELL_ASAP7_75t_{threshold} ();\nendmodule\n")
+                for cell in ("TAPCELL", "FILLER", "FILLERxp5"):
+                    output.write(f"module {cell}_ASAP7_75t_{threshold} ();\nendmodule\n")
         written.append(target)
 
     with open(os.path.join(arguments.out, "models.f"), "w") as listing:
