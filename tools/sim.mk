@@ -173,3 +173,29 @@ eco_tb_case = mkdir -p $(ECO_TB_CASE) && \
 eco-tb-case: eco-tb
 	@$(call eco_tb_case,engine,record mismatch on stream tag 4b00 record 3)
 	@$(call eco_tb_case,cluster,record mismatch on slot 5 stream tag 4b00 record 3)
+
+# The engine bench's parity_inject run on a routed engine netlist, with the kit's cell models: the sign-off command's
+# gate-level simulation runs the design file's bench only, and the engine's parity_inject run is an extra bench
+ECO_NETLIST_RUNS := $(CHECKS_DIR)/eco_tb_netlist
+ECO_NETLIST ?= $(ECO_ENGINE)/final.v
+
+# $(call eco_tb_netlist,NETLIST,LOG)
+eco_tb_netlist = python3 checks/sim_models.py --out $(CHECKS_DIR)/cell_models --cells && \
+  python3 checks/run_bench.py --name "parity_inject dpi_engine netlist" --prefix "BENCH " --log $(2) -- \
+    $(SIM_RUN) -nospecify $(RELEASE_RTL)/dpi_pkg.sv $(1) $$(cat $(CHECKS_DIR)/cell_models/models.f) \
+    $(ECO_TB)/dpi_bench_pkg.sv $(ECO_TB)/dpi_engine_tb.sv --top dpi_engine_tb +test=parity_inject
+
+.PHONY: eco-tb-netlist eco-tb-netlist-case
+eco-tb-netlist: eco-tb
+	@mkdir -p $(ECO_NETLIST_RUNS)
+	@$(call eco_tb_netlist,$(ECO_NETLIST),$(ECO_NETLIST_RUNS)/engine.log)
+
+# Failing case: release 1.1's routed engine netlist, which has no PARITY_INJECT, must miss the first error 0x0b record
+eco-tb-netlist-case: eco-tb
+	@mkdir -p $(ECO_NETLIST_RUNS)
+	@if $(call eco_tb_netlist,$(BUILD)/dpi_engine/final.v,$(ECO_NETLIST_RUNS)/case.log); then \
+	  echo "eco-tb-netlist-case: the run passed on release 1.1's netlist, but must fail"; exit 1; \
+	elif ! grep -qF "BENCH FAIL: record mismatch on stream tag 4b00 record 3" $(ECO_NETLIST_RUNS)/case.log; then \
+	  echo "eco-tb-netlist-case: the run failed without the missing error record"; exit 1; \
+	fi; \
+	echo "eco-tb-netlist-case: the run failed on release 1.1's netlist as it must"
