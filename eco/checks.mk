@@ -85,4 +85,4 @@ eco-internal-checks: eco-rtl
 
 # make signoff runs these after release 1.1's steps
 ECO_SIGNOFF_STEPS += eco-flat-timing eco-clock-skew eco-routed-check eco-latency-check eco-scan-shift eco-scan-paths \
-  eco-reset-x eco-internal-checks eco-proof
+  eco-reset-x eco-internal-checks eco-proof eco-tb-netlist
