@@ -11,12 +11,12 @@ ENGINE_SIGNOFF_DIR ?= $(INTEGRATION_SIGNOFF)/dpi_engine
 CLUSTER_SIGNOFF_DIR ?= $(INTEGRATION_SIGNOFF)/dpi_cluster
 INTEGRATION_FLAT ?= $(INTEGRATION_BUILD)/flat
 # The scan stitching logs give the chains. An ECO's build holds none, since the ECO keeps release 1.1's chains and
-# adds flops to them: there the stitching of release 1.1's build is read, and the scan path check's output on the
-# ECO's netlist gives the engine chains' flop counts, for example
+# adds flops to them: there the stitching of release 1.1's build is read, and the routed floorplan check's output on
+# the ECO's layout gives the engine chains' lengths, for example
 #   make integration-tables INTEGRATION_BUILD=$(BUILD)/eco INTEGRATION_STITCH_BUILD=$(BUILD) \
-#     INTEGRATION_SCAN_PATHS=$(BUILD)/signoff/steps/eco-scan-paths.log ...
+#     INTEGRATION_CHAIN_REPORT=$(BUILD)/signoff/steps/eco-routed-check.log ...
 INTEGRATION_STITCH_BUILD ?= $(INTEGRATION_BUILD)
-INTEGRATION_SCAN_PATHS ?=
+INTEGRATION_CHAIN_REPORT ?=
 INTEGRATION_BLOCKS := $(BUILD)/integration
 RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
 INTEGRATION_RUNS := ENGINE_LAYOUT_RUN CLUSTER_LAYOUT_RUN ENGINE_SIGNOFF_RUN CLUSTER_SIGNOFF_RUN FLAT_RUN RUN_COMMIT
@@ -43,7 +43,7 @@ integration-tables:
 	  --cluster-layout $(CLUSTER_LAYOUT_RUN) --blocks $(INTEGRATION_BLOCKS)
 	python3 doc/layout_tables.py chains --build $(INTEGRATION_BUILD) --engine-layout $(ENGINE_LAYOUT_RUN) \
 	  --cluster-layout $(CLUSTER_LAYOUT_RUN) --blocks $(INTEGRATION_BLOCKS) --stitch-build $(INTEGRATION_STITCH_BUILD) \
-	  $(if $(INTEGRATION_SCAN_PATHS),--scan-paths $(INTEGRATION_SCAN_PATHS))
+	  $(if $(INTEGRATION_CHAIN_REPORT),--chain-report $(INTEGRATION_CHAIN_REPORT))
 	python3 doc/layout_tables.py bus --build $(INTEGRATION_BUILD) --bus-plan $(INTEGRATION_FLAT)/bus_plan.txt \
 	  --runs "$(ENGINE_LAYOUT_RUN), $(CLUSTER_LAYOUT_RUN), $(FLAT_RUN) at $(RUN_COMMIT)" --flat-run $(FLAT_RUN) \
 	  --engine-layout $(ENGINE_LAYOUT_RUN) --cluster-layout $(CLUSTER_LAYOUT_RUN) --blocks $(INTEGRATION_BLOCKS)
@@ -66,10 +66,10 @@ integration-tables-case:
 	@$(call expect_failure,timing_tables_bad_ir,$(call timing_tables,cluster_bad_ir),cannot read ir item drop/VDD)
 	@$(call expect_failure,timing_tables_missing_compare,$(call timing_tables,cluster,--handoff-compare \
 	  $(TIMING_CASES)/absent.txt --handoff-run handoff),no $(TIMING_CASES)/absent.txt)
-	@$(call expect_failure,chains_scan_paths_failed,python3 doc/layout_tables.py chains \
-	  --scan-paths $(TIMING_CASES)/scan_paths_failed.txt,the scan path check in $(TIMING_CASES)/scan_paths_failed.txt did not pass)
-	@$(call expect_failure,chains_scan_paths_empty,python3 doc/layout_tables.py chains \
-	  --scan-paths tests/cases/checks/README.rst,holds no engine chain of the scan path check)
+	@$(call expect_failure,chains_report_failed,python3 doc/layout_tables.py chains \
+	  --chain-report $(TIMING_CASES)/routed_check_failed.txt,the routed floorplan check in $(TIMING_CASES)/routed_check_failed.txt did not pass)
+	@$(call expect_failure,chains_report_empty,python3 doc/layout_tables.py chains \
+	  --chain-report $(TIMING_CASES)/routed_check_no_chains.txt,holds no engine chain of the routed floorplan check)
 	@$(call expect_failure,generated_missing_block,python3 doc/generated.py $(FLAT_DIR)/cases/blocks $(INTEGRATION_DOCS),no block pin-span was written)
 
 # The passing inputs are real runs cut to the lines and checks that the tables read, with the flat run's inputs moved

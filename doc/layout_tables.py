@@ -448,34 +448,39 @@ def grid_table(def_path, runs):
                      ["Layer", "Direction", "Width (um)", "Pitch for each rail (um), first centre", "Where"], table)
 
 
-def scan_path_counts(report):
-    """Flops of each engine chain, from the table that checks/scan_paths.py prints on a routed engine netlist"""
+def chain_report_counts(report):
+    """Flops of each engine chain, from the routed floorplan check of a layout (checks/floorplan.py), which traces
+    the chains in the final DEF: its engine lines read 'chain N: F flops on CLOCK'"""
     if not Path(report).is_file():
         sys.exit(f"layout_tables: no {report}")
     text = Path(report).read_text()
+    if not re.search(r"^PASS floorplan", text, re.MULTILINE):
+        sys.exit(f"layout_tables: the routed floorplan check in {report} did not pass")
     counts = {}
-    for index, flops in re.findall(r"^dpi_engine\s+scan_in\[(\d+)\]\s+(\d+)\s+\d+\s*$", text, re.MULTILINE):
-        counts[int(index)] = int(flops)
+    for index, flops, clock in re.findall(r"^\s*chain (\d+): (\d+) flops on (\w+)", text, re.MULTILINE):
+        if int(index) < 6:
+            counts[int(index)] = (clock, int(flops))
     if not counts:
-        sys.exit(f"layout_tables: {report} holds no engine chain of the scan path check")
-    if not re.search(r"^PASS every scan_in path of dpi_engine", text, re.MULTILINE):
-        sys.exit(f"layout_tables: the scan path check in {report} did not pass")
+        sys.exit(f"layout_tables: {report} holds no engine chain of the routed floorplan check")
     return counts
 
 
-def chains_table(cluster, stitch_logs, engine_height, runs, scan_paths=None, counted=None):
+def chains_table(cluster, stitch_logs, engine_height, runs, chain_report=None, counted=None):
     lengths = {}
     for log in stitch_logs:
         for index, clock, flops in re.findall(r"chain (\d+) \((\w+)\): (\d+) flops", Path(log).read_text()):
             lengths[int(index)] = (clock, int(flops))
     engine_chains = len([index for index in lengths if index < 6])
-    # An ECO adds flops to the engine's chains after stitching: the scan path check of its netlist counts them
+    # An ECO adds flops to the engine's chains after stitching: the routed check of its layout counts them
     counted = counted or {}
     if counted and sorted(counted) != list(range(engine_chains)):
-        sys.exit(f"layout_tables: {scan_paths} gives engine chains {sorted(counted)}, the stitching "
+        sys.exit(f"layout_tables: {chain_report} gives engine chains {sorted(counted)}, the stitching "
                  f"{list(range(engine_chains))}")
-    for index, flops in counted.items():
-        lengths[index] = (lengths[index][0], flops)
+    for index, (clock, flops) in counted.items():
+        if clock != lengths[index][0]:
+            sys.exit(f"layout_tables: {chain_report} puts engine chain {index} on {clock}, the stitching on "
+                     f"{lengths[index][0]}")
+        lengths[index] = (clock, flops)
     chain_count = len([name for name in cluster.pins if name.startswith("scan_in[")])
     top_chains = range(ENGINE_COUNT * engine_chains, chain_count)
     missing = [str(chain) for chain in list(range(engine_chains)) + list(top_chains) if chain not in lengths]
@@ -506,8 +511,8 @@ def chains_table(cluster, stitch_logs, engine_height, runs, scan_paths=None, cou
         rows.append([str(chain), where, f"``{clock}``", f"{flops:,}",
                      f"{cluster.pins[f'scan_in[{chain}]']['pos'][1]:.3f}",
                      f"{cluster.pins[f'scan_out[{chain}]']['pos'][1]:.3f}", repeaters, length])
-    counts = (f"with the engine chains' flops counted by the scan path check of the engine netlist in {scan_paths}, "
-              if scan_paths else "")
+    counts = (f"with the engine chains' flops counted in the routed layout by the routed floorplan check "
+              f"(``make routed-check``), " if chain_report else "")
     longest = max(flops for _, flops in lengths.values())
     source = (f"``make integration-tables`` wrote the table from the scan stitching of runs {runs['engine']} "
               f"and {runs['cluster']}, {counts}and the cluster's final DEF (``doc/layout_tables.py chains``), which stops "
@@ -1089,8 +1094,8 @@ def main():
     parser.add_argument("--cluster-layout", default="-", help="run of the cluster's layout")
     parser.add_argument("--blocks", type=Path, help="write each table to BLOCKS/NAME.rst for doc/generated.py")
     parser.add_argument("--stitch-build", help="folder whose scan stitching logs give the chains (default --build)")
-    parser.add_argument("--scan-paths", help="output of the scan path check whose engine flop counts replace the "
-                        "stitching's, for an ECO that adds scan flops")
+    parser.add_argument("--chain-report", help="output of the routed floorplan check whose engine chain lengths "
+                        "replace the stitching's, for an ECO that adds scan flops")
     args = parser.parse_args()
 
     if args.blocks and args.table in ("pins", "chains") and "-" in (args.engine_layout, args.cluster_layout):
@@ -1098,8 +1103,8 @@ def main():
     if args.blocks and args.table == "bus" and (not args.runs or args.flat_run == "the flat run"):
         sys.exit("layout_tables: name the runs of the bus tables (--runs, --flat-run) for the documents")
 
-    # The scan path check's counts are read before any layout
-    counted = scan_path_counts(args.scan_paths) if args.table == "chains" and args.scan_paths else None
+    # The routed check's chain lengths are read before any layout
+    counted = chain_report_counts(args.chain_report) if args.table == "chains" and args.chain_report else None
 
     # The long-bus table is checked against the lane plan before any layout is read
     rows = bus_rows(args.bus_plan) if args.table == "bus" else None
@@ -1126,10 +1131,10 @@ def main():
     elif args.table == "chains":
         stitch_build = Path(args.stitch_build or args.build)
         logs = [stitch_build / "dpi_engine/logs/scan_stitch.log", stitch_build / "dpi_cluster/logs/scan_stitch.log"]
-        for path in logs + ([Path(args.scan_paths)] if args.scan_paths else []):
+        for path in logs:
             if not path.is_file():
                 sys.exit(f"layout_tables: no {path}")
-        blocks = chains_table(cluster, logs, engine_height, runs, args.scan_paths, counted)
+        blocks = chains_table(cluster, logs, engine_height, runs, args.chain_report, counted)
     elif args.table == "bus":
         if args.engine_layout == "-" or args.cluster_layout == "-":
             sys.exit("layout_tables: name the layouts' runs (--engine-layout, --cluster-layout) for the bus tables")
