@@ -511,11 +511,11 @@ def chains_table(cluster, stitch_logs, engine_height, runs, chain_report=None, c
         rows.append([str(chain), where, f"``{clock}``", f"{flops:,}",
                      f"{cluster.pins[f'scan_in[{chain}]']['pos'][1]:.3f}",
                      f"{cluster.pins[f'scan_out[{chain}]']['pos'][1]:.3f}", repeaters, length])
-    counts = (f"with the engine chains' flops counted in the routed layout by the routed floorplan check "
-              f"(``make routed-check``), " if chain_report else "")
     longest = max(flops for _, flops in lengths.values())
-    source = (f"``make integration-tables`` wrote the table from the scan stitching of runs {runs['engine']} "
-              f"and {runs['cluster']}, {counts}and the cluster's final DEF (``doc/layout_tables.py chains``), which stops "
+    stitching = (f"the scan stitching of the layouts that the ECO of {runs['engine']} started from, with the engine "
+                 f"chains' flops counted in {runs['engine']} by the routed floorplan check (``make routed-check``), "
+                 if chain_report else f"the scan stitching of runs {runs['engine']} and {runs['cluster']} ")
+    source = (f"``make integration-tables`` wrote the table from {stitching}and the cluster's final DEF (``doc/layout_tables.py chains``), which stops "
               "if a chain's ports do not reach the engine pins that their bit number names. The longest chain holds "
               f"{longest:,} flip-flops, so a full load takes {longest:,} shift cycles.\n\n")
     return [("chains", source + rst_table("Scan chains at the cluster's ports",

@@ -155,14 +155,20 @@ def same_layouts(report, build, level, files):
         if "build" not in parts:
             fail(f"{build} is not a build folder")
         name = "/".join(parts[len(parts) - 1 - parts[::-1].index("build"):])
-        if name not in recorded:
-            fail(f"{report['path']} records no checksum of {name}")
         path = build / file
         if not path.is_file():
             fail(f"no {path}")
         digest = hashlib.sha256(path.read_bytes()).hexdigest()
-        if digest != recorded[name]:
-            fail(f"{path} is not the {name} that the sign-off run of {level} checked")
+        if name in recorded:
+            if digest != recorded[name]:
+                fail(f"{path} is not the {name} that the sign-off run of {level} checked")
+            continue
+        # An ECO's cluster keeps release 1.1's DEF byte for byte, and its run records that file (the frozen start)
+        # and the database written from it, not the copy: the copy passes only with the same content
+        same = [other for other, value in recorded.items() if other.endswith("/" + file) and value == digest]
+        if not same:
+            fail(f"{report['path']} records no checksum of {name}, nor of a file of the same content")
+        print(f"timing_tables: {name} has the content of {same[0]}, which the sign-off run of {level} checked")
 
 
 def segment(table, group, name):
