@@ -133,6 +133,23 @@ $(ECO_CLUSTER)/final.odb: $(ECO_CLUSTER)/stamps/odb.md5
 	  openroad -no_splash -exit flow/eco_cluster_db.tcl > $(ECO_CLUSTER)/logs/odb.log 2>&1 \
 	  || { tail -n 20 $(ECO_CLUSTER)/logs/odb.log; exit 1; }
 
+# The layouts that the hand-off reads (make handoff HANDOFF_SOURCE=$(ECO_HANDOFF_SOURCE)): the engine's as built, and
+# the cluster's database written again by the router from the same DEF, since the router does not read the database
+# format of the sign-off's OpenROAD
+ECO_HANDOFF_SOURCE := $(ECO_DIR)/handoff_source
+$(ECO_HANDOFF_SOURCE)/dpi_cluster/final.odb: $(ECO_CLUSTER)/stamps/odb.md5
+	@mkdir -p $(@D)/logs && echo "dpi_cluster (ECO): database for the hand-off"
+	@ENGINE_LEF=$(ECO_VIEW_DIR)/dpi_engine.lef CLUSTER_DEF=$(ECO_CLUSTER)/final.def CLUSTER_ODB=$@ \
+	  $(call layout,$(ROOT)/flow/eco_cluster_db.tcl,$(@D)/logs/odb.log)
+$(ECO_HANDOFF_SOURCE)/dpi_cluster/final.gds: $(ECO_CLUSTER)/final.gds
+	@mkdir -p $(@D) && cp $< $@
+$(ECO_HANDOFF_SOURCE)/dpi_engine/final.odb $(ECO_HANDOFF_SOURCE)/dpi_engine/final.gds: \
+  $(ECO_HANDOFF_SOURCE)/dpi_engine/final.%: $(ECO_ENGINE)/final.%
+	@mkdir -p $(@D) && cp $< $@
+
+.PHONY: eco-handoff-source
+eco-handoff-source: $(foreach level,dpi_engine dpi_cluster,$(foreach file,odb gds,$(ECO_HANDOFF_SOURCE)/$(level)/final.$(file)))
+
 .PHONY: eco eco-views eco-engine-gds eco-cluster-gds
 eco-views: $(ECO_ENGINE_VIEWS)
 eco-engine-gds: $(ECO_ENGINE)/final.gds
