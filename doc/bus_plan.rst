@@ -10,7 +10,7 @@ How the figures were taken
 
 .. begin generated bus-layout-runs, written by make integration-tables: do not edit by hand
 
-Lengths and repeaters come from the routed layouts of runs engine-8 and cluster-7 (commit 31c10a9).
+Lengths and repeaters come from the routed layouts of runs eco-parity and cluster-7 (commit ff9e29d).
 
 .. end generated bus-layout-runs
 
@@ -18,7 +18,7 @@ Lengths and repeaters come from the routed layouts of runs engine-8 and cluster-
 
 .. begin generated bus-flat-runs, written by make integration-tables: do not edit by hand
 
-Slacks come from run flat-r4, which times the netlists and SPEF of the sign-off runs so-engine-r4 and so-cluster-r4 together. Setup is at SS and hold at FF, in the functional mode unless a cell says otherwise. Besides the worst path of each slot group, flat-r4 writes a long-bus table with the worst setup and hold of every register-to-register segment of the plan in both modes. ``make integration-tables`` writes the tables and slack sentences of this page from that table and the slot groups (``doc/layout_tables.py bus`` and ``doc/timing_tables.py``), with the lengths, layers and repeaters of cluster-7, and each names the runs that it was written from. Every slack is the figure of its own segment or group.
+Slacks come from run flat-eco-r5, which times the netlists and SPEF of the sign-off runs so-engine-eco-r5 and so-cluster-eco-r5 together. Setup is at SS and hold at FF, in the functional mode unless a cell says otherwise. Besides the worst path of each slot group, flat-eco-r5 writes a long-bus table with the worst setup and hold of every register-to-register segment of the plan in both modes. ``make integration-tables`` writes the tables and slack sentences of this page from that table and the slot groups (``doc/layout_tables.py bus`` and ``doc/timing_tables.py``), with the lengths, layers and repeaters of cluster-7, and each names the runs that it was written from. Every slack is the figure of its own segment or group.
 
 .. end generated bus-flat-runs
 
@@ -29,9 +29,9 @@ Stations inside the engine
 
 .. begin generated stations, written by make integration-tables: do not edit by hand
 
-The placer put the stations in the east half of the engine in engine-8. The table gives the centroids in the engine's own coordinates (unmirrored, origin at the south-west corner, 168.912 x 155.52 um). In the south row the engine is mirrored about the x axis, so y counts down from the north edge there.
+The placer put the stations in the east half of the engine in eco-parity. The table gives the centroids in the engine's own coordinates (unmirrored, origin at the south-west corner, 168.912 x 155.52 um). In the south row the engine is mirrored about the x axis, so y counts down from the north edge there.
 
-.. list-table:: Register groups of the bus plan in the engine (um, run engine-8)
+.. list-table:: Register groups of the bus plan in the engine (um, run eco-parity)
    :header-rows: 1
 
    * - Group
@@ -65,7 +65,7 @@ The own link ends in the link input buffer at 16.3, 9.8 um and its credit starts
 
 .. begin generated station-hops, written by make integration-tables: do not edit by hand
 
-Because the stations sit 113 to 145 um from the west edge, a hop from a station in one column to the station of the next lane in the next column is one column pitch (180.576 um) plus the change in height between the lanes, 177 to 233 um in all (engine-8, cluster-7). The plan's estimate of at most about 180 um holds only for a lane whose station stays at the same height. The last hop into an own link is 71 um, because the link input buffer sits at the west edge.
+Because the stations sit 113 to 145 um from the west edge, a hop from a station in one column to the station of the next lane in the next column is one column pitch (180.576 um) plus the change in height between the lanes, 177 to 233 um in all (eco-parity, cluster-7). The plan's estimate of at most about 180 um holds only for a lane whose station stays at the same height. The last hop into an own link is 71 um, because the link input buffer sits at the west edge.
 
 .. end generated station-hops
 
@@ -89,7 +89,7 @@ Each link is 70 wires east (valid, header, end, 3 byte-count bits, 64 data bits)
 
 .. begin generated dispatch-links, written by make integration-tables: do not edit by hand
 
-.. list-table:: Dispatch links, forward wires (engine-8, cluster-7, flat-r4 at 31c10a9)
+.. list-table:: Dispatch links, forward wires (eco-parity, cluster-7, flat-eco-r5 at ff9e29d)
    :header-rows: 1
 
    * - Link
@@ -114,26 +114,26 @@ Each link is 70 wires east (valid, header, end, 3 byte-count bits, 64 data bits)
      - N0 lane 1, N1 lane 0
      - M2 to M7, 0 to 2
      - 179 / 177 / 71
-     - 256.7 / 698.7 / 741.6
-     - 127.7 / 93.8 / 52.3
+     - 256.7 / 698.8 / 741.6
+     - 127.7 / 93.4 / 52.3
    * - 3
      - N0 lane 2, N1 lane 1, N2 lane 0
      - M2 to M7, 0 to 2
      - 161 / 211 / 177 / 71
-     - 303.4 / 657.8 / 709.7 / 742.7
-     - 119.0 / 109.4 / 72.9 / 59.7
+     - 303.4 / 657.9 / 709.7 / 742.7
+     - 119.0 / 109.4 / 72.4 / 59.7
    * - 4
      - S0 lane 2, S1 lane 1, S2 lane 0
      - M2 to M7, 0 to 2
      - 159 / 211 / 177 / 71
-     - 271.3 / 657.9 / 707.0 / 743.5
-     - 118.7 / 109.7 / 72.8 / 59.7
+     - 271.1 / 658.0 / 707.0 / 743.5
+     - 118.7 / 109.7 / 72.4 / 59.7
    * - 5
      - S0 lane 1, S1 lane 0
      - M2 to M7, 0 to 2
      - 177 / 177 / 71
-     - 266.7 / 698.2 / 742.4
-     - 123.5 / 93.1 / 52.2
+     - 266.8 / 698.2 / 742.4
+     - 123.5 / 92.7 / 52.2
    * - 6
      - S0 lane 0
      - M2 to M7, 0 to 2
@@ -153,13 +153,13 @@ N0 to N3 are slots 0 to 3, and S0 to S3 are slots 7 to 4 (column 0 to column 3 o
 
 .. begin generated link-worst, written by make integration-tables: do not edit by hand
 
-Over every link segment in flat-r4, the worst setup is 235.1 ps, on the forward wires of link 1 from dispatch to slot 0's lane 0 station, and the worst hold is 52.2 ps, on the forward wires of link 5 from slot 6's lane 0 station to slot 5's own link.
+Over every link segment in flat-eco-r5, the worst setup is 235.1 ps, on the forward wires of link 1 from dispatch to slot 0's lane 0 station, and the worst hold is 52.2 ps, on the forward wires of link 5 from slot 6's lane 0 station to slot 5's own link.
 
 .. end generated link-worst
 
 .. begin generated dispatch-credits, written by make integration-tables: do not edit by hand
 
-.. list-table:: Dispatch links, credits from the engine back to dispatch (engine-8, cluster-7, flat-r4 at 31c10a9)
+.. list-table:: Dispatch links, credits from the engine back to dispatch (eco-parity, cluster-7, flat-eco-r5 at ff9e29d)
    :header-rows: 1
 
    * - Link
@@ -178,32 +178,32 @@ Over every link segment in flat-r4, the worst setup is 235.1 ps, on the forward 
      - N0 lane 0
      - M3 to M7, 0
      - 67 / 78
-     - 845.7 / 594.0
+     - 845.7 / 593.9
      - 60.2 / 98.9
    * - 2
      - N1 lane 0, N0 lane 1
      - M3 to M6, 0
      - 67 / 183 / 126
      - 823.3 / 783.0 / 554.9
-     - 73.7 / 106.1 / 107.1
+     - 73.7 / 106.2 / 107.0
    * - 3
      - N2 lane 0, N1 lane 1, N0 lane 2
      - M2 to M5, 0
      - 67 / 183 / 233 / 126
      - 833.4 / 761.5 / 800.4 / 645.8
-     - 73.9 / 119.3 / 104.8 / 87.5
+     - 73.9 / 119.3 / 104.8 / 87.4
    * - 4
      - S2 lane 0, S1 lane 1, S0 lane 2
      - M2 to M4, 0
      - 67 / 183 / 233 / 121
-     - 833.7 / 761.5 / 800.4 / 657.5
-     - 73.9 / 119.4 / 104.7 / 85.8
+     - 833.7 / 761.4 / 800.4 / 657.5
+     - 73.9 / 119.5 / 104.7 / 85.8
    * - 5
      - S1 lane 0, S0 lane 1
      - M3 to M7, 0
      - 67 / 183 / 118
-     - 822.8 / 783.8 / 610.8
-     - 74.1 / 105.6 / 103.7
+     - 822.8 / 783.8 / 610.9
+     - 74.1 / 105.7 / 103.7
    * - 6
      - S0 lane 0
      - M2 to M7, 0
@@ -226,7 +226,7 @@ Each result link is 65 wires west (valid and 64 data bits) and one ready east. S
 
 .. begin generated result-links, written by make integration-tables: do not edit by hand
 
-.. list-table:: Result links, records from the engine to the merge (engine-8, cluster-7, flat-r4 at 31c10a9)
+.. list-table:: Result links, records from the engine to the merge (eco-parity, cluster-7, flat-eco-r5 at ff9e29d)
    :header-rows: 1
 
    * - Link
@@ -239,13 +239,13 @@ Each result link is 65 wires west (valid and 64 data bits) and one ready east. S
      - none
      - M2 to M7, 0 to 1
      - 100
-     - 504.5
+     - 504.6
      - 87.9
    * - 1
      - N0 lane 0
      - M2 to M7, 0
      - 79 / 202
-     - 666.3 / 504.3
+     - 666.3 / 504.2
      - 58.9 / 103.9
    * - 2
      - N1 lane 0, N0 lane 1
@@ -257,8 +257,8 @@ Each result link is 65 wires west (valid and 64 data bits) and one ready east. S
      - N2 lane 0, N1 lane 1, N0 lane 2
      - M2 to M7, 0
      - 79 / 198 / 207 / 233
-     - 654.7 / 629.6 / 667.0 / 509.9
-     - 72.3 / 74.8 / 65.5 / 112.9
+     - 654.7 / 629.6 / 667.0 / 510.0
+     - 72.3 / 74.8 / 65.6 / 112.9
    * - 4
      - S2 lane 0, S1 lane 1, S0 lane 2
      - M2 to M7, 0 to 1
@@ -281,14 +281,14 @@ Each result link is 65 wires west (valid and 64 data bits) and one ready east. S
      - none
      - M2 to M7, 0
      - 35
-     - 512.7
-     - 70.2
+     - 512.8
+     - 70.3
 
 .. end generated result-links
 
 .. begin generated result-readies, written by make integration-tables: do not edit by hand
 
-.. list-table:: Result links, readies from the merge outward (engine-8, cluster-7, flat-r4 at 31c10a9)
+.. list-table:: Result links, readies from the merge outward (eco-parity, cluster-7, flat-eco-r5 at ff9e29d)
    :header-rows: 1
 
    * - Link
@@ -314,19 +314,19 @@ Each result link is 65 wires west (valid and 64 data bits) and one ready east. S
      - M2 to M7, 4
      - 147 / 186 / 67
      - 361.5 / 632.8 / 753.4
-     - 236.7 / 142.9 / 75.0
+     - 236.8 / 142.9 / 75.0
    * - 3
      - N0 lane 2, N1 lane 1, N2 lane 0
      - M2 to M7, 4
      - 166 / 208 / 186 / 67
-     - 361.2 / 606.1 / 644.9 / 754.5
+     - 361.1 / 606.1 / 644.9 / 754.5
      - 230.5 / 141.2 / 122.7 / 82.5
    * - 4
      - S0 lane 2, S1 lane 1, S2 lane 0
      - M2 to M7, 5
      - 169 / 208 / 186 / 67
-     - 317.7 / 604.4 / 644.8 / 754.0
-     - 261.7 / 141.9 / 122.5 / 82.7
+     - 317.7 / 604.4 / 644.8 / 753.9
+     - 261.8 / 142.0 / 122.5 / 82.7
    * - 5
      - S0 lane 1, S1 lane 0
      - M2 to M5, 5
@@ -343,7 +343,7 @@ Each result link is 65 wires west (valid and 64 data bits) and one ready east. S
      - none
      - M2 to M5, 2
      - 53
-     - 632.2
+     - 632.1
      - 127.1
 
 .. end generated result-readies
@@ -355,7 +355,7 @@ Every engine has three forward and three return lanes, each with its credit or r
 
 .. begin generated tied-lanes, written by make integration-tables: do not edit by hand
 
-Their inputs are tied low, and their registers are timed like the others (the worst setup of slot 3's and slot 4's output groups, 640.1 and 641.3 ps in flat-r4, starts in a return lane that no link uses).
+Their inputs are tied low, and their registers are timed like the others (the worst setup of slot 3's and slot 4's output groups, 640.1 and 641.2 ps in flat-eco-r5, starts in a return lane that no link uses).
 
 .. end generated tied-lanes
 
@@ -419,7 +419,7 @@ These nets leave the top strip in the center channel and reach each engine at it
 
 .. begin generated channel-nets, written by make integration-tables: do not edit by hand
 
-.. list-table:: Ring, resets, clocks and test nets (engine-8, cluster-7, flat-r4 at 31c10a9)
+.. list-table:: Ring, resets, clocks and test nets (eco-parity, cluster-7, flat-eco-r5 at ff9e29d)
    :header-rows: 1
 
    * - Net group
@@ -432,7 +432,7 @@ These nets leave the top strip in the center channel and reach each engine at it
      - 17 each way
      - a ring stage in every engine. Repeaters on each hop: top to N0 1; N0 to N1 1 to 2; N1 to N2 1 to 2; N2 to N3 1 to 2; N3 to S3 0; S3 to S2 2; S2 to S1 2; S1 to S0 2; S0 to top 0
      - top to N0 40; N0 to N1 181; N1 to N2 181; N2 to N3 181; N3 to S3 67; S3 to S2 181; S2 to S1 181; S1 to S0 181; S0 to top 44
-     - 2,634.1 (S1 to S0) to 3,537.9 (S0 to top)
+     - 2,632.6 (S1 to S0) to 3,536.2 (S0 to top)
      - 51.0 (top to N0) to 163.7 (S1 to S0)
    * - ``rst_n``
      - 1
@@ -444,8 +444,8 @@ These nets leave the top strip in the center channel and reach each engine at it
      - 1
      - cluster synchronizer at 132, 164, then repeaters at 129 (two), 161, 259, 327, 425, 495, 582, branching to each slot
      - 27, 159, 340, 520 to N0 to N3, 35, 166, 347, 527 to S0 to S3
-     - 3,058.8 (slot 4) to 3,593.2 (slot 0). In the shift mode, from the port: 4,993.6 (slot 4) to 5,539.8 (slot 0)
-     - 77.0 (slot 0) to 313.7 (slot 4)
+     - 3,058.8 (slot 4) to 3,593.2 (slot 0). In the shift mode, from the port: 4,989.4 (slot 4) to 5,535.6 (slot 0)
+     - 77.1 (slot 0) to 313.7 (slot 4)
    * - ``clk``
      - 1
      - clock tree, 7 buffers from the pin to each engine pin, trunk on M6 and M7 along the center channel, double-spaced nets
@@ -474,8 +474,8 @@ These nets leave the top strip in the center channel and reach each engine at it
      - 48 in, 48 out
      - repeaters only, 1 to 6 on a ``scan_in`` wire and 2 to 8 on a ``scan_out`` wire, each chain listed in the integration notes (Chamoli-DPI integration notes, section Test)
      - 121 to 681 from the port to the engine pin
-     - shift mode, ``scan_out`` of the ``ring_clk`` chains: 5,895.5 (slot 3) to 6,486.1 (slot 0)
-     - ``scan_in[42]`` 30.5, ``scan_in[43]`` 32.5, the others 36.2 or more
+     - shift mode, ``scan_out`` of the ``ring_clk`` chains: 5,895.4 (slot 3) to 6,486.0 (slot 0)
+     - ``scan_in[42]`` 29.6, ``scan_in[43]`` 31.6, the others 35.3 or more
 
 .. end generated channel-nets
 
@@ -483,7 +483,7 @@ The clocks and the two test controls have no segment slack. The clock trees are 
 
 .. begin generated test-controls, written by make integration-tables: do not edit by hand
 
-Their wires are checked for slew instead, and the worst pin of either in flat-r4 is ``u_engine[7]/test_mode`` at 214.0 ps against the flat check's limit of 320 ps at SS. The ring's own port path, from ``ring_in_data[5]`` to the ring controller, has 1,260.9 ps of setup and is not an engine segment.
+Their wires are checked for slew instead, and the worst pin of either in flat-eco-r5 is ``u_engine[7]/test_mode`` at 214.0 ps against the flat check's limit of 320 ps at SS. The ring's own port path, from ``ring_in_data[5]`` to the ring controller, has 1,260.3 ps of setup and is not an engine segment.
 
 .. end generated test-controls
 
@@ -494,7 +494,7 @@ One set of budgets holds in all eight slots, because every engine port is regist
 
 .. begin generated engine-port-budgets, written by make integration-tables: do not edit by hand
 
-``make integration-tables`` wrote the flat figures from the long-bus segments of flat-r4. A segment's figure is the worst path of the whole segment, so a port group is given the segments whose worst path ends at a register of its kind.
+``make integration-tables`` wrote the flat figures from the long-bus segments of flat-eco-r5. A segment's figure is the worst path of the whole segment, so a port group is given the segments whose worst path ends at a register of its kind.
 
 .. list-table:: Engine port budgets
    :header-rows: 1
@@ -504,7 +504,7 @@ One set of budgets holds in all eight slots, because every engine port is regist
      - Inside, outside
      - SDC delay
      - Reason
-     - Flat figure (flat-r4)
+     - Flat figure (flat-eco-r5)
    * - ``dl_valid``, ``dl_sop``, ``dl_eop``, ``dl_bytes``, ``dl_data``, ``rl_ready``, ``dlane_in_sop``, ``dlane_in_eop``, ``dlane_in_bytes``, ``dlane_in_data``, ``dlane_out_credit``, ``rlane_in_data``
      - ``clk``
      - 30%, 70%
@@ -528,7 +528,7 @@ One set of budgets holds in all eight slots, because every engine port is regist
      - 30%, 70%
      - input 823 ps
      - as the link inputs. ``scan_en`` and ``test_mode`` are constants by case analysis
-     - ``scan_in`` hold 30.5 ps (``scan_in[42]``, slot 7) and 32.5 ps (``scan_in[43]``, slot 7)
+     - ``scan_in`` hold 29.6 ps (``scan_in[42]``, slot 7) and 31.6 ps (``scan_in[43]``, slot 7)
    * - ``scan_out[0]`` to ``scan_out[4]``
      - ``clk``
      - 30%, 70%
@@ -546,19 +546,19 @@ One set of budgets holds in all eight slots, because every engine port is regist
      - 30%, 70%
      - input 2,800 ps
      - the 70% share of the 4,000 ps ring period. ``ring_rst_n`` also has ``set_max_delay`` 4,000 ps and no hold
-     - Worst setup 2,634.1 ps (ring, slot 6 to slot 7). Hold 51.0 ps (ring, the ring controller to slot 0)
+     - Worst setup 2,632.6 ps (ring, slot 6 to slot 7). Hold 51.0 ps (ring, the ring controller to slot 0)
    * - ``ring_out_valid``, ``ring_out_data``, ``scan_out[5]``
      - ``ring_clk``
      - 30%, 70%
      - output 2,800 ps
      - as the ring inputs
-     - Worst setup 2,634.1 ps (ring, slot 6 to slot 7). Hold 54.2 ps (ring, slot 7 to the ring controller)
+     - Worst setup 2,632.6 ps (ring, slot 6 to slot 7). Hold 54.2 ps (ring, slot 7 to the ring controller)
    * - every port, shift mode
      - both at 100 MHz
      - 70%, 30%
      - 3,000 ps of 10,000 ps
      - shift paths are short, so the outside gets a fixed 3 ns
-     - worst setup 4,993.6 ps (``ring_rst_n`` into slot 4), hold as the functional mode
+     - worst setup 4,989.4 ps (``ring_rst_n`` into slot 4), hold as the functional mode
 
 .. end generated engine-port-budgets
 
@@ -573,13 +573,13 @@ The budgets are checked flat, with both levels timed together and every slot rea
 
 .. begin generated flat-slots-intro, written by make integration-tables: do not edit by hand
 
-In flat-r4 every group of every slot met setup at SS and hold at FF, in both modes, and the flat timing check finds no fault in its tables. The inside setup ends at an SRAM pin (``u_window.banks[1].u_bank.macro/addr_in[7]``) and is an estimate.
+In flat-eco-r5 every group of every slot met setup at SS and hold at FF, in both modes, and the flat timing check finds no fault in its tables. The inside setup ends at an SRAM pin (``u_window.banks[1].u_bank.macro/addr_in[7]``) and is an estimate.
 
 .. end generated flat-slots-intro
 
 .. begin generated flat-slots, written by make integration-tables: do not edit by hand
 
-.. list-table:: Flat timing of the functional mode, worst slack in ps, setup at SS and hold at FF (flat-r4)
+.. list-table:: Flat timing of the functional mode, worst slack in ps, setup at SS and hold at FF (flat-eco-r5)
    :header-rows: 1
 
    * - Slot
@@ -593,7 +593,7 @@ In flat-r4 every group of every slot met setup at SS and hold at FF, in both mod
      - +47.5
      - +9.8
      - +235.1
-     - +36.2
+     - +35.3
      - +499.2
      - +72.1
    * - 1
@@ -622,7 +622,7 @@ In flat-r4 every group of every slot met setup at SS and hold at FF, in both mod
      - +9.8
      - +449.4
      - +59.7
-     - +641.3
+     - +641.2
      - +72.4
    * - 5
      - +47.5
@@ -642,11 +642,11 @@ In flat-r4 every group of every slot met setup at SS and hold at FF, in both mod
      - +47.5
      - +9.8
      - +253.7
-     - +30.5
+     - +29.6
      - +495.9
      - +54.2
 
-The inputs of slots 0 and 7 have the least room in flat-r4, since dispatch and merge in the top strip drive them. The engine clock pins of the slots lie within 10.4 ps of each other at SS and 11.4 ps at FF, against the 20 ps that the budget allows.
+The inputs of slots 0 and 7 have the least room in flat-eco-r5, since dispatch and merge in the top strip drive them. The engine clock pins of the slots lie within 10.3 ps of each other at SS and 11.4 ps at FF, against the 20 ps that the budget allows.
 
 .. end generated flat-slots
 

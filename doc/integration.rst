@@ -7,7 +7,7 @@ These notes give what the chip needs to place, connect, clock, reset, test and s
 
 .. begin generated timing-runs, written by make integration-tables: do not edit by hand
 
-The layouts are those of runs engine-8 and cluster-7 at commit 31c10a9. The power, IR drop, clock arrivals and port figures come from their sign-off runs so-engine-r4 of the engine and so-cluster-r4 of the cluster, and from run flat-r4, which timed the sign-off runs' netlists and parasitics flat.
+The layouts are those of runs eco-parity and cluster-7 at commit ff9e29d. The power, IR drop, clock arrivals and port figures come from their sign-off runs so-engine-eco-r5 of the engine and so-cluster-eco-r5 of the cluster, and from run flat-eco-r5, which timed the sign-off runs' netlists and parasitics flat.
 
 .. end generated timing-runs
 
@@ -64,7 +64,7 @@ Every signal pin of cluster-7 is a rectangle of 84 x 24 nm on M4, touching the w
 
 .. begin generated pins, written by make integration-tables: do not edit by hand
 
-``make integration-tables`` wrote this table and the two below from the final DEF of run cluster-7 and the engine's LEF abstract of run engine-8 (``doc/layout_tables.py pins``).
+``make integration-tables`` wrote this table and the two below from the final DEF of run cluster-7 and the engine's LEF abstract of run eco-parity (``doc/layout_tables.py pins``).
 
 .. list-table:: Cluster signal pins (y from the south-west corner, um)
    :header-rows: 1
@@ -330,7 +330,7 @@ The bumps have 16 um pads on a 50 um grid both ways, 84 for VDD at (35 + 50i, 36
 
 .. begin generated power, written by make integration-tables: do not edit by hand
 
-The cluster's power on the bench workload (test=workload) is 319.1 mW at TT (so-cluster-r4). Each engine counts with the 39.66 mW of its own run so-engine-r4, 317.3 mW in all.
+The cluster's power on the bench workload (test=workload) is 319.1 mW at TT (so-cluster-eco-r5). Each engine counts with the 39.66 mW of its own run so-engine-eco-r5, 317.3 mW in all.
 
 .. end generated power
 
@@ -357,14 +357,14 @@ The static drop allowed on each rail is 3% of the supply. The levels share it, b
      - 0.8%
      - 0.51%
      - 0.46%
-     - so-engine-r4, pass
+     - so-engine-eco-r5, pass
    * - cluster
      - 2.2%
      - 1.47%
      - 1.49%
-     - so-cluster-r4, pass
+     - so-cluster-eco-r5, pass
 
-The two levels together drop at most 1.98% on VDD and 1.94% on VSS. The cluster's worst points in so-cluster-r4 are in ``u_engine[4]`` at (651.2, 119.2) um for VDD and in ``u_engine[3]`` at (651.4, 202.5) um for VSS.
+The two levels together drop at most 1.98% on VDD and 1.94% on VSS. The cluster's worst points in so-cluster-eco-r5 are in ``u_engine[4]`` at (651.2, 119.2) um for VDD and in ``u_engine[3]`` at (651.4, 202.5) um for VSS.
 
 .. end generated ir-drop
 
@@ -388,8 +388,8 @@ The chip should expect the insertion delays below from the cluster's clock pins.
      - Engine clock pins
    * - ``clk``, SS
      - 535.9
-     - 488.8 to 542.7, mean 509.1
-     - 329.9 to 340.3
+     - 488.9 to 542.7, mean 509.2
+     - 330.0 to 340.3
    * - ``clk``, TT
      - 419.4
      - not read
@@ -400,7 +400,7 @@ The chip should expect the insertion delays below from the cluster's clock pins.
      - 226.5 to 237.9
    * - ``ring_clk``, SS
      - 387.6
-     - 382.0 to 393.0, mean 387.2
+     - 381.9 to 394.2, mean 387.6
      - 255.2 to 264.0
    * - ``ring_clk``, TT
      - 307.7
@@ -408,10 +408,10 @@ The chip should expect the insertion delays below from the cluster's clock pins.
      - not read
    * - ``ring_clk``, FF
      - 264.0
-     - 262.9 to 277.8, mean 271.6
+     - 262.9 to 278.6, mean 271.8
      - 177.3 to 186.4
 
-``make integration-tables`` wrote the table from the clock check of the cluster's sign-off run so-cluster-r4 (first column) and from the flat run flat-r4 (the other columns), which has no TT session. Flat timing counts the port budgets from the register nearest the mean over both levels, 509.1 ps at SS, which is 26.8 ps earlier than the cluster alone counts them. Inside an engine the tree adds 169.9 to 170.6 ps at SS and 107.2 to 107.4 ps at FF after its pin (flat-r4). The engine's own sign-off run so-engine-r4 puts the mean of its registers 186.1 ps after its ``clk`` pin at SS, 139.8 ps at TT and 115.3 ps at FF.
+``make integration-tables`` wrote the table from the clock check of the cluster's sign-off run so-cluster-eco-r5 (first column) and from the flat run flat-eco-r5 (the other columns), which has no TT session. Flat timing counts the port budgets from the register nearest the mean over both levels, 509.2 ps at SS, which is 26.7 ps earlier than the cluster alone counts them. Inside an engine the tree adds 169.9 to 170.6 ps at SS and 107.2 to 107.4 ps at FF after its pin (flat-eco-r5). The engine's own sign-off run so-engine-eco-r5 puts the mean of its registers 186.1 ps after its ``clk`` pin at SS, 139.8 ps at TT and 115.3 ps at FF.
 
 .. end generated clocks
 
@@ -419,7 +419,7 @@ The cluster assumes that the chip clocks the registers facing its ports so that 
 
 .. begin generated port-registers, written by make integration-tables: do not edit by hand
 
-At SS that mean is 535.9 ps after the ``clk`` pin. The cluster's own port registers (231 on ``clk`` and 61 on ``ring_clk``) lie within 8.1 ps of the mean of the top's registers at every corner (so-cluster-r4).
+At SS that mean is 535.9 ps after the ``clk`` pin. The cluster's own port registers (231 on ``clk`` and 61 on ``ring_clk``) lie within 8.1 ps of the mean of the top's registers at every corner (so-cluster-eco-r5).
 
 .. end generated port-registers
 
@@ -466,37 +466,37 @@ The Figure column gives the worst slack at the ports of each group, setup at SS 
      - input 600 ps
      - 576 ps
      - the ingress and egress links of the specification's limits
-     - setup 132.8 ps (flat-r4, ``in_slot[1]``) and 100.8 ps (so-cluster-r4, ``in_slot[1]``), hold 25.9 ps at FF (flat-r4, ``in_sop``)
+     - setup 129.4 ps (flat-eco-r5, ``in_slot[1]``) and 100.8 ps (so-cluster-eco-r5, ``in_slot[1]``), hold 25.1 ps at FF (flat-eco-r5, ``in_sop``)
    * - ``in_link_up``, ``in_credit``, ``out_valid``, ``out_data``, ``scan_out`` of the ``clk`` chains
      - ``clk``
      - output 450 ps
      - 726 ps
      - as above. ``scan_out`` is cut in this mode, since nothing reads it while ``scan_en`` is low
-     - setup 275.6 ps (flat-r4, ``in_credit[0]``) and 336.3 ps (so-cluster-r4, ``in_credit[0]``), hold 44.8 ps at FF (flat-r4, ``out_data[20]``) and 58.3 ps (so-cluster-r4, ``out_data[20]``)
+     - setup 261.5 ps (flat-eco-r5, ``in_credit[0]``) and 336.3 ps (so-cluster-eco-r5, ``in_credit[0]``), hold 44.0 ps at FF (flat-eco-r5, ``out_data[20]``) and 58.3 ps (so-cluster-eco-r5, ``out_data[20]``)
    * - ``ring_in_valid``, ``ring_in_data``, ``scan_in`` of the ``ring_clk`` chains
      - ``ring_clk``
      - input 1,800 ps
      - 2,200 ps
      - the die's ring, registered at every node
-     - setup 1,260.9 ps (flat-r4, ``ring_in_data[5]``), hold 35.9 ps at FF (flat-r4, ``ring_in_data[13]``)
+     - setup 1,260.3 ps (flat-eco-r5, ``ring_in_data[5]``), hold 36.1 ps at FF (flat-eco-r5, ``ring_in_data[13]``)
    * - ``ring_out_valid``, ``ring_out_data``, ``scan_out`` of the ``ring_clk`` chains
      - ``ring_clk``
      - output 1,800 ps
      - 2,200 ps
      - as above
-     - setup 1,785.4 ps (flat-r4, ``ring_out_data[15]``), hold 81.9 ps at FF (flat-r4, ``ring_out_data[3]``)
+     - setup 1,788.8 ps (flat-eco-r5, ``ring_out_data[15]``), hold 81.7 ps at FF (flat-eco-r5, ``ring_out_data[3]``)
    * - ``rst_n``, ``ring_rst_n``
      - own clock
      - input 600 ps and 1,800 ps, from the clock's source
      - to one period
      - see Resets
-     - setup 434.3 ps (``rst_n``) and 2,057.7 ps (``ring_rst_n``) at SS (flat-r4), timed by ``set_max_delay`` alone and without hold, as the constraint check of so-cluster-r4 reports
+     - setup 434.3 ps (``rst_n``) and 2,057.7 ps (``ring_rst_n``) at SS (flat-eco-r5), timed by ``set_max_delay`` alone and without hold, as the constraint check of so-cluster-eco-r5 reports
    * - every port, shift mode
      - both at 100 MHz
      - 3,000 ps of 10,000 ps
      - 7,000 ps
      - shift paths are short
-     - setup 5,750.3 ps (flat-r4, ``rst_n``) and 5,722.4 ps (so-cluster-r4, ``rst_n``), hold 25.9 ps at FF (flat-r4, ``in_sop``)
+     - setup 5,746.8 ps (flat-eco-r5, ``rst_n``) and 5,722.4 ps (so-cluster-eco-r5, ``rst_n``), hold 25.1 ps at FF (flat-eco-r5, ``in_sop``)
 
 .. end generated port-budgets
 
@@ -511,7 +511,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
 
 .. begin generated chains, written by make integration-tables: do not edit by hand
 
-``make integration-tables`` wrote the table from the scan stitching of runs engine-8 and cluster-7 and the cluster's final DEF (``doc/layout_tables.py chains``), which stops if a chain's ports do not reach the engine pins that their bit number names.
+``make integration-tables`` wrote the table from the scan stitching of the layouts that the ECO of eco-parity started from, with the engine chains' flops counted in eco-parity by the routed floorplan check (``make routed-check``), and the cluster's final DEF (``doc/layout_tables.py chains``), which stops if a chain's ports do not reach the engine pins that their bit number names. The longest chain holds 1,682 flip-flops, so a full load takes 1,682 shift cycles.
 
 .. list-table:: Scan chains at the cluster's ports
    :header-rows: 1
@@ -559,7 +559,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 4
      - slot 0, chain 4
      - ``clk``
-     - 1,680
+     - 1,682
      - 196.572
      - 237.852
      - 2 / 2
@@ -567,7 +567,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 5
      - slot 0, chain 5
      - ``ring_clk``
-     - 323
+     - 324
      - 225.852
      - 239.292
      - 2 / 2
@@ -607,7 +607,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 10
      - slot 1, chain 4
      - ``clk``
-     - 1,680
+     - 1,682
      - 187.452
      - 228.732
      - 2 / 4
@@ -615,7 +615,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 11
      - slot 1, chain 5
      - ``ring_clk``
-     - 323
+     - 324
      - 187.932
      - 229.212
      - 2 / 4
@@ -655,7 +655,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 16
      - slot 2, chain 4
      - ``clk``
-     - 1,680
+     - 1,682
      - 190.332
      - 231.612
      - 4 / 6
@@ -663,7 +663,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 17
      - slot 2, chain 5
      - ``ring_clk``
-     - 323
+     - 324
      - 190.812
      - 232.092
      - 4 / 6
@@ -703,7 +703,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 22
      - slot 3, chain 4
      - ``clk``
-     - 1,680
+     - 1,682
      - 194.172
      - 234.972
      - 6 / 8
@@ -711,7 +711,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 23
      - slot 3, chain 5
      - ``ring_clk``
-     - 323
+     - 324
      - 194.652
      - 235.452
      - 6 / 8
@@ -751,7 +751,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 28
      - slot 4, chain 4
      - ``clk``
-     - 1,680
+     - 1,682
      - 150.492
      - 82.332
      - 6 / 8
@@ -759,7 +759,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 29
      - slot 4, chain 5
      - ``ring_clk``
-     - 323
+     - 324
      - 150.012
      - 81.852
      - 6 / 8
@@ -799,7 +799,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 34
      - slot 5, chain 4
      - ``clk``
-     - 1,680
+     - 1,682
      - 147.612
      - 79.452
      - 4 / 6
@@ -807,7 +807,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 35
      - slot 5, chain 5
      - ``ring_clk``
-     - 323
+     - 324
      - 147.132
      - 78.972
      - 4 / 6
@@ -847,7 +847,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 40
      - slot 6, chain 4
      - ``clk``
-     - 1,680
+     - 1,682
      - 144.732
      - 76.572
      - 2 / 4
@@ -855,7 +855,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 41
      - slot 6, chain 5
      - ``ring_clk``
-     - 323
+     - 324
      - 144.252
      - 76.092
      - 2 / 4
@@ -895,7 +895,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 46
      - slot 7, chain 4
      - ``clk``
-     - 1,680
+     - 1,682
      - 141.852
      - 73.692
      - 2 / 2
@@ -903,7 +903,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 47
      - slot 7, chain 5
      - ``ring_clk``
-     - 323
+     - 324
      - 84.732
      - 73.212
      - 2 / 3
@@ -953,7 +953,7 @@ Views and corners
 
 .. begin generated handoff, written by make integration-tables: do not edit by hand
 
-``make handoff-compare`` timed each level's model of run handoff-3 against its flat netlist at every functional port at SS and FF: the models lie within 1.2 ps of flat timing, at most 0.1 ps optimistic.
+``make handoff-compare`` timed each level's model of run handoff-4 against its flat netlist at every functional port at SS and FF: the models lie within 1.2 ps of flat timing, at most 0.1 ps optimistic.
 
 .. end generated handoff
 
@@ -997,7 +997,7 @@ The SRAMs have a typical Liberty view only, which serves at every corner. Every 
 
 .. begin generated sram-paths, written by make integration-tables: do not edit by hand
 
-The engine's worst setup path in flat-r4 ends at ``u_window.banks[1].u_bank.macro/addr_in[7]`` in every slot, +47.5 ps flat at SS. Timed alone in so-engine-r4, the engine finds its worst setup at ``u_window.banks[0].u_bank.macro/wd_in[37]``, +52.6 ps at SS.
+The engine's worst setup path in flat-eco-r5 ends at ``u_window.banks[1].u_bank.macro/addr_in[7]`` in every slot, +47.5 ps flat at SS. Timed alone in so-engine-eco-r5, the engine finds its worst setup at ``u_window.banks[0].u_bank.macro/wd_in[37]``, +52.6 ps at SS.
 
 .. end generated sram-paths
 
@@ -1008,7 +1008,7 @@ Both levels are signed off in release 1.1 (commit 31c10a9, run release-4): the s
 
 .. begin generated drc, written by make integration-tables: do not edit by hand
 
-The sign-off's drc check passes on the engine in so-engine-r4 (0 judged markers) and passes on the cluster in so-cluster-r4 (0 judged markers).
+The sign-off's drc check passes on the engine in so-engine-eco-r5 (0 judged markers) and passes on the cluster in so-cluster-eco-r5 (0 judged markers).
 
 .. end generated drc
 
