@@ -193,7 +193,7 @@ eco-tb-netlist: eco-tb
 # Failing case: release 1.1's routed engine netlist, which has no PARITY_INJECT, must miss the first error 0x0b record
 eco-tb-netlist-case: eco-tb
 	@mkdir -p $(ECO_NETLIST_RUNS)
-	@if $(call eco_tb_netlist,$(BUILD)/dpi_engine/final.v,$(ECO_NETLIST_RUNS)/case.log); then \
+	@if $(call eco_tb_netlist,$(BASE_ENGINE_NETLIST),$(ECO_NETLIST_RUNS)/case.log); then \
 	  echo "eco-tb-netlist-case: the run passed on release 1.1's netlist, but must fail"; exit 1; \
 	elif ! grep -qF "BENCH FAIL: record mismatch on stream tag 4b00 record 3" $(ECO_NETLIST_RUNS)/case.log; then \
 	  echo "eco-tb-netlist-case: the run failed without the missing error record"; exit 1; \
