@@ -128,7 +128,7 @@ The plan was reviewed before design work by readers who had no part in it, worki
      - The comment now says that the sign-off's solver takes the current there.
      - the layout of cluster-5 rebuilt with the new comment is identical (same DEF)
 
-Release 1.2 (parity injection) was reviewed before its layout work by readers who had no part in it. They worked the interface page (Chamoli-DPI interface, section Parity injection), the ECO plan (Release 1.2 ECO: parity injection) and the patched ring node through class-map writes around the control word, each reset, the crossing, scan stitching, the eight slots and release 1.1 behaviour with the bit at 0. The reset counts in ECO-1 come from a simulation of the patched ring node behind the cluster's and the engine's reset synchronizers. None of the fixes below has been applied yet.
+Release 1.2 (parity injection) was reviewed before its layout work by readers who had no part in it. They worked the interface page (Chamoli-DPI interface, section Parity injection), the ECO plan (Release 1.2 ECO: parity injection) and the patched ring node through class-map writes around the control word, each reset, the crossing, scan stitching, the eight slots and release 1.1 behaviour with the bit at 0. The reset counts in ECO-1 come from a simulation of the patched ring node behind the cluster's and the engine's reset synchronizers. The fixes were applied before the ECO's layout run, ECO-5 with the integration tables regenerated on the ECO's build in release-5. The last column names what covers each row as run; where that differs from the fix, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +143,7 @@ Release 1.2 (parity injection) was reviewed before its layout work by readers wh
      - medium
      - The interface's reset table counts from the engine's own pins with setup met at the first edge. At the cluster, ``rst_n`` falls 100 ps after a ``clk`` edge. The cluster's synchronizer asserts after edge 2 and the engine's after edge 4, so ``PARITY_INJECT`` clears at edge 5 and not by edge 3. A class-map row captured at edge 3 lands at edge 4 with the bad bit, after the table says that the injection has ended. ``ring_rst_n`` at the cluster takes 4 ``ring_clk`` edges and then 3 ``clk`` edges. If the pin falls inside the setup window of an edge, each synchronizer can take one edge more.
      - Give the counts from both levels' pins (engine: 3 ``clk`` edges, or 2 ``ring_clk`` and then 3 ``clk`` edges; cluster: 5 ``clk`` edges, or 4 ``ring_clk`` and then 3 ``clk`` edges). Each count can grow by one edge of each synchronizer's clock when the pin falls close to an edge.
-     - cluster and engine benches' parity-injection runs with each reset started at every offset within one ``clk`` and one ``ring_clk`` cycle, checking the parity of every row that lands after the pin falls
+     - the reset table of the interface page, with the counts from both levels' pins; the ``parity_inject`` runs of both benches reset each domain once in mid-traffic with the bit set, and check the bit cleared, the rows written after the reset good and an access in the first cycle after it. A sweep of each reset over every offset within one ``clk`` and one ``ring_clk`` cycle was planned here and is not written: the edge counts themselves are not checked by any run
    * - ECO-2
      - medium
      - ``held_inject`` is sound as a crossing. It is written on the edge that flips the request toggle and captured under ``capture``, the same as ``held_data``. The engine's crossing declarations name ``held_op``, ``held_table``, ``held_row`` and ``held_data`` one by one, though, so the ECO engine's crossing check finds ``u_ring_node.held_inject`` (``ring_clk``) into ``u_ring_node.tbl_inject`` (``clk``) in no declared crossing.
@@ -163,9 +163,9 @@ Release 1.2 (parity injection) was reviewed before its layout work by readers wh
      - low
      - The integration notes give the longest scan load as 1,680 shift cycles. The engine's ``clk`` chains hold 1,679 flops (chains 0 to 3) and 1,680 (chain 4). ``tbl_inject`` and ``parity_inject`` sit beside each other at the ring node's core side. If both join one of chains 0 to 3, or either joins chain 4, the longest chain holds 1,681 or 1,682 flops. A tester load of 1,680 cycles then leaves the first bits of that chain unloaded in all eight slots.
      - Regenerate the chain table from the ECO layout and take the longest load from it.
-     - ``make scan-shift`` on the ECO's stitched netlists; ``make integration-tables``
+     - ``make eco-scan-shift`` and ``eco-scan-paths`` on the netlists of the ECO's sign-off runs; ``make integration-tables`` on the ECO's build, whose chains table takes the engine chains' lengths from the routed floorplan check of the ECO (chain 4: 1,682 flops in release-5)
    * - ECO-6
      - low
      - The specification's engine bench section says that error 0x0b cannot be caused at the ports, and only the backdoor run covers it. From release 1.2 a ring write of 0x0180 to control row 0, followed by class-map row 15, causes it at the ports. No bench run drives ``PARITY_INJECT``, and the ECO's make include sets a bench folder that no rule uses.
      - The specification describes a ring-only run: the interface's example, a broadcast variant with one engine not paused, and a clear with bit 8 at 0. This run belongs in the design file's bench, so it also runs on netlists. The backdoor run stays for the decoder.
-     - engine bench ``test=parity_inject``; cluster bench ``test=parity_inject`` (broadcast and per slot)
+     - cluster bench ``test=parity_inject`` (broadcast and per slot) in the design file's bench, so it also runs on netlists; engine bench ``test=parity_inject`` as an extra bench of the ECO's engine configuration, since the engine's design file already holds twelve runs, so it runs on the RTL only (the sign-off bench and coverage checks, and ``make eco-tb-runs``)

@@ -109,5 +109,12 @@ Verification
      - the patched RTL in ``build/eco/rtl``
    * - ``eco-proof``
      - ``build/eco/dpi_engine/final.v`` against ``build/dpi_engine/final.v``
+   * - ``eco-tb-netlist``
+     - the engine bench's ``parity_inject`` run on ``build/eco/dpi_engine/final.v`` with the kit's cell models
 
 Two inputs stay those of release 1.1. The routed check takes the engine's start of placement from release 1.1, since the ECO was placed into its routed engine. Latency is read on the routed engine netlist, because the ECO's synthesized netlist is never laid out. Note that most steps read the exports of the ECO's sign-off runs, so those runs must come ahead of them in ``ECO_SIGNOFF_STEPS``.
+
+Hand-off
+--------
+
+Release 1.2 hands on the ECO's views. ``make eco-handoff-source`` gathers the ECO's layouts in ``build/eco/handoff_source``: the engine's database and GDS as built, the cluster's GDS, and the cluster's database written again by the router from the same DEF with the ECO engine's abstract, since the database above is in the sign-off's format. ``make handoff handoff-compare HANDOFF_SOURCE=build/eco/handoff_source HANDOFF_DIR=build/eco/handoff HANDOFF_FLAT_DIR=build/eco/flat`` then writes and checks the views. ``make integration-tables`` runs on the ECO's build with ``INTEGRATION_BUILD=build/eco``, ``INTEGRATION_STITCH_BUILD=build``, the ECO's sign-off runs (``ENGINE_SIGNOFF_DIR``, ``CLUSTER_SIGNOFF_DIR``), ``INTEGRATION_FLAT=build/eco/flat`` and ``INTEGRATION_CHAIN_REPORT=build/signoff/steps/eco-routed-check.log``, whose engine chain lengths count the new flops.
