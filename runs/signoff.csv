@@ -14,6 +14,21 @@ dpi_cluster,setup_slack_ns,0.100849
 dpi_cluster,synth_cells,9207
 dpi_cluster,timed_endpoints,25868
 dpi_cluster,wire_length_um,245725
+dpi_cluster_eco,bench_bytes_per_cycle,2.082
+dpi_cluster_eco,cell_area_um2,3352.39
+dpi_cluster_eco,core_area_um2,238445
+dpi_cluster_eco,die_area_um2,238445
+dpi_cluster_eco,excepted_endpoints,714
+dpi_cluster_eco,exceptions,17
+dpi_cluster_eco,hold_slack_ns,0.02428
+dpi_cluster_eco,max_delays_ns,15.176
+dpi_cluster_eco,multicycles,3
+dpi_cluster_eco,period_ns,1.176
+dpi_cluster_eco,power_mw,319.106
+dpi_cluster_eco,setup_slack_ns,0.100849
+dpi_cluster_eco,synth_cells,9207
+dpi_cluster_eco,timed_endpoints,25868
+dpi_cluster_eco,wire_length_um,245725
 dpi_engine,bench_bytes_per_cycle,2.276
 dpi_engine,bench_cycles,129861
 dpi_engine,cell_area_um2,6407.97
@@ -29,3 +44,18 @@ dpi_engine,setup_slack_ns,0.05257
 dpi_engine,synth_cells,33924
 dpi_engine,timed_endpoints,37892
 dpi_engine,wire_length_um,358514
+dpi_engine_eco,bench_bytes_per_cycle,2.276
+dpi_engine_eco,bench_cycles,129861
+dpi_engine_eco,cell_area_um2,6409.99
+dpi_engine_eco,core_area_um2,26269.2
+dpi_engine_eco,die_area_um2,26269.2
+dpi_engine_eco,excepted_endpoints,2036
+dpi_engine_eco,exceptions,18
+dpi_engine_eco,hold_slack_ns,0.003727
+dpi_engine_eco,max_delays_ns,15.176
+dpi_engine_eco,period_ns,1.176
+dpi_engine_eco,power_mw,39.662
+dpi_engine_eco,setup_slack_ns,0.052573
+dpi_engine_eco,synth_cells,33848
+dpi_engine_eco,timed_endpoints,37904
+dpi_engine_eco,wire_length_um,359083

@@ -4,41 +4,60 @@ Chamoli-DPI is the Deflate compressed-domain pattern-match cluster of a web fire
 
 ![routed cluster](runs/cluster_routed.png)
 
-Both levels are routed to GDS at full size, every slot holding the routed engine. Release 1.1 is commit 31c10a9, whose `make signoff` run from a clean clone (release-4, runs/release-1.1.rst) gives these results: **both levels are signed off**, `SIGNOFF PASS dpi_engine` and `SIGNOFF PASS dpi_cluster`, every project script passes, and flat timing closes in every slot at SS and FF in both modes. The cluster's one open item of release 1.0, 11,587 markers of the deck's M4.W.3 on lone V4 pads of the engine's SRAM supply landings, was closed in the engine's grid: every landing now carries an M4 bar of its net along the SRAM pin, legal without the SRAM's metal (runs/sram-landing.rst). Release 1.0 (a35a869, release-3, runs/release.rst) signed off the engine alone.
+Both levels are routed to GDS at full size, every slot holding the routed engine. Release 1.2 adds `PARITY_INJECT` (bit 8 of an engine's control row 0), so that error 0x0b can be caused from the cluster's ports, as a functional ECO on release 1.1's routed engine. Its run, release-5, is `make signoff` from a clean clone of commit ff9e29d with the locked files beside it (runs/release-1.2.rst), and gives these results:
+
+- **Release 1.2, the ECO (`dpi_engine_eco`, `dpi_cluster_eco`): signed off.** `SIGNOFF PASS dpi_engine_eco` and `SIGNOFF PASS dpi_cluster_eco`, every project script passes on the ECO'd design, flat timing closes in every slot, and the cluster bench causes error 0x0b from the ports. The ECO added 3 scan flops and 10 gates to the engine and rerouted 51 of its nets, and changed no cell or wire of the cluster (runs/eco-parity.rst).
+- **Release 1.1, the base design (`dpi_engine`, `dpi_cluster`): signed off again.** The same run rebuilt release 1.1's levels from its unchanged RTL, constraints and layout scripts: `SIGNOFF PASS dpi_engine` and `SIGNOFF PASS dpi_cluster`, every project script passes, flat timing closes in every slot, and every recorded figure equals that of release 1.1's own run (release-4, commit 31c10a9, runs/release-1.1.rst).
+
+Release 1.0 (a35a869, release-3, runs/release.rst) signed off the engine alone.
 
 ## Targets and results
 
-Figures name the commit and the run (runs/index.rst) that made them. release-4 is `make signoff` from a clean clone of commit 31c10a9 (runs/release-1.1.rst): its layouts are engine-8 and cluster-7, its sign-off runs so-engine-r4 and so-cluster-r4, and its flat run flat-r4. Timing and power through the SRAMs rest on their typical-only views, so those figures are estimates. "Flow" figures are the router's own timing, "sign-off" figures the sign-off command's, and "flat" figures the project's flat timing of both levels.
+Figures name the commit and the run (runs/index.rst) that made them; all come from release-5 (commit ff9e29d). Its layouts are engine-8 and cluster-7 for release 1.1 and eco-parity (the ECO's engine, in the cluster-7 layout) for release 1.2; its sign-off runs so-engine-r5, so-cluster-r5, so-engine-eco-r5 and so-cluster-eco-r5; its flat runs flat-r5 and flat-eco-r5. Timing and power through the SRAMs rest on their typical-only views, so those figures are estimates. "Flow" figures are the router's own timing, "sign-off" figures the sign-off command's, and "flat" figures the project's flat timing of both levels.
 
-| Target | Limit | Measured | Commit, run | Status |
+| Target | Limit | Release 1.1 | Release 1.2 ECO | Runs (release-5 unless named) | Status |
+|---|---|---|---|---|---|
+| Core clock, engine, setup at SS | 1,176 ps | +52.6 ps (sign-off), +29.1 ps (flow) | +52.6 ps (sign-off), +29.1 ps (flow) | so-engine-r5, so-engine-eco-r5 | met |
+| Hold at FF, engine | 8 ps uncertainty | +3.7 ps (sign-off, at the port rlane_in_data[146]), +10.2 ps (flow) | +3.7 ps (sign-off, same port), +10.2 ps (flow) | so-engine-r5, so-engine-eco-r5 | met |
+| Core clock, cluster, setup at SS | 1,176 ps | +100.8 ps (sign-off), +108.6 ps (flow, cluster-7) | +100.8 ps (sign-off), +108.6 ps (flow, cluster-7) | so-cluster-r5, so-cluster-eco-r5 | met |
+| Hold at FF, cluster | 8 ps uncertainty | +24.3 ps (sign-off), +25.0 ps (flow, cluster-7) | +24.3 ps (sign-off), +25.0 ps (flow, cluster-7) | so-cluster-r5, so-cluster-eco-r5 | met |
+| Flat timing in every slot, func and shift, SS and FF | closes | worst setup +47.5 ps (inside every slot, func at SS), worst hold +9.8 ps (inside every slot, FF); top +132.8 / +24.3 ps | worst setup +47.5 ps (inside every slot, func at SS), worst hold +9.8 ps (inside every slot, FF); top +129.4 / +24.3 ps | flat-r5, flat-eco-r5 | met |
+| Engine clock pins across slots | within 20 ps | 10.4 ps SS, 11.4 ps FF (flat) | 10.3 ps SS, 11.4 ps FF (flat) | flat-r5, flat-eco-r5 | met |
+| Throughput, engine bench workload | 2.0 bytes a cycle | 2.276 | 2.276 | so-engine-r5, so-engine-eco-r5 | met on RTL |
+| Throughput, slowest engine in the cluster bench | 2.0 bytes a cycle | 2.082 | 2.082 | so-cluster-r5, so-cluster-eco-r5 | met on RTL |
+| Latency, ingress to farthest engine | 6 registers a half | 5 (low), 6 (high) | 5 (low), 6 (high) | `make latency-check`, `eco-latency-check` in release-5 | met |
+| Latency, engine to egress | 6 registers | 5 | 5 | `make latency-check`, `eco-latency-check` in release-5 | met |
+| Engine utilization at the start of placement | 56% | 56.1% (168.912 x 155.52 um) | the same outline | f8c3dae, engine-7 | met, outline frozen |
+| Cluster aspect ratio | 2.2 to 2.4 | 2.30 (740.880 x 321.84 um) | 2.30 (740.880 x 321.84 um) | `make routed-check`, `eco-routed-check` in release-5 | met |
+| Channels between engines | at most 12 um | 11.664 um, center 10.776 um | 11.664 um, center 10.776 um | `make routed-check`, `eco-routed-check` in release-5 | met |
+| SRAM gaps in the engine | at least 14 um | 22.86 um | the same placement | f8c3dae, engine-7 | met |
+| SLVT share | at most 32% of cells | engine 14.8% (5,935 of 40,136), top 1.6% (356 of 22,428) | engine 14.8% (5,937 of 40,148), top 1.6% (356 of 22,428) | `make routed-check`, `eco-routed-check` in release-5 | met |
+| Routing layers | engine M1 to M5, cluster M1 to M7, M8 and M9 for power | as the limits | as the limits | `make routed-check`, `eco-routed-check` in release-5 | met |
+| DRC | no marker | none at either level (engine 55 of 272 windows, cluster 495 of 2,475) | none at either level (engine 55 of 272 windows, and four more draws of 55; cluster 495 of 2,475) | so-*-r5, so-*-eco-r5, eng-eco-drc-s2 to -s5 | met |
+| LVS | passes | both levels pass | both levels pass | so-*-r5, so-*-eco-r5 | met |
+| Static IR drop, each rail | 3% in all: engine 0.8%, cluster 2.2% | engine 0.51% VDD, 0.46% VSS; cluster 1.47% VDD, 1.49% VSS (estimate, SRAM power as specified) | engine 0.51% VDD, 0.46% VSS; cluster 1.47% VDD, 1.49% VSS (estimate, SRAM power as specified) | so-*-r5, so-*-eco-r5 | met |
+| Coverage, lines and branches | 90% at each level | engine 100% / 99.72% with the parity run (99.2% / 99.2% by the design's own bench alone), cluster 99.03% / 98.30% | engine 100% / 99.72%, cluster 99.05% / 98.32%, the parity points of the copy sequencer covered from the ports | so-*-r5, so-*-eco-r5 | met |
+| Mutants | 26 of 30 and 14 of 20 | engine 30/30, 18/20; cluster 29/30, 19/20; every proof finished | engine 30/30, 18/20; cluster 29/30, 19/20; every proof finished | so-*-r5, so-*-eco-r5 | met |
+| Reset tests | every case of the specification's reset tests | 8 cluster bench runs pass, among them a sweep of 37 resets of minimum length across one request crossing | the same, and the `parity_inject` runs reset each domain with the bit set | so-cluster-r5, so-cluster-eco-r5 bench | met on RTL |
+| Cells at synthesis | engine 56,000, top 32,000 | engine 33,924, top 9,207 | engine 33,848 (the patched RTL's synthesis), top 9,207 | so-*-r5, so-*-eco-r5 | met |
+| Cluster as placed | about 240,000 cells and 64 SRAMs | 312,299 cells, 64 SRAMs | 12 more cells in each engine (13 added, 1 removed) | f8c3dae, engine-7, cluster-3; eco-parity | 30% over, eight engines kept (specification, Size) |
+| Hand-off models against flat timing, every port | none set | within 1.2 ps, at most 0.1 ps optimistic (handoff-3, on release-4's build) | within 1.2 ps, at most 0.1 ps optimistic, with the reader's cell-delay derates | handoff-4 on release-5's ECO build | measured |
+
+### Release 1.2's own targets
+
+| Target | Goal | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, engine, setup at SS | 1,176 ps | +52.6 ps (sign-off), +29.1 ps (flow) | 31c10a9, so-engine-r4 | met |
-| Hold at FF, engine | 8 ps uncertainty | +3.7 ps (sign-off, at the port rlane_in_data[146]), +10.2 ps (flow) | 31c10a9, so-engine-r4 | met |
-| Core clock, cluster, setup at SS | 1,176 ps | +100.8 ps (sign-off), +108.6 ps (flow) | 31c10a9, so-cluster-r4 | met |
-| Hold at FF, cluster | 8 ps uncertainty | +24.3 ps (sign-off), +25.0 ps (flow) | 31c10a9, so-cluster-r4 | met |
-| Flat timing in every slot, func and shift, SS and FF | closes | worst setup +47.5 ps (inside every slot, func at SS), worst hold +9.8 ps (inside every slot, FF); top +132.8 / +24.3 ps | 31c10a9, flat-r4 | met |
-| Engine clock pins across slots | within 20 ps | 10.4 ps SS, 11.4 ps FF (flat) | 31c10a9, flat-r4 | met |
-| Throughput, engine bench workload | 2.0 bytes a cycle | 2.276 | 31c10a9, so-engine-r4 | met on RTL |
-| Throughput, slowest engine in the cluster bench | 2.0 bytes a cycle | 2.082 | 31c10a9, so-cluster-r4 | met on RTL |
-| Latency, ingress to farthest engine | 6 registers a half | 5 (low), 6 (high) | 31c10a9, `make latency-check` in release-4 | met |
-| Latency, engine to egress | 6 registers | 5 | 31c10a9, `make latency-check` in release-4 | met |
-| Engine utilization at the start of placement | 56% | 56.1% (168.912 x 155.52 um) | f8c3dae, engine-7 | met, outline frozen |
-| Cluster aspect ratio | 2.2 to 2.4 | 2.30 (740.880 x 321.84 um) | 31c10a9, `make routed-check` in release-4 | met |
-| Channels between engines | at most 12 um | 11.664 um, center 10.776 um | 31c10a9, `make routed-check` in release-4 | met |
-| SRAM gaps in the engine | at least 14 um | 22.86 um | f8c3dae, engine-7 | met |
-| SLVT share | at most 32% of cells | engine 14.8% (5,935 of 40,136), top 1.6% (356 of 22,428), placed cells with taps, fillers left out | 31c10a9, `make routed-check` in release-4 | met |
-| Routing layers | engine M1 to M5, cluster M1 to M7, M8 and M9 for power | as the limits | 31c10a9, `make routed-check` in release-4 | met |
-| DRC | no marker | none at either level (engine 55 of 272 windows, cluster 495 of 2,475, the sign-off's default draw) | 31c10a9, so-engine-r4, so-cluster-r4 | met |
-| LVS | passes | both levels pass | 31c10a9, so-engine-r4, so-cluster-r4 | met |
-| Static IR drop, each rail | 3% in all: engine 0.8%, cluster 2.2% | engine 0.51% VDD, 0.46% VSS; cluster 1.47% VDD, 1.49% VSS (estimate, SRAM power as specified) | 31c10a9, so-engine-r4, so-cluster-r4 | met |
-| Coverage, lines and branches | 90% at each level | engine 100% / 99.72% with the parity run (99.2% / 99.2% by the design's own bench alone), cluster 99.03% / 98.30% | 31c10a9, so-engine-r4, so-cluster-r4 | met |
-| Mutants | 26 of 30 and 14 of 20 | engine 30/30, 18/20; cluster 29/30, 19/20, every proof finished | 31c10a9, so-engine-r4, so-cluster-r4 | met |
-| Reset tests | every case of the specification's reset tests | 8 cluster bench runs pass, among them a sweep of 37 resets of minimum length across one request crossing | 31c10a9, so-cluster-r4 bench | met on RTL |
-| Cells at synthesis | engine 56,000, top 32,000 | engine 33,924, top 9,207 | 31c10a9, so-engine-r4, so-cluster-r4 | met |
-| Cluster as placed | about 240,000 cells and 64 SRAMs | 312,299 cells, 64 SRAMs | f8c3dae, engine-7, cluster-3 | 30% over, eight engines kept (specification, Size) |
-| Hand-off models against flat timing, every port | none set | within 1.2 ps, at most 0.1 ps optimistic, with the reader's cell-delay derates | 31c10a9, handoff-3 on the release-4 build | measured |
+| Engine cells added by the ECO | at most 24 (1.5 times the plan's 16) | 13 (3 SDFHx1, 10 gates), 1 removed and listed | so-engine-eco-r5 | met |
+| Engine nets rerouted | at most 90 (1.5 times the plan's 60) | 51 | so-engine-eco-r5 | met |
+| Engine ports, pins, pin order, outline, placement | unchanged | 0 changes each (1 removed cell listed under `except`) | so-engine-eco-r5 | met |
+| Cluster cells added, nets rerouted | 0 and 0 | 0 and 0 | so-cluster-eco-r5 | met |
+| Cluster ports, netlist, placement, base layers, pins, pin order, outline, M1 to M9, V0 to V9 | unchanged | 0 changes each | so-cluster-eco-r5 | met |
+| Engine hold at its ports | keep release 1.1's margin | +3.7 ps at `rlane_in_data[146]`, as in so-engine-r5 | so-engine-eco-r5 | met |
+| ECO netlist equal to release 1.1's with `PARITY_INJECT` at 0 | proved | proved both ways (`make eco-proof`) | release-5 | met |
+| Error 0x0b from the cluster's ports | caused by a test | the cluster bench's `parity_inject` run, on the RTL and on the cluster's netlists | so-cluster-eco-r5 | met |
+| Scan chains | 6 per engine | 6; chain 4 holds 1,682 flops, so the longest load is 1,682 shift cycles (1,680 in release 1.1) | `make eco-routed-check` in release-5 | met |
 
-Open items are listed in `signoff/pending`: error 0x0b, which no test at the cluster's ports can cause (the engine bench causes it through a backdoor into the SRAM model), and four mutant survivors that change nothing at the ports. The engine's two are caught by register checks and the cluster's two by the internal assertions of `make mutant-probe`, on the RTL, which the sign-off command's mutant check cannot count. Other known weaknesses: the offset of a cut stream (0x0a) is checked exactly only in the cluster bench's unended-stream test, timing and power through the SRAMs rest on typical-only views, the bump array is an assumption that chip integration confirms with the package (specification, Power grid above M5), the drop that the sign-off reports rests on its solver tying each engine's pins to one node (about 1.9% on VDD without that tie, design review PG-1), DRC was judged on sampled windows, the sign-off's default draw at both levels and one more draw of each (runs/sram-landing.rst), and the release run's memory peaked at 46.5 of 47 GB with the cluster's mutant proofs, so the sign-off must run alone on this machine (runs/release-1.1.rst).
+Open items are listed in `signoff/pending`. Error 0x0b is caused from the ports in release 1.2; a copy's head byte on a row that goes bad in the middle of a stream stays out of reach, since a class-map write lands only in a paused engine. Four mutant survivors in each release change nothing at the ports: the engine's two are caught by register checks and the cluster's two by the internal assertions of `make mutant-probe`, on release 1.1's RTL, which the sign-off command's mutant check cannot count (the ECO changes only the ring node, and `make mutant-probe` was not run on its RTL). Other known weaknesses: no run sweeps a reset over every offset within a clock cycle with `PARITY_INJECT` set, so the interface's edge counts for clearing it rest on the reviewed design and one reset of each domain in the benches (design review ECO-1); the offset of a cut stream (0x0a) is checked exactly only in the cluster bench's unended-stream test; timing and power through the SRAMs rest on typical-only views; the bump array is an assumption that chip integration confirms with the package (specification, Power grid above M5); the drop that the sign-off reports rests on its solver tying each engine's pins to one node (about 1.9% on VDD without that tie, design review PG-1); DRC was judged on sampled windows, and one of the ECO's 13 new cells (`eco_3`) lies wholly inside no judged window of five draws of the engine and one of the cluster (runs/eco-parity.rst); and the cluster's sign-off must run alone at 3 jobs for its mutant proofs' memory (runs/release-1.2.rst).
 
 ## RTL freeze
 
@@ -50,15 +69,15 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the engine's flow through placement with its CI checks, equivalence of that netlist against the RTL, the sign-off command's early checks on both levels (the cluster's with views of the placed engine), the floorplan check on the placed engine and cluster, and the project's own latency, four-state reset, register and internal assertion checks and the failing cases of the hand-off, integration-table and bus-table checks, and then the lock, design and bench checks of both ECO configurations of release 1.2, the ECO benches' new runs in the project's simulator and their failing case. Each step prints its time. On a clean clone of commit 99d8016 (`.ci/run`), CI passed in 1,548 s: the engine's function checks 196 s, the cluster's 1,136 s, early 117 s, latency 41 s, ci-flow 28 s, floorplan 13 s, equivalence 9 s and the rest 3 s or less each. For its first ten minutes the end of the release 1.1 run and its hand-off ran beside it. On a clean clone of 3dc3b45, alone on the machine, it had taken 2,328 s, 1,636 s of them the cluster's function checks. The aim of 20 minutes is not reached without weakening a check. The cluster's function checks are nearly all the mutant check, and most of that does not depend on the bench: 10 to 11 minutes pass before the first mutant runs and each of its 54 mutants takes about 20 s of proof, while the cluster bench's eight runs take about 20 s together. On the branch build of commit 77137fd, not a clean clone, with four jobs (`SIGNOFF_CORES=4`), `make ci-function-cluster` took 1,346 s and the same checks run directly 1,396 s, against 1,406 s on the bench before it, a difference within the spread between runs (runs/ci-bench.rst).
+It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the engine's flow through placement with its CI checks, equivalence of that netlist against the RTL, the sign-off command's early checks on both levels (the cluster's with views of the placed engine), the floorplan check on the placed engine and cluster, and the project's own latency, four-state reset, register and internal assertion checks and the failing cases of the hand-off, integration-table and bus-table checks, and then the lock, design and bench checks of both ECO configurations of release 1.2, the ECO benches' new runs in the project's simulator and their failing case. Each step prints its time. On a clean clone of commit 0c69a5c (`.ci/run`), alone on the machine after release-5, CI passed in 1,845 s: the engine's function checks 216 s, the cluster's 1,263 s, early 137 s, the ECO configurations' design and bench checks 43 s and 58 s, latency 48 s, ci-flow 34 s and the rest 18 s or less each; the steps of release 1.2 added 108 s. On a clean clone of commit 99d8016, CI had passed in 1,548 s: the engine's function checks 196 s, the cluster's 1,136 s, early 117 s, latency 41 s, ci-flow 28 s, floorplan 13 s, equivalence 9 s and the rest 3 s or less each. For its first ten minutes the end of the release 1.1 run and its hand-off ran beside it. The steps of release 1.2 are `eco-ci-engine`, `eco-ci-cluster`, `eco-tb-runs` and `eco-tb-case`. The ECO configurations' coverage and mutant checks are not in CI: they run in `make signoff`. On a clean clone of 3dc3b45, alone on the machine, it had taken 2,328 s, 1,636 s of them the cluster's function checks. The aim of 20 minutes is not reached without weakening a check. The cluster's function checks are nearly all the mutant check, and most of that does not depend on the bench: 10 to 11 minutes pass before the first mutant runs and each of its 54 mutants takes about 20 s of proof, while the cluster bench's eight runs take about 20 s together. On the branch build of commit 77137fd, not a clean clone, with four jobs (`SIGNOFF_CORES=4`), `make ci-function-cluster` took 1,346 s and the same checks run directly 1,396 s, against 1,406 s on the bench before it, a difference within the spread between runs (runs/ci-bench.rst).
 
-`make signoff` rebuilds both levels to GDS, runs the sign-off command whole on the engine and then on the cluster, and then flat timing, the clock-pin skew, the routed floorplan check, latency, scan shift and scan paths on the exported netlists, the four-state reset check and both internal checks. After them it runs the same checks and the ECO proof on release 1.2's ECO (Release 1.2 ECO: parity injection, Verification). Every step runs even when one fails, and the target fails at the end if any did. `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`. The sign-off runs at 8 jobs (`SIGNOFF_JOBS`), since the cluster's mutant proofs take about 32 GB beside the other checks. Release 1.1's run peaked at 46.5 GB of this machine's 47 GB, so it must run alone.
+`make signoff` rebuilds both levels to GDS and the ECO, then runs the sign-off command whole on release 1.1's engine, on the ECO's engine and on the ECO's cluster, the project's own checks on the ECO (flat timing, the clock-pin skew, the routed floorplan check, latency, scan shift and scan paths on the exported netlists, the four-state reset check, the internal checks, the ECO proof and, from commit aec97b2, the engine's `parity_inject` run on the ECO's routed netlist), and last the sign-off command on release 1.1's cluster and the same checks on release 1.1 (`SIGNOFF_ORDER`). Every step runs even when one fails, and the target fails at the end if any did. `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`. The sign-off command runs the engines at 8 jobs (`SIGNOFF_JOBS_ENGINE`) and the clusters at 3 (`SIGNOFF_JOBS_CLUSTER`). The cluster's mutant check holds two proofs of up to 17 GB each for about ten minutes, beside the command's own 8 to 11 GB, and at 3 jobs one other tool run at most (up to 6 GB) stands beside them: in release-5 the machine peaked at 42.5 GB of its 48.3 GB and every proof finished (runs/release-1.2.rst). At 8 jobs a clean run of release 1.1 lost a proof to the out-of-memory kill. Nothing else heavy may run beside a cluster's sign-off run. A whole `make signoff` took 4 hours 12 minutes in release-5, of which the two cluster runs took 1 hour 46 minutes (the ECO's) and 1 hour 37 minutes.
 
 `make` builds both levels to GDS: synthesis, floorplan, scan swap, power grid, placement, scan stitching, clock trees, global and detailed routing, the ECO stage, fill and the GDS merge, with the engine's views written from its routed layout between the levels. Every stage saves a database under `build/`, and a stage runs again only when the content of its inputs changes. `make signoff-engine` and then `make signoff-cluster` run the sign-off command whole on each level. After them, `make flat-timing clock-skew` times both levels flat, every slot read from the engine's netlist and SPEF, at SS and FF in both modes, and measures the engine clock pins across the slots. It also lists every dangling driver and slot pin left open against the lane plan, writes the whole reports to `build/flat/reports/`, and writes `build/flat/bus_plan.txt`, the worst slack of every long-bus segment (runs/flat-2.rst). `make routed-check`, `make scan-shift`, `make scan-paths`, `make reset-x`, `make internal-checks` and `make mutant-probe` run the project's own checks, and each has a `-case` target that must fail on the bad inputs in `tests/cases/checks`. `make reset-sweep-case` runs the cluster bench's reset sweep on a copy of the RTL with a ring-node fault, and must fail too. `make pictures` draws the levels.
 
-Release 1.2's parity-injection ECO lives in patches in `eco/` (the ECO document in `doc/`). `make eco-rtl` and `make eco-tb` apply the RTL and bench patches to copies in `build/eco/`, and `signoff/dpi_engine_eco.toml` and `signoff/dpi_cluster_eco.toml` judge the patched design, so release 1.1 still builds and signs off from `rtl/` and `tb/`. `make eco-tb-runs` runs the new `parity_inject` runs of both benches on the patched RTL in the project's simulator, which the sign-off bench check does not do for the engine's extra bench, and `make eco-tb-case` runs them on release 1.1's RTL, where they must fail.
+Release 1.2's parity-injection ECO lives in patches in `eco/` (the ECO document in `doc/`). `make eco` builds it on release 1.1's routed engine, which `make` builds first: the patched RTL's synthesis, the patch (`flow/eco_patch.py`), placement of the new cells into the locked engine, incremental routing, fill, GDS and views, and the cluster's GDS and database with the new engine; `make signoff-engine-eco` and `make signoff-cluster-eco` run the sign-off command on it. `make eco-rtl` and `make eco-tb` apply the RTL and bench patches to copies in `build/eco/`, and `signoff/dpi_engine_eco.toml` and `signoff/dpi_cluster_eco.toml` judge the patched design, so release 1.1 still builds and signs off from `rtl/` and `tb/`. `make eco-tb-runs` runs the new `parity_inject` runs of both benches on the patched RTL in the project's simulator, which the sign-off bench check does not do for the engine's extra bench, and `make eco-tb-case` runs them on release 1.1's RTL, where they must fail. `make eco-tb-netlist` runs the engine's `parity_inject` run on the ECO's routed engine netlist with the kit's cell models, since the sign-off command's gate-level simulation runs only the design file's bench, and `make eco-tb-netlist-case` runs it on release 1.1's routed netlist, where it must fail. `make eco-proof` proves the ECO's routed engine equal to release 1.1's with `PARITY_INJECT` held at 0, and `make eco-proof-case` must find two planted differences. `eco/drc_windows.py` lists which new cells lie in the DRC windows that a sign-off run judged.
 
-`make integration-tables` rewrites the generated parts of the integration notes and the bus plan from one build: from its layouts the pins and supply pins, the power grid, the scan chains, the bus plan's stations, channel crossings and the repeaters of the ring, reset and test nets; from the sign-off runs of both levels the power, the IR drop, the drc result, the clock arrivals and the cluster's port budgets; and from the flat run the engine's port budgets, the slack of every slot and every long-bus segment, the link tables and the spread of the engine clock pins. It stops unless the layouts are those that the sign-off runs checked and the flat run read the sign-off runs' netlists and parasitics, and it writes no document unless every block could be read. The documents name the runs, so they are given on the command line as `ENGINE_LAYOUT_RUN`, `CLUSTER_LAYOUT_RUN`, `ENGINE_SIGNOFF_RUN`, `CLUSTER_SIGNOFF_RUN`, `FLAT_RUN` and `RUN_COMMIT` (by default the checked-out commit). `INTEGRATION_BUILD`, `INTEGRATION_SIGNOFF` and `INTEGRATION_FLAT` point it at another build's layouts, sign-off runs and flat run. The hand-off models are compared with flat timing only by `make handoff-compare`, so its output is optional: `HANDOFF_COMPARE` names it and `HANDOFF_COMPARE_RUN` the hand-off run, and without them the notes say that no comparison was run on the build. `make integration-tables-case` must fail on its bad inputs.
+`make integration-tables` rewrites the generated parts of the integration notes and the bus plan from one build: from its layouts the pins and supply pins, the power grid, the scan chains, the bus plan's stations, channel crossings and the repeaters of the ring, reset and test nets; from the sign-off runs of both levels the power, the IR drop, the drc result, the clock arrivals and the cluster's port budgets; and from the flat run the engine's port budgets, the slack of every slot and every long-bus segment, the link tables and the spread of the engine clock pins. It stops unless the layouts are those that the sign-off runs checked and the flat run read the sign-off runs' netlists and parasitics, and it writes no document unless every block could be read. The documents name the runs, so they are given on the command line as `ENGINE_LAYOUT_RUN`, `CLUSTER_LAYOUT_RUN`, `ENGINE_SIGNOFF_RUN`, `CLUSTER_SIGNOFF_RUN`, `FLAT_RUN` and `RUN_COMMIT` (by default the checked-out commit). `INTEGRATION_BUILD`, `INTEGRATION_SIGNOFF` and `INTEGRATION_FLAT` point it at another build's layouts, sign-off runs and flat run (`ENGINE_SIGNOFF_DIR` and `CLUSTER_SIGNOFF_DIR` at single runs). For the ECO, whose build keeps release 1.1's chains and adds flops to them, `INTEGRATION_STITCH_BUILD` names the build whose stitching gives the chains and `INTEGRATION_CHAIN_REPORT` the routed floorplan check's output whose engine chain lengths replace the stitching's. The hand-off models are compared with flat timing only by `make handoff-compare`, so its output is optional: `HANDOFF_COMPARE` names it and `HANDOFF_COMPARE_RUN` the hand-off run, and without them the notes say that no comparison was run on the build. `make integration-tables-case` must fail on its bad inputs.
 
 `make handoff` writes the hand-off views of both levels into `build/handoff/` from the routed databases: the GDS, the abstract with its supply pins, timing models at SS, TT and FF, netlists for LVS and for simulation, SPEF at SS and FF, the constraints of both modes and a manifest. It reads every abstract and model back into the router and checks that the cluster's GDS holds the engine in every slot. `make handoff-compare` times each level's model against its flat netlist at every port, and `make handoff-case` must fail on the bad views in `tests/cases/checks`. The models' clock-to-output arcs carry no OCV derate, so a reader derates the model's cell delays as our SDCs do. The hand-off description in `doc/` (Chamoli-DPI hand-off views) lists the files and how to read them. `HANDOFF_SOURCE` points the hand-off at another build folder, and `make handoff-flat` runs flat timing first and hands on its tables.
 
