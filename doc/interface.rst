@@ -3,7 +3,7 @@ Chamoli-DPI interface
 
 This is what is seen at the ports and registers of ``dpi_cluster`` and ``dpi_engine``. A testbench must be able to check the design from this page and the reference model alone, so every rule that decides an outcome is stated here once.
 
-All core ports are sampled and driven on the rising edge of ``clk``. Ring ports use the rising edge of ``ring_clk``. Bytes are little-endian: the first byte of a beat is in bits 7:0. ``NUM_ENGINES`` (N) is 8, and ``LANES`` is N/2 - 1.
+All core ports are sampled and driven on the rising edge of ``clk``. Ring ports use the rising edge of ``ring_clk``. Bytes are little-endian: the first byte of a beat is in bits 7:0. N is the engine count: 8 in ``dpi_cluster`` and 6 in the derivative ``dpi_cluster6`` (see the six-engine cluster below). The engine is the same in both and has ``LANES`` = 3 lanes each way, as many as eight engines need.
 
 Cluster ports
 -------------
@@ -470,4 +470,31 @@ Lanes. A forward lane station registers every field of its beat, and its credit 
 Latency
 -------
 
-Counted in registers, for each 64-bit half of an ingress beat, from the ingress port to the link input register of the farthest engine: the low half passes 5 (ingress register, stations in three engines, link input register) and the high half 6. From an engine's result register to ``out_data`` a record passes 5 (result register, stations in three engines, egress register).
+Counted in registers, for each 64-bit half of an ingress beat, from the ingress port to the link input register of the farthest engine: the low half passes 5 (ingress register, stations in three engines, link input register) and the high half 6. From an engine's result register to ``out_data`` a record passes 5 (result register, stations in three engines, egress register). In the six-engine cluster the farthest engine is one column nearer, so the figures are 4, 5 and 4.
+
+Six-engine cluster
+------------------
+
+``dpi_cluster6`` is the cluster with N = 6 and the engine of release 1.2, which has ``PARITY_INJECT``. Its ports have the names, clocks and meanings of the table above. Only the widths that follow from N change: ``in_credit`` is 6 bits and ``scan_in`` and ``scan_out`` are 40 bits (6 x 6 engine chains and the top's 4, numbered by the rule above, so the top's chains are bits 36 to 39). ``in_slot`` stays 3 bits wide.
+
+The engines stand in two rows of three columns. Column c of the north row holds slot c, and column c of the south row holds slot 5 - c. The ring runs through slots 0 to 5 in order, so it takes 8 ``ring_clk`` cycles from ``ring_in`` to ``ring_out``.
+
+A field of 3 bits can still name slots 6 and 7, which do not exist. The cluster treats them as follows.
+
+.. list-table:: Slots 6 and 7 in the six-engine cluster
+   :header-rows: 1
+
+   * - Field
+     - Outcome
+   * - ``in_slot`` of an ingress beat
+     - The beat is dropped in the ingress register, as for any slot number of N or more. No engine sees it, no credit is returned for it, and no other slot's buffer or credit count changes. The sender never holds a credit for these slots, so such a beat also breaks the link rule.
+   * - slot field of a record
+     - Never 6 or 7, since merge fills it from the slot whose record it takes.
+   * - ring hop count 7 or 8 (slot 6 or 7 at hop s + 1)
+     - No node of the cluster acts. The command leaves ``ring_out`` with the count lowered by 7 (0 or 1) and new check bits, so it addresses the next node on the die (hop N + 1 = 7) or the one after. A write lands nowhere in this cluster and sets no WRITE_DROPPED, and a read's data word 2 leaves unchanged.
+   * - ring broadcast (63)
+     - Every one of the six engines acts, as in the eight-engine cluster.
+   * - cluster register 0 (ID)
+     - Reads 6.
+
+The engine's lane pins serve three columns with fewer lanes than it has. Lanes 0 and 1 of column 0 carry the links of columns 1 and 2, and lane 0 of column 1 carries the link of column 2. Every other lane input of an engine (forward data, valid, header, end and byte count from the west, return ready from the west, credit and return data and valid from the east) is tied inactive at its slot, and the outputs of those lanes are left open. The eight-engine cluster keeps its own wiring, in which an unused lane of columns 2 and 3 takes the tied lane 2 of the column before.

@@ -17,6 +17,9 @@ Levels, clocks and modes
    * - ``dpi_cluster``
      - level
      - top: dispatch, match merge, ring controller and the engine slots
+   * - ``dpi_cluster6``
+     - level
+     - six-engine derivative of the top (release 1.3), with release 1.2's engine in every slot
    * - ``dpi_engine``
      - level
      - hardened partition, one GDS in every slot
@@ -33,7 +36,7 @@ Levels, clocks and modes
      - mode
      - ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 100 MHz and asynchronous to each other
 
-The number of engines is ``NUM_ENGINES`` in ``dpi_pkg``. Everything else follows from it: the lane count ``LANES`` = ``NUM_ENGINES``/2 - 1, the scan-port count and the floorplan. The engine is instantiated with no parameter override.
+The number of engines is ``NUM_ENGINES`` in ``dpi_pkg``, 8, and the engine's lane count ``LANES`` = ``NUM_ENGINES``/2 - 1 follows from it. The top modules take the engine count as their parameter ``ENGINES``, which sets the scan-port count and the floorplan, so the six-engine derivative (last section) is the same top at ``ENGINES`` = 6 with the same engine. The engine is instantiated with no parameter override.
 
 Engine
 ------
@@ -499,3 +502,80 @@ Budgets
      - engine M1 to M5, cluster M1 to M7, M8 and M9 power only
    * - throughput
      - 2.0 inflated bytes a cycle for each engine on the sustained workload
+
+Six-engine derivative (release 1.3)
+-----------------------------------
+
+The customer accepts six engines where die area counts more than throughput. ``dpi_cluster6`` places six instances of release 1.2's engine, the ECO'd engine with ``PARITY_INJECT``, with its GDS, abstract, timing models and port budgets unchanged. Only the top is implemented again. Its RTL is ``dpi_cluster`` at ``ENGINES`` = 6 under its own module name, with release 1.2's patch applied, so the package, the engine and the eight-engine top stay as they are. Throughput scales with the engine count: six engines at 2.0 bytes a cycle at 850 MHz give 10.2 GB/s.
+
+Outline
+~~~~~~~
+
+The slots are two rows of three columns with the eight-engine cluster's strips and channels at the same height. The width is 25.056 + 3 x 168.912 + 2 x 11.664 + 5.184 = 560.304 um and the height 2 x 155.52 + 10.8 = 321.84 um, 180,328 um2 at 1.74:1, 24% below the eight-engine cluster's 238,445 um2. The west edge keeps its length and its port order, and the ingress, egress and ring ports keep their names. Keeping the 2.3:1 rule with six slots would need an engine of about 642 x 279 um at the frozen 26,305 um2, a new engine layout for the same area within 1%, so the derivative keeps the engine and its aspect ratio follows from it. Slot numbering follows the eight-engine rule: column c of the north row holds slot c, and column c of the south row holds slot 5 - c.
+
+::
+
+   west edge: ingress, egress, ring and scan ports
+   +-----+---------+--+---------+--+---------+--+
+   | top |  N0 R0  |  |  N1 R0  |  |  N2 R0  |  |  slots 0, 1, 2
+   |strip|---------+--+---------+--+---------+ti|
+   |     |   center channel: clocks, ring    |e |
+   |     |---------+--+---------+--+---------+  |
+   |     |  S0 MX  |  |  S1 MX  |  |  S2 MX  |  |  slots 5, 4, 3
+   +-----+---------+--+---------+--+---------+--+
+
+Lanes and long buses
+~~~~~~~~~~~~~~~~~~~~
+
+The engine has three lanes each way, sized for four columns. With three columns at most two are needed, so at least one lane is unused in every slot.
+
+.. list-table:: Lane assignment, north row (the south row is the same with slots 5 down to 3)
+   :header-rows: 1
+
+   * - Engine
+     - Own link
+     - Lane 0
+     - Lane 1
+     - Lane 2
+   * - N0 (slot 0)
+     - slot 0
+     - slot 1
+     - slot 2
+     - tied
+   * - N1 (slot 1)
+     - slot 1
+     - slot 2
+     - tied
+     - tied
+   * - N2 (slot 2)
+     - slot 2
+     - tied
+     - tied
+     - tied
+
+An unused lane's inputs are tied inactive at its slot, on both edges, and its outputs are left open. Its stations then hold their reset state, and no wire of it crosses a channel. The ties of west-edge inputs stand in the channel or top strip beside the pins, and those of the last column's east edge in the tie strip, as in the eight-engine cluster. The bus plan page lists the unused lanes of every slot.
+
+Dispatch feeds six 71-bit links and gathers six 66-bit result links, 822 wires into the column-0 engines. Each lane still has one station in each engine that it crosses, a forward register or a 2-entry return buffer, so the long buses keep the eight-engine plan with one column fewer: every channel crossing is a straight wire on M4 between facing pins, and no segment spans more than one channel. The ring, resets, ``scan_en``, ``test_mode`` and the engines' scan wires run in the center channel, whose far end is 560 um from the west edge against 741 um, with repeaters as placed by the flow. M6 and M7 over the engines carry the cluster's power straps and clock trunks. The bus plan page gives, from the routed layout, each bus's stations, repeater sites, layers, feedthrough ports and worst flat slack.
+
+Latency
+~~~~~~~
+
+From the ingress port to the link register of the farthest engine (column 2) the low half of a beat passes 4 registers (ingress register, stations in two engines, link input register) and the high half 5. From its result register to ``out_data`` a record passes 4 (result register, stations in two engines, egress register). All are within the limit of 6.
+
+Clock, ring and test
+~~~~~~~~~~~~~~~~~~~~
+
+``clk`` and ``ring_clk`` enter at the middle of the west edge and run along the center channel, and the tree balances the six engine clock pins within 20 ps. The ring runs from the top strip through N0 to N2, crosses the center channel and comes back through S2 to S0 (slots 3 to 5), then through one register to ``ring_out``: 8 cycles. The scan ports are 6 x 6 + 4 = 40, chain c of slot s at bit 6s + c and the top's four chains at bits 36 to 39.
+
+The engine is not timed again. Its port budgets hold unchanged in all six slots, and the top must meet the outside share of every engine link, lane and ring segment. Flat timing with extracted parasitics checks that in every slot, in both modes at SS and FF.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is the eight-engine cluster's, with the same straps, pitches and offsets over a narrower die, and the bump array follows the same rules (each rail every 50 um both ways, VDD rows 8 um from the middle of each engine row): 66 VDD and 77 VSS bumps. Six engines draw about 340 mA on each rail, three quarters of the eight-engine cluster's current, over the same grid density, so the drop per engine path is that of the eight-engine cluster and the 2.2% limit holds with the same margin. The sign-off run's figure is in the run record of the derivative.
+
+Size
+~~~~
+
+The top's own logic is planned at 12,000 cells, three quarters of the eight-engine top's 16,000, and the sign-off limit is twice that, 24,000. The cells as placed, the SRAM count (48) and the area against the eight-engine cluster are in the derivative's run record.
+
