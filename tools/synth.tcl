@@ -23,7 +23,7 @@ set_design_rules -same_polarity
 set_keep_hierarchy -ports dpi_sync dpi_reset_sync
 
 # Design
-set options [list -top $top -library_dir $rtl]
+set options [list -top $top -library_dir $rtl -include $rtl]
 foreach box $::env(BLACKBOXES) {
     lappend options -blackbox $box
 }
