@@ -1,10 +1,22 @@
 // Dispatch and merge stand in the top strip and reach the engines through the lanes. The engines
-// stand in two rows of ROW_ENGINES columns: column c of the north row holds slot c, and column c
-// of the south row holds slot NUM_ENGINES-1-c. Each engine takes its own link and its west lanes
+// stand in two rows of ROW = ENGINES/2 columns: column c of the north row holds slot c, and column c
+// of the south row holds slot ENGINES-1-c. Each engine takes its own link and its west lanes
 // from the column before it, and the ring passes through the slots in order.
-module dpi_cluster
+//
+// ENGINES is the engine count, 8 by default. The six-engine derivative dpi_cluster6 is this text
+// under its own module name and with ENGINES = 6 (rtl/dpi_cluster6.sv), so that a chip can tell
+// the two tops apart while the engine and the package stay as they are.
+`ifndef DPI_CLUSTER_NAME
+`define DPI_CLUSTER_NAME dpi_cluster
+`define DPI_CLUSTER_ENGINES dpi_pkg::NUM_ENGINES
+`endif
+
+module `DPI_CLUSTER_NAME
   import dpi_pkg::*;
-(
+#(
+  parameter int ENGINES = `DPI_CLUSTER_ENGINES,
+  localparam int CHAINS = ENGINES * ENGINE_CHAINS + TOP_CHAINS
+) (
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        ring_clk,
@@ -19,7 +31,7 @@ module dpi_cluster
   input  logic [SLOT_BITS-1:0]        in_slot,
   input  logic [3:0]                  in_bytes,
   input  logic [127:0]                in_data,
-  output logic [NUM_ENGINES-1:0]      in_credit,
+  output logic [ENGINES-1:0]          in_credit,
 
   // Egress link
   output logic                        out_valid,
@@ -35,12 +47,19 @@ module dpi_cluster
   // Test
   input  logic                        scan_en,
   input  logic                        test_mode,
-  input  logic [CLUSTER_CHAINS-1:0]   scan_in,
-  output logic [CLUSTER_CHAINS-1:0]   scan_out
+  input  logic [CHAINS-1:0]           scan_in,
+  output logic [CHAINS-1:0]           scan_out
 );
 
-  localparam int N = NUM_ENGINES;
-  localparam int ENGINE_SCAN = NUM_ENGINES * ENGINE_CHAINS;
+  localparam int N = ENGINES;
+  localparam int ROW = ENGINES / 2;
+  localparam int ENGINE_SCAN = ENGINES * ENGINE_CHAINS;
+
+  // The engine has LANES lanes, as many as the eight-engine cluster needs. With fewer columns a
+  // lane that serves no column is tied inactive at every slot and its outputs are left open. The
+  // eight-engine cluster needs every lane in its first column and keeps its wiring as released:
+  // there an unused lane of a later column takes the tied lane of the column before.
+  localparam bit SPARE_LANES = (ROW - 1 < LANES);
 
   // Resets
   logic rst;
@@ -71,7 +90,7 @@ module dpi_cluster
   logic [64*N-1:0] result_data;
   logic [N-1:0]    result_ready;
 
-  dpi_dispatch u_dispatch (
+  dpi_dispatch #(.ENGINES(ENGINES)) u_dispatch (
     .clk        (clk),
     .rst        (rst),
     .scan_en    (scan_en),
@@ -92,7 +111,7 @@ module dpi_cluster
     .dl_credit  (link_credit)
   );
 
-  dpi_merge u_merge (
+  dpi_merge #(.ENGINES(ENGINES)) u_merge (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
@@ -110,7 +129,7 @@ module dpi_cluster
   logic        ring_from_engines_valid;
   logic [15:0] ring_from_engines_data;
 
-  dpi_ring_ctrl u_ring_ctrl (
+  dpi_ring_ctrl #(.ENGINES(ENGINES)) u_ring_ctrl (
     .ring_clk                (ring_clk),
     .ring_rst                (ring_rst),
     .clk                     (clk),
@@ -215,7 +234,7 @@ module dpi_cluster
   );
 
   // The top's own chains are stitched in the layout
-  assign scan_out[CLUSTER_CHAINS-1:ENGINE_SCAN] = '0;
+  assign scan_out[CHAINS-1:ENGINE_SCAN] = '0;
 
   // Ring through the slots in order
   assign engine_ring_in_valid[0]    = ring_to_engines_valid;
@@ -248,20 +267,29 @@ module dpi_cluster
       assign result_data[64*slot +: 64]       = engine_rl_data[64*slot +: 64];
       assign engine_rl_ready[slot]            = result_ready[slot];
 
-      // Lane i serves column i + 1 of this row
+      // Lane i serves column i + 1 of this row, where that column exists
       for (genvar lane = 0; lane < LANES; lane++) begin : west_edge
         localparam int TARGET = NORTH ? lane + 1 : N - 2 - lane;
         localparam int PIN = slot * LANES + lane;
 
-        assign engine_dlane_in_valid[PIN]        = link_valid[TARGET];
-        assign engine_dlane_in_sop[PIN]          = link_sop[TARGET];
-        assign engine_dlane_in_eop[PIN]          = link_eop[TARGET];
-        assign engine_dlane_in_bytes[3*PIN +: 3] = link_bytes[3*TARGET +: 3];
-        assign engine_dlane_in_data[64*PIN +: 64] = link_data[64*TARGET +: 64];
-        assign link_credit[TARGET]               = engine_dlane_in_credit[PIN];
-        assign result_valid[TARGET]              = engine_rlane_out_valid[PIN];
-        assign result_data[64*TARGET +: 64]      = engine_rlane_out_data[64*PIN +: 64];
-        assign engine_rlane_out_ready[PIN]       = result_ready[TARGET];
+        if (lane < ROW - 1) begin : served
+          assign engine_dlane_in_valid[PIN]        = link_valid[TARGET];
+          assign engine_dlane_in_sop[PIN]          = link_sop[TARGET];
+          assign engine_dlane_in_eop[PIN]          = link_eop[TARGET];
+          assign engine_dlane_in_bytes[3*PIN +: 3] = link_bytes[3*TARGET +: 3];
+          assign engine_dlane_in_data[64*PIN +: 64] = link_data[64*TARGET +: 64];
+          assign link_credit[TARGET]               = engine_dlane_in_credit[PIN];
+          assign result_valid[TARGET]              = engine_rlane_out_valid[PIN];
+          assign result_data[64*TARGET +: 64]      = engine_rlane_out_data[64*PIN +: 64];
+          assign engine_rlane_out_ready[PIN]       = result_ready[TARGET];
+        end else begin : unused
+          assign engine_dlane_in_valid[PIN]         = 1'b0;
+          assign engine_dlane_in_sop[PIN]           = 1'b0;
+          assign engine_dlane_in_eop[PIN]           = 1'b0;
+          assign engine_dlane_in_bytes[3*PIN +: 3]  = '0;
+          assign engine_dlane_in_data[64*PIN +: 64] = '0;
+          assign engine_rlane_out_ready[PIN]        = 1'b0;
+        end
       end
 
     end else begin : later_column
@@ -279,7 +307,7 @@ module dpi_cluster
         localparam int PIN = slot * LANES + lane;
         localparam int FROM = WEST * LANES + lane + 1;
 
-        if (lane < LANES - 1) begin : fed
+        if (lane < LANES - 1 && (COLUMN + lane + 1 < ROW || !SPARE_LANES)) begin : fed
           assign engine_dlane_in_valid[PIN]         = engine_dlane_out_valid[FROM];
           assign engine_dlane_in_sop[PIN]           = engine_dlane_out_sop[FROM];
           assign engine_dlane_in_eop[PIN]           = engine_dlane_out_eop[FROM];
@@ -298,7 +326,7 @@ module dpi_cluster
 
     end
 
-    if (COLUMN == ROW_ENGINES - 1) begin : last_column
+    if (COLUMN == ROW - 1) begin : last_column
 
       // East edge inputs with no neighbour
       assign engine_dlane_out_credit[slot*LANES +: LANES]       = '0;
@@ -316,10 +344,14 @@ module dpi_cluster
           assign engine_dlane_out_credit[PIN]       = engine_dl_credit[EAST];
           assign engine_rlane_in_valid[PIN]         = engine_rl_valid[EAST];
           assign engine_rlane_in_data[64*PIN +: 64] = engine_rl_data[64*EAST +: 64];
-        end else begin : lane_link
+        end else if (COLUMN + lane + 1 < ROW || !SPARE_LANES) begin : lane_link
           assign engine_dlane_out_credit[PIN]       = engine_dlane_in_credit[FROM];
           assign engine_rlane_in_valid[PIN]         = engine_rlane_out_valid[FROM];
           assign engine_rlane_in_data[64*PIN +: 64] = engine_rlane_out_data[64*FROM +: 64];
+        end else begin : unused
+          assign engine_dlane_out_credit[PIN]       = 1'b0;
+          assign engine_rlane_in_valid[PIN]         = 1'b0;
+          assign engine_rlane_in_data[64*PIN +: 64] = '0;
         end
       end
 

@@ -5,7 +5,9 @@
 // returns one ingress credit a cycle while buffered beats plus credits held are fewer than 4.
 module dpi_dispatch
   import dpi_pkg::*;
-(
+#(
+  parameter int ENGINES = NUM_ENGINES
+) (
   input  logic                      clk,
   input  logic                      rst,
   input  logic                      scan_en,
@@ -19,15 +21,15 @@ module dpi_dispatch
   input  logic [SLOT_BITS-1:0]      in_slot,
   input  logic [3:0]                in_bytes,
   input  logic [127:0]              in_data,
-  output logic [NUM_ENGINES-1:0]    in_credit,
+  output logic [ENGINES-1:0]        in_credit,
 
   // Engine links, one a slot
-  output logic [NUM_ENGINES-1:0]    dl_valid,
-  output logic [NUM_ENGINES-1:0]    dl_sop,
-  output logic [NUM_ENGINES-1:0]    dl_eop,
-  output logic [3*NUM_ENGINES-1:0]  dl_bytes,
-  output logic [64*NUM_ENGINES-1:0] dl_data,
-  input  logic [NUM_ENGINES-1:0]    dl_credit
+  output logic [ENGINES-1:0]        dl_valid,
+  output logic [ENGINES-1:0]        dl_sop,
+  output logic [ENGINES-1:0]        dl_eop,
+  output logic [3*ENGINES-1:0]      dl_bytes,
+  output logic [64*ENGINES-1:0]     dl_data,
+  input  logic [ENGINES-1:0]        dl_credit
 );
 
   // Link state
@@ -45,9 +47,9 @@ module dpi_dispatch
 
   // Ingress register
   // The slot number is decoded before the register so that the link outputs see a single
-  // register bit a slot. A slot number of NUM_ENGINES or more hits nothing and is dropped.
+  // register bit a slot. A slot number of ENGINES or more hits nothing and is dropped.
   logic                   ingress_up;
-  logic [NUM_ENGINES-1:0] ingress_hit;
+  logic [ENGINES-1:0]     ingress_hit;
   logic                   ingress_sop;
   logic                   ingress_eop;
   logic [3:0]             ingress_bytes;
@@ -60,7 +62,7 @@ module dpi_dispatch
       ingress_hit <= '0;
     end else begin
       ingress_up <= in_up;
-      for (int slot = 0; slot < NUM_ENGINES; slot++) begin
+      for (int slot = 0; slot < ENGINES; slot++) begin
         ingress_hit[slot] <= in_valid & (in_slot == SLOT_BITS'(slot));
       end
     end
@@ -87,7 +89,7 @@ module dpi_dispatch
   assign ingress_single = ingress_sop | (ingress_eop & ~ingress_bytes[3]);
 
   // Slots
-  for (genvar slot = 0; slot < NUM_ENGINES; slot++) begin : per_slot
+  for (genvar slot = 0; slot < ENGINES; slot++) begin : per_slot
 
     logic [2:0] fill;
     logic [1:0] write_pointer;

@@ -4,15 +4,17 @@
 // cycle. The slot field of each record is filled from the granted slot number.
 module dpi_merge
   import dpi_pkg::*;
-(
+#(
+  parameter int ENGINES = NUM_ENGINES
+) (
   input  logic                      clk,
   input  logic                      rst,
   input  logic                      scan_en,
 
   // Result links, one a slot
-  input  logic [NUM_ENGINES-1:0]    rl_valid,
-  input  logic [64*NUM_ENGINES-1:0] rl_data,
-  output logic [NUM_ENGINES-1:0]    rl_ready,
+  input  logic [ENGINES-1:0]        rl_valid,
+  input  logic [64*ENGINES-1:0]     rl_data,
+  output logic [ENGINES-1:0]        rl_ready,
 
   // Egress link
   output logic                      out_valid,
@@ -31,7 +33,7 @@ module dpi_merge
 
   always_comb begin
     arrive_record = '0;
-    for (int slot = 0; slot < NUM_ENGINES; slot++) begin
+    for (int slot = 0; slot < ENGINES; slot++) begin
       arrive_record = arrive_record | ({64{rl_ready[slot]}} & rl_data[64*slot +: 64]);
     end
   end
@@ -99,13 +101,13 @@ module dpi_merge
   // Round robin pick
   // A slot that delivers a record in this cycle still counts as requesting, because its next
   // record cannot be seen yet. If it has none, the grant only costs an idle cycle.
-  logic [NUM_ENGINES-1:0] after_last;
-  logic [NUM_ENGINES-1:0] late_request;
-  logic [NUM_ENGINES-1:0] pick;
+  logic [ENGINES-1:0]     after_last;
+  logic [ENGINES-1:0]     late_request;
+  logic [ENGINES-1:0]     pick;
   logic [SLOT_BITS-1:0]   pick_slot;
 
   always_comb begin
-    for (int slot = 0; slot < NUM_ENGINES; slot++) begin
+    for (int slot = 0; slot < ENGINES; slot++) begin
       after_last[slot] = (SLOT_BITS'(slot) > grant_slot);
     end
     late_request = rl_valid & after_last;
@@ -114,15 +116,15 @@ module dpi_merge
   always_comb begin
     pick      = '0;
     pick_slot = '0;
-    for (int slot = NUM_ENGINES - 1; slot >= 0; slot--) begin
+    for (int slot = ENGINES - 1; slot >= 0; slot--) begin
       if (rl_valid[slot]) begin
-        pick      = NUM_ENGINES'(1) << slot;
+        pick      = ENGINES'(1) << slot;
         pick_slot = SLOT_BITS'(slot);
       end
     end
-    for (int slot = NUM_ENGINES - 1; slot >= 0; slot--) begin
+    for (int slot = ENGINES - 1; slot >= 0; slot--) begin
       if (late_request[slot]) begin
-        pick      = NUM_ENGINES'(1) << slot;
+        pick      = ENGINES'(1) << slot;
         pick_slot = SLOT_BITS'(slot);
       end
     end

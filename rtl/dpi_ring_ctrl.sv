@@ -3,7 +3,9 @@
 // We keep CORE_RESET_SEEN in the ring domain. It is set while the synchronized core reset is
 // high and cleared by a write of control row 0, so clk is not used here. A core reset lasts at
 // least 8 clk cycles (9.4 ns), which always spans a clean ring_clk edge.
-module dpi_ring_ctrl (
+module dpi_ring_ctrl #(
+  parameter int ENGINES = dpi_pkg::NUM_ENGINES
+) (
   input  logic        ring_clk,
   input  logic        ring_rst,
   input  logic        clk,
@@ -85,7 +87,7 @@ module dpi_ring_ctrl (
   // Register reads
   always_comb begin
     case (read_address)
-      8'd0:    read_value = 16'(NUM_ENGINES);
+      8'd0:    read_value = 16'(ENGINES);
       8'd1:    read_value = {15'd0, core_reset_seen};
       8'd2:    read_value = {8'd0, dropped};
       default: read_value = 16'h0000;
