@@ -1,4 +1,4 @@
-# Chamoli-DPI build: synthesis and layout of dpi_engine and dpi_cluster
+# Chamoli-DPI build: synthesis and layout of dpi_engine, dpi_cluster and the six-engine dpi_cluster6
 
 ROOT := $(CURDIR)
 BUILD ?= $(ROOT)/build
@@ -17,7 +17,8 @@ include eco/eco.mk
 .PHONY: all ci ci-flow early clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: dpi_engine-gds dpi_cluster-gds
+# Release 1.1's levels, which are the ECO's start, release 1.2's ECO, and the six-engine derivative
+all: dpi_engine-gds dpi_cluster-gds eco dpi_cluster6-gds
 
 # Content stamps
 # A stamp holds the checksums of a step's inputs and is rewritten only when they change, so a step reruns on a
@@ -28,17 +29,28 @@ update_stamp = mkdir -p $(@D) && md5sum $(filter-out FORCE,$^) > $@.new && \
 # Settings and helpers that every layout step reads
 FLOW_COMMON := flow/common.tcl flow/checks.tcl $(FLOW_HOOKS)
 
+# Each level's RTL, constraints and engine. The six-engine top reads release 1.2's RTL, the ECO's patched copy, whose
+# stamp holds the checksums of the sources and the patch, and places the ECO's engine.
+dpi_engine_SDC := constraints/dpi_engine.func.sdc
+dpi_cluster_SDC := constraints/dpi_cluster.func.sdc
+dpi_cluster6_SDC := constraints/dpi_cluster.func.sdc
+dpi_engine_RTL := $(wildcard $(RTL_DIR)/*.sv)
+dpi_cluster_RTL := $(wildcard $(RTL_DIR)/*.sv)
+dpi_cluster6_RTL := $(ECO_DIR)/stamps/rtl.md5 $(ECO_RTL)/.patched
+dpi_cluster_ENGINE_DIR := $(BUILD)/dpi_engine
+dpi_cluster6_ENGINE_DIR := $(ECO_ENGINE)
+
 # One level: synthesis, then the layout stages through placed timing
 # $(1) level, $(2) floorplan and grid scripts' suffix, $(3) extra inputs of every layout stage
 define level_rules
 $(1)_DIR := $$(BUILD)/$(1)
-$(1)_SETTINGS := flow/$(1).tcl $$(FLOW_COMMON) constraints/$(1).func.sdc $(3)
+$(1)_SETTINGS := flow/$(1).tcl $$(FLOW_COMMON) $$($(1)_SDC) $(3)
 
-$$($(1)_DIR)/stamps/synth.md5: $$(wildcard $$(RTL_DIR)/*.sv) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk FORCE
+$$($(1)_DIR)/stamps/synth.md5: $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk FORCE
 	@$$(update_stamp)
 $$($(1)_DIR)/synth/synth.v: $$($(1)_DIR)/stamps/synth.md5
 	@mkdir -p $$(@D) && echo "$(1): synthesis"
-	@$$(call synthesize,$(1),$$(@D),$$(ROOT)/constraints/$(1).func.sdc,$$(if $$(filter dpi_cluster,$(1)),dpi_engine))
+	@$$(call synthesize,$(1),$$(@D),$$(ROOT)/$$($(1)_SDC),$$(if $$($(1)_ENGINE_DIR),dpi_engine))
 
 $$($(1)_DIR)/stamps/floorplan.md5: $$($(1)_DIR)/synth/synth.v $$($(1)_SETTINGS) flow/floorplan_$(2).tcl FORCE
 	@$$(update_stamp)
@@ -83,8 +95,8 @@ endef
 
 # $(call run_stage,LEVEL,SCRIPT)
 run_stage = @mkdir -p $(BUILD)/$(1)/logs && echo "$(1): $(2)" && \
-  LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) ENGINE_DIR=$(BUILD)/dpi_engine FLOW_DIR=$(ROOT)/flow \
-  SDC=$(ROOT)/constraints/$(1).func.sdc \
+  LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) ENGINE_DIR=$(or $($(1)_ENGINE_DIR),$(BUILD)/dpi_engine) FLOW_DIR=$(ROOT)/flow \
+  SDC=$(ROOT)/$($(1)_SDC) \
   $(call layout,$(ROOT)/flow/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log)
 
 # The cluster places the engine by its abstract and times it by its placed models
@@ -93,6 +105,8 @@ ENGINE_VIEWS := $(VIEW_DIR)/dpi_engine.lef $(foreach corner,slow typical fast,$(
 
 $(eval $(call level_rules,dpi_engine,engine,))
 $(eval $(call level_rules,dpi_cluster,cluster,$(ENGINE_VIEWS)))
+$(eval $(call level_rules,dpi_cluster6,cluster,$(ECO_ENGINE_VIEWS)))
+$(BUILD)/dpi_cluster6/synth/synth.v: private RTL_DIR := $(ECO_RTL)
 
 # Views of the routed engine; CI's early checks take them from the placed engine (ENGINE_VIEW_STAGE=5_stitch)
 ENGINE_VIEW_STAGE ?= final
@@ -147,6 +161,11 @@ $(eval $(call late_stage,dpi_cluster,grt,7_cts,8_grt))
 $(eval $(call late_stage,dpi_cluster,route,8_grt,9_route))
 $(eval $(call late_stage,dpi_cluster,eco,9_route,9_eco))
 $(eval $(call late_stage,dpi_cluster,final,9_eco,final))
+$(eval $(call late_stage,dpi_cluster6,cts_cluster,5_stitch,7_cts))
+$(eval $(call late_stage,dpi_cluster6,grt,7_cts,8_grt))
+$(eval $(call late_stage,dpi_cluster6,route,8_grt,9_route))
+$(eval $(call late_stage,dpi_cluster6,eco,9_route,9_eco))
+$(eval $(call late_stage,dpi_cluster6,final,9_eco,final))
 $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb
 	@test -f $@
 
@@ -172,20 +191,33 @@ $(BUILD)/dpi_cluster/final.gds: $(BUILD)/dpi_cluster/stamps/gds.md5
 	@echo "dpi_cluster: gds"
 	@$(call gds_merge,dpi_cluster,$(VIEW_DIR)/dpi_engine.lef,$(BUILD)/dpi_engine/final.gds)
 
+# The six-engine top takes the ECO engine's layout
+$(BUILD)/dpi_cluster6/stamps/gds.md5: $(BUILD)/dpi_cluster6/final.def $(ECO_ENGINE)/final.gds $(ECO_VIEW_DIR)/dpi_engine.lef \
+  flow/gds_merge.py FORCE
+	@$(update_stamp)
+$(BUILD)/dpi_cluster6/final.gds: $(BUILD)/dpi_cluster6/stamps/gds.md5
+	@echo "dpi_cluster6: gds"
+	@$(call gds_merge,dpi_cluster6,$(ECO_VIEW_DIR)/dpi_engine.lef,$(ECO_ENGINE)/final.gds)
+
 # The cluster's supply feed points for the sign-off command, read off its power grid
 .PHONY: bumps
 bumps: $(BUILD)/dpi_cluster/3_pdn.odb
 	python3 flow/bumps.py --def $(BUILD)/dpi_cluster/3_pdn.def --settings flow/dpi_cluster.tcl --out signoff/dpi_cluster.bumps.toml
 
-.PHONY: dpi_engine-gds dpi_cluster-gds
+.PHONY: bumps6
+bumps6: $(BUILD)/dpi_cluster6/3_pdn.odb
+	python3 flow/bumps.py --def $(BUILD)/dpi_cluster6/3_pdn.def --settings flow/dpi_cluster.tcl --out signoff/dpi_cluster6.bumps.toml
+
+.PHONY: dpi_engine-gds dpi_cluster-gds dpi_cluster6-gds
 dpi_engine-gds: $(BUILD)/dpi_engine/final.gds
 dpi_cluster-gds: $(BUILD)/dpi_cluster/final.gds
+dpi_cluster6-gds: $(BUILD)/dpi_cluster6/final.gds
 
 # Pictures of the levels, drawn by openroad without a display
 # $(call picture,LEVEL,DEF,PNG,WIRES,AREA[,RESOLUTION,SUPPLIES]), at a size that suits the run records
 picture = QT_QPA_PLATFORM=offscreen DEF=$(2) PNG=$(3) \
-  RESOLUTION=$(or $(6),$(if $(5),0.15,$(if $(filter dpi_cluster,$(1)),0.6,0.25))) SUPPLIES="$(7)" \
-  WIRES="$(4)" AREA="$(5)" EXTRA_LEFS="$(if $(filter dpi_cluster,$(1)),$(BUILD)/dpi_engine/views/dpi_engine.lef)" \
+  RESOLUTION=$(or $(6),$(if $(5),0.15,$(if $(filter dpi_cluster%,$(1)),0.6,0.25))) SUPPLIES="$(7)" \
+  WIRES="$(4)" AREA="$(5)" EXTRA_LEFS="$(if $(filter dpi_cluster%,$(1)),$(or $($(1)_ENGINE_DIR),$(BUILD)/dpi_engine)/views/dpi_engine.lef)" \
   openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 \
   || { tail -n 20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
 
@@ -203,7 +235,7 @@ $(BUILD)/dpi_engine/landings.png: $(BUILD)/dpi_engine/final.def flow/picture.tcl
 	$(call picture,dpi_engine,$<,$@,M4 V4 M5,151.9 118.0 158.5 121.2,0.005,1)
 
 .PHONY: pictures
-pictures: $(foreach level,dpi_engine dpi_cluster,$(BUILD)/$(level)/placed.png $(BUILD)/$(level)/routed.png) \
+pictures: $(foreach level,dpi_engine dpi_cluster dpi_cluster6,$(BUILD)/$(level)/placed.png $(BUILD)/$(level)/routed.png) \
   $(BUILD)/dpi_engine/gaps.png $(BUILD)/dpi_engine/landings.png
 
 # CI: the engine through global placement, its last netlist against the RTL, and the early sign-off run of both
@@ -301,7 +333,7 @@ ci:
 ci-checks: $(CI_STEPS)
 
 clean-flow:
-	rm -rf $(BUILD)/dpi_engine $(BUILD)/dpi_cluster
+	rm -rf $(BUILD)/dpi_engine $(BUILD)/dpi_cluster $(BUILD)/dpi_cluster6
 
 # Hand-off views, after the layout rules whose hooks its sessions read
 include flow/handoff.mk

@@ -17,6 +17,7 @@ set tie_strip 5.184
 set macro_halo 1.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
+set aspect_range {2.2 2.4}
 
 # Pins
 set port_layer M4

@@ -35,8 +35,9 @@ set die_width [expr {$top_strip + $columns * $column_pitch - $column_channel + $
 set die_height [expr {2 * $engine_height + $center_channel}]
 set aspect [expr {$die_width / $die_height}]
 puts [format "cluster: %.3f x %.3f um, aspect %.2f, %d engines in %d columns" $die_width $die_height $aspect $engine_count $columns]
-if {$aspect < 2.2 || $aspect > 2.4} {
-    error "aspect ratio [format %.2f $aspect] is outside 2.2 to 2.4"
+lassign $aspect_range aspect_min aspect_max
+if {$aspect < $aspect_min || $aspect > $aspect_max} {
+    error "aspect ratio [format %.2f $aspect] is outside $aspect_min to $aspect_max"
 }
 if {max($column_channel, $center_channel) > 12.0} {
     error "channels are wider than 12 um"
