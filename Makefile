@@ -264,11 +264,20 @@ signoff-engine: dpi_engine-gds
 signoff-cluster: dpi_cluster-gds
 	signoff run signoff/dpi_cluster.toml -j $(SIGNOFF_JOBS_CLUSTER) $(SIGNOFF_ARGS)
 
-# Sign-off of the whole design: both levels to GDS, the sign-off command on each, and the project's own checks on
-# the netlists and parasitics that those runs exported, for release 1.1 and for release 1.2's ECO (ECO_SIGNOFF_STEPS,
-# eco/checks.mk). Both engines run first, since each cluster's levels check reads its engine's run, and the ECO's
-# cluster and checks come before release 1.1's cluster, so that the ECO's results are known first. Every step runs
-# even when an earlier one fails, and the target fails at the end if any did.
+# The derivative's cluster reads the ECO engine's run in its levels check
+SIGNOFF_JOBS_CLUSTER6 ?= 3
+
+.PHONY: signoff-cluster6
+signoff-cluster6: dpi_cluster6-gds eco-rtl eco-tb
+	signoff run signoff/dpi_cluster6.toml -j $(SIGNOFF_JOBS_CLUSTER6) $(SIGNOFF_ARGS)
+
+# Sign-off of what ships: the sign-off command on release 1.2's ECO levels and on the six-engine derivative, and the
+# project's own checks on the netlists and parasitics that those runs exported (ECO_SIGNOFF_STEPS, eco/checks.mk, and
+# CLUSTER6_SIGNOFF_STEPS, checks/cluster6.mk), with the mutant probe on release 1.1's RTL and on the ECO's. The ECO
+# engine runs first, since both clusters' levels check reads its run. Every step runs even when an earlier one fails,
+# and the target fails at the end if any did.
+# Release 1.1's two levels are the ECO's start and were last signed off in release-5: make signoff-base runs them and
+# their checks again.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-engine signoff-cluster flat-timing clock-skew routed-check latency-check scan-shift \
   scan-paths reset-x internal-checks mutant-probe
@@ -276,24 +285,30 @@ SIGNOFF_NETLISTS := SCAN_ENGINE_NETLIST=$(SIGNOFF_DIR)/dpi_engine/layout/final.v
   SCAN_CLUSTER_NETLIST=$(SIGNOFF_DIR)/dpi_cluster/layout/final.v \
   SCAN_PATHS_ENGINE=$(SIGNOFF_DIR)/dpi_engine/layout/final.v SCAN_PATHS_CLUSTER=$(SIGNOFF_DIR)/dpi_cluster/layout/final.v
 
-SIGNOFF_ORDER = signoff-engine signoff-engine-eco $(filter-out signoff-engine-eco,$(ECO_SIGNOFF_STEPS)) \
-  $(filter-out signoff-engine,$(SIGNOFF_STEPS))
+SIGNOFF_ORDER = signoff-engine-eco $(filter-out signoff-engine-eco,$(ECO_SIGNOFF_STEPS)) mutant-probe \
+  signoff-cluster6 $(filter-out signoff-cluster6,$(CLUSTER6_SIGNOFF_STEPS))
 
-.PHONY: signoff
-signoff: all dpi_engine-views eco
-	@mkdir -p $(SIGNOFF_DIR)/steps
-	@failed=""; \
-	  for step in $(SIGNOFF_ORDER); do \
-	    echo "make signoff: $$step"; \
-	    if $(MAKE) --no-print-directory $$step $(SIGNOFF_NETLISTS) > $(SIGNOFF_DIR)/steps/$$step.log 2>&1; then \
-	      echo "make signoff: $$step passed"; \
-	    else \
-	      echo "make signoff: $$step FAILED"; failed="$$failed $$step"; \
-	    fi; \
-	    grep -h "^SIGNOFF \|^PASS\|^FAIL\|FAIL:" $(SIGNOFF_DIR)/steps/$$step.log | tail -n 5; \
-	  done; \
-	  if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	  echo "make signoff: every step passed"
+# $(call signoff_steps,STEPS,TARGET,VARIABLES)
+signoff_steps = @mkdir -p $(SIGNOFF_DIR)/steps; \
+  failed=""; \
+  for step in $(1); do \
+    echo "make $(2): $$step"; \
+    if $(MAKE) --no-print-directory $$step $(3) > $(SIGNOFF_DIR)/steps/$$step.log 2>&1; then \
+      echo "make $(2): $$step passed"; \
+    else \
+      echo "make $(2): $$step FAILED"; failed="$$failed $$step"; \
+    fi; \
+    grep -h "^SIGNOFF \|^PASS\|^FAIL\|FAIL:" $(SIGNOFF_DIR)/steps/$$step.log | tail -n 5; \
+  done; \
+  if [ -n "$$failed" ]; then echo "make $(2): failed:$$failed"; exit 1; fi; \
+  echo "make $(2): every step passed"
+
+.PHONY: signoff signoff-base
+signoff: all
+	$(call signoff_steps,$(SIGNOFF_ORDER),signoff)
+
+signoff-base: dpi_engine-gds dpi_cluster-gds dpi_engine-views
+	$(call signoff_steps,$(SIGNOFF_STEPS),signoff-base,$(SIGNOFF_NETLISTS))
 
 # The sign-off command's function checks on both levels, mutants included, beside the flow
 SIGNOFF_CORES ?= 12
@@ -316,11 +331,20 @@ eco-ci-engine: eco-rtl eco-tb
 eco-ci-cluster: eco-rtl eco-tb
 	signoff run signoff/dpi_cluster_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco_ci_cluster -j $(SIGNOFF_CORES)
 
+# Release 1.3: the derivative's lock, design and bench checks, and its early check on the synthesized netlist with
+# the ECO engine's views, which need the routed engine. Its coverage and mutants run in make signoff.
+.PHONY: ci-cluster6 early-cluster6
+ci-cluster6: eco-rtl eco-tb
+	signoff run signoff/dpi_cluster6.toml --only lock,design,bench --out $(BUILD)/signoff/ci_cluster6 -j $(SIGNOFF_CORES)
+
+early-cluster6: eco-views dpi_cluster6-synth
+	signoff run signoff/dpi_cluster6.toml --early $(BUILD)/dpi_cluster6/synth/synth.v
+
 # The engine's views come from its placed layout here, so that CI needs no routing
 # Each step is timed, and the first that fails stops the run.
 CI_STEPS := ci-function-engine ci-function-cluster ci-flow equiv early latency-check floorplan-check reset-x \
   internal-checks mutant-probe handoff-case integration-tables-case bus-tables-case eco-ci-engine eco-ci-cluster \
-  eco-tb-runs eco-tb-case
+  eco-tb-runs eco-tb-case ci-cluster6 early-cluster6
 
 ci:
 	@for step in $(CI_STEPS); do \
