@@ -249,7 +249,7 @@ module `DPI_CLUSTER_NAME
 
   // Lanes
   for (genvar slot = 0; slot < N; slot++) begin : placement
-    localparam bit NORTH = (slot < ROW_ENGINES);
+    localparam bit NORTH = (slot < ROW);
     localparam int COLUMN = NORTH ? slot : N - 1 - slot;
     localparam int WEST = NORTH ? slot - 1 : slot + 1;
     localparam int EAST = NORTH ? slot + 1 : slot - 1;
