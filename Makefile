@@ -39,6 +39,7 @@ dpi_cluster_RTL := $(wildcard $(RTL_DIR)/*.sv)
 dpi_cluster6_RTL := $(ECO_DIR)/stamps/rtl.md5 $(ECO_RTL)/.patched
 dpi_cluster_ENGINE_DIR := $(BUILD)/dpi_engine
 dpi_cluster6_ENGINE_DIR := $(ECO_ENGINE)
+dpi_cluster6_PIN_SOURCE := $(BUILD)/dpi_cluster/1_floorplan.def
 
 # One level: synthesis, then the layout stages through placed timing
 # $(1) level, $(2) floorplan and grid scripts' suffix, $(3) extra inputs of every layout stage
@@ -52,7 +53,8 @@ $$($(1)_DIR)/synth/synth.v: $$($(1)_DIR)/stamps/synth.md5
 	@mkdir -p $$(@D) && echo "$(1): synthesis"
 	@$$(call synthesize,$(1),$$(@D),$$(ROOT)/$$($(1)_SDC),$$(if $$($(1)_ENGINE_DIR),dpi_engine))
 
-$$($(1)_DIR)/stamps/floorplan.md5: $$($(1)_DIR)/synth/synth.v $$($(1)_SETTINGS) flow/floorplan_$(2).tcl FORCE
+$$($(1)_DIR)/stamps/floorplan.md5: $$($(1)_DIR)/synth/synth.v $$($(1)_SETTINGS) flow/floorplan_$(2).tcl \
+  $$($(1)_PIN_SOURCE) FORCE
 	@$$(update_stamp)
 $$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/stamps/floorplan.md5
 	$$(call run_stage,$(1),floorplan_$(2))
@@ -96,7 +98,7 @@ endef
 # $(call run_stage,LEVEL,SCRIPT)
 run_stage = @mkdir -p $(BUILD)/$(1)/logs && echo "$(1): $(2)" && \
   LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) ENGINE_DIR=$(or $($(1)_ENGINE_DIR),$(BUILD)/dpi_engine) FLOW_DIR=$(ROOT)/flow \
-  SDC=$(ROOT)/$($(1)_SDC) \
+  SDC=$(ROOT)/$($(1)_SDC) $(if $($(1)_PIN_SOURCE),PIN_SOURCE_DEF=$($(1)_PIN_SOURCE)) \
   $(call layout,$(ROOT)/flow/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log)
 
 # The cluster places the engine by its abstract and times it by its placed models
@@ -107,6 +109,8 @@ $(eval $(call level_rules,dpi_engine,engine,))
 $(eval $(call level_rules,dpi_cluster,cluster,$(ENGINE_VIEWS)))
 $(eval $(call level_rules,dpi_cluster6,cluster,$(ECO_ENGINE_VIEWS)))
 $(BUILD)/dpi_cluster6/synth/synth.v: private RTL_DIR := $(ECO_RTL)
+$(BUILD)/dpi_cluster/1_floorplan.def: $(BUILD)/dpi_cluster/1_floorplan.odb
+	@test -f $@
 
 # Views of the routed engine; CI's early checks take them from the placed engine (ENGINE_VIEW_STAGE=5_stitch)
 ENGINE_VIEW_STAGE ?= final

@@ -22,6 +22,7 @@ set aspect_range {2.2 2.4}
 # Pins
 set port_layer M4
 set port_pitch 0.48
+set pin_source_def ""
 
 # Power grid
 set rail_width 0.018

@@ -91,8 +91,35 @@ foreach bterm [$block getBTerms] {
         lappend others [$bterm getName]
     }
 }
-set_io_pin_constraint -pin_names $others -region left:*
-place_pins -hor_layers $port_layer -ver_layers M5 -min_distance $port_pitch
+if {$pin_source_def eq ""} {
+    set_io_pin_constraint -pin_names $others -region left:*
+    place_pins -hor_layers $port_layer -ver_layers M5 -min_distance $port_pitch
+} else {
+    # A derivative takes each port where the eight-engine cluster has the port of that name, so that both tops
+    # present the same west edge to the chip
+    set source [open $pin_source_def]
+    set source_dbu 0
+    set pin_name ""
+    set source_pins [dict create]
+    while {[gets $source line] >= 0} {
+        if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> source_dbu]} {
+            continue
+        }
+        if {[regexp {^\s+- (\S+) \+ NET} $line -> name]} {
+            set pin_name $name
+        } elseif {$pin_name ne "" && [regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $line -> x y]} {
+            dict set source_pins $pin_name [list [expr {double($x) / $source_dbu}] [expr {double($y) / $source_dbu}]]
+            set pin_name ""
+        }
+    }
+    close $source
+    foreach name $others {
+        if {![dict exists $source_pins $name]} {
+            error "port $name has no pin in $pin_source_def"
+        }
+        place_pin -pin_name $name -layer $port_layer -location [dict get $source_pins $name] -force_to_die_boundary
+    }
+}
 
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
