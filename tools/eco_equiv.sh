@@ -1,17 +1,22 @@
 #!/bin/sh
-# Proves two gate netlists of one top equal, each way round: eco_equiv.sh TOP GOLDEN CANDIDATE OUT_DIR
+# Proves two gate netlists of one top equal, each way round: eco_equiv.sh TOP GOLDEN CANDIDATE OUT_DIR [BOXES]
+# BOXES declares the ports of black boxes that both netlists hold. HOLD names the inputs held, scan_en: 0 unless given.
 set -eu
 top=$1
 golden=$(realpath "$2")
 candidate=$(realpath "$3")
 mkdir -p "$4"
 out=$(realpath "$4")
+boxes=""
+[ $# -lt 5 ] || boxes=$(realpath "$5")
+hold=${HOLD-scan_en: 0}
 
 # eqcheck refuses paths through links and inputs in its own folder
 rm -rf "$out/inputs" "$out"/forward.* "$out"/reverse.*
 mkdir -p "$out/inputs"
 cp "$golden" "$out/inputs/golden.v"
 cp "$candidate" "$out/inputs/candidate.v"
+[ -z "$boxes" ] || cp "$boxes" "$out/inputs/boxes.v"
 cd "$out"
 
 # Fillers and taps have no Liberty view and no function
@@ -24,19 +29,26 @@ lib_list=$(printf "'%s', " $SS_LIBS $SRAM_LIBS | sed 's/, $//')
 status=0
 for direction in forward reverse; do
     if [ $direction = forward ]; then
-        pair="'inputs/golden.v', 'inputs/candidate.v'"
+        first=golden second=candidate
     else
-        pair="'inputs/candidate.v', 'inputs/golden.v'"
+        first=candidate second=golden
+    fi
+    if [ -n "$boxes" ]; then
+        paths="
+  - ['inputs/$first.v', 'inputs/boxes.v']
+  - ['inputs/$second.v', 'inputs/boxes.v']"
+    else
+        paths=" ['inputs/$first.v', 'inputs/$second.v']"
     fi
     cat > $direction.yaml <<JOB
-input_paths: [$pair]
+input_paths:$paths
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$lib_list]
 mode: replace
 clock: ['clk', 'ring_clk']
 control_rule: off
-constants: {scan_en: 0}
+constants: {$hold}
 ignored_cells: [$ignored]
 threads: $THREADS
 budget_wall_s: 1800

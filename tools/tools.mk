@@ -60,3 +60,12 @@ equiv: $(BUILD)/dpi_engine/5_stitch.v $(BUILD)/dpi_engine/synth/synth.v
 
 # $(call prove_equal,TOP,GOLDEN,CANDIDATE,OUT_DIR): two gate netlists, scan_en held at 0
 prove_equal = THREADS=$(THREADS) EQUIV=$(EQUIV) $(TOOLS_DIR)/eco_equiv.sh $(1) $(2) $(3) $(4)
+
+# $(call prove_equal_boxed,TOP,GOLDEN,CANDIDATE,OUT_DIR,BOXES): two synthesized netlists that hold the same black boxes
+# The top's own chains are stitched in the layout, so nothing needs holding and scan_en stays free.
+prove_equal_boxed = THREADS=$(THREADS) EQUIV=$(EQUIV) HOLD= $(TOOLS_DIR)/eco_equiv.sh $(1) $(2) $(3) $(4) $(5)
+
+# $(call box_ports,TOP,RTL_DIR,BLACKBOXES,OUT_DIR): OUT_DIR/ref.v.boxes declares the black boxes' ports, from the RTL
+box_ports = mkdir -p $(4) && $(SYNTH) ref --top $(1) $(addprefix --lib ,$(SS_LIBS) $(SRAM_LIBS)) \
+  $(addprefix --blackbox ,$(3)) -o $(4)/ref.v -y $(2) $(2)/dpi_pkg.sv $(2)/$(1).sv > $(4)/ref.log 2>&1 \
+  || { tail -n 20 $(4)/ref.log; exit 1; }
