@@ -8,6 +8,7 @@ include tools/tools.mk
 include tools/sim.mk
 include checks/checks.mk
 include checks/flat.mk
+include checks/base_proof.mk
 include doc/integration.mk
 include eco/eco.mk
 

@@ -77,6 +77,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 
 Release 1.2's parity-injection ECO lives in patches in `eco/` (the ECO document in `doc/`). `make eco` builds it on release 1.1's routed engine, which `make` builds first: the patched RTL's synthesis, the patch (`flow/eco_patch.py`), placement of the new cells into the locked engine, incremental routing, fill, GDS and views, and the cluster's GDS and database with the new engine; `make signoff-engine-eco` and `make signoff-cluster-eco` run the sign-off command on it. `make eco-rtl` and `make eco-tb` apply the RTL and bench patches to copies in `build/eco/`, and `signoff/dpi_engine_eco.toml` and `signoff/dpi_cluster_eco.toml` judge the patched design, so release 1.1 still builds and signs off from `rtl/` and `tb/`. `make eco-tb-runs` runs the new `parity_inject` runs of both benches on the patched RTL in the project's simulator, which the sign-off bench check does not do for the engine's extra bench, and `make eco-tb-case` runs them on release 1.1's RTL, where they must fail. `make eco-tb-netlist` runs the engine's `parity_inject` run on the ECO's routed engine netlist with the kit's cell models, since the sign-off command's gate-level simulation runs only the design file's bench, and `make eco-tb-netlist-case` runs it on release 1.1's routed netlist, where it must fail. `make eco-proof` proves the ECO's routed engine equal to release 1.1's with `PARITY_INJECT` held at 0, and `make eco-proof-case` must find two planted differences. `eco/drc_windows.py` lists which new cells lie in the DRC windows that a sign-off run judged.
 
+Release 1.3 makes the engine count a parameter of the cluster, dispatch, merge and ring controller, and the eight-engine top must stay as released. `make base-top-proof` takes release 1.1's RTL from the history (commit 31c10a9), synthesizes its top and today's with the same script and constraints and the engine as a black box, and proves the two netlists equal with the equivalence checker. It also prints whether they are equal byte for byte, which is only information, since the synthesis names could change without a change of function. `make base-top-proof-case` must find three planted differences: a tied lane, two slots swapped on the ring and a slot that dispatch never reaches. A clone without the commit's history fails the proof.
+
 `make integration-tables` rewrites the generated parts of the integration notes and the bus plan from one build: from its layouts the pins and supply pins, the power grid, the scan chains, the bus plan's stations, channel crossings and the repeaters of the ring, reset and test nets; from the sign-off runs of both levels the power, the IR drop, the drc result, the clock arrivals and the cluster's port budgets; and from the flat run the engine's port budgets, the slack of every slot and every long-bus segment, the link tables and the spread of the engine clock pins. It stops unless the layouts are those that the sign-off runs checked and the flat run read the sign-off runs' netlists and parasitics, and it writes no document unless every block could be read. The documents name the runs, so they are given on the command line as `ENGINE_LAYOUT_RUN`, `CLUSTER_LAYOUT_RUN`, `ENGINE_SIGNOFF_RUN`, `CLUSTER_SIGNOFF_RUN`, `FLAT_RUN` and `RUN_COMMIT` (by default the checked-out commit). `INTEGRATION_BUILD`, `INTEGRATION_SIGNOFF` and `INTEGRATION_FLAT` point it at another build's layouts, sign-off runs and flat run (`ENGINE_SIGNOFF_DIR` and `CLUSTER_SIGNOFF_DIR` at single runs). For the ECO, whose build keeps release 1.1's chains and adds flops to them, `INTEGRATION_STITCH_BUILD` names the build whose stitching gives the chains and `INTEGRATION_CHAIN_REPORT` the routed floorplan check's output whose engine chain lengths replace the stitching's. The hand-off models are compared with flat timing only by `make handoff-compare`, so its output is optional: `HANDOFF_COMPARE` names it and `HANDOFF_COMPARE_RUN` the hand-off run, and without them the notes say that no comparison was run on the build. `make integration-tables-case` must fail on its bad inputs.
 
 `make handoff` writes the hand-off views of both levels into `build/handoff/` from the routed databases: the GDS, the abstract with its supply pins, timing models at SS, TT and FF, netlists for LVS and for simulation, SPEF at SS and FF, the constraints of both modes and a manifest. It reads every abstract and model back into the router and checks that the cluster's GDS holds the engine in every slot. `make handoff-compare` times each level's model against its flat netlist at every port, and `make handoff-case` must fail on the bad views in `tests/cases/checks`. The models' clock-to-output arcs carry no OCV derate, so a reader derates the model's cell delays as our SDCs do. The hand-off description in `doc/` (Chamoli-DPI hand-off views) lists the files and how to read them. `HANDOFF_SOURCE` points the hand-off at another build folder, and `make handoff-flat` runs flat timing first and hands on its tables.
