@@ -69,7 +69,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the engine's flow through placement with its CI checks, equivalence of that netlist against the RTL, the sign-off command's early checks on both levels (the cluster's with views of the placed engine), the floorplan check on the placed engine and cluster, and the project's own latency, four-state reset, register and internal assertion checks and the failing cases of the hand-off, integration-table and bus-table checks, and then the lock, design and bench checks of both ECO configurations of release 1.2, the ECO benches' new runs in the project's simulator and their failing case. Each step prints its time. On a clean clone of commit 0c69a5c (`.ci/run`), alone on the machine after release-5, CI passed in 1,845 s: the engine's function checks 216 s, the cluster's 1,263 s, early 137 s, the ECO configurations' design and bench checks 43 s and 58 s, latency 48 s, ci-flow 34 s and the rest 18 s or less each; the steps of release 1.2 added 108 s. On a clean clone of commit 99d8016, CI had passed in 1,548 s: the engine's function checks 196 s, the cluster's 1,136 s, early 117 s, latency 41 s, ci-flow 28 s, floorplan 13 s, equivalence 9 s and the rest 3 s or less each. For its first ten minutes the end of the release 1.1 run and its hand-off ran beside it. The steps of release 1.2 are `eco-ci-engine`, `eco-ci-cluster`, `eco-tb-runs` and `eco-tb-case`. The ECO configurations' coverage and mutant checks are not in CI: they run in `make signoff`. On a clean clone of 3dc3b45, alone on the machine, it had taken 2,328 s, 1,636 s of them the cluster's function checks. The aim of 20 minutes is not reached without weakening a check. The cluster's function checks are nearly all the mutant check, and most of that does not depend on the bench: 10 to 11 minutes pass before the first mutant runs and each of its 54 mutants takes about 20 s of proof, while the cluster bench's eight runs take about 20 s together. On the branch build of commit 77137fd, not a clean clone, with four jobs (`SIGNOFF_CORES=4`), `make ci-function-cluster` took 1,346 s and the same checks run directly 1,396 s, against 1,406 s on the bench before it, a difference within the spread between runs (runs/ci-bench.rst).
+It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the engine's flow through placement with its CI checks, equivalence of that netlist against the RTL, the sign-off command's early checks on both levels (the cluster's with views of the placed engine), the floorplan check on the placed engine and cluster, and the project's own latency, four-state reset, register and internal assertion checks and the failing cases of the hand-off, integration-table and bus-table checks, then the lock, design and bench checks of both ECO configurations of release 1.2, the ECO benches' new runs in the project's simulator and their failing case, and last release 1.3's proof that the eight-engine top equals release 1.1's, with its failing cases. Each step prints its time. The two proof steps took 8 s and 30 s on a clean clone of the branch at four threads, the syntheses included. On a clean clone of commit 0c69a5c (`.ci/run`), alone on the machine after release-5, CI passed in 1,845 s: the engine's function checks 216 s, the cluster's 1,263 s, early 137 s, the ECO configurations' design and bench checks 43 s and 58 s, latency 48 s, ci-flow 34 s and the rest 18 s or less each; the steps of release 1.2 added 108 s. On a clean clone of commit 99d8016, CI had passed in 1,548 s: the engine's function checks 196 s, the cluster's 1,136 s, early 117 s, latency 41 s, ci-flow 28 s, floorplan 13 s, equivalence 9 s and the rest 3 s or less each. For its first ten minutes the end of the release 1.1 run and its hand-off ran beside it. The steps of release 1.2 are `eco-ci-engine`, `eco-ci-cluster`, `eco-tb-runs` and `eco-tb-case`. The ECO configurations' coverage and mutant checks are not in CI: they run in `make signoff`. On a clean clone of 3dc3b45, alone on the machine, it had taken 2,328 s, 1,636 s of them the cluster's function checks. The aim of 20 minutes is not reached without weakening a check. The cluster's function checks are nearly all the mutant check, and most of that does not depend on the bench: 10 to 11 minutes pass before the first mutant runs and each of its 54 mutants takes about 20 s of proof, while the cluster bench's eight runs take about 20 s together. On the branch build of commit 77137fd, not a clean clone, with four jobs (`SIGNOFF_CORES=4`), `make ci-function-cluster` took 1,346 s and the same checks run directly 1,396 s, against 1,406 s on the bench before it, a difference within the spread between runs (runs/ci-bench.rst).
 
 `make signoff` rebuilds both levels to GDS and the ECO, then runs the sign-off command whole on release 1.1's engine, on the ECO's engine and on the ECO's cluster, the project's own checks on the ECO (flat timing, the clock-pin skew, the routed floorplan check, latency, scan shift and scan paths on the exported netlists, the four-state reset check, the internal checks, the ECO proof and, from commit aec97b2, the engine's `parity_inject` run on the ECO's routed netlist), and last the sign-off command on release 1.1's cluster and the same checks on release 1.1 (`SIGNOFF_ORDER`). Every step runs even when one fails, and the target fails at the end if any did. `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`. The sign-off command runs the engines at 8 jobs (`SIGNOFF_JOBS_ENGINE`) and the clusters at 3 (`SIGNOFF_JOBS_CLUSTER`). The cluster's mutant check holds two proofs of up to 17 GB each for about ten minutes, beside the command's own 8 to 11 GB, and at 3 jobs one other tool run at most (up to 6 GB) stands beside them: in release-5 the machine peaked at 42.5 GB of its 48.3 GB and every proof finished (runs/release-1.2.rst). At 8 jobs a clean run of release 1.1 lost a proof to the out-of-memory kill. Nothing else heavy may run beside a cluster's sign-off run. A whole `make signoff` took 4 hours 12 minutes in release-5, of which the two cluster runs took 1 hour 46 minutes (the ECO's) and 1 hour 37 minutes.
 
