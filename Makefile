@@ -290,7 +290,7 @@ SIGNOFF_NETLISTS := SCAN_ENGINE_NETLIST=$(SIGNOFF_DIR)/dpi_engine/layout/final.v
   SCAN_CLUSTER_NETLIST=$(SIGNOFF_DIR)/dpi_cluster/layout/final.v \
   SCAN_PATHS_ENGINE=$(SIGNOFF_DIR)/dpi_engine/layout/final.v SCAN_PATHS_CLUSTER=$(SIGNOFF_DIR)/dpi_cluster/layout/final.v
 
-SIGNOFF_ORDER = signoff-engine-eco $(filter-out signoff-engine-eco,$(ECO_SIGNOFF_STEPS)) mutant-probe \
+SIGNOFF_ORDER = signoff-engine-eco $(filter-out signoff-engine-eco,$(ECO_SIGNOFF_STEPS)) mutant-probe base-top-proof \
   signoff-cluster6 $(filter-out signoff-cluster6,$(CLUSTER6_SIGNOFF_STEPS))
 
 # $(call signoff_steps,STEPS,TARGET,VARIABLES)
