@@ -491,7 +491,7 @@ A field of 3 bits can still name slots 6 and 7, which do not exist. The cluster 
    * - slot field of a record
      - Never 6 or 7, since merge fills it from the slot whose record it takes.
    * - ring hop count 7 or 8 (slot 6 or 7 at hop s + 1)
-     - No node of the cluster acts. The command leaves ``ring_out`` with the count lowered by 7 (0 or 1) and new check bits, so it addresses the next node on the die (hop N + 1 = 7) or the one after. A write lands nowhere in this cluster and sets no WRITE_DROPPED, and a read's data word 2 leaves unchanged.
+     - No node of the cluster acts. The command leaves ``ring_out`` with the count lowered by 7 (0 or 1) and new check bits, so it addresses the next node on the die (hop N + 1 = 7) or the one after. A write lands nowhere in this cluster and sets no WRITE_DROPPED, and a read's data word 2 leaves unchanged. Note that a driver written for eight engines that sends hop 8 to reach slot 7 therefore writes, pauses or resumes the node after next on the die, which may be an engine of the next cluster. A driver must count hops from each cluster's ID register.
    * - ring broadcast (63)
      - Every one of the six engines acts, as in the eight-engine cluster.
    * - cluster register 0 (ID)

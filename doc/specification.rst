@@ -511,7 +511,7 @@ The customer accepts six engines where die area counts more than throughput. ``d
 Outline
 ~~~~~~~
 
-The slots are two rows of three columns with the eight-engine cluster's strips and channels at the same height. The width is 25.056 + 3 x 168.912 + 2 x 11.664 + 5.184 = 560.304 um and the height 2 x 155.52 + 10.8 = 321.84 um, 180,328 um2 at 1.74:1, 24% below the eight-engine cluster's 238,445 um2. The west edge keeps its length and its port order, and the ingress, egress and ring ports keep their names. Keeping the 2.3:1 rule with six slots would need an engine of about 642 x 279 um at the frozen 26,305 um2, a new engine layout for the same area within 1%, so the derivative keeps the engine and its aspect ratio follows from it. Slot numbering follows the eight-engine rule: column c of the north row holds slot c, and column c of the south row holds slot 5 - c.
+The slots are two rows of three columns with the eight-engine cluster's strips and channels at the same height. The width is 25.056 + 3 x 168.912 + 2 x 11.664 + 5.184 = 560.304 um and the height 2 x 155.52 + 10.8 = 321.84 um, 180,328 um2 at 1.74:1, 24% below the eight-engine cluster's 238,445 um2. The west edge keeps its length and its port order, and the ingress, egress and ring ports keep their names. Keeping the 2.3:1 rule with six slots would need an engine of about 642 x 279 um at the frozen 26,305 um2, a new engine layout for the same area within 1%, so the derivative keeps the engine and its aspect ratio follows from it. The requirements ask for about 2.3:1, so this is a deviation that the plan accepts for the derivative, and its floorplan check holds it to 1.70 to 1.78 in place of 2.2 to 2.4. Slot numbering follows the eight-engine rule: column c of the north row holds slot c, and column c of the south row holds slot 5 - c.
 
 ::
 
@@ -553,14 +553,14 @@ The engine has three lanes each way, sized for four columns. With three columns 
      - tied
      - tied
 
-An unused lane's inputs are tied inactive at its slot, on both edges, and its outputs are left open. Its stations then hold their reset state, and no wire of it crosses a channel. The ties of west-edge inputs stand in the channel or top strip beside the pins, and those of the last column's east edge in the tie strip, as in the eight-engine cluster. The bus plan page lists the unused lanes of every slot.
+An unused lane's inputs are tied inactive at its slot, on both edges, and its outputs are left open, so no wire of it crosses a channel. Its valid bits, credits and readies then stay at their reset values, while the data fields of its forward stations, which have no reset, never load and keep whatever they held at power-up or after scan. Scan shifts through them as through any station, but a capture test cannot reach the logic behind their constant inputs, so its faults count as untestable. Each tie stands beside the pin it drives: a west-edge tie in the channel or top strip west of its engine, an east-edge tie in the channel or tie strip east of it. Column 0's unused lane 2 takes 71 ties on its west edge and 66 on its east edge, column 1's two unused lanes 142 and 132, and column 2's three lanes 213 and 198, so each row has 71 ties in the top strip, 208 in the first channel, 345 in the second and 198 in the tie strip (1,645 in the routed layout, counting one more in the top strip's south half). The bus plan page lists the unused lanes of every slot.
 
-Dispatch feeds six 71-bit links and gathers six 66-bit result links, 822 wires into the column-0 engines. Each lane still has one station in each engine that it crosses, a forward register or a 2-entry return buffer, so the long buses keep the eight-engine plan with one column fewer: every channel crossing is a straight wire on M4 between facing pins, and no segment spans more than one channel. The ring, resets, ``scan_en``, ``test_mode`` and the engines' scan wires run in the center channel, whose far end is 560 um from the west edge against 741 um, with repeaters as placed by the flow. M6 and M7 over the engines carry the cluster's power straps and clock trunks. The bus plan page gives, from the routed layout, each bus's stations, repeater sites, layers, feedthrough ports and worst flat slack.
+Dispatch feeds six 71-bit links and gathers six 66-bit result links, 822 wires into the column-0 engines. Each lane still has one station in each engine that it crosses, a forward register or a 2-entry return buffer, so the long buses keep the eight-engine plan with one column fewer: every channel crossing is a straight wire on M4 between facing pins, and no segment spans more than one channel. The ring, resets, ``scan_en``, ``test_mode`` and the engines' scan wires run in the center channel, whose far end is 560 um from the west edge against 741 um. As in the eight-engine cluster they need a repeater at least every 150 um to stay inside the 320 ps slew limit, and the flow's repair places them, so the sign-off slew check holds that rule. M6 and M7 over the engines carry the cluster's power straps and clock trunks. The bus plan page gives, from the routed layout, each bus's stations, repeater sites, layers, feedthrough ports and worst flat slack.
 
 Latency
 ~~~~~~~
 
-From the ingress port to the link register of the farthest engine (column 2) the low half of a beat passes 4 registers (ingress register, stations in two engines, link input register) and the high half 5. From its result register to ``out_data`` a record passes 4 (result register, stations in two engines, egress register). All are within the limit of 6.
+The farthest engine is one column nearer than in the eight-engine cluster, so both directions pass one station fewer. The interface page (Latency) gives the counts, and all are within the limit of 6.
 
 Clock, ring and test
 ~~~~~~~~~~~~~~~~~~~~
