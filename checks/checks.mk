@@ -1,5 +1,10 @@
 # Own checks of the floorplan, scan and latency targets, included by the Makefile after tools/tools.mk
 
+# Cluster top under check and its engine slots, whose layout settings are flow/$(CLUSTER_TOP).tcl. The six-engine
+# top's checks (checks/cluster6.mk) set both.
+CLUSTER_TOP ?= dpi_cluster
+CLUSTER_ENGINES ?= 8
+
 .PHONY: floorplan-check floorplan-check-case latency-check latency-check-case
 floorplan-check: dpi_engine-timing dpi_engine-views dpi_cluster-stitch
 	python3 checks/floorplan.py --engine-start $(BUILD)/dpi_engine/2_scan.def \
@@ -15,13 +20,17 @@ ROUTED_ENGINE ?= $(BUILD)/dpi_engine
 ROUTED_CLUSTER ?= $(BUILD)/dpi_cluster
 ROUTED_CLUSTER_NETLIST ?= $(ROUTED_CLUSTER)/final.v
 ROUTED_INPUTS ?= dpi_engine-gds dpi_cluster-gds
+ROUTED_ENGINE_START ?= $(BUILD)/dpi_engine/2_scan.def
+# Die of the cluster in um, checked when given
+ROUTED_OUTLINE ?=
 
 .PHONY: routed-check
 routed-check: $(ROUTED_INPUTS)
-	python3 checks/floorplan.py --engine-start $(BUILD)/dpi_engine/2_scan.def \
+	python3 checks/floorplan.py --engine-start $(ROUTED_ENGINE_START) \
 	  --engine-def $(ROUTED_ENGINE)/final.def --engine-netlist $(ROUTED_ENGINE)/final.v \
 	  --engine-settings flow/dpi_engine.tcl --cluster-def $(ROUTED_CLUSTER)/final.def \
-	  --cluster-netlist $(ROUTED_CLUSTER_NETLIST) --cluster-settings flow/dpi_cluster.tcl \
+	  --cluster-netlist $(ROUTED_CLUSTER_NETLIST) --cluster-settings flow/$(CLUSTER_TOP).tcl \
+	  --engines $(CLUSTER_ENGINES) $(if $(ROUTED_OUTLINE),--outline $(ROUTED_OUTLINE)) \
 	  $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS) $(ROUTED_ENGINE)/views/dpi_engine.lef)
 
 floorplan-check-case:
@@ -35,8 +44,8 @@ LATENCY_ENGINE ?= $(BUILD)/dpi_engine/synth/synth.v
 LATENCY_CLUSTER ?= $(BUILD)/dpi_cluster/synth/synth.v
 
 latency-check: $(LATENCY_ENGINE) $(LATENCY_CLUSTER)
-	python3 checks/latency.py --cluster $(LATENCY_CLUSTER) --engine $(LATENCY_ENGINE) \
-	  $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS))
+	python3 checks/latency.py --cluster $(LATENCY_CLUSTER) --engine $(LATENCY_ENGINE) --top $(CLUSTER_TOP) \
+	  --engines $(CLUSTER_ENGINES) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS))
 
 latency-check-case:
 	python3 checks/latency.py --engines 1 --cluster tests/cases/latency/cluster_long.v \
@@ -48,11 +57,11 @@ SCAN_PATHS_ENGINE ?= $(BUILD)/dpi_engine/5_stitch.v
 SCAN_PATHS_CLUSTER ?= $(BUILD)/dpi_cluster/5_stitch.v
 SCAN_PATHS_CASE := tests/cases/checks/scan_paths
 scan_paths = python3 checks/scan_paths.py --engine $(1) --cluster $(2) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS)) \
-  $(addprefix --liberty ,$(SS_LIBS))
+  $(addprefix --liberty ,$(SS_LIBS)) $(3)
 
 .PHONY: scan-paths scan-paths-case
 scan-paths:
-	@$(call scan_paths,$(SCAN_PATHS_ENGINE),$(SCAN_PATHS_CLUSTER))
+	@$(call scan_paths,$(SCAN_PATHS_ENGINE),$(SCAN_PATHS_CLUSTER),--top $(CLUSTER_TOP))
 
 # The bad case must fail with exactly the faults listed beside it
 scan-paths-case:

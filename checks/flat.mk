@@ -19,7 +19,7 @@ FLAT_SOURCE := $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(
 # $(call flat_session,SCRIPT,MODE,CORNER,TABLE)
 flat_session = @mkdir -p $(FLAT_DIR)/logs $(FLAT_DIR)/reports && echo "flat $(basename $(1)): $(2) at $(3)" && \
   FLAT_TABLE=$(4) FLAT_REPORT=$(FLAT_DIR)/reports/$(basename $(notdir $(4))).rpt FLAT_SOURCE=$(FLAT_SOURCE) \
-  FLAT_MODE=$(2) FLAT_CORNER=$(3) SDC=$(ROOT)/constraints/dpi_cluster.$(2).sdc \
+  FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_TOP=$(CLUSTER_TOP) SDC=$(ROOT)/constraints/dpi_cluster.$(2).sdc \
   FLAT_SDC=$(ROOT)/constraints/dpi_cluster.flat.sdc \
   ENGINE_NETLIST=$(ENGINE_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) \
   ENGINE_SPEF=$(ENGINE_SPEF_$(3)) CLUSTER_SPEF=$(CLUSTER_SPEF_$(3)) \
@@ -36,18 +36,20 @@ $(FLAT_DIR)/skew_%.txt: FORCE
 
 .PHONY: flat-timing clock-skew flat-timing-case clock-skew-case
 flat-timing: $(FLAT_TIMING_TABLES)
-	python3 checks/flat_timing.py $^ --bus-plan $(BUS_PLAN)
+	python3 checks/flat_timing.py $^ --slots $(CLUSTER_ENGINES) --top $(CLUSTER_TOP) --bus-plan $(BUS_PLAN)
 
 clock-skew: $(CLOCK_SKEW_TABLES)
-	python3 checks/clock_skew.py $^
+	python3 checks/clock_skew.py $^ --slots $(CLUSTER_ENGINES)
 
 # Failing cases
-# $(call expect_failure,NAME,COMMAND,MESSAGE): COMMAND must exit non-zero and print MESSAGE
-expect_failure = mkdir -p $(FLAT_DIR)/cases && \
-  if ( $(2) ) > $(FLAT_DIR)/cases/$(1).log 2>&1; then \
-    cat $(FLAT_DIR)/cases/$(1).log; echo "$(1): passed, but must fail"; exit 1; \
-  elif ! grep -qF -- "$(3)" $(FLAT_DIR)/cases/$(1).log; then \
-    cat $(FLAT_DIR)/cases/$(1).log; echo "$(1): failed without '$(3)'"; exit 1; \
+# $(call expect_failure,NAME,COMMAND,MESSAGE): COMMAND must exit non-zero and print MESSAGE, its output kept in
+# CASE_LOGS
+CASE_LOGS = $(FLAT_DIR)/cases
+expect_failure = mkdir -p $(CASE_LOGS) && \
+  if ( $(2) ) > $(CASE_LOGS)/$(1).log 2>&1; then \
+    cat $(CASE_LOGS)/$(1).log; echo "$(1): passed, but must fail"; exit 1; \
+  elif ! grep -qF -- "$(3)" $(CASE_LOGS)/$(1).log; then \
+    cat $(CASE_LOGS)/$(1).log; echo "$(1): failed without '$(3)'"; exit 1; \
   else \
     echo "$(1): failed as it must ($(3))"; \
   fi
@@ -86,10 +88,10 @@ flat-timing-case:
 	  ENGINE_SPEF_slow=$(FLAT_CASES)/absent.spef,missing input ENGINE_SPEF)
 	@$(call expect_failure,flat_timing_one_net_spef,$(FLAT_MAKE) $(FLAT_DIR)/cases/timing_func_slow.txt \
 	  CLUSTER_SPEF_slow=$(FLAT_CASES)/cluster_one_net.spef && \
-	  python3 checks/flat_timing.py $(FLAT_DIR)/cases/timing_func_slow.txt,unannotated)
+	  python3 checks/flat_timing.py $(FLAT_DIR)/cases/timing_func_slow.txt --slots $(CLUSTER_ENGINES),unannotated)
 	@$(call expect_failure,flat_timing_cut_credit,$(cut_credit) && $(FLAT_MAKE) $(FLAT_DIR)/cases/timing_func_slow.txt \
 	  CLUSTER_NETLIST=$(FLAT_DIR)/cases/cut_credit.v && \
-	  python3 checks/flat_timing.py $(FLAT_DIR)/cases/timing_func_slow.txt,$(cut_credit_fault))
+	  python3 checks/flat_timing.py $(FLAT_DIR)/cases/timing_func_slow.txt --slots $(CLUSTER_ENGINES),$(cut_credit_fault))
 
 # The passing table is a real SS session of the functional mode, with its report cut to group headers and slacks
 .PHONY: flat-timing-good-case

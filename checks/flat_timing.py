@@ -91,9 +91,23 @@ def read_table(path):
 
 
 # Floorplan
-# Two rows of slots / 2 columns. Column c of the north row holds slot c, column c of the south row slot N-1-c. Each
-# later column takes its own link and lane i from lane i + 1 of the column before, so its west-edge lane
-# columns - 2 is tied, and nothing lies east of the last column.
+# Two rows of slots / 2 columns. Column c of the north row holds slot c, column c of the south row slot N-1-c. Lane i
+# of column c carries the link of column c + i + 1 on both edges, so east-edge lane 0 is the next column's own link.
+# A lane that carries no link is idle: it is tied at its slot and its outputs are left open. The eight-engine cluster
+# needs every lane of its first column and keeps its released wiring, where only west-edge lane 2 of a later column
+# and the east edge of the last column are tied, and its other idle lanes take the tied lane of the column before.
+
+ENGINE_LANES = 3
+LANE_PORTS = {
+    ("west", "input"): ("dlane_in_valid", "dlane_in_sop", "dlane_in_eop", "dlane_in_bytes", "dlane_in_data",
+                        "rlane_out_ready"),
+    ("west", "output"): ("dlane_in_credit", "rlane_out_valid", "rlane_out_data"),
+    ("east", "input"): ("dlane_out_credit", "rlane_in_valid", "rlane_in_data"),
+    ("east", "output"): ("dlane_out_valid", "dlane_out_sop", "dlane_out_eop", "dlane_out_bytes", "dlane_out_data",
+                         "rlane_in_ready"),
+}
+EDGE_OF = {port: key for key, ports in LANE_PORTS.items() for port in ports}
+
 
 def column_of(slot, slots):
     columns = slots // 2
@@ -102,6 +116,18 @@ def column_of(slot, slots):
 
 def slot_at(slot, column, slots):
     return column if slot < slots // 2 else slots - 1 - column
+
+
+def idle_lane(column, edge, lane, slots):
+    """Reason why the lane plan ties this lane of a column and leaves its outputs open, or None."""
+    columns = slots // 2
+    if columns - 1 < ENGINE_LANES:
+        return f"unused {edge}-edge lane {lane}" if column + lane + 1 >= columns else None
+    if edge == "east" and column == columns - 1:
+        return "east edge of the last column"
+    if edge == "west" and column > 0 and lane == ENGINE_LANES - 1:
+        return f"west-edge lane {lane} of a later column"
+    return None
 
 
 def split_pin(pin):
@@ -123,13 +149,10 @@ def unused_output(pin, slots):
         return None
     slot, port, bit = parts
     column = column_of(slot, slots)
-    last_lane = slots // 2 - 2
-    if column == slots // 2 - 1 and (port.startswith("dlane_out_") and port != "dlane_out_credit"
-                                     or port == "rlane_in_ready"):
-        return "east edge of the last column"
-    if column > 0 and port in ("dlane_in_credit", "rlane_out_valid", "rlane_out_data") \
-            and lane_of(port, bit) == last_lane:
-        return f"west-edge lane {last_lane} of a later column"
+    edge, direction = EDGE_OF.get(port, (None, None))
+    reason = idle_lane(column, edge, lane_of(port, bit), slots) if direction == "output" else None
+    if reason:
+        return reason
     if column == 0 and port in ("rl_data", "rlane_out_data") and bit % RECORD_BITS in SLOT_FIELD:
         return "slot field of a result record, written by merge"
     return None
@@ -141,14 +164,25 @@ def tied_input(pin, slots):
     if not parts:
         return None
     slot, port, bit = parts
-    column = column_of(slot, slots)
-    last_lane = slots // 2 - 2
-    if column == slots // 2 - 1 and port in ("dlane_out_credit", "rlane_in_valid", "rlane_in_data"):
-        return "east edge of the last column"
-    if column > 0 and (port.startswith("dlane_in_") and port != "dlane_in_credit" or port == "rlane_out_ready") \
-            and lane_of(port, bit) == last_lane:
-        return f"west-edge lane {last_lane} of a later column"
-    return None
+    edge, direction = EDGE_OF.get(port, (None, None))
+    if direction != "input":
+        return None
+    return idle_lane(column_of(slot, slots), edge, lane_of(port, bit), slots)
+
+
+def idle_lane_pins(slots):
+    """Every pin of an idle lane, {pin: (slot, edge, lane, direction)}."""
+    pins = {}
+    for slot in range(slots):
+        for (edge, direction), ports in LANE_PORTS.items():
+            for lane in range(ENGINE_LANES):
+                if not idle_lane(column_of(slot, slots), edge, lane, slots):
+                    continue
+                for port in ports:
+                    width = FIELD_WIDTHS[port.rsplit("_", 1)[1]]
+                    for bit in range(lane * width, (lane + 1) * width):
+                        pins[f"u_engine[{slot}]/{port}[{bit}]"] = (slot, edge, lane, direction)
+    return pins
 
 
 def driver_class(driver, cell_pin):
@@ -295,6 +329,17 @@ def boundary_faults(table, slots, name):
         elif not tied_input(pin, slots):
             faults.append(f"{name}: input {pin} is tied by {detail}, but the lane plan feeds it")
 
+    # Every pin of an idle lane must be tied or open, so that no wire of the lane leaves its slot
+    listed = {pin for pin, _, kind, _ in table["boundary"] if kind in ("tied", "unloaded")}
+    missing = Counter()
+    for pin, (slot, edge, lane, direction) in idle_lane_pins(slots).items():
+        if pin not in listed:
+            missing[(slot, edge, lane, direction, split_pin(pin)[1])] += 1
+    for (slot, edge, lane, direction, port), count in sorted(missing.items()):
+        state = "tied at its slot" if direction == "input" else "left open"
+        faults.append(f"{name}: {port} of slot {slot}, {edge}-edge lane {lane}, is an idle lane's {direction} but "
+                      f"{count} of its bits are not {state}")
+
     if table["dangling_count"] != len(table["dangling"]):
         faults.append(f"{name}: {table['dangling_count']} dangling drivers counted, {len(table['dangling'])} listed")
     for driver, _, net, slot_pin in table["dangling"]:
@@ -382,9 +427,9 @@ def print_table(table, slots):
 COLUMNS = (("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast"))
 
 
-def write_bus_plan(tables, slots, path):
+def write_bus_plan(tables, slots, top, path):
     by_run = {(table["mode"], table["corner"]): table for table in tables}
-    lines = ["# long-bus segments of dpi_cluster read flat, in ps: worst setup slack at SS and hold slack at FF "
+    lines = [f"# long-bus segments of {top} read flat, in ps: worst setup slack at SS and hold slack at FF "
              "for each mode;",
              "# clocks give the arrival and slew at each slot pin, scan_en and test_mode the delay from the port "
              "and the slew (late at SS, early at FF)"]
@@ -421,6 +466,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("tables", nargs="+", type=Path)
     parser.add_argument("--slots", type=int, default=8)
+    parser.add_argument("--top", default="dpi_cluster", help="module name of the cluster top")
     parser.add_argument("--bus-plan", type=Path, help="write the long-bus table of the tables here")
     args = parser.parse_args()
 
@@ -437,7 +483,10 @@ def main():
         tables.append(table)
 
     if args.bus_plan and tables:
-        write_bus_plan(tables, args.slots, args.bus_plan)
+        write_bus_plan(tables, args.slots, args.top, args.bus_plan)
+        runs = {(table["mode"], table["corner"]) for table in tables}
+        faults.extend(f"the long-bus table has no {mode} at {corner} column" for mode, corner in COLUMNS
+                      if (mode, corner) not in runs)
 
     for fault in faults:
         print(f"FAIL {fault}")

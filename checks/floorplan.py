@@ -15,7 +15,6 @@ UTILIZATION = 56.0
 UTILIZATION_TOLERANCE = 1.5
 MIN_SRAM_GAP = 14.0
 MAX_CHANNEL = 12.0
-ASPECT_RANGE = (2.2, 2.4)
 MAX_SLVT_SHARE = 32.0
 MAX_CHAIN = 2000
 ENGINE_CHAINS = {"clk": 5, "ring_clk": 1}
@@ -147,6 +146,7 @@ class Def:
             raise CheckError(f"missing DEF {path}")
         self.path = path
         self.dbu = None
+        self.design = None
         self.die = None
         self.rows = []
         self.components = []
@@ -161,6 +161,8 @@ class Def:
             if section is None:
                 if words[0] == "UNITS":
                     self.dbu = int(words[3])
+                elif words[0] == "DESIGN":
+                    self.design = words[1]
                 elif words[0] == "DIEAREA":
                     numbers = [int(word) for word in words if word.lstrip("-").isdigit()]
                     self.die = tuple(self.um(value) for value in numbers[:4])
@@ -179,8 +181,8 @@ class Def:
                 continue
             self._statement(section, statement)
             statement = []
-        if self.dbu is None or self.die is None:
-            raise CheckError(f"{path}: no UNITS or DIEAREA")
+        if self.dbu is None or self.die is None or self.design is None:
+            raise CheckError(f"{path}: no DESIGN, UNITS or DIEAREA")
         if not self.components:
             raise CheckError(f"{path}: no COMPONENTS")
 
@@ -257,16 +259,23 @@ def layer_number(name):
     return int(match.group(1)) if match else None
 
 
-# Flow settings: plain 'set name value' lines
+# Flow settings: 'set name value' and 'set name {list}' lines, and the files that they source from their own folder
+
+SOURCE_LINE = re.compile(r"^source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$")
+
 
 def read_settings(path):
     if not os.path.isfile(path):
         raise CheckError(f"missing settings {path}")
     settings = {}
     for line in open(path):
-        match = re.match(r"^set\s+(\w+)\s+(\S+)\s*$", line)
+        match = re.match(r"^set\s+(\w+)\s+(\S+|\{[^{}]*\})\s*$", line)
         if match:
-            settings[match.group(1)] = match.group(2)
+            settings[match.group(1)] = match.group(2).strip("{}")
+        elif SOURCE_LINE.match(line):
+            settings.update(read_settings(os.path.join(os.path.dirname(path), SOURCE_LINE.match(line).group(1))))
+        elif line.startswith("source"):
+            raise CheckError(f"{path}: unread source line '{line.strip()}'")
     return settings
 
 
@@ -524,8 +533,17 @@ def check_cluster(report, arguments, macros, sites, pins, leaf_cells):
             raise CheckError(f"{component.master} of {component.name} is in no LEF")
     x0, y0, x1, y1 = layout.die
     aspect = (x1 - x0) / (y1 - y0)
-    report.result("cluster aspect ratio", ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
-                  f"{x1 - x0:.3f} x {y1 - y0:.3f} um, {aspect:.2f} (range {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]})")
+    words = setting(settings, "aspect_range", arguments.cluster_settings).split()
+    try:
+        low, high = (float(word) for word in words)
+    except ValueError:
+        raise CheckError(f"{arguments.cluster_settings}: aspect_range is not two numbers") from None
+    report.result("cluster aspect ratio", low <= aspect <= high,
+                  f"{x1 - x0:.3f} x {y1 - y0:.3f} um, {aspect:.2f} (range {low:g} to {high:g})")
+    if arguments.outline:
+        width, height = arguments.outline
+        report.result("cluster outline", abs(x1 - x0 - width) <= EPSILON and abs(y1 - y0 - height) <= EPSILON,
+                      f"{x1 - x0:.3f} x {y1 - y0:.3f} um (expected {width:g} x {height:g})")
     blocks = check_macros_legal(report, "cluster", layout, macros)
     engines = [block for block in blocks if block.master == "dpi_engine"]
 
@@ -533,6 +551,8 @@ def check_cluster(report, arguments, macros, sites, pins, leaf_cells):
     for engine in engines:
         rows[round(engine.y, 3)].append(engine)
     faults = []
+    if arguments.engines and len(engines) != arguments.engines:
+        faults.append(f"{len(engines)} engines, {arguments.engines} expected")
     if len(rows) != 2 or len({len(row) for row in rows.values()}) != 1:
         faults.append(f"{len(engines)} engines in rows of {sorted(len(row) for row in rows.values())}")
     else:
@@ -569,7 +589,7 @@ def check_cluster(report, arguments, macros, sites, pins, leaf_cells):
 
     check_layers(report, "cluster", layout, settings, arguments.cluster_settings, CLUSTER_TOP_LAYER)
     check_slvt(report, "cluster", layout, macros)
-    chains = check_chains(report, "cluster", arguments.cluster_netlist, "dpi_cluster", pins, leaf_cells, TOP_CHAINS,
+    chains = check_chains(report, "cluster", arguments.cluster_netlist, layout.design, pins, leaf_cells, TOP_CHAINS,
                           settings, arguments.cluster_settings)
 
     # Bit 6s + c of the cluster's scan ports runs through chain c of the engine in slot s
@@ -604,6 +624,8 @@ def main():
     parser.add_argument("--cluster-def", help="cluster placed and stitched DEF, checked when it exists")
     parser.add_argument("--cluster-netlist")
     parser.add_argument("--cluster-settings")
+    parser.add_argument("--engines", type=int, help="engine slots that the cluster must hold")
+    parser.add_argument("--outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"), help="cluster die in um")
     parser.add_argument("--lef", action="append", required=True, help="LEF files (glob), technology LEF aside")
     arguments = parser.parse_args()
 

@@ -13,12 +13,15 @@ parser.add_argument("--cluster", required=True, help="synthesized cluster netlis
 parser.add_argument("--engine", required=True, help="synthesized engine netlist")
 parser.add_argument("--lef", action="append", required=True, help="LEF files of the cells and macros (glob)")
 parser.add_argument("--engines", type=int, default=8)
+parser.add_argument("--top", default="dpi_cluster", help="module name of the cluster top")
 arguments = parser.parse_args()
 
 try:
     modules = netlist.parse([arguments.cluster, arguments.engine])
+    if arguments.top not in modules:
+        raise netlist.NetlistError(f"no module {arguments.top} in {arguments.cluster}")
     pins = netlist.cell_pins(arguments.lef)
-    graph = netlist.Graph(modules, "dpi_cluster", pins,
+    graph = netlist.Graph(modules, arguments.top, pins,
                           lambda cell: re.match(r"(DFF|SDF|ASYNC_DFF|DHL|DLL|fakeram)", cell) is not None)
 except netlist.NetlistError as error:
     netlist.fail(str(error))

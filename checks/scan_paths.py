@@ -326,6 +326,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--engine", required=True, help="stitched or routed engine netlist")
     parser.add_argument("--cluster", help="stitched or routed cluster netlist, engines as instances")
+    parser.add_argument("--top", default="dpi_cluster", help="module name of the cluster top")
     parser.add_argument("--lef", action="append", required=True, help="LEF files of the cells and macros (glob)")
     parser.add_argument("--liberty", action="append", required=True, help="Liberty files of the cells (glob)")
     arguments = parser.parse_args()
@@ -341,7 +342,7 @@ def main():
         if not any(cell["kind"] == "ff" for cell in liberty.values()):
             raise netlist.NetlistError("no flip-flop in the Liberty files")
         engine = scan.Level(modules, ENGINE, pins, set(pins))
-        cluster = scan.Level(modules, "dpi_cluster", pins, set(pins)) if arguments.cluster else None
+        cluster = scan.Level(modules, arguments.top, pins, set(pins)) if arguments.cluster else None
     except (netlist.NetlistError, OSError) as error:
         netlist.fail(f"scan_in paths not traced: {error}")
 
@@ -354,18 +355,18 @@ def main():
 
     if cluster:
         cluster_sinks, cluster_faults = prove(cluster, liberty, {ENGINE})
-        faults += [f"dpi_cluster: {fault}" for fault in cluster_faults]
+        faults += [f"{arguments.top}: {fault}" for fault in cluster_faults]
         for port, found in cluster_sinks.items():
-            print(f"{'dpi_cluster':11}  {port:12}  {found['flops']:10}  {len(found['blocks']):11}")
+            print(f"{arguments.top:11}  {port:12}  {found['flops']:10}  {len(found['blocks']):11}")
             for instance, pin in found["blocks"]:
                 if pin not in engine_sinks:
-                    faults.append(f"dpi_cluster: {port} reaches {instance} pin {pin}, which the engine lacks")
+                    faults.append(f"{arguments.top}: {port} reaches {instance} pin {pin}, which the engine lacks")
 
     for fault in faults:
         print(f"fault: {fault}")
     if faults:
         netlist.fail(f"{len(faults)} scan_in paths reach more than scan inputs selected by scan_en")
-    levels = "dpi_engine and dpi_cluster" if cluster else "dpi_engine"
+    levels = f"{ENGINE} and {arguments.top}" if cluster else ENGINE
     print(f"PASS every scan_in path of {levels} ends at a scan input that scan_en selects")
 
 

@@ -10,6 +10,8 @@ import netlist
 import scan
 
 DOMAINS = {"clk": 0, "ring_clk": 1}
+ENGINE_CHAINS = 6
+TOP_CHAINS = 4
 
 
 def own_chains(modules, top, pins, leaf_cells):
@@ -27,9 +29,10 @@ def own_chains(modules, top, pins, leaf_cells):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", choices=["dpi_engine", "dpi_cluster"], required=True)
+    parser.add_argument("--level", required=True, help="dpi_engine, or the module name of a cluster top")
     parser.add_argument("--netlist", required=True, help="stitched netlist of the level")
     parser.add_argument("--engine-netlist", help="stitched engine netlist, for the cluster")
+    parser.add_argument("--engines", type=int, default=8, help="engine slots of a cluster top")
     parser.add_argument("--lef", action="append", required=True, help="LEF files (glob)")
     parser.add_argument("--models", required=True, help="file list of the cell and SRAM models")
     parser.add_argument("--package", required=True, help="the RTL package that gives the chain counts")
@@ -42,7 +45,7 @@ def main():
         leaf_cells = {cell for cell in pins if cell != "dpi_engine"}
         netlists = [arguments.netlist]
         engine = {}
-        if arguments.level == "dpi_cluster":
+        if arguments.level != "dpi_engine":
             if not arguments.engine_netlist:
                 raise netlist.NetlistError("the cluster needs --engine-netlist")
             netlists.append(arguments.engine_netlist)
@@ -52,6 +55,9 @@ def main():
             raise netlist.NetlistError(f"missing model list {arguments.models}")
     except netlist.NetlistError as error:
         netlist.fail(f"scan chains not traced: {error}")
+    expected = ENGINE_CHAINS if arguments.level == "dpi_engine" else arguments.engines * ENGINE_CHAINS + TOP_CHAINS
+    if len(chains) != expected:
+        netlist.fail(f"{len(chains)} chains in {arguments.level}, {expected} expected")
 
     os.makedirs(arguments.out, exist_ok=True)
     lines = []

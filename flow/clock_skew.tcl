@@ -4,6 +4,9 @@
 set table $::env(FLAT_TABLE)
 set corner $::env(FLAT_CORNER)
 file delete $table
+if {![info exists ::env(FLAT_TOP)]} {
+    error "missing input FLAT_TOP: not set"
+}
 foreach name {ENGINE_NETLIST CLUSTER_NETLIST ENGINE_SPEF CLUSTER_SPEF SDC} {
     if {![info exists ::env($name)] || ![file readable $::env($name)]} {
         error "missing input $name: [expr {[info exists ::env($name)] ? $::env($name) : {not set}}]"
@@ -17,7 +20,7 @@ foreach lib [concat $::env($cell_libs) $::env(SRAM_LIBS)] {
 }
 read_verilog $::env(ENGINE_NETLIST)
 read_verilog $::env(CLUSTER_NETLIST)
-link_design dpi_cluster
+link_design $::env(FLAT_TOP)
 
 # Engine slots by index
 set slots {}
@@ -123,7 +126,7 @@ foreach clock {clk ring_clk} {
 }
 
 set channel [open $table w]
-puts $channel "# clock insertion delay of dpi_cluster read flat, midway between early and late, in ps"
+puts $channel "# clock insertion delay of $::env(FLAT_TOP) read flat, midway between early and late, in ps"
 puts $channel "corner $corner"
 puts $channel "slots [dict size $slots]"
 puts $channel "# sinks clock group kind count min max mean"

@@ -7,6 +7,9 @@ set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 file delete $table $report_file
 set input_names {ENGINE_NETLIST CLUSTER_NETLIST ENGINE_SPEF CLUSTER_SPEF SDC FLAT_SDC}
+if {![info exists ::env(FLAT_TOP)]} {
+    error "missing input FLAT_TOP: not set"
+}
 foreach name $input_names {
     if {![info exists ::env($name)] || ![file readable $::env($name)]} {
         error "missing input $name: [expr {[info exists ::env($name)] ? $::env($name) : {not set}}]"
@@ -46,7 +49,7 @@ foreach lib [concat $::env($cell_libs) $::env(SRAM_LIBS)] {
 
 read_verilog $::env(ENGINE_NETLIST)
 read_verilog $::env(CLUSTER_NETLIST)
-link_design dpi_cluster
+link_design $::env(FLAT_TOP)
 
 # Engine slots by index
 set slots {}
@@ -274,7 +277,7 @@ dict set groups all {{}}
 # Group slacks and their whole reports
 set rows {}
 set report [open $report_file w]
-puts $report "# worst path of each clock group in each path group of dpi_cluster read flat, $mode at $corner, ps"
+puts $report "# worst path of each clock group in each path group of $::env(FLAT_TOP) read flat, $mode at $corner, ps"
 dict for {name queries} $groups {
     foreach side {max min} {
         lappend rows [concat $name $side [worst_of $side $queries]]
@@ -482,7 +485,7 @@ proc ps {value} {
 
 # Table
 set channel [open $table w]
-puts $channel "# flat timing of dpi_cluster, times in ps"
+puts $channel "# flat timing of $::env(FLAT_TOP), times in ps"
 puts $channel "corner $corner"
 puts $channel "mode $mode"
 puts $channel "source $::env(FLAT_SOURCE)"
