@@ -3,6 +3,19 @@
 CHECKS_DIR := $(BUILD)/checks
 SIM_RUN := $(SIM) sim --threads 4 --seed 1
 
+# Cluster testbenches of another top
+# They are written for the eight-engine top. Another top (CLUSTER_TOP, checks/checks.mk) runs copies of them under
+# module names of its own and with its engine count, written by checks/top_bench.py.
+CLUSTER_LEVEL = $(patsubst dpi_%,%,$(CLUSTER_TOP))
+CLUSTER_BENCHES = $(CHECKS_DIR)/benches
+
+# $(call bench_file,SOURCE,MODULE): the cluster testbench SOURCE, or its copy as MODULE for another top
+bench_file = $(if $(filter dpi_cluster,$(CLUSTER_TOP)),$(1),$(CLUSTER_BENCHES)/$(2).sv)
+
+# $(call bench_copy,SOURCE,MODULE): the command that writes that copy, with its &&, and nothing for the eight-engine top
+bench_copy = $(if $(filter dpi_cluster,$(CLUSTER_TOP)),,python3 checks/top_bench.py --top $(CLUSTER_TOP) \
+  --engines $(CLUSTER_ENGINES) --module $(2) $(1) $(CLUSTER_BENCHES)/$(2).sv &&)
+
 # The RTL instantiates two cells: the reset bypass takes the kit's model, the clock gate a bench model
 RESET_X_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v tb/dpi_reset_x_tb_icg_model.sv \
   $(addprefix $(CHECKS_DIR)/rtl_models/,$(addsuffix .v,$(SRAM_NAMES)))
@@ -10,12 +23,17 @@ RESET_X_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v 
 .PHONY: reset-x reset-x-engine reset-x-cluster reset-x-case
 reset-x: reset-x-engine reset-x-cluster
 
-# $(call reset_x,LEVEL,RTL,LOG): four-state reset simulation of one level's RTL
+# $(call reset_x,LEVEL,RTL,LOG): four-state reset simulation of one level's RTL, the engine or the cluster top
 # The RTL files are listed by the shell, because the failing case writes its copy in the same recipe.
+reset_x_name = $(if $(filter engine,$(1)),engine,$(CLUSTER_LEVEL))
+RESET_X_CLUSTER_TOP = dpi_reset_x_$(CLUSTER_LEVEL)_tb
+reset_x_bench = $(if $(filter engine,$(1)),tb/dpi_reset_x_engine_tb.sv, \
+  $(call bench_file,tb/dpi_reset_x_cluster_tb.sv,$(RESET_X_CLUSTER_TOP)))
 reset_x = mkdir -p $(CHECKS_DIR) && python3 checks/sim_models.py --out $(CHECKS_DIR)/rtl_models && \
-  python3 checks/run_bench.py --name "reset-x dpi_$(1)" --log $(3) -- \
+  $(if $(filter cluster,$(1)),$(call bench_copy,tb/dpi_reset_x_cluster_tb.sv,$(RESET_X_CLUSTER_TOP))) \
+  python3 checks/run_bench.py --name "reset-x dpi_$(reset_x_name)" --log $(3) -- \
     $(SIM_RUN) $(2)/dpi_pkg.sv $$(ls $(2)/*.sv | grep -v /dpi_pkg.sv) $(RESET_X_MODELS) \
-    tb/dpi_reset_x_$(1)_tb.sv --top dpi_reset_x_$(1)_tb
+    $(reset_x_bench) --top dpi_reset_x_$(reset_x_name)_tb
 
 reset-x-engine reset-x-cluster: reset-x-%:
 	@$(call reset_x,$*,$(RTL_DIR),$(CHECKS_DIR)/reset_x_$*.log)
@@ -44,12 +62,18 @@ SCAN_LEFS = $(CELL_LEFS) $(SRAM_LEFS) $(SCAN_ENGINE_LEF)
 .PHONY: scan-shift scan-shift-engine scan-shift-cluster scan-shift-case
 scan-shift: scan-shift-engine scan-shift-cluster
 
-# $(call scan_shift,LEVEL,NETLIST,EXTRA,OUT)
+# $(call scan_shift,LEVEL,NETLIST,EXTRA,OUT), LEVEL being the engine or the cluster top
+scan_name = $(if $(filter engine,$(1)),engine,$(CLUSTER_LEVEL))
+SCAN_CLUSTER_TOP = dpi_scan_tb_$(CLUSTER_LEVEL)
+scan_bench = $(if $(filter engine,$(1)),tb/dpi_scan_tb_engine.sv, \
+  $(call bench_file,tb/dpi_scan_tb_cluster.sv,$(SCAN_CLUSTER_TOP)))
 scan_shift = mkdir -p $(4) && python3 checks/sim_models.py --out $(CHECKS_DIR)/cell_models --cells && \
-  python3 checks/scan_shift.py --level dpi_$(1) --netlist $(2) $(3) $(addprefix --lef ,$(SCAN_LEFS)) \
-    --models $(CHECKS_DIR)/cell_models/models.f --package $(RTL_DIR)/dpi_pkg.sv --testbench tb/dpi_scan_tb_$(1).sv --out $(4) && \
-  python3 checks/run_bench.py --name "scan shift dpi_$(1)" --log $(4)/sim.log -- \
-    $(SIM_RUN) -nospecify +incdir+tb -f $(4)/files.f --top dpi_scan_tb_$(1) +chains=$(4)/chains.hex
+  $(if $(filter cluster,$(1)),$(call bench_copy,tb/dpi_scan_tb_cluster.sv,$(SCAN_CLUSTER_TOP))) \
+  python3 checks/scan_shift.py --level dpi_$(scan_name) --engines $(CLUSTER_ENGINES) --netlist $(2) $(3) \
+    $(addprefix --lef ,$(SCAN_LEFS)) --models $(CHECKS_DIR)/cell_models/models.f --package $(RTL_DIR)/dpi_pkg.sv \
+    --testbench $(scan_bench) --out $(4) && \
+  python3 checks/run_bench.py --name "scan shift dpi_$(scan_name)" --log $(4)/sim.log -- \
+    $(SIM_RUN) -nospecify +incdir+tb -f $(4)/files.f --top dpi_scan_tb_$(scan_name) +chains=$(4)/chains.hex
 
 scan-shift-engine:
 	@$(call scan_shift,engine,$(SCAN_ENGINE_NETLIST),,$(CHECKS_DIR)/scan_engine)
@@ -102,14 +126,20 @@ internal-checks-cl-code-case:
 internal-checks-match-case:
 	@$(call internal_patch_case,match_entry_every_cycle)
 
-# The cluster testbench inside a wrapper that adds internal assertions on the engines' decoders
-PROBE_BENCH = tb/dpi_bench_pkg.sv tb/dpi_cluster_tb.sv tb/dpi_cluster_probe_tb.sv
+# The cluster testbench inside a wrapper that adds internal assertions on the engines' decoders. PROBE_TB is the
+# folder of the testbenches, tb/ or the ECO's patched copies, and the top under check has its own bench there.
+PROBE_TB ?= tb
+PROBE_TOP = dpi_$(CLUSTER_LEVEL)_probe_tb
+PROBE_BENCH = $(PROBE_TB)/dpi_bench_pkg.sv $(PROBE_TB)/$(CLUSTER_TOP)_tb.sv \
+  $(call bench_file,$(PROBE_TB)/dpi_cluster_probe_tb.sv,$(PROBE_TOP))
 
 # $(call probe,RTL,LOG,PLUSARGS)
 probe = mkdir -p $(CHECKS_DIR) && python3 checks/sim_models.py --out $(CHECKS_DIR)/rtl_models && \
+  $(call bench_copy,$(PROBE_TB)/dpi_cluster_probe_tb.sv,$(PROBE_TOP)) \
+  { test -f $(PROBE_TB)/$(CLUSTER_TOP)_tb.sv || { echo "FAIL probe: no testbench $(PROBE_TB)/$(CLUSTER_TOP)_tb.sv"; false; } } && \
   python3 checks/run_bench.py --name "probe $(3)" --log $(2) -- \
-    $(SIM_RUN) $(1)/dpi_pkg.sv $$(ls $(1)/*.sv | grep -v /dpi_pkg.sv) $(RESET_X_MODELS) $(PROBE_BENCH) \
-    --top dpi_cluster_probe_tb $(3)
+    $(SIM_RUN) +incdir+$(PROBE_TB) $(1)/dpi_pkg.sv $$(ls $(1)/*.sv | grep -v /dpi_pkg.sv) $(RESET_X_MODELS) \
+    $(PROBE_BENCH) --top $(PROBE_TOP) $(3)
 
 .PHONY: mutant-probe mutant-probe-case reset-sweep-case
 mutant-probe:
@@ -129,6 +159,12 @@ mutant-probe-case:
 	  { $(call probe,$(PROBE_CASE)/entry,$(PROBE_CASE)/entry.log,+test=workload +seed=1); } || failed=$$((failed + 1)); \
 	  { $(call probe,$(PROBE_CASE)/length,$(PROBE_CASE)/length.log,+test=workload +seed=1); } || failed=$$((failed + 1)); \
 	  if [ $$failed -eq 2 ]; then exit 1; fi; echo "the probe passed on $$((2 - failed)) of the two survivors"
+
+# $(call probe_caught,FOLDER): each survivor's run in FOLDER must have failed on its own assertion, and not on a
+# missing bench or a compile error
+probe_caught = grep -q "FAIL engine [0-9]* code entry 10 changed between the rising edges" $(1)/entry.log && \
+  grep -q "FAIL engine [0-9]* length half of a copy loaded outside an act" $(1)/length.log || \
+  { echo "the probe did not catch both survivors by their assertions ($(1))"; exit 1; }
 
 # Failing case of the reset sweep: the ring node's acknowledge follows the core reset, so after a core reset the
 # core sees the last request again and a resume that crossed before the reset lands twice
