@@ -83,6 +83,18 @@ eco-reset-x: eco-rtl
 eco-internal-checks: eco-rtl
 	@$(MAKE) $(ECO_MAKE_ARGS) internal-checks RTL_DIR=$(ECO_RTL) CHECKS_DIR=$(ECO_CHECKS_DIR)
 
+# The internal assertions on the engines' decoders around the ECO's cluster bench
+.PHONY: eco-mutant-probe eco-mutant-probe-case
+eco-mutant-probe: eco-rtl eco-tb
+	@$(MAKE) $(ECO_MAKE_ARGS) mutant-probe RTL_DIR=$(ECO_RTL) PROBE_TB=$(ECO_TB) CHECKS_DIR=$(ECO_CHECKS_DIR)
+
+# Both cluster mutant survivors on the patched RTL, each of which the probe's own assertion must catch
+eco-mutant-probe-case: CASE_LOGS = $(ECO_DIR)/cases
+eco-mutant-probe-case: eco-rtl eco-tb
+	@$(call expect_failure,probe_survivors,$(MAKE) $(ECO_MAKE_ARGS) mutant-probe-case RTL_DIR=$(ECO_RTL) \
+	  PROBE_TB=$(ECO_TB) CHECKS_DIR=$(CASE_LOGS)/checks,internal assertions on the decoders)
+	@$(call probe_caught,$(CASE_LOGS)/checks/probe_case)
+
 # make signoff runs these after release 1.1's steps
 ECO_SIGNOFF_STEPS += eco-flat-timing eco-clock-skew eco-routed-check eco-latency-check eco-scan-shift eco-scan-paths \
-  eco-reset-x eco-internal-checks eco-proof eco-tb-netlist
+  eco-reset-x eco-internal-checks eco-mutant-probe eco-proof eco-tb-netlist
