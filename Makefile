@@ -11,6 +11,7 @@ include checks/flat.mk
 include checks/base_proof.mk
 include doc/integration.mk
 include eco/eco.mk
+include checks/cluster6.mk
 
 # The includes bring rules of their own, so the default is named
 .DEFAULT_GOAL := all
