@@ -57,7 +57,7 @@ Figures name the commit and the run (runs/index.rst) that made them; all come fr
 | Error 0x0b from the cluster's ports | caused by a test | the cluster bench's `parity_inject` run, on the RTL and on the cluster's netlists | so-cluster-eco-r5 | met |
 | Scan chains | 6 per engine | 6; chain 4 holds 1,682 flops, so the longest load is 1,682 shift cycles (1,680 in release 1.1) | `make eco-routed-check` in release-5 | met |
 
-Open items are listed in `signoff/pending`. Error 0x0b is caused from the ports in release 1.2; a copy's head byte on a row that goes bad in the middle of a stream stays out of reach, since a class-map write lands only in a paused engine. Four mutant survivors in each release change nothing at the ports: the engine's two are caught by register checks and the cluster's two by the internal assertions of `make mutant-probe`, on release 1.1's RTL, which the sign-off command's mutant check cannot count (the ECO changes only the ring node, and `make mutant-probe` was not run on its RTL). Other known weaknesses: no run sweeps a reset over every offset within a clock cycle with `PARITY_INJECT` set, so the interface's edge counts for clearing it rest on the reviewed design and one reset of each domain in the benches (design review ECO-1); the offset of a cut stream (0x0a) is checked exactly only in the cluster bench's unended-stream test; timing and power through the SRAMs rest on typical-only views; the bump array is an assumption that chip integration confirms with the package (specification, Power grid above M5); the drop that the sign-off reports rests on its solver tying each engine's pins to one node (about 1.9% on VDD without that tie, design review PG-1); DRC was judged on sampled windows, and one of the ECO's 13 new cells (`eco_3`) lies wholly inside no judged window of five draws of the engine and one of the cluster (runs/eco-parity.rst); and the cluster's sign-off must run alone at 3 jobs for its mutant proofs' memory (runs/release-1.2.rst).
+Open items are listed in `signoff/pending`. Error 0x0b is caused from the ports in release 1.2; a copy's head byte on a row that goes bad in the middle of a stream stays out of reach, since a class-map write lands only in a paused engine. Four mutant survivors in each release change nothing at the ports: the engine's two are caught by register checks and the cluster's two by the internal assertions of `make mutant-probe`, which the sign-off command's mutant check cannot count, on release 1.1's RTL and, with `make eco-mutant-probe`, on the ECO's patched RTL and benches. Other known weaknesses: no run sweeps a reset over every offset within a clock cycle with `PARITY_INJECT` set, so the interface's edge counts for clearing it rest on the reviewed design and one reset of each domain in the benches (design review ECO-1); the offset of a cut stream (0x0a) is checked exactly only in the cluster bench's unended-stream test; timing and power through the SRAMs rest on typical-only views; the bump array is an assumption that chip integration confirms with the package (specification, Power grid above M5); the drop that the sign-off reports rests on its solver tying each engine's pins to one node (about 1.9% on VDD without that tie, design review PG-1); DRC was judged on sampled windows, and one of the ECO's 13 new cells (`eco_3`) lies wholly inside no judged window of five draws of the engine and one of the cluster (runs/eco-parity.rst); and the cluster's sign-off must run alone at 3 jobs for its mutant proofs' memory (runs/release-1.2.rst).
 
 ## RTL freeze
 
@@ -78,6 +78,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 Release 1.2's parity-injection ECO lives in patches in `eco/` (the ECO document in `doc/`). `make eco` builds it on release 1.1's routed engine, which `make` builds first: the patched RTL's synthesis, the patch (`flow/eco_patch.py`), placement of the new cells into the locked engine, incremental routing, fill, GDS and views, and the cluster's GDS and database with the new engine; `make signoff-engine-eco` and `make signoff-cluster-eco` run the sign-off command on it. `make eco-rtl` and `make eco-tb` apply the RTL and bench patches to copies in `build/eco/`, and `signoff/dpi_engine_eco.toml` and `signoff/dpi_cluster_eco.toml` judge the patched design, so release 1.1 still builds and signs off from `rtl/` and `tb/`. `make eco-tb-runs` runs the new `parity_inject` runs of both benches on the patched RTL in the project's simulator, which the sign-off bench check does not do for the engine's extra bench, and `make eco-tb-case` runs them on release 1.1's RTL, where they must fail. `make eco-tb-netlist` runs the engine's `parity_inject` run on the ECO's routed engine netlist with the kit's cell models, since the sign-off command's gate-level simulation runs only the design file's bench, and `make eco-tb-netlist-case` runs it on release 1.1's routed netlist, where it must fail. `make eco-proof` proves the ECO's routed engine equal to release 1.1's with `PARITY_INJECT` held at 0, and `make eco-proof-case` must find two planted differences. `eco/drc_windows.py` lists which new cells lie in the DRC windows that a sign-off run judged.
 
 Release 1.3 makes the engine count a parameter of the cluster, dispatch, merge and ring controller, and the eight-engine top must stay as released. `make base-top-proof` takes release 1.1's RTL from the history (commit 31c10a9), synthesizes its top and today's with the same script and constraints and the engine as a black box, and proves the two netlists equal with the equivalence checker. It also prints whether they are equal byte for byte, which is only information, since the synthesis names could change without a change of function. `make base-top-proof-case` must find three planted differences: a tied lane, two slots swapped on the ring and a slot that dispatch never reaches. A clone without the commit's history fails the proof.
+
+The project's own checks serve both tops of the cluster. They take the top (`CLUSTER_TOP`, `dpi_cluster` by default) and its engine count (`CLUSTER_ENGINES`), read the aspect range from the level's layout settings, and judge the idle lanes of a top with fewer columns than the engine's lanes serve, which must be tied at their slots with their outputs left open. `checks/cluster6.mk` runs them on release 1.3's six-engine derivative with release 1.2's engine: `make cluster6-flat-timing`, `cluster6-clock-skew`, `cluster6-routed-check` (outline 560.304 x 321.84 um, aspect range 1.70 to 1.78), `cluster6-latency-check`, `cluster6-scan-shift` (40 chains), `cluster6-scan-paths`, `cluster6-reset-x`, `cluster6-internal-checks` and `cluster6-mutant-probe`, which `make signoff` runs after the derivative's sign-off run (`CLUSTER6_SIGNOFF_STEPS`). Each has a `-case` target that passes only when its check fails on its bad inputs. They read the sign-off exports of the derivative (`build/signoff/dpi_cluster6`) and of the ECO engine, and `CLUSTER6_BUILD`, `CLUSTER6_SIGNOFF` and `SIGNOFF_OUT` point them at another build's layouts and runs, which are then only read. The cluster's reset, scan and probe testbenches run for the derivative as copies that `checks/top_bench.py` writes at run time with its module names and engine count, and the probe runs around the derivative's own cluster bench, `tb/dpi_cluster6_tb.sv`.
 
 `make integration-tables` rewrites the generated parts of the integration notes and the bus plan from one build: from its layouts the pins and supply pins, the power grid, the scan chains, the bus plan's stations, channel crossings and the repeaters of the ring, reset and test nets; from the sign-off runs of both levels the power, the IR drop, the drc result, the clock arrivals and the cluster's port budgets; and from the flat run the engine's port budgets, the slack of every slot and every long-bus segment, the link tables and the spread of the engine clock pins. It stops unless the layouts are those that the sign-off runs checked and the flat run read the sign-off runs' netlists and parasitics, and it writes no document unless every block could be read. The documents name the runs, so they are given on the command line as `ENGINE_LAYOUT_RUN`, `CLUSTER_LAYOUT_RUN`, `ENGINE_SIGNOFF_RUN`, `CLUSTER_SIGNOFF_RUN`, `FLAT_RUN` and `RUN_COMMIT` (by default the checked-out commit). `INTEGRATION_BUILD`, `INTEGRATION_SIGNOFF` and `INTEGRATION_FLAT` point it at another build's layouts, sign-off runs and flat run (`ENGINE_SIGNOFF_DIR` and `CLUSTER_SIGNOFF_DIR` at single runs). For the ECO, whose build keeps release 1.1's chains and adds flops to them, `INTEGRATION_STITCH_BUILD` names the build whose stitching gives the chains and `INTEGRATION_CHAIN_REPORT` the routed floorplan check's output whose engine chain lengths replace the stitching's. The hand-off models are compared with flat timing only by `make handoff-compare`, so its output is optional: `HANDOFF_COMPARE` names it and `HANDOFF_COMPARE_RUN` the hand-off run, and without them the notes say that no comparison was run on the build. `make integration-tables-case` must fail on its bad inputs.
 
