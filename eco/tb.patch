@@ -1,6 +1,6 @@
 --- a/tb/dpi_cluster_tb.sv
 +++ b/tb/dpi_cluster_tb.sv
-@@ -18,6 +18,11 @@
+@@ -26,6 +26,11 @@
    localparam int BROADCAST = 63;
    localparam int LONG_WAIT = 2000000;
  
@@ -12,7 +12,7 @@
    // Clocks and resets
    logic clk = 1'b0;
    logic ring_clk = 1'b0;
-@@ -242,6 +247,8 @@
+@@ -250,6 +255,8 @@
    int reply_count = 0;
    ring_node_t ring_nodes [RING_NODES];
    logic [15:0] table_words [$];
@@ -21,7 +21,7 @@
  
    // Reads run as jobs of the ring process, one at a time
    localparam int JOB_CHECK = 0;
-@@ -844,6 +851,7 @@
+@@ -861,6 +868,7 @@
  
      // Drive
      job_step();
@@ -29,7 +29,7 @@
      if (ring_rst_n && ring_release_age >= 0 && ring_after_release.size() > 0) word = ring_after_release.pop_front();
      else if (ring_queue.size() > 0) begin
        word = ring_queue.pop_front();
-@@ -979,6 +987,18 @@
+@@ -996,6 +1004,18 @@
      jobs_done++;
    endfunction
  
@@ -48,7 +48,7 @@
    function automatic int submit_job(input int kind, input int hop, input int address, input logic [15:0] mask,
                                      input logic [15:0] value, input string when, input bit at_core_release = 1'b0);
      ring_job_t job;
-@@ -1043,6 +1063,11 @@
+@@ -1060,6 +1080,11 @@
      table_words.push_back({8'd0, accept_mem[0]});
    endfunction
  
@@ -60,7 +60,7 @@
    // ACCEPT_BASE goes to each engine by its own hop, because a control row at hop 0 is the cluster's own.
    function automatic void push_tables(input int hop);
      for (int part = 0; part < 4; part++) begin
-@@ -1216,9 +1241,11 @@
+@@ -1233,9 +1258,11 @@
    endfunction
  
    // Streams built here go after the loaded cases. Their records come from the tables as the DFA is defined:
@@ -74,7 +74,7 @@
      int stream;
      int line;
      int record;
-@@ -1258,12 +1285,12 @@
+@@ -1275,12 +1302,12 @@
          record++;
        end
      end
@@ -89,7 +89,7 @@
      stream_count++;
      return stream;
    endfunction
-@@ -2077,6 +2104,197 @@
+@@ -2098,6 +2125,197 @@
      wait_credits_home();
    endtask
  
@@ -287,7 +287,7 @@
    // One process per run, so that the simulator builds each as a function of its own
    initial begin
      while (!started) @(posedge clk);
-@@ -2132,6 +2350,15 @@
+@@ -2153,6 +2371,15 @@
  
    initial begin
      while (!started) @(posedge clk);
@@ -303,7 +303,7 @@
      if (test_name == "resets") begin
        start_up();
        load_and_resume_all();
-@@ -2191,6 +2418,7 @@
+@@ -2212,6 +2439,7 @@
        "resets": cycle_limit = 57000;
        "reset_sweep": cycle_limit = 43000;
        "reset_start": cycle_limit = 6000;
@@ -311,7 +311,7 @@
        default: ;
      endcase
  
-@@ -2200,11 +2428,13 @@
+@@ -2221,11 +2449,13 @@
        "every_slot": cases = '{"short", "bad_header", "malformed", "far", "blocks"};
        "load_while_streaming", "resets": cases = '{"short", "workload"};
        "reset_sweep", "reset_start": ;

@@ -1,11 +1,19 @@
-// Self-checking testbench of dpi_cluster
+// Self-checking testbench of dpi_cluster, and of dpi_cluster6 through tb/dpi_cluster6_tb.sv
 `timescale 1ns / 1ps
 
-module dpi_cluster_tb;
+`ifndef DPI_CLUSTER_TB_NAME
+`define DPI_CLUSTER_TB_NAME dpi_cluster_tb
+`define DPI_CLUSTER_TB_DUT dpi_cluster
+`define DPI_CLUSTER_TB_ENGINES dpi_pkg::NUM_ENGINES
+`endif
+
+module `DPI_CLUSTER_TB_NAME;
   import dpi_pkg::*;
   import dpi_bench_pkg::*;
 
-  localparam int N = NUM_ENGINES;
+  localparam int N = `DPI_CLUSTER_TB_ENGINES;
+  localparam int COLUMNS = N / 2;
+  localparam int CHAINS = N * ENGINE_CHAINS + TOP_CHAINS;
   localparam int STREAM_LINES = 1 << 17;
   localparam int RECORD_LINES = 1 << 17;
   localparam int MAX_STREAMS = 4096;
@@ -47,10 +55,10 @@ module dpi_cluster_tb;
   wire [15:0] ring_out_data;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [CLUSTER_CHAINS-1:0] scan_in = '0;
-  wire [CLUSTER_CHAINS-1:0] scan_out;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire [CHAINS-1:0] scan_out;
 
-  dpi_cluster dut (
+  `DPI_CLUSTER_TB_DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
@@ -295,6 +303,15 @@ module dpi_cluster_tb;
 
   function automatic int segment_index(input int slot, input int index);
     return (segment_head[slot] + index) % SLOT_STREAMS;
+  endfunction
+
+  function automatic string open_slots_text();
+    string text;
+    text = "";
+    for (int slot = 0; slot < N; slot++) begin
+      if (segment_count(slot) > 0) text = {text, $sformatf(" %0d", slot)};
+    end
+    return text == "" ? "" : {", with streams still open on slots", text};
   endfunction
 
   // Clocks
@@ -633,7 +650,7 @@ module dpi_cluster_tb;
   always @(negedge clk) begin
     cycle++;
     core_outputs_at_fall = core_outputs;
-    if (cycle > cycle_limit) fail_now("watchdog: the run took too many cycles");
+    if (cycle > cycle_limit) fail_now({"watchdog: the run took too many cycles", open_slots_text()});
     if (wait_deadline >= 0 && cycle > wait_deadline) fail_now({"timed out waiting for ", waiting_for});
     core_reset_step();
     ingress_step();
@@ -1814,8 +1831,8 @@ module dpi_cluster_tb;
         fail_now($sformatf("%s: engine %0d lost a write whose crossing ended before the reset", what, slot));
       landed = {landed, write_outcome[slot] == OUTCOME_LANDED ? "1" : "0"};
     end
-    $display("%s: pin %0.2f ns after engine 0 took the write, landed in engines 0 to 7: %s", what,
-             pin_time - flip_time, landed);
+    $display("%s: pin %0.2f ns after engine 0 took the write, landed in engines 0 to %0d: %s", what,
+             pin_time - flip_time, N - 1, landed);
   endfunction
 
   // Core reset of minimum length, its pin falling at the offset-th falling edge of clk after engine 0's flip (0 and
@@ -1997,19 +2014,22 @@ module dpi_cluster_tb;
         if (latency[slot] < lowest) lowest = latency[slot];
         if (latency[slot] > highest) highest = latency[slot];
       end
-      for (int column = 0; column < N / 2; column++) columns[column] = 0;
+      for (int column = 0; column < COLUMNS; column++) columns[column] = 0;
       for (int slot = 0; slot < N; slot++) begin
-        if ((latency[slot] - lowest) % 2 != 0 || (latency[slot] - lowest) / 2 >= N / 2)
+        if ((latency[slot] - lowest) % 2 != 0 || (latency[slot] - lowest) / 2 >= COLUMNS)
           fail_now($sformatf("slot %0d latency %0d is not the nearest slot's plus two cycles a column", slot, latency[slot]));
         else
           columns[(latency[slot] - lowest) / 2]++;
       end
-      for (int column = 0; column < N / 2; column++) begin
+      for (int column = 0; column < COLUMNS; column++) begin
         if (columns[column] != 2) fail_now($sformatf("%0d slots at column %0d of the latency, expected 2", columns[column], column));
       end
-      if (highest - lowest != 2 * LANES)
-        fail_now($sformatf("farthest slot is %0d cycles behind the nearest, expected %0d", highest - lowest, 2 * LANES));
-      if (lowest < 4 || highest < 10) fail_now("a record came back sooner than the registers on its path allow");
+      // Each column past the first adds a forward station and a return station
+      if (highest - lowest != 2 * (COLUMNS - 1))
+        fail_now($sformatf("farthest slot is %0d cycles behind the nearest, expected %0d", highest - lowest,
+                           2 * (COLUMNS - 1)));
+      if (lowest < 4 || highest < 2 * COLUMNS + 2)
+        fail_now("a record came back sooner than the registers on its path allow");
       if (pass == 0 && highest > 64)
         fail_now($sformatf("a gzip header error took %0d cycles to come back from the farthest slot", highest));
     end
@@ -2017,19 +2037,20 @@ module dpi_cluster_tb;
     wait_credits_home();
   endtask
 
-  // Malformed, far and cut streams on some slots and short ones on others, with back-pressure
+  // Malformed streams on the north row's slots, far streams and short ones on the south row's, and cut streams on
+  // the last slot, with back-pressure
   task automatic run_faults();
     int cut;
 
     ready_percent = 60;
     gap_percent = 20;
-    spread_case("malformed", 0, 4);
-    spread_case("far", 4, 3);
+    spread_case("malformed", 0, COLUMNS);
+    spread_case("far", COLUMNS, COLUMNS - 1);
     cut = longest_stream("short");
-    queue_stream(7, cut, stream_beats[cut] / 2);
-    queue_stream(7, first_of("short"));
-    queue_stream(7, first_of("short") + 1, 0);
-    spread_case("short", 4, 4);
+    queue_stream(N - 1, cut, stream_beats[cut] / 2);
+    queue_stream(N - 1, first_of("short"));
+    queue_stream(N - 1, first_of("short") + 1, 0);
+    spread_case("short", COLUMNS, COLUMNS);
     wait_streams_done();
     ready_percent = 100;
     gap_percent = 0;
@@ -2183,9 +2204,9 @@ module dpi_cluster_tb;
     $display("test %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns", test_name, seed, period_ns, ring_period_ns);
 
     // The watchdog fires at about one and a half times the run's length, twice for the short start runs, so that a
-    // run that no longer ends fails in seconds.
+    // run that no longer ends fails in seconds. The workload's length goes with the bytes that each engine takes.
     case (test_name)
-      "workload": cycle_limit = 53000;
+      "workload": cycle_limit = 53000 * 8 / N;
       "every_slot": cycle_limit = 60000;
       "load_while_streaming": cycle_limit = 44000;
       "resets": cycle_limit = 57000;
