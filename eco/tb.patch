@@ -12,7 +12,7 @@
    // Clocks and resets
    logic clk = 1'b0;
    logic ring_clk = 1'b0;
-@@ -250,6 +255,8 @@
+@@ -259,6 +264,8 @@
    int reply_count = 0;
    ring_node_t ring_nodes [RING_NODES];
    logic [15:0] table_words [$];
@@ -21,7 +21,7 @@
  
    // Reads run as jobs of the ring process, one at a time
    localparam int JOB_CHECK = 0;
-@@ -861,6 +868,7 @@
+@@ -886,6 +893,7 @@
  
      // Drive
      job_step();
@@ -29,7 +29,7 @@
      if (ring_rst_n && ring_release_age >= 0 && ring_after_release.size() > 0) word = ring_after_release.pop_front();
      else if (ring_queue.size() > 0) begin
        word = ring_queue.pop_front();
-@@ -996,6 +1004,18 @@
+@@ -1026,6 +1034,18 @@
      jobs_done++;
    endfunction
  
@@ -48,7 +48,7 @@
    function automatic int submit_job(input int kind, input int hop, input int address, input logic [15:0] mask,
                                      input logic [15:0] value, input string when, input bit at_core_release = 1'b0);
      ring_job_t job;
-@@ -1060,6 +1080,11 @@
+@@ -1090,6 +1110,11 @@
      table_words.push_back({8'd0, accept_mem[0]});
    endfunction
  
@@ -60,7 +60,7 @@
    // ACCEPT_BASE goes to each engine by its own hop, because a control row at hop 0 is the cluster's own.
    function automatic void push_tables(input int hop);
      for (int part = 0; part < 4; part++) begin
-@@ -1233,9 +1258,11 @@
+@@ -1263,9 +1288,11 @@
    endfunction
  
    // Streams built here go after the loaded cases. Their records come from the tables as the DFA is defined:
@@ -74,7 +74,7 @@
      int stream;
      int line;
      int record;
-@@ -1275,12 +1302,12 @@
+@@ -1305,12 +1332,12 @@
          record++;
        end
      end
@@ -89,8 +89,8 @@
      stream_count++;
      return stream;
    endfunction
-@@ -2098,6 +2125,197 @@
-     wait_credits_home();
+@@ -2249,6 +2276,197 @@
+     $display("absent slots: %0d beats sent to slot numbers %0d to %0d, all dropped", stray_sent, N, (1 << SLOT_BITS) - 1);
    endtask
  
 +  // Literal streams over class-map row 60 to 63, one with the records of a good row and one with those of a bad
@@ -287,7 +287,7 @@
    // One process per run, so that the simulator builds each as a function of its own
    initial begin
      while (!started) @(posedge clk);
-@@ -2153,6 +2371,15 @@
+@@ -2315,6 +2533,15 @@
  
    initial begin
      while (!started) @(posedge clk);
@@ -303,18 +303,18 @@
      if (test_name == "resets") begin
        start_up();
        load_and_resume_all();
-@@ -2212,6 +2439,7 @@
-       "resets": cycle_limit = 57000;
+@@ -2375,6 +2602,7 @@
        "reset_sweep": cycle_limit = 43000;
        "reset_start": cycle_limit = 6000;
+       "absent_slots": cycle_limit = 35000;
 +      "parity_inject": cycle_limit = 48000;
        default: ;
      endcase
  
-@@ -2221,11 +2449,13 @@
-       "every_slot": cases = '{"short", "bad_header", "malformed", "far", "blocks"};
+@@ -2385,11 +2613,13 @@
        "load_while_streaming", "resets": cases = '{"short", "workload"};
        "reset_sweep", "reset_start": ;
+       "absent_slots": cases.push_back("short");
 +      "parity_inject": cases = '{"parity", "workload"};
        default: fail_now($sformatf("unknown test '%s'", test_name));
      endcase

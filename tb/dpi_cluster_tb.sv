@@ -171,6 +171,12 @@ module `DPI_CLUSTER_TB_NAME;
   bit junk_at_release = 1'b0;
   logic [SLOT_BITS-1:0] junk_slot = '0;
 
+  // Beats for slot numbers that no engine has, sent between the sender's own beats
+  ingress_beat_t stray_beats [$];
+  logic [SLOT_BITS-1:0] stray_slots [$];
+  int stray_percent = 0;
+  longint stray_sent = 0;
+
   // Result side
   int ready_percent = 100;
   bit out_hold = 1'b0;
@@ -246,6 +252,9 @@ module `DPI_CLUSTER_TB_NAME;
   } ring_job_t;
 
   ring_entry_t ring_delay_line [$];
+  bit ring_watch_armed = 1'b0;
+  int ring_watch_left = 0;
+  logic [16:0] ring_seen [$];
   ring_reply_t reply_queue [$];
   int reply_count = 0;
   ring_node_t ring_nodes [RING_NODES];
@@ -750,6 +759,18 @@ module `DPI_CLUSTER_TB_NAME;
       return;
     end
 
+    if (stray_beats.size() > 0 && sender_up && in_link_up === 1'b1 && random_percent(stray_percent)) begin
+      beat = stray_beats.pop_front();
+      in_valid = 1'b1;
+      in_sop = beat.sop;
+      in_eop = beat.eop;
+      in_slot = stray_slots.pop_front();
+      in_bytes = beat.bytes;
+      in_data = beat.data;
+      stray_sent++;
+      return;
+    end
+
     // The next slot in turn that has both a beat and a credit
     if (!sender_up || in_link_up !== 1'b1 || random_percent(gap_percent)) return;
     found = 1'b0;
@@ -833,6 +854,10 @@ module `DPI_CLUSTER_TB_NAME;
       end
       default: ;
     endcase
+    if (ring_watch_left > 0) begin
+      ring_seen.push_back({ring_out_valid, ring_out_data});
+      ring_watch_left--;
+    end
 
     // Reset pin, which loses the words already on their way once it has acted
     if (ring_reset_request > 0) begin
@@ -867,6 +892,11 @@ module `DPI_CLUSTER_TB_NAME;
       if (ring_mark_armed) begin
         ring_mark_armed = 1'b0;
         ring_mark_time = $realtime;
+      end
+      if (ring_watch_armed) begin
+        ring_watch_armed = 1'b0;
+        ring_watch_left = RING_DELAY + ring_queue.size() + 1;
+        ring_seen.delete();
       end
     end else begin
       word = 17'd0;
@@ -2098,6 +2128,127 @@ module `DPI_CLUSTER_TB_NAME;
     wait_credits_home();
   endtask
 
+  // A command for a hop that no engine of the cluster has passes through every node, and leaves ring_out N + 2
+  // cycles after it entered with its count N + 1 lower, its check bits rewritten and its data words unchanged.
+  task automatic check_pass_through(input logic [15:0] words [$]);
+    logic [16:0] expected;
+    int header_index;
+
+    while ((ring_queue.size() != 0 || ring_window || jobs.size() != 0 || reply_count != 0) && !failed)
+      @(posedge ring_clk);
+    repeat (RING_DELAY + 2) @(posedge ring_clk);
+    ring_watch_armed = 1'b1;
+    foreach (words[i]) ring_push(words[i]);
+    ring_push_idle();
+    while ((ring_watch_armed || ring_watch_left > 0) && !failed) @(posedge ring_clk);
+
+    header_index = RING_DELAY - 1;
+    for (int i = 0; i < ring_seen.size(); i++) begin
+      if (i == header_index) expected = {1'b1, ring_header(words[0][15:12], words[0][11:6] - 6'(N + 1))};
+      else if (i > header_index && i - header_index < words.size()) expected = {1'b1, words[i - header_index]};
+      else expected = 17'd0;
+      if (ring_seen[i][16] !== expected[16] || (expected[16] && ring_seen[i][15:0] !== expected[15:0]))
+        fail_now($sformatf("command %04h: ring_out %0d cycles after its header entered is %b/%04h, expected %b/%04h",
+                           words[0], i + 1, ring_seen[i][16], ring_seen[i][15:0], expected[16], expected[15:0]));
+    end
+  endtask
+
+  // Every beat of a stream, for a slot number without an engine
+  function automatic void queue_stray_stream(input int slot_number, input int stream);
+    ingress_beat_t beat;
+    int line;
+
+    line = stream_line[stream];
+    beat = '0;
+    beat.sop = 1'b1;
+    beat.data = {random_word64(), random_word64()};
+    beat.data[15:0] = stream_mem[line][15:0];
+    stray_beats.push_back(beat);
+    stray_slots.push_back(SLOT_BITS'(slot_number));
+    for (int index = 0; index < stream_beats[stream]; index++) begin
+      beat.sop = 1'b0;
+      beat.eop = index == stream_beats[stream] - 1;
+      beat.bytes = 4'(stream_mem[line + 1 + index][139:132] - 8'd1);
+      beat.data = stream_mem[line + 1 + index][127:0];
+      stray_beats.push_back(beat);
+      stray_slots.push_back(SLOT_BITS'(slot_number));
+    end
+  endfunction
+
+  task automatic wait_strays_sent();
+    wait_limit("the stray beats to be sent", 20000);
+    while (stray_beats.size() > 0 && !failed) @(posedge clk);
+    wait_deadline = -1;
+  endtask
+
+  // Slot numbers past the last engine, which a cluster of fewer than eight engines has: slot s would be in_slot s at
+  // the ingress and hop s + 1 on the ring. Nothing may act on them, and the engines that exist carry on unchanged.
+  task automatic run_absent_slots();
+    logic [15:0] words [$];
+    longint credits_before;
+    longint beats_before;
+    int first;
+    int count;
+
+    first = first_of("short");
+    count = count_of("short");
+
+    // Commands for the absent hops while the engines run: none pauses, and a write sets no WRITE_DROPPED
+    for (int slot = N; slot < 1 << SLOT_BITS; slot++) begin
+      words = '{ring_header(RING_READ, 6'(slot + 1)), 16'h0000, 16'(random_next())};
+      check_pass_through(words);
+      words = '{ring_header(RING_WRITE, 6'(slot + 1)), {TABLE_CONTROL, 14'd0}, 16'h00ff};
+      check_pass_through(words);
+      words = '{ring_header(RING_PAUSE, 6'(slot + 1))};
+      check_pass_through(words);
+    end
+    expect_all_status(16'hffff, 16'h0002, "running engines after commands for absent hops");
+
+    // Table writes and resumes for the absent hops while every engine is paused: none takes them
+    ring_command(RING_PAUSE, BROADCAST);
+    wait_all_paused();
+    for (int slot = N; slot < 1 << SLOT_BITS; slot++) begin
+      garbage_words(4 * 64);
+      ring_write(slot + 1, TABLE_CLASS, 0);
+      garbage_words(8 * 32);
+      ring_write(slot + 1, TABLE_TRANS_LOW, 0);
+      table_words.delete();
+      table_words.push_back(16'h00ff);
+      ring_write(slot + 1, TABLE_CONTROL, 0);
+      ring_command(RING_RESUME, slot + 1);
+    end
+    ring_settle();
+    expect_all_status(16'hffff, 16'h0013, "paused engines after writes and resumes for absent hops");
+    resume_all();
+    expect_all_status(16'hffff, 16'h0002, "after a broadcast resume");
+
+    // Stray beats with every credit home: none may bring a credit back
+    wait_credits_home();
+    credits_before = credits_returned;
+    beats_before = beats_sent;
+    for (int slot = N; slot < 1 << SLOT_BITS; slot++) queue_stray_stream(slot, first);
+    stray_percent = 100;
+    wait_strays_sent();
+    repeat (20) @(posedge clk);
+    if (credits_returned != credits_before) fail_now("a credit came back for a beat of an absent slot");
+
+    // Stray streams among the sender's own, on every slot. The tables loaded before must still hold, each stream
+    // must give its exact records, and every credit must stand for one beat of an engine's slot.
+    stray_percent = 30;
+    for (int round = 0; round < 3; round++) begin
+      for (int slot = 0; slot < N; slot++) queue_stream(slot, first + (slot + round) % count);
+      for (int slot = N; slot < 1 << SLOT_BITS; slot++) queue_stray_stream(slot, first + (slot + round) % count);
+    end
+    wait_strays_sent();
+    wait_streams_done();
+    wait_credits_home();
+    stray_percent = 0;
+    if (credits_returned - credits_before != beats_sent - beats_before)
+      fail_now($sformatf("%0d credits came back for %0d beats sent to the engines' slots", credits_returned - credits_before,
+                         beats_sent - beats_before));
+    $display("absent slots: %0d beats sent to slot numbers %0d to %0d, all dropped", stray_sent, N, (1 << SLOT_BITS) - 1);
+  endtask
+
   // One process per run, so that the simulator builds each as a function of its own
   initial begin
     while (!started) @(posedge clk);
@@ -2147,6 +2298,17 @@ module `DPI_CLUSTER_TB_NAME;
     if (test_name == "reset_start") begin
       start_minimum();
       run_reset_start();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    while (!started) @(posedge clk);
+    if (test_name == "absent_slots") begin
+      if (N >= 1 << SLOT_BITS) fail_now("every slot number has an engine in this cluster");
+      start_up();
+      load_and_resume_all();
+      run_absent_slots();
       finished = 1'b1;
     end
   end
@@ -2212,6 +2374,7 @@ module `DPI_CLUSTER_TB_NAME;
       "resets": cycle_limit = 57000;
       "reset_sweep": cycle_limit = 43000;
       "reset_start": cycle_limit = 6000;
+      "absent_slots": cycle_limit = 35000;
       default: ;
     endcase
 
@@ -2221,6 +2384,7 @@ module `DPI_CLUSTER_TB_NAME;
       "every_slot": cases = '{"short", "bad_header", "malformed", "far", "blocks"};
       "load_while_streaming", "resets": cases = '{"short", "workload"};
       "reset_sweep", "reset_start": ;
+      "absent_slots": cases.push_back("short");
       default: fail_now($sformatf("unknown test '%s'", test_name));
     endcase
     load_rules();
