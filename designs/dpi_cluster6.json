@@ -79,6 +79,7 @@
       "+test=reset_start +order=core_last +seed=3 +verilator+rand+reset+2",
       "+test=reset_start +order=ring_last +seed=4 +verilator+rand+reset+2",
       "+test=parity_inject",
+      "+test=parity_reset_sweep",
       "+test=absent_slots"
     ],
     "timescale": "1ns/1ps"

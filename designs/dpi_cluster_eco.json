@@ -74,7 +74,8 @@
       "+test=reset_start +order=together +seed=2 +verilator+rand+reset+2",
       "+test=reset_start +order=core_last +seed=3 +verilator+rand+reset+2",
       "+test=reset_start +order=ring_last +seed=4 +verilator+rand+reset+2",
-      "+test=parity_inject"
+      "+test=parity_inject",
+      "+test=parity_reset_sweep"
     ],
     "timescale": "1ns/1ps"
   },

@@ -107,12 +107,13 @@ files = ["build/eco/tb/dpi_bench_pkg.sv", "build/eco/tb/dpi_engine_tb.sv", "buil
 plusargs = ["+test=parity"]
 timescale = "1ns/1ps"
 
-# PARITY_INJECT set and cleared over the ring, through both resets. It needs no backdoor, but the design file's
-# bench is full.
+# PARITY_INJECT set and cleared over the ring, through both resets, and a reset of minimum length in every cycle of
+# the crossing of the control word that sets it. Neither needs a backdoor, but the design file's bench already holds
+# the twelve runs that the command takes.
 [[extra_bench]]
 top = "dpi_engine_tb"
 files = ["build/eco/tb/dpi_bench_pkg.sv", "build/eco/tb/dpi_engine_tb.sv"]
-plusargs = ["+test=parity_inject"]
+plusargs = ["+test=parity_inject", "+test=parity_reset_sweep"]
 timescale = "1ns/1ps"
 
 # Coverage exclusions, for code that no input at the ports reaches
