@@ -176,39 +176,42 @@ reset-sweep-case:
 	@! cmp -s $(RTL_DIR)/dpi_ring_node.sv $(SWEEP_CASE)/dpi_ring_node.sv
 	@$(call probe,$(SWEEP_CASE),$(SWEEP_CASE)/sweep.log,+test=reset_sweep +seed=5)
 
-# The ECO benches' parity_inject runs on the patched RTL. The sign-off command's bench check leaves out the engine's,
-# an extra bench that only its coverage and mutant checks run.
+# The ECO benches' parity_inject runs, and the engine bench's parity_reset_sweep, on the patched RTL. The sign-off
+# command's bench check leaves out the engine's two, extra benches that only its coverage and mutant checks run.
 ECO_TB_RUNS := $(CHECKS_DIR)/eco_tb
 
-# $(call eco_tb_run,LEVEL,RTL,LOG)
+# $(call eco_tb_run,LEVEL,RTL,LOG[,TEST]), TEST parity_inject unless given
 eco_tb_run = python3 checks/sim_models.py --out $(CHECKS_DIR)/rtl_models && \
-  python3 checks/run_bench.py --name "parity_inject dpi_$(1)" --prefix "BENCH " --log $(3) -- \
+  python3 checks/run_bench.py --name "$(or $(4),parity_inject) dpi_$(1)" --prefix "BENCH " --log $(3) -- \
     $(SIM_RUN) $(2)/dpi_pkg.sv $$(ls $(2)/*.sv | grep -v /dpi_pkg.sv) $(RESET_X_MODELS) \
-    $(ECO_TB)/dpi_bench_pkg.sv $(ECO_TB)/dpi_$(1)_tb.sv --top dpi_$(1)_tb +test=parity_inject
+    $(ECO_TB)/dpi_bench_pkg.sv $(ECO_TB)/dpi_$(1)_tb.sv --top dpi_$(1)_tb +test=$(or $(4),parity_inject)
 
 .PHONY: eco-tb-runs
 eco-tb-runs: eco-rtl eco-tb
 	@mkdir -p $(ECO_TB_RUNS)
 	@$(call eco_tb_run,engine,$(ECO_RTL),$(ECO_TB_RUNS)/engine.log)
+	@$(call eco_tb_run,engine,$(ECO_RTL),$(ECO_TB_RUNS)/engine_sweep.log,parity_reset_sweep)
 	@$(call eco_tb_run,cluster,$(ECO_RTL),$(ECO_TB_RUNS)/cluster.log)
 
-# Failing case of the ECO benches: the parity_inject runs on release 1.1's RTL, which ignores PARITY_INJECT, must stop
-# at the first error 0x0b record that does not come
+# Failing case of the ECO benches: on release 1.1's RTL, which ignores PARITY_INJECT, the parity_inject runs must stop
+# at the first error 0x0b record that does not come, and the engine's parity_reset_sweep at the first row 62 that
+# stays good though it landed before a reset with the bit set
 ECO_TB_CASE := $(CHECKS_DIR)/eco_tb_case
 
-# $(call eco_tb_case,LEVEL,MESSAGE)
+# $(call eco_tb_case,LEVEL,MESSAGE[,TEST])
 eco_tb_case = mkdir -p $(ECO_TB_CASE) && \
-  if $(call eco_tb_run,$(1),$(RTL_DIR),$(ECO_TB_CASE)/$(1).log); then \
-    echo "eco-tb-case: the $(1) run passed on release 1.1's RTL, but must fail"; exit 1; \
-  elif ! grep -qF "BENCH FAIL: $(2)" $(ECO_TB_CASE)/$(1).log; then \
-    echo "eco-tb-case: the $(1) run failed without '$(2)'"; exit 1; \
+  if $(call eco_tb_run,$(1),$(RTL_DIR),$(ECO_TB_CASE)/$(1)$(if $(3),_$(3)).log,$(3)); then \
+    echo "eco-tb-case: the $(1) run $(or $(3),parity_inject) passed on release 1.1's RTL, but must fail"; exit 1; \
+  elif ! grep -qF "BENCH FAIL: $(2)" $(ECO_TB_CASE)/$(1)$(if $(3),_$(3)).log; then \
+    echo "eco-tb-case: the $(1) run $(or $(3),parity_inject) failed without '$(2)'"; exit 1; \
   fi; \
-  echo "eco-tb-case: the $(1) run failed on release 1.1's RTL as it must, with '$(2)'"
+  echo "eco-tb-case: the $(1) run $(or $(3),parity_inject) failed on release 1.1's RTL as it must, with '$(2)'"
 
 .PHONY: eco-tb-case
 eco-tb-case: eco-tb
 	@$(call eco_tb_case,engine,record mismatch on stream tag 4b00 record 3)
 	@$(call eco_tb_case,cluster,record mismatch on slot 5 stream tag 4b00 record 3)
+	@$(call eco_tb_case,engine,core reset at 35: row 62 is good,parity_reset_sweep)
 
 # The engine bench's parity_inject run on a routed engine netlist, with the kit's cell models: the sign-off command's
 # gate-level simulation runs the design file's bench only, and the engine's parity_inject run is an extra bench
