@@ -143,7 +143,7 @@ Release 1.2 (parity injection) was reviewed before its layout work by readers wh
      - medium
      - The interface's reset table counts from the engine's own pins with setup met at the first edge. At the cluster, ``rst_n`` falls 100 ps after a ``clk`` edge. The cluster's synchronizer asserts after edge 2 and the engine's after edge 4, so ``PARITY_INJECT`` clears at edge 5 and not by edge 3. A class-map row captured at edge 3 lands at edge 4 with the bad bit, after the table says that the injection has ended. ``ring_rst_n`` at the cluster takes 4 ``ring_clk`` edges and then 3 ``clk`` edges. If the pin falls inside the setup window of an edge, each synchronizer can take one edge more.
      - Give the counts from both levels' pins (engine: 3 ``clk`` edges, or 2 ``ring_clk`` and then 3 ``clk`` edges; cluster: 5 ``clk`` edges, or 4 ``ring_clk`` and then 3 ``clk`` edges). Each count can grow by one edge of each synchronizer's clock when the pin falls close to an edge.
-     - the reset table of the interface page, with the counts from both levels' pins; the ``parity_inject`` runs of both benches reset each domain once in mid-traffic with the bit set, and check the bit cleared, the rows written after the reset good and an access in the first cycle after it. A sweep of each reset over every offset within one ``clk`` and one ``ring_clk`` cycle was planned here and is not written: the edge counts themselves are not checked by any run
+     - the reset table of the interface page, with the counts from both levels' pins; the ``parity_inject`` runs of both benches reset each domain once in mid-traffic with the bit set, and check the bit cleared, the rows written after the reset good and an access in the first cycle after it. From release 1.3 ``parity_reset_sweep`` in both ECO benches sweeps a minimum-length reset of each domain and of both over every cycle of the control word's crossing and checks that the bit lands whole or is cleared (the specification's parity injection runs). It judges where the word lands and which rows take the bit, and accepts either outcome inside a window of about 10 ``clk`` cycles where the interface leaves it open, so the interface's exact edge counts are still not checked by any run
    * - ECO-2
      - medium
      - ``held_inject`` is sound as a crossing. It is written on the edge that flips the request toggle and captured under ``capture``, the same as ``held_data``. The engine's crossing declarations name ``held_op``, ``held_table``, ``held_row`` and ``held_data`` one by one, though, so the ECO engine's crossing check finds ``u_ring_node.held_inject`` (``ring_clk``) into ``u_ring_node.tbl_inject`` (``clk``) in no declared crossing.
@@ -169,3 +169,70 @@ Release 1.2 (parity injection) was reviewed before its layout work by readers wh
      - The specification's engine bench section says that error 0x0b cannot be caused at the ports, and only the backdoor run covers it. From release 1.2 a ring write of 0x0180 to control row 0, followed by class-map row 15, causes it at the ports. No bench run drives ``PARITY_INJECT``, and the ECO's make include sets a bench folder that no rule uses.
      - The specification describes a ring-only run: the interface's example, a broadcast variant with one engine not paused, and a clear with bit 8 at 0. This run belongs in the design file's bench, so it also runs on netlists. The backdoor run stays for the decoder.
      - cluster bench ``test=parity_inject`` (broadcast and per slot) in the design file's bench, so it also runs on netlists; engine bench ``test=parity_inject`` as an extra bench of the ECO's engine configuration, since the engine's design file already holds twelve runs, so it runs on the RTL only (the sign-off bench and coverage checks, and ``make eco-tb-runs``)
+
+Release 1.3 (six-engine derivative) was reviewed after its first routed layout by a reader who had no part in it. The reader worked the derivative's section of the specification, the interface's six-engine cluster and the requirements through a stream to each slot, slots 6 and 7 in every field, the unused lanes in flat timing and scan, each reset alone in mid-traffic, the ring through six nodes and the channel and strip capacity of the new outline, and checked cases against the RTL and the routed layout. The fixes were applied before the derivative's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C6-1
+     - high
+     - A stream to slot 3 never ends. The lane wiring set a slot's row by the package's four columns, so at six engines slot 3 was wired as north column 3: its own link came from slot 2's tied lane 0, slot 4's lane 0 was read by nothing, and its ready came from slot 2. Slot 3 returned its 8 link credits, took 8 beats that went nowhere and then stalled. The routed layout carried two buses that crossed an engine to make those connections.
+     - Set the row from the top's own column count (``ROW`` = ``ENGINES``/2). The eight-engine top is unchanged, and its synthesized netlist stays byte for byte the same.
+     - the six-engine cluster bench's ``every_slot`` and workload runs, which stream to every slot; ``make cluster6-flat-timing``, whose lane plan fails on the faulty netlist (321 faults on a saved copy of it); ``make base-top-proof`` for the eight-engine top
+   * - C6-2
+     - high
+     - The specification says that the west edge keeps its port order, but both tops placed their pins freely, and 332 of 334 shared ports stood at different heights (``in_data[0]`` at 197.5 um in one and 133.2 um in the other), so a chip could not take one top's place for the other.
+     - The derivative places every port at the position of the eight-engine cluster's port of the same name, read from that cluster's floorplan.
+     - the derivative's floorplan (332 of 332 signal ports at the eight-engine positions), and the sign-off command's pin checks of each run
+   * - C6-3
+     - high
+     - The requirements ask for a cluster of about 2.3:1, and the derivative is 1.74:1 with its floorplan check widened to 1.70 to 1.78. No record showed the deviation as accepted.
+     - The specification records the deviation and the reason that the plan gives for it: a 2.3:1 derivative would need a new engine layout of the same area, and the derivative reuses the released engine unchanged.
+     - the specification's derivative section; ``make cluster6-routed-check``, which holds the derivative to its own range and fails on the eight-engine outline
+   * - C6-4
+     - medium
+     - No target timed the derivative flat. The flat session linked the eight-engine top by name, and the lane plan would have reported the derivative's planned ties as faults.
+     - Flat timing, clock balance and the other own checks take the top and its engine count, and the lane plan holds every unused lane of a top with spare lanes tied at its slot and open at its outputs.
+     - ``make cluster6-flat-timing`` and ``cluster6-clock-skew`` with their failing cases, in ``make signoff``
+   * - C6-5
+     - medium
+     - The specification refers to a run record of the derivative for its drop, cells as placed, SRAM count and area, and none existed. The claim that the drop keeps the eight-engine margin was argued, not measured.
+     - Write the run record from the derivative's sign-off run, and take the drop from its IR check.
+     - the derivative's run record and its sign-off run's IR check
+   * - C6-6
+     - medium
+     - The specification's test section expects the cluster's ID to read 8 and a reset to meet eight engines at eight points, and no run of the derivative's bench was named for slots 6 and 7.
+     - The cluster testbench follows the engine count, and a run of its own causes every slot-6 and slot-7 case of the interface.
+     - the six-engine cluster bench (every run of the eight-engine bench, and ``absent_slots``)
+   * - C6-7
+     - low
+     - A driver written for eight engines that sends hop 8 to reach slot 7 reaches the node after next on the die, which may be an engine of the next cluster.
+     - The interface states the hazard and asks a driver to count hops from each cluster's ID register.
+     - the interface's six-engine cluster section
+   * - C6-8
+     - low
+     - The specification said that an unused lane's stations hold their reset state, but the forward stations' data fields have no reset and never load. Their faults cannot be reached by a capture test.
+     - Correct the wording and state the untestable faults.
+     - the specification's derivative section
+   * - C6-9
+     - low
+     - The text placed the west-edge ties and the last column's, but not the inner columns' east-edge ties.
+     - Give the tie count of every channel and strip.
+     - the specification's derivative section, against the routed layout's 1,645 ties; ``make cluster6-flat-timing``'s lane plan
+   * - C6-10
+     - low
+     - The center channel's repeaters were left to the flow with no rule to check.
+     - State the eight-engine rule (a repeater at least every 150 um for the 320 ps slew limit), which the sign-off slew check holds.
+     - the sign-off command's electrical check of the derivative
+   * - C6-11
+     - low
+     - The derivative's latency figures stood in both the specification and the interface.
+     - Keep them in the interface only.
+     - ``make cluster6-latency-check``

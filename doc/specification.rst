@@ -358,6 +358,8 @@ The cluster run does the same in engine 5 (hop 6). ``PARITY_INJECT`` is set in t
 
 ``make eco-tb-case`` runs both on the RTL of release 1.1 in the project's simulator. Each must fail at the fourth record of 0x4b00, the error record that does not come.
 
+Release 1.3 adds ``parity_reset_sweep`` to both ECO benches, for the requirement that a reset may fall in any cycle of a transfer between the clocks. A control word sets ``PARITY_INJECT`` with ``ACCEPT_BASE`` 0xff, a class-map write of row 62 follows it, and a reset of minimum length (core, ring or both) falls in the crossing. Row 63 is written after the reset. Streams over rows 60, 62 and 63 then show whether the word landed and which rows took the bit. The bit must never land without its ``ACCEPT_BASE``, a word whose crossing has ended must never be lost, row 63 must be good unless the word reached the engine after the reset had ended, and row 62 must be bad if it landed with the bit set before the reset and good if the reset came first. The engine run places 69 resets, at every ``clk`` cycle from four before the control word's flip to the end of row 62's crossing and at every ring cycle. It is an extra bench of the engine's configuration, so the sign-off bench check leaves it out and ``make eco-tb-runs`` runs it. The cluster run broadcasts the word, so each of its 21 resets meets the engines at different points of their crossings, and it covers every cycle of the crossing only over the engines taken together. Where the interface leaves the outcome open the checks accept either, within a window of about 10 ``clk`` cycles.
+
 Reset tests
 ~~~~~~~~~~~
 
@@ -568,6 +570,11 @@ Clock, ring and test
 ``clk`` and ``ring_clk`` enter at the middle of the west edge and run along the center channel, and the tree balances the six engine clock pins within 20 ps. The ring runs from the top strip through N0 to N2, crosses the center channel and comes back through S2 to S0 (slots 3 to 5), then through one register to ``ring_out``: 8 cycles. The scan ports are 6 x 6 + 4 = 40, chain c of slot s at bit 6s + c and the top's four chains at bits 36 to 39.
 
 The engine is not timed again. Its port budgets hold unchanged in all six slots, and the top must meet the outside share of every engine link, lane and ring segment. Flat timing with extracted parasitics checks that in every slot, in both modes at SS and FF.
+
+Bench
+~~~~~
+
+The cluster testbench runs at six engines with every run of the ECO's eight-engine bench: the sustained workload, ``every_slot``, ``load_while_streaming``, ``resets``, ``reset_sweep``, the three ``reset_start`` orders, ``parity_inject`` and ``parity_reset_sweep``. Its checks follow the engine count: the ID register reads 6, the ring delay is 8 cycles, the farthest slot's latency is 2 x (columns - 1) cycles behind the nearest's, and a reset of the sweep meets six engines at six points. ``absent_slots`` causes every case of the interface's table for slots 6 and 7. Reads, writes and pauses sent to hops 7 and 8 must leave ``ring_out`` 8 cycles later with the count 7 lower, new check bits and their data unchanged, while running engines stay running without WRITE_DROPPED. Writes and resumes to those hops must reach no paused engine. Streams on ``in_slot`` 6 and 7, sent while idle and in the middle of traffic, must leave every record exact and every credit matched to a real beat.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
