@@ -8,6 +8,12 @@ own timing and sign-off saw. ``make handoff`` writes the views into ``build/hand
 them, reads every abstract and model back into the router, and checks the cluster's GDS. ``make handoff-compare``
 then times each level's model against its flat netlist, port by port.
 
+The six-engine derivative ``dpi_cluster6`` (560.304 x 321.84 um) is handed on the same way by ``make handoff6`` and
+``make handoff6-compare``. Its folder, ``build/handoff6/``, holds release 1.2's engine, written from the ECO's
+layouts as ``make eco-handoff-source`` leaves them, and the derivative with that engine in all six slots. The
+derivative's top cell, macro and model are all named ``dpi_cluster6``, so both clusters can be read into one chip
+library.
+
 Files of a level
 ----------------
 
@@ -42,7 +48,8 @@ files are read with them wherever the engine is needed as more than a black box.
      - constraints of each mode as the router resolves them on the routed level
      - constraints session of that mode
    * - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``
-     - the project's constraints as written
+     - the project's constraints as written. Both clusters read ``dpi_cluster.func.sdc`` and ``dpi_cluster.shift.sdc``,
+       which count the engines from the scan ports
      - copied
 
 The top folder also holds ``manifest.toml`` and ``flat/``, which takes the flat timing tables and reports as they
@@ -52,8 +59,9 @@ Supply pins
 -----------
 
 The engine's VDD and VSS pins are its M5 straps, with the M1 and M2 rails as further shapes. The cluster's are its
-M9 and M8 mesh, with shapes on M6, M2 and M1 as well. The read-back check fails if a level has no power or ground
-pin on those layers (M5 for the engine, M8 and M9 for the cluster).
+M9 and M8 mesh, with shapes on M6, M2 and M1 as well, and the derivative's grid is the same over a narrower die. The
+read-back check fails if a level has no power or ground pin on those layers (M5 for the engine, M8 and M9 for both
+clusters).
 
 Timing models
 -------------
@@ -123,11 +131,12 @@ Checks
    * - Check
      - Fails on
    * - Read-back (``make handoff``)
-     - any error or warning of the LEF or Liberty reader, a LEF without the level's macro or with a class other than
-       BLOCK, missing supply pin shapes on the layers named above, a model whose pins differ from the abstract's
-       signal pins
+     - any error or warning of the LEF or Liberty reader, a LEF without a macro of the level's name or with a class
+       other than BLOCK, missing supply pin shapes on the layers named above, a model whose pins differ from the
+       abstract's signal pins
    * - GDS (``make handoff``)
-     - a top cell other than the level, a cluster with other than eight ``dpi_engine`` instances, an empty engine cell
+     - a top cell other than the level, a cluster with other than its own count of ``dpi_engine`` instances (eight in
+       ``dpi_cluster``, six in ``dpi_cluster6``), an empty engine cell
    * - Stamps (``make handoff``)
      - a routed database or flow GDS that changed during the hand-off
    * - Comparison (``make handoff-compare``)
@@ -135,7 +144,8 @@ Checks
        reported, not judged
 
 ``make handoff-case`` runs each check on the bad inputs in ``tests/cases/checks/handoff`` and passes only if every
-listed fault is reported.
+listed fault is reported. Two of them belong to the derivative: a six-engine abstract and a six-engine GDS that both
+keep the eight-engine cluster's name, and a ``dpi_cluster6`` GDS with eight engines.
 
 The comparison sets every input and output delay to 0 from the clock's edge at its port, with 5 fF on each output
 and no uncertainty. Both sides take the functional derates, and the flat side the SRAM derates and the slot
@@ -151,9 +161,20 @@ Settings
    * - Variable
      - Default
      - Meaning
+   * - ``HANDOFF_LEVELS``
+     - ``dpi_engine dpi_cluster``
+     - the engine and one cluster; ``make handoff6`` sets ``dpi_engine dpi_cluster6``
    * - ``HANDOFF_SOURCE``
      - ``$(BUILD)``
-     - folder with ``dpi_engine/`` and ``dpi_cluster/`` of the routed levels; with the default, make builds them first
+     - folder with ``dpi_engine/`` and the cluster's folder of the routed levels; with the default, make builds them
+       first
+   * - ``HANDOFF_SOURCE_LEVEL``
+     - empty
+     - a folder of its own for one level (``HANDOFF_SOURCE_dpi_engine``); ``make handoff6`` sets it to the ECO's
+       hand-off source
+   * - ``HANDOFF6_DIR``, ``HANDOFF6_FLAT_DIR``
+     - ``$(BUILD)/handoff6``, ``$(BUILD)/flat6``
+     - output folder and flat timing folder of ``make handoff6``
    * - ``HANDOFF_DIR``
      - ``$(BUILD)/handoff``
      - output folder
@@ -165,4 +186,5 @@ Settings
      - folder whose ``timing_*.txt``, ``skew_*.txt`` and ``reports/*.rpt`` are handed on
 
 ``make handoff`` never runs flat timing, so that the views can be handed on without it. ``make handoff-flat`` runs
-``make flat-timing clock-skew`` first and then ``make handoff``.
+``make flat-timing clock-skew`` first and then ``make handoff``, and ``make handoff6-flat`` runs the derivative's
+``make cluster6-flat-timing cluster6-clock-skew`` and then ``make handoff6``.

@@ -10,6 +10,9 @@ set inputs [dict get {flat {COMPARE_SDC COMPARE_NETLISTS COMPARE_SPEF} model {CO
     $::compare_side]
 if {[info exists ::env(SLOT_SPEF)]} {
     lappend inputs SLOT_SPEF
+    if {![info exists ::env(COMPARE_SLOTS)] || ![string is integer -strict $::env(COMPARE_SLOTS)]} {
+        error "missing input COMPARE_SLOTS: the engine count of the cluster is not set"
+    }
 }
 foreach name $inputs {
     if {![info exists ::env($name)] || ![llength $::env($name)]} {
@@ -51,8 +54,8 @@ if {$::compare_side eq "flat"} {
     read_spef $::env(COMPARE_SPEF)
     if {[info exists ::env(SLOT_SPEF)]} {
         set slots [lsort -dictionary [lmap cell [get_cells -filter "ref_name == dpi_engine" *] {get_full_name $cell}]]
-        if {[llength $slots] != 8} {
-            error "[llength $slots] engine slots found, 8 expected"
+        if {[llength $slots] != $::env(COMPARE_SLOTS)} {
+            error "[llength $slots] engine slots found, $::env(COMPARE_SLOTS) expected"
         }
         foreach slot $slots {
             read_spef -path $slot $::env(SLOT_SPEF)
@@ -75,8 +78,9 @@ proc worst {side direction port} {
     return $slack
 }
 
+set kind [expr {$level eq "dpi_engine" ? "engine" : "cluster"}]
 set groups [dict get {
-    dpi_cluster {
+    cluster {
         ingress_in {in_up in_valid in_sop in_eop in_slot[*] in_bytes[*] in_data[*]}
         ingress_out {in_link_up in_credit[*]}
         egress_in {out_ready}
@@ -84,7 +88,7 @@ set groups [dict get {
         ring_in {ring_in_valid ring_in_data[*]}
         ring_out {ring_out_valid ring_out_data[*]}
     }
-    dpi_engine {
+    engine {
         link_in {dl_valid dl_sop dl_eop dl_bytes[*] dl_data[*] rl_ready}
         link_out {dl_credit rl_valid rl_data[*]}
         lane_in {dlane_in_valid[*] dlane_in_sop[*] dlane_in_eop[*] dlane_in_bytes[*] dlane_in_data[*]
@@ -94,7 +98,7 @@ set groups [dict get {
         ring_in {ring_in_valid ring_in_data[*]}
         ring_out {ring_out_valid ring_out_data[*]}
     }
-} $level]
+} $kind]
 
 set channel [open $table.new w]
 puts $channel "# port slack, times in ps"

@@ -9,9 +9,7 @@ import sys
 from datetime import datetime, timezone
 from pathlib import Path
 
-LEVELS = ("dpi_engine", "dpi_cluster")
 BLOCK = "dpi_engine"
-SLOTS = 8
 
 
 class HandoffError(Exception):
@@ -19,11 +17,11 @@ class HandoffError(Exception):
 
 
 # Files of one level: name, stage that made it, the step whose commit record it takes, what it is for
-def level_files(level):
+def level_files(level, slots, sdc_name):
     views = "hand-off views session"
     return [
         (f"{level}.gds", "final", "copy_gds", "layout, fillers placed and merged with the cell layouts" +
-         (f", the engine in each of the {SLOTS} slots" if level == "dpi_cluster" else "")),
+         (f", the engine in each of the {slots} slots" if slots else "")),
         (f"{level}.lef", f"{views}, slow", "views_slow", "abstract: pins by layer, obstructions, supply pins"),
         (f"{level}_slow.lib", f"{views}, slow", "views_slow", "timing model at SS, functional mode"),
         (f"{level}_typical.lib", f"{views}, typical", "views_typical", "timing model at TT, functional mode"),
@@ -37,9 +35,9 @@ def level_files(level):
          "functional mode, as resolved on the routed level"),
         (f"{level}_shift.sdc", "hand-off constraints session, shift", "sdc_shift",
          "scan shift mode, as resolved on the routed level"),
-        (f"constraints/{level}.func.sdc", "constraints, copied", f"copy_{level}.func",
+        (f"constraints/{sdc_name}.func.sdc", "constraints, copied", f"copy_{sdc_name}.func",
          "functional mode as written, sources the sign-off helper"),
-        (f"constraints/{level}.shift.sdc", "constraints, copied", f"copy_{level}.shift",
+        (f"constraints/{sdc_name}.shift.sdc", "constraints, copied", f"copy_{sdc_name}.shift",
          "scan shift mode as written, sources the sign-off helper"),
     ]
 
@@ -109,6 +107,20 @@ def quote(text):
     return '"' + str(text).replace("\\", "\\\\").replace('"', '\\"') + '"'
 
 
+def pairs(values, option, kind=str):
+    """LEVEL=VALUE arguments as a dict"""
+    found = {}
+    for value in values or []:
+        level, _, item = value.partition("=")
+        if not level or not item:
+            raise HandoffError(f"{option} {value}: LEVEL=VALUE expected")
+        try:
+            found[level] = kind(item)
+        except ValueError:
+            raise HandoffError(f"{option} {value}: {item} is not a number") from None
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -120,7 +132,11 @@ def main():
     stamps.add_argument("stamps", nargs="+", type=Path)
     write = commands.add_parser("write", help="check the hand-off folder and write its manifest")
     write.add_argument("--handoff", type=Path, required=True)
-    write.add_argument("--source", type=Path, required=True, help="build folder of the routed levels")
+    write.add_argument("--level", action="append", required=True,
+                       help="LEVEL=FOLDER, a level to hand off and the build folder of its routed layout")
+    write.add_argument("--slots", action="append", help="LEVEL=N, the engine instances that a cluster must hold")
+    write.add_argument("--constraints", action="append",
+                       help="LEVEL=NAME, where the level reads constraints/NAME.MODE.sdc")
     write.add_argument("--run", required=True)
     write.add_argument("--source-run", default="")
     write.add_argument("--flat-run", default="")
@@ -139,18 +155,27 @@ def main():
     try:
         commit = git("rev-parse", "HEAD")
         dirty = bool(git("status", "--porcelain", "--untracked-files=no"))
+        sources = {level: Path(folder) for level, folder in pairs(args.level, "--level").items()}
+        slots = pairs(args.slots, "--slots", int)
+        sdc_names = pairs(args.constraints, "--constraints")
     except HandoffError as error:
         print(f"FAIL {error}")
         return 1
+    clusters = [level for level in sources if level != BLOCK]
+    if len(clusters) != 1 or sorted(slots) != clusters:
+        print(f"FAIL one cluster level with its engine count expected, got levels {', '.join(sources)} and slots "
+              f"for {', '.join(slots) or 'none'}")
+        return 1
+    cluster = clusters[0]
 
     faults = []
     entries = []
-    for level in LEVELS:
-        database = args.source / level / "final.odb"
+    for level, source in sources.items():
+        database = source / level / "final.odb"
         if not database.is_file():
             faults.append(f"no routed database {database}")
             continue
-        for name, stage, step, content in level_files(level):
+        for name, stage, step, content in level_files(level, slots.get(level, 0), sdc_names.get(level, level)):
             path = args.handoff / level / name
             if not path.is_file() or path.stat().st_size == 0:
                 faults.append(f"missing or empty: {path}")
@@ -163,10 +188,10 @@ def main():
                 continue
             step_commit, *mark = record.read_text().split()
             if stage == "final":
-                entry["source"] = str(args.source / level / "final.gds")
+                entry["source"] = str(source / level / "final.gds")
                 entry["source_run"] = args.source_run or "not named"
-                faults.extend(check_gds(path, level, SLOTS if level == "dpi_cluster" else 0))
-                if sha256(args.source / level / "final.gds") != entry["sha256"]:
+                faults.extend(check_gds(path, level, slots.get(level, 0)))
+                if sha256(source / level / "final.gds") != entry["sha256"]:
                     faults.append(f"{path}: the flow's GDS changed after it was copied, run the hand-off again")
             else:
                 entry["source"] = str(database)
@@ -185,7 +210,7 @@ def main():
 
     # Flat timing reports, if any were copied in
     for path in sorted((args.handoff / "flat").glob("*")):
-        entries.append({"path": f"flat/{path.name}", "level": "dpi_cluster with every slot flat",
+        entries.append({"path": f"flat/{path.name}", "level": f"{cluster} with every slot flat",
                         "content": "flat timing " + ("report" if path.suffix == ".rpt" else "table"),
                         "stage": "flat timing",
                         "run": args.flat_run or "not named", "commit": "that of the flat run",
@@ -196,9 +221,9 @@ def main():
     if faults:
         return 1
 
-    databases = {level: sha256(args.source / level / "final.odb") for level in LEVELS}
+    databases = {level: sha256(source / level / "final.odb") for level, source in sources.items()}
     lines = [
-        "# Hand-off of dpi_engine and dpi_cluster, written by flow/handoff_manifest.py",
+        f"# Hand-off of {' and '.join(sources)}, written by flow/handoff_manifest.py",
         "# Timing through the SRAMs rests on their typical-only views: models with estimate = true are estimates.",
         "# Every model was written from the functional SDC without set_driving_cell. In the cluster's model the checks",
         "# at the inputs carry the functional OCV derates and the clock-to-output arcs do not, so a reader must derate",
@@ -212,9 +237,12 @@ def main():
         f"commit = {quote(commit)}",
         f"dirty = {'true' if dirty else 'false'}",
         f"written = {quote(datetime.now(timezone.utc).strftime('%Y-%m-%dT%H:%M:%SZ'))}",
-        f"source = {quote(args.source)}",
-        f"source_run = {quote(args.source_run or 'not named')}",
     ]
+    if len(set(sources.values())) == 1:
+        lines.append(f"source = {quote(next(iter(sources.values())))}")
+    else:
+        lines += [f"source.{level} = {quote(source)}" for level, source in sources.items()]
+    lines.append(f"source_run = {quote(args.source_run or 'not named')}")
     for level, digest in databases.items():
         lines.append(f"source_sha256.{level} = {quote(digest)}")
     for entry in entries:
