@@ -8,11 +8,16 @@ import re
 import sys
 from pathlib import Path
 
-ENGINE_COUNT = 8
-COLUMNS = ENGINE_COUNT // 2
-LANES = COLUMNS - 1
+# Engines, columns and the engine's lanes, as the layout stands: read_floorplan sets them from the cluster's DEF and
+# the engine's abstract, and a long-bus table read alone sets the first two
+ENGINE_COUNT = None
+COLUMNS = None
+LANES = None
 LINK_BITS = 70
 RESULT_BITS = 65
+
+# Title of the integration notes that the bus tables cite
+NOTES = "Chamoli-DPI integration notes"
 
 # Register groups inside the engine whose centroids stand for the stations of the bus plan
 ENGINE_GROUPS = {
@@ -24,11 +29,14 @@ ENGINE_GROUPS = {
     "core_reset": r"u_core_reset\.",
     "ring_reset": r"u_ring_reset\.",
 }
-for lane in range(LANES):
-    ENGINE_GROUPS[f"forward{lane}"] = rf"forward_lane\[{lane}\]\.u_station\.out_"
-    ENGINE_GROUPS[f"credit{lane}"] = rf"forward_lane\[{lane}\]\.u_station\.in_credit"
-    ENGINE_GROUPS[f"return{lane}"] = rf"return_lane\[{lane}\]\.u_station\.(out|skid)_"
-    ENGINE_GROUPS[f"ready{lane}"] = rf"return_lane\[{lane}\]\.u_station\.in_ready"
+
+
+def lane_groups(lanes):
+    for lane in range(lanes):
+        ENGINE_GROUPS[f"forward{lane}"] = rf"forward_lane\[{lane}\]\.u_station\.out_"
+        ENGINE_GROUPS[f"credit{lane}"] = rf"forward_lane\[{lane}\]\.u_station\.in_credit"
+        ENGINE_GROUPS[f"return{lane}"] = rf"return_lane\[{lane}\]\.u_station\.(out|skid)_"
+        ENGINE_GROUPS[f"ready{lane}"] = rf"return_lane\[{lane}\]\.u_station\.in_ready"
 
 
 def read_lef(paths):
@@ -52,6 +60,7 @@ def read_lef(paths):
 
 def read_def(path):
     components = {}
+    orientations = {}
     pins = {}
     nets = {}
     die = None
@@ -72,8 +81,9 @@ def read_def(path):
             if section == "COMPONENTS":
                 match = re.match(r"\s*- (\S+) (\S+) .*?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
                 if match and not match.group(2).startswith(("FILLER", "DECAP")):
-                    components[match.group(1).replace("\\", "")] = (
-                        match.group(2), int(match.group(3)) / 1000, int(match.group(4)) / 1000)
+                    name = match.group(1).replace("\\", "")
+                    components[name] = (match.group(2), int(match.group(3)) / 1000, int(match.group(4)) / 1000)
+                    orientations[name] = match.group(5)
             elif section == "PINS":
                 match = re.match(r"\s*- (\S+) \+ NET \S+( \+ SPECIAL)?", line)
                 if match:
@@ -108,7 +118,7 @@ def read_def(path):
                     current["wire"][wire.group(1)] += (abs(x1 - x0) + abs(y1 - y0)) / 1000
     if die is None:
         sys.exit(f"layout_tables: {path} has no DIEAREA")
-    return die, components, pins, nets
+    return die, components, pins, nets, orientations
 
 
 def read_engine_pins(engine_lef):
@@ -130,7 +140,7 @@ def read_engine_pins(engine_lef):
 class Cluster:
     def __init__(self, def_path, lefs):
         self.directions, self.sizes, _ = read_lef(lefs)
-        self.die, self.components, self.pins, self.nets = read_def(def_path)
+        self.die, self.components, self.pins, self.nets, self.orientations = read_def(def_path)
         self.def_path = def_path
         self.pin_net = {}
         for name, net in self.nets.items():
@@ -213,6 +223,45 @@ class Cluster:
 def engine_origin(cluster, slot):
     master, x, y = cluster.components[f"u_engine[{slot}]"]
     return x, y
+
+
+def set_slots(count, where):
+    """Takes the engine count of a layout or a long-bus table, which must agree with any read before"""
+    global ENGINE_COUNT, COLUMNS
+    if count < 2 or count % 2:
+        sys.exit(f"layout_tables: {where} gives {count} engines, not two full rows")
+    if ENGINE_COUNT is not None and count != ENGINE_COUNT:
+        sys.exit(f"layout_tables: {where} gives {count} engines, where {ENGINE_COUNT} were read before")
+    ENGINE_COUNT, COLUMNS = count, count // 2
+
+
+def read_floorplan(cluster, engine_pins):
+    """Engine count, columns and lanes of the layout, with every slot where the slot numbering puts it: column c of
+    the north row holds slot c, column c of the south row slot N - 1 - c, and the south row is mirrored"""
+    global LANES
+    slots = {}
+    for name, (master, x, y) in cluster.components.items():
+        match = re.fullmatch(r"u_engine\[(\d+)\]", name)
+        if match and master == "dpi_engine":
+            slots[int(match.group(1))] = (x, y, cluster.orientations[name])
+    if sorted(slots) != list(range(len(slots))):
+        sys.exit(f"layout_tables: {cluster.def_path} holds the engines {sorted(slots)}, not slots 0 to N - 1")
+    set_slots(len(slots), cluster.def_path)
+    xs = sorted({x for x, _, _ in slots.values()})
+    ys = sorted({y for _, y, _ in slots.values()})
+    if len(xs) != COLUMNS or len(ys) != 2:
+        sys.exit(f"layout_tables: the {ENGINE_COUNT} engines of {cluster.def_path} stand in {len(ys)} rows of "
+                 f"{len(xs)} columns, not in two rows of {COLUMNS}")
+    for slot, place in sorted(slots.items()):
+        north = slot < COLUMNS
+        expected = (xs[column(slot)], ys[1] if north else ys[0], "N" if north else "FS")
+        if place != expected:
+            sys.exit(f"layout_tables: u_engine[{slot}] stands at {place[0]}, {place[1]} {place[2]}, where the slot "
+                     f"numbering puts it at {expected[0]}, {expected[1]} {expected[2]}")
+    LANES = len([name for name in engine_pins if re.fullmatch(r"dlane_in_valid\[\d+\]", name)])
+    if not LANES:
+        sys.exit("layout_tables: the engine's abstract has no lane pins (dlane_in_valid)")
+    lane_groups(LANES)
 
 
 def column(slot):
@@ -337,9 +386,10 @@ def pin_prose(cluster, runs):
     if "in_data" not in spans:
         sys.exit("layout_tables: the cluster's DEF has no in_data pins")
     north = height - places[-1]
+    south = f"south {places[0]:.1f} um and the " if places[0] > 1 else ""
     span = (f"In {runs['cluster']} the {len(signals)} signal pins occupy the west edge from y {places[0]:.3f} to "
-            f"{places[-1]:.3f} um. The north {north:.1f} um of the west edge and the other three edges carry no "
-            f"signal pin.\n")
+            f"{places[-1]:.3f} um. The {south}north {north:.1f} um of the west edge and the other three edges carry "
+            f"no signal pin.\n")
     exceptions = f", apart from {' and '.join(f'``{name}``' for name in off_grid)}," if off_grid else ","
     shape = (f"Every signal pin of {runs['cluster']} is a rectangle of {pin_width} x {pin_height} nm on {layer}, "
              f"touching the west edge, on a {number(pitch)} um pitch{exceptions} and ``in_data`` alone spans "
@@ -465,7 +515,7 @@ def chain_report_counts(report):
     return counts
 
 
-def chains_table(cluster, stitch_logs, engine_height, runs, chain_report=None, counted=None):
+def chains_table(cluster, stitch_logs, engine_height, runs, chain_report=None, counted=None, own_stitching=False):
     lengths = {}
     for log in stitch_logs:
         for index, clock, flops in re.findall(r"chain (\d+) \((\w+)\): (\d+) flops", Path(log).read_text()):
@@ -512,9 +562,16 @@ def chains_table(cluster, stitch_logs, engine_height, runs, chain_report=None, c
                      f"{cluster.pins[f'scan_in[{chain}]']['pos'][1]:.3f}",
                      f"{cluster.pins[f'scan_out[{chain}]']['pos'][1]:.3f}", repeaters, length])
     longest = max(flops for _, flops in lengths.values())
-    stitching = (f"the scan stitching of the layouts that the ECO of {runs['engine']} started from, with the engine "
-                 f"chains' flops counted in {runs['engine']} by the routed floorplan check (``make routed-check``), "
-                 if chain_report else f"the scan stitching of runs {runs['engine']} and {runs['cluster']} ")
+    if chain_report and own_stitching:
+        stitching = (f"the scan stitching of run {runs['cluster']} and of the engine layout that the ECO of "
+                     f"{runs['engine']} started from, with the engine chains' flops counted in {runs['engine']} by the "
+                     f"routed floorplan check (``make eco-routed-check``), ")
+    elif chain_report:
+        stitching = (f"the scan stitching of the layouts that the ECO of {runs['engine']} started from, with the "
+                     f"engine chains' flops counted in {runs['engine']} by the routed floorplan check "
+                     f"(``make routed-check``), ")
+    else:
+        stitching = f"the scan stitching of runs {runs['engine']} and {runs['cluster']} "
     source = (f"``make integration-tables`` wrote the table from {stitching}and the cluster's final DEF (``doc/layout_tables.py chains``), which stops "
               "if a chain's ports do not reach the engine pins that their bit number names. The longest chain holds "
               f"{longest:,} flip-flops, so a full load takes {longest:,} shift cycles.\n\n")
@@ -525,7 +582,7 @@ def chains_table(cluster, stitch_logs, engine_height, runs, chain_report=None, c
 
 def engine_points(engine_def):
     """Centroid of each register group of the bus plan, in the engine's own coordinates"""
-    _, engine_components, _, _ = read_def(engine_def)
+    _, engine_components, _, _, _ = read_def(engine_def)
     points = {}
     for name, pattern in ENGINE_GROUPS.items():
         matches = [(x, y) for instance, (master, x, y) in engine_components.items() if re.match(pattern, instance)]
@@ -656,7 +713,7 @@ def segments(cluster, engine_def, engine_height):
 
     print()
     east_pins = [name for name in cluster.pins_of_engine if cluster.engine_pin_edge[name] == "east"]
-    for west in (0, 1, 2, 7, 6, 5):
+    for west in [slot for slot in range(ENGINE_COUNT) if column(slot) < COLUMNS - 1]:
         straight = 0
         repeated = 0
         for pin in east_pins:
@@ -666,18 +723,15 @@ def segments(cluster, engine_def, engine_height):
             repeated += any(cluster.is_repeater(instance) for instance, _ in cluster.nets[net]["conn"])
         print(f"channel east of slot {west}: {straight} of {len(east_pins)} wires straight on M4, "
               f"{repeated} with repeaters")
-    for slot in (0, 7):
+    for slot in (0, ENGINE_COUNT - 1):
         for port in ("ring_out_valid", "ring_out_data[0]", "ring_out_data[15]"):
             loads = cluster.forward(f"u_engine[{slot}]", port)
             print(f"slot {slot} {port}: " + ", ".join(f"{load[0]} after {len(repeaters)} repeaters"
                                                        for load, repeaters in loads))
-    for slot in range(ENGINE_COUNT - 1):
-        counts = [len(cluster.back(f"u_engine[{slot + 1 if slot != 3 else 4}]", port)[1])
+    for slot in range(ENGINE_COUNT):
+        counts = [len(cluster.back(f"u_engine[{slot}]", port)[1])
                   for port in ["ring_in_valid"] + [f"ring_in_data[{bit}]" for bit in range(16)]]
-        print(f"ring hop into slot {slot + 1}: {min(counts)} to {max(counts)} repeaters")
-    counts = [len(cluster.back("u_engine[0]", port)[1]) for port in ["ring_in_valid"] +
-              [f"ring_in_data[{bit}]" for bit in range(16)]]
-    print(f"ring hop into slot 0: {min(counts)} to {max(counts)} repeaters")
+        print(f"ring hop into slot {slot}: {min(counts)} to {max(counts)} repeaters")
 
 
 def read_bus_plan(path):
@@ -740,6 +794,7 @@ def link_stations(slot, part):
 def bus_rows(bus_plan):
     """Setup and hold of every link segment, checked against the segments that the lane plan gives"""
     groups = read_bus_plan(bus_plan)
+    set_slots(len([name for name in groups if re.fullmatch(r"link\d+", name)]), bus_plan)
     rows = {}
     for group, part, _, _ in BUS_TABLES:
         for slot in range(ENGINE_COUNT):
@@ -802,7 +857,7 @@ STATION_ROWS = (
 def station_blocks(cluster, engine_def, engine_size, runs):
     """Register groups of the bus plan inside the engine and the hops between them"""
     engine_width, engine_height = engine_size
-    _, engine_components, _, _ = read_def(engine_def)
+    _, engine_components, _, _, _ = read_def(engine_def)
     inside = engine_points(engine_def)
     rows = []
     for group, label in STATION_ROWS:
@@ -846,16 +901,25 @@ def words(items):
     return items[0] if len(items) == 1 else ", ".join(items[:-1]) + " and " + items[-1] if items else ""
 
 
-def crossing_block(cluster, runs):
-    """Lane wires across the channels between columns, and the tie cells of unused lane inputs"""
+def crossing_block(cluster, runs, lane_table=False):
+    """Lane wires across the channels between columns, and the tie cells of unused lane inputs. A cluster whose
+    documents hold the lane table (lane_table) ties its unused lanes at their slots, so only the wires that reach
+    beyond the slot's own edge are counted and the ties are left to that table."""
     east_pins = [name for name in cluster.pins_of_engine if cluster.engine_pin_edge[name] == "east"]
     straight, repeated, jogs = [], [], collections.Counter()
+    crossing = collections.defaultdict(set)
     for west in [slot for slot in range(ENGINE_COUNT) if column(slot) < COLUMNS - 1]:
-        count_straight = count_repeated = 0
+        count_straight = count_repeated = count_crossing = 0
         for pin in east_pins:
-            net = cluster.pin_net.get((f"u_engine[{west}]", pin))
-            if net is None:
+            instance = f"u_engine[{west}]"
+            net = cluster.pin_net.get((instance, pin))
+            if net is None and not lane_table:
                 sys.exit(f"layout_tables: u_engine[{west}]/{pin} has no net")
+            others = [] if net is None else [other for other, _ in cluster.nets[net]["conn"] if other != instance]
+            if lane_table and all(other == "PIN" or cluster.components[other][0].startswith("TIELO")
+                                  for other in others):
+                continue
+            count_crossing += 1
             wire = cluster.nets[net]["wire"]
             if set(wire) == {"M4"}:
                 count_straight += 1
@@ -864,6 +928,19 @@ def crossing_block(cluster, runs):
             count_repeated += any(cluster.is_repeater(instance) for instance, _ in cluster.nets[net]["conn"])
         straight.append(count_straight)
         repeated.append(count_repeated)
+        crossing[column(west)].add(count_crossing)
+    layers = words(sorted(jogs, key=lambda name: int(name[1:]))) or "no other layer"
+    repeaters = ("No channel wire has a repeater." if max(repeated) == 0 else
+                 f"{span(repeated)} wires of a channel have a repeater.")
+    if lane_table:
+        counts = words([f"{' and '.join(str(count) for count in sorted(crossing[index]))} east of column {index}"
+                        for index in sorted(crossing)])
+        return ("channel-crossings",
+                f"Between columns the lane wires cross the channel from an east-edge pin to the west-edge pin at the "
+                f"same height. In {runs['cluster']} the wires that cross a channel number {counts} in each row, since "
+                f"every column needs one lane fewer than the column before it. Of the wires of a channel, "
+                f"{span(straight)} are one straight piece of M4 and the rest jog on {layers} near the pins. "
+                f"{repeaters} The unused lanes end at their slots' edges (see Lanes and their ties).\n")
     ties = sorted(cluster.components[name][1] for name in cluster.components
                   if cluster.components[name][0].startswith("TIELO"))
     if not ties:
@@ -876,15 +953,121 @@ def crossing_block(cluster, runs):
             places.append([])
         places[-1].append(x)
     middles = [round(sum(group) / len(group)) for group in places]
-    layers = words(sorted(jogs, key=lambda name: int(name[1:]))) or "no other layer"
-    repeaters = ("No channel wire has a repeater." if max(repeated) == 0 else
-                 f"{span(repeated)} wires of a channel have a repeater.")
     return ("channel-crossings",
             f"Between columns the lane wires cross the channel from an east-edge pin to the west-edge pin at the same "
             f"height. In {runs['cluster']}, of the {len(east_pins)} wires of each channel, {span(straight)} are one "
             f"straight piece of M4 and the rest jog on {layers} near the pins. {repeaters} The tie cells of unused "
             f"lane inputs stand at x about {words([str(x) for x in middles])} um, {len(ties)} "
             f"{' and '.join(f'``{name}``' for name in sorted(masters))} in all.\n")
+
+
+def lane_pins(engine_pins):
+    """Lane pins of the engine by lane, as (pin, edge, direction), from the abstract"""
+    widths = collections.Counter(re.sub(r"\[\d+\]$", "", name) for name in engine_pins
+                                 if re.match(r"[dr]lane_", name))
+    lanes = collections.defaultdict(list)
+    for name, pin in sorted(engine_pins.items()):
+        match = re.fullmatch(r"([dr]lane_\w+?)(?:\[(\d+)\])?", name)
+        if not match:
+            continue
+        base, bit = match.group(1), int(match.group(2) or 0)
+        if widths[base] % LANES:
+            sys.exit(f"layout_tables: the engine's {base} has {widths[base]} bits, not a whole number for each of "
+                     f"{LANES} lanes")
+        lanes[bit // (widths[base] // LANES)].append((name, pin["edge"], pin["dir"]))
+    return lanes
+
+
+def lane_link(slot, lane):
+    """Slot whose link a lane of a slot carries, or None where the lane plan leaves it unused"""
+    target = column(slot) + lane + 1
+    if target >= COLUMNS:
+        return None
+    return target if slot < COLUMNS else ENGINE_COUNT - 1 - target
+
+
+def gap_name(slot, edge):
+    """The strip or channel beside one edge of a slot"""
+    index = column(slot)
+    if edge == "west":
+        return "the top strip" if index == 0 else f"the channel west of {engine_name(slot)}"
+    return "the tie strip" if index == COLUMNS - 1 else f"the channel east of {engine_name(slot)}"
+
+
+def lanes_block(cluster, engine_pins, engine_size, runs):
+    """Which lanes of every slot carry a link. An unused lane must have every input tied low by a cell that stands
+    beside its slot, in the strip or channel at that edge and within the engine's row, and every output open."""
+    width, height = engine_size
+    lanes = lane_pins(engine_pins)
+    xs = sorted({engine_origin(cluster, slot)[0] for slot in range(ENGINE_COUNT)})
+    faults = []
+    rows = []
+    ties = set()
+    counts = collections.Counter()
+    for slot in sorted(range(ENGINE_COUNT), key=lambda slot: (slot >= COLUMNS, column(slot))):
+        x0, y0 = engine_origin(cluster, slot)
+        index = column(slot)
+        gaps = {"west": (xs[index - 1] + width if index else 0.0, x0),
+                "east": (x0 + width, xs[index + 1] if index + 1 < COLUMNS else cluster.die[0])}
+        cells = []
+        places = collections.defaultdict(list)
+        for lane in range(LANES):
+            link = lane_link(slot, lane)
+            cells.append(f"link {link}" if link is not None else "unused")
+            for pin, edge, direction in lanes[lane]:
+                instance = f"u_engine[{slot}]"
+                where = f"{instance}/{pin} (lane {lane})"
+                if direction == "INPUT":
+                    driver, repeaters, _ = cluster.back(instance, pin)
+                    tied = (driver is not None and driver[0] != "PIN" and not repeaters
+                            and cluster.components[driver[0]][0].startswith("TIELO"))
+                    if link is not None:
+                        if tied:
+                            faults.append(f"{where} carries link {link} but is tied")
+                        continue
+                    if not tied:
+                        faults.append(f"{where} is unused but driven by "
+                                      f"{'nothing' if driver is None else '/'.join(driver)}, not by a tie cell")
+                        continue
+                    tie_x, tie_y = cluster.place(driver[0])
+                    low, high = gaps[edge]
+                    if not (low <= tie_x <= high and y0 <= tie_y <= y0 + height):
+                        faults.append(f"{where} is tied by {driver[0]} at {tie_x:.1f}, {tie_y:.1f} um, not in "
+                                      f"{gap_name(slot, edge)} beside its slot")
+                        continue
+                    ties.add(driver[0])
+                    counts["inputs"] += 1
+                    places[edge].append(lane)
+                elif link is None:
+                    net = cluster.pin_net.get((instance, pin))
+                    loads = [] if net is None else [load for load in cluster.nets[net]["conn"]
+                                                    if load != (instance, pin)]
+                    if loads:
+                        faults.append(f"{where} is unused but its output reaches {'/'.join(loads[0])}")
+                    else:
+                        counts["outputs"] += 1
+        unused = sorted(set(places["west"]) | set(places["east"]))
+        if unused:
+            names = words([str(lane) for lane in unused])
+            where = " and ".join(f"{edge} inputs in {gap_name(slot, edge)}" for edge in ("west", "east")
+                                 if places[edge])
+            tie_text = f"lane{'s' if len(unused) > 1 else ''} {names}: {where}"
+        else:
+            tie_text = "none"
+        rows.append([f"{engine_name(slot)} (slot {slot})"] + cells + [tie_text])
+    if faults:
+        for fault in faults[:20]:
+            print(f"FAIL {fault}")
+        sys.exit(f"layout_tables: {len(faults)} lane pins of {cluster.def_path} break the lane plan")
+    masters = sorted({cluster.components[name][0] for name in ties})
+    cells = ' and '.join(f'``{name}``' for name in masters)
+    tied_by = (f"each by a {cells} of its own" if len(ties) == counts["inputs"] else f"by {len(ties):,} {cells} cells")
+    text = (f"In {runs['cluster']} the {counts['inputs']:,} inputs of the unused lanes are tied low, {tied_by} "
+            f"beside its slot, and their {counts['outputs']:,} outputs are left open. No wire of an unused lane "
+            f"crosses a channel.\n\n")
+    table = rst_table(f"Lane use by slot (forward and return lane i carry the same link, run {runs['cluster']})",
+                      ["Engine"] + [f"Lane {lane}" for lane in range(LANES)] + ["Ties"], rows)
+    return [("unused-lanes", text + table)]
 
 
 def plan_value(groups, group, segment, column):
@@ -981,7 +1164,8 @@ def channel_blocks(cluster, engine_def, engine_height, groups, runs, flat_run):
         source = cluster.centroid(synchronizer)
         north = [f"{manhattan(source, at(slot, inside_name)):.0f}" for slot in order[:COLUMNS]]
         south = [f"{manhattan(source, at(slot, inside_name)):.0f}" for slot in reversed(order[COLUMNS:])]
-        lengths_text = f"{', '.join(north)} to N0 to N3, {', '.join(south)} to S0 to S3"
+        last = f"N0 to N{COLUMNS - 1}", f"S0 to S{COLUMNS - 1}"
+        lengths_text = f"{', '.join(north)} to {last[0]}, {', '.join(south)} to {last[1]}"
         sites = (f"cluster synchronizer at {source[0]:.0f}, {source[1]:.0f}, then repeaters at "
                  f"{site_list(cluster, repeaters)}, branching to each slot")
         setup = [(plan_value(groups, port, f"top>slot{slot}", "func SS"), f"slot {slot}") for slot in order]
@@ -1041,7 +1225,7 @@ def channel_blocks(cluster, engine_def, engine_height, groups, runs, flat_run):
                  f"the others {holds[2][0]:.1f} or more")
     scan_row = ["Engine scan chains", f"{chains} in, {chains} out",
                 f"repeaters only, {span(into)} on a ``scan_in`` wire and {span(out_of)} on a ``scan_out`` wire, each "
-                f"chain listed in the integration notes (Chamoli-DPI integration notes, section Test)",
+                f"chain listed in the integration notes ({NOTES}, section Test)",
                 f"{min(reach):.0f} to {max(reach):.0f} from the port to the engine pin",
                 f"shift mode, ``scan_out`` of the ``ring_clk`` chains: {figure_span(ring_chains)}", hold_text]
 
@@ -1083,9 +1267,15 @@ def fmt(lengths):
 
 
 def main():
+    global NOTES
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("table", choices=("pins", "chains", "segments", "bus"))
-    parser.add_argument("--build", default="build", help="folder that holds dpi_engine/ and dpi_cluster/")
+    parser.add_argument("table", choices=("pins", "chains", "segments", "bus", "stations", "lanes"))
+    parser.add_argument("--build", default="build", help="folder that holds the cluster's layout")
+    parser.add_argument("--cluster", default="dpi_cluster", help="the cluster's level, its folder in --build")
+    parser.add_argument("--engine-build", help="folder that holds dpi_engine/ with its views (default --build)")
+    parser.add_argument("--notes", default=NOTES, help="title of the integration notes that the bus tables cite")
+    parser.add_argument("--lane-table", action="store_true", help="the documents hold the lane table (lanes), "
+                        "which lists the ties of the unused lanes")
     parser.add_argument("--bus-plan", default="build/flat/bus_plan.txt", help="long-bus table of a flat run, for bus")
     parser.add_argument("--runs", help="runs named in the captions of the bus tables")
     parser.add_argument("--flat-run", default="the flat run", help="flat run named beside the bus tables")
@@ -1097,8 +1287,10 @@ def main():
     parser.add_argument("--chain-report", help="output of the routed floorplan check whose engine chain lengths "
                         "replace the stitching's, for an ECO that adds scan flops")
     args = parser.parse_args()
+    NOTES = args.notes
 
-    if args.blocks and args.table in ("pins", "chains") and "-" in (args.engine_layout, args.cluster_layout):
+    if args.blocks and args.table in ("pins", "chains", "stations", "lanes") and \
+            "-" in (args.engine_layout, args.cluster_layout):
         sys.exit("layout_tables: name the layouts' runs (--engine-layout, --cluster-layout) for the documents")
     if args.blocks and args.table == "bus" and (not args.runs or args.flat_run == "the flat run"):
         sys.exit("layout_tables: name the runs of the bus tables (--runs, --flat-run) for the documents")
@@ -1113,37 +1305,46 @@ def main():
         return
 
     build = Path(args.build)
+    engine_build = Path(args.engine_build or args.build)
     lef_dir = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
-    engine_lef = build / "dpi_engine/views/dpi_engine.lef"
+    engine_lef = engine_build / "dpi_engine/views/dpi_engine.lef"
+    engine_def = engine_build / "dpi_engine/final.def"
+    cluster_def = build / args.cluster / "final.def"
     lefs = [lef_dir / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")] + [engine_lef]
-    for path in lefs + [build / "dpi_cluster/final.def"]:
+    for path in lefs + [cluster_def]:
         if not Path(path).is_file():
             sys.exit(f"layout_tables: no {path}")
-    cluster = Cluster(build / "dpi_cluster/final.def", lefs)
+    cluster = Cluster(cluster_def, lefs)
     (engine_width, engine_height), engine_pins = read_engine_pins(engine_lef)
     cluster.engine_pins = {name: pin["pos"] for name, pin in engine_pins.items()}
     cluster.engine_pin_edge = {name: pin["edge"] for name, pin in engine_pins.items()}
     cluster.pins_of_engine = sorted(cluster.engine_pins)
+    read_floorplan(cluster, engine_pins)
 
     runs = {"engine": args.engine_layout, "cluster": args.cluster_layout}
     if args.table == "pins":
         blocks = pins_table(cluster, engine_lef, runs)
     elif args.table == "chains":
         stitch_build = Path(args.stitch_build or args.build)
-        logs = [stitch_build / "dpi_engine/logs/scan_stitch.log", stitch_build / "dpi_cluster/logs/scan_stitch.log"]
+        logs = [stitch_build / "dpi_engine/logs/scan_stitch.log", stitch_build / args.cluster / "logs/scan_stitch.log"]
         for path in logs:
             if not path.is_file():
                 sys.exit(f"layout_tables: no {path}")
-        blocks = chains_table(cluster, logs, engine_height, runs, args.chain_report, counted)
-    elif args.table == "bus":
+        # An ECO's cluster keeps the stitching of the layout that it started from, which lies in another build
+        own_stitching = stitch_build.resolve() == build.resolve()
+        blocks = chains_table(cluster, logs, engine_height, runs, args.chain_report, counted, own_stitching)
+    elif args.table == "lanes":
+        blocks = lanes_block(cluster, engine_pins, (engine_width, engine_height), runs)
+    elif args.table in ("bus", "stations"):
         if args.engine_layout == "-" or args.cluster_layout == "-":
             sys.exit("layout_tables: name the layouts' runs (--engine-layout, --cluster-layout) for the bus tables")
-        blocks = bus_tables(cluster, build / "dpi_engine/final.def", engine_height, rows, args.runs, args.flat_run,
-                            args.bus_plan)
-        blocks += station_blocks(cluster, build / "dpi_engine/final.def", (engine_width, engine_height), runs)
-        blocks.append(crossing_block(cluster, runs))
+        blocks = []
+        if args.table == "bus":
+            blocks = bus_tables(cluster, engine_def, engine_height, rows, args.runs, args.flat_run, args.bus_plan)
+        blocks += station_blocks(cluster, engine_def, (engine_width, engine_height), runs)
+        blocks.append(crossing_block(cluster, runs, args.lane_table))
     else:
-        segments(cluster, build / "dpi_engine/final.def", engine_height)
+        segments(cluster, engine_def, engine_height)
         return
 
     if args.blocks:

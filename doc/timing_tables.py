@@ -14,7 +14,6 @@ ROOT = Path(__file__).resolve().parent.parent
 CLOCKS = ("clk", "ring_clk")
 CORNERS = ("SS", "TT", "FF")
 FLAT_CORNERS = {"SS": "slow", "FF": "fast"}
-COLUMNS = 4
 
 # Chain c of slot s is bit 6s + c and chain 5 of each engine runs on ring_clk, as does the top's last chain
 ENGINE_CHAINS = 6
@@ -106,7 +105,9 @@ def max_delay_ports(report):
 
 # Flat run
 
-def read_flat(folder, slots):
+def read_flat(folder, slots=None):
+    """Tables of both modes and corners and the clock-skew tables, which must all give one engine count. Without
+    slots the count is the first table's."""
     tables = {}
     for mode in ("func", "shift"):
         for corner in ("slow", "fast"):
@@ -117,6 +118,7 @@ def read_flat(folder, slots):
                 fail(str(error))
             if (table["mode"], table["corner"]) != (mode, corner):
                 fail(f"{path} holds {table['mode']} at {table['corner']}")
+            slots = slots or table["slots"]
             if table["slots"] != slots:
                 fail(f"{path} gives {table['slots']} slots, not {slots}")
             tables[(mode, corner)] = table
@@ -130,7 +132,7 @@ def read_flat(folder, slots):
         if table["corner"] != corner or table["slots"] != slots:
             fail(f"{path} holds {table['slots']} slots at {table['corner']}, not {slots} at {corner}")
         skews[corner] = table
-    return tables, skews
+    return tables, skews, slots
 
 
 def same_build(tables, engine_folder, cluster_folder):
@@ -504,7 +506,7 @@ def sram_path_block(engine, tables, runs, slots):
 
 # Hand-off comparison, when it was run on this build
 
-def handoff_block(compare, run):
+def handoff_block(compare, run, cluster_level):
     if compare is None:
         return ("The hand-off views were not compared with flat timing on this build (``make handoff-compare``), so "
                 "these notes name no hand-off run and give no figure of the models.\n")
@@ -531,7 +533,7 @@ def handoff_block(compare, run):
             fail(f"{compare}:{number}: cannot read this line: {line}")
         if row.group(5) is not None:
             differences += [float(row.group(7)), float(row.group(9))]
-    if levels != {"dpi_engine", "dpi_cluster"} or corners != {"slow", "fast"} or not differences:
+    if levels != {"dpi_engine", cluster_level} or corners != {"slow", "fast"} or not differences:
         fail(f"{compare} does not compare both levels at both corners")
     optimistic = max(differences)
     return (f"``make handoff-compare`` timed each level's model of run {run} against its flat netlist at every "
@@ -729,18 +731,19 @@ def slot_blocks(tables, skews, runs, slots):
     return intro, table + "\n" + after
 
 
-def tied_lane_block(tables, runs):
+def tied_lane_block(tables, runs, slots):
     """The worst output setup of the last column's slots, which the lane plan leaves without a link"""
     slow = tables[("func", "slow")]
+    columns = slots // 2
     parts = []
-    for slot in (COLUMNS - 1, COLUMNS):
+    for slot in (columns - 1, columns):
         value, start, _ = slow["slack"][(f"slot{slot}.out", "setup")]
         match = re.match(rf"u_engine\[{slot}\]/return_lane\[(\d)\]\.", start)
         if value is None or not match:
             fail(f"{slow['path']}: the worst output setup of slot {slot} does not start in a return lane")
         parts.append(ps(value))
     return (f"Their inputs are tied low, and their registers are timed like the others (the worst setup of slot "
-            f"{COLUMNS - 1}'s and slot {COLUMNS}'s output groups, {parts[0]} and {parts[1]} ps in {runs['flat']}, "
+            f"{columns - 1}'s and slot {columns}'s output groups, {parts[0]} and {parts[1]} ps in {runs['flat']}, "
             f"starts in a return lane that no link uses).\n")
 
 
@@ -791,10 +794,13 @@ def rst_table(title, header, rows):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--cluster-signoff", type=Path, required=True, help="sign-off run folder of dpi_cluster")
+    parser.add_argument("--cluster-signoff", type=Path, required=True, help="sign-off run folder of the cluster")
     parser.add_argument("--engine-signoff", type=Path, required=True, help="sign-off run folder of dpi_engine")
     parser.add_argument("--flat", type=Path, required=True, help="folder of the flat timing and clock-skew tables")
-    parser.add_argument("--build", type=Path, help="build folder of the layouts, checked against the sign-off runs")
+    parser.add_argument("--build", type=Path, help="build folder of the cluster's layout, checked against the "
+                        "sign-off runs")
+    parser.add_argument("--engine-build", type=Path, help="build folder of the engine's layout (default --build)")
+    parser.add_argument("--cluster", default="dpi_cluster", help="the cluster's level")
     parser.add_argument("--cluster-run", required=True, help="name of the cluster's sign-off run")
     parser.add_argument("--engine-run", required=True, help="name of the engine's sign-off run")
     parser.add_argument("--flat-run", required=True, help="name of the flat run")
@@ -803,57 +809,74 @@ def main():
     parser.add_argument("--cluster-layout", required=True, help="run of the cluster's layout")
     parser.add_argument("--handoff-compare", type=Path, help="output of make handoff-compare on this build")
     parser.add_argument("--handoff-run", help="name of the hand-off run that was compared")
-    parser.add_argument("--slots", type=int, default=8)
+    parser.add_argument("--partial", action="store_true", help="leave out the blocks whose sign-off check a run "
+                        "does not hold, for a run of some check groups only")
     parser.add_argument("--blocks", type=Path, help="write each block to BLOCKS/NAME.rst for doc/generated.py")
     args = parser.parse_args()
     if args.handoff_compare and not args.handoff_run:
         fail("name the hand-off run (--handoff-run) whose comparison is given")
 
-    cluster = read_report(args.cluster_signoff, "dpi_cluster", ("slack", "clocks", "constrained", "power", "ir", "drc"))
-    engine = read_report(args.engine_signoff, "dpi_engine", ("clocks", "slack", "power", "ir", "drc"))
+    cluster_checks = ("slack", "clocks", "constrained", "power", "ir", "drc")
+    engine_checks = ("clocks", "slack", "power", "ir", "drc")
+    cluster = read_report(args.cluster_signoff, args.cluster, () if args.partial else cluster_checks)
+    engine = read_report(args.engine_signoff, "dpi_engine", () if args.partial else engine_checks)
     runs = {"cluster": args.cluster_run, "engine": args.engine_run, "flat": args.flat_run}
-    power, ir = power_blocks(cluster, engine, runs, args.slots)
-    drc = drc_block(cluster, engine, runs)
-    tables, skews = read_flat(args.flat, args.slots)
+
+    # The engine count is the flat run's, which read it from the cluster's netlist
+    tables, skews, slots = read_flat(args.flat)
     bus_rows = read_bus_rows(args.flat / "bus_plan.txt")
+
+    layouts = f"runs {args.engine_layout} and {args.cluster_layout}"
+    blocks = {}
+    left_out = []
+
+    def block(names, needs, write):
+        """Writes one or more blocks, or with --partial leaves them out where a report lacks a check they read"""
+        missing = [f"{report['path']} has no {check} check" for report, checks in needs for check in checks
+                   if check not in report["checks"]]
+        if missing:
+            left_out.append(f"{', '.join(names)} ({missing[0]})")
+            return
+        texts = write()
+        blocks.update(zip(names, texts if len(names) > 1 else [texts]))
+
+    # The figures of the sign-off reports alone come first
+    block(["power", "ir-drop"], [(cluster, ["power", "ir"]), (engine, ["power", "ir"])],
+          lambda: power_blocks(cluster, engine, runs, slots))
+    block(["drc"], [(cluster, ["drc"]), (engine, ["drc"])], lambda: drc_block(cluster, engine, runs))
+
     same_build(tables, args.engine_signoff, args.cluster_signoff)
     if args.build:
-        same_layouts(cluster, args.build, "dpi_cluster", ("dpi_cluster/final.def", "dpi_engine/views/dpi_engine.lef"))
-        same_layouts(engine, args.build, "dpi_engine", ("dpi_engine/final.def",))
+        engine_build = args.engine_build or args.build
+        same_layouts(cluster, args.build, args.cluster, (f"{args.cluster}/final.def",))
+        same_layouts(cluster, engine_build, args.cluster, ("dpi_engine/views/dpi_engine.lef",))
+        same_layouts(engine, engine_build, "dpi_engine", ("dpi_engine/final.def",))
 
-    clocks, registers = clock_blocks(cluster, engine, skews, runs, args.slots)
-    slots_intro, slots_table = slot_blocks(tables, skews, runs, args.slots)
-    layouts = f"runs {args.engine_layout} and {args.cluster_layout}"
-    blocks = {
-        "timing-runs": (f"The layouts are those of {layouts} at commit {args.commit}. The power, IR drop, clock "
-                        f"arrivals and port figures come from their sign-off runs {args.engine_run} of the engine and "
-                        f"{args.cluster_run} of the cluster, and from run {args.flat_run}, which timed the sign-off "
-                        f"runs' netlists and parasitics flat.\n"),
-        "clocks": clocks,
-        "port-registers": registers,
-        "port-budgets": port_table(tables, cluster, runs, args.slots),
-        "power": power,
-        "ir-drop": ir,
-        "sram-paths": sram_path_block(engine, tables, runs, args.slots),
-        "drc": drc,
-        "handoff": handoff_block(args.handoff_compare, args.handoff_run),
-        "bus-layout-runs": (f"Lengths and repeaters come from the routed layouts of {layouts} (commit "
-                            f"{args.commit}).\n"),
-        "bus-flat-runs": (f"Slacks come from run {args.flat_run}, which times the netlists and SPEF of the sign-off "
-                          f"runs {args.engine_run} and {args.cluster_run} together. Setup is at SS and hold at FF, in "
-                          f"the functional mode unless a cell says otherwise. Besides the worst path of each slot "
-                          f"group, {args.flat_run} writes a long-bus table with the worst setup and hold of every "
-                          f"register-to-register segment of the plan in both modes. ``make integration-tables`` "
-                          f"writes the tables and slack sentences of this page from that table and the slot groups "
-                          f"(``doc/layout_tables.py bus`` and ``doc/timing_tables.py``), with the lengths, layers and "
-                          f"repeaters of {args.cluster_layout}, and each names the runs that it was written from. "
-                          f"Every slack is the figure of its own segment or group.\n"),
-        "engine-port-budgets": engine_port_table(tables, runs, args.slots),
-        "flat-slots-intro": slots_intro,
-        "flat-slots": slots_table,
-        "tied-lanes": tied_lane_block(tables, runs),
-        "test-controls": test_control_block(tables, bus_rows, runs, args.slots),
-    }
+    block(["timing-runs"], [], lambda: (
+        f"The layouts are those of {layouts} at commit {args.commit}. The power, IR drop, clock arrivals and port "
+        f"figures come from their sign-off runs {args.engine_run} of the engine and {args.cluster_run} of the "
+        f"cluster, and from run {args.flat_run}, which timed the sign-off runs' netlists and parasitics flat.\n"))
+    block(["clocks", "port-registers"], [(cluster, ["clocks"]), (engine, ["clocks"])],
+          lambda: clock_blocks(cluster, engine, skews, runs, slots))
+    block(["port-budgets"], [(cluster, ["slack", "constrained"])], lambda: port_table(tables, cluster, runs, slots))
+    block(["sram-paths"], [(engine, ["slack"])], lambda: sram_path_block(engine, tables, runs, slots))
+    block(["handoff"], [], lambda: handoff_block(args.handoff_compare, args.handoff_run, args.cluster))
+    block(["bus-layout-runs"], [], lambda: f"Lengths and repeaters come from the routed layouts of {layouts} (commit "
+                                           f"{args.commit}).\n")
+    block(["bus-flat-runs"], [], lambda: (
+        f"Slacks come from run {args.flat_run}, which times the netlists and SPEF of the sign-off runs "
+        f"{args.engine_run} and {args.cluster_run} together. Setup is at SS and hold at FF, in the functional mode "
+        f"unless a cell says otherwise. Besides the worst path of each slot group, {args.flat_run} writes a long-bus "
+        f"table with the worst setup and hold of every register-to-register segment of the plan in both modes. "
+        f"``make integration-tables`` writes the tables and slack sentences of this page from that table and the slot "
+        f"groups (``doc/layout_tables.py bus`` and ``doc/timing_tables.py``), with the lengths, layers and repeaters "
+        f"of {args.cluster_layout}, and each names the runs that it was written from. Every slack is the figure of its "
+        f"own segment or group.\n"))
+    block(["engine-port-budgets"], [], lambda: engine_port_table(tables, runs, slots))
+    block(["flat-slots-intro", "flat-slots"], [], lambda: slot_blocks(tables, skews, runs, slots))
+    block(["tied-lanes"], [], lambda: tied_lane_block(tables, runs, slots))
+    block(["test-controls"], [], lambda: test_control_block(tables, bus_rows, runs, slots))
+
     if args.blocks:
         args.blocks.mkdir(parents=True, exist_ok=True)
         for name, text in blocks.items():
@@ -862,6 +885,8 @@ def main():
     else:
         for text in blocks.values():
             print(text)
+    for note in left_out:
+        print(f"timing_tables: left out {note}")
 
 
 if __name__ == "__main__":
