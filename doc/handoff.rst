@@ -173,7 +173,7 @@ Settings
      - a folder of its own for one level (``HANDOFF_SOURCE_dpi_engine``); ``make handoff6`` sets it to the ECO's
        hand-off source
    * - ``HANDOFF6_DIR``, ``HANDOFF6_FLAT_DIR``
-     - ``$(BUILD)/handoff6``, ``$(BUILD)/flat6``
+     - ``$(BUILD)/handoff6``, ``$(BUILD)/cluster6/flat``
      - output folder and flat timing folder of ``make handoff6``
    * - ``HANDOFF_DIR``
      - ``$(BUILD)/handoff``

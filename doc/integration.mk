@@ -38,7 +38,7 @@ INTEGRATION_NOTES_dpi_cluster6 := Chamoli-DPI six-engine integration notes
 INTEGRATION_ENGINE_BUILD_dpi_cluster6 = $(INTEGRATION_BUILD)/eco
 INTEGRATION_ENGINE_SIGNOFF_dpi_cluster6 := dpi_engine_eco
 INTEGRATION_CHAIN_REPORT_dpi_cluster6 = $(INTEGRATION_SIGNOFF)/steps/eco-routed-check.log
-INTEGRATION_FLAT_dpi_cluster6 := flat6
+INTEGRATION_FLAT_dpi_cluster6 := cluster6/flat
 
 # INTEGRATION_PARTIAL=1 writes what the inputs at hand give, for a build whose sign-off or flat run is not complete:
 # the layout's tables always, the flat run's where its tables lie in INTEGRATION_FLAT and its runs are named, and of

@@ -127,7 +127,7 @@ handoff-flat:
 # before the Makefile sets it, so a make that inherits it sees other stamps than one started by hand and would lay
 # out the ECO engine again.
 HANDOFF6_DIR ?= $(BUILD)/handoff6
-HANDOFF6_FLAT_DIR ?= $(BUILD)/flat6
+HANDOFF6_FLAT_DIR ?= $(BUILD)/cluster6/flat
 handoff6_make = env -u LATE_HOOKS -u ECO_HOOKS $(MAKE) --no-print-directory HANDOFF_LEVELS="dpi_engine dpi_cluster6" \
   HANDOFF_DIR=$(HANDOFF6_DIR) HANDOFF_SOURCE_dpi_engine=$(ECO_HANDOFF_SOURCE) HANDOFF_FLAT_DIR=$(HANDOFF6_FLAT_DIR)
 
