@@ -40,6 +40,47 @@ step's stamp took before its sessions with the files as they are at the end, and
 
     FAIL .../handoff/dpi_cluster/stamps/views.md5: input .../dpi_cluster/final.odb changed after its sessions started, run the hand-off again
 
+The six-engine derivative
+-------------------------
+
+Run handoff-c6-1 wrote the views of ``dpi_cluster6`` and of release 1.2's engine at commit 1cd94f6 with::
+
+    make handoff6 handoff6-compare THREADS=4 HANDOFF_RUN=handoff-c6-1 \
+      HANDOFF_SOURCE_RUN="cluster6-f4a7ada and eco-parity, copied from the main build"
+
+Its sources were the derivative's layout as the main build held it at f4a7ada (cluster6-f4a7ada, the layout that
+sign-off run c6-layout checked) and the ECO engine of eco-parity, both copied into a build folder of their own, whose
+content stamps make accepted as built. With the comparison it took 1 min 29 s on 4 threads from an empty output
+folder. Every abstract and model read back, the derivative's GDS holds the engine in all six slots, and the manifest
+lists 26 files with 6 models marked as estimates, every one written at 1cd94f6 with a clean tree. The
+derivative's abstract and models have 332 signal pins, and the engine's 1,011 as in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports compared
+     - Model minus flat at SS (ps)
+     - Model minus flat at FF (ps)
+   * - dpi_engine
+     - 993
+     - -0.7 to +0.1
+     - -0.4 to +0.1
+   * - dpi_cluster6
+     - 246
+     - -1.1 to +0.1
+     - -0.5 to +0.1
+
+The models lie within 1.1 ps of flat timing and are at most 0.1 ps optimistic, as in handoff-4. The derivative's
+cluster model marks 48 boundary pins as estimates, the clocks and scan pins of the six slots, against 64 in the
+eight-engine cluster. No flat timing tables of the derivative existed, so ``flat/`` is empty and the manifest names
+no flat run.
+
+The first try reran the ECO engine's placement and routing stages, because the inner make of ``make handoff6``
+inherited ``LATE_HOOKS`` from the outer one and so saw the ECO stamps with one input more than a make started by
+hand. It was stopped, the ECO engine was copied from the main build again, and ``make handoff6`` now runs its inner
+make without the exported hooks.
+
 Cause and fix
 -------------
 
