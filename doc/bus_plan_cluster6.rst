@@ -18,7 +18,7 @@ How the figures were taken
 
 .. begin generated bus-layout-runs, written by make integration-tables: do not edit by hand
 
-No flat run of the derivative has been read yet, so the layouts are named in each table.
+Lengths and repeaters come from the routed layouts of runs eco-parity and cluster6-f4a7ada (commit f4a7ada).
 
 .. end generated bus-layout-runs
 
@@ -28,7 +28,7 @@ figures were taken).
 
 .. begin generated bus-flat-runs, written by make integration-tables: do not edit by hand
 
-No flat run of the derivative has been read yet.
+Slacks come from run flat-c6-1, which times the netlists and SPEF of the sign-off runs so-engine-eco-r5 and c6-layout together. Setup is at SS and hold at FF, in the functional mode unless a cell says otherwise. Besides the worst path of each slot group, flat-c6-1 writes a long-bus table with the worst setup and hold of every register-to-register segment of the plan in both modes. ``make integration-tables`` writes the tables and slack sentences of this page from that table and the slot groups (``doc/layout_tables.py bus`` and ``doc/timing_tables.py``), with the lengths, layers and repeaters of cluster6-f4a7ada, and each names the runs that it was written from. Every slack is the figure of its own segment or group.
 
 .. end generated bus-flat-runs
 
@@ -142,7 +142,7 @@ In cluster6-f4a7ada the 1,644 inputs of the unused lanes are tied low, each by a
 
 .. begin generated tied-lanes, written by make integration-tables: do not edit by hand
 
-No flat run of the derivative has been read yet.
+flat-c6-1 finds the 1,644 tied lane inputs and 1,644 open lane outputs at the slot boundaries and times no path through them. The last column's output groups, whose lanes all stand unused, are timed from the slots' own result links (the worst setup of slot 2's and slot 3's, 654.9 and 655.4 ps, starts at ``u_match_report.rl_valid``).
 
 .. end generated tied-lanes
 
@@ -166,19 +166,107 @@ listed from the top strip outward, and the lane named is the feedthrough pair ``
 
 .. begin generated dispatch-links, written by make integration-tables: do not edit by hand
 
-No flat run of the derivative has been read yet.
+.. list-table:: Dispatch links, forward wires (eco-parity, cluster6-f4a7ada, flat-c6-1 at f4a7ada)
+   :header-rows: 1
+
+   * - Link
+     - Stations (engine, lane)
+     - Layers, repeaters to the first engine
+     - Segments (um)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - 0
+     - none, ends in N0
+     - M2 to M7, 0 to 1
+     - 58
+     - 242.6
+     - 87.4
+   * - 1
+     - N0 lane 0
+     - M2 to M7, 0 to 2
+     - 168 / 71
+     - 255.7 / 744.0
+     - 105.2 / 59.1
+   * - 2
+     - N0 lane 1, N1 lane 0
+     - M2 to M7, 0 to 2
+     - 190 / 177 / 71
+     - 277.5 / 710.1 / 742.0
+     - 124.2 / 79.2 / 56.6
+   * - 3
+     - S0 lane 1, S1 lane 0
+     - M2 to M7, 0 to 3
+     - 176 / 177 / 71
+     - 277.8 / 711.2 / 742.6
+     - 120.2 / 79.2 / 56.6
+   * - 4
+     - S0 lane 0
+     - M2 to M7, 0 to 2
+     - 164 / 71
+     - 282.3 / 744.4
+     - 109.5 / 59.1
+   * - 5
+     - none, ends in S0
+     - M2 to M7, 0 to 1
+     - 54
+     - 246.5
+     - 86.1
 
 .. end generated dispatch-links
 
 .. begin generated link-worst, written by make integration-tables: do not edit by hand
 
-No flat run of the derivative has been read yet.
+Over every link segment in flat-c6-1, the worst setup is 242.6 ps, on the forward wires of link 0 from dispatch to slot 0's own link, and the worst hold is 56.6 ps, on the forward wires of link 2 from slot 1's lane 0 station to slot 2's own link and on the forward wires of link 3 from slot 4's lane 0 station to slot 3's own link.
 
 .. end generated link-worst
 
 .. begin generated dispatch-credits, written by make integration-tables: do not edit by hand
 
-No flat run of the derivative has been read yet.
+.. list-table:: Dispatch links, credits from the engine back to dispatch (eco-parity, cluster6-f4a7ada, flat-c6-1 at f4a7ada)
+   :header-rows: 1
+
+   * - Link
+     - Stations
+     - Layers, repeaters to dispatch
+     - Segments (um)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - 0
+     - none
+     - M2 to M7, 0
+     - 50
+     - 633.3
+     - 69.0
+   * - 1
+     - N0 lane 0
+     - M2 to M7, 0
+     - 67 / 115
+     - 833.6 / 612.8
+     - 73.4 / 92.0
+   * - 2
+     - N1 lane 0, N0 lane 1
+     - M3 to M5, 0
+     - 67 / 183 / 150
+     - 833.9 / 770.9 / 628.6
+     - 75.3 / 119.3 / 92.0
+   * - 3
+     - S1 lane 0, S0 lane 1
+     - M2 to M5, 0
+     - 67 / 183 / 153
+     - 833.3 / 771.2 / 617.4
+     - 75.6 / 119.2 / 93.0
+   * - 4
+     - S0 lane 0
+     - M2 to M7, 0
+     - 67 / 107
+     - 833.2 / 603.8
+     - 73.6 / 99.0
+   * - 5
+     - none
+     - M3 to M7, 0
+     - 53
+     - 634.5
+     - 77.5
 
 .. end generated dispatch-credits
 
@@ -190,13 +278,101 @@ toward the merge, and a return station is a 2-entry buffer, so the ready is regi
 
 .. begin generated result-links, written by make integration-tables: do not edit by hand
 
-No flat run of the derivative has been read yet.
+.. list-table:: Result links, records from the engine to the merge (eco-parity, cluster6-f4a7ada, flat-c6-1 at f4a7ada)
+   :header-rows: 1
+
+   * - Link
+     - Stations (engine, lane)
+     - Layers, repeaters to the merge
+     - Segments (um)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - 0
+     - none
+     - M2 to M7, 0 to 1
+     - 88
+     - 543.1
+     - 80.4
+   * - 1
+     - N0 lane 0
+     - M2 to M7, 0
+     - 79 / 189
+     - 654.5 / 541.2
+     - 72.0 / 82.5
+   * - 2
+     - N1 lane 0, N0 lane 1
+     - M2 to M7, 0 to 1
+     - 79 / 198 / 205
+     - 654.9 / 639.7 / 494.1
+     - 73.7 / 74.7 / 85.1
+   * - 3
+     - S1 lane 0, S0 lane 1
+     - M2 to M7, 0 to 1
+     - 79 / 198 / 162
+     - 655.4 / 640.7 / 438.0
+     - 73.9 / 74.7 / 97.8
+   * - 4
+     - S0 lane 0
+     - M2 to M7, 0 to 1
+     - 79 / 155
+     - 654.9 / 495.2
+     - 72.0 / 99.7
+   * - 5
+     - none
+     - M2 to M7, 0
+     - 44
+     - 453.5
+     - 79.2
 
 .. end generated result-links
 
 .. begin generated result-readies, written by make integration-tables: do not edit by hand
 
-No flat run of the derivative has been read yet.
+.. list-table:: Result links, readies from the merge outward (eco-parity, cluster6-f4a7ada, flat-c6-1 at f4a7ada)
+   :header-rows: 1
+
+   * - Link
+     - Stations
+     - Layers, repeaters to the first engine
+     - Segments (um)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - 0
+     - none
+     - M2 to M5, 2
+     - 48
+     - 627.4
+     - 138.7
+   * - 1
+     - N0 lane 0
+     - M2 to M5, 4
+     - 124 / 67
+     - 367.2 / 755.3
+     - 245.4 / 81.9
+   * - 2
+     - N0 lane 1, N1 lane 0
+     - M2 to M7, 4
+     - 147 / 186 / 67
+     - 363.2 / 647.7 / 753.8
+     - 228.4 / 129.0 / 79.3
+   * - 3
+     - S0 lane 1, S1 lane 0
+     - M2 to M7, 5
+     - 152 / 186 / 67
+     - 294.6 / 647.7 / 753.3
+     - 273.2 / 129.0 / 79.5
+   * - 4
+     - S0 lane 0
+     - M2 to M5, 4
+     - 128 / 67
+     - 385.6 / 754.8
+     - 230.7 / 82.1
+   * - 5
+     - none
+     - M2 to M7, 3
+     - 52
+     - 529.8
+     - 172.3
 
 .. end generated result-readies
 
@@ -208,13 +384,69 @@ through one register to ``ring_out``, 8 ``ring_clk`` cycles in all.
 
 .. begin generated channel-routes, written by make integration-tables: do not edit by hand
 
-No flat run of the derivative has been read yet.
+These nets leave the top strip in the center channel and reach each engine at its channel-side pins. The router ran them on M2 to M7, and repair put repeaters in the channel rows (y 157 to 166 um). The repeater sites below are x positions in um along the channel, in order from the top strip. On the resets the sites came out 4 to 101 um apart, against the plan's 150 um.
 
 .. end generated channel-routes
 
 .. begin generated channel-nets, written by make integration-tables: do not edit by hand
 
-No flat run of the derivative has been read yet.
+.. list-table:: Ring, resets, clocks and test nets (eco-parity, cluster6-f4a7ada, flat-c6-1 at f4a7ada)
+   :header-rows: 1
+
+   * - Net group
+     - Width
+     - Stations or repeater sites
+     - Segments (um)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - Ring (``ring_clk``)
+     - 17 each way
+     - a ring stage in every engine. Repeaters on each hop: top to N0 1; N0 to N1 1 to 2; N1 to N2 1 to 2; N2 to S2 0; S2 to S1 2; S1 to S0 2; S0 to top 0
+     - top to N0 57; N0 to N1 181; N1 to N2 181; N2 to S2 67; S2 to S1 181; S1 to S0 181; S0 to top 66
+     - 2,680.6 (S1 to S0) to 3,529.0 (S0 to top)
+     - 47.0 (top to N0) to 166.9 (S2 to S1)
+   * - ``rst_n``
+     - 1
+     - cluster synchronizer at 102, 162, then repeaters at 102 (3), 139, 240, 306, 401, branching to each slot
+     - 15, 195, 376 to N0 to N2, 17, 198, 379 to S0 to S2
+     - slots 0 to 5: 837.8, 694.8, 568.9, 568.9, 694.9, 837.6
+     - 64.6 (slot 0) to 178.4 (slot 3)
+   * - ``ring_rst_n``
+     - 1
+     - cluster synchronizer at 91, 164, then repeaters at 94, 98, 161, 259, 329, 422, branching to each slot
+     - 20, 201, 381 to N0 to N2, 27, 207, 388 to S0 to S2
+     - 3,243.3 (slot 2) to 3,566.7 (slot 5). In the shift mode, from the port: 5,281.0 (slot 2) to 5,606.7 (slot 5)
+     - 92.8 (slot 5) to 234.7 (slot 2)
+   * - ``clk``
+     - 1
+     - clock tree, 5 buffers from the pin to each engine pin, trunk on M6 and M7 along the center channel, double-spaced nets
+     - 
+     - 
+     - 
+   * - ``ring_clk``
+     - 1
+     - clock tree as ``clk``, 6 buffers to each engine pin
+     - 
+     - 
+     - 
+   * - ``scan_en``
+     - 1
+     - buffer tree of 10 sites from x 18 to 466, with 5 (N0, S0) to 9 (N2, S2) buffers between the pin and an engine
+     - 
+     - constant in both modes, not timed
+     - 
+   * - ``test_mode``
+     - 1
+     - repeaters at 102, 181, 272, 332, 422, 1 (N0, S0) to 5 (N2, S2) on the way
+     - 
+     - constant in both modes, not timed
+     - 
+   * - Engine scan chains
+     - 36 in, 36 out
+     - repeaters only, 1 to 5 on a ``scan_in`` wire and 2 to 6 on a ``scan_out`` wire, each chain listed in the integration notes (Chamoli-DPI six-engine integration notes, section Test)
+     - 115 to 509 from the port to the engine pin
+     - shift mode, ``scan_out`` of the ``ring_clk`` chains: 6,133.3 (slot 3) to 6,483.1 (slot 0)
+     - ``scan_in[33]`` 37.8, ``scan_in[34]`` 38.0, the others 38.6 or more
 
 .. end generated channel-nets
 
@@ -223,7 +455,7 @@ in both modes, so the timer sees them as constants.
 
 .. begin generated test-controls, written by make integration-tables: do not edit by hand
 
-No flat run of the derivative has been read yet.
+Their wires are checked for slew instead, and the worst pin of either in flat-c6-1 is ``u_engine[0]/test_mode`` at 210.0 ps against the flat check's limit of 320 ps at SS. The ring's own port path, from ``ring_in_data[10]`` to the ring controller, has 1,317.6 ps of setup and is not an engine segment.
 
 .. end generated test-controls
 
@@ -236,7 +468,71 @@ registered inside the engine and the slots differ only in the wire outside. They
 
 .. begin generated engine-port-budgets, written by make integration-tables: do not edit by hand
 
-No flat run of the derivative has been read yet.
+``make integration-tables`` wrote the flat figures from the long-bus segments of flat-c6-1. A segment's figure is the worst path of the whole segment, so a port group is given the segments whose worst path ends at a register of its kind.
+
+.. list-table:: Engine port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Inside, outside
+     - SDC delay
+     - Reason
+     - Flat figure (flat-c6-1)
+   * - ``dl_valid``, ``dl_sop``, ``dl_eop``, ``dl_bytes``, ``dl_data``, ``rl_ready``, ``dlane_in_sop``, ``dlane_in_eop``, ``dlane_in_bytes``, ``dlane_in_data``, ``dlane_out_credit``, ``rlane_in_data``
+     - ``clk``
+     - 30%, 70%
+     - input 823 ps
+     - the bus plan leaves the engine 353 ps from pin to register, and the rest covers the channel wire, 20 ps of slot-to-slot skew, 35 ps of uncertainty and OCV
+     - Worst setup 242.6 ps (link 0, dispatch to slot 0's own link). Hold 56.6 ps (link 2, slot 1's lane 0 station to slot 2's own link)
+   * - ``dlane_in_valid``, ``rlane_in_valid``, ``rlane_out_ready``
+     - ``clk``
+     - 40%, 60%
+     - input 706 ps
+     - these enable a station's clock gate, whose clock arrives about 100 ps ahead of the registers and which needs 65 ps of setup
+     - Worst setup 294.6 ps (ready of link 3, the merge to slot 5's lane 1 station). No hold figure is reported for the gate enables on their own
+   * - ``dl_credit``, ``rl_valid``, ``rl_data``, ``dlane_out_*``, ``dlane_in_credit``, ``rlane_out_valid``, ``rlane_out_data``, ``rlane_in_ready``
+     - ``clk``
+     - 30%, 70%
+     - output 823 ps
+     - as the link inputs
+     - Worst setup 438.0 ps (result link 3, slot 5's lane 1 station to the merge). Hold 56.6 ps (link 2, slot 1's lane 0 station to slot 2's own link)
+   * - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[4]``
+     - ``clk``
+     - 30%, 70%
+     - input 823 ps
+     - as the link inputs. ``scan_en`` and ``test_mode`` are constants by case analysis
+     - ``scan_in`` hold 37.8 ps (``scan_in[33]``, slot 5) and 38.0 ps (``scan_in[34]``, slot 5)
+   * - ``scan_out[0]`` to ``scan_out[4]``
+     - ``clk``
+     - 30%, 70%
+     - output 823 ps
+     - as the link outputs. The cluster's SDC cuts ``scan_out`` in this mode, since nothing reads it
+     - timed in the shift mode only
+   * - ``rst_n``
+     - ``clk``
+     - one period from the outside edge, no hold
+     - input 823 ps and ``set_max_delay`` 1,176 ps
+     - the pin feeds the first stage of the engine's synchronizer and may change at any time
+     - from the cluster's synchronizer, 568.9 ps (slot 2) to 837.8 ps (slot 0)
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_rst_n``, ``scan_in[5]``
+     - ``ring_clk``
+     - 30%, 70%
+     - input 2,800 ps
+     - the 70% share of the 4,000 ps ring period. ``ring_rst_n`` also has ``set_max_delay`` 4,000 ps and no hold
+     - Worst setup 2,680.6 ps (ring, slot 4 to slot 5). Hold 47.0 ps (ring, the ring controller to slot 0)
+   * - ``ring_out_valid``, ``ring_out_data``, ``scan_out[5]``
+     - ``ring_clk``
+     - 30%, 70%
+     - output 2,800 ps
+     - as the ring inputs
+     - Worst setup 2,680.6 ps (ring, slot 4 to slot 5). Hold 65.8 ps (ring, slot 5 to the ring controller)
+   * - every port, shift mode
+     - both at 100 MHz
+     - 70%, 30%
+     - 3,000 ps of 10,000 ps
+     - shift paths are short, so the outside gets a fixed 3 ns
+     - worst setup 5,281.0 ps (``ring_rst_n`` into slot 2), hold as the functional mode
 
 .. end generated engine-port-budgets
 
@@ -248,13 +544,66 @@ and parasitics, under the cluster's SDC and the engine's own crossings and SRAM 
 
 .. begin generated flat-slots-intro, written by make integration-tables: do not edit by hand
 
-No flat run of the derivative has been read yet.
+In flat-c6-1 every group of every slot met setup at SS and hold at FF, in both modes, and the flat timing check finds no fault in its tables. The inside setup ends at an SRAM pin (``u_window.banks[1].u_bank.macro/addr_in[7]``) and is an estimate.
 
 .. end generated flat-slots-intro
 
 .. begin generated flat-slots, written by make integration-tables: do not edit by hand
 
-No flat run of the derivative has been read yet.
+.. list-table:: Flat timing of the functional mode, worst slack in ps, setup at SS and hold at FF (flat-c6-1)
+   :header-rows: 1
+
+   * - Slot
+     - Inside, setup
+     - Inside, hold
+     - Inputs, setup
+     - Inputs, hold
+     - Outputs, setup
+     - Outputs, hold
+   * - 0
+     - +47.5
+     - +9.8
+     - +242.6
+     - +47.0
+     - +494.1
+     - +59.1
+   * - 1
+     - +47.5
+     - +9.8
+     - +647.7
+     - +59.1
+     - +639.7
+     - +56.6
+   * - 2
+     - +47.5
+     - +9.8
+     - +568.9
+     - +56.6
+     - +654.9
+     - +73.7
+   * - 3
+     - +47.5
+     - +9.8
+     - +568.9
+     - +56.6
+     - +655.4
+     - +73.9
+   * - 4
+     - +47.5
+     - +9.8
+     - +647.7
+     - +59.1
+     - +640.7
+     - +56.6
+   * - 5
+     - +47.5
+     - +9.8
+     - +246.5
+     - +37.8
+     - +438.0
+     - +59.1
+
+The inputs of slots 0 and 5 have the least room in flat-c6-1, since dispatch and merge in the top strip drive them. The engine clock pins of the slots lie within 6.0 ps of each other at SS and 6.4 ps at FF, against the 20 ps that the budget allows.
 
 .. end generated flat-slots
 

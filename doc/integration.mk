@@ -39,6 +39,7 @@ INTEGRATION_ENGINE_BUILD_dpi_cluster6 = $(INTEGRATION_BUILD)/eco
 INTEGRATION_ENGINE_SIGNOFF_dpi_cluster6 := dpi_engine_eco
 INTEGRATION_CHAIN_REPORT_dpi_cluster6 = $(INTEGRATION_SIGNOFF)/steps/eco-routed-check.log
 INTEGRATION_FLAT_dpi_cluster6 := cluster6/flat
+INTEGRATION_HANDOFF_TARGET_dpi_cluster6 := handoff6-compare
 
 # INTEGRATION_PARTIAL=1 writes what the inputs at hand give, for a build whose sign-off or flat run is not complete:
 # the layout's tables always, the flat run's where its tables lie in INTEGRATION_FLAT and its runs are named, and of
@@ -53,7 +54,8 @@ integration_flat = $(if $(INTEGRATION_PARTIAL),$(and $(FLAT_RUN),$(ENGINE_SIGNOF
 # Without it the notes say that no comparison was run on this build.
 HANDOFF_COMPARE ?=
 HANDOFF_COMPARE_RUN ?=
-handoff_figures = $(if $(HANDOFF_COMPARE),--handoff-compare $(HANDOFF_COMPARE) --handoff-run "$(HANDOFF_COMPARE_RUN)")
+handoff_figures = $(if $(HANDOFF_COMPARE),--handoff-compare $(HANDOFF_COMPARE) --handoff-run "$(HANDOFF_COMPARE_RUN)" \
+  $(if $(INTEGRATION_HANDOFF_TARGET_$(INTEGRATION_CLUSTER)),--handoff-target $(INTEGRATION_HANDOFF_TARGET_$(INTEGRATION_CLUSTER))))
 
 layout_tables = python3 doc/layout_tables.py $(1) --build $(INTEGRATION_BUILD) --cluster $(INTEGRATION_CLUSTER) \
   --engine-build $(INTEGRATION_ENGINE_BUILD) --engine-layout $(ENGINE_LAYOUT_RUN) --cluster-layout $(CLUSTER_LAYOUT_RUN) \

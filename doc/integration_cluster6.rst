@@ -17,7 +17,7 @@ section Six-engine cluster).
 
 .. begin generated timing-runs, written by make integration-tables: do not edit by hand
 
-These notes have not yet read a flat run or a whole sign-off run of the derivative.
+The layouts are those of runs eco-parity and cluster6-f4a7ada at commit f4a7ada. The clock arrivals and port figures come from their sign-off runs so-engine-eco-r5 of the engine and c6-layout of the cluster, and from run flat-c6-1, which timed the sign-off runs' netlists and parasitics flat.
 
 .. end generated timing-runs
 
@@ -55,8 +55,7 @@ must fall on 35 modulo 50, so its origin lies at 9.696 modulo 50.
      - 0.32
 
 A column of R0 clusters at a y pitch of 350 um keeps every cluster on the grid and leaves 28.16 um between
-neighbours, as for the eight-engine cluster. A derivative can stand beside an eight-engine cluster in the same
-column, since both put their west edges and their ports at the same places.
+neighbours, as for the eight-engine cluster.
 
 .. begin generated pin-span, written by make integration-tables: do not edit by hand
 
@@ -373,7 +372,39 @@ from the west edge, against 741 um in the eight-engine cluster.
 
 .. begin generated clocks, written by make integration-tables: do not edit by hand
 
-No clock arrival of the derivative has been read yet.
+.. list-table:: Clock arrival after the cluster's clock pin, in ps
+   :header-rows: 1
+
+   * - Clock, corner
+     - Top's registers, mean
+     - Every register of both levels
+     - Engine clock pins
+   * - ``clk``, SS
+     - 385.8
+     - 359.3 to 396.2, mean 374.8
+     - 201.1 to 207.1
+   * - ``clk``, TT
+     - 299.6
+     - not read
+     - not read
+   * - ``clk``, FF
+     - 252.4
+     - 236.2 to 268.1, mean 251.2
+     - 141.1 to 147.5
+   * - ``ring_clk``, SS
+     - 332.5
+     - 330.0 to 337.8, mean 333.9
+     - 205.3 to 208.3
+   * - ``ring_clk``, TT
+     - 262.3
+     - not read
+     - not read
+   * - ``ring_clk``, FF
+     - 223.8
+     - 223.4 to 238.6, mean 233.5
+     - 141.3 to 146.7
+
+``make integration-tables`` wrote the table from the clock check of the cluster's sign-off run c6-layout (first column) and from the flat run flat-c6-1 (the other columns), which has no TT session. Flat timing counts the port budgets from the register nearest the mean over both levels, 374.8 ps at SS, which is 11.0 ps earlier than the cluster alone counts them. Inside an engine the tree adds 169.8 to 170.5 ps at SS and 107.2 to 107.4 ps at FF after its pin (flat-c6-1). The engine's own sign-off run so-engine-eco-r5 puts the mean of its registers 186.1 ps after its ``clk`` pin at SS, 139.8 ps at TT and 115.3 ps at FF.
 
 .. end generated clocks
 
@@ -383,7 +414,7 @@ uncertainty for that.
 
 .. begin generated port-registers, written by make integration-tables: do not edit by hand
 
-No port register figure of the derivative has been read yet.
+At SS that mean is 385.8 ps after the ``clk`` pin. The cluster's own port registers (225 on ``clk`` and 61 on ``ring_clk``) lie within 13.3 ps of the mean of the top's registers at every corner (c6-layout).
 
 .. end generated port-registers
 
@@ -404,7 +435,51 @@ its worst path names a port of the group, from the sign-off run.
 
 .. begin generated port-budgets, written by make integration-tables: do not edit by hand
 
-No port figure of the derivative has been read yet.
+.. list-table:: Cluster port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside (SDC delay)
+     - Inside
+     - Reason
+     - Figure
+   * - ``in_up``, ``in_valid``, ``in_sop``, ``in_eop``, ``in_slot``, ``in_bytes``, ``in_data``, ``out_ready``, ``scan_en``, ``test_mode``, ``scan_in`` of the ``clk`` chains
+     - ``clk``
+     - input 600 ps
+     - 576 ps
+     - the ingress and egress links of the specification's limits
+     - setup 158.0 ps (flat-c6-1, ``out_ready``) and 145.3 ps (c6-layout, ``out_ready``), hold 32.1 ps at FF (flat-c6-1, ``in_data[103]``)
+   * - ``in_link_up``, ``in_credit``, ``out_valid``, ``out_data``, ``scan_out`` of the ``clk`` chains
+     - ``clk``
+     - output 450 ps
+     - 726 ps
+     - as above. ``scan_out`` is cut in this mode, since nothing reads it while ``scan_en`` is low
+     - setup 339.7 ps (flat-c6-1, ``in_credit[3]``) and 383.1 ps (c6-layout, ``in_credit[3]``), hold 34.2 ps at FF (flat-c6-1, ``out_data[28]``) and 53.0 ps (c6-layout, ``out_data[28]``)
+   * - ``ring_in_valid``, ``ring_in_data``, ``scan_in`` of the ``ring_clk`` chains
+     - ``ring_clk``
+     - input 1,800 ps
+     - 2,200 ps
+     - the die's ring, registered at every node
+     - setup 1,317.6 ps (flat-c6-1, ``ring_in_data[10]``), hold 36.2 ps at FF (flat-c6-1, ``ring_in_data[14]``)
+   * - ``ring_out_valid``, ``ring_out_data``, ``scan_out`` of the ``ring_clk`` chains
+     - ``ring_clk``
+     - output 1,800 ps
+     - 2,200 ps
+     - as above
+     - setup 1,820.1 ps (flat-c6-1, ``ring_out_data[7]``), hold 69.6 ps at FF (flat-c6-1, ``ring_out_data[12]``)
+   * - ``rst_n``, ``ring_rst_n``
+     - own clock
+     - input 600 ps and 1,800 ps, from the clock's source
+     - to one period
+     - see Resets
+     - setup 455.1 ps (``rst_n``) and 2,112.8 ps (``ring_rst_n``) at SS (flat-c6-1), timed by ``set_max_delay`` alone and without hold, as the constraint check of c6-layout reports
+   * - every port, shift mode
+     - both at 100 MHz
+     - 3,000 ps of 10,000 ps
+     - 7,000 ps
+     - shift paths are short
+     - setup 5,933.8 ps (flat-c6-1, ``rst_n``) and 5,919.6 ps (c6-layout, ``rst_n``), hold 32.1 ps at FF (flat-c6-1, ``in_data[103]``)
 
 .. end generated port-budgets
 
@@ -767,7 +842,7 @@ derivative's top cell, abstract and models are named ``dpi_cluster6``.
 
 .. begin generated handoff, written by make integration-tables: do not edit by hand
 
-No comparison of the derivative's models with flat timing has been read yet.
+``make handoff6-compare`` timed each level's model of run handoff-c6-1 against its flat netlist at every functional port at SS and FF: the models lie within 1.1 ps of flat timing, at most 0.1 ps optimistic.
 
 .. end generated handoff
 
@@ -776,7 +851,7 @@ an estimate, as in the eight-engine cluster.
 
 .. begin generated sram-paths, written by make integration-tables: do not edit by hand
 
-No flat path through the SRAMs of the derivative has been read yet.
+The engine's worst setup path in flat-c6-1 ends at ``u_window.banks[1].u_bank.macro/addr_in[7]`` in every slot, +47.5 ps flat at SS. Timed alone in so-engine-eco-r5, the engine finds its worst setup at ``u_window.banks[0].u_bank.macro/wd_in[37]``, +52.6 ps at SS.
 
 .. end generated sram-paths
 
@@ -789,9 +864,11 @@ No drc result of the derivative has been read yet.
 
 .. end generated drc
 
-These stand open:
+The clock, slack and constraint figures above come from c6-layout, a sign-off run of the derivative's layout checks
+alone, whose verdict is FAIL: its levels check finds no run of the engine's own that judged the engine's GDS, and its
+goals check no bench figure. These stand open:
 
-- No flat run and no whole sign-off run of the derivative has been read into these notes, so its clock arrivals,
-  port figures, power, IR drop, drc result and the comparison of its models with flat timing are still missing.
+- No whole sign-off run of the derivative has been read into these notes, so its power, IR drop and drc result are
+  still missing, and the figures of c6-layout stand until that run replaces them.
 - Two clusters side by side, and the cluster with the chip's bumps, have not been checked.
 - Timing, power and IR drop through the SRAMs are estimates on typical-only views.

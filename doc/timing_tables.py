@@ -2,6 +2,7 @@
 """Clock and port-budget tables of the integration notes, from the sign-off runs of both levels and a flat run."""
 
 import argparse
+import collections
 import hashlib
 import importlib.util
 import json
@@ -506,7 +507,7 @@ def sram_path_block(engine, tables, runs, slots):
 
 # Hand-off comparison, when it was run on this build
 
-def handoff_block(compare, run, cluster_level):
+def handoff_block(compare, run, cluster_level, target="handoff-compare"):
     if compare is None:
         return ("The hand-off views were not compared with flat timing on this build (``make handoff-compare``), so "
                 "these notes name no hand-off run and give no figure of the models.\n")
@@ -536,7 +537,7 @@ def handoff_block(compare, run, cluster_level):
     if levels != {"dpi_engine", cluster_level} or corners != {"slow", "fast"} or not differences:
         fail(f"{compare} does not compare both levels at both corners")
     optimistic = max(differences)
-    return (f"``make handoff-compare`` timed each level's model of run {run} against its flat netlist at every "
+    return (f"``make {target}`` timed each level's model of run {run} against its flat netlist at every "
             f"functional port at SS and FF: the models lie within "
             f"{max(abs(value) for value in differences):.1f} ps of flat timing, at most "
             f"{max(optimistic, 0):.1f} ps optimistic.\n")
@@ -732,19 +733,38 @@ def slot_blocks(tables, skews, runs, slots):
 
 
 def tied_lane_block(tables, runs, slots):
-    """The worst output setup of the last column's slots, which the lane plan leaves without a link"""
+    """The worst output setup of the last column's slots, which the lane plan leaves without a link. Where the unused
+    lanes are wired through to the next column, those paths start in a return lane that no link uses. Where they are
+    tied at their slots and left open, the flat run lists them as slot boundaries, and the paths start in the slots'
+    own result links."""
     slow = tables[("func", "slow")]
     columns = slots // 2
-    parts = []
+    found = []
     for slot in (columns - 1, columns):
         value, start, _ = slow["slack"][(f"slot{slot}.out", "setup")]
-        match = re.match(rf"u_engine\[{slot}\]/return_lane\[(\d)\]\.", start)
-        if value is None or not match:
-            fail(f"{slow['path']}: the worst output setup of slot {slot} does not start in a return lane")
-        parts.append(ps(value))
-    return (f"Their inputs are tied low, and their registers are timed like the others (the worst setup of slot "
-            f"{columns - 1}'s and slot {columns}'s output groups, {parts[0]} and {parts[1]} ps in {runs['flat']}, "
-            f"starts in a return lane that no link uses).\n")
+        if value is None:
+            fail(f"{slow['path']}: the output group of slot {slot} has no setup path")
+        found.append((ps(value), start))
+    parts = [value for value, _ in found]
+    if all(re.match(rf"u_engine\[{slot}\]/return_lane\[(\d)\]\.", start)
+           for slot, (_, start) in zip((columns - 1, columns), found)):
+        return (f"Their inputs are tied low, and their registers are timed like the others (the worst setup of slot "
+                f"{columns - 1}'s and slot {columns}'s output groups, {parts[0]} and {parts[1]} ps in {runs['flat']}, "
+                f"starts in a return lane that no link uses).\n")
+    lane_pins = collections.Counter()
+    for pin, direction, kind, _ in slow["boundary"]:
+        reason = flat_timing.tied_input(pin, slots) if direction == "input" else flat_timing.unused_output(pin, slots)
+        if reason and reason.startswith("unused"):
+            lane_pins[kind] += 1
+    starts = {re.sub(r"^u_engine\[\d+\]/", "", start).split("$")[0] for _, start in found}
+    if not lane_pins["tied"] or not lane_pins["unloaded"] or any("lane[" in start for start in starts):
+        fail(f"{slow['path']}: the worst output setup of slot {columns - 1} or {columns} starts neither in an unused "
+             f"return lane nor, with the unused lanes tied and open, outside every lane")
+    return (f"{runs['flat']} finds the {lane_pins['tied']:,} tied lane inputs and {lane_pins['unloaded']:,} open lane "
+            f"outputs at the slot boundaries and times no path through them. The last column's output groups, whose "
+            f"lanes all stand unused, are timed from the slots' own result links (the worst setup of slot "
+            f"{columns - 1}'s and slot {columns}'s, {parts[0]} and {parts[1]} ps, starts at "
+            f"{' and '.join(f'``{start}``' for start in sorted(starts))}).\n")
 
 
 def test_control_block(tables, bus_rows, runs, slots):
@@ -809,6 +829,7 @@ def main():
     parser.add_argument("--cluster-layout", required=True, help="run of the cluster's layout")
     parser.add_argument("--handoff-compare", type=Path, help="output of make handoff-compare on this build")
     parser.add_argument("--handoff-run", help="name of the hand-off run that was compared")
+    parser.add_argument("--handoff-target", default="handoff-compare", help="make target that compared it")
     parser.add_argument("--partial", action="store_true", help="leave out the blocks whose sign-off check a run "
                         "does not hold, for a run of some check groups only")
     parser.add_argument("--blocks", type=Path, help="write each block to BLOCKS/NAME.rst for doc/generated.py")
@@ -852,15 +873,12 @@ def main():
         same_layouts(cluster, engine_build, args.cluster, ("dpi_engine/views/dpi_engine.lef",))
         same_layouts(engine, engine_build, "dpi_engine", ("dpi_engine/final.def",))
 
-    block(["timing-runs"], [], lambda: (
-        f"The layouts are those of {layouts} at commit {args.commit}. The power, IR drop, clock arrivals and port "
-        f"figures come from their sign-off runs {args.engine_run} of the engine and {args.cluster_run} of the "
-        f"cluster, and from run {args.flat_run}, which timed the sign-off runs' netlists and parasitics flat.\n"))
     block(["clocks", "port-registers"], [(cluster, ["clocks"]), (engine, ["clocks"])],
           lambda: clock_blocks(cluster, engine, skews, runs, slots))
     block(["port-budgets"], [(cluster, ["slack", "constrained"])], lambda: port_table(tables, cluster, runs, slots))
     block(["sram-paths"], [(engine, ["slack"])], lambda: sram_path_block(engine, tables, runs, slots))
-    block(["handoff"], [], lambda: handoff_block(args.handoff_compare, args.handoff_run, args.cluster))
+    block(["handoff"], [], lambda: handoff_block(args.handoff_compare, args.handoff_run, args.cluster,
+                                                 args.handoff_target))
     block(["bus-layout-runs"], [], lambda: f"Lengths and repeaters come from the routed layouts of {layouts} (commit "
                                            f"{args.commit}).\n")
     block(["bus-flat-runs"], [], lambda: (
@@ -876,6 +894,15 @@ def main():
     block(["flat-slots-intro", "flat-slots"], [], lambda: slot_blocks(tables, skews, runs, slots))
     block(["tied-lanes"], [], lambda: tied_lane_block(tables, runs, slots))
     block(["test-controls"], [], lambda: test_control_block(tables, bus_rows, runs, slots))
+
+    # The runs, and of the sign-off figures those that were read
+    figures = [name for name, block_name in (("power", "power"), ("IR drop", "ir-drop"), ("clock arrivals", "clocks"),
+                                             ("port", "port-budgets")) if block_name in blocks]
+    figure_text = (", ".join(figures[:-1]) + " and " + figures[-1] if len(figures) > 1 else "".join(figures))
+    blocks["timing-runs"] = (
+        f"The layouts are those of {layouts} at commit {args.commit}. The {figure_text} figures come from their "
+        f"sign-off runs {args.engine_run} of the engine and {args.cluster_run} of the cluster, and from run "
+        f"{args.flat_run}, which timed the sign-off runs' netlists and parasitics flat.\n")
 
     if args.blocks:
         args.blocks.mkdir(parents=True, exist_ok=True)
