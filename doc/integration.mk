@@ -92,6 +92,7 @@ integration-tables:
 
 # Failing cases: the clock and port tables from a sign-off run without its clock check, from one whose IR item
 # cannot be read, from a run of the other cluster and from no run at all, a hand-off comparison that is not there,
+# a flat run whose last column sends a path out of a slot from outside every lane while no lane is tied at its slot,
 # and a document whose marked block was not written. The six-engine derivative adds the lane table, which must pass
 # on a small layout that ties every unused lane at its slot and fail on one with the faults in lanes/faults.txt, and
 # the slot numbering and engine count, which must fail on a layout with two slots swapped and on a long-bus table of
@@ -113,6 +114,11 @@ integration-tables-case:
 	@$(call expect_failure,timing_tables_bad_ir,$(call timing_tables,cluster_bad_ir),cannot read ir item drop/VDD)
 	@$(call expect_failure,timing_tables_other_cluster,$(call timing_tables,cluster,--cluster dpi_cluster6),\
 	  is a run of dpi_cluster$(comma) not dpi_cluster6)
+	@rm -rf $(FLAT_DIR)/cases/flat_lanes && cp -r $(TIMING_CASES)/flat $(FLAT_DIR)/cases/flat_lanes && \
+	  sed -i 's|^\(slack slot3.out setup [^ ]*\) u_engine\[3\]/return_lane\[0\][^ ]*|\1 u_engine[3]/u_match_report.rl_valid|' \
+	    $(FLAT_DIR)/cases/flat_lanes/timing_func_slow.txt
+	@$(call expect_failure,timing_tables_untimed_lanes,$(call timing_tables,cluster) --flat $(FLAT_DIR)/cases/flat_lanes,\
+	  starts neither in an unused return lane nor)
 	@$(call expect_failure,timing_tables_missing_compare,$(call timing_tables,cluster,--handoff-compare \
 	  $(TIMING_CASES)/absent.txt --handoff-run handoff),no $(TIMING_CASES)/absent.txt)
 	@$(call expect_failure,chains_report_failed,python3 doc/layout_tables.py chains \
