@@ -73,8 +73,11 @@ derivative's abstract and models have 332 signal pins, and the engine's 1,011 as
 
 The models lie within 1.1 ps of flat timing and are at most 0.1 ps optimistic, as in handoff-4. The derivative's
 cluster model marks 48 boundary pins as estimates, the clocks and scan pins of the six slots, against 64 in the
-eight-engine cluster. No flat timing tables of the derivative existed, so ``flat/`` is empty and the manifest names
-no flat run.
+eight-engine cluster.
+
+No flat timing tables of the derivative existed at first. Once flat-c6-1 had run, ``make handoff6`` with
+``FLAT_RUN=flat-c6-1`` at commit 76fba88 handed on its six tables and four reports in 29 s, since no view had to be
+written again. The manifest now lists 36 files, and the views keep the commit of the first run.
 
 The first try reran the ECO engine's placement and routing stages, because the inner make of ``make handoff6``
 inherited ``LATE_HOOKS`` from the outer one and so saw the ECO stamps with one input more than a make started by
