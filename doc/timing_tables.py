@@ -830,18 +830,27 @@ def main():
     parser.add_argument("--handoff-compare", type=Path, help="output of make handoff-compare on this build")
     parser.add_argument("--handoff-run", help="name of the hand-off run that was compared")
     parser.add_argument("--handoff-target", default="handoff-compare", help="make target that compared it")
+    parser.add_argument("--cluster-drc-signoff", type=Path, help="sign-off run folder of the cluster whose drc check "
+                        "stands for that of --cluster-signoff, for a drc run of its own")
+    parser.add_argument("--cluster-drc-run", help="name of that run")
     parser.add_argument("--partial", action="store_true", help="leave out the blocks whose sign-off check a run "
                         "does not hold, for a run of some check groups only")
     parser.add_argument("--blocks", type=Path, help="write each block to BLOCKS/NAME.rst for doc/generated.py")
     args = parser.parse_args()
     if args.handoff_compare and not args.handoff_run:
         fail("name the hand-off run (--handoff-run) whose comparison is given")
+    if args.cluster_drc_signoff and not args.cluster_drc_run:
+        fail("name the drc run (--cluster-drc-run) whose drc check is given")
 
     cluster_checks = ("slack", "clocks", "constrained", "power", "ir", "drc")
     engine_checks = ("clocks", "slack", "power", "ir", "drc")
     cluster = read_report(args.cluster_signoff, args.cluster, () if args.partial else cluster_checks)
     engine = read_report(args.engine_signoff, "dpi_engine", () if args.partial else engine_checks)
     runs = {"cluster": args.cluster_run, "engine": args.engine_run, "flat": args.flat_run}
+    drc_report, drc_runs = cluster, runs
+    if args.cluster_drc_signoff:
+        drc_report = read_report(args.cluster_drc_signoff, args.cluster, ("drc",))
+        drc_runs = dict(runs, cluster=args.cluster_drc_run)
 
     # The engine count is the flat run's, which read it from the cluster's netlist
     tables, skews, slots = read_flat(args.flat)
@@ -864,7 +873,7 @@ def main():
     # The figures of the sign-off reports alone come first
     block(["power", "ir-drop"], [(cluster, ["power", "ir"]), (engine, ["power", "ir"])],
           lambda: power_blocks(cluster, engine, runs, slots))
-    block(["drc"], [(cluster, ["drc"]), (engine, ["drc"])], lambda: drc_block(cluster, engine, runs))
+    block(["drc"], [(drc_report, ["drc"]), (engine, ["drc"])], lambda: drc_block(drc_report, engine, drc_runs))
 
     same_build(tables, args.engine_signoff, args.cluster_signoff)
     if args.build:
@@ -872,6 +881,8 @@ def main():
         same_layouts(cluster, args.build, args.cluster, (f"{args.cluster}/final.def",))
         same_layouts(cluster, engine_build, args.cluster, ("dpi_engine/views/dpi_engine.lef",))
         same_layouts(engine, engine_build, "dpi_engine", ("dpi_engine/final.def",))
+        if drc_report is not cluster:
+            same_layouts(drc_report, args.build, args.cluster, (f"{args.cluster}/final.def",))
 
     block(["clocks", "port-registers"], [(cluster, ["clocks"]), (engine, ["clocks"])],
           lambda: clock_blocks(cluster, engine, skews, runs, slots))
