@@ -10,8 +10,7 @@ with repeaters only.
 
 The engine is release 1.2's, with three lanes each way, sized for four columns. With three columns at most two are
 needed, so every slot has at least one unused lane, which is tied inactive at its slot (Chamoli-DPI specification,
-section Six-engine derivative). This page gives the stations, the lane use of every slot with its ties, the channel
-crossings, and each net group's segments with their worst flat slack.
+section Six-engine derivative).
 
 How the figures were taken
 --------------------------
