@@ -12,7 +12,6 @@ HANDOFF_FLAT_DIR ?= $(FLAT_DIR)
 FLAT_RUN ?=
 
 HANDOFF_LEVELS ?= dpi_engine dpi_cluster
-HANDOFF_CLUSTER = $(filter-out dpi_engine,$(HANDOFF_LEVELS))
 HANDOFF_SUPPLY_dpi_engine := M5
 HANDOFF_SUPPLY_dpi_cluster := M8,M9
 HANDOFF_SUPPLY_dpi_cluster6 := M8,M9
@@ -24,6 +23,7 @@ HANDOFF_SLOTS_dpi_cluster6 := 6
 # Both clusters read the same constraints, which count the engines from the scan ports
 handoff_sdc_name = $(if $(filter dpi_cluster%,$(1)),dpi_cluster,$(1))
 handoff_source = $(or $(HANDOFF_SOURCE_$(1)),$(HANDOFF_SOURCE))
+
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
