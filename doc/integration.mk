@@ -55,9 +55,9 @@ integration_flat = $(if $(INTEGRATION_PARTIAL),$(and $(FLAT_RUN),$(ENGINE_SIGNOF
 HANDOFF_COMPARE ?=
 HANDOFF_COMPARE_RUN ?=
 
-# A drc run of the cluster's own, when the cluster's sign-off run left drc out, gives the drc result
-CLUSTER_DRC_SIGNOFF_DIR ?=
-CLUSTER_DRC_RUN ?=
+# Further sign-off runs of the cluster on the same layout, as NAME=FOLDER, for a cluster whose checks were run in
+# groups: each figure comes from the first run that holds its checks, CLUSTER_SIGNOFF_DIR's before these
+CLUSTER_MORE_SIGNOFF ?=
 handoff_figures = $(if $(HANDOFF_COMPARE),--handoff-compare $(HANDOFF_COMPARE) --handoff-run "$(HANDOFF_COMPARE_RUN)" \
   $(if $(INTEGRATION_HANDOFF_TARGET_$(INTEGRATION_CLUSTER)),--handoff-target $(INTEGRATION_HANDOFF_TARGET_$(INTEGRATION_CLUSTER))))
 
@@ -80,7 +80,7 @@ integration-tables:
 	  --engine-build $(INTEGRATION_ENGINE_BUILD) --cluster $(INTEGRATION_CLUSTER) --cluster-run $(CLUSTER_SIGNOFF_RUN) \
 	  --engine-run $(ENGINE_SIGNOFF_RUN) --flat-run $(FLAT_RUN) --commit $(RUN_COMMIT) \
 	  --engine-layout $(ENGINE_LAYOUT_RUN) --cluster-layout $(CLUSTER_LAYOUT_RUN) $(handoff_figures) \
-	  $(if $(CLUSTER_DRC_SIGNOFF_DIR),--cluster-drc-signoff $(CLUSTER_DRC_SIGNOFF_DIR) --cluster-drc-run $(CLUSTER_DRC_RUN)) \
+	  $(addprefix --cluster-more ,$(CLUSTER_MORE_SIGNOFF)) \
 	  $(if $(INTEGRATION_PARTIAL),--partial) --blocks $(INTEGRATION_BLOCKS),\
 	  @echo "integration-tables: no flat run in $(INTEGRATION_FLAT), or its runs are not named")
 	$(call layout_tables,pins)

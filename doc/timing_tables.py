@@ -830,27 +830,41 @@ def main():
     parser.add_argument("--handoff-compare", type=Path, help="output of make handoff-compare on this build")
     parser.add_argument("--handoff-run", help="name of the hand-off run that was compared")
     parser.add_argument("--handoff-target", default="handoff-compare", help="make target that compared it")
-    parser.add_argument("--cluster-drc-signoff", type=Path, help="sign-off run folder of the cluster whose drc check "
-                        "stands for that of --cluster-signoff, for a drc run of its own")
-    parser.add_argument("--cluster-drc-run", help="name of that run")
+    parser.add_argument("--cluster-more", action="append", default=[], metavar="NAME=FOLDER",
+                        help="a further sign-off run of the cluster on the same layout, whose checks stand in for "
+                        "those that --cluster-signoff left out")
     parser.add_argument("--partial", action="store_true", help="leave out the blocks whose sign-off check a run "
                         "does not hold, for a run of some check groups only")
     parser.add_argument("--blocks", type=Path, help="write each block to BLOCKS/NAME.rst for doc/generated.py")
     args = parser.parse_args()
     if args.handoff_compare and not args.handoff_run:
         fail("name the hand-off run (--handoff-run) whose comparison is given")
-    if args.cluster_drc_signoff and not args.cluster_drc_run:
-        fail("name the drc run (--cluster-drc-run) whose drc check is given")
+    more = []
+    for entry in args.cluster_more:
+        name, _, folder = entry.partition("=")
+        if not name or not folder:
+            fail(f"--cluster-more {entry}: NAME=FOLDER expected")
+        more.append((name, Path(folder)))
 
     cluster_checks = ("slack", "clocks", "constrained", "power", "ir", "drc")
     engine_checks = ("clocks", "slack", "power", "ir", "drc")
-    cluster = read_report(args.cluster_signoff, args.cluster, () if args.partial else cluster_checks)
+    cluster_runs = [(args.cluster_run, read_report(args.cluster_signoff, args.cluster, ()))]
+    cluster_runs += [(name, read_report(folder, args.cluster, ())) for name, folder in more]
+    if not args.partial:
+        for check in cluster_checks:
+            if not any(check in report["checks"] for _, report in cluster_runs):
+                fail(f"{cluster_runs[0][1]['path']} has no {check} check (a run that left it out?)")
     engine = read_report(args.engine_signoff, "dpi_engine", () if args.partial else engine_checks)
     runs = {"cluster": args.cluster_run, "engine": args.engine_run, "flat": args.flat_run}
-    drc_report, drc_runs = cluster, runs
-    if args.cluster_drc_signoff:
-        drc_report = read_report(args.cluster_drc_signoff, args.cluster, ("drc",))
-        drc_runs = dict(runs, cluster=args.cluster_drc_run)
+    used = []
+
+    def cluster_with(*checks):
+        """The first run of the cluster that holds every one of the checks, and the run names for its figures"""
+        for name, report in cluster_runs:
+            if all(check in report["checks"] for check in checks):
+                used.append(name)
+                return report, dict(runs, cluster=name)
+        return cluster_runs[0][1], runs
 
     # The engine count is the flat run's, which read it from the cluster's netlist
     tables, skews, slots = read_flat(args.flat)
@@ -871,22 +885,26 @@ def main():
         blocks.update(zip(names, texts if len(names) > 1 else [texts]))
 
     # The figures of the sign-off reports alone come first
-    block(["power", "ir-drop"], [(cluster, ["power", "ir"]), (engine, ["power", "ir"])],
-          lambda: power_blocks(cluster, engine, runs, slots))
+    power_report, power_runs = cluster_with("power", "ir")
+    block(["power", "ir-drop"], [(power_report, ["power", "ir"]), (engine, ["power", "ir"])],
+          lambda: power_blocks(power_report, engine, power_runs, slots))
+    drc_report, drc_runs = cluster_with("drc")
     block(["drc"], [(drc_report, ["drc"]), (engine, ["drc"])], lambda: drc_block(drc_report, engine, drc_runs))
 
     same_build(tables, args.engine_signoff, args.cluster_signoff)
     if args.build:
         engine_build = args.engine_build or args.build
-        same_layouts(cluster, args.build, args.cluster, (f"{args.cluster}/final.def",))
-        same_layouts(cluster, engine_build, args.cluster, ("dpi_engine/views/dpi_engine.lef",))
+        for _, report in cluster_runs:
+            same_layouts(report, args.build, args.cluster, (f"{args.cluster}/final.def",))
+        same_layouts(cluster_runs[0][1], engine_build, args.cluster, ("dpi_engine/views/dpi_engine.lef",))
         same_layouts(engine, engine_build, "dpi_engine", ("dpi_engine/final.def",))
-        if drc_report is not cluster:
-            same_layouts(drc_report, args.build, args.cluster, (f"{args.cluster}/final.def",))
 
-    block(["clocks", "port-registers"], [(cluster, ["clocks"]), (engine, ["clocks"])],
-          lambda: clock_blocks(cluster, engine, skews, runs, slots))
-    block(["port-budgets"], [(cluster, ["slack", "constrained"])], lambda: port_table(tables, cluster, runs, slots))
+    clock_report, clock_runs = cluster_with("clocks")
+    block(["clocks", "port-registers"], [(clock_report, ["clocks"]), (engine, ["clocks"])],
+          lambda: clock_blocks(clock_report, engine, skews, clock_runs, slots))
+    port_report, port_runs = cluster_with("slack", "constrained")
+    block(["port-budgets"], [(port_report, ["slack", "constrained"])],
+          lambda: port_table(tables, port_report, port_runs, slots))
     block(["sram-paths"], [(engine, ["slack"])], lambda: sram_path_block(engine, tables, runs, slots))
     block(["handoff"], [], lambda: handoff_block(args.handoff_compare, args.handoff_run, args.cluster,
                                                  args.handoff_target))
@@ -910,9 +928,11 @@ def main():
     figures = [name for name, block_name in (("power", "power"), ("IR drop", "ir-drop"), ("clock arrivals", "clocks"),
                                              ("port", "port-budgets")) if block_name in blocks]
     figure_text = (", ".join(figures[:-1]) + " and " + figures[-1] if len(figures) > 1 else "".join(figures))
+    names = [name for name, _ in cluster_runs if name in used or name == args.cluster_run]
+    cluster_names = ", ".join(names[:-1]) + " and " + names[-1] if len(names) > 1 else names[0]
     blocks["timing-runs"] = (
         f"The layouts are those of {layouts} at commit {args.commit}. The {figure_text} figures come from their "
-        f"sign-off runs {args.engine_run} of the engine and {args.cluster_run} of the cluster, and from run "
+        f"sign-off runs {args.engine_run} of the engine and {cluster_names} of the cluster, and from run "
         f"{args.flat_run}, which timed the sign-off runs' netlists and parasitics flat.\n")
 
     if args.blocks:

@@ -81,7 +81,7 @@ Release 1.3 makes the engine count a parameter of the cluster, dispatch, merge a
 
 The project's own checks serve both tops of the cluster. They take the top (`CLUSTER_TOP`, `dpi_cluster` by default) and its engine count (`CLUSTER_ENGINES`), read the aspect range from the level's layout settings, and judge the idle lanes of a top with fewer columns than the engine's lanes serve, which must be tied at their slots with their outputs left open. `checks/cluster6.mk` runs them on release 1.3's six-engine derivative with release 1.2's engine: `make cluster6-flat-timing`, `cluster6-clock-skew`, `cluster6-routed-check` (outline 560.304 x 321.84 um, aspect range 1.70 to 1.78), `cluster6-latency-check`, `cluster6-scan-shift` (40 chains), `cluster6-scan-paths`, `cluster6-reset-x`, `cluster6-internal-checks` and `cluster6-mutant-probe`, which `make signoff` runs after the derivative's sign-off run (`CLUSTER6_SIGNOFF_STEPS`). Each has a `-case` target that passes only when its check fails on its bad inputs. They read the sign-off exports of the derivative (`build/signoff/dpi_cluster6`) and of the ECO engine, and `CLUSTER6_BUILD`, `CLUSTER6_SIGNOFF` and `SIGNOFF_OUT` point them at another build's layouts and runs, which are then only read. The cluster's reset, scan and probe testbenches run for the derivative as copies that `checks/top_bench.py` writes at run time with its module names and engine count, and the probe runs around the derivative's own cluster bench, `tb/dpi_cluster6_tb.sv`.
 
-`make integration-tables` rewrites the generated parts of the integration notes and the bus plan from one build: from its layouts the pins and supply pins, the power grid, the scan chains, the bus plan's stations, channel crossings and the repeaters of the ring, reset and test nets; from the sign-off runs of both levels the power, the IR drop, the drc result, the clock arrivals and the cluster's port budgets; and from the flat run the engine's port budgets, the slack of every slot and every long-bus segment, the link tables and the spread of the engine clock pins. It stops unless the layouts are those that the sign-off runs checked and the flat run read the sign-off runs' netlists and parasitics, and it writes no document unless every block could be read. The documents name the runs, so they are given on the command line as `ENGINE_LAYOUT_RUN`, `CLUSTER_LAYOUT_RUN`, `ENGINE_SIGNOFF_RUN`, `CLUSTER_SIGNOFF_RUN`, `FLAT_RUN` and `RUN_COMMIT` (by default the checked-out commit). `INTEGRATION_BUILD`, `INTEGRATION_SIGNOFF` and `INTEGRATION_FLAT` point it at another build's layouts, sign-off runs and flat run (`ENGINE_SIGNOFF_DIR` and `CLUSTER_SIGNOFF_DIR` at single runs). For the ECO, whose build keeps release 1.1's chains and adds flops to them, `INTEGRATION_STITCH_BUILD` names the build whose stitching gives the chains and `INTEGRATION_CHAIN_REPORT` the routed floorplan check's output whose engine chain lengths replace the stitching's. The hand-off models are compared with flat timing only by `make handoff-compare`, so its output is optional: `HANDOFF_COMPARE` names it and `HANDOFF_COMPARE_RUN` the hand-off run, and without them the notes say that no comparison was run on the build. The six-engine derivative has documents of its own, written with `INTEGRATION_CLUSTER=dpi_cluster6`, which takes the engine's layout, sign-off run and chain lengths from the ECO and adds the lane table; that table stops unless every unused lane is tied at its slot and left open. `INTEGRATION_PARTIAL=1` writes what the inputs at hand give (always the layout's tables, the flat run's where it exists and the sign-off figures whose checks the named runs hold) and lists the blocks that it left as they stood; `CLUSTER_DRC_SIGNOFF_DIR` and `CLUSTER_DRC_RUN` name a drc run of the cluster's own when its sign-off run left drc out. `make integration-tables-case` must fail on its bad inputs.
+`make integration-tables` rewrites the generated parts of the integration notes and the bus plan from one build: from its layouts the pins and supply pins, the power grid, the scan chains, the bus plan's stations, channel crossings and the repeaters of the ring, reset and test nets; from the sign-off runs of both levels the power, the IR drop, the drc result, the clock arrivals and the cluster's port budgets; and from the flat run the engine's port budgets, the slack of every slot and every long-bus segment, the link tables and the spread of the engine clock pins. It stops unless the layouts are those that the sign-off runs checked and the flat run read the sign-off runs' netlists and parasitics, and it writes no document unless every block could be read. The documents name the runs, so they are given on the command line as `ENGINE_LAYOUT_RUN`, `CLUSTER_LAYOUT_RUN`, `ENGINE_SIGNOFF_RUN`, `CLUSTER_SIGNOFF_RUN`, `FLAT_RUN` and `RUN_COMMIT` (by default the checked-out commit). `INTEGRATION_BUILD`, `INTEGRATION_SIGNOFF` and `INTEGRATION_FLAT` point it at another build's layouts, sign-off runs and flat run (`ENGINE_SIGNOFF_DIR` and `CLUSTER_SIGNOFF_DIR` at single runs). For the ECO, whose build keeps release 1.1's chains and adds flops to them, `INTEGRATION_STITCH_BUILD` names the build whose stitching gives the chains and `INTEGRATION_CHAIN_REPORT` the routed floorplan check's output whose engine chain lengths replace the stitching's. The hand-off models are compared with flat timing only by `make handoff-compare`, so its output is optional: `HANDOFF_COMPARE` names it and `HANDOFF_COMPARE_RUN` the hand-off run, and without them the notes say that no comparison was run on the build. The six-engine derivative has documents of its own, written with `INTEGRATION_CLUSTER=dpi_cluster6`, which takes the engine's layout, sign-off run and chain lengths from the ECO and adds the lane table; that table stops unless every unused lane is tied at its slot and left open. `INTEGRATION_PARTIAL=1` writes what the inputs at hand give (always the layout's tables, the flat run's where it exists and the sign-off figures whose checks the named runs hold) and lists the blocks that it left as they stood; `CLUSTER_MORE_SIGNOFF` names further sign-off runs of the cluster (`NAME=FOLDER`) whose checks stand in for those that its run left out. `make integration-tables-case` must fail on its bad inputs.
 
 `make handoff` writes the hand-off views of both levels into `build/handoff/` from the routed databases: the GDS, the abstract with its supply pins, timing models at SS, TT and FF, netlists for LVS and for simulation, SPEF at SS and FF, the constraints of both modes and a manifest. It reads every abstract and model back into the router and checks that the cluster's GDS holds the engine in every slot. `make handoff-compare` times each level's model against its flat netlist at every port, and `make handoff-case` must fail on the bad views in `tests/cases/checks`. The models' clock-to-output arcs carry no OCV derate, so a reader derates the model's cell delays as our SDCs do. The hand-off description in `doc/` (Chamoli-DPI hand-off views) lists the files and how to read them. `HANDOFF_SOURCE` points the hand-off at another build folder, and `make handoff-flat` runs flat timing first and hands on its tables. `make handoff6` and `make handoff6-compare` do the same for the six-engine derivative `dpi_cluster6` and release 1.2's engine in `build/handoff6/`, and `make handoff6-flat` first runs the derivative's flat timing.
 
