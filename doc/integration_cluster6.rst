@@ -860,15 +860,19 @@ Open items
 
 .. begin generated drc, written by make integration-tables: do not edit by hand
 
-No drc result of the derivative has been read yet.
+The sign-off's drc check passes on the engine in so-engine-eco-r5 (0 judged markers) and passes on the cluster in c6-drc (0 judged markers).
 
 .. end generated drc
 
 The clock, slack and constraint figures above come from c6-layout, a sign-off run of the derivative's layout checks
-alone, whose verdict is FAIL: its levels check finds no run of the engine's own that judged the engine's GDS, and its
-goals check no bench figure. These stand open:
+alone, and the drc result from c6-drc, its drc and LVS run, both on the same final DEF. c6-layout's verdict is FAIL.
+Its levels check finds no run of the engine's own that judged the engine's GDS in the build, which was written again
+from the same DEF after so-engine-eco-r5 had judged it and has another checksum, and its goals check finds no bench
+figure. These stand open:
 
-- No whole sign-off run of the derivative has been read into these notes, so its power, IR drop and drc result are
-  still missing, and the figures of c6-layout stand until that run replaces them.
+- Power and IR drop. The power check of the derivative's function run c6-func counted each engine with what its
+  Liberty model states, not with the engine's own run, and gives 1.3 mW for the whole cluster, so neither figure of
+  that run is read into these notes. A whole sign-off run of the derivative, with a run of the engine on the GDS that
+  the build holds, gives both.
 - Two clusters side by side, and the cluster with the chip's bumps, have not been checked.
 - Timing, power and IR drop through the SRAMs are estimates on typical-only views.

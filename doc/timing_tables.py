@@ -858,11 +858,13 @@ def main():
     runs = {"cluster": args.cluster_run, "engine": args.engine_run, "flat": args.flat_run}
     used = []
 
-    def cluster_with(*checks):
-        """The first run of the cluster that holds every one of the checks, and the run names for its figures"""
+    def cluster_with(*checks, named=True):
+        """The first run of the cluster that holds every one of the checks, and the run names for its figures. The
+        runs of the figures that the first block names are kept in used."""
         for name, report in cluster_runs:
             if all(check in report["checks"] for check in checks):
-                used.append(name)
+                if named:
+                    used.append(name)
                 return report, dict(runs, cluster=name)
         return cluster_runs[0][1], runs
 
@@ -888,7 +890,7 @@ def main():
     power_report, power_runs = cluster_with("power", "ir")
     block(["power", "ir-drop"], [(power_report, ["power", "ir"]), (engine, ["power", "ir"])],
           lambda: power_blocks(power_report, engine, power_runs, slots))
-    drc_report, drc_runs = cluster_with("drc")
+    drc_report, drc_runs = cluster_with("drc", named=False)
     block(["drc"], [(drc_report, ["drc"]), (engine, ["drc"])], lambda: drc_block(drc_report, engine, drc_runs))
 
     same_build(tables, args.engine_signoff, args.cluster_signoff)
