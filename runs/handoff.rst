@@ -46,9 +46,9 @@ The six-engine derivative
 Run handoff-c6-1 wrote the views of ``dpi_cluster6`` and of release 1.2's engine at commit 1cd94f6 with::
 
     make handoff6 handoff6-compare THREADS=4 HANDOFF_RUN=handoff-c6-1 \
-      HANDOFF_SOURCE_RUN="cluster6-f4a7ada and eco-parity, copied from the main build"
+      HANDOFF_SOURCE_RUN="cluster6-1 and eco-parity, copied from the main build"
 
-Its sources were the derivative's layout as the main build held it at f4a7ada (cluster6-f4a7ada, the layout that
+Its sources were the derivative's layout as the main build held it at f4a7ada (cluster6-1, the layout that
 sign-off run c6-layout checked) and the ECO engine of eco-parity, both copied into a build folder of their own, whose
 content stamps make accepted as built. With the comparison it took 1 min 29 s on 4 threads from an empty output
 folder. Every abstract and model read back, the derivative's GDS holds the engine in all six slots, and the manifest
