@@ -43,7 +43,7 @@ step's stamp took before its sessions with the files as they are at the end, and
 The six-engine derivative
 -------------------------
 
-Run handoff-c6-1 wrote the views of ``dpi_cluster6`` and of release 1.2's engine at commit 1cd94f6 with::
+Run handoff-c6-1 wrote the views of ``dpi_cluster6`` and of release 1.2's engine at the branch commit of f9c2e6d (the same hand-off scripts) with::
 
     make handoff6 handoff6-compare THREADS=4 HANDOFF_RUN=handoff-c6-1 \
       HANDOFF_SOURCE_RUN="cluster6-1 and eco-parity, copied from the main build"
@@ -52,7 +52,7 @@ Its sources were the derivative's layout as the main build held it at f4a7ada (c
 sign-off run c6-layout checked) and the ECO engine of eco-parity, both copied into a build folder of their own, whose
 content stamps make accepted as built. With the comparison it took 1 min 29 s on 4 threads from an empty output
 folder. Every abstract and model read back, the derivative's GDS holds the engine in all six slots, and the manifest
-lists 26 files with 6 models marked as estimates, every one written at 1cd94f6 with a clean tree. The
+lists 26 files with 6 models marked as estimates, every one written at that commit with a clean tree. The
 derivative's abstract and models have 332 signal pins, and the engine's 1,011 as in release 1.2.
 
 .. list-table::
@@ -76,7 +76,7 @@ cluster model marks 48 boundary pins as estimates, the clocks and scan pins of t
 eight-engine cluster.
 
 No flat timing tables of the derivative existed at first. Once flat-c6-1 had run, ``make handoff6`` with
-``FLAT_RUN=flat-c6-1`` at commit 76fba88 handed on its six tables and four reports in 29 s, since no view had to be
+``FLAT_RUN=flat-c6-1`` at the branch commit of dbf7c87 (the same hand-off scripts) handed on its six tables and four reports in 29 s, since no view had to be
 written again. The manifest now lists 36 files, and the views keep the commit of the first run.
 
 The first try reran the ECO engine's placement and routing stages, because the inner make of ``make handoff6``
