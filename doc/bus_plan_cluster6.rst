@@ -17,7 +17,7 @@ How the figures were taken
 
 .. begin generated bus-layout-runs, written by make integration-tables: do not edit by hand
 
-Lengths and repeaters come from the routed layouts of runs eco-parity and cluster6-f4a7ada (commit f4a7ada).
+Lengths and repeaters come from the routed layouts of runs eco-parity and cluster6-1 (commit f4a7ada).
 
 .. end generated bus-layout-runs
 
@@ -27,7 +27,7 @@ figures were taken).
 
 .. begin generated bus-flat-runs, written by make integration-tables: do not edit by hand
 
-Slacks come from run flat-c6-1, which times the netlists and SPEF of the sign-off runs so-engine-eco-r5 and c6-layout together. Setup is at SS and hold at FF, in the functional mode unless a cell says otherwise. Besides the worst path of each slot group, flat-c6-1 writes a long-bus table with the worst setup and hold of every register-to-register segment of the plan in both modes. ``make integration-tables`` writes the tables and slack sentences of this page from that table and the slot groups (``doc/layout_tables.py bus`` and ``doc/timing_tables.py``), with the lengths, layers and repeaters of cluster6-f4a7ada, and each names the runs that it was written from. Every slack is the figure of its own segment or group.
+Slacks come from run flat-c6-1, which times the netlists and SPEF of the sign-off runs so-engine-eco-r5 and c6-layout together. Setup is at SS and hold at FF, in the functional mode unless a cell says otherwise. Besides the worst path of each slot group, flat-c6-1 writes a long-bus table with the worst setup and hold of every register-to-register segment of the plan in both modes. ``make integration-tables`` writes the tables and slack sentences of this page from that table and the slot groups (``doc/layout_tables.py bus`` and ``doc/timing_tables.py``), with the lengths, layers and repeaters of cluster6-1, and each names the runs that it was written from. Every slack is the figure of its own segment or group.
 
 .. end generated bus-flat-runs
 
@@ -77,7 +77,7 @@ The own link ends in the link input buffer at 16.3, 9.8 um and its credit starts
 
 .. begin generated station-hops, written by make integration-tables: do not edit by hand
 
-Because the stations sit 113 to 145 um from the west edge, a hop from a station in one column to the station of the next lane in the next column is one column pitch (180.576 um) plus the change in height between the lanes, 177 to 198 um in all (eco-parity, cluster6-f4a7ada). The plan's estimate of at most about 180 um holds only for a lane whose station stays at the same height. The last hop into an own link is 71 um, because the link input buffer sits at the west edge.
+Because the stations sit 113 to 145 um from the west edge, a hop from a station in one column to the station of the next lane in the next column is one column pitch (180.576 um) plus the change in height between the lanes, 177 to 198 um in all (eco-parity, cluster6-1). The plan's estimate of at most about 180 um holds only for a lane whose station stays at the same height. The last hop into an own link is 71 um, because the link input buffer sits at the west edge.
 
 .. end generated station-hops
 
@@ -96,9 +96,9 @@ that carries a link is tied.
 
 .. begin generated unused-lanes, written by make integration-tables: do not edit by hand
 
-In cluster6-f4a7ada the 1,644 inputs of the unused lanes are tied low, each by a ``TIELOx1_ASAP7_75t_L`` of its own beside its slot, and their 1,644 outputs are left open. No wire of an unused lane crosses a channel.
+In cluster6-1 the 1,644 inputs of the unused lanes are tied low, each by a ``TIELOx1_ASAP7_75t_L`` of its own beside its slot, and their 1,644 outputs are left open. No wire of an unused lane crosses a channel.
 
-.. list-table:: Lane use by slot (forward and return lane i carry the same link, run cluster6-f4a7ada)
+.. list-table:: Lane use by slot (forward and return lane i carry the same link, run cluster6-1)
    :header-rows: 1
 
    * - Engine
@@ -152,7 +152,7 @@ The channels between columns are 11.664 um wide, and the tie strip lies east of 
 
 .. begin generated channel-crossings, written by make integration-tables: do not edit by hand
 
-Between columns the lane wires cross the channel from an east-edge pin to the west-edge pin at the same height. In cluster6-f4a7ada the wires that cross a channel number 274 east of column 0 and 137 east of column 1 in each row, since every column needs one lane fewer than the column before it. Of the wires of a channel, 92 to 158 are one straight piece of M4 and the rest jog on M2, M3, M5 and M6 near the pins. 0 to 34 wires of a channel have a repeater. The unused lanes end at their slots' edges (see Lanes and their ties).
+Between columns the lane wires cross the channel from an east-edge pin to the west-edge pin at the same height. In cluster6-1 the wires that cross a channel number 274 east of column 0 and 137 east of column 1 in each row, since every column needs one lane fewer than the column before it. Of the wires of a channel, 92 to 158 are one straight piece of M4 and the rest jog on M2, M3, M5 and M6 near the pins. 0 to 34 wires of a channel have a repeater. The unused lanes end at their slots' edges (see Lanes and their ties).
 
 .. end generated channel-crossings
 
@@ -165,7 +165,7 @@ listed from the top strip outward, and the lane named is the feedthrough pair ``
 
 .. begin generated dispatch-links, written by make integration-tables: do not edit by hand
 
-.. list-table:: Dispatch links, forward wires (eco-parity, cluster6-f4a7ada, flat-c6-1 at f4a7ada)
+.. list-table:: Dispatch links, forward wires (eco-parity, cluster6-1, flat-c6-1 at f4a7ada)
    :header-rows: 1
 
    * - Link
@@ -221,7 +221,7 @@ Over every link segment in flat-c6-1, the worst setup is 242.6 ps, on the forwar
 
 .. begin generated dispatch-credits, written by make integration-tables: do not edit by hand
 
-.. list-table:: Dispatch links, credits from the engine back to dispatch (eco-parity, cluster6-f4a7ada, flat-c6-1 at f4a7ada)
+.. list-table:: Dispatch links, credits from the engine back to dispatch (eco-parity, cluster6-1, flat-c6-1 at f4a7ada)
    :header-rows: 1
 
    * - Link
@@ -277,7 +277,7 @@ toward the merge, and a return station is a 2-entry buffer, so the ready is regi
 
 .. begin generated result-links, written by make integration-tables: do not edit by hand
 
-.. list-table:: Result links, records from the engine to the merge (eco-parity, cluster6-f4a7ada, flat-c6-1 at f4a7ada)
+.. list-table:: Result links, records from the engine to the merge (eco-parity, cluster6-1, flat-c6-1 at f4a7ada)
    :header-rows: 1
 
    * - Link
@@ -327,7 +327,7 @@ toward the merge, and a return station is a 2-entry buffer, so the ready is regi
 
 .. begin generated result-readies, written by make integration-tables: do not edit by hand
 
-.. list-table:: Result links, readies from the merge outward (eco-parity, cluster6-f4a7ada, flat-c6-1 at f4a7ada)
+.. list-table:: Result links, readies from the merge outward (eco-parity, cluster6-1, flat-c6-1 at f4a7ada)
    :header-rows: 1
 
    * - Link
@@ -389,7 +389,7 @@ These nets leave the top strip in the center channel and reach each engine at it
 
 .. begin generated channel-nets, written by make integration-tables: do not edit by hand
 
-.. list-table:: Ring, resets, clocks and test nets (eco-parity, cluster6-f4a7ada, flat-c6-1 at f4a7ada)
+.. list-table:: Ring, resets, clocks and test nets (eco-parity, cluster6-1, flat-c6-1 at f4a7ada)
    :header-rows: 1
 
    * - Net group

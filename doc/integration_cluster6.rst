@@ -17,7 +17,7 @@ section Six-engine cluster).
 
 .. begin generated timing-runs, written by make integration-tables: do not edit by hand
 
-The layouts are those of runs eco-parity and cluster6-f4a7ada at commit f4a7ada. The clock arrivals and port figures come from their sign-off runs so-engine-eco-r5 of the engine and c6-layout of the cluster, and from run flat-c6-1, which timed the sign-off runs' netlists and parasitics flat.
+The layouts are those of runs eco-parity and cluster6-1 at commit f4a7ada. The clock arrivals and port figures come from their sign-off runs so-engine-eco-r5 of the engine and c6-layout of the cluster, and from run flat-c6-1, which timed the sign-off runs' netlists and parasitics flat.
 
 .. end generated timing-runs
 
@@ -59,7 +59,7 @@ neighbours, as for the eight-engine cluster.
 
 .. begin generated pin-span, written by make integration-tables: do not edit by hand
 
-In cluster6-f4a7ada the 332 signal pins occupy the west edge from y 77.052 to 241.692 um. The south 77.1 um and the north 80.1 um of the west edge and the other three edges carry no signal pin.
+In cluster6-1 the 332 signal pins occupy the west edge from y 77.052 to 241.692 um. The south 77.1 um and the north 80.1 um of the west edge and the other three edges carry no signal pin.
 
 .. end generated pin-span
 
@@ -68,7 +68,7 @@ Pins
 
 .. begin generated pin-shapes, written by make integration-tables: do not edit by hand
 
-Every signal pin of cluster6-f4a7ada is a rectangle of 84 x 24 nm on M4, touching the west edge, on a 0.48 um pitch, apart from ``clk`` and ``ring_clk``, and ``in_data`` alone spans 132 um.
+Every signal pin of cluster6-1 is a rectangle of 84 x 24 nm on M4, touching the west edge, on a 0.48 um pitch, apart from ``clk`` and ``ring_clk``, and ``in_data`` alone spans 132 um.
 
 .. end generated pin-shapes
 
@@ -77,7 +77,7 @@ each port, and the PINS section of the cluster's DEF and the LEF abstract of the
 
 .. begin generated pins, written by make integration-tables: do not edit by hand
 
-``make integration-tables`` wrote this table and the two below from the final DEF of run cluster6-f4a7ada and the engine's LEF abstract of run eco-parity (``doc/layout_tables.py pins``).
+``make integration-tables`` wrote this table and the two below from the final DEF of run cluster6-1 and the engine's LEF abstract of run eco-parity (``doc/layout_tables.py pins``).
 
 .. list-table:: Cluster signal pins (y from the south-west corner, um)
    :header-rows: 1
@@ -237,7 +237,7 @@ each port, and the PINS section of the cluster's DEF and the LEF abstract of the
 
 .. begin generated supply-pins, written by make integration-tables: do not edit by hand
 
-The supply pins are the M9 straps, 56 for each net over the full height of the die, 2.0 um wide (cluster6-f4a7ada). They run 9 nm past the north and south edges. The M8 and M6 straps and the M1 and M2 rails also end at the west and east edges as pin shapes, one at each end, so the 64 M8 shapes of a net are its 32 straps. M7 and M5 have no pin shapes.
+The supply pins are the M9 straps, 56 for each net over the full height of the die, 2.0 um wide (cluster6-1). They run 9 nm past the north and south edges. The M8 and M6 straps and the M1 and M2 rails also end at the west and east edges as pin shapes, one at each end, so the 64 M8 shapes of a net are its 32 straps. M7 and M5 have no pin shapes.
 
 .. list-table:: Cluster supply pin shapes
    :header-rows: 1
@@ -300,7 +300,7 @@ final DEF.
 
 .. begin generated power-grid, written by make integration-tables: do not edit by hand
 
-.. list-table:: Power grid of the cluster as laid out (run cluster6-f4a7ada)
+.. list-table:: Power grid of the cluster as laid out (run cluster6-1)
    :header-rows: 1
 
    * - Layer
@@ -497,7 +497,7 @@ the same in every slot.
 
 .. begin generated chains, written by make integration-tables: do not edit by hand
 
-``make integration-tables`` wrote the table from the scan stitching of run cluster6-f4a7ada and of the engine layout that the ECO of eco-parity started from, with the engine chains' flops counted in eco-parity by the routed floorplan check (``make eco-routed-check``), and the cluster's final DEF (``doc/layout_tables.py chains``), which stops if a chain's ports do not reach the engine pins that their bit number names. The longest chain holds 1,682 flip-flops, so a full load takes 1,682 shift cycles.
+``make integration-tables`` wrote the table from the scan stitching of run cluster6-1 and of the engine layout that the ECO of eco-parity started from, with the engine chains' flops counted in eco-parity by the routed floorplan check (``make eco-routed-check``), and the cluster's final DEF (``doc/layout_tables.py chains``), which stops if a chain's ports do not reach the engine pins that their bit number names. The longest chain holds 1,682 flip-flops, so a full load takes 1,682 shift cycles.
 
 .. list-table:: Scan chains at the cluster's ports
    :header-rows: 1
