@@ -62,7 +62,7 @@ define base_case_rules
 base-top-proof-case-$(1): private RTL_DIR := $$(BASE_PROOF_DIR)/cases/$(1)/rtl
 base-top-proof-case-$(1): $$(BASE_TOP) $$(BASE_BOXES)
 	@rm -rf $$(BASE_PROOF_DIR)/cases/$(1) && mkdir -p $$(RTL_DIR) $$(BASE_PROOF_DIR)/cases/$(1)/synth
-	@cp rtl/*.sv $$(RTL_DIR)/ && patch -s -p1 -d $$(BASE_PROOF_DIR)/cases/$(1) < $$(BASE_CASES)/$(1).patch
+	@cp rtl/*.sv rtl/*.svh $$(RTL_DIR)/ && patch -s -p1 -d $$(BASE_PROOF_DIR)/cases/$(1) < $$(BASE_CASES)/$(1).patch
 	@echo "dpi_cluster ($(1)): synthesis"
 	@$$(call synthesize,dpi_cluster,$$(BASE_PROOF_DIR)/cases/$(1)/synth,$$(BASE_SDC),dpi_engine)
 	@$$(call base_proof_case,$(1))

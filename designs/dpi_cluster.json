@@ -29,7 +29,9 @@
     "rtl/dpi_ring_ctrl.sv",
     "rtl/dpi_cluster.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",

@@ -29,7 +29,9 @@
     "build/eco/rtl/dpi_ring_ctrl.sv",
     "build/eco/rtl/dpi_cluster.sv"
   ],
-  "inc": [],
+  "inc": [
+    "build/eco/rtl"
+  ],
   "clocks": [
     {
       "port": "clk",

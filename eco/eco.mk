@@ -11,10 +11,10 @@ ECO_CLUSTER := $(ECO_DIR)/dpi_cluster
 # Patched copies, always of release 1.1's RTL in rtl/: RTL_DIR names the patched copy in the ECO's synthesis and
 # checks, and a target-specific value is seen by the prerequisites too
 RELEASE_RTL := $(ROOT)/rtl
-$(ECO_DIR)/stamps/rtl.md5: $(wildcard $(RELEASE_RTL)/*.sv) eco/rtl.patch FORCE
+$(ECO_DIR)/stamps/rtl.md5: $(wildcard $(RELEASE_RTL)/*.sv $(RELEASE_RTL)/*.svh) eco/rtl.patch FORCE
 	@$(update_stamp)
 $(ECO_RTL)/.patched: $(ECO_DIR)/stamps/rtl.md5
-	@rm -rf $(ECO_RTL) && mkdir -p $(ECO_RTL) && cp $(RELEASE_RTL)/*.sv $(ECO_RTL)/
+	@rm -rf $(ECO_RTL) && mkdir -p $(ECO_RTL) && cp $(RELEASE_RTL)/*.sv $(RELEASE_RTL)/*.svh $(ECO_RTL)/
 	@patch -s -p1 -d $(ECO_DIR) < eco/rtl.patch
 	@touch $@
 
