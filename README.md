@@ -13,12 +13,12 @@ Release 1.0 (a35a869, release-3, runs/release.rst) signed off the engine alone.
 
 Release 1.3 adds the six-engine derivative `dpi_cluster6` (560.304 x 321.84 um), six copies of release 1.2's engine under a top that is implemented again from the same RTL at `ENGINES` = 6, for dies where area counts more than throughput.
 
-- **Release 1.3, the six-engine derivative (`dpi_cluster6`): not signed off.** It is routed and its layout checks, drc, lvs, design, bench, coverage and power pass on the working build, and every project check of the derivative passes on those exports (runs/cluster6-1.rst). Its first clean sign-off run, release-6 (commit fa9662e), was stopped before the derivative's run, because the ECO cluster's mutant check had simulated the unmutated top (runs/release-1.3.rst). Commit fcdfbb4 fixes the cause. The derivative's whole sign-off run is still to come.
-- In release-6 the ECO's engine signed off again (`SIGNOFF PASS dpi_engine_eco`) and the ECO's cluster passed every check but mutants with release-5's figures, so release 1.2's sign-off stands on release-5.
+- **Release 1.3, the six-engine derivative (`dpi_cluster6`): not signed off.** It is routed, and every check of the sign-off command has passed on its layout at commit 183b72d, but in no single run: release-7 (183b72d, a clean `make signoff`) passed 26 of the derivative's checks, mutants, gate-level simulation and the drop with the engines' own power among them, before the machine was shut down during its last four checks; release-8 (the same commit, on a slower machine, runs/release-1.3.rst) was stopped as the derivative's run began, because the whole run would have taken about 7 hours there, and on that clean build its drc, levels, goals, size, placement and bench checks and every project check of the derivative then passed in partial runs (flat timing closes in every slot). The item stays open in `signoff/pending` until one `make signoff` finishes whole.
+- **Release 1.2 under release 1.3's commit: signed off again.** release-7 and release-8 both gave `SIGNOFF PASS dpi_engine_eco` and `SIGNOFF PASS dpi_cluster_eco` from clean clones of commit 183b72d, with every figure equal to release-5's, every project script on the ECO passing (flat timing closes in every slot), the mutant probe on both RTLs and the proof that the eight-engine top equals release 1.1's.
 
 ## Targets and results
 
-Figures name the commit and the run (runs/index.rst) that made them; all come from release-5 (commit ff9e29d). Its layouts are engine-8 and cluster-7 for release 1.1 and eco-parity (the ECO's engine, in the cluster-7 layout) for release 1.2; its sign-off runs so-engine-r5, so-cluster-r5, so-engine-eco-r5 and so-cluster-eco-r5; its flat runs flat-r5 and flat-eco-r5. Timing and power through the SRAMs rest on their typical-only views, so those figures are estimates. "Flow" figures are the router's own timing, "sign-off" figures the sign-off command's, and "flat" figures the project's flat timing of both levels.
+Figures name the commit and the run (runs/index.rst) that made them; all come from release-5 (commit ff9e29d), and the ECO's figures came out the same in release-7 and release-8 (commit 183b72d: so-engine-eco-r7/-r8, so-cluster-eco-r7/-r8, flat-eco-r7/-r8), whose `--record` left `runs/signoff.csv` unchanged. Its layouts are engine-8 and cluster-7 for release 1.1 and eco-parity (the ECO's engine, in the cluster-7 layout) for release 1.2; its sign-off runs so-engine-r5, so-cluster-r5, so-engine-eco-r5 and so-cluster-eco-r5; its flat runs flat-r5 and flat-eco-r5. Timing and power through the SRAMs rest on their typical-only views, so those figures are estimates. "Flow" figures are the router's own timing, "sign-off" figures the sign-off command's, and "flat" figures the project's flat timing of both levels.
 
 | Target | Limit | Release 1.1 | Release 1.2 ECO | Runs (release-5 unless named) | Status |
 |---|---|---|---|---|---|
@@ -66,26 +66,26 @@ Open items are listed in `signoff/pending`. Error 0x0b is caused from the ports 
 
 ### Release 1.3: the six-engine derivative against the eight-engine cluster
 
-Figures of `dpi_cluster6` come from the layout cluster6-1 (commit f4a7ada, rebuilt byte for byte by release-6 at fa9662e) and from the sign-off command's partial runs on it: c6-layout (layout and timing checks), c6-drc (drc and lvs) and c6-func (design, bench, coverage, power), with the project's checks flat-c6-1. None is a whole sign-off run, so nothing in this column is signed off. Timing through the SRAMs rests on their typical-only views.
+Figures of `dpi_cluster6` come from the layout cluster6-1 (commit f4a7ada, rebuilt by release-6 at fa9662e and by release-7 at 183b72d byte for byte) and from the sign-off command's partial runs on it: c6-layout (layout and timing checks), c6-drc (drc and lvs) and c6-func (design, bench, coverage, power) on the working build, with the project's checks flat-c6-1, and so-cluster6-r7, the derivative's run in release-7, which the machine's shutdown ended after 26 checks and whose figures were noted while it ran. None is a whole sign-off run, so nothing in this column is signed off. Timing through the SRAMs rests on their typical-only views.
 
 | Target | Limit | `dpi_cluster` (release 1.2, release-5) | `dpi_cluster6` (release 1.3) | Status of the derivative |
 |---|---|---|---|---|
-| Die area | goal at most 180,400 um2 for the derivative | 238,445 um2 | 180,328 um2 (560.304 x 321.84 um), 24.4% less | met (c6-layout) |
+| Die area | goal at most 180,400 um2 for the derivative | 238,445 um2 | 180,328 um2 (560.304 x 321.84 um), 24.4% less | met (c6-layout; the goals check in so-cluster6-r8g) |
 | Aspect ratio | 2.2 to 2.4; the plan accepts 1.74 for the derivative | 2.30 | 1.74 | met as a recorded deviation (design review C6-3) |
 | Top cells at synthesis | 32,000 and 24,000 | 9,207 | 7,139 | met (c6-layout size) |
 | Cells as placed, top and engines | about 240,000 | 314,332 (release-5's build), 64 SRAMs | 236,596, 48 SRAMs | met |
 | Setup at SS, top | 1,176 ps | +100.8 ps | +145.3 ps | met (c6-layout) |
 | Hold at FF, top | 8 ps uncertainty | +24.3 ps | +25.3 ps | met (c6-layout) |
-| Flat timing in every slot, func and shift, SS and FF | closes | closes (flat-eco-r5) | closes: worst setup +47.5 ps and hold +9.8 ps inside every slot, top +158.0 / +25.3 ps | met (flat-c6-1) |
-| Engine clock pins across slots | within 20 ps | 10.3 ps SS, 11.4 ps FF | 6.0 ps SS, 6.4 ps FF | met (flat-c6-1) |
+| Flat timing in every slot, func and shift, SS and FF | closes | closes (flat-eco-r5) | closes: worst setup +47.5 ps and hold +9.8 ps inside every slot, top +158.0 / +25.3 ps | met (flat-c6-1, flat-c6-r8) |
+| Engine clock pins across slots | within 20 ps | 10.3 ps SS, 11.4 ps FF | 6.0 ps SS, 6.4 ps FF | met (flat-c6-1, flat-c6-r8) |
 | Slowest engine in the cluster bench | 2.0 bytes a cycle | 2.082 | 2.128 (6 x 2.0 x 850 MHz = 10.2 GB/s planned) | met on RTL (c6-func) |
 | Latency to the farthest engine and back | 6 registers | 5, 6 and 5 | 4, 5 and 4 | met (`make cluster6-latency-check`) |
 | Ports on the west edge | eight-engine order | | 332 of 332 signal ports at the eight-engine positions | met |
 | Channels, SLVT, layers | 12 um, 32%, M1 to M7 | met | channels 11.664 and 10.776 um, top SLVT 1.7%, M1 to M7 | met (`make cluster6-routed-check`) |
-| DRC, LVS | no marker, passes | met | 0 markers in 377 windows, LVS passes | met (c6-drc) |
+| DRC, LVS | no marker, passes | met | 0 markers in 377 windows, LVS passes | met (c6-drc; drc again in so-cluster6-r8p) |
 | Coverage, lines and branches | 90% | 99.05% / 98.32% | 99.05% / 98.19% | met (c6-func) |
-| Mutants | 26 of 30, 14 of 20 | 29/30, 19/20 (release-5) | not judged | open: no whole run |
-| Static IR drop | cluster 2.2% | 1.47% / 1.49% (estimate) | not judged with the engines' power | open: no whole run |
+| Mutants | 26 of 30, 14 of 20 | 29/30, 19/20 (release-5, release-7, release-8) | 29/30, 19/20, every proof finished (so-cluster6-r7) | met in a run that did not finish |
+| Static IR drop | cluster 2.2% | 1.47% / 1.49% (estimate) | passed with the engines' power in so-cluster6-r7; its figure went with that machine | met in a run that did not finish |
 | Slots 6 and 7 in every field | a test causes each case | | `absent_slots` passes | met on RTL (c6-func) |
 | Reset sweep with `PARITY_INJECT` | every cycle of the crossing | `parity_reset_sweep` passes on both ECO benches | passes at six engines | met on RTL |
 
@@ -101,7 +101,7 @@ The test command, which CI runs on every landing, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the engine's flow through placement with its CI checks, equivalence of that netlist against the RTL, the sign-off command's early checks on both levels (the cluster's with views of the placed engine), the floorplan check on the placed engine and cluster, and the project's own latency, four-state reset, register and internal assertion checks and the failing cases of the hand-off, integration-table and bus-table checks, then the lock, design and bench checks of both ECO configurations of release 1.2, the ECO benches' new runs in the project's simulator and their failing case, and last release 1.3's proof that the eight-engine top equals release 1.1's, with its failing cases. Each step prints its time. The two proof steps took 8 s and 30 s on a clean clone of the branch at four threads, the syntheses included. On a clean clone of commit 0c69a5c (`.ci/run`), alone on the machine after release-5, CI passed in 1,845 s: the engine's function checks 216 s, the cluster's 1,263 s, early 137 s, the ECO configurations' design and bench checks 43 s and 58 s, latency 48 s, ci-flow 34 s and the rest 18 s or less each; the steps of release 1.2 added 108 s. On a clean clone of commit 99d8016, CI had passed in 1,548 s: the engine's function checks 196 s, the cluster's 1,136 s, early 117 s, latency 41 s, ci-flow 28 s, floorplan 13 s, equivalence 9 s and the rest 3 s or less each. For its first ten minutes the end of the release 1.1 run and its hand-off ran beside it. The steps of release 1.2 are `eco-ci-engine`, `eco-ci-cluster`, `eco-tb-runs` and `eco-tb-case`. The ECO configurations' coverage and mutant checks are not in CI: they run in `make signoff`. On a clean clone of 3dc3b45, alone on the machine, it had taken 2,328 s, 1,636 s of them the cluster's function checks. The aim of 20 minutes is not reached without weakening a check. The cluster's function checks are nearly all the mutant check, and most of that does not depend on the bench: 10 to 11 minutes pass before the first mutant runs and each of its 54 mutants takes about 20 s of proof, while the cluster bench's eight runs take about 20 s together. On the branch build of commit 77137fd, not a clean clone, with four jobs (`SIGNOFF_CORES=4`), `make ci-function-cluster` took 1,346 s and the same checks run directly 1,396 s, against 1,406 s on the bench before it, a difference within the spread between runs (runs/ci-bench.rst).
 
-From release 1.3, `make signoff` builds everything that ships (release 1.1's two levels as the ECO's start, the ECO and the derivative) and runs the sign-off command on `dpi_engine_eco`, `dpi_cluster_eco` and `dpi_cluster6`, the project's checks on both clusters (`ECO_SIGNOFF_STEPS`, `CLUSTER6_SIGNOFF_STEPS`), the mutant probe on release 1.1's and the ECO's RTL and the proof that the eight-engine top equals release 1.1's (`SIGNOFF_ORDER`). `make signoff-base` runs release 1.1's levels and their checks, last signed off in release-5. The derivative runs at 3 jobs (`SIGNOFF_JOBS_CLUSTER6`), since its proofs hold six engines against eight. `make dpi_cluster6-gds` builds the derivative, `make signoff-cluster6` signs it off, `make handoff6` and `make handoff6-compare` hand it off, and `make integration-tables INTEGRATION_CLUSTER=dpi_cluster6` writes its notes and bus plan. CI gains `ci-cluster6` (its lock, design and bench checks, 72 s on the working build) and `early-cluster6` (3 minutes in a clean clone, with the routed ECO engine), and the eight-engine proof steps (8 s and 30 s); the derivative's coverage and mutants run in `make signoff`. The text below describes release 1.2's order: before release 1.3, `make signoff` rebuilt both levels to GDS and the ECO, then ran the sign-off command whole on release 1.1's engine, on the ECO's engine and on the ECO's cluster, the project's own checks on the ECO (flat timing, the clock-pin skew, the routed floorplan check, latency, scan shift and scan paths on the exported netlists, the four-state reset check, the internal checks, the ECO proof and, from commit aec97b2, the engine's `parity_inject` run on the ECO's routed netlist), and last the sign-off command on release 1.1's cluster and the same checks on release 1.1 (`SIGNOFF_ORDER`). Every step runs even when one fails, and the target fails at the end if any did. `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`. The sign-off command runs the engines at 8 jobs (`SIGNOFF_JOBS_ENGINE`) and the clusters at 3 (`SIGNOFF_JOBS_CLUSTER`). The cluster's mutant check holds two proofs of up to 17 GB each for about ten minutes, beside the command's own 8 to 11 GB, and at 3 jobs one other tool run at most (up to 6 GB) stands beside them: in release-5 the machine peaked at 42.5 GB of its 48.3 GB and every proof finished (runs/release-1.2.rst). At 8 jobs a clean run of release 1.1 lost a proof to the out-of-memory kill. Nothing else heavy may run beside a cluster's sign-off run. A whole `make signoff` took 4 hours 12 minutes in release-5, of which the two cluster runs took 1 hour 46 minutes (the ECO's) and 1 hour 37 minutes.
+From release 1.3, `make signoff` builds everything that ships (release 1.1's two levels as the ECO's start, the ECO and the derivative) and runs the sign-off command on `dpi_engine_eco`, `dpi_cluster_eco` and `dpi_cluster6`, the project's checks on both clusters (`ECO_SIGNOFF_STEPS`, `CLUSTER6_SIGNOFF_STEPS`), the mutant probe on release 1.1's and the ECO's RTL and the proof that the eight-engine top equals release 1.1's (`SIGNOFF_ORDER`). `make signoff-base` runs release 1.1's levels and their checks, last signed off in release-5. The derivative runs at 3 jobs (`SIGNOFF_JOBS_CLUSTER6`), since its proofs hold six engines against eight. `make dpi_cluster6-gds` builds the derivative, `make signoff-cluster6` signs it off, `make handoff6` and `make handoff6-compare` hand it off, and `make integration-tables INTEGRATION_CLUSTER=dpi_cluster6` writes its notes and bus plan. CI gains `ci-cluster6` (its lock, design and bench checks, 72 s on the working build) and `early-cluster6` (3 minutes in a clean clone, with the routed ECO engine), and the eight-engine proof steps (8 s and 30 s); the derivative's coverage and mutants run in `make signoff`. A whole `make signoff` passes five hours on a machine like release-8's (2.0 GHz): there the builds took 15 minutes, the ECO engine's run 40, the ECO cluster's 3 hours 32 minutes (its drc check finished last, at 12,696 s, and its mutants took 8,261 s, both at the 3 jobs that the proofs' memory allows) and the ECO's checks 8, and the derivative's run, which the cluster's memory also holds to 3 jobs, took more than 1 hour 13 minutes on release-7's faster machine, so the whole would take about 7 hours (runs/release-1.3.rst). The landing check of commit 183b72d, with all of release 1.3's steps, passed in 2,056 s on a clean clone, 211 s more than the 1,845 s of commit 0c69a5c before release 1.3. The text below describes release 1.2's order: before release 1.3, `make signoff` rebuilt both levels to GDS and the ECO, then ran the sign-off command whole on release 1.1's engine, on the ECO's engine and on the ECO's cluster, the project's own checks on the ECO (flat timing, the clock-pin skew, the routed floorplan check, latency, scan shift and scan paths on the exported netlists, the four-state reset check, the internal checks, the ECO proof and, from commit aec97b2, the engine's `parity_inject` run on the ECO's routed netlist), and last the sign-off command on release 1.1's cluster and the same checks on release 1.1 (`SIGNOFF_ORDER`). Every step runs even when one fails, and the target fails at the end if any did. `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`. The sign-off command runs the engines at 8 jobs (`SIGNOFF_JOBS_ENGINE`) and the clusters at 3 (`SIGNOFF_JOBS_CLUSTER`). The cluster's mutant check holds two proofs of up to 17 GB each for about ten minutes, beside the command's own 8 to 11 GB, and at 3 jobs one other tool run at most (up to 6 GB) stands beside them: in release-5 the machine peaked at 42.5 GB of its 48.3 GB and every proof finished (runs/release-1.2.rst). At 8 jobs a clean run of release 1.1 lost a proof to the out-of-memory kill. Nothing else heavy may run beside a cluster's sign-off run. A whole `make signoff` took 4 hours 12 minutes in release-5, of which the two cluster runs took 1 hour 46 minutes (the ECO's) and 1 hour 37 minutes.
 
 `make` builds both levels to GDS: synthesis, floorplan, scan swap, power grid, placement, scan stitching, clock trees, global and detailed routing, the ECO stage, fill and the GDS merge, with the engine's views written from its routed layout between the levels. Every stage saves a database under `build/`, and a stage runs again only when the content of its inputs changes. `make signoff-engine` and then `make signoff-cluster` run the sign-off command whole on each level. After them, `make flat-timing clock-skew` times both levels flat, every slot read from the engine's netlist and SPEF, at SS and FF in both modes, and measures the engine clock pins across the slots. It also lists every dangling driver and slot pin left open against the lane plan, writes the whole reports to `build/flat/reports/`, and writes `build/flat/bus_plan.txt`, the worst slack of every long-bus segment (runs/flat-2.rst). `make routed-check`, `make scan-shift`, `make scan-paths`, `make reset-x`, `make internal-checks` and `make mutant-probe` run the project's own checks, and each has a `-case` target that must fail on the bad inputs in `tests/cases/checks`. `make reset-sweep-case` runs the cluster bench's reset sweep on a copy of the RTL with a ring-node fault, and must fail too. `make pictures` draws the levels.
 
