@@ -373,7 +373,7 @@ Like the power, these drops rest on the SRAMs' power as the specification states
 Clocks
 ------
 
-``clk`` (850 MHz, 1,176 ps) and ``ring_clk`` (250 MHz, 4,000 ps) are asynchronous to each other. In the shift mode both run at 100 MHz and stay asynchronous. Each has one tree from its pin: a root buffer at the pin, a trunk on M6 and M7 along the center channel with double-spaced nets, and 7 buffers to each engine's clock pin. The engines' own trees take it from there.
+``clk`` (850 MHz, 1,176 ps) and ``ring_clk`` (250 MHz, 4,000 ps) are asynchronous to each other. In the functional mode ``clk`` must run at more than twice the frequency of ``ring_clk``. In the shift mode both run at 100 MHz and stay asynchronous. Each has one tree from its pin: a root buffer at the pin, a trunk on M6 and M7 along the center channel with double-spaced nets, and 7 buffers to each engine's clock pin. The engines' own trees take it from there.
 
 The chip should expect the insertion delays below from the cluster's clock pins. The port budgets count from the mean arrival at the top's own registers, the first column, which is what the cluster's sign-off uses.
 

@@ -366,9 +366,10 @@ Clocks
 ------
 
 ``clk`` (850 MHz, 1,176 ps) and ``ring_clk`` (250 MHz, 4,000 ps) are asynchronous to each other, and both run at
-100 MHz in the shift mode. Each has one tree from its pin along the center channel to the six engine clock pins,
-which it balances within 20 ps, and the engines' own trees take it from there. The far end of the channel is 560 um
-from the west edge, against 741 um in the eight-engine cluster.
+100 MHz in the shift mode. In the functional mode ``clk`` must run at more than twice the frequency of ``ring_clk``.
+Each has one tree from its pin along the center channel to the six engine clock pins, which it balances within
+20 ps, and the engines' own trees take it from there. The far end of the channel is 560 um from the west edge,
+against 741 um in the eight-engine cluster.
 
 .. begin generated clocks, written by make integration-tables: do not edit by hand
 

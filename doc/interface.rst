@@ -3,7 +3,7 @@ Chamoli-DPI interface
 
 This is what is seen at the ports and registers of ``dpi_cluster`` and ``dpi_engine``. A testbench must be able to check the design from this page and the reference model alone, so every rule that decides an outcome is stated here once.
 
-All core ports are sampled and driven on the rising edge of ``clk``. Ring ports use the rising edge of ``ring_clk``. Bytes are little-endian: the first byte of a beat is in bits 7:0. N is the engine count: 8 in ``dpi_cluster`` and 6 in the derivative ``dpi_cluster6`` (see the six-engine cluster below). The engine is the same in both and has ``LANES`` = 3 lanes each way, as many as eight engines need.
+All core ports are sampled and driven on the rising edge of ``clk``. Ring ports use the rising edge of ``ring_clk``. ``clk`` must run at more than twice the frequency of ``ring_clk``. Bytes are little-endian: the first byte of a beat is in bits 7:0. N is the engine count: 8 in ``dpi_cluster`` and 6 in the derivative ``dpi_cluster6`` (see the six-engine cluster below). The engine is the same in both and has ``LANES`` = 3 lanes each way, as many as eight engines need.
 
 Cluster ports
 -------------
@@ -130,11 +130,11 @@ Link state:
 - ``in_up`` is the sender's own state. The sender drives it to 0 during its reset and holds no credits while it is 0.
 - While ``in_link_up`` is 0 the sender must clear its credits and send nothing.
 - The cluster keeps for each slot the number of credits that the sender holds. While ``in_up`` is 0 it sets that number to 0 and returns no credit.
-- While ``in_up`` is 1, the cluster returns one credit for a slot in a cycle in which the slot's buffered beats plus the sender's credits are fewer than 4. So 4 credits arrive for each slot after either end leaves reset, one a cycle.
+- While ``in_up`` is 1, the cluster returns one credit for a slot in a cycle in which the slot's buffered beats plus the sender's credits are fewer than 4. So after the cluster leaves reset 4 credits arrive for each slot, one a cycle, and after the sender leaves reset the slot's free places do.
 - A credit pulse counts only in a cycle in which ``in_up`` is 1, and the sender may spend it from the next cycle on. The cluster's count follows the sender's by the same rule.
 - A beat that arrives while ``in_up`` is 0, for a slot whose sender credit count is 0, or for a slot number of N or more, is dropped.
 
-A reset of either end alone so loses no accepted beat and no credit. A stream that the sender was sending when it went down is cut: see the rule on a header without an end below.
+A reset of either end alone so loses no accepted beat and no credit. A stream that the sender was sending when it went down is cut: see the rule on a header without an end below. The engine keeps such a stream open until the next header on its slot, so a pause of that engine completes only then.
 
 Stream framing:
 
@@ -177,7 +177,7 @@ A match is reported for each inflated byte after which the DFA's state is accept
 Punt and errors
 ---------------
 
-A copy whose distance is over 8,192 punts the stream: the punt record's offset is the number of bytes inflated before that copy, and the rest of the stream is read and dropped. A distance of 1 to 8,192 that reaches before the stream's first byte is an error.
+A copy whose distance is over 8,192 punts the stream: the punt record's offset is the number of bytes inflated before that copy, and the rest of the stream is read and dropped. A distance of 1 to 8,192 that reaches before the stream's first byte is an error. A copy is judged once its distance's extra bits are in, so data that ends inside them gives 0x07, or 0x0a when cut.
 
 .. list-table:: Error codes
    :header-rows: 1
@@ -196,7 +196,7 @@ A copy whose distance is over 8,192 punts the stream: the punt record's offset i
      - NLEN is not the complement of LEN
    * - 0x04
      - code lengths
-     - HLIT over 286 or HDIST over 30, an over-subscribed code, or a repeat code with no length before it or past the end of the lengths
+     - more than 286 literal/length codes or more than 30 distance codes (an HLIT or HDIST field over 29), an over-subscribed code, or a repeat code with no length before it or past the end of the lengths
    * - 0x05
      - symbol
      - literal/length symbol 286 or 287, distance symbol 30 or 31, or bits that match no code
@@ -219,7 +219,7 @@ A copy whose distance is over 8,192 punts the stream: the punt record's offset i
      - parity
      - a class-map row read with wrong parity, for a byte that steps the DFA (a literal or a copy's head byte)
 
-The first fault in stream order decides the record, with one exception: ISIZE is compared only once the end beat has followed the trailer, so bytes after the trailer give 0x08 whatever the ISIZE. The optional gzip fields FEXTRA, FNAME, FCOMMENT and FHCRC are skipped. The trailer's CRC-32 is read and not checked, because the engine scans the inflated bytes and never delivers them. An incomplete Huffman code is accepted, and bits that fall outside it give error 0x05 at the first bit after which no code can begin with the bits read (0x07 if the end beat comes first). When a stream is cut (0x0a), every symbol whose bits were all delivered is decoded and counted in the offset.
+The first fault in stream order decides the record, with one exception: ISIZE is compared only once the end beat has followed the trailer, so bytes after the trailer give 0x08 whatever the ISIZE. The optional gzip fields FEXTRA, FNAME, FCOMMENT and FHCRC are skipped. The trailer's CRC-32 is read and not checked, because the engine scans the inflated bytes and never delivers them. Length symbol 284 with extra bits 31 copies 258 bytes. An incomplete Huffman code is accepted, and bits that fall outside it give error 0x05 at the first bit after which no code can begin with the bits read (0x07 if the end beat comes first). When a stream is cut (0x0a), every symbol whose bits were all delivered is decoded and counted in the offset.
 
 DFA tables
 ----------
@@ -243,7 +243,7 @@ A command is a header word followed by data words in consecutive cycles, and it 
    * - Bits
      - Field
    * - 15:12
-     - opcode: 1 write, 2 read, 3 pause, 4 resume; others are passed on and ignored
+     - opcode: 1 write, 2 read, 3 pause, 4 resume; others are passed on by the addressing rules and ignored
    * - 11:6
      - hop count
    * - 5:4
@@ -253,14 +253,16 @@ A command is a header word followed by data words in consecutive cycles, and it 
 
 Addressing. A node acts on a command whose hop count is 0 when it arrives, and passes it on with the count set to 62. A count from 1 to 61 is passed on less one, and 62 is passed on unchanged, so a command acts once. A count of 63 is a broadcast: it is passed on unchanged and every engine acts on it. The cluster's own node is the first node of the cluster (hop 0), and the engine in slot s follows it (hop s + 1). The next node on the die after this cluster has hop N + 1.
 
-Checks. A header whose check bits are wrong is dropped with all its data words (the node passes idle words in their place) and counted in the node's DROPPED register. After its reset a node passes idle words and acts on nothing until it has seen one idle word, so it never reads a command from its middle.
+Checks. A header whose check bits are wrong is dropped with all its data words (the node passes idle words in their place) and counted in the node's DROPPED register. After its reset a node passes idle words and acts on nothing until it has seen one idle word, so it never reads a command from its middle. A command whose header reaches ``ring_in`` 8 or more ring cycles after ``ring_rst_n`` rises, after an idle word, is taken, and an earlier one is taken whole or dropped whole.
 
 Commands:
 
-- Write (1). Data word 1: bits 15:14 select the table (0 transition low half, 1 transition high half, 2 class map, 3 control), bits 7:0 give the first row. Then the data, in groups that each write one row, the row counting up after each group. A transition row is 8 words, word j holding bits 16j + 15 to 16j. A class-map row is 4 words, word k holding the class of byte 4r + k in bits 4:0. A control row is 1 word: row 0 of an engine is ``ACCEPT_BASE`` in bits 7:0 and, from release 1.2, ``PARITY_INJECT`` in bit 8 (below), and row 0 of the cluster's node clears the STATUS bits where the word has ones. An incomplete last group is discarded. Rows beyond a table's end are discarded.
+- Write (1). Data word 1: bits 15:14 select the table (0 transition low half, 1 transition high half, 2 class map, 3 control), bits 7:0 give the first row. Then the data, in groups that each write one row, the row counting up after each group. A transition row is 8 words, word j holding bits 16j + 15 to 16j. A class-map row is 4 words, word k holding the class of byte 4r + k in bits 4:0. A control row is 1 word: row 0 of an engine is ``ACCEPT_BASE`` in bits 7:0 and, from release 1.2, ``PARITY_INJECT`` in bit 8 (below), and row 0 of the cluster's node clears the STATUS bits where the word has ones. An incomplete last group is discarded. Rows beyond a table's end are discarded and never set WRITE_DROPPED.
 - Read (2). Data word 1 holds the register address in bits 7:0, and data word 2 is a place holder that the target replaces with the register's value. The reply travels on to ``ring_out``. A broadcast read is passed on unchanged.
-- Pause (3), header only. The engine finishes its current stream and then takes no new one.
+- Pause (3), header only. The engine finishes its current stream and then takes no new one. Whether the engine takes a stream whose header enters the cluster within 6 ring cycles after the pause passed its node is free, and a later one waits for a resume.
 - Resume (4), header only. The engine marks its tables valid, clears CORE_RESET_SEEN, WRITE_DROPPED and its pause request, and takes streams again.
+
+Bits of a data word that no field names are ignored (for example bits 15:8 of a read's data word 1, bits 13:8 of a write's data word 1 and bits 15:5 of a class-map word).
 
 An engine writes its tables only while it is paused (STATUS.PAUSED = 1). A group that arrives while it is not is discarded and sets WRITE_DROPPED. Writes and pauses to one engine take effect in ring order. A broadcast write lands in the engines that are paused and is discarded with WRITE_DROPPED in the others.
 
@@ -340,7 +342,7 @@ Each count assumes that the pin meets the setup time of the first edge. A pin th
      -
      - 0
 
-PAUSED is 1 when a pause is requested or the tables are invalid, and no stream is in progress in the engine. Each STATUS bit is sampled on its own, so a read that meets a change may see any mix of old and new bits.
+PAUSED is 1 when a pause is requested or the tables are invalid, and no stream is in progress in the engine. Each STATUS bit is sampled on its own, so a read that meets a change may see any mix of old and new bits. A read shows the effect of every command that passed the engine's node at least 8 ring cycles before the read's header.
 
 Resets
 ------
@@ -356,14 +358,14 @@ Each reset is asserted by pulling its pin low and is synchronized in both direct
      - Leaves alone
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - dispatch buffers and credits, merge, lanes, every engine's streams and records; sets every engine paused with tables invalid and CORE_RESET_SEEN, and the cluster's CORE_RESET_SEEN
+     - dispatch buffers and credits, merge, lanes, every engine's streams, records and WRITE_DROPPED; sets every engine paused with tables invalid and CORE_RESET_SEEN, and the cluster's CORE_RESET_SEEN
      - ring words, DROPPED counters, table contents
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
-     - ring nodes and a half-received command, DROPPED counters; every engine's pause request is set and its tables are marked invalid
-     - streams in progress, which end normally, records, credits
+     - ring nodes and a half-received command, DROPPED counters and WRITE_DROPPED; every engine's pause request is set and its tables are marked invalid
+     - streams in progress, which end normally, records, credits, every CORE_RESET_SEEN bit
 
-During core reset ``out_valid``, ``in_credit`` and ``in_link_up`` are 0 and ingress beats are dropped. During ring reset ``ring_out_valid`` is 0 and ring words are dropped. After either reset every engine is paused with its tables marked invalid and takes no stream until a resume. A table write that a reset cut short may or may not have landed, so the host reloads every table after any reset. In test mode (``test_mode`` = 1) both synchronizers are bypassed and the pins reset the logic directly.
+During core reset ``out_valid``, ``in_credit`` and ``in_link_up`` are 0 and ingress beats are dropped. During ring reset ``ring_out_valid`` is 0 and ring words are dropped. After either reset every engine is paused with its tables marked invalid and takes no stream until a resume. A write group, pause or resume that reaches an engine while its core is in reset is dropped whole. A table write that a reset cut short may or may not have landed, so the host reloads every table after any reset. In test mode (``test_mode`` = 1) both synchronizers are bypassed and the pins reset the logic directly.
 
 Engine ports
 ------------

@@ -120,7 +120,7 @@ The loop is the transition-table read, the 32-to-1 select by class and the state
 Throughput
 ~~~~~~~~~~
 
-The cycle budget is one cycle a literal, and for a copy one cycle a head byte, one cycle for each further 8 entries and at most one cycle of hand-over. On the sustained workload (bodies of 4 to 32 KiB inflated, mean about 12 KiB, compressed by zlib at level 6 with an 8 KiB window) this must give 2.0 inflated bytes a cycle for each engine, table builds included, which is 13.6 GB/s for the cluster of eight. Streams compressed with the usual 32 KiB window punt at their first far copy, and a separate run measures that.
+The cycle budget is one cycle a literal, and for a copy one cycle a head byte, one cycle for each further 8 entries and at most one cycle of hand-over. On the sustained workload (HTTP-like HTML, JSON and JavaScript bodies of 4 to 32 KiB inflated, mean about 12 KiB, with about 1.5 planted pattern samples a KiB, compressed by zlib at level 6 with an 8 KiB window) this must give 2.0 inflated bytes a cycle for each engine, table builds included, which is 13.6 GB/s for the cluster of eight. Streams compressed with the usual 32 KiB window punt at their first far copy, and a separate run measures that.
 
 Cluster top
 -----------
