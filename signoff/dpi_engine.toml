@@ -26,14 +26,68 @@ name = "shift"
 sdc = ["constraints/dpi_engine.shift.sdc"]
 
 # Port budgets of the bus plan: 30% of each period inside the engine, 70% outside, except the lane controls that
-# enable a station's clock gate, which take 40% inside
+# enable a station's clock gate, which take 40% inside. For each key the first entry that matches a port binds it,
+# so every named entry comes before "*", which holds only the lane controls (dlane_in_valid, rlane_in_valid,
+# rlane_out_ready) at 706 ps. The ring chain's scan_in matches "scan_in*" and has a longer ring_clk budget.
 [[timing.port]]
-name = "*"
+name = "dl_*"
 modes = ["func"]
-input_ns = [0.0, 0.706]
-output_ns = [0.0, 0.823]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
+input_ns = [0.0, 0.823]
+
+[[timing.port]]
+name = "rl_ready"
+modes = ["func"]
+input_ns = [0.0, 0.823]
+
+[[timing.port]]
+name = "dlane_in_sop*"
+modes = ["func"]
+input_ns = [0.0, 0.823]
+
+[[timing.port]]
+name = "dlane_in_eop*"
+modes = ["func"]
+input_ns = [0.0, 0.823]
+
+[[timing.port]]
+name = "dlane_in_bytes*"
+modes = ["func"]
+input_ns = [0.0, 0.823]
+
+[[timing.port]]
+name = "dlane_in_data*"
+modes = ["func"]
+input_ns = [0.0, 0.823]
+
+[[timing.port]]
+name = "dlane_out_credit*"
+modes = ["func"]
+input_ns = [0.0, 0.823]
+
+[[timing.port]]
+name = "rlane_in_data*"
+modes = ["func"]
+input_ns = [0.0, 0.823]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.823]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.823]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.823]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.823]
 
 [[timing.port]]
 name = "ring_in_*"
@@ -47,11 +101,24 @@ output_ns = [0.0, 2.8]
 
 [[timing.port]]
 name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.706]
+output_ns = [0.0, 0.823]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# The port budgets above must refuse an SDC that holds a data input only to the lane controls' budget
+[[fault]]
+patch = "tests/cases/faults/engine_dl_data_706.patch"
+fails = "sdc"
 
 [[inserted]]
 hold = { scan_en = 0 }
