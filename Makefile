@@ -19,7 +19,7 @@ include checks/cluster6.mk
 .PHONY: all ci ci-flow early clean-flow FORCE
 .DELETE_ON_ERROR:
 
-# Release 1.1's levels, which are the ECO's start, release 1.2's ECO, and the six-engine derivative
+# Release 1.1's levels, whose cluster layout ships, the patched engine in that cluster, and the six-engine derivative
 all: dpi_engine-gds dpi_cluster-gds eco dpi_cluster6-gds
 
 # Content stamps
@@ -31,8 +31,8 @@ update_stamp = mkdir -p $(@D) && md5sum $(filter-out FORCE,$^) > $@.new && \
 # Settings and helpers that every layout step reads
 FLOW_COMMON := flow/common.tcl flow/checks.tcl $(FLOW_HOOKS)
 
-# Each level's RTL, constraints and engine. The six-engine top reads release 1.2's RTL, the ECO's patched copy, whose
-# stamp holds the checksums of the sources and the patch, and places the ECO's engine.
+# Each level's RTL, constraints and engine. The six-engine top reads the patched copy of the RTL, whose stamp holds
+# the checksums of the sources and the patches, and places the patched engine.
 dpi_engine_SDC := constraints/dpi_engine.func.sdc
 dpi_cluster_SDC := constraints/dpi_cluster.func.sdc
 dpi_cluster6_SDC := constraints/dpi_cluster.func.sdc

@@ -32,7 +32,7 @@ CLUSTER6_EXPORTS := ENGINE_NETLIST=$(CLUSTER6_ENGINE_SIGNOFF)/layout/final.v \
 CLUSTER6_SCAN := SCAN_ENGINE_NETLIST=$(CLUSTER6_ENGINE_SIGNOFF)/layout/final.v \
   SCAN_CLUSTER_NETLIST=$(CLUSTER6_SIGNOFF)/layout/final.v SCAN_ENGINE_LEF=$(CLUSTER6_ENGINE)/views/dpi_engine.lef
 CLUSTER6_ROUTED := ROUTED_ENGINE=$(CLUSTER6_ENGINE) ROUTED_CLUSTER=$(CLUSTER6_LAYOUT) \
-  ROUTED_CLUSTER_NETLIST=$(CLUSTER6_LAYOUT)/final.v ROUTED_ENGINE_START=$(CLUSTER6_BUILD)/dpi_engine/2_scan.def \
+  ROUTED_CLUSTER_NETLIST=$(CLUSTER6_LAYOUT)/final.v ROUTED_ENGINE_START=$(CLUSTER6_ENGINE)/2_scan.def \
   ROUTED_OUTLINE='$(CLUSTER6_OUTLINE)' ROUTED_INPUTS=
 
 .PHONY: cluster6-flat-timing cluster6-clock-skew cluster6-routed-check cluster6-latency-check cluster6-scan-shift \
@@ -43,12 +43,11 @@ cluster6-flat-timing:
 cluster6-clock-skew:
 	@$(CLUSTER6_MAKE) clock-skew $(CLUSTER6_TOP_ARGS) $(CLUSTER6_EXPORTS) FLAT_DIR=$(CLUSTER6_FLAT)
 
-# The engine's start of placement is release 1.1's, since the ECO was placed into its routed engine
 cluster6-routed-check: $(call cluster6_inputs,eco-engine-gds eco-views dpi_cluster6-gds)
 	@$(CLUSTER6_MAKE) routed-check $(CLUSTER6_TOP_ARGS) $(CLUSTER6_ROUTED)
 
-# The ECO engine is never synthesized into a layout, so its latency is read from its routed netlist
-cluster6-latency-check: $(call cluster6_inputs,eco-final)
+# The engine's latency is read from its routed netlist
+cluster6-latency-check: $(call cluster6_inputs,eco-engine-gds)
 	@$(CLUSTER6_MAKE) latency-check $(CLUSTER6_TOP_ARGS) LATENCY_ENGINE=$(CLUSTER6_ENGINE)/final.v \
 	  LATENCY_CLUSTER=$(CLUSTER6_LAYOUT)/synth/synth.v
 

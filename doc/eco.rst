@@ -1,10 +1,10 @@
-Release 1.2 ECO: parity injection
-=================================
+Engine patches: parity injection and the decoder repair
+=======================================================
 
-Release 1.2 adds ``PARITY_INJECT`` (bit 8 of an engine's control row 0, described with the ring commands of the interface page) to every engine, as a functional ECO on the routed engine of release 1.1. The RTL of release 1.1 is frozen, so the change is a patch (``eco/rtl.patch``) that make applies to a copy of the RTL, and release 1.1 still builds from the same files. The cluster takes the new engine's views and GDS and keeps every cell and wire of its own.
+The RTL of release 1.1 is frozen, so what ships carries its changes as patches that make applies, in order, to a copy of the RTL in ``build/eco/rtl``: ``eco/rtl.patch`` adds ``PARITY_INJECT`` (release 1.2, bit 8 of an engine's control row 0, described with the ring commands of the interface page), and ``eco/decoder.patch`` mends two faults of the Huffman decoder. Release 1.1 still builds from ``rtl/`` as it was, and its engine, whose cluster layout is the start of what ships, still has both decoder faults. The shipping engine is laid out from the patched copy by release 1.1's own flow, scripts and settings in ``build/eco/dpi_engine``. It keeps release 1.1's outline, ports and pins, so release 1.1's cluster layout takes it in every slot and keeps every cell and wire of its own, and the six-engine derivative places it too.
 
-RTL change
-----------
+Parity injection
+----------------
 
 All of it is in ``dpi_ring_node``. Three registers are new and one register gets a new next-state function:
 
@@ -29,68 +29,40 @@ All of it is in ``dpi_ring_node``. Three registers are new and one register gets
 
 ``held_inject`` is one more bit of the held request, so it crosses to the core the way ``held_*`` does: it is written on the ring edge that flips the request toggle and captured one core edge after the synchronized flip. ``tbl_data`` drives the SRAMs' data pins, so bit 8 of a control word travels in ``tbl_inject`` and not in ``tbl_data[8]``. With ``parity_inject`` at 0 the engine does exactly what release 1.1 does.
 
-Patch
------
+Decoder repair
+--------------
 
-The patched RTL is synthesized with release 1.1's script and constraints. Synthesis does not repeat itself across a change (it kept two unused ``cl_next`` bits this time that it had dropped before), so the new netlist is not laid out again. Instead ``flow/eco_patch.py`` copies into the routed database only the fan-in cones of the four registers above. The walk through each cone stops at registers, ports, SRAM outputs, and at any gate output that the netlist of release 1.1 already gives with the same registers behind it and the same values on 4,096 random patterns, since that net is still in the routed database under its name from synthesis. The run on the release build gives:
+Both faults touch only malformed or cut streams.
 
-.. list-table::
-   :header-rows: 1
+The first is a stream that ends inside a code of an incomplete code. Each decode step states the bits it needs (``need``), and near the end of a stream one cycle checks them against the bits delivered, so that a step short of bits gives 0x07, or 0x0a when the stream is cut. A step whose code matched nothing stated 0 bits, so the check never fired and the step gave 0x05 from window bits past the end of the data. The interface asks for 0x05 only at the first bit after which no code can begin with the bits read. The codes of a canonical code fill the left-justified 15-bit code space from 0 up to its limit, so that bit is the first bit in which the window differs from the last used code, the limit less one. The literal/length and distance codes give their limit at 15 bits (``code_space``, which the build pass already holds), and the code-length code its sum at 7 bits, moved up by 8. A code with no lengths needs no bit, and 0x05 comes at once. One shared circuit (``open_need``) serves the three codes, since only one is decoded at a time.
 
-   * - Item
-     - Count
-   * - new scan flops (``SDFHx1``)
-     - 3
-   * - copied gates (AO32, OAI22, AO221, XOR2, OR2, OR3, inverters)
-     - 10
-   * - existing nets that the copies read
-     - 10
-   * - register whose D pin moves to a copy
-     - 1 (``tbl_data[20]``)
+The second is an over-subscribed code-length code that is full below 7 bits. Its first codes (``cl_first``) were 7 bits wide, so a code full at fewer than 7 bits gave a first code of 128 at 7 bits, which wrapped to 0, and the check at 7 bits never saw the 7-bit codes overfill the space. ``cl_first`` and its sums are one bit wider now.
 
-A match by simulation is no proof. The sign-off equivalence check proves the ECO's netlist equal to the resynthesized one, and ``make eco-proof`` proves it equal to release 1.1's with ``parity_inject`` held at 0.
-
-Placement, clock and scan
--------------------------
-
-Every cell of release 1.1 keeps its place. Each new cell starts at the middle of the pins that it joins. The fillers under it are removed, every other cell is locked, and the detailed placer puts it on the nearest free sites. Fillers then close the gaps again.
-
-Each new flop takes the clock leaf net and the scan enable net of the existing flop of its own clock that lies nearest to the cells that it reads and feeds, so it hangs on the tree of its own clock beside the sinks of its logic. It joins that flop's chain right behind it: its SI takes the net that fed the next flop's SI, and its QN feeds that SI. No chain is added, so the engine keeps its 6 chains, and the ring-clock flop goes into the ring chain. A chain never ends on a synchronizer's first stage, and no new flop follows one.
-
-Routing
--------
-
-The router works incrementally on the routed database. Only the nets that gain or lose a pin lose their wires and are routed again, so the other nets, among them the input ports whose hold margin is smallest (``rlane_in_data[146]`` read +3.7 ps in release 1.1), keep theirs unless the detailed router has to move one to clear a violation. Slack of the new paths is read after global routing, and hold misses on them get delay buffers on their own nets before detailed routing.
-
-Estimates
----------
-
-These were written down before the first ECO run, and the sign-off goals of the ECO stand at 1.5 times them.
+Three registers get a new next state, and none is added:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Estimate
-     - Goal
-     - Basis
-   * - ``cells_added``
-     - 16
-     - 24
-     - 3 flops, 10 gates and up to 3 hold buffers on the new paths
-   * - ``nets_rerouted``
-     - 60
-     - 90
-     - 13 new nets, 10 nets that gain a load, the output nets of 5 registers and one port buffer that the copies read, 3 clock leaf nets, 3 scan enable nets, 3 scan nets that change ends, the old D net of ``tbl_data[20]``, and about 20 neighbours that the detailed router moves
+   * - Register
+     - Next state
+   * - ``checked_need[5:0]``
+     - the bits of an unmatched code as above
+   * - ``state``
+     - no step from ``H_CL_CODES`` to ``H_CL_ASSIGN`` for a code full below 7 bits with more codes at 7 bits
+   * - ``result_fault``
+     - set for that code, which now gives 0x04
 
-The cluster keeps every cell and wire of its own (see the first paragraph), so its estimates are 0 cells and 0 nets, and its goals stand at 0 and 0.
+Layout
+------
+
+Release 1.2 placed its patch into release 1.1's routed engine as a functional ECO: the fan-in cones of the changed registers were copied from the patched synthesis, the walk stopping at any net of the routed engine with the same registers behind it and the same values on 4,096 random patterns. That match cannot serve the decoder repair, because the old and new over-subscription checks differ only for counts that fill the code space exactly below 7 bits, which random patterns almost never give, so a match by simulation could take the old net for the new one. The engine is therefore laid out again from the patched copy. The scripts of release 1.2's ECO (``flow/eco_patch.py``, ``flow/eco_parity.tcl``, ``flow/eco_parity_route.tcl``, ``eco/edit_netlist.py`` for its proof against release 1.1 and ``eco/drc_windows.py`` for its DRC windows) stay in the tree outside the build and CI. They run at commit 0fc16ec, where ``make eco`` builds that ECO and ``make eco-proof`` and ``make eco-proof-case`` prove it.
+
+The frozen check of ``signoff/dpi_engine_eco.toml`` holds the engine's outline, ports, pins and pin order to release 1.1's routed engine, which the cluster's layout was built around.
 
 Verification
 ------------
 
-``make eco-proof`` proves the ECO's routed engine equal to release 1.1's with ``parity_inject`` held at 0. The equivalence tool holds only top inputs at a constant, so the register is held in a copy of the ECO netlist, where a tie cell drives its QN net high. The new flops sit in the scan chains, so ``scan_out`` is taken off both netlists and ``scan_en`` is held at 0. The tool's comparison runs one way, so it runs twice with the netlists swapped, and the proof passes only when both runs end in a proof. ``make eco-proof-case`` must find a difference twice: with ``parity_inject`` held at 1, and with it held at 0 and the patch's XOR2 made an XNOR2.
-
-``make signoff`` runs the ECO's two sign-off runs and the project's own checks on the ECO after release 1.1's engine and before release 1.1's cluster (``SIGNOFF_ORDER`` in the Makefile, ``ECO_SIGNOFF_STEPS`` in ``eco/``). Each step is release 1.1's rule, run by a make of its own with the ECO's inputs:
+``make signoff`` runs the sign-off command on the patched engine (``dpi_engine_eco``) and on the cluster that holds it (``dpi_cluster_eco``), and the project's own checks on them (``SIGNOFF_ORDER`` in the Makefile, ``ECO_SIGNOFF_STEPS`` in ``eco/``). Each step is release 1.1's rule, run by a make of its own with the patched design's inputs:
 
 .. list-table::
    :header-rows: 1
@@ -98,23 +70,21 @@ Verification
    * - Step
      - Inputs
    * - ``eco-flat-timing``, ``eco-clock-skew``
-     - netlists and SS and FF SPEF exported by the ECO's sign-off runs (``build/signoff/dpi_engine_eco`` and ``dpi_cluster_eco``), tables in ``build/eco/flat``
+     - netlists and SS and FF SPEF exported by the two sign-off runs (``build/signoff/dpi_engine_eco`` and ``dpi_cluster_eco``), tables in ``build/eco/flat``
    * - ``eco-routed-check``
      - final DEF, netlist and abstract of ``build/eco/dpi_engine``, the DEF of ``build/eco/dpi_cluster`` and the cluster netlist of its sign-off run
    * - ``eco-latency-check``
-     - the ECO's routed engine netlist, with release 1.1's synthesized cluster
+     - the routed engine netlist, with release 1.1's synthesized cluster
    * - ``eco-scan-shift``, ``eco-scan-paths``
-     - the netlists exported by the ECO's sign-off runs, and the ECO's engine abstract
+     - the netlists exported by the two sign-off runs, and the patched engine's abstract
    * - ``eco-reset-x``, ``eco-internal-checks``
      - the patched RTL in ``build/eco/rtl``
-   * - ``eco-proof``
-     - ``build/eco/dpi_engine/final.v`` against ``build/dpi_engine/final.v``
    * - ``eco-tb-netlist``
      - the engine bench's ``parity_inject`` run on ``build/eco/dpi_engine/final.v`` with the kit's cell models
 
-Two inputs stay those of release 1.1. The routed check takes the engine's start of placement from release 1.1, since the ECO was placed into its routed engine. Latency is read on the routed engine netlist, because the ECO's synthesized netlist is never laid out. Note that most steps read the exports of the ECO's sign-off runs, so those runs must come ahead of them in ``ECO_SIGNOFF_STEPS``.
+The routed check takes the engine's start of placement from ``build/eco/dpi_engine``, and latency is read on the routed engine netlist. Most steps read the exports of the two sign-off runs, so those runs must come ahead of them in ``ECO_SIGNOFF_STEPS``.
 
 Hand-off
 --------
 
-Release 1.2 hands on the ECO's views. ``make eco-handoff-source`` gathers the ECO's layouts in ``build/eco/handoff_source``: the engine's database and GDS as built, the cluster's GDS, and the cluster's database written again by the router from the same DEF with the ECO engine's abstract, since the database above is in the sign-off's format. ``make handoff handoff-compare HANDOFF_SOURCE=build/eco/handoff_source HANDOFF_DIR=build/eco/handoff HANDOFF_FLAT_DIR=build/eco/flat`` then writes and checks the views. ``make integration-tables`` runs on the ECO's build with ``INTEGRATION_BUILD=build/eco``, ``INTEGRATION_STITCH_BUILD=build``, the ECO's sign-off runs (``ENGINE_SIGNOFF_DIR``, ``CLUSTER_SIGNOFF_DIR``), ``INTEGRATION_FLAT=build/eco/flat`` and ``INTEGRATION_CHAIN_REPORT=build/signoff/steps/eco-routed-check.log``, whose engine chain lengths count the new flops.
+The hand-off carries the patched engine's views. ``make eco-handoff-source`` gathers the shipping layouts in ``build/eco/handoff_source``: the engine's database and GDS as built, the cluster's GDS, and the cluster's database written again by the router from the same DEF with the patched engine's abstract, since the database above is in the sign-off's format. ``make handoff handoff-compare HANDOFF_SOURCE=build/eco/handoff_source HANDOFF_DIR=build/eco/handoff HANDOFF_FLAT_DIR=build/eco/flat`` then writes and checks the views. ``make integration-tables`` runs on this build with ``INTEGRATION_BUILD=build/eco``, ``INTEGRATION_STITCH_BUILD=build``, the two sign-off runs (``ENGINE_SIGNOFF_DIR``, ``CLUSTER_SIGNOFF_DIR``), ``INTEGRATION_FLAT=build/eco/flat`` and ``INTEGRATION_CHAIN_REPORT=build/signoff/steps/eco-routed-check.log``, whose engine chain lengths, those of the patched engine, replace the ones of release 1.1's stitching.

@@ -13,9 +13,9 @@ CLUSTER_SIGNOFF_DIR ?= $(INTEGRATION_SIGNOFF)/$(INTEGRATION_CLUSTER)
 INTEGRATION_FLAT ?= $(INTEGRATION_BUILD)/$(or $(INTEGRATION_FLAT_$(INTEGRATION_CLUSTER)),flat)
 INTEGRATION_ENGINE_BUILD ?= $(or $(INTEGRATION_ENGINE_BUILD_$(INTEGRATION_CLUSTER)),$(INTEGRATION_BUILD))
 
-# The scan stitching logs give the chains. An ECO's build holds none, since the ECO keeps release 1.1's chains and
-# adds flops to them: there the stitching of release 1.1's build is read, and the routed floorplan check's output on
-# the ECO's layout gives the engine chains' lengths, for example
+# The scan stitching logs give the chains. The patched build holds no cluster stitching, since the cluster keeps
+# release 1.1's layout: there the stitching of release 1.1's build is read, and the routed floorplan check's output
+# on the patched layout gives the engine chains' lengths, for example
 #   make integration-tables INTEGRATION_BUILD=$(BUILD)/eco INTEGRATION_STITCH_BUILD=$(BUILD) \
 #     INTEGRATION_CHAIN_REPORT=$(BUILD)/signoff/steps/eco-routed-check.log ...
 INTEGRATION_STITCH_BUILD ?= $(INTEGRATION_BUILD)

@@ -1,4 +1,5 @@
-# The engine partition of release 1.2, with the parity-injection ECO: implementation settings beside the specification's limits
+# The shipping engine partition, release 1.1's RTL with parity injection and the decoder repair: implementation
+# settings beside the specification's limits
 include = "signoff/dpi_engine.limits.toml"
 design = "designs/dpi_engine_eco.json"
 patience = 3
@@ -8,21 +9,12 @@ synth = "build/eco/dpi_engine/synth/synth.v"
 def = "build/eco/dpi_engine/final.def"
 gds = "build/eco/dpi_engine/final.gds"
 
-# The ECO is placed into release 1.1's routed engine, which keeps its ports, pins and every cell's place
+# The engine is laid out again from the patched RTL, and the cluster keeps release 1.1's layout around it, so the
+# engine keeps release 1.1's boundary
 [frozen]
 start = "build/dpi_engine/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_49134_"]
-reason = "_49134_ fed only the old D pin of tbl_data[20], and goes once that pin moves to its patched cone"
-
-# Goals at 1.5 times the ECO plan's estimates of 16 cells and 60 nets
-[[goal]]
-figure = "cells_added"
-max = 24
-
-[[goal]]
-figure = "nets_rerouted"
-max = 90
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "every slot of release 1.1's cluster layout takes the engine by release 1.1's abstract"
 
 [[macro]]
 name = "fakeram_256x128"
