@@ -350,7 +350,7 @@ early-cluster6: eco-views dpi_cluster6-synth
 # Each step is timed, and the first that fails stops the run.
 CI_STEPS := ci-function-engine ci-function-cluster ci-flow equiv early latency-check floorplan-check reset-x \
   internal-checks mutant-probe handoff-case integration-tables-case bus-tables-case eco-ci-engine eco-ci-cluster \
-  eco-tb-runs eco-tb-case base-top-proof base-top-proof-case ci-cluster6 early-cluster6
+  eco-tb-runs eco-tb-case decoder-tb-case base-top-proof base-top-proof-case ci-cluster6 early-cluster6
 
 ci:
 	@for step in $(CI_STEPS); do \

@@ -80,6 +80,7 @@
       "+test=reset_start +order=ring_last +seed=4 +verilator+rand+reset+2",
       "+test=parity_inject",
       "+test=parity_reset_sweep",
+      "+test=decoder",
       "+test=absent_slots"
     ],
     "timescale": "1ns/1ps"

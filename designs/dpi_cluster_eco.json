@@ -77,7 +77,8 @@
       "+test=reset_start +order=core_last +seed=3 +verilator+rand+reset+2",
       "+test=reset_start +order=ring_last +seed=4 +verilator+rand+reset+2",
       "+test=parity_inject",
-      "+test=parity_reset_sweep"
+      "+test=parity_reset_sweep",
+      "+test=decoder"
     ],
     "timescale": "1ns/1ps"
   },

@@ -62,6 +62,8 @@ The frozen check of ``signoff/dpi_engine_eco.toml`` holds the engine's outline, 
 Verification
 ------------
 
+The decoder repair has its own runs in both benches (``+test=decoder``, on the decoder case of the test cases): the engine's is an extra bench of ``dpi_engine_eco``, and the cluster's is in the design files of ``dpi_cluster_eco`` and ``dpi_cluster6``. ``make decoder-tb-runs`` runs both in the project's simulator, and ``make decoder-tb-case`` runs them on release 1.2's RTL, where each must stop at the first record of stream 0xf100 (error 0x05 where 0x07 is due).
+
 ``make signoff`` runs the sign-off command on the patched engine (``dpi_engine_eco``) and on the cluster that holds it (``dpi_cluster_eco``), and the project's own checks on them (``SIGNOFF_ORDER`` in the Makefile, ``ECO_SIGNOFF_STEPS`` in ``eco/``). Each step is release 1.1's rule, run by a make of its own with the patched design's inputs:
 
 .. list-table::

@@ -175,6 +175,14 @@ files = ["build/eco/tb/dpi_bench_pkg.sv", "build/eco/tb/dpi_engine_tb.sv"]
 plusargs = ["+test=parity_inject", "+test=parity_reset_sweep"]
 timescale = "1ns/1ps"
 
+# The decoder case with its end beats, cut after its last byte and sent slowly, for the decoder repair. The design
+# file's bench already holds the twelve runs that the command takes.
+[[extra_bench]]
+top = "dpi_engine_tb"
+files = ["build/eco/tb/dpi_bench_pkg.sv", "build/eco/tb/dpi_engine_tb.sv"]
+plusargs = ["+test=decoder"]
+timescale = "1ns/1ps"
+
 # Coverage exclusions, for code that no input at the ports reaches
 [[coverage.exclude]]
 module = "dpi_ring_node"

@@ -673,6 +673,253 @@ def parity_case(rules):
     return streams
 
 
+def decoder_case(rules):
+    rng = random.Random(1008)
+    bodies = BodyWriter(rng)
+    streams = []
+    tags = itertools.count(0xF100)
+
+    def text(size, rate=6.0):
+        return plant(rng, bodies.body("html", size), rules.samples(rng, 8), rate)[:size]
+
+    def add(data, what, expect, original=None):
+        streams.append(Stream(next(tags), data, what, expect, original))
+
+    # A member whose data stops inside the Deflate data, FNAME padding it to whole beats
+    def cut_member(bits, body):
+        deflate = bits.data()
+        return writer.gzip_member(deflate, body, name=b"n" * ((-11 - len(deflate)) % 16), trailer=False)
+
+    def literal_lengths_of(tokens, limit=15):
+        lengths = writer.huffman_lengths(writer.token_frequencies(tokens)[0], limit)
+        while len(lengths) > 257 and lengths[-1] == 0:
+            lengths.pop()
+        return lengths
+
+    # The longest code gives up half its space. As the only code of its new length it takes the last place,
+    # which is all ones but its last bit, so as many ones as that length lead to no code.
+    def incomplete(lengths):
+        lengths = list(lengths)
+        longest = max(range(len(lengths)), key=lambda symbol: lengths[symbol])
+        lengths[longest] += 1
+        return lengths, lengths[longest]
+
+    # When the data ends on a whole link half, the aligner's slot past it still holds that half, so a decoder
+    # that takes the bits past the end as code bits reads them from 64 bits before the end. Where a stream can,
+    # we put ones there, so that such a decoder leaves the code and gives error 0x05 in place of 0x07.
+    def ones_before_end(data, count):
+        start = 8 * len(data) - 64
+        return all(data[(start + bit) >> 3] >> ((start + bit) & 7) & 1 for bit in range(count))
+
+    # One final dynamic block with the tokens and no end code, then the tail bits. Literals drawn from the
+    # tokens go in front of the last tokens until the tail ends on a byte boundary with the ones asked for.
+    def open_block(tokens, last, tail, literal_lengths, distance_lengths, ones=0):
+        literal_codes = writer.canonical_codes(literal_lengths)
+        distance_codes = writer.canonical_codes(distance_lengths)
+        if not all(distance_codes[writer.distance_symbol(token[2])[0]][1] for token in tokens
+                   if not isinstance(token, int)):
+            raise ValueError("a copy has a distance with no code")
+        literals = sorted({symbol for symbol in tokens if isinstance(symbol, int)})
+        for attempt in range(5000):
+            padded = tokens + [rng.choice(literals) for _ in range(min(attempt, rng.randint(1, 12)))]
+            bits = writer.BitWriter()
+            bits.bits(1, 1)
+            bits.bits(2, 2)
+            writer.dynamic_header(bits, literal_lengths, distance_lengths)
+            writer.write_tokens(bits, padded + last, literal_codes, distance_codes, False)
+            if (bits.count + len(tail)) % 8:
+                continue
+            if tail:
+                bits.code(int(tail, 2), len(tail))
+            if ones_before_end(bits.data(), ones):
+                return bits, writer.tokens_output(padded)
+        raise ValueError("no filler ends the tail on a byte boundary with %d ones a half before" % ones)
+
+    # Code-length code lengths in CODE_LENGTH_ORDER, at places drawn from the 19
+    def order_lengths(lengths):
+        places = sorted(rng.sample(range(19), len(lengths)))
+        ordered = [0] * (places[-1] + 1)
+        shuffled = list(lengths)
+        rng.shuffle(shuffled)
+        for place, length in zip(places, shuffled):
+            ordered[place] = length
+        return ordered + [0] * (4 - len(ordered))
+
+    # HLIT 0, HDIST 0 and the given code-length code, then 8 zero bytes, after a fixed block of lead if any
+    def code_length_member(ordered, lead=b""):
+        bits = writer.BitWriter()
+        if lead:
+            writer.fixed_block(bits, lz77_tokens(lead), 0)
+        bits.bits(1, 1)
+        bits.bits(2, 2)
+        bits.bits(0, 5)
+        bits.bits(0, 5)
+        bits.bits(len(ordered) - 4, 4)
+        for length in ordered:
+            bits.bits(length, 3)
+        return writer.gzip_member(bits.data() + bytes(8), lead, trailer=False)
+
+    # Two fixed vectors: a member whose incomplete literal/length code meets the end of the data three bits
+    # into a code after 18 bytes, and a code-length code full at 1 bit with a 7-bit code for symbol 18
+    ended_vector = bytes.fromhex(
+        "1f8b0800d3bc11a5c9a525f249b66ddbb66ddb92c131af305ea22c4e53c053cba334ce3166110ee948e0e8e01012e1344a"
+        "9344a00c226023ca33a619d39ab18892088fe568c1fbcddb19d0faded732fb")
+    add(ended_vector, "incomplete literal/length code, ends 3 bits into a code after 18 bytes", "error07")
+    add(bytes.fromhex("1f8b0800000000000003052080270000000000000000"),
+        "code-length code full at 1 bit and one 7-bit code (0,0,7,1,1)", "error04")
+
+    # Literal/length code with its last place free
+    body = text(360)
+    tokens = lz77_tokens(body)
+    literal_lengths, longest = incomplete(literal_lengths_of(tokens, 12))
+    distance_lengths = writer.huffman_lengths(writer.token_frequencies(tokens)[1], 15)
+    literal_codes = writer.canonical_codes(literal_lengths)
+    for ones in sorted({1, 3, longest - 2, longest - 1}):
+        bits, out = open_block(tokens, [], "1" * ones, literal_lengths, distance_lengths, longest - ones)
+        add(cut_member(bits, out), "incomplete literal/length code of %d bits, ends %d bit%s into its last code"
+            % (longest, ones, "s"[:ones - 1]), "error07")
+    bits, out = open_block(tokens, [], "", literal_lengths, distance_lengths, longest)
+    add(cut_member(bits, out), "incomplete literal/length code, ends between codes", "error07")
+    inner = min((code for code in literal_codes if code[1] >= 5), key=lambda code: code[0] << (15 - code[1]))
+    prefix = format(inner[0], "0%db" % inner[1])[:-1]
+    bits, out = open_block(tokens, [], prefix, literal_lengths, distance_lengths)
+    add(cut_member(bits, out), "incomplete literal/length code, ends inside a used %d-bit code" % inner[1],
+        "error07")
+    bits, out = open_block(tokens, [], "1" * longest, literal_lengths, distance_lengths)
+    add(cut_member(bits, out), "incomplete literal/length code, %d ones at the end of the data" % longest,
+        "error05")
+
+    # Distance codes 0 and 10 with 11 free, and a single distance code 0, so the copies reach back 2 or 1 bytes
+    body = text(300)
+    for distance_lengths, tail, ones, what, expect in [
+            ([1, 2], "", 2, "distance codes 0 and 10, ends after length symbol 257 with no distance bit",
+             "error07"),
+            ([1, 2], "1", 1, "distance codes 0 and 10, ends after length symbol 257 and distance bit 1",
+             "error07"),
+            ([1], "", 1, "one distance code, ends after length symbol 257 with no distance bit", "error07"),
+            ([1, 2], "11", 0, "distance codes 0 and 10, distance bits 11 at the end of the data", "error05")]:
+        tokens = lz77_tokens(body, window=len(distance_lengths))
+        literal_lengths = literal_lengths_of(tokens + [("copy", 3, 1)])
+        bits, out = open_block(tokens, [("symbol", 257)], tail, literal_lengths, distance_lengths, ones)
+        add(cut_member(bits, out), what, expect)
+
+    # Ends inside the code-length code, after a fixed block or at once
+    add(ended_vector[:64], "first 64 bytes of the first stream, ends 4 bits into a 5-bit code-length code",
+        "error07")
+    lead = text(200)
+    literal_lengths = literal_lengths_of(list(lead))
+    symbols = writer.run_length_symbols(literal_lengths + [1])
+    frequencies = [0] * 19
+    for symbol, _, _ in symbols:
+        frequencies[symbol] += 1
+    code_length_lengths, longest = incomplete(writer.huffman_lengths(frequencies, 6))
+    last = code_length_lengths.index(longest)
+    last = (last, 0, {16: 2, 17: 3, 18: 7}.get(last, 0))
+    for ones in (1, longest - 1):
+        for count, repeats in itertools.product(range(len(symbols) // 2, len(symbols)), range(12)):
+            bits = writer.BitWriter()
+            writer.fixed_block(bits, lz77_tokens(lead), 0)
+            bits.bits(1, 1)
+            bits.bits(2, 2)
+            writer.dynamic_header(bits, literal_lengths, [1], symbols=symbols[:count] + [last] * repeats,
+                                  code_length_lengths=code_length_lengths)
+            if (bits.count + ones) % 8 == 0:
+                bits.code((1 << ones) - 1, ones)
+                if ones_before_end(bits.data(), longest - ones):
+                    break
+        else:
+            raise ValueError("no count of code lengths ends with %d ones a half before" % (longest - ones))
+        add(cut_member(bits, lead), "incomplete code-length code of %d bits after a fixed block, ends %d bit%s "
+            "into its last code" % (longest, ones, "s"[:ones - 1]), "error07")
+    code_length_lengths = [0] * 19
+    code_length_lengths[0] = 1
+    for count in range(1, 9):
+        bits = writer.BitWriter()
+        writer.fixed_block(bits, lz77_tokens(lead), 0)
+        bits.bits(1, 1)
+        bits.bits(2, 2)
+        writer.dynamic_header(bits, literal_lengths, [1], symbols=[(0, 0, 0)] * count,
+                              code_length_lengths=code_length_lengths)
+        if bits.count == 0:
+            break
+    else:
+        raise ValueError("no count of zero lengths ends on a byte boundary")
+    add(cut_member(bits, lead), "code-length code of one 1-bit code after a fixed block, ends between codes",
+        "error07")
+
+    # A lone length 0 among the lengths 8 sets the phase of the codes 10 a half before the end
+    code_length_lengths[8] = 2
+    for zeros, count, after in itertools.product((0, 1), range(20, 28), range(8, 16)):
+        symbols = [(0, 0, 0)] * zeros + [(8, 0, 0)] * count + [(0, 0, 0)] + [(8, 0, 0)] * after
+        bits = writer.BitWriter()
+        writer.fixed_block(bits, lz77_tokens(lead), 0)
+        bits.bits(1, 1)
+        bits.bits(2, 2)
+        writer.dynamic_header(bits, literal_lengths, [1], symbols=symbols, code_length_lengths=code_length_lengths)
+        if (bits.count + 1) % 8 == 0:
+            bits.bits(1, 1)
+            if ones_before_end(bits.data(), 1):
+                break
+    else:
+        raise ValueError("no run of lengths 8 ends with a one a half before")
+    add(cut_member(bits, lead), "code-length codes 0 and 10 after a fixed block, ends 1 bit into 10 after a run "
+        "of them", "error07")
+
+    # Code-length codes full at 1 to 6 bits with 1 to 3 more codes of 7 bits
+    def full(length, flat):
+        return [length] * (1 << length) if flat else list(range(1, length)) + [length, length]
+
+    for length, flat, extra, lead_size in [
+            (1, False, 2, 0), (1, False, 3, 0), (2, True, 1, 0), (2, False, 2, 0), (3, False, 3, 0),
+            (3, True, 1, 0), (4, True, 3, 0), (4, False, 2, 0), (5, False, 1, 0), (5, False, 2, 0),
+            (6, False, 3, 0), (6, False, 1, 0), (6, False, 2, 120)]:
+        lead = text(lead_size) if lead_size else b""
+        add(code_length_member(order_lengths(full(length, flat) + [7] * extra), lead),
+            "code-length code full at %d bit%s (%s) and %d more 7-bit code%s%s" % (
+                length, "s"[:length - 1], "flat" if flat else "skewed", extra, "s"[:extra - 1],
+                " after a fixed block" if lead else ""), "error04")
+
+    # Over-subscribed first at 2 to 6 bits
+    for lengths in ([1, 2, 2, 2], [2, 2, 2, 3, 3, 3], [1, 2, 3, 4, 5, 5, 5], [1, 2, 3, 4, 5, 6, 6, 6, 7]):
+        add(code_length_member(order_lengths(lengths)), "code-length code over-subscribed at %d bits"
+            % max(length for length in lengths if length < 7), "error04")
+
+    # Good members: a code-length code full at exactly 7 bits, and a longer member with incomplete
+    # literal/length and distance codes
+    body = text(500)
+    tokens = lz77_tokens(body)
+    literal_lengths = literal_lengths_of(tokens)
+    distance_lengths = writer.huffman_lengths(writer.token_frequencies(tokens)[1], 15)
+    symbols = writer.run_length_symbols(literal_lengths + distance_lengths)
+    frequencies = [0] * 19
+    for symbol, _, _ in symbols:
+        frequencies[symbol] += 1
+    code_length_lengths = writer.huffman_lengths(frequencies, 7)
+    while max(code_length_lengths) < 7:
+        split = max(range(19), key=lambda symbol: (code_length_lengths[symbol], frequencies[symbol]))
+        spare = code_length_lengths.index(0)
+        code_length_lengths[split] += 1
+        code_length_lengths[spare] = code_length_lengths[split]
+    assert sum(1 << (7 - length) for length in code_length_lengths if length) == 128
+    bits = writer.BitWriter()
+    bits.bits(1, 1)
+    bits.bits(2, 2)
+    writer.dynamic_header(bits, literal_lengths, distance_lengths, code_length_lengths=code_length_lengths)
+    writer.write_tokens(bits, tokens, writer.canonical_codes(literal_lengths),
+                        writer.canonical_codes(distance_lengths))
+    add(writer.gzip_member(bits.data(), body), "code-length code complete at 7 bits", "end", body)
+
+    body = text(1500)
+    tokens = lz77_tokens(body)
+    literal_lengths, _ = incomplete(literal_lengths_of(tokens, 13))
+    distance_lengths, _ = incomplete(writer.huffman_lengths(writer.token_frequencies(tokens)[1], 14))
+    bits = writer.BitWriter()
+    writer.dynamic_block(bits, tokens, 1, literal_lengths, distance_lengths)
+    add(writer.gzip_member(bits.data(), body), "incomplete literal/length and distance codes, 1500 bytes", "end",
+        body)
+    return streams
+
+
 CASES = [
     ("short", short_case),
     ("workload", workload_case),
@@ -681,6 +928,7 @@ CASES = [
     ("blocks", blocks_case),
     ("malformed", malformed_case),
     ("parity", parity_case),
+    ("decoder", decoder_case),
 ]
 
 
@@ -719,6 +967,20 @@ def check_parity(streams, results, problems):
         problems.append("parity: the second stream must fail at its first byte")
     if len(streams[0].original) - (results[0].records[-1] & 0xFFFFFFFF) < 1000:
         problems.append("parity: the first stream needs a long tail behind its fault")
+
+
+# Every stream of the decoder case that ends with error 0x07 is sent whole without its end beat as well, and the
+# header behind it must give error 0x0a at the same offset
+def check_decoder(rules, streams, results, problems):
+    for stream, result in zip(streams, results):
+        if stream.expect != "error07":
+            continue
+        if len(stream.data) % model.BEAT_BYTES:
+            problems.append("decoder: tag 0x%04x does not end on a whole beat" % stream.tag)
+        cut = model.cut_records(stream.tag, stream.data, rules.tables)
+        ended = result.records[:-1] + [result.records[-1] ^ ((model.ERR_TRUNCATED ^ model.ERR_CUT) << 32)]
+        if cut != ended:
+            problems.append("decoder: tag 0x%04x gives other records when cut" % stream.tag)
 
 
 def case_files(name, streams, results):
@@ -777,6 +1039,8 @@ def main(argv=None):
         if name == "parity":
             check_parity(streams, results, problems)
             files["parity/row.hex"] = "%02x\n" % PARITY_ROW
+        if name == "decoder":
+            check_decoder(rules, streams, results, problems)
         files.update(case_files(name, streams, results))
         print("%-10s %3d streams %8d bytes in %8d bytes out %6d records %5d matches" % (
             name, len(streams), sum(len(stream.data) for stream in streams),
