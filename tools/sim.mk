@@ -187,7 +187,7 @@ eco_tb_run = python3 checks/sim_models.py --out $(CHECKS_DIR)/rtl_models && \
     $(ECO_TB)/dpi_bench_pkg.sv $(ECO_TB)/dpi_$(1)_tb.sv --top dpi_$(1)_tb +test=$(or $(4),parity_inject)
 
 .PHONY: eco-tb-runs
-eco-tb-runs: eco-rtl eco-tb
+eco-tb-runs: eco-rtl eco-tb decoder-tb-runs
 	@mkdir -p $(ECO_TB_RUNS)
 	@$(call eco_tb_run,engine,$(ECO_RTL),$(ECO_TB_RUNS)/engine.log)
 	@$(call eco_tb_run,engine,$(ECO_RTL),$(ECO_TB_RUNS)/engine_sweep.log,parity_reset_sweep)
@@ -212,6 +212,33 @@ eco-tb-case: eco-tb
 	@$(call eco_tb_case,engine,record mismatch on stream tag 4b00 record 3)
 	@$(call eco_tb_case,cluster,record mismatch on slot 5 stream tag 4b00 record 3)
 	@$(call eco_tb_case,engine,core reset at 35: row 62 is good,parity_reset_sweep)
+
+# The decoder runs of both ECO benches on the patched RTL: the decoder case with its end beats, cut after the last
+# byte, and sent slowly. The engine's is an extra bench of its configuration, like parity_inject.
+.PHONY: decoder-tb-runs
+decoder-tb-runs: eco-rtl eco-tb
+	@mkdir -p $(ECO_TB_RUNS)
+	@$(call eco_tb_run,engine,$(ECO_RTL),$(ECO_TB_RUNS)/engine_decoder.log,decoder)
+	@$(call eco_tb_run,cluster,$(ECO_RTL),$(ECO_TB_RUNS)/cluster_decoder.log,decoder)
+
+# Failing case of the decoder runs: release 1.2's RTL, which has the parity patch but not the decoder repair, gives
+# error 0x05 where the first stream of the case ends inside a code, so each run must stop at that stream's record
+DECODER_CASE = $(ECO_DIR)/decoder_case
+
+# $(call decoder_tb_case,LEVEL,MESSAGE)
+decoder_tb_case = if $(call eco_tb_run,$(1),$(DECODER_CASE)/rtl,$(DECODER_CASE)/$(1).log,decoder); then \
+    echo "decoder-tb-case: the $(1) run decoder passed on release 1.2's RTL, but must fail"; exit 1; \
+  elif ! grep -qF "BENCH FAIL: $(2)" $(DECODER_CASE)/$(1).log; then \
+    echo "decoder-tb-case: the $(1) run decoder failed without '$(2)'"; exit 1; \
+  fi; \
+  echo "decoder-tb-case: the $(1) run decoder failed on release 1.2's RTL as it must, with '$(2)'"
+
+.PHONY: decoder-tb-case
+decoder-tb-case: eco-tb
+	@rm -rf $(DECODER_CASE) && mkdir -p $(DECODER_CASE)/rtl && cp $(RELEASE_RTL)/*.sv $(RELEASE_RTL)/*.svh $(DECODER_CASE)/rtl/
+	@patch -s -p1 -d $(DECODER_CASE) < eco/rtl.patch
+	@$(call decoder_tb_case,engine,record mismatch on stream tag f100 record 0: got 40f1000500000012)
+	@$(call decoder_tb_case,cluster,record mismatch on slot 0 stream tag f100 record 0: got 40f1000500000012)
 
 # The engine bench's parity_inject run on a routed engine netlist, with the kit's cell models: the sign-off command's
 # gate-level simulation runs the design file's bench only, and the engine's parity_inject run is an extra bench
