@@ -292,7 +292,7 @@ SIGNOFF_NETLISTS := SCAN_ENGINE_NETLIST=$(SIGNOFF_DIR)/dpi_engine/layout/final.v
   SCAN_PATHS_ENGINE=$(SIGNOFF_DIR)/dpi_engine/layout/final.v SCAN_PATHS_CLUSTER=$(SIGNOFF_DIR)/dpi_cluster/layout/final.v
 
 SIGNOFF_ORDER = signoff-engine-eco $(filter-out signoff-engine-eco,$(ECO_SIGNOFF_STEPS)) mutant-probe base-top-proof \
-  signoff-cluster6 $(filter-out signoff-cluster6,$(CLUSTER6_SIGNOFF_STEPS))
+  signoff-cluster6 $(filter-out signoff-cluster6,$(CLUSTER6_SIGNOFF_STEPS)) ring-budgets
 
 # $(call signoff_steps,STEPS,TARGET,VARIABLES)
 signoff_steps = @mkdir -p $(SIGNOFF_DIR)/steps; \
@@ -350,7 +350,7 @@ early-cluster6: eco-views dpi_cluster6-synth
 # Each step is timed, and the first that fails stops the run.
 CI_STEPS := ci-function-engine ci-function-cluster ci-flow equiv early latency-check floorplan-check reset-x \
   internal-checks mutant-probe handoff-case integration-tables-case bus-tables-case eco-ci-engine eco-ci-cluster \
-  eco-tb-runs eco-tb-case decoder-tb-case base-top-proof base-top-proof-case ci-cluster6 early-cluster6
+  eco-tb-runs eco-tb-case decoder-tb-case ring-budgets-case base-top-proof base-top-proof-case ci-cluster6 early-cluster6
 
 ci:
 	@for step in $(CI_STEPS); do \

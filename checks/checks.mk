@@ -71,3 +71,23 @@ scan-paths-case:
 	  echo "$$report" | grep '^fault: ' | LC_ALL=C sort | diff - $(SCAN_PATHS_CASE)/faults.txt && \
 	  echo "PASS the scan_in path check failed on the bad case with the listed faults"
 
+
+# Ring port budgets of the clusters, read from the effective SDC of their sign-off runs' timing sessions. The locked
+# limits list the ring entries after "*", and the sign-off command binds only the first entry that matches a port, so
+# its sdc check holds the ring ports to the functional "*" budget alone.
+RING_BUDGETS := --budget 'ring_in_*:input:1.8' --budget 'ring_out_*:output:1.8'
+RING_BUDGET_RUNS ?= $(SIGNOFF_OUT)/dpi_cluster_eco $(SIGNOFF_OUT)/dpi_cluster6
+RING_BUDGET_CASE := tests/cases/checks/port_budgets
+
+.PHONY: ring-budgets ring-budgets-case
+ring-budgets:
+	@for run in $(RING_BUDGET_RUNS); do for corner in SS FF; do \
+	  echo "$$run func $$corner"; \
+	  python3 checks/port_budgets.py $$run/timing/func/$$corner/effective.sdc $(RING_BUDGETS) || exit 1; \
+	done; done
+
+ring-budgets-case:
+	@$(call expect_failure,ring_short,python3 checks/port_budgets.py $(RING_BUDGET_CASE)/ring_short.sdc \
+	  $(RING_BUDGETS),ring_in_* input -max under 1.800 ns on 1 of 17 ports)
+	@$(call expect_failure,ring_unread,python3 checks/port_budgets.py $(RING_BUDGET_CASE)/ring_unread.sdc \
+	  $(RING_BUDGETS),ring_unread.sdc:6 unread)
