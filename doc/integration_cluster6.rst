@@ -2,8 +2,8 @@ Chamoli-DPI six-engine integration notes
 ========================================
 
 ``dpi_cluster6`` is the six-engine derivative of the cluster, a hard block of 560.304 x 321.84 um for chips where die
-area counts more than throughput. It holds six copies of release 1.2's engine ``dpi_engine`` (168.912 x 155.52 um,
-the ECO'd engine with ``PARITY_INJECT``, one GDS) in two rows of three columns east of a 25 um top strip, with the
+area counts more than throughput. It holds six copies of the shipping engine ``dpi_engine`` (168.912 x 155.52 um,
+with ``PARITY_INJECT`` and the decoder repair, one GDS) in two rows of three columns east of a 25 um top strip, with the
 south row mirrored as in the eight-engine cluster. Its ports keep the eight-engine cluster's names, clocks and
 meanings, and only the widths that follow from the engine count change: ``in_credit`` has 6 bits, and ``scan_in``
 and ``scan_out`` have 40. Every port stands on the west edge where the eight-engine cluster's port of the same name
@@ -265,7 +265,7 @@ The supply pins are the M9 straps, 56 for each net over the full height of the d
 
 The chip connects at M9 only.
 
-The engine's own pins are those of the eight-engine cluster's engine, since the ECO left them as they were.
+The engine's own pins are those of the eight-engine cluster's engine, since the patched engine keeps release 1.1's pins.
 
 .. begin generated engine-pins, written by make integration-tables: do not edit by hand
 

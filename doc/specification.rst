@@ -360,6 +360,8 @@ The cluster run does the same in engine 5 (hop 6). ``PARITY_INJECT`` is set in t
 
 Release 1.3 adds ``parity_reset_sweep`` to both ECO benches, for the requirement that a reset may fall in any cycle of a transfer between the clocks. A control word sets ``PARITY_INJECT`` with ``ACCEPT_BASE`` 0xff, a class-map write of row 62 follows it, and a reset of minimum length (core, ring or both) falls in the crossing. Row 63 is written after the reset. Streams over rows 60, 62 and 63 then show whether the word landed and which rows took the bit. The bit must never land without its ``ACCEPT_BASE``, a word whose crossing has ended must never be lost, row 63 must be good unless the word reached the engine after the reset had ended, and row 62 must be bad if it landed with the bit set before the reset and good if the reset came first. The engine run places 69 resets, at every ``clk`` cycle from four before the control word's flip to the end of row 62's crossing and at every ring cycle. It is an extra bench of the engine's configuration, so the sign-off bench check leaves it out and ``make eco-tb-runs`` runs it. The cluster run broadcasts the word, so each of its 21 resets meets the engines at different points of their crossings, and it covers every cycle of the crossing only over the engines taken together. Where the interface leaves the outcome open the checks accept either, within a window of about 10 ``clk`` cycles.
 
+Release 1.4 adds a ``decoder`` run to both benches, with the decoder repair's patch. It replays the decoder case of the test cases: streams that end inside a code of an incomplete literal/length, distance or code-length code, which must give 0x07 with their end beat and 0x0a at the same offset when the next header cuts them, and code-length codes that are full below 7 bits with more 7-bit codes, which must give 0x04. The engine's run also sends each stream one link half at a time, and the cluster's sends the first member on two slots, ended and cut. ``make decoder-tb-case`` runs both on release 1.2's RTL, where each must stop at the first record of stream 0xf100 (0x05 where 0x07 is due).
+
 Reset tests
 ~~~~~~~~~~~
 
@@ -508,7 +510,7 @@ Budgets
 Six-engine derivative (release 1.3)
 -----------------------------------
 
-The customer accepts six engines where die area counts more than throughput. ``dpi_cluster6`` places six instances of release 1.2's engine, the ECO'd engine with ``PARITY_INJECT``, with its GDS, abstract, timing models and port budgets unchanged. Only the top is implemented again. Its RTL is ``dpi_cluster`` at ``ENGINES`` = 6 under its own module name, with release 1.2's patch applied, so the package, the engine and the eight-engine top stay as they are. Throughput scales with the engine count: six engines at 2.0 bytes a cycle at 850 MHz give 10.2 GB/s.
+The customer accepts six engines where die area counts more than throughput. ``dpi_cluster6`` places six instances of the engine that the eight-engine cluster ships (release 1.2's ``PARITY_INJECT`` and release 1.4's decoder repair), with its GDS, abstract, timing models and port budgets unchanged. Only the top is implemented again. Its RTL is ``dpi_cluster`` at ``ENGINES`` = 6 under its own module name, with release 1.2's patch applied, so the package, the engine and the eight-engine top stay as they are. Throughput scales with the engine count: six engines at 2.0 bytes a cycle at 850 MHz give 10.2 GB/s.
 
 Outline
 ~~~~~~~

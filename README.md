@@ -105,13 +105,13 @@ From release 1.3, `make signoff` builds everything that ships (release 1.1's two
 
 `make` builds both levels to GDS: synthesis, floorplan, scan swap, power grid, placement, scan stitching, clock trees, global and detailed routing, the ECO stage, fill and the GDS merge, with the engine's views written from its routed layout between the levels. Every stage saves a database under `build/`, and a stage runs again only when the content of its inputs changes. `make signoff-engine` and then `make signoff-cluster` run the sign-off command whole on each level. After them, `make flat-timing clock-skew` times both levels flat, every slot read from the engine's netlist and SPEF, at SS and FF in both modes, and measures the engine clock pins across the slots. It also lists every dangling driver and slot pin left open against the lane plan, writes the whole reports to `build/flat/reports/`, and writes `build/flat/bus_plan.txt`, the worst slack of every long-bus segment (runs/flat-2.rst). `make routed-check`, `make scan-shift`, `make scan-paths`, `make reset-x`, `make internal-checks` and `make mutant-probe` run the project's own checks, and each has a `-case` target that must fail on the bad inputs in `tests/cases/checks`. `make reset-sweep-case` runs the cluster bench's reset sweep on a copy of the RTL with a ring-node fault, and must fail too. `make pictures` draws the levels.
 
-Release 1.2's parity-injection ECO lives in patches in `eco/` (the ECO document in `doc/`). `make eco` builds it on release 1.1's routed engine, which `make` builds first: the patched RTL's synthesis, the patch (`flow/eco_patch.py`), placement of the new cells into the locked engine, incremental routing, fill, GDS and views, and the cluster's GDS and database with the new engine; `make signoff-engine-eco` and `make signoff-cluster-eco` run the sign-off command on it. `make eco-rtl` and `make eco-tb` apply the RTL and bench patches to copies in `build/eco/`, and `signoff/dpi_engine_eco.toml` and `signoff/dpi_cluster_eco.toml` judge the patched design, so release 1.1 still builds and signs off from `rtl/` and `tb/`. `make eco-tb-runs` runs the new `parity_inject` runs of both benches on the patched RTL in the project's simulator, which the sign-off bench check does not do for the engine's extra bench, and `make eco-tb-case` runs them on release 1.1's RTL, where they must fail. `make eco-tb-netlist` runs the engine's `parity_inject` run on the ECO's routed engine netlist with the kit's cell models, since the sign-off command's gate-level simulation runs only the design file's bench, and `make eco-tb-netlist-case` runs it on release 1.1's routed netlist, where it must fail. `make eco-proof` proves the ECO's routed engine equal to release 1.1's with `PARITY_INJECT` held at 0, and `make eco-proof-case` must find two planted differences. `eco/drc_windows.py` lists which new cells lie in the DRC windows that a sign-off run judged.
+The engine that ships is release 1.1's RTL with two patches in `eco/` (the document Engine patches: parity injection and the decoder repair, in `doc/`): `eco/rtl.patch` adds release 1.2's `PARITY_INJECT`, and `eco/decoder.patch` is release 1.4's decoder repair. `make eco-rtl` and `make eco-tb` apply the RTL and bench patches to copies in `build/eco/`, so release 1.1 still builds and signs off from `rtl/` and `tb/`. `make eco` lays the engine out from the patched copy with release 1.1's own flow, in a make of its own whose build folder is `build/eco` (`build/eco/dpi_engine`), and builds the cluster's GDS and database with it in every slot of release 1.1's cluster layout, which the engine fits because it keeps release 1.1's outline, ports and pins. `make signoff-engine-eco` and `make signoff-cluster-eco` run the sign-off command on `signoff/dpi_engine_eco.toml` and `signoff/dpi_cluster_eco.toml`, which judge the patched design. `make eco-tb-runs` runs the `parity_inject` runs and the decoder runs of both benches on the patched RTL in the project's simulator, which the sign-off bench check does not do for the engine's extra benches. `make eco-tb-case` runs the parity runs on release 1.1's RTL and `make decoder-tb-case` the decoder runs on release 1.2's, where they must fail. `make eco-tb-netlist` runs the engine's `parity_inject` run on the routed engine netlist with the kit's cell models, since the sign-off command's gate-level simulation runs only the design file's bench, and `make eco-tb-netlist-case` runs it on release 1.1's routed netlist, where it must fail. Release 1.2 placed its patch as a functional ECO into release 1.1's routed engine; its scripts (`flow/eco_patch.py`, `flow/eco_parity.tcl`, `flow/eco_parity_route.tcl`, `eco/edit_netlist.py`, `eco/drc_windows.py`) stay in the tree outside the build and CI, and run at commit 0fc16ec, where `make eco` builds that ECO and `make eco-proof` and `make eco-proof-case` prove it against release 1.1.
 
 Release 1.3 makes the engine count a parameter of the cluster, dispatch, merge and ring controller, and the eight-engine top must stay as released. `make base-top-proof` takes release 1.1's RTL from the history (commit 31c10a9), synthesizes its top and today's with the same script and constraints and the engine as a black box, and proves the two netlists equal with the equivalence checker. It also prints whether they are equal byte for byte, which is only information, since the synthesis names could change without a change of function. `make base-top-proof-case` must find three planted differences: a tied lane, two slots swapped on the ring and a slot that dispatch never reaches. A clone without the commit's history fails the proof.
 
 The project's own checks serve both tops of the cluster. They take the top (`CLUSTER_TOP`, `dpi_cluster` by default) and its engine count (`CLUSTER_ENGINES`), read the aspect range from the level's layout settings, and judge the idle lanes of a top with fewer columns than the engine's lanes serve, which must be tied at their slots with their outputs left open. `checks/cluster6.mk` runs them on release 1.3's six-engine derivative with release 1.2's engine: `make cluster6-flat-timing`, `cluster6-clock-skew`, `cluster6-routed-check` (outline 560.304 x 321.84 um, aspect range 1.70 to 1.78), `cluster6-latency-check`, `cluster6-scan-shift` (40 chains), `cluster6-scan-paths`, `cluster6-reset-x`, `cluster6-internal-checks` and `cluster6-mutant-probe`, which `make signoff` runs after the derivative's sign-off run (`CLUSTER6_SIGNOFF_STEPS`). Each has a `-case` target that passes only when its check fails on its bad inputs. They read the sign-off exports of the derivative (`build/signoff/dpi_cluster6`) and of the ECO engine, and `CLUSTER6_BUILD`, `CLUSTER6_SIGNOFF` and `SIGNOFF_OUT` point them at another build's layouts and runs, which are then only read. The cluster's reset, scan and probe testbenches run for the derivative as copies that `checks/top_bench.py` writes at run time with its module names and engine count, and the probe runs around the derivative's own cluster bench, `tb/dpi_cluster6_tb.sv`.
 
-`make integration-tables` rewrites the generated parts of the integration notes and the bus plan from one build: from its layouts the pins and supply pins, the power grid, the scan chains, the bus plan's stations, channel crossings and the repeaters of the ring, reset and test nets; from the sign-off runs of both levels the power, the IR drop, the drc result, the clock arrivals and the cluster's port budgets; and from the flat run the engine's port budgets, the slack of every slot and every long-bus segment, the link tables and the spread of the engine clock pins. It stops unless the layouts are those that the sign-off runs checked and the flat run read the sign-off runs' netlists and parasitics, and it writes no document unless every block could be read. The documents name the runs, so they are given on the command line as `ENGINE_LAYOUT_RUN`, `CLUSTER_LAYOUT_RUN`, `ENGINE_SIGNOFF_RUN`, `CLUSTER_SIGNOFF_RUN`, `FLAT_RUN` and `RUN_COMMIT` (by default the checked-out commit). `INTEGRATION_BUILD`, `INTEGRATION_SIGNOFF` and `INTEGRATION_FLAT` point it at another build's layouts, sign-off runs and flat run (`ENGINE_SIGNOFF_DIR` and `CLUSTER_SIGNOFF_DIR` at single runs). For the ECO, whose build keeps release 1.1's chains and adds flops to them, `INTEGRATION_STITCH_BUILD` names the build whose stitching gives the chains and `INTEGRATION_CHAIN_REPORT` the routed floorplan check's output whose engine chain lengths replace the stitching's. The hand-off models are compared with flat timing only by `make handoff-compare`, so its output is optional: `HANDOFF_COMPARE` names it and `HANDOFF_COMPARE_RUN` the hand-off run, and without them the notes say that no comparison was run on the build. The six-engine derivative has documents of its own, written with `INTEGRATION_CLUSTER=dpi_cluster6`, which takes the engine's layout, sign-off run and chain lengths from the ECO and adds the lane table; that table stops unless every unused lane is tied at its slot and left open. `INTEGRATION_PARTIAL=1` writes what the inputs at hand give (always the layout's tables, the flat run's where it exists and the sign-off figures whose checks the named runs hold) and lists the blocks that it left as they stood; `CLUSTER_MORE_SIGNOFF` names further sign-off runs of the cluster (`NAME=FOLDER`) whose checks stand in for those that its run left out. `make integration-tables-case` must fail on its bad inputs.
+`make integration-tables` rewrites the generated parts of the integration notes and the bus plan from one build: from its layouts the pins and supply pins, the power grid, the scan chains, the bus plan's stations, channel crossings and the repeaters of the ring, reset and test nets; from the sign-off runs of both levels the power, the IR drop, the drc result, the clock arrivals and the cluster's port budgets; and from the flat run the engine's port budgets, the slack of every slot and every long-bus segment, the link tables and the spread of the engine clock pins. It stops unless the layouts are those that the sign-off runs checked and the flat run read the sign-off runs' netlists and parasitics, and it writes no document unless every block could be read. The documents name the runs, so they are given on the command line as `ENGINE_LAYOUT_RUN`, `CLUSTER_LAYOUT_RUN`, `ENGINE_SIGNOFF_RUN`, `CLUSTER_SIGNOFF_RUN`, `FLAT_RUN` and `RUN_COMMIT` (by default the checked-out commit). `INTEGRATION_BUILD`, `INTEGRATION_SIGNOFF` and `INTEGRATION_FLAT` point it at another build's layouts, sign-off runs and flat run (`ENGINE_SIGNOFF_DIR` and `CLUSTER_SIGNOFF_DIR` at single runs). For the patched build, which holds no stitching of the cluster, `INTEGRATION_STITCH_BUILD` names the build whose stitching gives the chains and `INTEGRATION_CHAIN_REPORT` the routed floorplan check's output whose engine chain lengths replace the stitching's. The hand-off models are compared with flat timing only by `make handoff-compare`, so its output is optional: `HANDOFF_COMPARE` names it and `HANDOFF_COMPARE_RUN` the hand-off run, and without them the notes say that no comparison was run on the build. The six-engine derivative has documents of its own, written with `INTEGRATION_CLUSTER=dpi_cluster6`, which takes the engine's layout, sign-off run and chain lengths from the patched engine and adds the lane table; that table stops unless every unused lane is tied at its slot and left open. `INTEGRATION_PARTIAL=1` writes what the inputs at hand give (always the layout's tables, the flat run's where it exists and the sign-off figures whose checks the named runs hold) and lists the blocks that it left as they stood; `CLUSTER_MORE_SIGNOFF` names further sign-off runs of the cluster (`NAME=FOLDER`) whose checks stand in for those that its run left out. `make integration-tables-case` must fail on its bad inputs.
 
 `make handoff` writes the hand-off views of both levels into `build/handoff/` from the routed databases: the GDS, the abstract with its supply pins, timing models at SS, TT and FF, netlists for LVS and for simulation, SPEF at SS and FF, the constraints of both modes and a manifest. It reads every abstract and model back into the router and checks that the cluster's GDS holds the engine in every slot. `make handoff-compare` times each level's model against its flat netlist at every port, and `make handoff-case` must fail on the bad views in `tests/cases/checks`. The models' clock-to-output arcs carry no OCV derate, so a reader derates the model's cell delays as our SDCs do. The hand-off description in `doc/` (Chamoli-DPI hand-off views) lists the files and how to read them. `HANDOFF_SOURCE` points the hand-off at another build folder, and `make handoff-flat` runs flat timing first and hands on its tables. `make handoff6` and `make handoff6-compare` do the same for the six-engine derivative `dpi_cluster6` and release 1.2's engine in `build/handoff6/`, and `make handoff6-flat` first runs the derivative's flat timing.
 
