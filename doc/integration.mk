@@ -29,8 +29,8 @@ INTEGRATION_DOCS_dpi_cluster := doc/integration.rst doc/bus_plan.rst
 INTEGRATION_LAYOUT_TABLES_dpi_cluster := pins chains
 INTEGRATION_DOCS := $(INTEGRATION_DOCS_dpi_cluster)
 
-# The six-engine derivative (INTEGRATION_CLUSTER=dpi_cluster6) places release 1.2's engine, whose layout, sign-off
-# run and chain lengths are the ECO's, and keeps its own stitching for the top. It ties every unused lane at its
+# The six-engine derivative (INTEGRATION_CLUSTER=dpi_cluster6) places the patched engine, whose layout, sign-off
+# run and chain lengths are those of dpi_engine_eco, and keeps its own stitching for the top. It ties every unused lane at its
 # slot, a rule of its own that its lane table checks.
 INTEGRATION_DOCS_dpi_cluster6 := doc/integration_cluster6.rst doc/bus_plan_cluster6.rst
 INTEGRATION_LAYOUT_TABLES_dpi_cluster6 := pins chains lanes
