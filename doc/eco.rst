@@ -59,6 +59,8 @@ Release 1.2 placed its patch into release 1.1's routed engine as a functional EC
 
 The frozen check of ``signoff/dpi_engine_eco.toml`` holds the engine's outline, ports, pins and pin order to release 1.1's routed engine, which the cluster's layout was built around.
 
+The cluster's layout was also sized for the load of each engine pin. In release 1.1's engine, timing-driven placement had already buffered about 170 inputs before the port buffers went in, and those buffers stayed where placement put them, up to 80 um inside, so some pins carry up to 31 fF. A new layout puts such buffers behind other pins, and the first layout of the patched engine gave 36 engine pins in the cluster a slew over their limit at SS (``dlane_in_data[99]`` 0.48 ns against 0.20 ns). The patched engine's make therefore sets ``KEEP_PORT_BUFFERS``, and its placement moves every input's first buffer to its port and gives ``scan_en`` and ``test_mode``, which feed several pins, a buffer of their own there. Every input pin but the clocks then carries at most 2.5 fF (``rlane_out_ready[1]``), ``clk`` 6.3 fF and ``ring_clk`` 3.6 fF, though some pins that carried 0.6 fF in release 1.1's engine now carry up to 2.5 fF. Release 1.1's engine is built without the setting and comes out as released.
+
 Verification
 ------------
 

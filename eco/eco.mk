@@ -35,15 +35,16 @@ $(ECO_TB)/.patched: $(ECO_DIR)/stamps/tb.md5
 eco-tb: $(ECO_TB)/.patched
 
 # The engine, laid out from the patched copy by a make of its own whose build folder is $(ECO_DIR). It keeps release
-# 1.1's ports and pins, so the cluster's layout takes it unchanged. That make's stamps decide what it redoes.
+# 1.1's ports and pins and a buffer at every input port, so the cluster's layout takes it unchanged. That make's
+# stamps decide what it redoes.
 ECO_VIEW_DIR := $(ECO_ENGINE)/views
 ECO_ENGINE_VIEWS := $(ECO_VIEW_DIR)/dpi_engine.lef $(foreach corner,slow typical fast,$(ECO_VIEW_DIR)/dpi_engine_$(corner).lib)
 ECO_ENGINE_FILES := $(ECO_ENGINE)/synth/synth.v $(foreach file,odb def v gds,$(ECO_ENGINE)/final.$(file)) \
   $(ECO_ENGINE_VIEWS)
 
 $(ECO_ENGINE_FILES) &: $(ECO_RTL)/.patched FORCE
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory BUILD=$(ECO_DIR) RTL_DIR=$(ECO_RTL) \
-	  dpi_engine-gds dpi_engine-views
+	@KEEP_PORT_BUFFERS=1 $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory BUILD=$(ECO_DIR) \
+	  RTL_DIR=$(ECO_RTL) dpi_engine-gds dpi_engine-views
 
 .PHONY: eco-synth eco-engine
 eco-synth: $(ECO_ENGINE)/synth/synth.v

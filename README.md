@@ -105,7 +105,7 @@ From release 1.3, `make signoff` builds everything that ships (release 1.1's two
 
 `make` builds both levels to GDS: synthesis, floorplan, scan swap, power grid, placement, scan stitching, clock trees, global and detailed routing, the ECO stage, fill and the GDS merge, with the engine's views written from its routed layout between the levels. Every stage saves a database under `build/`, and a stage runs again only when the content of its inputs changes. `make signoff-engine` and then `make signoff-cluster` run the sign-off command whole on each level. After them, `make flat-timing clock-skew` times both levels flat, every slot read from the engine's netlist and SPEF, at SS and FF in both modes, and measures the engine clock pins across the slots. It also lists every dangling driver and slot pin left open against the lane plan, writes the whole reports to `build/flat/reports/`, and writes `build/flat/bus_plan.txt`, the worst slack of every long-bus segment (runs/flat-2.rst). `make routed-check`, `make scan-shift`, `make scan-paths`, `make reset-x`, `make internal-checks` and `make mutant-probe` run the project's own checks, and each has a `-case` target that must fail on the bad inputs in `tests/cases/checks`. `make reset-sweep-case` runs the cluster bench's reset sweep on a copy of the RTL with a ring-node fault, and must fail too. `make pictures` draws the levels.
 
-The engine that ships is release 1.1's RTL with two patches in `eco/` (the document Engine patches: parity injection and the decoder repair, in `doc/`): `eco/rtl.patch` adds release 1.2's `PARITY_INJECT`, and `eco/decoder.patch` is release 1.4's decoder repair. `make eco-rtl` and `make eco-tb` apply the RTL and bench patches to copies in `build/eco/`, so release 1.1 still builds and signs off from `rtl/` and `tb/`. `make eco` lays the engine out from the patched copy with release 1.1's own flow, in a make of its own whose build folder is `build/eco` (`build/eco/dpi_engine`), and builds the cluster's GDS and database with it in every slot of release 1.1's cluster layout, which the engine fits because it keeps release 1.1's outline, ports and pins. `make signoff-engine-eco` and `make signoff-cluster-eco` run the sign-off command on `signoff/dpi_engine_eco.toml` and `signoff/dpi_cluster_eco.toml`, which judge the patched design. `make eco-tb-runs` runs the `parity_inject` runs and the decoder runs of both benches on the patched RTL in the project's simulator, which the sign-off bench check does not do for the engine's extra benches. `make eco-tb-case` runs the parity runs on release 1.1's RTL and `make decoder-tb-case` the decoder runs on release 1.2's, where they must fail. `make eco-tb-netlist` runs the engine's `parity_inject` run on the routed engine netlist with the kit's cell models, since the sign-off command's gate-level simulation runs only the design file's bench, and `make eco-tb-netlist-case` runs it on release 1.1's routed netlist, where it must fail. Release 1.2 placed its patch as a functional ECO into release 1.1's routed engine; its scripts (`flow/eco_patch.py`, `flow/eco_parity.tcl`, `flow/eco_parity_route.tcl`, `eco/edit_netlist.py`, `eco/drc_windows.py`) stay in the tree outside the build and CI, and run at commit 0fc16ec, where `make eco` builds that ECO and `make eco-proof` and `make eco-proof-case` prove it against release 1.1.
+The engine that ships is release 1.1's RTL with two patches in `eco/` (the document Engine patches: parity injection and the decoder repair, in `doc/`): `eco/rtl.patch` adds release 1.2's `PARITY_INJECT`, and `eco/decoder.patch` is release 1.4's decoder repair. `make eco-rtl` and `make eco-tb` apply the RTL and bench patches to copies in `build/eco/`, so release 1.1 still builds and signs off from `rtl/` and `tb/`. `make eco` lays the engine out from the patched copy with release 1.1's own flow, in a make of its own whose build folder is `build/eco` (`build/eco/dpi_engine`), and builds the cluster's GDS and database with it in every slot of release 1.1's cluster layout, which the engine fits because it keeps release 1.1's outline, ports and pins and, with `KEEP_PORT_BUFFERS` set in that make, a buffer at every input port, so that every input pin but the clocks carries at most 2.5 fF where some of release 1.1's carry up to 31 fF. `make signoff-engine-eco` and `make signoff-cluster-eco` run the sign-off command on `signoff/dpi_engine_eco.toml` and `signoff/dpi_cluster_eco.toml`, which judge the patched design. `make eco-tb-runs` runs the `parity_inject` runs and the decoder runs of both benches on the patched RTL in the project's simulator, which the sign-off bench check does not do for the engine's extra benches. `make eco-tb-case` runs the parity runs on release 1.1's RTL and `make decoder-tb-case` the decoder runs on release 1.2's, where they must fail. `make eco-tb-netlist` runs the engine's `parity_inject` run on the routed engine netlist with the kit's cell models, since the sign-off command's gate-level simulation runs only the design file's bench, and `make eco-tb-netlist-case` runs it on release 1.1's routed netlist, where it must fail. Release 1.2 placed its patch as a functional ECO into release 1.1's routed engine; its scripts (`flow/eco_patch.py`, `flow/eco_parity.tcl`, `flow/eco_parity_route.tcl`, `eco/edit_netlist.py`, `eco/drc_windows.py`) stay in the tree outside the build and CI, and run at commit 0fc16ec, where `make eco` builds that ECO and `make eco-proof` and `make eco-proof-case` prove it against release 1.1.
 
 Release 1.3 makes the engine count a parameter of the cluster, dispatch, merge and ring controller, and the eight-engine top must stay as released. `make base-top-proof` takes release 1.1's RTL from the history (commit 31c10a9), synthesizes its top and today's with the same script and constraints and the engine as a black box, and proves the two netlists equal with the equivalence checker. It also prints whether they are equal byte for byte, which is only information, since the synthesis names could change without a change of function. `make base-top-proof-case` must find three planted differences: a tied lane, two slots swapped on the ring and a slot that dispatch never reaches. A clone without the commit's history fails the proof.
 
