@@ -42,6 +42,9 @@ dpi_cluster6_RTL := $(ECO_DIR)/stamps/rtl.md5 $(ECO_RTL)/.patched
 dpi_cluster_ENGINE_DIR := $(BUILD)/dpi_engine
 dpi_cluster6_ENGINE_DIR := $(ECO_ENGINE)
 dpi_cluster6_PIN_SOURCE := $(BUILD)/dpi_cluster/1_floorplan.def
+# The derivative's top buffers every input at its port (flow/place.tcl): its test_mode net otherwise reached the six
+# engines unbuffered, 0.81 ns slow at their pins
+dpi_cluster6_KEEP_PORT_BUFFERS := 1
 
 # One level: synthesis, then the layout stages through placed timing
 # $(1) level, $(2) floorplan and grid scripts' suffix, $(3) extra inputs of every layout stage
@@ -101,7 +104,7 @@ endef
 run_stage = @mkdir -p $(BUILD)/$(1)/logs && echo "$(1): $(2)" && \
   LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) ENGINE_DIR=$(or $($(1)_ENGINE_DIR),$(BUILD)/dpi_engine) FLOW_DIR=$(ROOT)/flow \
   SDC=$(ROOT)/$($(1)_SDC) $(if $($(1)_PIN_SOURCE),PIN_SOURCE_DEF=$($(1)_PIN_SOURCE)) \
-  $(call layout,$(ROOT)/flow/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log)
+  $(if $($(1)_KEEP_PORT_BUFFERS),KEEP_PORT_BUFFERS=1) $(call layout,$(ROOT)/flow/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log)
 
 # The cluster places the engine by its abstract and times it by its placed models
 VIEW_DIR := $(BUILD)/dpi_engine/views

@@ -18,8 +18,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # The patched engine goes into release 1.1's cluster layout, whose lane and test drivers were sized for the pin loads
 # of that engine. Timing-driven placement has already buffered some inputs, and buffer_ports leaves those buffers
 # where they are, up to 80 um inside, so each is moved to its port, and a port that still feeds several pins
-# (scan_en) gets a buffer of its own at the port. Release 1.1's engine is built without KEEP_PORT_BUFFERS, so that
-# its layout stays as released.
+# (scan_en) gets a buffer of its own at the port. The six-engine top takes the same rule, since a port net that
+# buffer_ports skips is kept untouched and no repair would drive its load. Release 1.1's levels are built without
+# KEEP_PORT_BUFFERS, so that their layouts stay as released.
 if {[info exists ::env(KEEP_PORT_BUFFERS)]} {
     set block [ord::get_db_block]
     set moved 0
