@@ -46,16 +46,16 @@ dpi_engine,timed_endpoints,37892
 dpi_engine,wire_length_um,358514
 dpi_engine_eco,bench_bytes_per_cycle,2.276
 dpi_engine_eco,bench_cycles,129861
-dpi_engine_eco,cell_area_um2,6409.99
+dpi_engine_eco,cell_area_um2,6399.09
 dpi_engine_eco,core_area_um2,26269.2
 dpi_engine_eco,die_area_um2,26269.2
 dpi_engine_eco,excepted_endpoints,2036
 dpi_engine_eco,exceptions,18
-dpi_engine_eco,hold_slack_ns,0.003727
+dpi_engine_eco,hold_slack_ns,0.000409
 dpi_engine_eco,max_delays_ns,15.176
 dpi_engine_eco,period_ns,1.176
-dpi_engine_eco,power_mw,39.662
-dpi_engine_eco,setup_slack_ns,0.052573
-dpi_engine_eco,synth_cells,33848
-dpi_engine_eco,timed_endpoints,37904
-dpi_engine_eco,wire_length_um,359083
+dpi_engine_eco,power_mw,39.5535
+dpi_engine_eco,setup_slack_ns,0.018849
+dpi_engine_eco,synth_cells,33829
+dpi_engine_eco,timed_endpoints,37912
+dpi_engine_eco,wire_length_um,379831

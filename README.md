@@ -4,6 +4,16 @@ Chamoli-DPI is the Deflate compressed-domain pattern-match cluster of a web fire
 
 ![routed cluster](runs/cluster_routed.png)
 
+Release 1.4 mends two faults of the engine's Huffman decoder, both on malformed or cut streams: a stream that ended inside a code of an incomplete code gave error 0x05 where 0x07 (0x0a when cut) is due, and an over-subscribed code-length code that was full below 7 bits gave no 0x04. The repair is a patch, `eco/decoder.patch`, applied after release 1.2's to the copy of the RTL, and the engine is laid out again from that copy (decoder-2, runs/decoder.rst). Both shipping clusters carry it: the eight-engine cluster in release 1.1's unchanged layout, and the six-engine derivative, whose top was laid out again around it (cluster6-3, runs/cluster6-3.rst). Release 1.1's base, kept as the start of the cluster's layout and built from `rtl/`, still has both faults. The run of record is release-10, from a clean clone of commit 5326328 with the locked files beside it (runs/release-1.4.rst):
+
+- **The engine (`dpi_engine_eco`): signed off.** `SIGNOFF PASS dpi_engine_eco` in release-10 (so-engine-eco-r10) on decoder-2, with the decoder run among its benches, the boundary of release 1.1's engine unchanged, and the restored port budgets, whose planted 706 ps SDC the sdc check caught. Its setup (+18.8 ps) and hold (+0.4 ps at SS, +0.6 ps at FF, at input ports) margins are the thinnest of any release.
+- **The eight-engine cluster (`dpi_cluster_eco`): not signed off in release 1.4.** No whole run has judged it with decoder-2. Release-9's run on decoder-1 failed electrical on 36 engine pins' slew and was stopped, which led to decoder-2. On decoder-2 its partial runs pass parasitics, electrical, slack (+100.9 / +24.3 ps, as in release 1.2) and clocks (try-cl2) and lock, design and bench with the decoder run (bytes a cycle 2.082); its whole run takes about 2.5 hours at 3 jobs and was left for after the derivative's in release-10. It stays open in `signoff/pending`.
+- **The six-engine derivative (`dpi_cluster6`): not signed off.** so-cluster6-r10 on cluster6-3 passed 28 checks, mutants, drc and the die-area goal among them, and failed electrical: the top's `test_mode` net reached the engines unbuffered. The fix (cluster6-4, commit 53c205f) passes a partial run of parasitics, electrical, slack (+130.5 / +25.7 ps) and clocks (try-c6b), and flat timing closes on it in every slot in both modes (flat-c6-w4), but no whole run of it has finished. It stays open in `signoff/pending`.
+
+The integration notes and bus plans of both clusters (`doc/`) still describe release 1.2's and release 1.3's layouts (eco-parity in cluster-7, and cluster6-1) and were not written again from release 1.4's, so their figures are not those of what ships. Known weaknesses of release 1.4 are listed in `signoff/pending`: the engine's thin hold margin at its inputs (engine-eco-hold-margin) and the decoder runs' reliance on the bits past the end of the data (decoder-runs-weaknesses).
+
+The releases before it:
+
 Both levels are routed to GDS at full size, every slot holding the routed engine. Release 1.2 adds `PARITY_INJECT` (bit 8 of an engine's control row 0), so that error 0x0b can be caused from the cluster's ports, as a functional ECO on release 1.1's routed engine. Its run, release-5, is `make signoff` from a clean clone of commit ff9e29d with the locked files beside it (runs/release-1.2.rst), and gives these results:
 
 - **Release 1.2, the ECO (`dpi_engine_eco`, `dpi_cluster_eco`): signed off.** `SIGNOFF PASS dpi_engine_eco` and `SIGNOFF PASS dpi_cluster_eco`, every project script passes on the ECO'd design, flat timing closes in every slot, and the cluster bench causes error 0x0b from the ports. The ECO added 3 scan flops and 10 gates to the engine and rerouted 51 of its nets, and changed no cell or wire of the cluster (runs/eco-parity.rst).
@@ -17,6 +27,37 @@ Release 1.3 adds the six-engine derivative `dpi_cluster6` (560.304 x 321.84 um),
 - **Release 1.2 under release 1.3's commit: signed off again.** release-7 and release-8 both gave `SIGNOFF PASS dpi_engine_eco` and `SIGNOFF PASS dpi_cluster_eco` from clean clones of commit 183b72d, with every figure equal to release-5's, every project script on the ECO passing (flat timing closes in every slot), the mutant probe on both RTLs and the proof that the eight-engine top equals release 1.1's.
 
 ## Targets and results
+
+### Release 1.4: the decoder repair
+
+Figures come from release-10 (commit 5326328) unless a row names another run: so-engine-eco-r10 on the engine decoder-2, so-cluster6-r10 and the derivative's project checks on cluster6-3, and the partial runs named in the rows. Timing and power through the SRAMs rest on the typical-only views and are estimates.
+
+| Target | Limit | Measured | Run | Status |
+|---|---|---|---|---|
+| Engine setup at SS | 1,176 ps | +18.8 ps (sign-off), +9.5 ps (flow) | so-engine-eco-r10 | met, 34 ps less than release 1.2 |
+| Engine hold | 8 ps uncertainty | +0.6 ps at FF (`dl_data[3]`), +0.4 ps at SS (`rlane_in_data[131]`) | so-engine-eco-r10 | met, thinner than release 1.2's +3.7 ps |
+| Engine boundary against release 1.1 | ports, pins, pin order, outline unchanged | 0 changes each | so-engine-eco-r10 frozen | met |
+| Engine input pin loads | within what the cluster's drivers meet | at most 2.5 fF but the clocks; cluster electrical 13 of 13 | try-cl2 | met |
+| Engine port budgets in the sign-off | 823 ps on every clk input but the three gate enables | named entries ahead of `"*"`; the planted 706 ps SDC is caught | so-engine-eco-r10 faults | met |
+| Cells at synthesis, engine | 56,000 | 33,829 | so-engine-eco-r10 | met |
+| Throughput, engine bench | 2.0 bytes a cycle | 2.276 | so-engine-eco-r10 | met on RTL |
+| Coverage, engine | 90% lines and branches | 100% / 99.73% | so-engine-eco-r10 | met |
+| Mutants, engine | 26 of 30, 14 of 20 | 30/30, 18/20 | so-engine-eco-r10 | met |
+| DRC, LVS, engine | no marker, passes | 0 markers in 55 of 272 windows, LVS passes | so-engine-eco-r10 | met |
+| Static IR drop, engine | 0.8% | 0.48% VDD, 0.44% VSS (estimate) | so-engine-eco-r10 | met |
+| Decoder faults from the ports | 0x07 / 0x0a / 0x04 as the interface states | both benches' decoder runs pass; on release 1.2's RTL both stop at 0xf100's first record | eco-ci-*, `make decoder-tb-case` | met on RTL |
+| Eight-engine cluster with decoder-2, electrical, slack, clocks | limits of the cluster | 13 of 13 electrical items, +100.9 / +24.3 ps | try-cl2 (partial) | met in a partial run; no whole run |
+| Eight-engine cluster bench with the decoder run | 2.0 bytes a cycle | 2.082 | eco-ci-cluster on the working build | met on RTL |
+| Six-engine top with decoder-2 (cluster6-3), whole run | SIGNOFF PASS | FAIL in electrical alone (`test_mode` 0.81 ns against 0.32 ns), 28 checks passed | so-cluster6-r10 | open |
+| Six-engine top, cluster6-4, electrical, slack, clocks | limits of the cluster | 13 of 13 electrical items, +130.5 / +25.7 ps | try-c6b (partial) | met in a partial run; no whole run |
+| Flat timing in every slot of the derivative, func and shift, SS and FF | closes | cluster6-4: +17.1 ps setup at SS and +10.5 ps hold at FF inside every slot, top +160.1 / +14.2 ps; engine `clk` pins within 7.9 ps SS, 10.0 ps FF | flat-c6-w4 (cluster6-3: flat-c6-r10 failed the shift mode on `test_mode`'s slew) | met on cluster6-4, from a run that did not finish |
+| Die area of the derivative | at most 180,400 um2 | 180,328 um2 | so-cluster6-r10 goals | met |
+| Slowest engine in the derivative's bench | 2.0 bytes a cycle | 2.128 | so-cluster6-r10 | met on RTL |
+| Mutants of the derivative | 26 of 30, 14 of 20 | 29/30, 19/20 (survivors 30 and 101, as in release 1.3) | so-cluster6-r10 | met |
+
+### Releases 1.1 to 1.3
+
+The tables below are the records of releases 1.1 to 1.3. Their ECO column is release 1.2's layout eco-parity, which main no longer builds (commit 0fc16ec does).
 
 Figures name the commit and the run (runs/index.rst) that made them; all come from release-5 (commit ff9e29d), and the ECO's figures came out the same in release-7 and release-8 (commit 183b72d: so-engine-eco-r7/-r8, so-cluster-eco-r7/-r8, flat-eco-r7/-r8), whose `--record` left `runs/signoff.csv` unchanged. Its layouts are engine-8 and cluster-7 for release 1.1 and eco-parity (the ECO's engine, in the cluster-7 layout) for release 1.2; its sign-off runs so-engine-r5, so-cluster-r5, so-engine-eco-r5 and so-cluster-eco-r5; its flat runs flat-r5 and flat-eco-r5. Timing and power through the SRAMs rest on their typical-only views, so those figures are estimates. "Flow" figures are the router's own timing, "sign-off" figures the sign-off command's, and "flat" figures the project's flat timing of both levels.
 
@@ -100,6 +141,8 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the engine's flow through placement with its CI checks, equivalence of that netlist against the RTL, the sign-off command's early checks on both levels (the cluster's with views of the placed engine), the floorplan check on the placed engine and cluster, and the project's own latency, four-state reset, register and internal assertion checks and the failing cases of the hand-off, integration-table and bus-table checks, then the lock, design and bench checks of both ECO configurations of release 1.2, the ECO benches' new runs in the project's simulator and their failing case, and last release 1.3's proof that the eight-engine top equals release 1.1's, with its failing cases. Each step prints its time. The two proof steps took 8 s and 30 s on a clean clone of the branch at four threads, the syntheses included. On a clean clone of commit 0c69a5c (`.ci/run`), alone on the machine after release-5, CI passed in 1,845 s: the engine's function checks 216 s, the cluster's 1,263 s, early 137 s, the ECO configurations' design and bench checks 43 s and 58 s, latency 48 s, ci-flow 34 s and the rest 18 s or less each; the steps of release 1.2 added 108 s. On a clean clone of commit 99d8016, CI had passed in 1,548 s: the engine's function checks 196 s, the cluster's 1,136 s, early 117 s, latency 41 s, ci-flow 28 s, floorplan 13 s, equivalence 9 s and the rest 3 s or less each. For its first ten minutes the end of the release 1.1 run and its hand-off ran beside it. The steps of release 1.2 are `eco-ci-engine`, `eco-ci-cluster`, `eco-tb-runs` and `eco-tb-case`. The ECO configurations' coverage and mutant checks are not in CI: they run in `make signoff`. On a clean clone of 3dc3b45, alone on the machine, it had taken 2,328 s, 1,636 s of them the cluster's function checks. The aim of 20 minutes is not reached without weakening a check. The cluster's function checks are nearly all the mutant check, and most of that does not depend on the bench: 10 to 11 minutes pass before the first mutant runs and each of its 54 mutants takes about 20 s of proof, while the cluster bench's eight runs take about 20 s together. On the branch build of commit 77137fd, not a clean clone, with four jobs (`SIGNOFF_CORES=4`), `make ci-function-cluster` took 1,346 s and the same checks run directly 1,396 s, against 1,406 s on the bench before it, a difference within the spread between runs (runs/ci-bench.rst).
+
+From release 1.4, `make signoff` ends with `make ring-budgets`, which holds the ring ports of both clusters to their 1.8 ns budgets from the effective SDC of their sign-off runs (see `signoff/pending`, cluster-ring-port-budgets), and CI also runs `decoder-tb-case` (3 s) and `ring-budgets-case`; `early-cluster6` now lays the patched engine out in its own make (281 s in a clean clone). The landing check's whole time for release 1.4 was not measured before it landed.
 
 From release 1.3, `make signoff` builds everything that ships (release 1.1's two levels as the ECO's start, the ECO and the derivative) and runs the sign-off command on `dpi_engine_eco`, `dpi_cluster_eco` and `dpi_cluster6`, the project's checks on both clusters (`ECO_SIGNOFF_STEPS`, `CLUSTER6_SIGNOFF_STEPS`), the mutant probe on release 1.1's and the ECO's RTL and the proof that the eight-engine top equals release 1.1's (`SIGNOFF_ORDER`). `make signoff-base` runs release 1.1's levels and their checks, last signed off in release-5. The derivative runs at 3 jobs (`SIGNOFF_JOBS_CLUSTER6`), since its proofs hold six engines against eight. `make dpi_cluster6-gds` builds the derivative, `make signoff-cluster6` signs it off, `make handoff6` and `make handoff6-compare` hand it off, and `make integration-tables INTEGRATION_CLUSTER=dpi_cluster6` writes its notes and bus plan. CI gains `ci-cluster6` (its lock, design and bench checks, 72 s on the working build) and `early-cluster6` (3 minutes in a clean clone, with the routed ECO engine), and the eight-engine proof steps (8 s and 30 s); the derivative's coverage and mutants run in `make signoff`. A whole `make signoff` passes five hours on a machine like release-8's (2.0 GHz): there the builds took 15 minutes, the ECO engine's run 40, the ECO cluster's 3 hours 32 minutes (its drc check finished last, at 12,696 s, and its mutants took 8,261 s, both at the 3 jobs that the proofs' memory allows) and the ECO's checks 8, and the derivative's run, which the cluster's memory also holds to 3 jobs, took more than 1 hour 13 minutes on release-7's faster machine, so the whole would take about 7 hours (runs/release-1.3.rst). The landing check of commit 183b72d, with all of release 1.3's steps, passed in 2,056 s on a clean clone, 211 s more than the 1,845 s of commit 0c69a5c before release 1.3. The text below describes release 1.2's order: before release 1.3, `make signoff` rebuilt both levels to GDS and the ECO, then ran the sign-off command whole on release 1.1's engine, on the ECO's engine and on the ECO's cluster, the project's own checks on the ECO (flat timing, the clock-pin skew, the routed floorplan check, latency, scan shift and scan paths on the exported netlists, the four-state reset check, the internal checks, the ECO proof and, from commit aec97b2, the engine's `parity_inject` run on the ECO's routed netlist), and last the sign-off command on release 1.1's cluster and the same checks on release 1.1 (`SIGNOFF_ORDER`). Every step runs even when one fails, and the target fails at the end if any did. `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`. The sign-off command runs the engines at 8 jobs (`SIGNOFF_JOBS_ENGINE`) and the clusters at 3 (`SIGNOFF_JOBS_CLUSTER`). The cluster's mutant check holds two proofs of up to 17 GB each for about ten minutes, beside the command's own 8 to 11 GB, and at 3 jobs one other tool run at most (up to 6 GB) stands beside them: in release-5 the machine peaked at 42.5 GB of its 48.3 GB and every proof finished (runs/release-1.2.rst). At 8 jobs a clean run of release 1.1 lost a proof to the out-of-memory kill. Nothing else heavy may run beside a cluster's sign-off run. A whole `make signoff` took 4 hours 12 minutes in release-5, of which the two cluster runs took 1 hour 46 minutes (the ECO's) and 1 hour 37 minutes.
 
