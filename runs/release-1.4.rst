@@ -6,7 +6,7 @@ repair, section Decoder repair) and restores the engine sign-off's port budgets,
 three lane controls that enable a station's clock gate is held to 823 ps. The repair is ``eco/decoder.patch``, applied
 to the copy of the RTL after release 1.2's patch, and the engine is laid out again from that copy (runs/decoder.rst).
 Both shipping configurations carry it: ``dpi_cluster_eco`` in release 1.1's cluster layout, and ``dpi_cluster6``,
-whose top was laid out again (runs/cluster6-3.rst).
+whose top was laid out again (runs/cluster6-4.rst).
 
 release-9
 ---------

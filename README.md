@@ -4,7 +4,7 @@ Chamoli-DPI is the Deflate compressed-domain pattern-match cluster of a web fire
 
 ![routed cluster](runs/cluster_routed.png)
 
-Release 1.4 mends two faults of the engine's Huffman decoder, both on malformed or cut streams: a stream that ended inside a code of an incomplete code gave error 0x05 where 0x07 (0x0a when cut) is due, and an over-subscribed code-length code that was full below 7 bits gave no 0x04. The repair is a patch, `eco/decoder.patch`, applied after release 1.2's to the copy of the RTL, and the engine is laid out again from that copy (decoder-2, runs/decoder.rst). Both shipping clusters carry it: the eight-engine cluster in release 1.1's unchanged layout, and the six-engine derivative, whose top was laid out again around it (cluster6-3, runs/cluster6-3.rst). Release 1.1's base, kept as the start of the cluster's layout and built from `rtl/`, still has both faults. The run of record is release-10, from a clean clone of commit 5326328 with the locked files beside it (runs/release-1.4.rst):
+Release 1.4 mends two faults of the engine's Huffman decoder, both on malformed or cut streams: a stream that ended inside a code of an incomplete code gave error 0x05 where 0x07 (0x0a when cut) is due, and an over-subscribed code-length code that was full below 7 bits gave no 0x04. The repair is a patch, `eco/decoder.patch`, applied after release 1.2's to the copy of the RTL, and the engine is laid out again from that copy (decoder-2, runs/decoder.rst). Both shipping clusters carry it: the eight-engine cluster in release 1.1's unchanged layout, and the six-engine derivative, whose top was laid out again around it (cluster6-4, runs/cluster6-4.rst). Release 1.1's base, kept as the start of the cluster's layout and built from `rtl/`, still has both faults. The run of record is release-10, from a clean clone of commit 5326328 with the locked files beside it (runs/release-1.4.rst):
 
 - **The engine (`dpi_engine_eco`): signed off.** `SIGNOFF PASS dpi_engine_eco` in release-10 (so-engine-eco-r10) on decoder-2, with the decoder run among its benches, the boundary of release 1.1's engine unchanged, and the restored port budgets, whose planted 706 ps SDC the sdc check caught. Its setup (+18.8 ps) and hold (+0.4 ps at SS, +0.6 ps at FF, at input ports) margins are the thinnest of any release.
 - **The eight-engine cluster (`dpi_cluster_eco`): not signed off in release 1.4.** No whole run has judged it with decoder-2. Release-9's run on decoder-1 failed electrical on 36 engine pins' slew and was stopped, which led to decoder-2. On decoder-2 its partial runs pass parasitics, electrical, slack (+100.9 / +24.3 ps, as in release 1.2) and clocks (try-cl2) and lock, design and bench with the decoder run (bytes a cycle 2.082); its whole run takes about 2.5 hours at 3 jobs and was left for after the derivative's in release-10. It stays open in `signoff/pending`.
