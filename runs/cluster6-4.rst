@@ -65,6 +65,6 @@ sign-off run on the working build (try-c6b) passed parasitics, electrical (13 of
 so-cluster6-w4 (a whole run on the working build, stopped before it finished) and of so-engine-eco-r10 on the same
 engine, passed in both modes at SS and FF: +17.1 ps setup and +10.5 ps hold inside every slot, the top +160.1 ps at
 SS and +14.2 ps of hold at FF, and the engine ``clk`` pins within 7.9 ps at SS and 10.0 ps at FF. No whole sign-off
-run of cluster6-4 has finished.
+run of cluster6-4 has finished. so-cluster6-w4 was stopped after 32 minutes with 23 checks passed and none failed: lock, size, structure, design, placement, equiv, electrical, parasitics, corners, slack, lvs, grid, rtl, macros, crossings, exceptions, clocks, constrained, sdc, routing, bench, coverage and gate-level simulation; its power, IR, mutants, drc, levels and goals checks did not finish.
 
 .. image:: cluster6-4_routed.png

@@ -85,7 +85,7 @@ Nothing of release 1.4 but the engine is signed off.
   that read its exports have not run (``signoff/pending``, cluster-eco-whole-run).
 - ``dpi_cluster6`` failed so-cluster6-r10 in electrical on cluster6-3. cluster6-4 mends the ``test_mode`` net. On
   the working build it passed try-c6b (parasitics, electrical, slack, clocks) and flat-c6-w4 (flat timing in both
-  modes, every slot), from so-cluster6-w4, a whole run that was stopped before it finished (``signoff/pending``,
+  modes, every slot), from so-cluster6-w4, a whole run that was stopped after 23 checks had passed and none had failed (``signoff/pending``,
   cluster6-whole-run).
 - decoder-2's margins are the thinnest of any release: hold +0.4 ps at SS and +0.6 ps at FF at input ports, setup
   +18.8 ps (``signoff/pending``, engine-eco-hold-margin).
