@@ -8,7 +8,7 @@ the other way through the return lane stations to the merge, and its ready follo
 passes through a stage in every engine, and the resets, the clocks and the test wires run along the center channel
 with repeaters only.
 
-The engine is release 1.2's, with three lanes each way, sized for four columns. With three columns at most two are
+The engine is the patched one (release 1.2's parity injection and the decoder repair), with three lanes each way, sized for four columns. With three columns at most two are
 needed, so every slot has at least one unused lane, which is tied inactive at its slot (Chamoli-DPI specification,
 section Six-engine derivative).
 
@@ -17,7 +17,7 @@ How the figures were taken
 
 .. begin generated bus-layout-runs, written by make integration-tables: do not edit by hand
 
-Lengths and repeaters come from the routed layouts of runs eco-parity and cluster6-1 (commit f4a7ada).
+Lengths and repeaters come from the routed layouts of runs decoder-2 and cluster6-4 (commit efc3000).
 
 .. end generated bus-layout-runs
 
@@ -27,7 +27,7 @@ figures were taken).
 
 .. begin generated bus-flat-runs, written by make integration-tables: do not edit by hand
 
-Slacks come from run flat-c6-1, which times the netlists and SPEF of the sign-off runs so-engine-eco-r5 and c6-layout together. Setup is at SS and hold at FF, in the functional mode unless a cell says otherwise. Besides the worst path of each slot group, flat-c6-1 writes a long-bus table with the worst setup and hold of every register-to-register segment of the plan in both modes. ``make integration-tables`` writes the tables and slack sentences of this page from that table and the slot groups (``doc/layout_tables.py bus`` and ``doc/timing_tables.py``), with the lengths, layers and repeaters of cluster6-1, and each names the runs that it was written from. Every slack is the figure of its own segment or group.
+Slacks come from run flat-c6-r11, which times the netlists and SPEF of the sign-off runs so-engine-eco-r11 and so-cluster6-r11 together. Setup is at SS and hold at FF, in the functional mode unless a cell says otherwise. Besides the worst path of each slot group, flat-c6-r11 writes a long-bus table with the worst setup and hold of every register-to-register segment of the plan in both modes. ``make integration-tables`` writes the tables and slack sentences of this page from that table and the slot groups (``doc/layout_tables.py bus`` and ``doc/timing_tables.py``), with the lengths, layers and repeaters of cluster6-4, and each names the runs that it was written from. Every slack is the figure of its own segment or group.
 
 .. end generated bus-flat-runs
 
@@ -37,13 +37,13 @@ passes through an SRAM.
 Stations inside the engine
 --------------------------
 
-The engine's layout is the one that the ECO of release 1.2 changed, and the ECO moved no station.
+The engine was laid out from the patched RTL (decoder-2), and its stations stand where that layout put them.
 
 .. begin generated stations, written by make integration-tables: do not edit by hand
 
-The placer put the stations in the east half of the engine in eco-parity. The table gives the centroids in the engine's own coordinates (unmirrored, origin at the south-west corner, 168.912 x 155.52 um). In the south row the engine is mirrored about the x axis, so y counts down from the north edge there.
+The placer put the stations in the east half of the engine in decoder-2. The table gives the centroids in the engine's own coordinates (unmirrored, origin at the south-west corner, 168.912 x 155.52 um). In the south row the engine is mirrored about the x axis, so y counts down from the north edge there.
 
-.. list-table:: Register groups of the bus plan in the engine (um, run eco-parity)
+.. list-table:: Register groups of the bus plan in the engine (um, run decoder-2)
    :header-rows: 1
 
    * - Group
@@ -51,33 +51,33 @@ The placer put the stations in the east half of the engine in eco-parity. The ta
      - Lane 1
      - Lane 2
    * - forward station, data (70 registers)
-     - 128.0, 8.1
-     - 140.4, 17.2
-     - 138.5, 45.3
+     - 134.6, 8.5
+     - 136.3, 18.1
+     - 106.6, 50.7
    * - forward station, credit register
-     - 129.1, 11.9
-     - 132.9, 18.1
-     - 113.2, 51.0
+     - 85.8, 12.4
+     - 95.6, 22.4
+     - 99.6, 54.3
    * - return station, data (130 registers)
-     - 129.1, 11.7
-     - 128.3, 28.2
-     - 122.9, 48.9
+     - 128.1, 12.4
+     - 121.2, 27.7
+     - 100.9, 53.3
    * - return station, ready register
-     - 135.8, 10.8
-     - 144.8, 25.4
-     - 140.4, 48.6
+     - 144.6, 12.7
+     - 120.1, 24.6
+     - 102.8, 53.7
 
 .. end generated stations
 
 .. begin generated station-places, written by make integration-tables: do not edit by hand
 
-The own link ends in the link input buffer at 16.3, 9.8 um and its credit starts at 10.5, 7.0 um. Records leave from the match reporter's output register at 5.6, 33.3 um, and ``rl_ready`` is taken at 7.1, 25.6 um. The ring stage is at 102.8, 28.0 um and the two reset synchronizers at 85.9, 1.3 um (core) and 82.6, 1.1 um (ring).
+The own link ends in the link input buffer at 16.4, 9.0 um and its credit starts at 8.4, 12.4 um. Records leave from the match reporter's output register at 3.9, 46.4 um, and ``rl_ready`` is taken at 7.2, 45.9 um. The ring stage is at 108.8, 54.9 um and the two reset synchronizers at 83.8, 1.1 um (core) and 82.2, 0.9 um (ring).
 
 .. end generated station-places
 
 .. begin generated station-hops, written by make integration-tables: do not edit by hand
 
-Because the stations sit 113 to 145 um from the west edge, a hop from a station in one column to the station of the next lane in the next column is one column pitch (180.576 um) plus the change in height between the lanes, 177 to 198 um in all (eco-parity, cluster6-1). The plan's estimate of at most about 180 um holds only for a lane whose station stays at the same height. The last hop into an own link is 71 um, because the link input buffer sits at the west edge.
+Because the stations sit 86 to 145 um from the west edge, a hop from a station in one column to the station of the next lane in the next column is one column pitch (180.576 um) plus the change in height between the lanes, 181 to 217 um in all (decoder-2, cluster6-4). The plan's estimate of at most about 180 um holds only for a lane whose station stays at the same height. The last hop into an own link is 63 um, because the link input buffer sits at the west edge.
 
 .. end generated station-hops
 
@@ -96,9 +96,9 @@ that carries a link is tied.
 
 .. begin generated unused-lanes, written by make integration-tables: do not edit by hand
 
-In cluster6-1 the 1,644 inputs of the unused lanes are tied low, each by a ``TIELOx1_ASAP7_75t_L`` of its own beside its slot, and their 1,644 outputs are left open. No wire of an unused lane crosses a channel.
+In cluster6-4 the 1,644 inputs of the unused lanes are tied low, each by a ``TIELOx1_ASAP7_75t_L`` of its own beside its slot, and their 1,644 outputs are left open. No wire of an unused lane crosses a channel.
 
-.. list-table:: Lane use by slot (forward and return lane i carry the same link, run cluster6-1)
+.. list-table:: Lane use by slot (forward and return lane i carry the same link, run cluster6-4)
    :header-rows: 1
 
    * - Engine
@@ -141,7 +141,7 @@ In cluster6-1 the 1,644 inputs of the unused lanes are tied low, each by a ``TIE
 
 .. begin generated tied-lanes, written by make integration-tables: do not edit by hand
 
-flat-c6-1 finds the 1,644 tied lane inputs and 1,644 open lane outputs at the slot boundaries and times no path through them. The last column's output groups, whose lanes all stand unused, are timed from the slots' own result links (the worst setup of slot 2's and slot 3's, 654.9 and 655.4 ps, starts at ``u_match_report.rl_valid``).
+flat-c6-r11 finds the 1,644 tied lane inputs and 1,644 open lane outputs at the slot boundaries and times no path through them. The last column's output groups, whose lanes all stand unused, are timed from the slots' own result links (the worst setup of slot 2's and slot 3's, 651.7 and 657.9 ps, starts at ``u_match_report.rl_valid``).
 
 .. end generated tied-lanes
 
@@ -152,7 +152,7 @@ The channels between columns are 11.664 um wide, and the tie strip lies east of 
 
 .. begin generated channel-crossings, written by make integration-tables: do not edit by hand
 
-Between columns the lane wires cross the channel from an east-edge pin to the west-edge pin at the same height. In cluster6-1 the wires that cross a channel number 274 east of column 0 and 137 east of column 1 in each row, since every column needs one lane fewer than the column before it. Of the wires of a channel, 92 to 158 are one straight piece of M4 and the rest jog on M2, M3, M5 and M6 near the pins. 0 to 34 wires of a channel have a repeater. The unused lanes end at their slots' edges (see Lanes and their ties).
+Between columns the lane wires cross the channel from an east-edge pin to the west-edge pin at the same height. In cluster6-4 the wires that cross a channel number 274 east of column 0 and 137 east of column 1 in each row, since every column needs one lane fewer than the column before it. Of the wires of a channel, 92 to 183 are one straight piece of M4 and the rest jog on M2, M3, M5 and M6 near the pins. No channel wire has a repeater. The unused lanes end at their slots' edges (see Lanes and their ties).
 
 .. end generated channel-crossings
 
@@ -165,7 +165,7 @@ listed from the top strip outward, and the lane named is the feedthrough pair ``
 
 .. begin generated dispatch-links, written by make integration-tables: do not edit by hand
 
-.. list-table:: Dispatch links, forward wires (eco-parity, cluster6-1, flat-c6-1 at f4a7ada)
+.. list-table:: Dispatch links, forward wires (decoder-2, cluster6-4, flat-c6-r11 at efc3000)
    :header-rows: 1
 
    * - Link
@@ -177,51 +177,51 @@ listed from the top strip outward, and the lane named is the feedthrough pair ``
    * - 0
      - none, ends in N0
      - M2 to M7, 0 to 1
-     - 58
-     - 242.6
-     - 87.4
+     - 57
+     - 274.4
+     - 85.4
    * - 1
      - N0 lane 0
-     - M2 to M7, 0 to 2
-     - 168 / 71
-     - 255.7 / 744.0
-     - 105.2 / 59.1
+     - M2 to M7, 0 to 1
+     - 175 / 63
+     - 239.1 / 793.6
+     - 118.8 / 54.5
    * - 2
      - N0 lane 1, N1 lane 0
      - M2 to M7, 0 to 2
-     - 190 / 177 / 71
-     - 277.5 / 710.1 / 742.0
-     - 124.2 / 79.2 / 56.6
+     - 186 / 188 / 63
+     - 259.9 / 685.7 / 781.6
+     - 129.5 / 84.1 / 61.1
    * - 3
      - S0 lane 1, S1 lane 0
-     - M2 to M7, 0 to 3
-     - 176 / 177 / 71
-     - 277.8 / 711.2 / 742.6
-     - 120.2 / 79.2 / 56.6
+     - M2 to M7, 0 to 2
+     - 166 / 188 / 63
+     - 287.3 / 680.8 / 785.5
+     - 125.6 / 83.0 / 62.3
    * - 4
      - S0 lane 0
-     - M2 to M7, 0 to 2
-     - 164 / 71
-     - 282.3 / 744.4
-     - 109.5 / 59.1
+     - M2 to M7, 0 to 1
+     - 170 / 63
+     - 248.6 / 787.0
+     - 116.9 / 53.1
    * - 5
      - none, ends in S0
      - M2 to M7, 0 to 1
-     - 54
-     - 246.5
-     - 86.1
+     - 52
+     - 290.3
+     - 81.6
 
 .. end generated dispatch-links
 
 .. begin generated link-worst, written by make integration-tables: do not edit by hand
 
-Over every link segment in flat-c6-1, the worst setup is 242.6 ps, on the forward wires of link 0 from dispatch to slot 0's own link, and the worst hold is 56.6 ps, on the forward wires of link 2 from slot 1's lane 0 station to slot 2's own link and on the forward wires of link 3 from slot 4's lane 0 station to slot 3's own link.
+Over every link segment in flat-c6-r11, the worst setup is 239.1 ps, on the forward wires of link 1 from dispatch to slot 0's lane 0 station, and the worst hold is 53.1 ps, on the forward wires of link 4 from slot 5's lane 0 station to slot 4's own link.
 
 .. end generated link-worst
 
 .. begin generated dispatch-credits, written by make integration-tables: do not edit by hand
 
-.. list-table:: Dispatch links, credits from the engine back to dispatch (eco-parity, cluster6-1, flat-c6-1 at f4a7ada)
+.. list-table:: Dispatch links, credits from the engine back to dispatch (decoder-2, cluster6-4, flat-c6-r11 at efc3000)
    :header-rows: 1
 
    * - Link
@@ -233,39 +233,39 @@ Over every link segment in flat-c6-1, the worst setup is 242.6 ps, on the forwar
    * - 0
      - none
      - M2 to M7, 0
-     - 50
-     - 633.3
-     - 69.0
+     - 61
+     - 633.7
+     - 72.7
    * - 1
      - N0 lane 0
-     - M2 to M7, 0
-     - 67 / 115
-     - 833.6 / 612.8
-     - 73.4 / 92.0
+     - M3 to M7, 0
+     - 103 / 63
+     - 801.9 / 555.4
+     - 88.9 / 113.6
    * - 2
      - N1 lane 0, N0 lane 1
-     - M3 to M5, 0
-     - 67 / 183 / 150
-     - 833.9 / 770.9 / 628.6
-     - 75.3 / 119.3 / 92.0
+     - M3 to M7, 0
+     - 103 / 181 / 87
+     - 804.1 / 744.4 / 596.6
+     - 76.9 / 123.6 / 105.5
    * - 3
      - S1 lane 0, S0 lane 1
-     - M2 to M5, 0
-     - 67 / 183 / 153
-     - 833.3 / 771.2 / 617.4
-     - 75.6 / 119.2 / 93.0
+     - M2 to M7, 0
+     - 103 / 181 / 93
+     - 809.1 / 739.0 / 576.5
+     - 83.0 / 118.1 / 97.4
    * - 4
      - S0 lane 0
      - M2 to M7, 0
-     - 67 / 107
-     - 833.2 / 603.8
-     - 73.6 / 99.0
+     - 103 / 63
+     - 795.8 / 567.7
+     - 83.7 / 113.1
    * - 5
      - none
      - M3 to M7, 0
-     - 53
-     - 634.5
-     - 77.5
+     - 59
+     - 638.7
+     - 72.6
 
 .. end generated dispatch-credits
 
@@ -277,7 +277,7 @@ toward the merge, and a return station is a 2-entry buffer, so the ready is regi
 
 .. begin generated result-links, written by make integration-tables: do not edit by hand
 
-.. list-table:: Result links, records from the engine to the merge (eco-parity, cluster6-1, flat-c6-1 at f4a7ada)
+.. list-table:: Result links, records from the engine to the merge (decoder-2, cluster6-4, flat-c6-r11 at efc3000)
    :header-rows: 1
 
    * - Link
@@ -289,45 +289,45 @@ toward the merge, and a return station is a 2-entry buffer, so the ready is regi
    * - 0
      - none
      - M2 to M7, 0 to 1
-     - 88
-     - 543.1
-     - 80.4
+     - 99
+     - 473.5
+     - 75.9
    * - 1
      - N0 lane 0
-     - M2 to M7, 0
-     - 79 / 189
-     - 654.5 / 541.2
-     - 72.0 / 82.5
+     - M2 to M6, 0
+     - 90 / 189
+     - 648.9 / 559.5
+     - 84.1 / 92.1
    * - 2
      - N1 lane 0, N0 lane 1
      - M2 to M7, 0 to 1
-     - 79 / 198 / 205
-     - 654.9 / 639.7 / 494.1
-     - 73.7 / 74.7 / 85.1
+     - 90 / 203 / 198
+     - 651.7 / 573.4 / 536.2
+     - 72.1 / 98.4 / 68.8
    * - 3
      - S1 lane 0, S0 lane 1
      - M2 to M7, 0 to 1
-     - 79 / 198 / 162
-     - 655.4 / 640.7 / 438.0
-     - 73.9 / 74.7 / 97.8
+     - 90 / 203 / 156
+     - 657.9 / 569.2 / 445.0
+     - 77.4 / 92.7 / 90.4
    * - 4
      - S0 lane 0
      - M2 to M7, 0 to 1
-     - 79 / 155
-     - 654.9 / 495.2
-     - 72.0 / 99.7
+     - 90 / 154
+     - 644.1 / 488.3
+     - 78.5 / 97.5
    * - 5
      - none
-     - M2 to M7, 0
-     - 44
-     - 453.5
-     - 79.2
+     - M2 to M6, 0
+     - 57
+     - 466.8
+     - 76.7
 
 .. end generated result-links
 
 .. begin generated result-readies, written by make integration-tables: do not edit by hand
 
-.. list-table:: Result links, readies from the merge outward (eco-parity, cluster6-1, flat-c6-1 at f4a7ada)
+.. list-table:: Result links, readies from the merge outward (decoder-2, cluster6-4, flat-c6-r11 at efc3000)
    :header-rows: 1
 
    * - Link
@@ -338,40 +338,40 @@ toward the merge, and a return station is a 2-entry buffer, so the ready is regi
      - Hold at FF (ps)
    * - 0
      - none
-     - M2 to M5, 2
-     - 48
-     - 627.4
-     - 138.7
+     - M2 to M6, 2
+     - 60
+     - 667.9
+     - 119.6
    * - 1
      - N0 lane 0
-     - M2 to M5, 4
-     - 124 / 67
-     - 367.2 / 755.3
-     - 245.4 / 81.9
+     - M2 to M5, 3
+     - 164 / 76
+     - 393.1 / 781.1
+     - 229.8 / 76.8
    * - 2
      - N0 lane 1, N1 lane 0
-     - M2 to M7, 4
-     - 147 / 186 / 67
-     - 363.2 / 647.7 / 753.8
-     - 228.4 / 129.0 / 79.3
+     - M2 to M7, 2
+     - 152 / 217 / 76
+     - 454.2 / 607.4 / 769.5
+     - 160.4 / 150.8 / 83.4
    * - 3
      - S0 lane 1, S1 lane 0
-     - M2 to M7, 5
-     - 152 / 186 / 67
-     - 294.6 / 647.7 / 753.3
-     - 273.2 / 129.0 / 79.5
+     - M2 to M7, 4
+     - 161 / 217 / 76
+     - 310.3 / 601.8 / 773.7
+     - 222.4 / 150.3 / 84.9
    * - 4
      - S0 lane 0
-     - M2 to M5, 4
-     - 128 / 67
-     - 385.6 / 754.8
-     - 230.7 / 82.1
+     - M2 to M6, 2
+     - 173 / 76
+     - 467.6 / 776.2
+     - 201.8 / 75.9
    * - 5
      - none
-     - M2 to M7, 3
-     - 52
-     - 529.8
-     - 172.3
+     - M2 to M7, 2
+     - 69
+     - 614.3
+     - 139.6
 
 .. end generated result-readies
 
@@ -383,13 +383,13 @@ through one register to ``ring_out``, 8 ``ring_clk`` cycles in all.
 
 .. begin generated channel-routes, written by make integration-tables: do not edit by hand
 
-These nets leave the top strip in the center channel and reach each engine at its channel-side pins. The router ran them on M2 to M7, and repair put repeaters in the channel rows (y 157 to 166 um). The repeater sites below are x positions in um along the channel, in order from the top strip. On the resets the sites came out 4 to 101 um apart, against the plan's 150 um.
+These nets leave the top strip in the center channel and reach each engine at its channel-side pins. The router ran them on M2 to M7, and repair put repeaters in the channel rows (y 157 to 242 um). The repeater sites below are x positions in um along the channel, in order from the top strip. On the resets the sites came out 1 to 90 um apart, against the plan's 150 um.
 
 .. end generated channel-routes
 
 .. begin generated channel-nets, written by make integration-tables: do not edit by hand
 
-.. list-table:: Ring, resets, clocks and test nets (eco-parity, cluster6-1, flat-c6-1 at f4a7ada)
+.. list-table:: Ring, resets, clocks and test nets (decoder-2, cluster6-4, flat-c6-r11 at efc3000)
    :header-rows: 1
 
    * - Net group
@@ -401,21 +401,21 @@ These nets leave the top strip in the center channel and reach each engine at it
    * - Ring (``ring_clk``)
      - 17 each way
      - a ring stage in every engine. Repeaters on each hop: top to N0 1; N0 to N1 1 to 2; N1 to N2 1 to 2; N2 to S2 0; S2 to S1 2; S1 to S0 2; S0 to top 0
-     - top to N0 57; N0 to N1 181; N1 to N2 181; N2 to S2 67; S2 to S1 181; S1 to S0 181; S0 to top 66
-     - 2,680.6 (S1 to S0) to 3,529.0 (S0 to top)
-     - 47.0 (top to N0) to 166.9 (S2 to S1)
+     - top to N0 90; N0 to N1 181; N1 to N2 181; N2 to S2 121; S2 to S1 181; S1 to S0 181; S0 to top 98
+     - 2,599.9 (S1 to S0) to 3,546.4 (S0 to top)
+     - 50.9 (S0 to top) to 166.5 (S2 to S1)
    * - ``rst_n``
      - 1
-     - cluster synchronizer at 102, 162, then repeaters at 102 (3), 139, 240, 306, 401, branching to each slot
-     - 15, 195, 376 to N0 to N2, 17, 198, 379 to S0 to S2
-     - slots 0 to 5: 837.8, 694.8, 568.9, 568.9, 694.9, 837.6
-     - 64.6 (slot 0) to 178.4 (slot 3)
+     - cluster synchronizer at 203, 181, then repeaters at 152, 204, 206, 207, 249, 322, 412, branching to each slot
+     - 107, 100, 281 to N0 to N2, 120, 113, 294 to S0 to S2
+     - slots 0 to 5: 712.5, 719.9, 542.6, 542.4, 715.5, 711.9
+     - 114.6 (slot 4) to 202.3 (slot 3)
    * - ``ring_rst_n``
      - 1
-     - cluster synchronizer at 91, 164, then repeaters at 94, 98, 161, 259, 329, 422, branching to each slot
-     - 20, 201, 381 to N0 to N2, 27, 207, 388 to S0 to S2
-     - 3,243.3 (slot 2) to 3,566.7 (slot 5). In the shift mode, from the port: 5,281.0 (slot 2) to 5,606.7 (slot 5)
-     - 92.8 (slot 5) to 234.7 (slot 2)
+     - cluster synchronizer at 89, 164, then repeaters at 97, 100, 166, 256, 316, 406, branching to each slot
+     - 22, 202, 383 to N0 to N2, 28, 209, 389 to S0 to S2
+     - 3,190.5 (slot 2) to 3,529.2 (slot 5). In the shift mode, from the port: 5,117.7 (slot 2) to 5,461.4 (slot 5)
+     - 117.6 (slot 5) to 262.2 (slot 2)
    * - ``clk``
      - 1
      - clock tree, 5 buffers from the pin to each engine pin, trunk on M6 and M7 along the center channel, double-spaced nets
@@ -424,28 +424,28 @@ These nets leave the top strip in the center channel and reach each engine at it
      - 
    * - ``ring_clk``
      - 1
-     - clock tree as ``clk``, 6 buffers to each engine pin
+     - clock tree as ``clk``, 5 buffers to each engine pin
      - 
      - 
      - 
    * - ``scan_en``
      - 1
-     - buffer tree of 10 sites from x 18 to 466, with 5 (N0, S0) to 9 (N2, S2) buffers between the pin and an engine
+     - buffer tree of 11 sites from x 0 to 407, with 5 (S0) to 10 (N2, S2) buffers between the pin and an engine
      - 
      - constant in both modes, not timed
      - 
    * - ``test_mode``
      - 1
-     - repeaters at 102, 181, 272, 332, 422, 1 (N0, S0) to 5 (N2, S2) on the way
+     - repeaters at 0, 89, 204, 287, 2 (N0, S0) to 4 (N2, S2) on the way
      - 
      - constant in both modes, not timed
      - 
    * - Engine scan chains
      - 36 in, 36 out
-     - repeaters only, 1 to 5 on a ``scan_in`` wire and 2 to 6 on a ``scan_out`` wire, each chain listed in the integration notes (Chamoli-DPI six-engine integration notes, section Test)
-     - 115 to 509 from the port to the engine pin
-     - shift mode, ``scan_out`` of the ``ring_clk`` chains: 6,133.3 (slot 3) to 6,483.1 (slot 0)
-     - ``scan_in[33]`` 37.8, ``scan_in[34]`` 38.0, the others 38.6 or more
+     - repeaters only, 2 to 6 on a ``scan_in`` wire and 2 to 6 on a ``scan_out`` wire, each chain listed in the integration notes (Chamoli-DPI six-engine integration notes, section Test)
+     - 115 to 510 from the port to the engine pin
+     - shift mode, ``scan_out`` of the ``ring_clk`` chains: 6,059.6 (slot 2) to 6,465.5 (slot 5)
+     - ``scan_in[31]`` 41.4, ``scan_in[30]`` 45.3, the others 51.7 or more
 
 .. end generated channel-nets
 
@@ -454,7 +454,7 @@ in both modes, so the timer sees them as constants.
 
 .. begin generated test-controls, written by make integration-tables: do not edit by hand
 
-Their wires are checked for slew instead, and the worst pin of either in flat-c6-1 is ``u_engine[0]/test_mode`` at 210.0 ps against the flat check's limit of 320 ps at SS. The ring's own port path, from ``ring_in_data[10]`` to the ring controller, has 1,317.6 ps of setup and is not an engine segment.
+Their wires are checked for slew instead, and the worst pin of either in flat-c6-r11 is ``u_engine[0]/scan_en`` at 156.9 ps against the flat check's limit of 320 ps at SS. The ring's own port path, from ``ring_in_data[10]`` to the ring controller, has 1,307.7 ps of setup and is not an engine segment.
 
 .. end generated test-controls
 
@@ -467,7 +467,7 @@ registered inside the engine and the slots differ only in the wire outside. They
 
 .. begin generated engine-port-budgets, written by make integration-tables: do not edit by hand
 
-``make integration-tables`` wrote the flat figures from the long-bus segments of flat-c6-1. A segment's figure is the worst path of the whole segment, so a port group is given the segments whose worst path ends at a register of its kind.
+``make integration-tables`` wrote the flat figures from the long-bus segments of flat-c6-r11. A segment's figure is the worst path of the whole segment, so a port group is given the segments whose worst path ends at a register of its kind.
 
 .. list-table:: Engine port budgets
    :header-rows: 1
@@ -477,31 +477,31 @@ registered inside the engine and the slots differ only in the wire outside. They
      - Inside, outside
      - SDC delay
      - Reason
-     - Flat figure (flat-c6-1)
+     - Flat figure (flat-c6-r11)
    * - ``dl_valid``, ``dl_sop``, ``dl_eop``, ``dl_bytes``, ``dl_data``, ``rl_ready``, ``dlane_in_sop``, ``dlane_in_eop``, ``dlane_in_bytes``, ``dlane_in_data``, ``dlane_out_credit``, ``rlane_in_data``
      - ``clk``
      - 30%, 70%
      - input 823 ps
      - the bus plan leaves the engine 353 ps from pin to register, and the rest covers the channel wire, 20 ps of slot-to-slot skew, 35 ps of uncertainty and OCV
-     - Worst setup 242.6 ps (link 0, dispatch to slot 0's own link). Hold 56.6 ps (link 2, slot 1's lane 0 station to slot 2's own link)
+     - Worst setup 239.1 ps (link 1, dispatch to slot 0's lane 0 station). Hold 53.1 ps (link 4, slot 5's lane 0 station to slot 4's own link)
    * - ``dlane_in_valid``, ``rlane_in_valid``, ``rlane_out_ready``
      - ``clk``
      - 40%, 60%
      - input 706 ps
      - these enable a station's clock gate, whose clock arrives about 100 ps ahead of the registers and which needs 65 ps of setup
-     - Worst setup 294.6 ps (ready of link 3, the merge to slot 5's lane 1 station). No hold figure is reported for the gate enables on their own
+     - Worst setup 310.3 ps (ready of link 3, the merge to slot 5's lane 1 station). No hold figure is reported for the gate enables on their own
    * - ``dl_credit``, ``rl_valid``, ``rl_data``, ``dlane_out_*``, ``dlane_in_credit``, ``rlane_out_valid``, ``rlane_out_data``, ``rlane_in_ready``
      - ``clk``
      - 30%, 70%
      - output 823 ps
      - as the link inputs
-     - Worst setup 438.0 ps (result link 3, slot 5's lane 1 station to the merge). Hold 56.6 ps (link 2, slot 1's lane 0 station to slot 2's own link)
+     - Worst setup 445.0 ps (result link 3, slot 5's lane 1 station to the merge). Hold 53.1 ps (link 4, slot 5's lane 0 station to slot 4's own link)
    * - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[4]``
      - ``clk``
      - 30%, 70%
      - input 823 ps
      - as the link inputs. ``scan_en`` and ``test_mode`` are constants by case analysis
-     - ``scan_in`` hold 37.8 ps (``scan_in[33]``, slot 5) and 38.0 ps (``scan_in[34]``, slot 5)
+     - ``scan_in`` hold 41.4 ps (``scan_in[31]``, slot 5) and 45.3 ps (``scan_in[30]``, slot 5)
    * - ``scan_out[0]`` to ``scan_out[4]``
      - ``clk``
      - 30%, 70%
@@ -513,25 +513,25 @@ registered inside the engine and the slots differ only in the wire outside. They
      - one period from the outside edge, no hold
      - input 823 ps and ``set_max_delay`` 1,176 ps
      - the pin feeds the first stage of the engine's synchronizer and may change at any time
-     - from the cluster's synchronizer, 568.9 ps (slot 2) to 837.8 ps (slot 0)
+     - from the cluster's synchronizer, 542.4 ps (slot 3) to 719.9 ps (slot 1)
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_rst_n``, ``scan_in[5]``
      - ``ring_clk``
      - 30%, 70%
      - input 2,800 ps
      - the 70% share of the 4,000 ps ring period. ``ring_rst_n`` also has ``set_max_delay`` 4,000 ps and no hold
-     - Worst setup 2,680.6 ps (ring, slot 4 to slot 5). Hold 47.0 ps (ring, the ring controller to slot 0)
+     - Worst setup 2,599.9 ps (ring, slot 4 to slot 5). Hold 60.4 ps (ring, the ring controller to slot 0)
    * - ``ring_out_valid``, ``ring_out_data``, ``scan_out[5]``
      - ``ring_clk``
      - 30%, 70%
      - output 2,800 ps
      - as the ring inputs
-     - Worst setup 2,680.6 ps (ring, slot 4 to slot 5). Hold 65.8 ps (ring, slot 5 to the ring controller)
+     - Worst setup 2,599.9 ps (ring, slot 4 to slot 5). Hold 50.9 ps (ring, slot 5 to the ring controller)
    * - every port, shift mode
      - both at 100 MHz
      - 70%, 30%
      - 3,000 ps of 10,000 ps
      - shift paths are short, so the outside gets a fixed 3 ns
-     - worst setup 5,281.0 ps (``ring_rst_n`` into slot 2), hold as the functional mode
+     - worst setup 5,117.7 ps (``ring_rst_n`` into slot 2), hold as the functional mode
 
 .. end generated engine-port-budgets
 
@@ -543,13 +543,13 @@ and parasitics, under the cluster's SDC and the engine's own crossings and SRAM 
 
 .. begin generated flat-slots-intro, written by make integration-tables: do not edit by hand
 
-In flat-c6-1 every group of every slot met setup at SS and hold at FF, in both modes, and the flat timing check finds no fault in its tables. The inside setup ends at an SRAM pin (``u_window.banks[1].u_bank.macro/addr_in[7]``) and is an estimate.
+In flat-c6-r11 every group of every slot met setup at SS and hold at FF, in both modes, and the flat timing check finds no fault in its tables. The inside setup ends at an SRAM pin (``u_window.banks[1].u_bank.macro/addr_in[7]``) and is an estimate.
 
 .. end generated flat-slots-intro
 
 .. begin generated flat-slots, written by make integration-tables: do not edit by hand
 
-.. list-table:: Flat timing of the functional mode, worst slack in ps, setup at SS and hold at FF (flat-c6-1)
+.. list-table:: Flat timing of the functional mode, worst slack in ps, setup at SS and hold at FF (flat-c6-r11)
    :header-rows: 1
 
    * - Slot
@@ -560,49 +560,49 @@ In flat-c6-1 every group of every slot met setup at SS and hold at FF, in both m
      - Outputs, setup
      - Outputs, hold
    * - 0
-     - +47.5
-     - +9.8
-     - +242.6
-     - +47.0
-     - +494.1
-     - +59.1
+     - +17.1
+     - +10.5
+     - +239.1
+     - +51.7
+     - +473.5
+     - +54.5
    * - 1
-     - +47.5
-     - +9.8
-     - +647.7
-     - +59.1
-     - +639.7
-     - +56.6
+     - +17.1
+     - +10.5
+     - +607.4
+     - +54.5
+     - +573.4
+     - +61.1
    * - 2
-     - +47.5
-     - +9.8
-     - +568.9
-     - +56.6
-     - +654.9
-     - +73.7
+     - +17.1
+     - +10.5
+     - +542.6
+     - +61.1
+     - +651.7
+     - +72.1
    * - 3
-     - +47.5
-     - +9.8
-     - +568.9
-     - +56.6
-     - +655.4
-     - +73.9
+     - +17.1
+     - +10.5
+     - +542.4
+     - +62.3
+     - +657.9
+     - +77.4
    * - 4
-     - +47.5
-     - +9.8
-     - +647.7
-     - +59.1
-     - +640.7
-     - +56.6
+     - +17.1
+     - +10.5
+     - +601.8
+     - +53.1
+     - +569.2
+     - +62.3
    * - 5
-     - +47.5
-     - +9.8
-     - +246.5
-     - +37.8
-     - +438.0
-     - +59.1
+     - +17.1
+     - +10.5
+     - +248.6
+     - +41.4
+     - +445.0
+     - +50.9
 
-The inputs of slots 0 and 5 have the least room in flat-c6-1, since dispatch and merge in the top strip drive them. The engine clock pins of the slots lie within 6.0 ps of each other at SS and 6.4 ps at FF, against the 20 ps that the budget allows.
+The inputs of slots 0 and 5 have the least room in flat-c6-r11, since dispatch and merge in the top strip drive them. The engine clock pins of the slots lie within 7.9 ps of each other at SS and 10.0 ps at FF, against the 20 ps that the budget allows.
 
 .. end generated flat-slots
 

@@ -17,7 +17,7 @@ section Six-engine cluster).
 
 .. begin generated timing-runs, written by make integration-tables: do not edit by hand
 
-The layouts are those of runs eco-parity and cluster6-1 at commit f4a7ada. The clock arrivals and port figures come from their sign-off runs so-engine-eco-r5 of the engine and c6-layout of the cluster, and from run flat-c6-1, which timed the sign-off runs' netlists and parasitics flat.
+The layouts are those of runs decoder-2 and cluster6-4 at commit efc3000. The power, IR drop, clock arrivals and port figures come from their sign-off runs so-engine-eco-r11 of the engine and so-cluster6-r11 of the cluster, and from run flat-c6-r11, which timed the sign-off runs' netlists and parasitics flat.
 
 .. end generated timing-runs
 
@@ -59,7 +59,7 @@ neighbours, as for the eight-engine cluster.
 
 .. begin generated pin-span, written by make integration-tables: do not edit by hand
 
-In cluster6-1 the 332 signal pins occupy the west edge from y 77.052 to 241.692 um. The south 77.1 um and the north 80.1 um of the west edge and the other three edges carry no signal pin.
+In cluster6-4 the 332 signal pins occupy the west edge from y 77.052 to 241.692 um. The south 77.1 um and the north 80.1 um of the west edge and the other three edges carry no signal pin.
 
 .. end generated pin-span
 
@@ -68,7 +68,7 @@ Pins
 
 .. begin generated pin-shapes, written by make integration-tables: do not edit by hand
 
-Every signal pin of cluster6-1 is a rectangle of 84 x 24 nm on M4, touching the west edge, on a 0.48 um pitch, apart from ``clk`` and ``ring_clk``, and ``in_data`` alone spans 132 um.
+Every signal pin of cluster6-4 is a rectangle of 84 x 24 nm on M4, touching the west edge, on a 0.48 um pitch, apart from ``clk`` and ``ring_clk``, and ``in_data`` alone spans 132 um.
 
 .. end generated pin-shapes
 
@@ -77,7 +77,7 @@ each port, and the PINS section of the cluster's DEF and the LEF abstract of the
 
 .. begin generated pins, written by make integration-tables: do not edit by hand
 
-``make integration-tables`` wrote this table and the two below from the final DEF of run cluster6-1 and the engine's LEF abstract of run eco-parity (``doc/layout_tables.py pins``).
+``make integration-tables`` wrote this table and the two below from the final DEF of run cluster6-4 and the engine's LEF abstract of run decoder-2 (``doc/layout_tables.py pins``).
 
 .. list-table:: Cluster signal pins (y from the south-west corner, um)
    :header-rows: 1
@@ -237,7 +237,7 @@ each port, and the PINS section of the cluster's DEF and the LEF abstract of the
 
 .. begin generated supply-pins, written by make integration-tables: do not edit by hand
 
-The supply pins are the M9 straps, 56 for each net over the full height of the die, 2.0 um wide (cluster6-1). They run 9 nm past the north and south edges. The M8 and M6 straps and the M1 and M2 rails also end at the west and east edges as pin shapes, one at each end, so the 64 M8 shapes of a net are its 32 straps. M7 and M5 have no pin shapes.
+The supply pins are the M9 straps, 56 for each net over the full height of the die, 2.0 um wide (cluster6-4). They run 9 nm past the north and south edges. The M8 and M6 straps and the M1 and M2 rails also end at the west and east edges as pin shapes, one at each end, so the 64 M8 shapes of a net are its 32 straps. M7 and M5 have no pin shapes.
 
 .. list-table:: Cluster supply pin shapes
    :header-rows: 1
@@ -300,7 +300,7 @@ final DEF.
 
 .. begin generated power-grid, written by make integration-tables: do not edit by hand
 
-.. list-table:: Power grid of the cluster as laid out (run cluster6-1)
+.. list-table:: Power grid of the cluster as laid out (run cluster6-4)
    :header-rows: 1
 
    * - Layer
@@ -348,7 +348,7 @@ each, 660 points for VDD and 770 for VSS.
 
 .. begin generated power, written by make integration-tables: do not edit by hand
 
-No power figure of the derivative has been read yet.
+The cluster's power on the bench workload (test=workload) is 238.6 mW at TT (so-cluster6-r11). Each engine counts with the 39.55 mW of its own run so-engine-eco-r11, 237.3 mW in all.
 
 .. end generated power
 
@@ -358,7 +358,26 @@ are the same: 0.8% for the engine from its M5 pins and 2.2% for the cluster from
 
 .. begin generated ir-drop, written by make integration-tables: do not edit by hand
 
-No IR-drop figure of the derivative has been read yet.
+.. list-table:: Static IR drop against the shares
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - engine
+     - 0.8%
+     - 0.48%
+     - 0.44%
+     - so-engine-eco-r11, pass
+   * - cluster
+     - 2.2%
+     - 1.41%
+     - 1.46%
+     - so-cluster6-r11, pass
+
+The two levels together drop at most 1.89% on VDD and 1.90% on VSS. The cluster's worst points in so-cluster6-r11 are in ``u_engine[4]`` at (290.1, 119.2) um for VDD and in ``u_engine[1]`` at (290.2, 202.5) um for VSS.
 
 .. end generated ir-drop
 
@@ -381,31 +400,31 @@ against 741 um in the eight-engine cluster.
      - Every register of both levels
      - Engine clock pins
    * - ``clk``, SS
-     - 385.8
-     - 359.3 to 396.2, mean 374.8
-     - 201.1 to 207.1
+     - 424.7
+     - 382.2 to 430.9, mean 399.7
+     - 224.7 to 232.6
    * - ``clk``, TT
-     - 299.6
+     - 331.2
      - not read
      - not read
    * - ``clk``, FF
-     - 252.4
-     - 236.2 to 268.1, mean 251.2
-     - 141.1 to 147.5
+     - 280.3
+     - 244.8 to 290.4, mean 265.0
+     - 150.1 to 160.1
    * - ``ring_clk``, SS
-     - 332.5
-     - 330.0 to 337.8, mean 333.9
-     - 205.3 to 208.3
+     - 320.3
+     - 311.0 to 320.6, mean 316.3
+     - 192.0 to 197.1
    * - ``ring_clk``, TT
-     - 262.3
+     - 253.0
      - not read
      - not read
    * - ``ring_clk``, FF
-     - 223.8
-     - 223.4 to 238.6, mean 233.5
-     - 141.3 to 146.7
+     - 216.2
+     - 214.0 to 224.5, mean 220.4
+     - 134.8 to 137.6
 
-``make integration-tables`` wrote the table from the clock check of the cluster's sign-off run c6-layout (first column) and from the flat run flat-c6-1 (the other columns), which has no TT session. Flat timing counts the port budgets from the register nearest the mean over both levels, 374.8 ps at SS, which is 11.0 ps earlier than the cluster alone counts them. Inside an engine the tree adds 169.8 to 170.5 ps at SS and 107.2 to 107.4 ps at FF after its pin (flat-c6-1). The engine's own sign-off run so-engine-eco-r5 puts the mean of its registers 186.1 ps after its ``clk`` pin at SS, 139.8 ps at TT and 115.3 ps at FF.
+``make integration-tables`` wrote the table from the clock check of the cluster's sign-off run so-cluster6-r11 (first column) and from the flat run flat-c6-r11 (the other columns), which has no TT session. Flat timing counts the port budgets from the register nearest the mean over both levels, 399.7 ps at SS, which is 25.0 ps earlier than the cluster alone counts them. Inside an engine the tree adds 168.1 to 168.2 ps at SS and 107.5 to 107.7 ps at FF after its pin (flat-c6-r11). The engine's own sign-off run so-engine-eco-r11 puts the mean of its registers 180.2 ps after its ``clk`` pin at SS, 135.1 ps at TT and 111.4 ps at FF.
 
 .. end generated clocks
 
@@ -415,7 +434,7 @@ uncertainty for that.
 
 .. begin generated port-registers, written by make integration-tables: do not edit by hand
 
-At SS that mean is 385.8 ps after the ``clk`` pin. The cluster's own port registers (225 on ``clk`` and 61 on ``ring_clk``) lie within 13.3 ps of the mean of the top's registers at every corner (c6-layout).
+At SS that mean is 424.7 ps after the ``clk`` pin. The cluster's own port registers (225 on ``clk`` and 61 on ``ring_clk``) lie within 13.4 ps of the mean of the top's registers at every corner (so-cluster6-r11).
 
 .. end generated port-registers
 
@@ -450,37 +469,37 @@ its worst path names a port of the group, from the sign-off run.
      - input 600 ps
      - 576 ps
      - the ingress and egress links of the specification's limits
-     - setup 158.0 ps (flat-c6-1, ``out_ready``) and 145.3 ps (c6-layout, ``out_ready``), hold 32.1 ps at FF (flat-c6-1, ``in_data[103]``)
+     - setup 160.1 ps (flat-c6-r11, ``out_ready``) and 130.5 ps (so-cluster6-r11, ``out_ready``), hold 14.2 ps at FF (flat-c6-r11, ``in_data[59]``)
    * - ``in_link_up``, ``in_credit``, ``out_valid``, ``out_data``, ``scan_out`` of the ``clk`` chains
      - ``clk``
      - output 450 ps
      - 726 ps
      - as above. ``scan_out`` is cut in this mode, since nothing reads it while ``scan_en`` is low
-     - setup 339.7 ps (flat-c6-1, ``in_credit[3]``) and 383.1 ps (c6-layout, ``in_credit[3]``), hold 34.2 ps at FF (flat-c6-1, ``out_data[28]``) and 53.0 ps (c6-layout, ``out_data[28]``)
+     - setup 346.4 ps (flat-c6-r11, ``in_credit[0]``) and 411.5 ps (so-cluster6-r11, ``in_credit[0]``), hold 47.9 ps at FF (flat-c6-r11, ``out_data[53]``) and 54.3 ps (so-cluster6-r11, ``out_data[53]``)
    * - ``ring_in_valid``, ``ring_in_data``, ``scan_in`` of the ``ring_clk`` chains
      - ``ring_clk``
      - input 1,800 ps
      - 2,200 ps
      - the die's ring, registered at every node
-     - setup 1,317.6 ps (flat-c6-1, ``ring_in_data[10]``), hold 36.2 ps at FF (flat-c6-1, ``ring_in_data[14]``)
+     - setup 1,307.7 ps (flat-c6-r11, ``ring_in_data[10]``), hold 33.3 ps at FF (flat-c6-r11, ``ring_in_data[0]``)
    * - ``ring_out_valid``, ``ring_out_data``, ``scan_out`` of the ``ring_clk`` chains
      - ``ring_clk``
      - output 1,800 ps
      - 2,200 ps
      - as above
-     - setup 1,820.1 ps (flat-c6-1, ``ring_out_data[7]``), hold 69.6 ps at FF (flat-c6-1, ``ring_out_data[12]``)
+     - setup 1,830.4 ps (flat-c6-r11, ``ring_out_data[8]``), hold 72.6 ps at FF (flat-c6-r11, ``ring_out_data[2]``)
    * - ``rst_n``, ``ring_rst_n``
      - own clock
      - input 600 ps and 1,800 ps, from the clock's source
      - to one period
      - see Resets
-     - setup 455.1 ps (``rst_n``) and 2,112.8 ps (``ring_rst_n``) at SS (flat-c6-1), timed by ``set_max_delay`` alone and without hold, as the constraint check of c6-layout reports
+     - setup 303.8 ps (``rst_n``) and 2,109.4 ps (``ring_rst_n``) at SS (flat-c6-r11), timed by ``set_max_delay`` alone and without hold, as the constraint check of so-cluster6-r11 reports
    * - every port, shift mode
      - both at 100 MHz
      - 3,000 ps of 10,000 ps
      - 7,000 ps
      - shift paths are short
-     - setup 5,933.8 ps (flat-c6-1, ``rst_n``) and 5,919.6 ps (c6-layout, ``rst_n``), hold 32.1 ps at FF (flat-c6-1, ``in_data[103]``)
+     - setup 5,667.1 ps (flat-c6-r11, ``rst_n``) and 5,636.9 ps (so-cluster6-r11, ``rst_n``), hold 14.2 ps at FF (flat-c6-r11, ``in_data[59]``)
 
 .. end generated port-budgets
 
@@ -498,7 +517,7 @@ the same in every slot.
 
 .. begin generated chains, written by make integration-tables: do not edit by hand
 
-``make integration-tables`` wrote the table from the scan stitching of run cluster6-1 and of the engine layout that the ECO of eco-parity started from, with the engine chains' flops counted in eco-parity by the routed floorplan check (``make eco-routed-check``), and the cluster's final DEF (``doc/layout_tables.py chains``), which stops if a chain's ports do not reach the engine pins that their bit number names. The longest chain holds 1,682 flip-flops, so a full load takes 1,682 shift cycles.
+``make integration-tables`` wrote the table from the scan stitching of run cluster6-4 and of the engine layout that the ECO of decoder-2 started from, with the engine chains' flops counted in decoder-2 by the routed floorplan check (``make eco-routed-check``), and the cluster's final DEF (``doc/layout_tables.py chains``), which stops if a chain's ports do not reach the engine pins that their bit number names. The longest chain holds 1,680 flip-flops, so a full load takes 1,680 shift cycles.
 
 .. list-table:: Scan chains at the cluster's ports
    :header-rows: 1
@@ -514,7 +533,7 @@ the same in every slot.
    * - 0
      - slot 0, chain 0
      - ``clk``
-     - 1,679
+     - 1,680
      - 186.972
      - 228.252
      - 2 / 2
@@ -522,7 +541,7 @@ the same in every slot.
    * - 1
      - slot 0, chain 1
      - ``clk``
-     - 1,679
+     - 1,680
      - 192.732
      - 233.532
      - 2 / 2
@@ -530,15 +549,15 @@ the same in every slot.
    * - 2
      - slot 0, chain 2
      - ``clk``
-     - 1,679
+     - 1,680
      - 195.132
      - 235.932
      - 2 / 2
-     - 139
+     - 140
    * - 3
      - slot 0, chain 3
      - ``clk``
-     - 1,679
+     - 1,680
      - 195.612
      - 236.412
      - 2 / 2
@@ -546,7 +565,7 @@ the same in every slot.
    * - 4
      - slot 0, chain 4
      - ``clk``
-     - 1,682
+     - 1,680
      - 196.572
      - 237.852
      - 2 / 2
@@ -562,43 +581,43 @@ the same in every slot.
    * - 6
      - slot 1, chain 0
      - ``clk``
-     - 1,679
+     - 1,680
      - 226.332
      - 239.772
-     - 3 / 4
+     - 4 / 4
      - 350
    * - 7
      - slot 1, chain 1
      - ``clk``
-     - 1,679
+     - 1,680
      - 226.812
      - 240.252
-     - 3 / 4
-     - 350
+     - 4 / 4
+     - 351
    * - 8
      - slot 1, chain 2
      - ``clk``
-     - 1,679
+     - 1,680
      - 227.292
      - 240.732
-     - 3 / 4
+     - 4 / 4
      - 352
    * - 9
      - slot 1, chain 3
      - ``clk``
-     - 1,679
+     - 1,680
      - 227.772
      - 241.212
-     - 3 / 4
-     - 353
+     - 4 / 4
+     - 354
    * - 10
      - slot 1, chain 4
      - ``clk``
-     - 1,682
+     - 1,680
      - 187.452
      - 228.732
-     - 3 / 4
-     - 313
+     - 4 / 4
+     - 314
    * - 11
      - slot 1, chain 5
      - ``ring_clk``
@@ -610,103 +629,103 @@ the same in every slot.
    * - 12
      - slot 2, chain 0
      - ``clk``
-     - 1,679
+     - 1,680
      - 188.412
      - 229.692
-     - 5 / 6
-     - 492
+     - 6 / 6
+     - 493
    * - 13
      - slot 2, chain 1
      - ``clk``
-     - 1,679
+     - 1,680
      - 188.892
      - 230.172
-     - 5 / 6
-     - 493
+     - 6 / 6
+     - 494
    * - 14
      - slot 2, chain 2
      - ``clk``
-     - 1,679
+     - 1,680
      - 189.372
      - 230.652
-     - 5 / 6
+     - 6 / 6
      - 495
    * - 15
      - slot 2, chain 3
      - ``clk``
-     - 1,679
+     - 1,680
      - 189.852
      - 231.132
-     - 4 / 6
-     - 495
+     - 6 / 6
+     - 496
    * - 16
      - slot 2, chain 4
      - ``clk``
-     - 1,682
+     - 1,680
      - 190.332
      - 231.612
-     - 5 / 6
-     - 496
+     - 6 / 6
+     - 497
    * - 17
      - slot 2, chain 5
      - ``ring_clk``
      - 324
      - 190.812
      - 232.092
-     - 5 / 6
-     - 497
+     - 6 / 6
+     - 498
    * - 18
      - slot 3, chain 0
      - ``clk``
-     - 1,679
+     - 1,680
      - 191.772
      - 232.572
-     - 5 / 6
-     - 504
+     - 6 / 6
+     - 505
    * - 19
      - slot 3, chain 1
      - ``clk``
-     - 1,679
+     - 1,680
      - 192.252
      - 233.052
-     - 5 / 6
+     - 6 / 6
      - 505
    * - 20
      - slot 3, chain 2
      - ``clk``
-     - 1,679
+     - 1,680
      - 193.212
      - 234.012
-     - 5 / 6
-     - 507
+     - 6 / 6
+     - 508
    * - 21
      - slot 3, chain 3
      - ``clk``
-     - 1,679
+     - 1,680
      - 193.692
      - 234.492
-     - 5 / 6
+     - 6 / 6
      - 508
    * - 22
      - slot 3, chain 4
      - ``clk``
-     - 1,682
+     - 1,680
      - 194.172
      - 234.972
-     - 5 / 6
-     - 508
+     - 6 / 6
+     - 509
    * - 23
      - slot 3, chain 5
      - ``ring_clk``
      - 324
      - 194.652
      - 235.452
-     - 5 / 6
-     - 509
+     - 6 / 6
+     - 510
    * - 24
      - slot 4, chain 0
      - ``clk``
-     - 1,679
+     - 1,680
      - 152.412
      - 84.252
      - 3 / 4
@@ -714,7 +733,7 @@ the same in every slot.
    * - 25
      - slot 4, chain 1
      - ``clk``
-     - 1,679
+     - 1,680
      - 151.932
      - 83.772
      - 3 / 4
@@ -722,15 +741,15 @@ the same in every slot.
    * - 26
      - slot 4, chain 2
      - ``clk``
-     - 1,679
+     - 1,680
      - 151.452
      - 83.292
      - 3 / 4
-     - 295
+     - 296
    * - 27
      - slot 4, chain 3
      - ``clk``
-     - 1,679
+     - 1,680
      - 150.972
      - 82.812
      - 3 / 4
@@ -738,7 +757,7 @@ the same in every slot.
    * - 28
      - slot 4, chain 4
      - ``clk``
-     - 1,682
+     - 1,680
      - 150.492
      - 82.332
      - 3 / 4
@@ -754,42 +773,42 @@ the same in every slot.
    * - 30
      - slot 5, chain 0
      - ``clk``
-     - 1,679
+     - 1,680
      - 149.532
      - 81.372
-     - 1 / 3
+     - 2 / 2
      - 115
    * - 31
      - slot 5, chain 1
      - ``clk``
-     - 1,679
+     - 1,680
      - 149.052
      - 80.892
-     - 1 / 3
+     - 2 / 2
      - 116
    * - 32
      - slot 5, chain 2
      - ``clk``
-     - 1,679
+     - 1,680
      - 148.572
      - 80.412
-     - 1 / 3
-     - 117
+     - 2 / 2
+     - 118
    * - 33
      - slot 5, chain 3
      - ``clk``
-     - 1,679
+     - 1,680
      - 148.092
      - 79.932
-     - 1 / 3
-     - 118
+     - 2 / 2
+     - 119
    * - 34
      - slot 5, chain 4
      - ``clk``
-     - 1,682
+     - 1,680
      - 147.612
      - 79.452
-     - 1 / 3
+     - 2 / 2
      - 119
    * - 35
      - slot 5, chain 5
@@ -797,7 +816,7 @@ the same in every slot.
      - 324
      - 147.132
      - 78.972
-     - 1 / 3
+     - 2 / 2
      - 120
    * - 36
      - top
@@ -837,13 +856,13 @@ the same in every slot.
 Views and corners
 -----------------
 
-``make handoff6`` writes the derivative's views and those of release 1.2's engine under ``build/handoff6/``, with the
+``make handoff6`` writes the derivative's views and those of the patched engine under ``build/handoff6/``, with the
 files, corners and checks of the eight-engine hand-off (Chamoli-DPI hand-off views, section Files of a level). The
 derivative's top cell, abstract and models are named ``dpi_cluster6``.
 
 .. begin generated handoff, written by make integration-tables: do not edit by hand
 
-``make handoff6-compare`` timed each level's model of run handoff-c6-1 against its flat netlist at every functional port at SS and FF: the models lie within 1.1 ps of flat timing, at most 0.1 ps optimistic.
+The hand-off views were not compared with flat timing on this build (``make handoff-compare``), so these notes name no hand-off run and give no figure of the models.
 
 .. end generated handoff
 
@@ -852,7 +871,7 @@ an estimate, as in the eight-engine cluster.
 
 .. begin generated sram-paths, written by make integration-tables: do not edit by hand
 
-The engine's worst setup path in flat-c6-1 ends at ``u_window.banks[1].u_bank.macro/addr_in[7]`` in every slot, +47.5 ps flat at SS. Timed alone in so-engine-eco-r5, the engine finds its worst setup at ``u_window.banks[0].u_bank.macro/wd_in[37]``, +52.6 ps at SS.
+The engine's worst setup path in flat-c6-r11 ends at ``u_window.banks[1].u_bank.macro/addr_in[7]`` in every slot, +17.1 ps flat at SS. Timed alone in so-engine-eco-r11, the engine finds its worst setup at ``u_window.banks[1].u_bank.macro/addr_in[7]``, +18.8 ps at SS.
 
 .. end generated sram-paths
 
@@ -861,19 +880,14 @@ Open items
 
 .. begin generated drc, written by make integration-tables: do not edit by hand
 
-The sign-off's drc check passes on the engine in so-engine-eco-r5 (0 judged markers) and passes on the cluster in c6-drc (0 judged markers).
+The sign-off's drc check passes on the engine in so-engine-eco-r11 (0 judged markers) and passes on the cluster in so-cluster6-r11 (0 judged markers).
 
 .. end generated drc
 
-The clock, slack and constraint figures above come from c6-layout, a sign-off run of the derivative's layout checks
-alone, and the drc result from c6-drc, its drc and LVS run, both on the same final DEF. c6-layout's verdict is FAIL.
-Its levels check finds no run of the engine's own that judged the engine's GDS in the build, which was written again
-from the same DEF after so-engine-eco-r5 had judged it and has another checksum, and its goals check finds no bench
-figure. These stand open:
+The figures above come from so-cluster6-r11, a whole sign-off run of the derivative (SIGNOFF PASS), from the
+engine's own run so-engine-eco-r11 (SIGNOFF PASS) and from flat-c6-r11, flat timing on their netlists and parasitics. These
+stand open:
 
-- Power and IR drop. The power check of the derivative's function run c6-func counted each engine with what its
-  Liberty model states, not with the engine's own run, and gives 1.3 mW for the whole cluster, so neither figure of
-  that run is read into these notes. A whole sign-off run of the derivative, with a run of the engine on the GDS that
-  the build holds, gives both.
+- The hand-off views of the derivative and the patched engine were not written again from these layouts.
 - Two clusters side by side, and the cluster with the chip's bumps, have not been checked.
 - Timing, power and IR drop through the SRAMs are estimates on typical-only views.
