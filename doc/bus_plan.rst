@@ -10,7 +10,7 @@ How the figures were taken
 
 .. begin generated bus-layout-runs, written by make integration-tables: do not edit by hand
 
-Lengths and repeaters come from the routed layouts of runs eco-parity and cluster-7 (commit ff9e29d).
+Lengths and repeaters come from the routed layouts of runs decoder-2 and cluster-7 (commit efc3000).
 
 .. end generated bus-layout-runs
 
@@ -18,7 +18,7 @@ Lengths and repeaters come from the routed layouts of runs eco-parity and cluste
 
 .. begin generated bus-flat-runs, written by make integration-tables: do not edit by hand
 
-Slacks come from run flat-eco-r5, which times the netlists and SPEF of the sign-off runs so-engine-eco-r5 and so-cluster-eco-r5 together. Setup is at SS and hold at FF, in the functional mode unless a cell says otherwise. Besides the worst path of each slot group, flat-eco-r5 writes a long-bus table with the worst setup and hold of every register-to-register segment of the plan in both modes. ``make integration-tables`` writes the tables and slack sentences of this page from that table and the slot groups (``doc/layout_tables.py bus`` and ``doc/timing_tables.py``), with the lengths, layers and repeaters of cluster-7, and each names the runs that it was written from. Every slack is the figure of its own segment or group.
+Slacks come from run flat-eco-r11, which times the netlists and SPEF of the sign-off runs so-engine-eco-r11 and so-cluster-eco-r11 together. Setup is at SS and hold at FF, in the functional mode unless a cell says otherwise. Besides the worst path of each slot group, flat-eco-r11 writes a long-bus table with the worst setup and hold of every register-to-register segment of the plan in both modes. ``make integration-tables`` writes the tables and slack sentences of this page from that table and the slot groups (``doc/layout_tables.py bus`` and ``doc/timing_tables.py``), with the lengths, layers and repeaters of cluster-7, and each names the runs that it was written from. Every slack is the figure of its own segment or group.
 
 .. end generated bus-flat-runs
 
@@ -29,9 +29,9 @@ Stations inside the engine
 
 .. begin generated stations, written by make integration-tables: do not edit by hand
 
-The placer put the stations in the east half of the engine in eco-parity. The table gives the centroids in the engine's own coordinates (unmirrored, origin at the south-west corner, 168.912 x 155.52 um). In the south row the engine is mirrored about the x axis, so y counts down from the north edge there.
+The placer put the stations in the east half of the engine in decoder-2. The table gives the centroids in the engine's own coordinates (unmirrored, origin at the south-west corner, 168.912 x 155.52 um). In the south row the engine is mirrored about the x axis, so y counts down from the north edge there.
 
-.. list-table:: Register groups of the bus plan in the engine (um, run eco-parity)
+.. list-table:: Register groups of the bus plan in the engine (um, run decoder-2)
    :header-rows: 1
 
    * - Group
@@ -39,33 +39,33 @@ The placer put the stations in the east half of the engine in eco-parity. The ta
      - Lane 1
      - Lane 2
    * - forward station, data (70 registers)
-     - 128.0, 8.1
-     - 140.4, 17.2
-     - 138.5, 45.3
+     - 134.6, 8.5
+     - 136.3, 18.1
+     - 106.6, 50.7
    * - forward station, credit register
-     - 129.1, 11.9
-     - 132.9, 18.1
-     - 113.2, 51.0
+     - 85.8, 12.4
+     - 95.6, 22.4
+     - 99.6, 54.3
    * - return station, data (130 registers)
-     - 129.1, 11.7
-     - 128.3, 28.2
-     - 122.9, 48.9
+     - 128.1, 12.4
+     - 121.2, 27.7
+     - 100.9, 53.3
    * - return station, ready register
-     - 135.8, 10.8
-     - 144.8, 25.4
-     - 140.4, 48.6
+     - 144.6, 12.7
+     - 120.1, 24.6
+     - 102.8, 53.7
 
 .. end generated stations
 
 .. begin generated station-places, written by make integration-tables: do not edit by hand
 
-The own link ends in the link input buffer at 16.3, 9.8 um and its credit starts at 10.5, 7.0 um. Records leave from the match reporter's output register at 5.6, 33.3 um, and ``rl_ready`` is taken at 7.1, 25.6 um. The ring stage is at 102.8, 28.0 um and the two reset synchronizers at 85.9, 1.3 um (core) and 82.6, 1.1 um (ring).
+The own link ends in the link input buffer at 16.4, 9.0 um and its credit starts at 8.4, 12.4 um. Records leave from the match reporter's output register at 3.9, 46.4 um, and ``rl_ready`` is taken at 7.2, 45.9 um. The ring stage is at 108.8, 54.9 um and the two reset synchronizers at 83.8, 1.1 um (core) and 82.2, 0.9 um (ring).
 
 .. end generated station-places
 
 .. begin generated station-hops, written by make integration-tables: do not edit by hand
 
-Because the stations sit 113 to 145 um from the west edge, a hop from a station in one column to the station of the next lane in the next column is one column pitch (180.576 um) plus the change in height between the lanes, 177 to 233 um in all (eco-parity, cluster-7). The plan's estimate of at most about 180 um holds only for a lane whose station stays at the same height. The last hop into an own link is 71 um, because the link input buffer sits at the west edge.
+Because the stations sit 86 to 145 um from the west edge, a hop from a station in one column to the station of the next lane in the next column is one column pitch (180.576 um) plus the change in height between the lanes, 181 to 243 um in all (decoder-2, cluster-7). The plan's estimate of at most about 180 um holds only for a lane whose station stays at the same height. The last hop into an own link is 63 um, because the link input buffer sits at the west edge.
 
 .. end generated station-hops
 
@@ -89,7 +89,7 @@ Each link is 70 wires east (valid, header, end, 3 byte-count bits, 64 data bits)
 
 .. begin generated dispatch-links, written by make integration-tables: do not edit by hand
 
-.. list-table:: Dispatch links, forward wires (eco-parity, cluster-7, flat-eco-r5 at ff9e29d)
+.. list-table:: Dispatch links, forward wires (decoder-2, cluster-7, flat-eco-r11 at efc3000)
    :header-rows: 1
 
    * - Link
@@ -101,51 +101,51 @@ Each link is 70 wires east (valid, header, end, 3 byte-count bits, 64 data bits)
    * - 0
      - none, ends in N0
      - M2 to M7, 1 to 2
-     - 59
-     - 264.9
-     - 84.5
+     - 58
+     - 278.8
+     - 86.0
    * - 1
      - N0 lane 0
      - M2 to M7, 0 to 2
-     - 169 / 71
-     - 235.1 / 731.1
-     - 110.8 / 72.1
+     - 176 / 63
+     - 221.3 / 780.2
+     - 115.4 / 62.6
    * - 2
      - N0 lane 1, N1 lane 0
      - M2 to M7, 0 to 2
-     - 179 / 177 / 71
-     - 256.7 / 698.8 / 741.6
-     - 127.7 / 93.4 / 52.3
+     - 174 / 188 / 63
+     - 247.7 / 672.2 / 791.2
+     - 134.7 / 93.3 / 42.7
    * - 3
      - N0 lane 2, N1 lane 1, N2 lane 0
      - M2 to M7, 0 to 2
-     - 161 / 211 / 177 / 71
-     - 303.4 / 657.9 / 709.7 / 742.7
-     - 119.0 / 109.4 / 72.4 / 59.7
+     - 124 / 243 / 188 / 63
+     - 264.0 / 665.0 / 683.2 / 792.4
+     - 120.7 / 118.3 / 72.4 / 50.2
    * - 4
      - S0 lane 2, S1 lane 1, S2 lane 0
      - M2 to M7, 0 to 2
-     - 159 / 211 / 177 / 71
-     - 271.1 / 658.0 / 707.0 / 743.5
-     - 118.7 / 109.7 / 72.4 / 59.7
+     - 122 / 243 / 188 / 63
+     - 239.4 / 665.4 / 680.4 / 790.4
+     - 110.9 / 118.4 / 72.3 / 49.9
    * - 5
      - S0 lane 1, S1 lane 0
      - M2 to M7, 0 to 2
-     - 177 / 177 / 71
-     - 266.8 / 698.2 / 742.4
-     - 123.5 / 92.7 / 52.2
+     - 172 / 188 / 63
+     - 255.4 / 671.6 / 790.6
+     - 125.8 / 92.6 / 42.4
    * - 6
      - S0 lane 0
      - M2 to M7, 0 to 2
-     - 163 / 71
-     - 253.7 / 731.1
-     - 113.8 / 72.4
+     - 170 / 63
+     - 236.1 / 778.4
+     - 119.0 / 62.5
    * - 7
      - none, ends in S0
      - M2 to M7, 1 to 2
-     - 53
-     - 257.4
-     - 86.1
+     - 52
+     - 287.0
+     - 81.4
 
 .. end generated dispatch-links
 
@@ -153,13 +153,13 @@ N0 to N3 are slots 0 to 3, and S0 to S3 are slots 7 to 4 (column 0 to column 3 o
 
 .. begin generated link-worst, written by make integration-tables: do not edit by hand
 
-Over every link segment in flat-eco-r5, the worst setup is 235.1 ps, on the forward wires of link 1 from dispatch to slot 0's lane 0 station, and the worst hold is 52.2 ps, on the forward wires of link 5 from slot 6's lane 0 station to slot 5's own link.
+Over every link segment in flat-eco-r11, the worst setup is 221.3 ps, on the forward wires of link 1 from dispatch to slot 0's lane 0 station, and the worst hold is 42.4 ps, on the forward wires of link 5 from slot 6's lane 0 station to slot 5's own link.
 
 .. end generated link-worst
 
 .. begin generated dispatch-credits, written by make integration-tables: do not edit by hand
 
-.. list-table:: Dispatch links, credits from the engine back to dispatch (eco-parity, cluster-7, flat-eco-r5 at ff9e29d)
+.. list-table:: Dispatch links, credits from the engine back to dispatch (decoder-2, cluster-7, flat-eco-r11 at efc3000)
    :header-rows: 1
 
    * - Link
@@ -171,51 +171,51 @@ Over every link segment in flat-eco-r5, the worst setup is 235.1 ps, on the forw
    * - 0
      - none
      - M3 to M7, 0
-     - 77
-     - 635.5
-     - 74.8
+     - 84
+     - 637.8
+     - 70.1
    * - 1
      - N0 lane 0
      - M3 to M7, 0
-     - 67 / 78
-     - 845.7 / 593.9
-     - 60.2 / 98.9
+     - 103 / 36
+     - 806.0 / 584.2
+     - 75.9 / 93.6
    * - 2
      - N1 lane 0, N0 lane 1
      - M3 to M6, 0
-     - 67 / 183 / 126
-     - 823.3 / 783.0 / 554.9
-     - 73.7 / 106.2 / 107.0
+     - 103 / 181 / 93
+     - 783.6 / 748.5 / 549.5
+     - 89.4 / 110.7 / 100.5
    * - 3
      - N2 lane 0, N1 lane 1, N0 lane 2
      - M2 to M5, 0
-     - 67 / 183 / 233 / 126
-     - 833.4 / 761.5 / 800.4 / 645.8
-     - 73.9 / 119.3 / 104.8 / 87.4
+     - 103 / 181 / 208 / 115
+     - 793.7 / 726.8 / 780.4 / 619.0
+     - 89.6 / 123.8 / 102.9 / 92.5
    * - 4
      - S2 lane 0, S1 lane 1, S0 lane 2
      - M2 to M4, 0
-     - 67 / 183 / 233 / 121
-     - 833.7 / 761.4 / 800.4 / 657.5
-     - 73.9 / 119.5 / 104.7 / 85.8
+     - 103 / 181 / 208 / 110
+     - 793.9 / 726.8 / 779.9 / 630.6
+     - 89.5 / 123.9 / 103.0 / 90.9
    * - 5
      - S1 lane 0, S0 lane 1
      - M3 to M7, 0
-     - 67 / 183 / 118
-     - 822.8 / 783.8 / 610.9
-     - 74.1 / 105.7 / 103.7
+     - 103 / 181 / 85
+     - 783.1 / 749.2 / 594.1
+     - 89.7 / 110.2 / 100.6
    * - 6
      - S0 lane 0
      - M2 to M7, 0
-     - 67 / 71
-     - 845.6 / 566.6
-     - 60.2 / 127.2
+     - 103 / 28
+     - 806.0 / 556.3
+     - 75.8 / 122.0
    * - 7
      - none
      - M3 to M7, 0
-     - 89
-     - 607.5
-     - 81.4
+     - 97
+     - 609.8
+     - 76.7
 
 .. end generated dispatch-credits
 
@@ -226,7 +226,7 @@ Each result link is 65 wires west (valid and 64 data bits) and one ready east. S
 
 .. begin generated result-links, written by make integration-tables: do not edit by hand
 
-.. list-table:: Result links, records from the engine to the merge (eco-parity, cluster-7, flat-eco-r5 at ff9e29d)
+.. list-table:: Result links, records from the engine to the merge (decoder-2, cluster-7, flat-eco-r11 at efc3000)
    :header-rows: 1
 
    * - Link
@@ -238,57 +238,57 @@ Each result link is 65 wires west (valid and 64 data bits) and one ready east. S
    * - 0
      - none
      - M2 to M7, 0 to 1
-     - 100
-     - 504.6
-     - 87.9
+     - 111
+     - 513.6
+     - 83.3
    * - 1
      - N0 lane 0
      - M2 to M7, 0
-     - 79 / 202
-     - 666.3 / 504.2
-     - 58.9 / 103.9
+     - 90 / 201
+     - 653.3 / 486.7
+     - 71.2 / 120.4
    * - 2
      - N1 lane 0, N0 lane 1
      - M2 to M7, 0 to 1
-     - 79 / 198 / 217
-     - 644.7 / 651.8 / 499.2
-     - 72.0 / 61.6 / 109.8
+     - 90 / 203 / 210
+     - 631.6 / 577.6 / 507.2
+     - 84.5 / 85.1 / 95.9
    * - 3
      - N2 lane 0, N1 lane 1, N0 lane 2
      - M2 to M7, 0
-     - 79 / 198 / 207 / 233
-     - 654.7 / 629.6 / 667.0 / 510.0
-     - 72.3 / 74.8 / 65.6 / 112.9
+     - 90 / 203 / 226 / 215
+     - 641.6 / 555.0 / 651.6 / 492.4
+     - 84.7 / 98.3 / 58.1 / 116.1
    * - 4
      - S2 lane 0, S1 lane 1, S0 lane 2
      - M2 to M7, 0 to 1
-     - 79 / 198 / 207 / 168
-     - 655.1 / 631.2 / 666.7 / 518.9
-     - 72.4 / 74.8 / 65.4 / 91.5
+     - 90 / 203 / 226 / 151
+     - 641.9 / 557.2 / 651.3 / 501.3
+     - 84.3 / 98.4 / 57.5 / 94.5
    * - 5
      - S1 lane 0, S0 lane 1
      - M2 to M7, 0 to 1
-     - 79 / 198 / 153
-     - 645.1 / 653.2 / 495.9
-     - 72.4 / 61.2 / 80.4
+     - 90 / 203 / 145
+     - 631.9 / 579.3 / 503.3
+     - 84.2 / 84.8 / 64.0
    * - 6
      - S0 lane 0
      - M2 to M7, 0 to 1
-     - 79 / 168
-     - 667.3 / 501.3
-     - 58.5 / 75.7
+     - 90 / 166
+     - 654.3 / 480.8
+     - 70.5 / 85.5
    * - 7
      - none
      - M2 to M7, 0
-     - 35
-     - 512.8
-     - 70.3
+     - 47
+     - 521.8
+     - 76.3
 
 .. end generated result-links
 
 .. begin generated result-readies, written by make integration-tables: do not edit by hand
 
-.. list-table:: Result links, readies from the merge outward (eco-parity, cluster-7, flat-eco-r5 at ff9e29d)
+.. list-table:: Result links, readies from the merge outward (decoder-2, cluster-7, flat-eco-r11 at efc3000)
    :header-rows: 1
 
    * - Link
@@ -300,51 +300,51 @@ Each result link is 65 wires west (valid and 64 data bits) and one ready east. S
    * - 0
      - none
      - M2 to M7, 3
-     - 49
-     - 558.8
-     - 157.9
+     - 69
+     - 549.9
+     - 163.7
    * - 1
      - N0 lane 0
      - M2 to M7, 3
-     - 123 / 67
-     - 453.6 / 742.3
-     - 205.3 / 94.9
+     - 134 / 76
+     - 427.8 / 767.8
+     - 217.9 / 84.8
    * - 2
      - N0 lane 1, N1 lane 0
      - M2 to M7, 4
-     - 147 / 186 / 67
-     - 361.5 / 632.8 / 753.4
-     - 236.8 / 142.9 / 75.0
+     - 121 / 217 / 76
+     - 319.2 / 567.9 / 779.0
+     - 221.0 / 169.9 / 65.0
    * - 3
      - N0 lane 2, N1 lane 1, N2 lane 0
      - M2 to M7, 4
-     - 166 / 208 / 186 / 67
-     - 361.1 / 606.1 / 644.9 / 754.5
-     - 230.5 / 141.2 / 122.7 / 82.5
+     - 133 / 227 / 217 / 76
+     - 358.6 / 588.9 / 579.8 / 780.0
+     - 228.8 / 119.5 / 149.7 / 72.4
    * - 4
      - S0 lane 2, S1 lane 1, S2 lane 0
      - M2 to M7, 5
-     - 169 / 208 / 186 / 67
-     - 317.7 / 604.4 / 644.8 / 753.9
-     - 261.8 / 142.0 / 122.5 / 82.7
+     - 137 / 227 / 217 / 76
+     - 312.4 / 587.3 / 579.8 / 779.5
+     - 261.9 / 120.3 / 149.6 / 72.6
    * - 5
      - S0 lane 1, S1 lane 0
      - M2 to M5, 5
-     - 150 / 186 / 67
-     - 264.8 / 631.6 / 753.1
-     - 275.7 / 143.6 / 75.1
+     - 125 / 217 / 76
+     - 222.6 / 566.9 / 778.7
+     - 255.6 / 170.5 / 65.1
    * - 6
      - S0 lane 0
      - M2 to M7, 5
-     - 127 / 67
-     - 355.6 / 741.5
-     - 246.3 / 95.4
+     - 137 / 76
+     - 329.7 / 767.0
+     - 258.5 / 85.3
    * - 7
      - none
      - M2 to M5, 2
-     - 53
-     - 632.1
-     - 127.1
+     - 73
+     - 623.3
+     - 132.1
 
 .. end generated result-readies
 
@@ -355,7 +355,7 @@ Every engine has three forward and three return lanes, each with its credit or r
 
 .. begin generated tied-lanes, written by make integration-tables: do not edit by hand
 
-Their inputs are tied low, and their registers are timed like the others (the worst setup of slot 3's and slot 4's output groups, 640.1 and 641.2 ps in flat-eco-r5, starts in a return lane that no link uses).
+Their inputs are tied low, and their registers are timed like the others (the worst setup of slot 3's and slot 4's output groups, 565.7 and 567.2 ps in flat-eco-r11, starts in a return lane that no link uses).
 
 .. end generated tied-lanes
 
@@ -419,7 +419,7 @@ These nets leave the top strip in the center channel and reach each engine at it
 
 .. begin generated channel-nets, written by make integration-tables: do not edit by hand
 
-.. list-table:: Ring, resets, clocks and test nets (eco-parity, cluster-7, flat-eco-r5 at ff9e29d)
+.. list-table:: Ring, resets, clocks and test nets (decoder-2, cluster-7, flat-eco-r11 at efc3000)
    :header-rows: 1
 
    * - Net group
@@ -431,21 +431,21 @@ These nets leave the top strip in the center channel and reach each engine at it
    * - Ring (``ring_clk``)
      - 17 each way
      - a ring stage in every engine. Repeaters on each hop: top to N0 1; N0 to N1 1 to 2; N1 to N2 1 to 2; N2 to N3 1 to 2; N3 to S3 0; S3 to S2 2; S2 to S1 2; S1 to S0 2; S0 to top 0
-     - top to N0 40; N0 to N1 181; N1 to N2 181; N2 to N3 181; N3 to S3 67; S3 to S2 181; S2 to S1 181; S1 to S0 181; S0 to top 44
-     - 2,632.6 (S1 to S0) to 3,536.2 (S0 to top)
-     - 51.0 (top to N0) to 163.7 (S1 to S0)
+     - top to N0 73; N0 to N1 181; N1 to N2 181; N2 to N3 181; N3 to S3 121; S3 to S2 181; S2 to S1 181; S1 to S0 181; S0 to top 77
+     - 2,592.1 (S1 to S0) to 3,564.5 (S0 to top)
+     - 46.9 (S0 to top) to 161.8 (S1 to S0)
    * - ``rst_n``
      - 1
      - cluster synchronizer at 122, 162, then repeaters at 123 (two), 199, 292, 380, 472, 573, branching to each slot
-     - 17, 175, 356, 536 to N0 to N3, 19, 177, 358, 538 to S0 to S3
-     - slots 0 to 7: 836.6, 690.0, 536.4, 449.3, 449.4, 536.4, 689.0, 836.8
-     - 61.4 (slot 7) to 237.4 (slot 3)
+     - 18, 173, 353, 534 to N0 to N3, 21, 175, 356, 536 to S0 to S3
+     - slots 0 to 7: 828.0, 681.9, 527.1, 440.5, 440.6, 527.1, 680.9, 828.2
+     - 69.3 (slot 7) to 244.5 (slot 3)
    * - ``ring_rst_n``
      - 1
      - cluster synchronizer at 132, 164, then repeaters at 129 (two), 161, 259, 327, 425, 495, 582, branching to each slot
-     - 27, 159, 340, 520 to N0 to N3, 35, 166, 347, 527 to S0 to S3
-     - 3,058.8 (slot 4) to 3,593.2 (slot 0). In the shift mode, from the port: 4,989.4 (slot 4) to 5,535.6 (slot 0)
-     - 77.1 (slot 0) to 313.7 (slot 4)
+     - 27, 159, 339, 520 to N0 to N3, 35, 166, 346, 527 to S0 to S3
+     - 3,051.3 (slot 4) to 3,586.5 (slot 0). In the shift mode, from the port: 4,858.8 (slot 4) to 5,405.9 (slot 0)
+     - 86.9 (slot 0) to 324.0 (slot 4)
    * - ``clk``
      - 1
      - clock tree, 7 buffers from the pin to each engine pin, trunk on M6 and M7 along the center channel, double-spaced nets
@@ -474,8 +474,8 @@ These nets leave the top strip in the center channel and reach each engine at it
      - 48 in, 48 out
      - repeaters only, 1 to 6 on a ``scan_in`` wire and 2 to 8 on a ``scan_out`` wire, each chain listed in the integration notes (Chamoli-DPI integration notes, section Test)
      - 121 to 681 from the port to the engine pin
-     - shift mode, ``scan_out`` of the ``ring_clk`` chains: 5,895.4 (slot 3) to 6,486.0 (slot 0)
-     - ``scan_in[42]`` 29.6, ``scan_in[43]`` 31.6, the others 35.3 or more
+     - shift mode, ``scan_out`` of the ``ring_clk`` chains: 5,860.5 (slot 3) to 6,451.1 (slot 0)
+     - ``scan_in[42]`` 23.2, ``scan_in[43]`` 32.0, the others 35.2 or more
 
 .. end generated channel-nets
 
@@ -483,7 +483,7 @@ The clocks and the two test controls have no segment slack. The clock trees are 
 
 .. begin generated test-controls, written by make integration-tables: do not edit by hand
 
-Their wires are checked for slew instead, and the worst pin of either in flat-eco-r5 is ``u_engine[7]/test_mode`` at 214.0 ps against the flat check's limit of 320 ps at SS. The ring's own port path, from ``ring_in_data[5]`` to the ring controller, has 1,260.3 ps of setup and is not an engine segment.
+Their wires are checked for slew instead, and the worst pin of either in flat-eco-r11 is ``u_engine[7]/test_mode`` at 182.3 ps against the flat check's limit of 320 ps at SS. The ring's own port path, from ``ring_in_data[5]`` to the ring controller, has 1,263.7 ps of setup and is not an engine segment.
 
 .. end generated test-controls
 
@@ -494,7 +494,7 @@ One set of budgets holds in all eight slots, because every engine port is regist
 
 .. begin generated engine-port-budgets, written by make integration-tables: do not edit by hand
 
-``make integration-tables`` wrote the flat figures from the long-bus segments of flat-eco-r5. A segment's figure is the worst path of the whole segment, so a port group is given the segments whose worst path ends at a register of its kind.
+``make integration-tables`` wrote the flat figures from the long-bus segments of flat-eco-r11. A segment's figure is the worst path of the whole segment, so a port group is given the segments whose worst path ends at a register of its kind.
 
 .. list-table:: Engine port budgets
    :header-rows: 1
@@ -504,31 +504,31 @@ One set of budgets holds in all eight slots, because every engine port is regist
      - Inside, outside
      - SDC delay
      - Reason
-     - Flat figure (flat-eco-r5)
+     - Flat figure (flat-eco-r11)
    * - ``dl_valid``, ``dl_sop``, ``dl_eop``, ``dl_bytes``, ``dl_data``, ``rl_ready``, ``dlane_in_sop``, ``dlane_in_eop``, ``dlane_in_bytes``, ``dlane_in_data``, ``dlane_out_credit``, ``rlane_in_data``
      - ``clk``
      - 30%, 70%
      - input 823 ps
      - the bus plan leaves the engine 353 ps from pin to register, and the rest covers the channel wire, 20 ps of slot-to-slot skew, 35 ps of uncertainty and OCV
-     - Worst setup 235.1 ps (link 1, dispatch to slot 0's lane 0 station). Hold 52.2 ps (link 5, slot 6's lane 0 station to slot 5's own link)
+     - Worst setup 221.3 ps (link 1, dispatch to slot 0's lane 0 station). Hold 42.4 ps (link 5, slot 6's lane 0 station to slot 5's own link)
    * - ``dlane_in_valid``, ``rlane_in_valid``, ``rlane_out_ready``
      - ``clk``
      - 40%, 60%
      - input 706 ps
      - these enable a station's clock gate, whose clock arrives about 100 ps ahead of the registers and which needs 65 ps of setup
-     - Worst setup 264.8 ps (ready of link 5, the merge to slot 7's lane 1 station). No hold figure is reported for the gate enables on their own
+     - Worst setup 222.6 ps (ready of link 5, the merge to slot 7's lane 1 station). No hold figure is reported for the gate enables on their own
    * - ``dl_credit``, ``rl_valid``, ``rl_data``, ``dlane_out_*``, ``dlane_in_credit``, ``rlane_out_valid``, ``rlane_out_data``, ``rlane_in_ready``
      - ``clk``
      - 30%, 70%
      - output 823 ps
      - as the link inputs
-     - Worst setup 495.9 ps (result link 5, slot 7's lane 1 station to the merge). Hold 52.2 ps (link 5, slot 6's lane 0 station to slot 5's own link)
+     - Worst setup 480.8 ps (result link 6, slot 7's lane 0 station to the merge). Hold 42.4 ps (link 5, slot 6's lane 0 station to slot 5's own link)
    * - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[4]``
      - ``clk``
      - 30%, 70%
      - input 823 ps
      - as the link inputs. ``scan_en`` and ``test_mode`` are constants by case analysis
-     - ``scan_in`` hold 29.6 ps (``scan_in[42]``, slot 7) and 31.6 ps (``scan_in[43]``, slot 7)
+     - ``scan_in`` hold 23.2 ps (``scan_in[42]``, slot 7) and 32.0 ps (``scan_in[43]``, slot 7)
    * - ``scan_out[0]`` to ``scan_out[4]``
      - ``clk``
      - 30%, 70%
@@ -540,25 +540,25 @@ One set of budgets holds in all eight slots, because every engine port is regist
      - one period from the outside edge, no hold
      - input 823 ps and ``set_max_delay`` 1,176 ps
      - the pin feeds the first stage of the engine's synchronizer and may change at any time
-     - from the cluster's synchronizer, 449.3 ps (slot 3) to 836.8 ps (slot 7)
+     - from the cluster's synchronizer, 440.5 ps (slot 3) to 828.2 ps (slot 7)
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_rst_n``, ``scan_in[5]``
      - ``ring_clk``
      - 30%, 70%
      - input 2,800 ps
      - the 70% share of the 4,000 ps ring period. ``ring_rst_n`` also has ``set_max_delay`` 4,000 ps and no hold
-     - Worst setup 2,632.6 ps (ring, slot 6 to slot 7). Hold 51.0 ps (ring, the ring controller to slot 0)
+     - Worst setup 2,592.1 ps (ring, slot 6 to slot 7). Hold 65.3 ps (ring, the ring controller to slot 0)
    * - ``ring_out_valid``, ``ring_out_data``, ``scan_out[5]``
      - ``ring_clk``
      - 30%, 70%
      - output 2,800 ps
      - as the ring inputs
-     - Worst setup 2,632.6 ps (ring, slot 6 to slot 7). Hold 54.2 ps (ring, slot 7 to the ring controller)
+     - Worst setup 2,592.1 ps (ring, slot 6 to slot 7). Hold 46.9 ps (ring, slot 7 to the ring controller)
    * - every port, shift mode
      - both at 100 MHz
      - 70%, 30%
      - 3,000 ps of 10,000 ps
      - shift paths are short, so the outside gets a fixed 3 ns
-     - worst setup 4,989.4 ps (``ring_rst_n`` into slot 4), hold as the functional mode
+     - worst setup 4,858.8 ps (``ring_rst_n`` into slot 4), hold as the functional mode
 
 .. end generated engine-port-budgets
 
@@ -573,13 +573,13 @@ The budgets are checked flat, with both levels timed together and every slot rea
 
 .. begin generated flat-slots-intro, written by make integration-tables: do not edit by hand
 
-In flat-eco-r5 every group of every slot met setup at SS and hold at FF, in both modes, and the flat timing check finds no fault in its tables. The inside setup ends at an SRAM pin (``u_window.banks[1].u_bank.macro/addr_in[7]``) and is an estimate.
+In flat-eco-r11 every group of every slot met setup at SS and hold at FF, in both modes, and the flat timing check finds no fault in its tables. The inside setup ends at an SRAM pin (``u_window.banks[1].u_bank.macro/addr_in[7]``) and is an estimate.
 
 .. end generated flat-slots-intro
 
 .. begin generated flat-slots, written by make integration-tables: do not edit by hand
 
-.. list-table:: Flat timing of the functional mode, worst slack in ps, setup at SS and hold at FF (flat-eco-r5)
+.. list-table:: Flat timing of the functional mode, worst slack in ps, setup at SS and hold at FF (flat-eco-r11)
    :header-rows: 1
 
    * - Slot
@@ -590,70 +590,70 @@ In flat-eco-r5 every group of every slot met setup at SS and hold at FF, in both
      - Outputs, setup
      - Outputs, hold
    * - 0
-     - +47.5
-     - +9.8
-     - +235.1
-     - +35.3
-     - +499.2
-     - +72.1
+     - +17.1
+     - +10.5
+     - +221.3
+     - +35.2
+     - +486.7
+     - +62.6
    * - 1
-     - +47.5
-     - +9.8
-     - +606.1
-     - +72.0
-     - +616.9
-     - +52.3
+     - +17.1
+     - +10.5
+     - +555.0
+     - +62.6
+     - +577.6
+     - +42.7
    * - 2
-     - +47.5
-     - +9.8
-     - +536.4
-     - +52.3
-     - +618.3
-     - +59.7
+     - +17.1
+     - +10.5
+     - +527.1
+     - +42.7
+     - +555.0
+     - +50.2
    * - 3
-     - +47.5
-     - +9.8
-     - +449.3
-     - +59.7
-     - +640.1
-     - +72.3
+     - +17.1
+     - +10.5
+     - +440.5
+     - +50.2
+     - +565.7
+     - +71.6
    * - 4
-     - +47.5
-     - +9.8
-     - +449.4
-     - +59.7
-     - +641.2
-     - +72.4
+     - +17.1
+     - +10.5
+     - +440.6
+     - +49.9
+     - +567.2
+     - +71.3
    * - 5
-     - +47.5
-     - +9.8
-     - +536.4
-     - +52.2
-     - +617.4
-     - +59.7
+     - +17.1
+     - +10.5
+     - +527.1
+     - +42.4
+     - +557.2
+     - +49.9
    * - 6
-     - +47.5
-     - +9.8
-     - +604.4
-     - +72.4
-     - +616.5
-     - +52.2
+     - +17.1
+     - +10.5
+     - +557.2
+     - +62.5
+     - +579.3
+     - +42.4
    * - 7
-     - +47.5
-     - +9.8
-     - +253.7
-     - +29.6
-     - +495.9
-     - +54.2
+     - +17.1
+     - +10.5
+     - +222.6
+     - +23.2
+     - +480.8
+     - +46.9
 
-The inputs of slots 0 and 7 have the least room in flat-eco-r5, since dispatch and merge in the top strip drive them. The engine clock pins of the slots lie within 10.3 ps of each other at SS and 11.4 ps at FF, against the 20 ps that the budget allows.
+The inputs of slots 0 and 7 have the least room in flat-eco-r11, since dispatch and merge in the top strip drive them. The engine clock pins of the slots lie within 10.4 ps of each other at SS and 11.3 ps at FF, against the 20 ps that the budget allows.
 
 .. end generated flat-slots
 
 What was not checked
 --------------------
 
-- The segment lengths are centroid distances. The registers of one station spread over up to 70 um (return lane 1 runs from x 80.7 to 150.4 um), so one bit's segment can differ from the listed length by about that much.
+- The segment lengths are centroid distances. The registers of one station spread over up to 149 um in decoder-2 (return lane 1 runs from x 0.4 to 149.4 um, with three of its output registers within 60 um of the west edge, where its outputs leave; the other stations span 13 to 58 um), so one bit's segment can differ from the listed length by that much.
 - The slacks rest on the SRAMs' typical-only views and are estimates wherever a group's worst path touches an SRAM (the inside setup of every slot).
 - The hold of the clock-gate enables (``dlane_in_valid``, ``rlane_in_valid``, ``rlane_out_ready``) is not reported on its own, because no segment's worst hold path ends at a clock gate.
 - The cluster's grid above M5 was redesigned for its IR-drop share, with straps that take 20% of M6 and 10% of M7. The ring, reset and test wires above are read from the layout that their table names, which carries that grid.

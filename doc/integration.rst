@@ -7,7 +7,7 @@ These notes give what the chip needs to place, connect, clock, reset, test and s
 
 .. begin generated timing-runs, written by make integration-tables: do not edit by hand
 
-The layouts are those of runs eco-parity and cluster-7 at commit ff9e29d. The power, IR drop, clock arrivals and port figures come from their sign-off runs so-engine-eco-r5 of the engine and so-cluster-eco-r5 of the cluster, and from run flat-eco-r5, which timed the sign-off runs' netlists and parasitics flat.
+The layouts are those of runs decoder-2 and cluster-7 at commit efc3000. The power, IR drop, clock arrivals and port figures come from their sign-off runs so-engine-eco-r11 of the engine and so-cluster-eco-r11 of the cluster, and from run flat-eco-r11, which timed the sign-off runs' netlists and parasitics flat.
 
 .. end generated timing-runs
 
@@ -64,7 +64,7 @@ Every signal pin of cluster-7 is a rectangle of 84 x 24 nm on M4, touching the w
 
 .. begin generated pins, written by make integration-tables: do not edit by hand
 
-``make integration-tables`` wrote this table and the two below from the final DEF of run cluster-7 and the engine's LEF abstract of run eco-parity (``doc/layout_tables.py pins``).
+``make integration-tables`` wrote this table and the two below from the final DEF of run cluster-7 and the engine's LEF abstract of run decoder-2 (``doc/layout_tables.py pins``).
 
 .. list-table:: Cluster signal pins (y from the south-west corner, um)
    :header-rows: 1
@@ -330,7 +330,7 @@ The bumps have 16 um pads on a 50 um grid both ways, 84 for VDD at (35 + 50i, 36
 
 .. begin generated power, written by make integration-tables: do not edit by hand
 
-The cluster's power on the bench workload (test=workload) is 319.1 mW at TT (so-cluster-eco-r5). Each engine counts with the 39.66 mW of its own run so-engine-eco-r5, 317.3 mW in all.
+The cluster's power on the bench workload (test=workload) is 318.2 mW at TT (so-cluster-eco-r11). Each engine counts with the 39.55 mW of its own run so-engine-eco-r11, 316.4 mW in all.
 
 .. end generated power
 
@@ -355,16 +355,16 @@ The static drop allowed on each rail is 3% of the supply. The levels share it, b
      - Run
    * - engine
      - 0.8%
-     - 0.51%
-     - 0.46%
-     - so-engine-eco-r5, pass
+     - 0.48%
+     - 0.44%
+     - so-engine-eco-r11, pass
    * - cluster
      - 2.2%
      - 1.47%
-     - 1.49%
-     - so-cluster-eco-r5, pass
+     - 1.48%
+     - so-cluster-eco-r11, pass
 
-The two levels together drop at most 1.98% on VDD and 1.94% on VSS. The cluster's worst points in so-cluster-eco-r5 are in ``u_engine[4]`` at (651.2, 119.2) um for VDD and in ``u_engine[3]`` at (651.4, 202.5) um for VSS.
+The two levels together drop at most 1.95% on VDD and 1.92% on VSS. The cluster's worst points in so-cluster-eco-r11 are in ``u_engine[4]`` at (651.2, 119.2) um for VDD and in ``u_engine[3]`` at (651.4, 202.5) um for VSS.
 
 .. end generated ir-drop
 
@@ -388,30 +388,30 @@ The chip should expect the insertion delays below from the cluster's clock pins.
      - Engine clock pins
    * - ``clk``, SS
      - 535.9
-     - 488.9 to 542.7, mean 509.2
-     - 330.0 to 340.3
+     - 484.0 to 542.7, mean 503.8
+     - 329.2 to 339.6
    * - ``clk``, TT
      - 419.4
      - not read
      - not read
    * - ``clk``, FF
      - 355.4
-     - 321.7 to 363.5, mean 341.0
-     - 226.5 to 237.9
+     - 317.2 to 363.9, mean 337.4
+     - 226.0 to 237.3
    * - ``ring_clk``, SS
      - 387.6
-     - 381.9 to 394.2, mean 387.6
-     - 255.2 to 264.0
+     - 377.8 to 388.5, mean 383.6
+     - 257.2 to 265.2
    * - ``ring_clk``, TT
      - 307.7
      - not read
      - not read
    * - ``ring_clk``, FF
      - 264.0
-     - 262.9 to 278.6, mean 271.8
-     - 177.3 to 186.4
+     - 258.6 to 274.4, mean 268.3
+     - 178.5 to 187.3
 
-``make integration-tables`` wrote the table from the clock check of the cluster's sign-off run so-cluster-eco-r5 (first column) and from the flat run flat-eco-r5 (the other columns), which has no TT session. Flat timing counts the port budgets from the register nearest the mean over both levels, 509.2 ps at SS, which is 26.7 ps earlier than the cluster alone counts them. Inside an engine the tree adds 169.9 to 170.6 ps at SS and 107.2 to 107.4 ps at FF after its pin (flat-eco-r5). The engine's own sign-off run so-engine-eco-r5 puts the mean of its registers 186.1 ps after its ``clk`` pin at SS, 139.8 ps at TT and 115.3 ps at FF.
+``make integration-tables`` wrote the table from the clock check of the cluster's sign-off run so-cluster-eco-r11 (first column) and from the flat run flat-eco-r11 (the other columns), which has no TT session. Flat timing counts the port budgets from the register nearest the mean over both levels, 503.8 ps at SS, which is 32.1 ps earlier than the cluster alone counts them. Inside an engine the tree adds 164.9 to 165.5 ps at SS and 103.9 to 104.1 ps at FF after its pin (flat-eco-r11). The engine's own sign-off run so-engine-eco-r11 puts the mean of its registers 180.2 ps after its ``clk`` pin at SS, 135.1 ps at TT and 111.4 ps at FF.
 
 .. end generated clocks
 
@@ -419,7 +419,7 @@ The cluster assumes that the chip clocks the registers facing its ports so that 
 
 .. begin generated port-registers, written by make integration-tables: do not edit by hand
 
-At SS that mean is 535.9 ps after the ``clk`` pin. The cluster's own port registers (231 on ``clk`` and 61 on ``ring_clk``) lie within 8.1 ps of the mean of the top's registers at every corner (so-cluster-eco-r5).
+At SS that mean is 535.9 ps after the ``clk`` pin. The cluster's own port registers (231 on ``clk`` and 61 on ``ring_clk``) lie within 8.1 ps of the mean of the top's registers at every corner (so-cluster-eco-r11).
 
 .. end generated port-registers
 
@@ -466,37 +466,37 @@ The Figure column gives the worst slack at the ports of each group, setup at SS 
      - input 600 ps
      - 576 ps
      - the ingress and egress links of the specification's limits
-     - setup 129.4 ps (flat-eco-r5, ``in_slot[1]``) and 100.8 ps (so-cluster-eco-r5, ``in_slot[1]``), hold 25.1 ps at FF (flat-eco-r5, ``in_sop``)
+     - setup 135.4 ps (flat-eco-r11, ``in_slot[1]``) and 100.8 ps (so-cluster-eco-r11, ``in_slot[1]``), hold 22.9 ps at FF (flat-eco-r11, ``in_sop``)
    * - ``in_link_up``, ``in_credit``, ``out_valid``, ``out_data``, ``scan_out`` of the ``clk`` chains
      - ``clk``
      - output 450 ps
      - 726 ps
      - as above. ``scan_out`` is cut in this mode, since nothing reads it while ``scan_en`` is low
-     - setup 261.5 ps (flat-eco-r5, ``in_credit[0]``) and 336.3 ps (so-cluster-eco-r5, ``in_credit[0]``), hold 44.0 ps at FF (flat-eco-r5, ``out_data[20]``) and 58.3 ps (so-cluster-eco-r5, ``out_data[20]``)
+     - setup 256.7 ps (flat-eco-r11, ``in_credit[0]``) and 336.3 ps (so-cluster-eco-r11, ``in_credit[0]``), hold 49.0 ps at FF (flat-eco-r11, ``out_data[20]``) and 58.3 ps (so-cluster-eco-r11, ``out_data[20]``)
    * - ``ring_in_valid``, ``ring_in_data``, ``scan_in`` of the ``ring_clk`` chains
      - ``ring_clk``
      - input 1,800 ps
      - 2,200 ps
      - the die's ring, registered at every node
-     - setup 1,260.3 ps (flat-eco-r5, ``ring_in_data[5]``), hold 36.1 ps at FF (flat-eco-r5, ``ring_in_data[13]``)
+     - setup 1,263.7 ps (flat-eco-r11, ``ring_in_data[5]``), hold 32.9 ps at FF (flat-eco-r11, ``ring_in_data[13]``)
    * - ``ring_out_valid``, ``ring_out_data``, ``scan_out`` of the ``ring_clk`` chains
      - ``ring_clk``
      - output 1,800 ps
      - 2,200 ps
      - as above
-     - setup 1,788.8 ps (flat-eco-r5, ``ring_out_data[15]``), hold 81.7 ps at FF (flat-eco-r5, ``ring_out_data[3]``)
+     - setup 1,766.6 ps (flat-eco-r11, ``ring_out_data[15]``), hold 91.3 ps at FF (flat-eco-r11, ``ring_out_data[3]``)
    * - ``rst_n``, ``ring_rst_n``
      - own clock
      - input 600 ps and 1,800 ps, from the clock's source
      - to one period
      - see Resets
-     - setup 434.3 ps (``rst_n``) and 2,057.7 ps (``ring_rst_n``) at SS (flat-eco-r5), timed by ``set_max_delay`` alone and without hold, as the constraint check of so-cluster-eco-r5 reports
+     - setup 434.3 ps (``rst_n``) and 2,057.7 ps (``ring_rst_n``) at SS (flat-eco-r11), timed by ``set_max_delay`` alone and without hold, as the constraint check of so-cluster-eco-r11 reports
    * - every port, shift mode
      - both at 100 MHz
      - 3,000 ps of 10,000 ps
      - 7,000 ps
      - shift paths are short
-     - setup 5,746.8 ps (flat-eco-r5, ``rst_n``) and 5,722.4 ps (so-cluster-eco-r5, ``rst_n``), hold 25.1 ps at FF (flat-eco-r5, ``in_sop``)
+     - setup 5,752.8 ps (flat-eco-r11, ``rst_n``) and 5,722.4 ps (so-cluster-eco-r11, ``rst_n``), hold 22.9 ps at FF (flat-eco-r11, ``in_sop``)
 
 .. end generated port-budgets
 
@@ -511,7 +511,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
 
 .. begin generated chains, written by make integration-tables: do not edit by hand
 
-``make integration-tables`` wrote the table from the scan stitching of the layouts that the ECO of eco-parity started from, with the engine chains' flops counted in eco-parity by the routed floorplan check (``make routed-check``), and the cluster's final DEF (``doc/layout_tables.py chains``), which stops if a chain's ports do not reach the engine pins that their bit number names. The longest chain holds 1,682 flip-flops, so a full load takes 1,682 shift cycles.
+``make integration-tables`` wrote the table from the scan stitching of the layouts that the ECO of decoder-2 started from, with the engine chains' flops counted in decoder-2 by the routed floorplan check (``make routed-check``), and the cluster's final DEF (``doc/layout_tables.py chains``), which stops if a chain's ports do not reach the engine pins that their bit number names. The longest chain holds 1,680 flip-flops, so a full load takes 1,680 shift cycles.
 
 .. list-table:: Scan chains at the cluster's ports
    :header-rows: 1
@@ -527,7 +527,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 0
      - slot 0, chain 0
      - ``clk``
-     - 1,679
+     - 1,680
      - 186.972
      - 228.252
      - 1 / 2
@@ -535,7 +535,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 1
      - slot 0, chain 1
      - ``clk``
-     - 1,679
+     - 1,680
      - 192.732
      - 233.532
      - 2 / 2
@@ -543,7 +543,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 2
      - slot 0, chain 2
      - ``clk``
-     - 1,679
+     - 1,680
      - 195.132
      - 235.932
      - 2 / 2
@@ -551,7 +551,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 3
      - slot 0, chain 3
      - ``clk``
-     - 1,679
+     - 1,680
      - 195.612
      - 236.412
      - 2 / 2
@@ -559,7 +559,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 4
      - slot 0, chain 4
      - ``clk``
-     - 1,682
+     - 1,680
      - 196.572
      - 237.852
      - 2 / 2
@@ -575,7 +575,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 6
      - slot 1, chain 0
      - ``clk``
-     - 1,679
+     - 1,680
      - 226.332
      - 239.772
      - 2 / 4
@@ -583,7 +583,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 7
      - slot 1, chain 1
      - ``clk``
-     - 1,679
+     - 1,680
      - 226.812
      - 240.252
      - 2 / 4
@@ -591,7 +591,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 8
      - slot 1, chain 2
      - ``clk``
-     - 1,679
+     - 1,680
      - 227.292
      - 240.732
      - 4 / 4
@@ -599,7 +599,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 9
      - slot 1, chain 3
      - ``clk``
-     - 1,679
+     - 1,680
      - 227.772
      - 241.212
      - 4 / 4
@@ -607,7 +607,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 10
      - slot 1, chain 4
      - ``clk``
-     - 1,682
+     - 1,680
      - 187.452
      - 228.732
      - 2 / 4
@@ -623,7 +623,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 12
      - slot 2, chain 0
      - ``clk``
-     - 1,679
+     - 1,680
      - 188.412
      - 229.692
      - 4 / 6
@@ -631,7 +631,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 13
      - slot 2, chain 1
      - ``clk``
-     - 1,679
+     - 1,680
      - 188.892
      - 230.172
      - 4 / 6
@@ -639,7 +639,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 14
      - slot 2, chain 2
      - ``clk``
-     - 1,679
+     - 1,680
      - 189.372
      - 230.652
      - 4 / 6
@@ -647,7 +647,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 15
      - slot 2, chain 3
      - ``clk``
-     - 1,679
+     - 1,680
      - 189.852
      - 231.132
      - 4 / 6
@@ -655,7 +655,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 16
      - slot 2, chain 4
      - ``clk``
-     - 1,682
+     - 1,680
      - 190.332
      - 231.612
      - 4 / 6
@@ -671,7 +671,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 18
      - slot 3, chain 0
      - ``clk``
-     - 1,679
+     - 1,680
      - 191.772
      - 232.572
      - 6 / 8
@@ -679,7 +679,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 19
      - slot 3, chain 1
      - ``clk``
-     - 1,679
+     - 1,680
      - 192.252
      - 233.052
      - 6 / 8
@@ -687,7 +687,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 20
      - slot 3, chain 2
      - ``clk``
-     - 1,679
+     - 1,680
      - 193.212
      - 234.012
      - 6 / 8
@@ -695,7 +695,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 21
      - slot 3, chain 3
      - ``clk``
-     - 1,679
+     - 1,680
      - 193.692
      - 234.492
      - 6 / 8
@@ -703,7 +703,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 22
      - slot 3, chain 4
      - ``clk``
-     - 1,682
+     - 1,680
      - 194.172
      - 234.972
      - 6 / 8
@@ -719,7 +719,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 24
      - slot 4, chain 0
      - ``clk``
-     - 1,679
+     - 1,680
      - 152.412
      - 84.252
      - 6 / 8
@@ -727,7 +727,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 25
      - slot 4, chain 1
      - ``clk``
-     - 1,679
+     - 1,680
      - 151.932
      - 83.772
      - 6 / 8
@@ -735,7 +735,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 26
      - slot 4, chain 2
      - ``clk``
-     - 1,679
+     - 1,680
      - 151.452
      - 83.292
      - 6 / 8
@@ -743,7 +743,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 27
      - slot 4, chain 3
      - ``clk``
-     - 1,679
+     - 1,680
      - 150.972
      - 82.812
      - 6 / 8
@@ -751,7 +751,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 28
      - slot 4, chain 4
      - ``clk``
-     - 1,682
+     - 1,680
      - 150.492
      - 82.332
      - 6 / 8
@@ -767,7 +767,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 30
      - slot 5, chain 0
      - ``clk``
-     - 1,679
+     - 1,680
      - 149.532
      - 81.372
      - 4 / 6
@@ -775,7 +775,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 31
      - slot 5, chain 1
      - ``clk``
-     - 1,679
+     - 1,680
      - 149.052
      - 80.892
      - 4 / 6
@@ -783,7 +783,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 32
      - slot 5, chain 2
      - ``clk``
-     - 1,679
+     - 1,680
      - 148.572
      - 80.412
      - 4 / 6
@@ -791,7 +791,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 33
      - slot 5, chain 3
      - ``clk``
-     - 1,679
+     - 1,680
      - 148.092
      - 79.932
      - 4 / 6
@@ -799,7 +799,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 34
      - slot 5, chain 4
      - ``clk``
-     - 1,682
+     - 1,680
      - 147.612
      - 79.452
      - 4 / 6
@@ -815,7 +815,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 36
      - slot 6, chain 0
      - ``clk``
-     - 1,679
+     - 1,680
      - 146.652
      - 78.492
      - 2 / 4
@@ -823,7 +823,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 37
      - slot 6, chain 1
      - ``clk``
-     - 1,679
+     - 1,680
      - 146.172
      - 78.012
      - 2 / 4
@@ -831,7 +831,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 38
      - slot 6, chain 2
      - ``clk``
-     - 1,679
+     - 1,680
      - 145.692
      - 77.532
      - 2 / 4
@@ -839,7 +839,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 39
      - slot 6, chain 3
      - ``clk``
-     - 1,679
+     - 1,680
      - 145.212
      - 77.052
      - 2 / 4
@@ -847,7 +847,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 40
      - slot 6, chain 4
      - ``clk``
-     - 1,682
+     - 1,680
      - 144.732
      - 76.572
      - 2 / 4
@@ -863,7 +863,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 42
      - slot 7, chain 0
      - ``clk``
-     - 1,679
+     - 1,680
      - 143.772
      - 75.612
      - 1 / 2
@@ -871,7 +871,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 43
      - slot 7, chain 1
      - ``clk``
-     - 1,679
+     - 1,680
      - 143.292
      - 75.132
      - 2 / 2
@@ -879,7 +879,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 44
      - slot 7, chain 2
      - ``clk``
-     - 1,679
+     - 1,680
      - 142.812
      - 74.652
      - 2 / 3
@@ -887,7 +887,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 45
      - slot 7, chain 3
      - ``clk``
-     - 1,679
+     - 1,680
      - 142.332
      - 74.172
      - 2 / 3
@@ -895,7 +895,7 @@ The table lists every chain with its flip-flops, its ports' places on the west e
    * - 46
      - slot 7, chain 4
      - ``clk``
-     - 1,682
+     - 1,680
      - 141.852
      - 73.692
      - 2 / 2
@@ -953,7 +953,7 @@ Views and corners
 
 .. begin generated handoff, written by make integration-tables: do not edit by hand
 
-``make handoff-compare`` timed each level's model of run handoff-4 against its flat netlist at every functional port at SS and FF: the models lie within 1.2 ps of flat timing, at most 0.1 ps optimistic.
+``make handoff-compare`` timed each level's model of run handoff-eco-r11 against its flat netlist at every functional port at SS and FF: the models lie within 1.2 ps of flat timing, at most 0.1 ps optimistic.
 
 .. end generated handoff
 
@@ -997,24 +997,24 @@ The SRAMs have a typical Liberty view only, which serves at every corner. Every 
 
 .. begin generated sram-paths, written by make integration-tables: do not edit by hand
 
-The engine's worst setup path in flat-eco-r5 ends at ``u_window.banks[1].u_bank.macro/addr_in[7]`` in every slot, +47.5 ps flat at SS. Timed alone in so-engine-eco-r5, the engine finds its worst setup at ``u_window.banks[0].u_bank.macro/wd_in[37]``, +52.6 ps at SS.
+The engine's worst setup path in flat-eco-r11 ends at ``u_window.banks[1].u_bank.macro/addr_in[7]`` in every slot, +17.1 ps flat at SS. Timed alone in so-engine-eco-r11, the engine finds its worst setup at ``u_window.banks[1].u_bank.macro/addr_in[7]``, +18.8 ps at SS.
 
 .. end generated sram-paths
 
 Open items
 ----------
 
-Both levels are signed off in release 1.1 (commit 31c10a9, run release-4): the sign-off command gives SIGNOFF PASS on the engine and on the cluster, and every project script passes. The M4.W.3 markers that release 1.0 left on the landing pads of the engine's SRAM supply vias are gone, since the engine's grid now draws an M4 bar under every V4 landing on an SRAM supply pin (run record SRAM supply landings: the cluster's M4.W.3 markers).
+The cluster as it ships, the patched engine of decoder-2 in every slot of the cluster-7 layout, is signed off in release-11 (commit efc3000): the sign-off command gives SIGNOFF PASS on the engine (so-engine-eco-r11) and on the cluster (so-cluster-eco-r11), flat timing closes in every slot in both modes (flat-eco-r11), and every project script passes. The hand-off views are those of run handoff-eco-r11, written from the same layouts.
 
 .. begin generated drc, written by make integration-tables: do not edit by hand
 
-The sign-off's drc check passes on the engine in so-engine-eco-r5 (0 judged markers) and passes on the cluster in so-cluster-eco-r5 (0 judged markers).
+The sign-off's drc check passes on the engine in so-engine-eco-r11 (0 judged markers) and passes on the cluster in so-cluster-eco-r11 (0 judged markers).
 
 .. end generated drc
 
 These stand open:
 
-- Error 0x0b (class-map parity) cannot be caused from the cluster's ports. The engine bench causes it through a backdoor into the SRAM model.
-- Four mutant survivors (two in each level) change nothing that a test at the ports can see.
+- Four mutant survivors, two in each level (96 and 106 in so-engine-eco-r11, 7 and 108 in so-cluster-eco-r11), change
+  nothing that a test at the ports can see; the project's register checks and probe bench catch them on the RTL.
 - Timing, power and IR drop through the SRAMs are estimates on typical-only views.
 - Two clusters side by side, and the cluster with the chip's bumps, have not been checked.

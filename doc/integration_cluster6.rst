@@ -862,7 +862,7 @@ derivative's top cell, abstract and models are named ``dpi_cluster6``.
 
 .. begin generated handoff, written by make integration-tables: do not edit by hand
 
-The hand-off views were not compared with flat timing on this build (``make handoff-compare``), so these notes name no hand-off run and give no figure of the models.
+``make handoff6-compare`` timed each level's model of run handoff-c6-r11 against its flat netlist at every functional port at SS and FF: the models lie within 1.0 ps of flat timing, at most 0.1 ps optimistic.
 
 .. end generated handoff
 
@@ -885,9 +885,8 @@ The sign-off's drc check passes on the engine in so-engine-eco-r11 (0 judged mar
 .. end generated drc
 
 The figures above come from so-cluster6-r11, a whole sign-off run of the derivative (SIGNOFF PASS), from the
-engine's own run so-engine-eco-r11 (SIGNOFF PASS) and from flat-c6-r11, flat timing on their netlists and parasitics. These
-stand open:
+engine's own run so-engine-eco-r11 (SIGNOFF PASS) and from flat-c6-r11, flat timing on their netlists and parasitics. The
+hand-off views are those of run handoff-c6-r11, written from the same layouts. These stand open:
 
-- The hand-off views of the derivative and the patched engine were not written again from these layouts.
 - Two clusters side by side, and the cluster with the chip's bumps, have not been checked.
 - Timing, power and IR drop through the SRAMs are estimates on typical-only views.

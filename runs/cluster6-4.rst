@@ -64,7 +64,11 @@ sign-off run on the working build (try-c6b) passed parasitics, electrical (13 of
 +25.7 ps hold) and clocks. flat-c6-w4, ``make cluster6-flat-timing cluster6-clock-skew`` on the exports of
 so-cluster6-w4 (a whole run on the working build, stopped before it finished) and of so-engine-eco-r10 on the same
 engine, passed in both modes at SS and FF: +17.1 ps setup and +10.5 ps hold inside every slot, the top +160.1 ps at
-SS and +14.2 ps of hold at FF, and the engine ``clk`` pins within 7.9 ps at SS and 10.0 ps at FF. No whole sign-off
-run of cluster6-4 has finished. so-cluster6-w4 was stopped after 32 minutes with 23 checks passed and none failed: lock, size, structure, design, placement, equiv, electrical, parasitics, corners, slack, lvs, grid, rtl, macros, crossings, exceptions, clocks, constrained, sdc, routing, bench, coverage and gate-level simulation; its power, IR, mutants, drc, levels and goals checks did not finish.
+SS and +14.2 ps of hold at FF, and the engine ``clk`` pins within 7.9 ps at SS and 10.0 ps at FF. so-cluster6-w4
+was stopped after 32 minutes with 23 checks passed and none failed: lock, size, structure, design, placement, equiv, electrical, parasitics, corners, slack, lvs, grid, rtl, macros, crossings, exceptions, clocks, constrained, sdc, routing, bench, coverage and gate-level simulation; its power, IR, mutants, drc, levels and goals checks did not finish.
+
+release-11 signed cluster6-4 off whole from a clean clone of commit efc3000: ``SIGNOFF PASS dpi_cluster6`` in
+so-cluster6-r11 (29 checks passed, setup +130.5 ps, hold +25.7 ps, drc 0 markers), and flat-c6-r11 on its exports
+and so-engine-eco-r11's gave the figures of flat-c6-w4 again (runs/release-1.4.rst).
 
 .. image:: cluster6-4_routed.png

@@ -220,3 +220,7 @@ What was not checked
   within one cycle.
 - The GDS entries of the manifest name the source run given on the command line, and no commit, because the flow
   records none in its databases.
+
+Release 1.4's hand-off views are those of handoff-eco-r11 (the eight-engine cluster with decoder-2) and
+handoff-c6-r11 (the derivative cluster6-4 with decoder-2), both written on release-11's build and recorded in
+release-1.4.rst, section Hand-off.

@@ -75,25 +75,117 @@ byte for byte (decoder-2 8ab10e18, cluster6-3 410627c7, release 1.1's engine and
 The machine's memory peaked at 31.9 GB of 48 GB, in so-cluster6-r10.
 
 
+release-11
+----------
+
+release-11 is a clean clone of commit efc3000 with an empty build folder and the locked files beside the clone,
+started at 00:10 UTC on 2026-12-26, alone on a machine of 15 cores at 2.6 GHz and 47 GB. It runs the targets of
+``make signoff`` one by one with ``THREADS=8`` and ``SIGNOFF_ARGS=--record``. The builds took 9 minutes and gave the
+DEFs of release-10 and of the working build byte for byte (decoder-2 8ab10e18, cluster6-4 e22c51ec, release 1.1's
+engine and cluster 2c1494a0 and 5374ae24). The first order left the engine's run, whose layout release-10 had
+already signed off, for last. The derivative's run (so-cluster6-r11a) then found no report of the engine's run in the
+build: its power and IR checks, which count each engine with the figures of the engine's own run, ended in ERROR,
+and it was stopped 26 minutes in, with 23 checks passed. The run then went on in the order of ``make signoff``: the
+engine's run (at 12 jobs, ``SIGNOFF_JOBS_ENGINE=12``), the derivative's run and its project checks, the eight-engine
+cluster's run and the ECO's project checks, ``ring-budgets`` on both clusters, the mutant probe and the eight-engine
+proof.
+
+::
+
+   SIGNOFF PASS dpi_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS dpi_cluster6: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS dpi_cluster_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table:: Steps of release-11
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - so-engine-eco-r11 (12 jobs, 31 minutes)
+     - PASS on decoder-2, every figure as in so-engine-eco-r10: setup +18.8 ps, hold +0.4 ps, IR 0.48% (estimate),
+       power 39.55 mW (estimate), coverage 100% / 99.73%, mutants 30 of 30 and 18 of 20, bench 2.276 bytes a cycle,
+       the fault ``engine_dl_data_706`` caught. ``--record`` left ``runs/signoff.csv`` unchanged.
+   * - so-cluster6-r11 (3 jobs, 75 minutes)
+     - PASS on cluster6-4: setup +130.5 ps at SS, hold +25.7 ps at FF, electrical 13 of 13, IR 1.41% VDD and
+       1.46% VSS (estimate), power 238.6 mW (estimate), bench 2.128 bytes a cycle with the decoder run, coverage
+       99.06% / 98.21%, mutants 29 of 30 and 19 of 20 (survivors 30 and 101, as before), gate-level simulation,
+       lvs, drc (0 markers on 377 of the die's 1,881 windows), levels, die area 180,328 um2 (goals). ``--record`` added its 15 figures to
+       ``runs/signoff.csv``.
+   * - flat-c6-r11 (``cluster6-flat-timing``, ``cluster6-clock-skew``)
+     - PASS, every figure as in flat-c6-w4: both modes at SS and FF, +17.1 ps setup at SS and +10.5 ps hold at FF
+       inside every slot, the top +160.1 / +14.2 ps; engine ``clk`` pins within 7.9 ps at SS and 10.0 ps at FF
+   * - the derivative's other project checks
+     - every one passed: the routed floorplan check, latency, scan shift (40 chains), scan paths, the four-state
+       reset check, the internal checks and the mutant probe
+   * - so-cluster-eco-r11 (3 jobs, 94 minutes)
+     - PASS on decoder-2 in the cluster-7 layout: setup +100.8 ps at SS, hold +24.3 ps at FF, electrical 13 of 13,
+       frozen (26 items against release 1.1's cluster), IR 1.47% VDD and 1.48% VSS (estimate), power 318.2 mW
+       (estimate), bench 2.082 bytes a cycle with the decoder run, coverage 99.06% / 98.34%, mutants 29 of 30 and
+       19 of 20 (survivors 7 and 108, as in release 1.2), gate-level simulation, lvs, drc (0 markers on 495 of the
+       die's 2,475 windows), levels, goals. ``--record`` changed one figure in ``runs/signoff.csv``, its power, from
+       319.106 to 318.184 mW, since each engine now counts with decoder-2's 39.55 mW.
+   * - flat-eco-r11 (``eco-flat-timing``, ``eco-clock-skew``)
+     - PASS: both modes at SS and FF, +17.1 ps setup at SS and +10.5 ps hold at FF inside every slot, the top
+       +135.4 ps at SS and +22.9 ps of hold at FF; engine ``clk`` pins within 10.4 ps at SS and 11.3 ps at FF
+   * - the ECO's other project checks
+     - every one passed: the routed floorplan check, scan shift (6 engine chains, 52 cluster chains), scan paths,
+       latency, the four-state reset check, the internal checks, the mutant probe and the engine's
+       ``parity_inject`` run on decoder-2's routed netlist
+   * - ``ring-budgets``, ``mutant-probe``, ``base-top-proof``
+     - PASS: every ring port of both clusters at 1.8 ns at SS and FF; the probe on release 1.1's RTL; the
+       eight-engine top equal to release 1.1's
+
+The run ended at 04:11, four hours after it started; the derivative's first attempt cost 26 minutes of it. The
+machine's memory peaked at 40.9 GB of 47 GB, in so-cluster-eco-r11.
+
+Hand-off
+--------
+
+Once the cluster runs had passed their memory-heavy checks, the hand-off views were written in the same clone from
+the same layouts, at 4 threads: ``make handoff6 handoff6-compare HANDOFF_RUN=handoff-c6-r11 FLAT_RUN=flat-c6-r11``
+(1 min 31 s) for the derivative and the patched engine, and ``make eco-handoff-source``, then ``make handoff
+handoff-compare HANDOFF_SOURCE=build/eco/handoff_source HANDOFF_FLAT_DIR=build/eco/flat HANDOFF_RUN=handoff-eco-r11``
+(1 min 14 s) for the eight-engine cluster, handed its flat tables again with ``FLAT_RUN=flat-eco-r11`` once
+flat-eco-r11 had run. Every abstract and model read back, each cluster's GDS holds the engine in every slot, and each
+manifest lists 36 files with 6 models marked as estimates, at commit efc3000 marked dirty, since ``--record`` had
+written ``runs/signoff.csv`` in the clone.
+
+.. list-table:: Hand-off models against flat timing, model minus flat (ps)
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - At SS
+     - At FF
+   * - dpi_engine (handoff-eco-r11, handoff-c6-r11)
+     - 993
+     - -0.6 to +0.1
+     - -0.4 to +0.1
+   * - dpi_cluster (handoff-eco-r11)
+     - 248
+     - -1.2 to +0.1
+     - -0.7 to +0.1
+   * - dpi_cluster6 (handoff-c6-r11)
+     - 246
+     - -1.0 to +0.1
+     - -0.5 to +0.1
+
+``make integration-tables`` then wrote the generated blocks of both clusters' integration notes and bus plans from
+release-11's build: for the eight-engine cluster with the run names decoder-2, cluster-7, so-engine-eco-r11,
+so-cluster-eco-r11, flat-eco-r11 and handoff-eco-r11, the stitching of release 1.1's cluster and the engine chains'
+lengths from ``eco-routed-check``; for the derivative with decoder-2, cluster6-4, so-engine-eco-r11, so-cluster6-r11,
+flat-c6-r11 and handoff-c6-r11, and the chain lengths from ``cluster6-routed-check``.
+
 Open
 ----
 
-Nothing of release 1.4 but the engine is signed off.
-
-- ``dpi_cluster_eco`` has no whole run with decoder-2. Its partial runs on the working build pass parasitics,
-  electrical, slack and clocks (try-cl2) and lock, design and bench (eco-ci-cluster), and the ECO's project checks
-  that read its exports have not run (``signoff/pending``, cluster-eco-whole-run).
-- ``dpi_cluster6`` failed so-cluster6-r10 in electrical on cluster6-3. cluster6-4 mends the ``test_mode`` net. On
-  the working build it passed try-c6b (parasitics, electrical, slack, clocks) and flat-c6-w4 (flat timing in both
-  modes, every slot), from so-cluster6-w4, a whole run that was stopped after 23 checks had passed and none had failed (``signoff/pending``,
-  cluster6-whole-run).
 - decoder-2's margins are the thinnest of any release: hold +0.4 ps at SS and +0.6 ps at FF at input ports, setup
   +18.8 ps (``signoff/pending``, engine-eco-hold-margin).
 - The decoder runs' catch of the old 0x05 rests on the bits past the end of the data, and the four-state simulator
   hangs on a stream that ends inside a code when it is the first one sent slowly after reset (``signoff/pending``,
   decoder-runs-weaknesses).
 - The clusters' ring port budgets are judged by ``make ring-budgets`` instead of the sign-off's sdc check
-  (``signoff/pending``, cluster-ring-port-budgets); it ran on so-cluster6-r10 only.
-- The integration notes and bus plans of both clusters still describe release 1.2's and release 1.3's layouts
-  (eco-parity with cluster-7, and cluster6-1) and were not written again from release 1.4's.
-
+  (``signoff/pending``, cluster-ring-port-budgets). tool-retry-1, an early run of the derivative on sign-off command
+  1.6d with an SDC that gives ``ring_in_*`` 1.0 ns, passed its sdc check, so the ring entries still do not bind.
+- release-11 ran the targets of ``make signoff`` one by one, not ``make signoff`` itself, whose whole time on this
+  machine is therefore not measured.

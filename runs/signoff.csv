@@ -14,6 +14,21 @@ dpi_cluster,setup_slack_ns,0.100849
 dpi_cluster,synth_cells,9207
 dpi_cluster,timed_endpoints,25868
 dpi_cluster,wire_length_um,245725
+dpi_cluster6,bench_bytes_per_cycle,2.128
+dpi_cluster6,cell_area_um2,2523.35
+dpi_cluster6,core_area_um2,180328
+dpi_cluster6,die_area_um2,180328
+dpi_cluster6,excepted_endpoints,578
+dpi_cluster6,exceptions,17
+dpi_cluster6,hold_slack_ns,0.025732
+dpi_cluster6,max_delays_ns,15.176
+dpi_cluster6,multicycles,3
+dpi_cluster6,period_ns,1.176
+dpi_cluster6,power_mw,238.645
+dpi_cluster6,setup_slack_ns,0.1305
+dpi_cluster6,synth_cells,7139
+dpi_cluster6,timed_endpoints,17724
+dpi_cluster6,wire_length_um,161044
 dpi_cluster_eco,bench_bytes_per_cycle,2.082
 dpi_cluster_eco,cell_area_um2,3352.39
 dpi_cluster_eco,core_area_um2,238445
@@ -24,7 +39,7 @@ dpi_cluster_eco,hold_slack_ns,0.02428
 dpi_cluster_eco,max_delays_ns,15.176
 dpi_cluster_eco,multicycles,3
 dpi_cluster_eco,period_ns,1.176
-dpi_cluster_eco,power_mw,319.106
+dpi_cluster_eco,power_mw,318.184
 dpi_cluster_eco,setup_slack_ns,0.100849
 dpi_cluster_eco,synth_cells,9207
 dpi_cluster_eco,timed_endpoints,25868

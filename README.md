@@ -4,13 +4,13 @@ Chamoli-DPI is the Deflate compressed-domain pattern-match cluster of a web fire
 
 ![routed cluster](runs/cluster_routed.png)
 
-Release 1.4 mends two faults of the engine's Huffman decoder, both on malformed or cut streams: a stream that ended inside a code of an incomplete code gave error 0x05 where 0x07 (0x0a when cut) is due, and an over-subscribed code-length code that was full below 7 bits gave no 0x04. The repair is a patch, `eco/decoder.patch`, applied after release 1.2's to the copy of the RTL, and the engine is laid out again from that copy (decoder-2, runs/decoder.rst). Both shipping clusters carry it: the eight-engine cluster in release 1.1's unchanged layout, and the six-engine derivative, whose top was laid out again around it (cluster6-4, runs/cluster6-4.rst). Release 1.1's base, kept as the start of the cluster's layout and built from `rtl/`, still has both faults. The run of record is release-10, from a clean clone of commit 5326328 with the locked files beside it (runs/release-1.4.rst):
+Release 1.4 mends two faults of the engine's Huffman decoder, both on malformed or cut streams: a stream that ended inside a code of an incomplete code gave error 0x05 where 0x07 (0x0a when cut) is due, and an over-subscribed code-length code that was full below 7 bits gave no 0x04. The repair is a patch, `eco/decoder.patch`, applied after release 1.2's to the copy of the RTL, and the engine is laid out again from that copy (decoder-2, runs/decoder.rst). Both shipping clusters carry it: the eight-engine cluster in release 1.1's unchanged layout, and the six-engine derivative, whose top was laid out again around it (cluster6-4, runs/cluster6-4.rst). Release 1.1's base, kept as the start of the cluster's layout and built from `rtl/`, still has both faults. The run of record is release-11, from a clean clone of commit efc3000 with the locked files beside it (runs/release-1.4.rst):
 
-- **The engine (`dpi_engine_eco`): signed off.** `SIGNOFF PASS dpi_engine_eco` in release-10 (so-engine-eco-r10) on decoder-2, with the decoder run among its benches, the boundary of release 1.1's engine unchanged, and the restored port budgets, whose planted 706 ps SDC the sdc check caught. Its setup (+18.8 ps) and hold (+0.4 ps at SS, +0.6 ps at FF, at input ports) margins are the thinnest of any release.
-- **The eight-engine cluster (`dpi_cluster_eco`): not signed off in release 1.4.** No whole run has judged it with decoder-2. Release-9's run on decoder-1 failed electrical on 36 engine pins' slew and was stopped, which led to decoder-2. On decoder-2 its partial runs pass parasitics, electrical, slack (+100.9 / +24.3 ps, as in release 1.2) and clocks (try-cl2) and lock, design and bench with the decoder run (bytes a cycle 2.082); its whole run takes about 2.5 hours at 3 jobs and was left for after the derivative's in release-10. It stays open in `signoff/pending`.
-- **The six-engine derivative (`dpi_cluster6`): not signed off.** so-cluster6-r10 on cluster6-3 passed 28 checks, mutants, drc and the die-area goal among them, and failed electrical: the top's `test_mode` net reached the engines unbuffered. The fix (cluster6-4, commit 53c205f) passes a partial run of parasitics, electrical, slack (+130.5 / +25.7 ps) and clocks (try-c6b), and flat timing closes on it in every slot in both modes (flat-c6-w4), but no whole run of it has finished. It stays open in `signoff/pending`.
+- **The engine (`dpi_engine_eco`): signed off.** `SIGNOFF PASS dpi_engine_eco` in so-engine-eco-r11 on decoder-2, as in release-10, with the decoder run among its benches, the boundary of release 1.1's engine unchanged, and the restored port budgets, whose planted 706 ps SDC the sdc check caught. Its setup (+18.8 ps) and hold (+0.4 ps at SS, +0.6 ps at FF, at input ports) margins are the thinnest of any release.
+- **The eight-engine cluster (`dpi_cluster_eco`): signed off.** `SIGNOFF PASS dpi_cluster_eco` in so-cluster-eco-r11, with decoder-2 in every slot of release 1.1's cluster layout; flat timing closes in every slot in both modes (flat-eco-r11), and every project check of the ECO passes.
+- **The six-engine derivative (`dpi_cluster6`): signed off.** `SIGNOFF PASS dpi_cluster6` in so-cluster6-r11 on cluster6-4, the first whole run of the derivative that passed since release 1.3 added it; flat timing closes in every slot in both modes (flat-c6-r11), and every project check of the derivative passes.
 
-The integration notes and bus plans of both clusters (`doc/`) still describe release 1.2's and release 1.3's layouts (eco-parity in cluster-7, and cluster6-1) and were not written again from release 1.4's, so their figures are not those of what ships. Known weaknesses of release 1.4 are listed in `signoff/pending`: the engine's thin hold margin at its inputs (engine-eco-hold-margin) and the decoder runs' reliance on the bits past the end of the data (decoder-runs-weaknesses).
+The integration notes and bus plans of both clusters (`doc/`) are written from release-11's layouts and runs, and the hand-off views of both (handoff-eco-r11, handoff-c6-r11) from the same layouts. Known weaknesses of release 1.4 are listed in `signoff/pending`: the engine's thin hold margin at its inputs (engine-eco-hold-margin), the decoder runs' reliance on the bits past the end of the data (decoder-runs-weaknesses), the clusters' ring port budgets, which the sign-off command does not judge (cluster-ring-port-budgets, 'tool:'; `make ring-budgets` stands in and passed on both), and the mutant survivors of each level.
 
 The releases before it:
 
@@ -30,30 +30,37 @@ Release 1.3 adds the six-engine derivative `dpi_cluster6` (560.304 x 321.84 um),
 
 ### Release 1.4: the decoder repair
 
-Figures come from release-10 (commit 5326328) unless a row names another run: so-engine-eco-r10 on the engine decoder-2, so-cluster6-r10 and the derivative's project checks on cluster6-3, and the partial runs named in the rows. Timing and power through the SRAMs rest on the typical-only views and are estimates.
+Figures come from release-11 (commit efc3000, a clean clone with the locked files beside it) unless a row names another run: so-engine-eco-r11 on the engine decoder-2, so-cluster-eco-r11 on the eight-engine cluster (decoder-2 in release 1.1's cluster-7 layout), so-cluster6-r11 on the derivative cluster6-4, and the project checks of both clusters on their exports. Timing and power through the SRAMs rest on the typical-only views and are estimates.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Engine setup at SS | 1,176 ps | +18.8 ps (sign-off), +9.5 ps (flow) | so-engine-eco-r10 | met, 34 ps less than release 1.2 |
-| Engine hold | 8 ps uncertainty | +0.6 ps at FF (`dl_data[3]`), +0.4 ps at SS (`rlane_in_data[131]`) | so-engine-eco-r10 | met, thinner than release 1.2's +3.7 ps |
-| Engine boundary against release 1.1 | ports, pins, pin order, outline unchanged | 0 changes each | so-engine-eco-r10 frozen | met |
-| Engine input pin loads | within what the cluster's drivers meet | at most 2.5 fF but the clocks; cluster electrical 13 of 13 | try-cl2 | met |
-| Engine port budgets in the sign-off | 823 ps on every clk input but the three gate enables | named entries ahead of `"*"`; the planted 706 ps SDC is caught | so-engine-eco-r10 faults | met |
-| Cells at synthesis, engine | 56,000 | 33,829 | so-engine-eco-r10 | met |
-| Throughput, engine bench | 2.0 bytes a cycle | 2.276 | so-engine-eco-r10 | met on RTL |
-| Coverage, engine | 90% lines and branches | 100% / 99.73% | so-engine-eco-r10 | met |
-| Mutants, engine | 26 of 30, 14 of 20 | 30/30, 18/20 | so-engine-eco-r10 | met |
-| DRC, LVS, engine | no marker, passes | 0 markers in 55 of 272 windows, LVS passes | so-engine-eco-r10 | met |
-| Static IR drop, engine | 0.8% | 0.48% VDD, 0.44% VSS (estimate) | so-engine-eco-r10 | met |
-| Decoder faults from the ports | 0x07 / 0x0a / 0x04 as the interface states | both benches' decoder runs pass; on release 1.2's RTL both stop at 0xf100's first record | eco-ci-*, `make decoder-tb-case` | met on RTL |
-| Eight-engine cluster with decoder-2, electrical, slack, clocks | limits of the cluster | 13 of 13 electrical items, +100.9 / +24.3 ps | try-cl2 (partial) | met in a partial run; no whole run |
-| Eight-engine cluster bench with the decoder run | 2.0 bytes a cycle | 2.082 | eco-ci-cluster on the working build | met on RTL |
-| Six-engine top with decoder-2 (cluster6-3), whole run | SIGNOFF PASS | FAIL in electrical alone (`test_mode` 0.81 ns against 0.32 ns), 28 checks passed | so-cluster6-r10 | open |
-| Six-engine top, cluster6-4, electrical, slack, clocks | limits of the cluster | 13 of 13 electrical items, +130.5 / +25.7 ps | try-c6b (partial) | met in a partial run; no whole run |
-| Flat timing in every slot of the derivative, func and shift, SS and FF | closes | cluster6-4: +17.1 ps setup at SS and +10.5 ps hold at FF inside every slot, top +160.1 / +14.2 ps; engine `clk` pins within 7.9 ps SS, 10.0 ps FF | flat-c6-w4 (cluster6-3: flat-c6-r10 failed the shift mode on `test_mode`'s slew) | met on cluster6-4, from a run that did not finish |
-| Die area of the derivative | at most 180,400 um2 | 180,328 um2 | so-cluster6-r10 goals | met |
-| Slowest engine in the derivative's bench | 2.0 bytes a cycle | 2.128 | so-cluster6-r10 | met on RTL |
-| Mutants of the derivative | 26 of 30, 14 of 20 | 29/30, 19/20 (survivors 30 and 101, as in release 1.3) | so-cluster6-r10 | met |
+| Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS, 30 checks | so-engine-eco-r11 (and so-engine-eco-r10 at 5326328) | met |
+| Sign-off, eight-engine cluster | SIGNOFF PASS | SIGNOFF PASS, 30 checks | so-cluster-eco-r11 | met |
+| Sign-off, six-engine derivative | SIGNOFF PASS | SIGNOFF PASS, 29 checks | so-cluster6-r11 | met |
+| Engine setup at SS | 1,176 ps | +18.8 ps (sign-off), +9.5 ps (flow) | so-engine-eco-r11 | met, 34 ps less than release 1.2 |
+| Engine hold | 8 ps uncertainty | +0.6 ps at FF (`dl_data[3]`), +0.4 ps at SS (`rlane_in_data[131]`) | so-engine-eco-r11 | met, thinner than release 1.2's +3.7 ps |
+| Engine boundary against release 1.1 | ports, pins, pin order, outline unchanged | 0 changes each | so-engine-eco-r11 frozen | met |
+| Engine port budgets in the sign-off | 823 ps on every clk input but the three gate enables | named entries ahead of `"*"`; the planted 706 ps SDC is caught | so-engine-eco-r11 faults | met |
+| Cells at synthesis, engine | 56,000 | 33,829 | so-engine-eco-r11 | met |
+| Throughput, engine bench | 2.0 bytes a cycle | 2.276 | so-engine-eco-r11 | met on RTL |
+| Coverage, engine | 90% lines and branches | 100% / 99.73% | so-engine-eco-r11 | met |
+| Mutants, engine | 26 of 30, 14 of 20 | 30/30, 18/20 (survivors 96 and 106, as before) | so-engine-eco-r11 | met |
+| DRC, LVS, engine | no marker, passes | 0 markers, LVS passes | so-engine-eco-r11 | met |
+| Static IR drop, engine | 0.8% | 0.48% VDD, 0.44% VSS (estimate) | so-engine-eco-r11 | met |
+| Decoder faults from the ports | 0x07 / 0x0a / 0x04 as the interface states | both benches' decoder runs pass; on release 1.2's RTL both stop at 0xf100's first record | so-*-r11 bench, `make decoder-tb-case` | met on RTL |
+| Eight-engine cluster setup / hold | 1,176 ps, 8 ps uncertainty | +100.8 ps at SS, +24.3 ps at FF; electrical 13 of 13 | so-cluster-eco-r11 | met |
+| Eight-engine cluster bench with the decoder run | 2.0 bytes a cycle | 2.082 | so-cluster-eco-r11 | met on RTL |
+| Eight-engine cluster IR drop, power | 2.2% share; none set | 1.47% VDD, 1.48% VSS; 318.2 mW at TT (estimates) | so-cluster-eco-r11 | met |
+| Eight-engine cluster coverage, mutants, drc | 90%; 26 of 30, 14 of 20; no marker | 99.06% / 98.34%; 29/30, 19/20 (survivors 7 and 108, as before); 0 markers | so-cluster-eco-r11 | met |
+| Flat timing in every slot of the eight-engine cluster, func and shift, SS and FF | closes | +17.1 ps setup at SS and +10.5 ps hold at FF inside every slot, top +135.4 / +22.9 ps; engine `clk` pins within 10.4 ps SS, 11.3 ps FF | flat-eco-r11 | met |
+| Derivative setup / hold | 1,176 ps, 8 ps uncertainty | +130.5 ps at SS, +25.7 ps at FF; electrical 13 of 13 | so-cluster6-r11 | met |
+| Flat timing in every slot of the derivative, func and shift, SS and FF | closes | +17.1 ps setup at SS and +10.5 ps hold at FF inside every slot, top +160.1 / +14.2 ps; engine `clk` pins within 7.9 ps SS, 10.0 ps FF | flat-c6-r11 | met |
+| Die area of the derivative | at most 180,400 um2 | 180,328 um2 | so-cluster6-r11 goals | met |
+| Slowest engine in the derivative's bench | 2.0 bytes a cycle | 2.128 | so-cluster6-r11 | met on RTL |
+| Derivative IR drop, power | 2.2% share; none set | 1.41% VDD, 1.46% VSS; 238.6 mW at TT (estimates) | so-cluster6-r11 | met |
+| Mutants of the derivative | 26 of 30, 14 of 20 | 29/30, 19/20 (survivors 30 and 101) | so-cluster6-r11 | met |
+| Ring port budgets of both clusters | 1.8 ns on ring_in_* and ring_out_* | every ring port at 1.8 ns at SS and FF | `make ring-budgets` on so-cluster-eco-r11 and so-cluster6-r11 | met by the project's check; the sign-off does not judge it ('tool:' row) |
+| Hand-off models against flat timing, every port | none set | within 1.2 ps, at most 0.1 ps optimistic (eight-engine); within 1.0 ps, at most 0.1 ps optimistic (derivative) | handoff-eco-r11, handoff-c6-r11 | measured |
 
 ### Releases 1.1 to 1.3
 
