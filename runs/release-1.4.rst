@@ -85,8 +85,8 @@ DEFs of release-10 and of the working build byte for byte (decoder-2 8ab10e18, c
 engine and cluster 2c1494a0 and 5374ae24). The first order left the engine's run, whose layout release-10 had
 already signed off, for last. The derivative's run (so-cluster6-r11a) then found no report of the engine's run in the
 build: its power and IR checks, which count each engine with the figures of the engine's own run, ended in ERROR,
-and it was stopped 26 minutes in, with 23 checks passed. The run then went on in the order of ``make signoff``: the
-engine's run (at 12 jobs, ``SIGNOFF_JOBS_ENGINE=12``), the derivative's run and its project checks, the eight-engine
+and it was stopped 26 minutes in, with 23 checks passed. The run then went on with the engine's run first, as
+``make signoff`` has it, and the derivative's ahead of the eight-engine cluster's: the engine's run (at 12 jobs, ``SIGNOFF_JOBS_ENGINE=12``), the derivative's run and its project checks, the eight-engine
 cluster's run and the ECO's project checks, ``ring-budgets`` on both clusters, the mutant probe and the eight-engine
 proof.
 
