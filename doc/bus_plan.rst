@@ -562,7 +562,7 @@ One set of budgets holds in all eight slots, because every engine port is regist
 
 .. end generated engine-port-budgets
 
-The sign-off configuration of the engine states the same budgets for its own check (input 0 to 0.706 ns and output 0 to 0.823 ns on every port in the functional mode, 2.8 ns on the ring ports, 3.0 ns in the shift mode). It gives the inputs the gate-enable bound of 0.706 ns throughout, which the SDC tightens for the ``clk`` data inputs to 0.823 ns of outside delay.
+The sign-off configurations of the engine state the same budgets for their own check: in the functional mode 0 to 0.823 ns of outside delay on every ``clk`` input but the three gate enables (``dlane_in_valid``, ``rlane_in_valid``, ``rlane_out_ready``), which keep 0 to 0.706 ns, 0 to 0.823 ns on every output, 2.8 ns on the ring ports, and 3.0 ns in the shift mode.
 
 The cluster's own port budgets face the chip. They are in the integration notes (Chamoli-DPI integration notes, section Port budgets).
 
