@@ -149,7 +149,7 @@ The test command, which CI runs on every landing, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the engine's flow through placement with its CI checks, equivalence of that netlist against the RTL, the sign-off command's early checks on both levels (the cluster's with views of the placed engine), the floorplan check on the placed engine and cluster, and the project's own latency, four-state reset, register and internal assertion checks and the failing cases of the hand-off, integration-table and bus-table checks, then the lock, design and bench checks of both ECO configurations of release 1.2, the ECO benches' new runs in the project's simulator and their failing case, and last release 1.3's proof that the eight-engine top equals release 1.1's, with its failing cases. Each step prints its time. The two proof steps took 8 s and 30 s on a clean clone of the branch at four threads, the syntheses included. On a clean clone of commit 0c69a5c (`.ci/run`), alone on the machine after release-5, CI passed in 1,845 s: the engine's function checks 216 s, the cluster's 1,263 s, early 137 s, the ECO configurations' design and bench checks 43 s and 58 s, latency 48 s, ci-flow 34 s and the rest 18 s or less each; the steps of release 1.2 added 108 s. On a clean clone of commit 99d8016, CI had passed in 1,548 s: the engine's function checks 196 s, the cluster's 1,136 s, early 117 s, latency 41 s, ci-flow 28 s, floorplan 13 s, equivalence 9 s and the rest 3 s or less each. For its first ten minutes the end of the release 1.1 run and its hand-off ran beside it. The steps of release 1.2 are `eco-ci-engine`, `eco-ci-cluster`, `eco-tb-runs` and `eco-tb-case`. The ECO configurations' coverage and mutant checks are not in CI: they run in `make signoff`. On a clean clone of 3dc3b45, alone on the machine, it had taken 2,328 s, 1,636 s of them the cluster's function checks. The aim of 20 minutes is not reached without weakening a check. The cluster's function checks are nearly all the mutant check, and most of that does not depend on the bench: 10 to 11 minutes pass before the first mutant runs and each of its 54 mutants takes about 20 s of proof, while the cluster bench's eight runs take about 20 s together. On the branch build of commit 77137fd, not a clean clone, with four jobs (`SIGNOFF_CORES=4`), `make ci-function-cluster` took 1,346 s and the same checks run directly 1,396 s, against 1,406 s on the bench before it, a difference within the spread between runs (runs/ci-bench.rst).
 
-From release 1.4, `make signoff` ends with `make ring-budgets`, which holds the ring ports of both clusters to their 1.8 ns budgets from the effective SDC of their sign-off runs (see `signoff/pending`, cluster-ring-port-budgets), and CI also runs `decoder-tb-case` (3 s) and `ring-budgets-case`; `early-cluster6` now lays the patched engine out in its own make (281 s in a clean clone). The landing check of commit efc3000, with all of release 1.4's steps, passed in 2,053 s on a clean clone, 3 s less than that of commit 183b72d.
+From release 1.4, `make signoff` ends with `make ring-budgets`, which holds the ring ports of both clusters to their 1.8 ns budgets from the effective SDC of their sign-off runs (see `signoff/pending`, cluster-ring-port-budgets), and CI also runs `decoder-tb-case` (3 s) and `ring-budgets-case`; `early-cluster6` now lays the patched engine out in its own make (281 s in a clean clone). The landing check of commit efc3000, with all of release 1.4's steps, passed in 2,053 s on a clean clone, 3 s less than that of commit 183b72d. `.ci/run` on a clean clone of commit 5842a20 (release-11's records) passed in 1,923 s, alone on the machine.
 
 From release 1.3, `make signoff` builds everything that ships (release 1.1's two levels as the ECO's start, the ECO and the derivative) and runs the sign-off command on `dpi_engine_eco`, `dpi_cluster_eco` and `dpi_cluster6`, the project's checks on both clusters (`ECO_SIGNOFF_STEPS`, `CLUSTER6_SIGNOFF_STEPS`), the mutant probe on release 1.1's and the ECO's RTL and the proof that the eight-engine top equals release 1.1's (`SIGNOFF_ORDER`). `make signoff-base` runs release 1.1's levels and their checks, last signed off in release-5. The derivative runs at 3 jobs (`SIGNOFF_JOBS_CLUSTER6`), since its proofs hold six engines against eight. `make dpi_cluster6-gds` builds the derivative, `make signoff-cluster6` signs it off, `make handoff6` and `make handoff6-compare` hand it off, and `make integration-tables INTEGRATION_CLUSTER=dpi_cluster6` writes its notes and bus plan. CI gains `ci-cluster6` (its lock, design and bench checks, 72 s on the working build) and `early-cluster6` (3 minutes in a clean clone, with the routed ECO engine), and the eight-engine proof steps (8 s and 30 s); the derivative's coverage and mutants run in `make signoff`. A whole `make signoff` passes five hours on a machine like release-8's (2.0 GHz): there the builds took 15 minutes, the ECO engine's run 40, the ECO cluster's 3 hours 32 minutes (its drc check finished last, at 12,696 s, and its mutants took 8,261 s, both at the 3 jobs that the proofs' memory allows) and the ECO's checks 8, and the derivative's run, which the cluster's memory also holds to 3 jobs, took more than 1 hour 13 minutes on release-7's faster machine, so the whole would take about 7 hours (runs/release-1.3.rst). The landing check of commit 183b72d, with all of release 1.3's steps, passed in 2,056 s on a clean clone, 211 s more than the 1,845 s of commit 0c69a5c before release 1.3. The text below describes release 1.2's order: before release 1.3, `make signoff` rebuilt both levels to GDS and the ECO, then ran the sign-off command whole on release 1.1's engine, on the ECO's engine and on the ECO's cluster, the project's own checks on the ECO (flat timing, the clock-pin skew, the routed floorplan check, latency, scan shift and scan paths on the exported netlists, the four-state reset check, the internal checks, the ECO proof and, from commit aec97b2, the engine's `parity_inject` run on the ECO's routed netlist), and last the sign-off command on release 1.1's cluster and the same checks on release 1.1 (`SIGNOFF_ORDER`). Every step runs even when one fails, and the target fails at the end if any did. `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`. The sign-off command runs the engines at 8 jobs (`SIGNOFF_JOBS_ENGINE`) and the clusters at 3 (`SIGNOFF_JOBS_CLUSTER`). The cluster's mutant check holds two proofs of up to 17 GB each for about ten minutes, beside the command's own 8 to 11 GB, and at 3 jobs one other tool run at most (up to 6 GB) stands beside them: in release-5 the machine peaked at 42.5 GB of its 48.3 GB and every proof finished (runs/release-1.2.rst). At 8 jobs a clean run of release 1.1 lost a proof to the out-of-memory kill. Nothing else heavy may run beside a cluster's sign-off run. A whole `make signoff` took 4 hours 12 minutes in release-5, of which the two cluster runs took 1 hour 46 minutes (the ECO's) and 1 hour 37 minutes.
 
